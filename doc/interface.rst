@@ -1,0 +1,297 @@
+Huashan-SHP interface
+=====================
+
+This document gives what the shaper does as seen at its ports and registers. A testbench that holds the
+block to the rules below needs nothing else. Times are counted in cycles of ``clk`` unless a port
+belongs to ``axi_aclk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - core clock, 115 MHz (8.695 ns)
+   * - ``axi_aclk``
+     - in
+     -
+     - AXI4-Lite clock, 57.5 MHz, from the same root as ``clk``, rising edges aligned with every second ``clk`` edge
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``axi_aresetn``
+     - in
+     - async
+     - AXI reset, active low
+   * - ``enq_valid``
+     - in
+     - clk
+     - enqueue request
+   * - ``enq_ready``
+     - out
+     - clk
+     - enqueue accepted when high with ``enq_valid``
+   * - ``enq_conn[9:0]``
+     - in
+     - clk
+     - connection of the cell
+   * - ``enq_ptr[10:0]``
+     - in
+     - clk
+     - cell pointer
+   * - ``dep_valid``
+     - out
+     - clk
+     - one-cycle departure strobe
+   * - ``dep_conn[9:0]``
+     - out
+     - clk
+     - departing connection, valid with ``dep_valid``
+   * - ``dep_ptr[10:0]``
+     - out
+     - clk
+     - departing cell pointer, valid with ``dep_valid``
+   * - ``dep_credit``
+     - in
+     - clk
+     - one credit for each cycle in which it is high
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - in/out
+     - axi_aclk
+     - AXI4-Lite target: ``awaddr`` and ``araddr`` [15:0], ``wdata`` and ``rdata`` [31:0], ``wstrb[3:0]``,
+       ``awprot`` and ``arprot`` [2:0] (ignored), ``bresp`` and ``rresp`` [1:0]
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     -
+     - test mode, 0 in functional use
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - scan chain outputs; 0 in the RTL, where the chains are not yet stitched
+
+Every output has a known value from the first cycle of reset on. Between departures ``dep_conn`` and
+``dep_ptr`` hold the values of the last departure (0 after a core reset). ``s_axi_rdata`` is 0 while
+``s_axi_rvalid`` is low, and ``s_axi_bresp`` and ``s_axi_rresp`` are always 0.
+
+Time base
+---------
+
+A slot is 16 cycles of ``clk``. The slot counter ``now`` is 20 bits wide. Initialization after a core reset
+ends in the first cycle in which ``enq_ready`` is high (see `Resets`_); ``now`` is 0 in that cycle and in
+the 15 cycles after it, and advances by one every 16 cycles from then on. ``now`` wraps modulo 2^20.
+
+All times (TAT_p, TAT_s, the eligible time E and ``now``) are 20-bit slot numbers. A time ``a`` is earlier
+than ``b`` when ``(a - b) mod 2^20`` is at least 2^19. ``a`` is at or before ``b`` when it is earlier or equal.
+
+``now`` stops advancing while the staged minimum's eligible time lies 2^18 or more slots behind it. This
+happens only after a credit stall of over 36 seconds, and keeps every stored time within 2^19 slots of
+``now``. A testbench of ordinary length never sees it.
+
+Traffic descriptors and GCRA
+----------------------------
+
+Each connection ``c`` has a descriptor of four 16-bit fields: peak increment I_p and limit L_p (the CDV
+tolerance), and sustainable increment I_s and limit L_s (the burst tolerance), all in slots. The GCRA
+state of a connection is the pair of theoretical arrival times TAT_p and TAT_s, both 0 after a core reset.
+
+At a departure of connection ``c`` at time ``t`` (the value of ``now`` in the cycle in which ``dep_valid``
+is high), the shaper applies both GCRAs in virtual-scheduling form::
+
+    TAT_p' = max(t, TAT_p) + I_p
+    TAT_s' = max(t, TAT_s) + I_s
+
+A departure at ``t`` conforms when ``t`` is at or after both TAT_p - L_p and TAT_s - L_s, taken before the
+update. Every departure conforms.
+
+A connection is backlogged while its list holds at least one cell. It has an eligible time E:
+
+* when its list becomes non-empty, E = max(n, TAT_p - L_p, TAT_s - L_s), where n is the value of ``now``
+  in some cycle from the enqueue's acceptance to 48 cycles after it;
+* after a departure that leaves cells in its list, E = max(TAT_p' - L_p, TAT_s' - L_s), exactly.
+
+The shaper moves a TAT that lies behind ``now`` up to ``now`` (the scrubber, one connection a slot). This
+changes no departure time and no GCRA outcome, since every use takes max(t, TAT) with t at or after ``now``,
+but it can show in a state read.
+
+Enqueue link
+------------
+
+A cell is accepted at a rising edge of ``clk`` where ``enq_valid`` and ``enq_ready`` are both high. The
+queue manager holds ``enq_valid``, ``enq_conn`` and ``enq_ptr`` steady until then. ``enq_ready`` does not
+depend on ``enq_valid`` in the same cycle. The shaper accepts at least one cell every 16 cycles while the
+queue manager offers them. It appends the pointer to the tail of the connection's list.
+
+A pointer must not be enqueued again until it has left on the departure link. Pointers are 11 bits, so at
+most 2,048 cells are held at once.
+
+``enq_ready`` is low during a core reset and during the initialization that follows it.
+
+Departure link
+--------------
+
+The shaper sends a cell by raising ``dep_valid`` for one cycle with ``dep_conn`` and ``dep_ptr``. There is
+no back-pressure: the trunk framer grants buffer space by credits.
+
+Credits
+~~~~~~~
+
+The credit counter is 4 bits wide and 0 after a core reset. Each cycle in which ``dep_credit`` is high adds
+one credit and each ``dep_valid`` spends one; both in one cycle leave the count unchanged. The framer first
+grants its buffer depth (at most 15) and then returns one pulse for each cell it frees. A pulse that would
+take the count beyond 15 is dropped and sets the sticky bit ``credit_overflow``. Pulses while ``rst_n`` is
+low, and in the two cycles after it rises, are ignored. Pulses during initialization are counted.
+
+Departure rule
+~~~~~~~~~~~~~~
+
+A departure of connection ``c`` at cycle T requires all of:
+
+* ``c`` is backlogged and E(c) is at or before ``now``;
+* the credit count is not zero;
+* no ``dep_valid`` in the 15 cycles before T (two departures are at least 16 cycles apart).
+
+The cell sent is the head of ``c``'s list, so the cells of one connection leave in the order in which they
+were enqueued, each exactly once.
+
+Choice of connection
+~~~~~~~~~~~~~~~~~~~~
+
+The shaper sends the connection with the earliest E among those whose entries it can see. An entry is
+visible:
+
+* for a connection that became backlogged, from 48 cycles after the enqueue that made it so;
+* for a connection that stays backlogged after a departure, from 16 cycles after that departure.
+
+An entry may be seen earlier than this. At every departure of ``c``, no other backlogged connection with a
+visible entry has an E strictly earlier than E(c). Among equal times the order is free.
+
+Latency
+~~~~~~~
+
+If, from a cycle T on, the credit count is not zero, the last departure was at least 16 cycles ago, and a
+backlogged connection has a visible entry with E at or before ``now``, then ``dep_valid`` is high in some
+cycle from T to T + 6. In terms of events: a departure follows within 6 cycles of the last of a credit
+pulse, the end of the 16-cycle spacing, ``now`` reaching E, and the entry becoming visible.
+
+Throughput
+~~~~~~~~~~
+
+With enough credit and at least one eligible connection, a departure is decided every 16 cycles, 7.19 M a
+second at 115 MHz. At the same time the shaper takes one cell a slot from the queue manager, so a
+connection that empties in every slot and is refilled in every slot keeps the heap inserting once a slot.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* An enqueue and a departure on one connection: an enqueue accepted before or in the cycle of the
+  ``dep_valid`` may be applied before or after that departure. The cells sent and their order are the same
+  either way, and so are the GCRA updates. Only the connection's next E may differ, by the max with ``now``
+  of a newly backlogged connection.
+* A connection that becomes backlogged with an E earlier than every visible entry is sent first, once
+  visible.
+* Equal eligible times: the order is free.
+* A descriptor half written while its connection departs: the departure uses that half's (I, L) pair
+  either wholly old or wholly new. The two halves are independent.
+* A state read while the connection changes: the 64-bit word comes from one instant, before or after the
+  change (see the state registers).
+
+AXI4-Lite target
+----------------
+
+The target follows the AXI4-Lite protocol on ``axi_aclk``. It takes a write when both ``awvalid`` and
+``wvalid`` are high, raising ``awready`` and ``wready`` together for one cycle. It takes a read on
+``arvalid`` and ``arready``. One read and one write may be in flight at once; the target serves them one
+after the other in either order. A read and a write to one address in flight together may be ordered
+either way. Every response is OKAY (``2'b00``). ``awprot`` and ``arprot`` are ignored.
+
+Register map
+~~~~~~~~~~~~
+
+Byte addresses, 32-bit words. A write honours ``wstrb`` byte by byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - address
+     - access
+     - content
+   * - 0x0000 + 8c
+     - RW
+     - descriptor low word of connection c: [15:0] I_p, [31:16] L_p
+   * - 0x0004 + 8c
+     - RW
+     - descriptor high word of connection c: [15:0] I_s, [31:16] L_s
+   * - 0x2000 + 8c
+     - RO
+     - state low word of connection c: [19:0] TAT_p, [31:20] TAT_s[11:0]; the read also captures the high
+       word
+   * - 0x2004 + 8c
+     - RO
+     - the high word captured by the last state low-word read, whatever its connection:
+       [7:0] TAT_s[19:12], [18:8] head, [29:19] tail, [30] backlogged, [31] 0
+   * - 0x4000
+     - RO, W1C
+     - status: [0] ``init_done`` (RO), [1] ``credit_overflow`` (sticky, a write of 1 clears it)
+   * - 0x4004
+     - RO
+     - [19:0] ``now``
+   * - 0x4008
+     - RO
+     - [3:0] credit count
+   * - other
+     - RO
+     - read as 0, writes ignored
+
+Descriptors are not initialized by any reset; software writes a connection's descriptor before its first
+cell. Head and tail of an empty list read as the last values held. A write to a read-only word is ignored
+and answered OKAY.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_aresetn`` the AXI target. Each is asserted asynchronously and released
+through a two-stage synchronizer in its own clock, so the logic leaves reset at the second rising edge of
+its clock after the pin rises.
+
+Core reset
+~~~~~~~~~~
+
+A core reset empties every list and the heap, sets the credit count, ``now``, ``credit_overflow`` and every
+connection's TAT_p and TAT_s to 0, and keeps the descriptors. Initialization then takes 512 cycles. Until it
+ends ``enq_ready`` and ``dep_valid`` stay low, and the AXI target accepts no new request (``awready``,
+``wready`` and ``arready`` low). A read or write that the target accepted before the core reset is carried
+out and answered after initialization ends. Initialization ends in the first cycle in which ``enq_ready``
+is high, which is at most 520 cycles after ``rst_n`` rises.
+
+AXI reset
+~~~~~~~~~
+
+An AXI reset returns the target to idle: ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
+are low during it, and the response of any access in flight is dropped. A write in flight may or may not
+have taken effect. The core goes on: cells are accepted and sent as before. The first request after the
+reset ends is accepted and answered as usual.
+
+Test inputs
+-----------
+
+``scan_en`` and ``test_mode`` are 0 in functional use. ``test_mode`` bypasses the reset synchronizers so
+that the reset pins reach the flops directly, and ``scan_en`` shifts the chains. The chains are stitched in
+the layout; at the RTL ``scan_out`` is 0.

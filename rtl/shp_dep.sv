@@ -1,0 +1,87 @@
+// Departure port: credit counter, 16-cycle spacing and the departure decision
+module shp_dep (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+  input  logic        dep_credit,
+  input  logic        s_valid,
+  input  logic [19:0] s_time,
+  input  logic [9:0]  s_conn,
+  input  logic [19:0] now,
+  input  logic        pf_valid,
+  input  logic [9:0]  pf_conn,
+  input  logic [10:0] pf_head,
+  input  logic        dep_inflight,
+  input  logic        overflow_clear,
+  output logic        decide,
+  output logic        dep_valid,
+  output logic [9:0]  dep_conn,
+  output logic [10:0] dep_ptr,
+  output logic [3:0]  credit_count,
+  output logic        credit_overflow
+);
+
+  // Credits
+  logic credit_full;
+
+  assign credit_full = (credit_count == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_count <= '0;
+      credit_overflow <= 1'b0;
+    end else begin
+      if (dep_credit && !dep_valid) begin
+        if (credit_full) begin
+          credit_overflow <= 1'b1;
+        end else begin
+          credit_count <= credit_count + 1'b1;
+        end
+      end else if (!dep_credit && dep_valid) begin
+        credit_count <= credit_count - 1'b1;
+      end
+      if (overflow_clear && !(dep_credit && !dep_valid && credit_full)) begin
+        credit_overflow <= 1'b0;
+      end
+    end
+  end
+
+  // Spacing since the last departure
+  logic [3:0] gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap <= 4'd15;
+    end else if (dep_valid) begin
+      gap <= 4'd1;
+    end else if (gap != 4'd15) begin
+      gap <= gap + 1'b1;
+    end
+  end
+
+  // Decision
+  logic [19:0] wait_time;
+  logic        eligible;
+  logic        head_known;
+
+  assign wait_time = now - s_time;
+  assign eligible = !wait_time[19];
+  assign head_known = pf_valid && (pf_conn == s_conn);
+  assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !dep_valid
+                  && (credit_count != 4'd0) && (gap == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dep_valid <= 1'b0;
+      dep_conn <= '0;
+      dep_ptr <= '0;
+    end else begin
+      dep_valid <= decide;
+      if (decide) begin
+        dep_conn <= s_conn;
+        dep_ptr <= pf_head;
+      end
+    end
+  end
+
+endmodule

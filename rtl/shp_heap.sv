@@ -1,0 +1,460 @@
+// Ten-level pipelined heap of eligible times with the staged minimum S above its root.
+// S always holds the smallest entry. A departure update either keeps its connection in S or
+// moves the root up into S and replaces or deletes at the root; an insert that beats S swaps
+// with it. Each operation then walks down one level a cycle, operations starting at least
+// four cycles apart so that no heap SRAM is read and written in one cycle.
+module shp_heap #(
+  parameter int FLOP_LEVELS = 6
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              upd_valid,
+  input  logic              upd_keep,
+  input  logic [19:0]       upd_time,
+  input  logic [9:0]        upd_conn,
+  output logic              upd_ack,
+
+  input  logic              ins_valid,
+  input  logic [19:0]       ins_time,
+  input  logic [9:0]        ins_conn,
+  output logic              ins_ack,
+  input  logic              dep_busy,
+
+  output logic              s_valid,
+  output logic [19:0]       s_time,
+  output logic [9:0]        s_conn,
+  output logic              ready,
+
+  output logic [4:0]        mem_enable,
+  output logic [4:0]        mem_write,
+  output logic [4:0][7:0]   mem_addr,
+  output logic [4:0][63:0]  mem_wdata,
+  output logic [4:0][63:0]  mem_wmask,
+  input  logic [4:0][63:0]  mem_rdata
+);
+
+  localparam logic [1:0] OP_INSERT = 2'd0;
+  localparam logic [1:0] OP_REPLACE = 2'd1;
+  localparam logic [1:0] OP_DELETE = 2'd2;
+
+  // SRAM initialization: status of levels 8 and 9 to empty
+  logic [8:0] init_count;
+  logic init_active;
+  logic init_write;
+
+  assign init_active = !init_count[8];
+  assign ready = !init_active && !init_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= '0;
+      init_write <= 1'b0;
+    end else begin
+      init_write <= init_active;
+      if (init_active) begin
+        init_count <= init_count + 1'b1;
+      end
+    end
+  end
+
+  // Pipeline tokens, one per step
+  logic [9:0]        tok_active;
+  logic [1:0]        tok_op [10];
+  logic [19:0]       tok_x_time [10];
+  logic [9:0]        tok_x_conn [10];
+  logic [8:0]        tok_p [10];
+  logic [19:0]       tok_p_time [10];
+  logic [9:0]        tok_p_conn [10];
+  logic [9:0]        tok_p_free [10];
+
+  // Step outputs
+  logic [9:0]        step_next;
+  logic [9:0]        step_right;
+  logic [19:0]       step_w_time [10];
+  logic [9:0]        step_w_conn [10];
+  logic [9:0]        step_w_free [10];
+  logic [19:0]       step_nx_time [10];
+  logic [9:0]        step_nx_conn [10];
+  logic [19:0]       step_np_time [10];
+  logic [9:0]        step_np_conn [10];
+  logic [9:0]        step_np_free [10];
+
+  // Root
+  logic [19:0] root_time;
+  logic [9:0]  root_conn;
+  logic [9:0]  root_free;
+  logic        root_valid;
+
+  assign root_valid = (root_free != 10'h3ff);
+
+  // Start arbitration
+  logic [1:0]  cooldown;
+  logic        can_start;
+  logic        take_upd;
+  logic        take_ins;
+  logic        start;
+  logic [1:0]  start_op;
+  logic [19:0] start_time;
+  logic [9:0]  start_conn;
+  logic        upd_root_first;
+  logic        ins_before_s;
+  logic [19:0] diff_root_upd;
+  logic [19:0] diff_ins_s;
+
+  assign diff_root_upd = root_time - upd_time;
+  assign diff_ins_s = ins_time - s_time;
+  assign upd_root_first = root_valid && diff_root_upd[19];
+  assign ins_before_s = diff_ins_s[19];
+
+  assign can_start = ready && (cooldown == 2'd0);
+  assign take_upd = upd_valid && can_start;
+  assign take_ins = ins_valid && !upd_valid && !dep_busy && can_start;
+  assign upd_ack = take_upd;
+  assign ins_ack = take_ins;
+
+  always_comb begin
+    start = 1'b0;
+    start_op = OP_INSERT;
+    start_time = ins_time;
+    start_conn = ins_conn;
+    if (take_upd) begin
+      start_time = upd_time;
+      start_conn = upd_conn;
+      if (upd_keep) begin
+        start = upd_root_first;
+        start_op = OP_REPLACE;
+      end else begin
+        start = root_valid;
+        start_op = OP_DELETE;
+      end
+    end else if (take_ins) begin
+      start = s_valid;
+      if (ins_before_s) begin
+        start_time = s_time;
+        start_conn = s_conn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cooldown <= '0;
+    end else if (start) begin
+      cooldown <= 2'd3;
+    end else if (cooldown != 2'd0) begin
+      cooldown <= cooldown - 1'b1;
+    end
+  end
+
+  // Staged minimum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      s_time <= '0;
+      s_conn <= '0;
+    end else if (take_upd) begin
+      if (upd_keep && !upd_root_first) begin
+        s_valid <= 1'b1;
+        s_time <= upd_time;
+        s_conn <= upd_conn;
+      end else begin
+        s_valid <= root_valid;
+        s_time <= root_time;
+        s_conn <= root_conn;
+      end
+    end else if (take_ins && (!s_valid || ins_before_s)) begin
+      s_valid <= 1'b1;
+      s_time <= ins_time;
+      s_conn <= ins_conn;
+    end
+  end
+
+  // Step 0 token
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tok_active[0] <= 1'b0;
+      tok_op[0] <= '0;
+      tok_x_time[0] <= '0;
+      tok_x_conn[0] <= '0;
+    end else begin
+      tok_active[0] <= start;
+      if (start) begin
+        tok_op[0] <= start_op;
+        tok_x_time[0] <= start_time;
+        tok_x_conn[0] <= start_conn;
+      end
+    end
+  end
+
+  assign tok_p[0] = '0;
+  assign tok_p_time[0] = root_time;
+  assign tok_p_conn[0] = root_conn;
+  assign tok_p_free[0] = root_free;
+
+  // SRAM-side registers of each memory level (index level - 5)
+  logic [4:0]       wr_pending;
+  logic [4:0][7:0]  wr_addr;
+  logic [4:0]       wr_right;
+  logic [4:0][31:0] wr_half;
+  logic [4:0]       rd_enable;
+  logic [4:0][7:0]  rd_addr;
+
+  genvar k;
+  generate
+    for (k = 0; k < 10; k++) begin : step
+      localparam int NW = 10 - k;
+      localparam int CW = (k < 9) ? 9 - k : 1;
+
+      logic [19:0]   left_time;
+      logic [9:0]    left_conn;
+      logic [CW-1:0] left_free;
+      logic [19:0]   right_time;
+      logic [9:0]    right_conn;
+      logic [CW-1:0] right_free;
+      logic          write;
+      logic [NW-1:0] w_free;
+      logic [CW-1:0] np_free;
+      logic [8:0]    left_index;
+      logic [8:0]    right_index;
+
+      // Child indices at level k + 1
+      if (k == 0) begin : root_children
+        assign left_index = 9'd0;
+        assign right_index = 9'd1;
+      end else begin : inner_children
+        assign left_index = {tok_p[k][7:0], 1'b0};
+        assign right_index = {tok_p[k][7:0], 1'b1};
+      end
+
+      // Node storage of flop levels
+      if (k < FLOP_LEVELS) begin : flops
+        logic [19:0]   node_time [2**k];
+        logic [9:0]    node_conn [2**k];
+        logic [NW-1:0] node_free [2**k];
+        logic          gclk;
+
+        // The clock also runs in reset, so the asynchronous reset is seen even when it is
+        // already low at power-up, before any edge of it
+        shp_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (tok_active[k] || !rst_n),
+          .scan_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        localparam int IW = (k > 0) ? k : 1;
+        logic [IW-1:0] index;
+
+        assign index = (k > 0) ? tok_p[k][IW-1:0] : '0;
+
+        always_ff @(posedge gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            for (int i = 0; i < 2**k; i++) begin
+              node_time[i] <= '0;
+              node_conn[i] <= '0;
+              node_free[i] <= {NW{1'b1}};
+            end
+          end else if (tok_active[k]) begin
+            node_time[index] <= step_w_time[k];
+            node_conn[index] <= step_w_conn[k];
+            node_free[index] <= w_free;
+          end
+        end
+      end
+
+      // Free counts of memory levels 5 to 7
+      if (k >= FLOP_LEVELS && k <= 7) begin : counts
+        logic [NW-1:0] node_free [2**k];
+        logic          gclk;
+
+        // The clock also runs in reset, so the asynchronous reset is seen even when it is
+        // already low at power-up, before any edge of it
+        shp_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (tok_active[k] || !rst_n),
+          .scan_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        always_ff @(posedge gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            for (int i = 0; i < 2**k; i++) begin
+              node_free[i] <= {NW{1'b1}};
+            end
+          end else if (tok_active[k]) begin
+            node_free[tok_p[k][k-1:0]] <= w_free;
+          end
+        end
+      end
+
+      // Children of the node at this step
+      if (k == 9) begin : leaf
+        assign left_time = '0;
+        assign left_conn = '0;
+        assign left_free = 1'b1;
+        assign right_time = '0;
+        assign right_conn = '0;
+        assign right_free = 1'b1;
+      end else if (k + 1 < FLOP_LEVELS) begin : from_flops
+        assign left_time = step[k+1].flops.node_time[left_index[k:0]];
+        assign left_conn = step[k+1].flops.node_conn[left_index[k:0]];
+        assign left_free = step[k+1].flops.node_free[left_index[k:0]];
+        assign right_time = step[k+1].flops.node_time[right_index[k:0]];
+        assign right_conn = step[k+1].flops.node_conn[right_index[k:0]];
+        assign right_free = step[k+1].flops.node_free[right_index[k:0]];
+      end else begin : from_memory
+        assign left_time = mem_rdata[k-4][31:12];
+        assign left_conn = mem_rdata[k-4][11:2];
+        assign right_time = mem_rdata[k-4][51:32];
+        assign right_conn = mem_rdata[k-4][61:52];
+        if (k + 1 <= 7) begin : counted
+          assign left_free = step[k+1].counts.node_free[left_index[k:0]];
+          assign right_free = step[k+1].counts.node_free[right_index[k:0]];
+        end else if (k + 1 == 8) begin : status8
+          assign left_free = mem_rdata[k-4][1:0];
+          assign right_free = mem_rdata[k-4][63:62];
+        end else begin : status9
+          assign left_free = mem_rdata[k-4][0];
+          assign right_free = mem_rdata[k-4][62];
+        end
+      end
+
+      shp_heap_level #(
+        .LEVEL (k)
+      ) u_level (
+        .op_active   (tok_active[k]),
+        .op_kind     (tok_op[k]),
+        .x_time      (tok_x_time[k]),
+        .x_conn      (tok_x_conn[k]),
+        .p_time      (tok_p_time[k]),
+        .p_conn      (tok_p_conn[k]),
+        .p_free      (tok_p_free[k][NW-1:0]),
+        .left_time   (left_time),
+        .left_conn   (left_conn),
+        .left_free   (left_free),
+        .right_time  (right_time),
+        .right_conn  (right_conn),
+        .right_free  (right_free),
+        .write       (write),
+        .w_time      (step_w_time[k]),
+        .w_conn      (step_w_conn[k]),
+        .w_free      (w_free),
+        .go_right    (step_right[k]),
+        .next_active (step_next[k]),
+        .next_x_time (step_nx_time[k]),
+        .next_x_conn (step_nx_conn[k]),
+        .next_p_time (step_np_time[k]),
+        .next_p_conn (step_np_conn[k]),
+        .next_p_free (np_free)
+      );
+
+      assign step_w_free[k] = 10'(w_free);
+      assign step_np_free[k] = 10'(np_free);
+
+      // Token to the next step
+      if (k < 9) begin : advance
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            tok_active[k+1] <= 1'b0;
+            tok_op[k+1] <= '0;
+            tok_x_time[k+1] <= '0;
+            tok_x_conn[k+1] <= '0;
+            tok_p[k+1] <= '0;
+            tok_p_time[k+1] <= '0;
+            tok_p_conn[k+1] <= '0;
+            tok_p_free[k+1] <= '0;
+          end else begin
+            tok_active[k+1] <= step_next[k];
+            if (step_next[k]) begin
+              tok_op[k+1] <= tok_op[k];
+              tok_x_time[k+1] <= step_nx_time[k];
+              tok_x_conn[k+1] <= step_nx_conn[k];
+              tok_p[k+1] <= step_right[k] ? right_index : left_index;
+              tok_p_time[k+1] <= step_np_time[k];
+              tok_p_conn[k+1] <= step_np_conn[k];
+              tok_p_free[k+1] <= step_np_free[k];
+            end
+          end
+        end
+      end
+
+      // Read of the memory two levels down, addressed by the chosen child
+      if (k + 2 >= FLOP_LEVELS && k + 2 <= 9) begin : memory_read
+        assign rd_enable[k-3] = step_next[k];
+        assign rd_addr[k-3] = 8'(step_right[k] ? right_index : left_index);
+      end
+
+      // Registered write of this level's node, one cycle after the step
+      if (k >= FLOP_LEVELS) begin : memory_write
+        logic [1:0] status;
+
+        if (k == 8) begin : status_count
+          assign status = w_free[1:0];
+        end else if (k == 9) begin : status_flag
+          assign status = {1'b0, w_free[0]};
+        end else begin : status_none
+          assign status = 2'b00;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            wr_pending[k-5] <= 1'b0;
+            wr_addr[k-5] <= '0;
+            wr_right[k-5] <= 1'b0;
+            wr_half[k-5] <= '0;
+          end else if (init_active && k >= 8) begin
+            wr_pending[k-5] <= 1'b1;
+            wr_addr[k-5] <= init_count[7:0];
+            wr_right[k-5] <= 1'b0;
+            wr_half[k-5] <= {30'd0, (k == 8) ? 2'b11 : 2'b01};
+          end else begin
+            wr_pending[k-5] <= tok_active[k];
+            if (tok_active[k]) begin
+              wr_addr[k-5] <= 8'(tok_p[k][8:1]);
+              wr_right[k-5] <= tok_p[k][0];
+              wr_half[k-5] <= {step_w_time[k], step_w_conn[k], status};
+            end
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // Unused memory slots below the first memory level
+  generate
+    for (k = 5; k < FLOP_LEVELS; k++) begin : no_memory
+      assign rd_enable[k-5] = 1'b0;
+      assign rd_addr[k-5] = '0;
+      assign wr_pending[k-5] = 1'b0;
+      assign wr_addr[k-5] = '0;
+      assign wr_right[k-5] = 1'b0;
+      assign wr_half[k-5] = '0;
+    end
+  endgenerate
+
+  assign root_time = step[0].flops.node_time[0];
+  assign root_conn = step[0].flops.node_conn[0];
+  assign root_free = step[0].flops.node_free[0];
+
+  // Memory ports: the write index wins the address, the loop bit feeds the read
+  generate
+    for (k = 5; k <= 9; k++) begin : port
+      logic [31:0] right_half;
+      logic        write_whole;
+
+      assign write_whole = init_write && (k >= 8);
+      assign right_half = {wr_half[k-5][1:0], wr_half[k-5][11:2], wr_half[k-5][31:12]};
+      assign mem_enable[k-5] = rd_enable[k-5] || wr_pending[k-5];
+      assign mem_write[k-5] = wr_pending[k-5];
+      assign mem_addr[k-5] = wr_pending[k-5] ? wr_addr[k-5] : rd_addr[k-5];
+      assign mem_wdata[k-5] = {right_half, wr_half[k-5]};
+      assign mem_wmask[k-5] = write_whole ? {64{1'b1}} : (wr_right[k-5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
+
+      // One access a cycle on each single-port heap memory
+      no_collision : assert property (@(posedge clk) disable iff (!rst_n) !(rd_enable[k-5] && wr_pending[k-5]));
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,129 @@
+// One step of the pipelined heap. The operation holds item x and node p of level LEVEL, sees
+// p's two children, and decides p's new content and which child the operation moves on to.
+// Times compare modulo 2^20. The child bit for replace and delete comes from the children
+// alone, so the compare with x stays out of the SRAM address loop.
+module shp_heap_level #(
+  parameter int LEVEL = 0,
+  localparam int NW = 10 - LEVEL,
+  localparam int CW = (LEVEL < 9) ? 9 - LEVEL : 1
+) (
+  input  logic                op_active,
+  input  logic [1:0]          op_kind,
+  input  logic [19:0]         x_time,
+  input  logic [9:0]          x_conn,
+  input  logic [19:0]         p_time,
+  input  logic [9:0]          p_conn,
+  input  logic [NW-1:0]       p_free,
+  input  logic [19:0]         left_time,
+  input  logic [9:0]          left_conn,
+  input  logic [CW-1:0]       left_free,
+  input  logic [19:0]         right_time,
+  input  logic [9:0]          right_conn,
+  input  logic [CW-1:0]       right_free,
+  output logic                write,
+  output logic [19:0]         w_time,
+  output logic [9:0]          w_conn,
+  output logic [NW-1:0]       w_free,
+  output logic                go_right,
+  output logic                next_active,
+  output logic [19:0]         next_x_time,
+  output logic [9:0]          next_x_conn,
+  output logic [19:0]         next_p_time,
+  output logic [9:0]          next_p_conn,
+  output logic [CW-1:0]       next_p_free
+);
+
+  localparam logic [NW-1:0] NODE_SIZE = {NW{1'b1}};
+  localparam logic [CW-1:0] CHILD_SIZE = {CW{1'b1}};
+  localparam bit LEAF = (LEVEL == 9);
+
+  localparam logic [1:0] OP_INSERT = 2'd0;
+  localparam logic [1:0] OP_REPLACE = 2'd1;
+
+  // Modular compares
+  logic [19:0] diff_x_p;
+  logic [19:0] diff_r_l;
+  logic [19:0] diff_l_x;
+  logic [19:0] diff_r_x;
+  logic x_before_p;
+  logic r_before_l;
+  logic l_before_x;
+  logic r_before_x;
+
+  assign diff_x_p = x_time - p_time;
+  assign diff_r_l = right_time - left_time;
+  assign diff_l_x = left_time - x_time;
+  assign diff_r_x = right_time - x_time;
+  assign x_before_p = diff_x_p[19];
+  assign r_before_l = diff_r_l[19];
+  assign l_before_x = diff_l_x[19];
+  assign r_before_x = diff_r_x[19];
+
+  // Children
+  logic left_valid;
+  logic right_valid;
+  logic child_valid;
+  logic pick_right;
+  logic child_before_x;
+  logic p_empty;
+
+  assign left_valid = !LEAF && (left_free != CHILD_SIZE);
+  assign right_valid = !LEAF && (right_free != CHILD_SIZE);
+  assign child_valid = left_valid || right_valid;
+  assign pick_right = right_valid && (!left_valid || r_before_l);
+  assign child_before_x = pick_right ? r_before_x : l_before_x;
+  assign p_empty = (p_free == NODE_SIZE);
+
+  // Step decision
+  always_comb begin
+    write = op_active;
+    w_time = x_time;
+    w_conn = x_conn;
+    w_free = p_free;
+    go_right = pick_right;
+    next_active = 1'b0;
+    next_x_time = x_time;
+    next_x_conn = x_conn;
+
+    case (op_kind)
+      OP_INSERT: begin
+        w_free = p_free - 1'b1;
+        go_right = (left_free == '0);
+        if (!p_empty) begin
+          next_active = op_active;
+          if (!x_before_p) begin
+            w_time = p_time;
+            w_conn = p_conn;
+          end else begin
+            next_x_time = p_time;
+            next_x_conn = p_conn;
+          end
+        end
+      end
+      OP_REPLACE: begin
+        if (child_valid && child_before_x) begin
+          w_time = pick_right ? right_time : left_time;
+          w_conn = pick_right ? right_conn : left_conn;
+          next_active = op_active;
+        end
+      end
+      default: begin
+        // delete
+        w_free = p_free + 1'b1;
+        if (child_valid) begin
+          w_time = pick_right ? right_time : left_time;
+          w_conn = pick_right ? right_conn : left_conn;
+          next_active = op_active;
+        end else begin
+          w_time = '0;
+          w_conn = '0;
+        end
+      end
+    endcase
+  end
+
+  assign next_p_time = go_right ? right_time : left_time;
+  assign next_p_conn = go_right ? right_conn : left_conn;
+  assign next_p_free = go_right ? right_free : left_free;
+
+endmodule

@@ -1,0 +1,645 @@
+// Connection sequencer: the only user of the state, descriptor and link memories.
+// It runs one job at a time, reading in the job's first cycle and writing in its last, so a
+// job always sees every earlier job's result. Jobs are departure (4 cycles), head look-ahead,
+// scrub, enqueue and register access (3 cycles each), which fit one 16-cycle slot together.
+// It also keeps the slot timer and now, and clears the state memory after a core reset.
+module shp_seq (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              enq_pending,
+  input  logic [9:0]        enq_conn,
+  input  logic [10:0]       enq_ptr,
+  output logic              enq_take,
+
+  input  logic              dep_valid,
+  input  logic [9:0]        dep_conn,
+  input  logic [10:0]       dep_ptr,
+  output logic              dep_inflight,
+
+  output logic              upd_valid,
+  output logic              upd_keep,
+  output logic [19:0]       upd_time,
+  output logic [9:0]        upd_conn,
+  input  logic              upd_ack,
+  output logic              ins_valid,
+  output logic [19:0]       ins_time,
+  output logic [9:0]        ins_conn,
+  input  logic              ins_ack,
+  input  logic              s_valid,
+  input  logic [9:0]        s_conn,
+  input  logic [19:0]       s_time,
+  input  logic              heap_ready,
+
+  output logic              pf_valid,
+  output logic [9:0]        pf_conn,
+  output logic [10:0]       pf_head,
+  output logic [19:0]       now,
+  output logic              core_ready,
+
+  input  logic              req,
+  input  logic              req_write,
+  input  logic [15:0]       req_addr,
+  input  logic [31:0]       req_wdata,
+  input  logic [3:0]        req_wstrb,
+  output logic              ack,
+  output logic [63:0]       ack_data,
+  input  logic [3:0]        credit_count,
+  input  logic              credit_overflow,
+  output logic              overflow_clear,
+
+  output logic [1:0]        sta_enable,
+  output logic              sta_write,
+  output logic [8:0]        sta_addr,
+  output logic [63:0]       sta_wdata,
+  input  logic [1:0][63:0]  sta_rdata,
+  output logic [1:0]        dsc_enable,
+  output logic              dsc_write,
+  output logic [8:0]        dsc_addr,
+  output logic [63:0]       dsc_wdata,
+  output logic [63:0]       dsc_wmask,
+  input  logic [1:0][63:0]  dsc_rdata,
+  output logic [3:0]        lnk_enable,
+  output logic              lnk_write,
+  output logic [8:0]        lnk_addr,
+  output logic [15:0]       lnk_wdata,
+  input  logic [3:0][15:0]  lnk_rdata
+);
+
+  localparam logic [2:0] JOB_DEP = 3'd0;
+  localparam logic [2:0] JOB_LOOK = 3'd1;
+  localparam logic [2:0] JOB_SCRUB = 3'd2;
+  localparam logic [2:0] JOB_ENQ = 3'd3;
+  localparam logic [2:0] JOB_REG = 3'd4;
+
+  // State memory initialization
+  logic [9:0] init_count;
+  logic       init_active;
+
+  assign init_active = !init_count[9];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_count <= '0;
+    end else if (init_active) begin
+      init_count <= init_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= !init_active && heap_ready;
+    end
+  end
+
+  // Slot timer and now
+  logic [3:0]  slot_phase;
+  logic [19:0] lag;
+  logic        freeze;
+  logic        slot_end;
+
+  assign lag = now - s_time;
+  assign freeze = s_valid && (lag[19:18] == 2'b01);
+  assign slot_end = core_ready && (slot_phase == 4'd15);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_phase <= '0;
+      now <= '0;
+    end else if (core_ready) begin
+      slot_phase <= slot_phase + 1'b1;
+      if (slot_end && !freeze) begin
+        now <= now + 1'b1;
+      end
+    end
+  end
+
+  // Job registers
+  logic        job_active;
+  logic [2:0]  job_kind;
+  logic [1:0]  job_cycle;
+  logic [9:0]  job_conn;
+  logic [10:0] job_ptr;
+  logic [19:0] job_time;
+  logic        job_write;
+  logic [15:0] job_addr;
+  logic [31:0] job_wdata;
+  logic [3:0]  job_wstrb;
+  logic        job_last;
+
+  assign job_last = job_active && (job_cycle == ((job_kind == JOB_DEP) ? 2'd3 : 2'd2));
+
+  // Pending work
+  logic [9:0]  dep_hold_conn;
+  logic [10:0] dep_hold_ptr;
+  logic [19:0] dep_hold_time;
+  logic        dep_pending;
+  logic        scrub_pending;
+  logic [9:0]  scrub_conn;
+  logic        look_needed;
+  logic        reg_pending;
+  logic        enq_ok;
+  logic        prefer_reg;
+  logic [1:0]  enq_pipe;
+  logic [1:0]  dep_pipe;
+
+  assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn));
+  assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
+  assign enq_ok = enq_pending && !ins_valid && (enq_pipe == 2'b00);
+
+  // Job selection
+  logic        pick;
+  logic [2:0]  pick_kind;
+
+  always_comb begin
+    pick = 1'b0;
+    pick_kind = JOB_DEP;
+    if (core_ready && (!job_active || job_last)) begin
+      pick = 1'b1;
+      if (dep_pending) begin
+        pick_kind = JOB_DEP;
+      end else if (look_needed) begin
+        pick_kind = JOB_LOOK;
+      end else if (scrub_pending) begin
+        pick_kind = JOB_SCRUB;
+      end else if (reg_pending && (prefer_reg || !enq_ok)) begin
+        pick_kind = JOB_REG;
+      end else if (enq_ok) begin
+        pick_kind = JOB_ENQ;
+      end else begin
+        pick = 1'b0;
+      end
+    end
+  end
+
+  assign enq_take = pick && (pick_kind == JOB_ENQ);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
+      job_kind <= JOB_DEP;
+      job_cycle <= '0;
+      job_conn <= '0;
+      job_ptr <= '0;
+      job_time <= '0;
+      job_write <= 1'b0;
+      job_addr <= '0;
+      job_wdata <= '0;
+      job_wstrb <= '0;
+      prefer_reg <= 1'b0;
+    end else if (pick) begin
+      job_active <= 1'b1;
+      job_kind <= pick_kind;
+      job_cycle <= '0;
+      case (pick_kind)
+        JOB_DEP: begin
+          job_conn <= dep_hold_conn;
+          job_ptr <= dep_hold_ptr;
+          job_time <= dep_hold_time;
+        end
+        JOB_LOOK: begin
+          job_conn <= s_conn;
+        end
+        JOB_SCRUB: begin
+          job_conn <= scrub_conn;
+        end
+        JOB_REG: begin
+          job_conn <= req_addr[12:3];
+          job_write <= req_write;
+          job_addr <= req_addr;
+          job_wdata <= req_wdata;
+          job_wstrb <= req_wstrb;
+          prefer_reg <= 1'b0;
+        end
+        default: begin
+          job_conn <= enq_conn;
+          job_ptr <= enq_ptr;
+          prefer_reg <= 1'b1;
+        end
+      endcase
+    end else if (job_last) begin
+      job_active <= 1'b0;
+    end else if (job_active) begin
+      job_cycle <= job_cycle + 1'b1;
+    end
+  end
+
+  // Departure bookkeeping
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dep_pending <= 1'b0;
+      dep_inflight <= 1'b0;
+      dep_hold_conn <= '0;
+      dep_hold_ptr <= '0;
+      dep_hold_time <= '0;
+    end else begin
+      if (dep_valid) begin
+        dep_pending <= 1'b1;
+        dep_inflight <= 1'b1;
+        dep_hold_conn <= dep_conn;
+        dep_hold_ptr <= dep_ptr;
+        dep_hold_time <= now;
+      end else begin
+        if (pick && (pick_kind == JOB_DEP)) begin
+          dep_pending <= 1'b0;
+        end
+        if (upd_ack) begin
+          dep_inflight <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Scrubber, one connection a slot
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_pending <= 1'b0;
+      scrub_conn <= '0;
+    end else begin
+      if (slot_end) begin
+        scrub_pending <= 1'b1;
+      end else if (pick && (pick_kind == JOB_SCRUB)) begin
+        scrub_pending <= 1'b0;
+      end
+      if (pick && (pick_kind == JOB_SCRUB)) begin
+        scrub_conn <= scrub_conn + 1'b1;
+      end
+    end
+  end
+
+  // Capture banks at the memory outputs
+  logic [1:0]       sta_read;
+  logic [1:0]       dsc_read;
+  logic [3:0]       lnk_read;
+  logic [1:0]       sta_capture;
+  logic [1:0]       dsc_capture;
+  logic [3:0]       lnk_capture;
+  logic [1:0][63:0] sta_q;
+  logic [1:0][63:0] dsc_q;
+  logic [3:0][10:0] lnk_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sta_capture <= '0;
+      dsc_capture <= '0;
+      lnk_capture <= '0;
+    end else begin
+      sta_capture <= sta_read;
+      dsc_capture <= dsc_read;
+      lnk_capture <= lnk_read;
+    end
+  end
+
+  genvar b;
+  generate
+    for (b = 0; b < 2; b++) begin : wide_bank
+      logic sta_gclk;
+      logic dsc_gclk;
+
+      shp_clock_gate u_sta_gate (
+        .clk     (clk),
+        .enable  (sta_capture[b] || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (sta_gclk)
+      );
+
+      shp_clock_gate u_dsc_gate (
+        .clk     (clk),
+        .enable  (dsc_capture[b] || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (dsc_gclk)
+      );
+
+      logic [63:0] sta_word;
+      logic [63:0] dsc_word;
+
+      always_ff @(posedge sta_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          sta_word <= '0;
+        end else if (sta_capture[b]) begin
+          sta_word <= sta_rdata[b];
+        end
+      end
+
+      always_ff @(posedge dsc_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          dsc_word <= '0;
+        end else if (dsc_capture[b]) begin
+          dsc_word <= dsc_rdata[b];
+        end
+      end
+
+      assign sta_q[b] = sta_word;
+      assign dsc_q[b] = dsc_word;
+    end
+
+    for (b = 0; b < 4; b++) begin : link_bank
+      logic lnk_gclk;
+
+      shp_clock_gate u_lnk_gate (
+        .clk     (clk),
+        .enable  (lnk_capture[b] || !rst_n),
+        .scan_en (scan_en),
+        .gclk    (lnk_gclk)
+      );
+
+      logic [10:0] next_ptr;
+
+      always_ff @(posedge lnk_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          next_ptr <= '0;
+        end else if (lnk_capture[b]) begin
+          next_ptr <= lnk_rdata[b][10:0];
+        end
+      end
+
+      assign lnk_q[b] = next_ptr;
+    end
+  endgenerate
+
+  // Captured words of the job's connection
+  logic [63:0] state_word;
+  logic [63:0] desc_word;
+  logic [10:0] link_next;
+  logic [19:0] tat_peak;
+  logic [19:0] tat_sust;
+  logic [10:0] head;
+  logic [10:0] tail;
+  logic        backlogged;
+  logic        last_cell;
+
+  assign state_word = sta_q[job_conn[9]];
+  assign desc_word = dsc_q[job_conn[9]];
+  assign link_next = lnk_q[job_ptr[10:9]];
+  assign tat_peak = state_word[19:0];
+  assign tat_sust = state_word[39:20];
+  assign head = state_word[50:40];
+  assign tail = state_word[61:51];
+  assign backlogged = state_word[62];
+  assign last_cell = (head == tail);
+
+  // GCRA, started in cycle 2 of a departure or of an enqueue to an empty list
+  logic        gcra_start;
+  logic        gcra_departure;
+  logic [19:0] gcra_reference;
+  logic [19:0] tat_peak_next;
+  logic [19:0] tat_sust_next;
+  logic [19:0] eligible;
+  logic        in_cycle0;
+  logic        in_cycle2;
+  logic        in_cycle3;
+
+  assign in_cycle0 = job_active && (job_cycle == 2'd0);
+  assign in_cycle2 = job_active && (job_cycle == 2'd2);
+  assign in_cycle3 = job_active && (job_cycle == 2'd3);
+  assign gcra_departure = (job_kind == JOB_DEP);
+  assign gcra_start = in_cycle2 && ((job_kind == JOB_DEP) || ((job_kind == JOB_ENQ) && !backlogged));
+  assign gcra_reference = gcra_departure ? job_time : now;
+
+  shp_gcra u_gcra (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (gcra_start),
+    .departure     (gcra_departure),
+    .reference     (gcra_reference),
+    .tat_peak      (tat_peak),
+    .tat_sust      (tat_sust),
+    .inc_peak      (desc_word[15:0]),
+    .lim_peak      (desc_word[31:16]),
+    .inc_sust      (desc_word[47:32]),
+    .lim_sust      (desc_word[63:48]),
+    .tat_peak_next (tat_peak_next),
+    .tat_sust_next (tat_sust_next),
+    .eligible      (eligible)
+  );
+
+  // Scrubbed times
+  logic [19:0] peak_lag;
+  logic [19:0] sust_lag;
+  logic [19:0] tat_peak_scrubbed;
+  logic [19:0] tat_sust_scrubbed;
+
+  assign peak_lag = tat_peak - now;
+  assign sust_lag = tat_sust - now;
+  assign tat_peak_scrubbed = peak_lag[19] ? now : tat_peak;
+  assign tat_sust_scrubbed = sust_lag[19] ? now : tat_sust;
+
+  // New state word of the job
+  logic        state_update;
+  logic [63:0] new_state;
+  logic [10:0] new_head;
+
+  assign new_head = last_cell ? head : link_next;
+
+  always_comb begin
+    state_update = 1'b0;
+    new_state = state_word;
+    case (job_kind)
+      JOB_DEP: begin
+        state_update = in_cycle3;
+        new_state = {1'b0, !last_cell, tail, new_head, tat_sust_next, tat_peak_next};
+      end
+      JOB_SCRUB: begin
+        state_update = in_cycle2;
+        new_state = {state_word[63:40], tat_sust_scrubbed, tat_peak_scrubbed};
+      end
+      JOB_ENQ: begin
+        state_update = in_cycle2;
+        if (backlogged) begin
+          new_state = {1'b0, 1'b1, job_ptr, head, tat_sust, tat_peak};
+        end else begin
+          new_state = {1'b0, 1'b1, job_ptr, job_ptr, tat_sust, tat_peak};
+        end
+      end
+      default: begin
+        state_update = 1'b0;
+      end
+    endcase
+  end
+
+  // Register access decode
+  logic        reg_desc;
+  logic        reg_state;
+  logic        reg_csr;
+  logic [31:0] csr_word;
+
+  assign reg_desc = (job_addr[15:13] == 3'd0);
+  assign reg_state = (job_addr[15:13] == 3'd1);
+  assign reg_csr = (job_addr[15:4] == 12'h400);
+
+  always_comb begin
+    csr_word = '0;
+    case (job_addr[3:2])
+      2'd0: csr_word = {30'd0, credit_overflow, core_ready};
+      2'd1: csr_word = {12'd0, now};
+      2'd2: csr_word = {28'd0, credit_count};
+      default: csr_word = '0;
+    endcase
+  end
+
+  assign overflow_clear = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_csr && (job_addr[3:2] == 2'd0)
+                          && job_wstrb[0] && job_wdata[1];
+
+  // Memory ports
+  logic read_state;
+  logic read_desc;
+  logic write_desc;
+
+  assign read_state = in_cycle0 && ((job_kind != JOB_REG) || (!job_write && reg_state));
+  assign read_desc = in_cycle0 && ((job_kind == JOB_DEP) || (job_kind == JOB_ENQ) || ((job_kind == JOB_REG) && !job_write && reg_desc));
+  assign write_desc = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_desc;
+
+  always_comb begin
+    sta_read = '0;
+    dsc_read = '0;
+    lnk_read = '0;
+    sta_read[job_conn[9]] = read_state;
+    dsc_read[job_conn[9]] = read_desc;
+    lnk_read[job_ptr[10:9]] = in_cycle0 && (job_kind == JOB_DEP);
+  end
+
+  always_comb begin
+    if (init_active) begin
+      sta_enable = 2'b11;
+      sta_write = 1'b1;
+      sta_addr = init_count[8:0];
+      sta_wdata = '0;
+    end else begin
+      sta_enable = sta_read;
+      sta_enable[job_conn[9]] = read_state || state_update;
+      sta_write = state_update;
+      sta_addr = job_conn[8:0];
+      sta_wdata = new_state;
+    end
+  end
+
+  always_comb begin
+    dsc_enable = dsc_read;
+    dsc_enable[job_conn[9]] = read_desc || write_desc;
+    dsc_write = write_desc;
+    dsc_addr = job_conn[8:0];
+    dsc_wdata = {job_wdata, job_wdata};
+    dsc_wmask = '0;
+    for (int i = 0; i < 4; i++) begin
+      dsc_wmask[32 * job_addr[2] + 8 * i +: 8] = {8{job_wstrb[i]}};
+    end
+  end
+
+  logic link_append;
+
+  assign link_append = in_cycle2 && (job_kind == JOB_ENQ) && backlogged;
+
+  always_comb begin
+    lnk_enable = lnk_read;
+    lnk_write = link_append;
+    lnk_addr = job_ptr[8:0];
+    lnk_wdata = {5'd0, job_ptr};
+    if (link_append) begin
+      lnk_enable = '0;
+      lnk_enable[tail[10:9]] = 1'b1;
+      lnk_addr = tail[8:0];
+    end
+  end
+
+  // Head look-ahead for the staged minimum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf_valid <= 1'b0;
+      pf_conn <= '0;
+      pf_head <= '0;
+    end else if (in_cycle2 && (job_kind == JOB_LOOK)) begin
+      pf_valid <= 1'b1;
+      pf_conn <= job_conn;
+      pf_head <= head;
+    end else if (state_update && (job_conn == pf_conn)) begin
+      pf_head <= new_state[50:40];
+    end
+  end
+
+  // Heap requests, two cycles after the GCRA starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dep_pipe <= '0;
+      enq_pipe <= '0;
+    end else begin
+      dep_pipe <= {dep_pipe[0], in_cycle3 && (job_kind == JOB_DEP)};
+      enq_pipe <= {enq_pipe[0], gcra_start && (job_kind == JOB_ENQ)};
+    end
+  end
+
+  logic [9:0] upd_conn_hold;
+  logic       upd_keep_hold;
+  logic [9:0] ins_conn_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_keep_hold <= 1'b0;
+      upd_conn_hold <= '0;
+      ins_conn_hold <= '0;
+    end else begin
+      if (in_cycle3 && (job_kind == JOB_DEP)) begin
+        upd_keep_hold <= !last_cell;
+        upd_conn_hold <= job_conn;
+      end
+      if (gcra_start && (job_kind == JOB_ENQ)) begin
+        ins_conn_hold <= job_conn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      upd_keep <= 1'b0;
+      upd_time <= '0;
+      upd_conn <= '0;
+      ins_valid <= 1'b0;
+      ins_time <= '0;
+      ins_conn <= '0;
+    end else begin
+      if (dep_pipe[0]) begin
+        upd_valid <= 1'b1;
+        upd_keep <= upd_keep_hold;
+        upd_time <= eligible;
+        upd_conn <= upd_conn_hold;
+      end else if (upd_ack) begin
+        upd_valid <= 1'b0;
+      end
+      if (enq_pipe[1]) begin
+        ins_valid <= 1'b1;
+        ins_time <= eligible;
+        ins_conn <= ins_conn_hold;
+      end else if (ins_ack) begin
+        ins_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Register access answer, held until the request falls
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+      ack_data <= '0;
+    end else if (!req) begin
+      ack <= 1'b0;
+    end else if (in_cycle2 && (job_kind == JOB_REG)) begin
+      ack <= 1'b1;
+      if (reg_desc) begin
+        ack_data <= desc_word;
+      end else if (reg_state) begin
+        ack_data <= state_word;
+      end else if (reg_csr) begin
+        ack_data <= {32'd0, csr_word};
+      end else begin
+        ack_data <= '0;
+      end
+    end
+  end
+
+  // The departed pointer is the list head
+  head_matches : assert property (@(posedge clk) disable iff (!rst_n) !(in_cycle2 && (job_kind == JOB_DEP)) || (backlogged && (head == job_ptr)));
+
+endmodule
