@@ -101,7 +101,7 @@ All times (TAT_p, TAT_s, the eligible time E and ``now``) are 20-bit slot number
 than ``b`` when ``(a - b) mod 2^20`` is at least 2^19. ``a`` is at or before ``b`` when it is earlier or equal.
 
 ``now`` stops advancing while the staged minimum's eligible time lies 2^18 or more slots behind it. This
-happens only after a credit stall of over 36 seconds, and keeps every stored time within 2^19 slots of
+happens only after a credit stall of over 36 ms, and keeps every stored time within 2^19 slots of
 ``now``. A testbench of ordinary length never sees it.
 
 Traffic descriptors and GCRA
@@ -135,8 +135,8 @@ Enqueue link
 
 A cell is accepted at a rising edge of ``clk`` where ``enq_valid`` and ``enq_ready`` are both high. The
 queue manager holds ``enq_valid``, ``enq_conn`` and ``enq_ptr`` steady until then. ``enq_ready`` does not
-depend on ``enq_valid`` in the same cycle. The shaper accepts at least one cell every 16 cycles while the
-queue manager offers them. It appends the pointer to the tail of the connection's list.
+depend on ``enq_valid`` in the same cycle. While no register access is made, the shaper accepts at least
+one cell every 16 cycles while the queue manager offers them. Register accesses take turns with enqueues. It appends the pointer to the tail of the connection's list.
 
 A pointer must not be enqueued again until it has left on the departure link. Pointers are 11 bits, so at
 most 2,048 cells are held at once.

@@ -88,6 +88,9 @@ module shaper #(
   logic        pf_valid;
   logic [9:0]  pf_conn;
   logic [10:0] pf_head;
+  logic        look_done;
+  logic [9:0]  look_conn;
+  logic [10:0] look_head;
   logic [19:0] now;
   logic        req;
   logic        req_write;
@@ -156,6 +159,9 @@ module shaper #(
     .pf_valid        (pf_valid),
     .pf_conn         (pf_conn),
     .pf_head         (pf_head),
+    .look_done       (look_done),
+    .look_conn       (look_conn),
+    .look_head       (look_head),
     .dep_inflight    (dep_inflight),
     .overflow_clear  (overflow_clear),
     .decide          (decide),
@@ -212,6 +218,9 @@ module shaper #(
     .pf_valid        (pf_valid),
     .pf_conn         (pf_conn),
     .pf_head         (pf_head),
+    .look_done       (look_done),
+    .look_conn       (look_conn),
+    .look_head       (look_head),
     .now             (now),
     .core_ready      (core_ready),
     .req             (req),

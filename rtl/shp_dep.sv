@@ -11,6 +11,9 @@ module shp_dep (
   input  logic        pf_valid,
   input  logic [9:0]  pf_conn,
   input  logic [10:0] pf_head,
+  input  logic        look_done,
+  input  logic [9:0]  look_conn,
+  input  logic [10:0] look_head,
   input  logic        dep_inflight,
   input  logic        overflow_clear,
   output logic        decide,
@@ -63,10 +66,12 @@ module shp_dep (
   logic [19:0] wait_time;
   logic        eligible;
   logic        head_known;
+  logic        look_hit;
 
   assign wait_time = now - s_time;
   assign eligible = !wait_time[19];
-  assign head_known = pf_valid && (pf_conn == s_conn);
+  assign look_hit = look_done && (look_conn == s_conn);
+  assign head_known = look_hit || (pf_valid && (pf_conn == s_conn));
   assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !dep_valid
                   && (credit_count != 4'd0) && (gap == 4'd15);
 
@@ -79,7 +84,7 @@ module shp_dep (
       dep_valid <= decide;
       if (decide) begin
         dep_conn <= s_conn;
-        dep_ptr <= pf_head;
+        dep_ptr <= look_hit ? look_head : pf_head;
       end
     end
   end

@@ -35,6 +35,9 @@ module shp_seq (
   output logic              pf_valid,
   output logic [9:0]        pf_conn,
   output logic [10:0]       pf_head,
+  output logic              look_done,
+  output logic [9:0]        look_conn,
+  output logic [10:0]       look_head,
   output logic [19:0]       now,
   output logic              core_ready,
 
@@ -148,7 +151,7 @@ module shp_seq (
 
   assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn));
   assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
-  assign enq_ok = enq_pending && !ins_valid && (enq_pipe == 2'b00);
+  assign enq_ok = enq_pending && !ins_valid && (enq_pipe == 2'b00) && !(job_active && (job_kind == JOB_ENQ));
 
   // Job selection
   logic        pick;
@@ -544,13 +547,17 @@ module shp_seq (
     end
   end
 
-  // Head look-ahead for the staged minimum
+  // Head look-ahead for the staged minimum, also offered to the decision in its last cycle
+  assign look_done = in_cycle2 && (job_kind == JOB_LOOK);
+  assign look_conn = job_conn;
+  assign look_head = head;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_valid <= 1'b0;
       pf_conn <= '0;
       pf_head <= '0;
-    end else if (in_cycle2 && (job_kind == JOB_LOOK)) begin
+    end else if (look_done) begin
       pf_valid <= 1'b1;
       pf_conn <= job_conn;
       pf_head <= head;

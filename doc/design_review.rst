@@ -1,0 +1,110 @@
+Huashan-SHP design review
+=========================
+
+Before design work started, the plan of the shaper was checked by working concrete cases through it step by
+step: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Nine faults were shown, each with a failing case, and one slip was
+corrected. *Huashan-SHP specification* carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Heap operations three cycles apart meet on a single-port SRAM. A replace entering at cycle 0 writes its
+       level-6 word in cycle 7, the same cycle in which an insert entering at cycle 3 reads level 6. One access
+       is lost, or on a common path the insert reads a stale word and an entry appears twice.
+     - high
+     - Operations start at least four cycles apart.
+     - ``test=heap_spacing``, with the heap drained and checked afterwards, and an assertion in ``shp_heap``
+       that no heap SRAM is read and written in one cycle.
+   * - 2
+     - S's connection holds one cell (head = tail = p1) and waits for credit. An enqueue appends p2 and writes
+       link[p1], but S does not change, so a head read ahead goes stale. At the departure the new head is
+       another connection's cell, and p2 is never sent.
+     - high
+     - link[departed pointer] is read inside the departure job, and every state write to S's connection also
+       updates the prefetched head.
+     - ``test=onecell``, which withholds credit, enqueues to S's connection and then grants credit. Both cells
+       must leave in order and every pointer exactly once.
+   * - 3
+     - An insert swaps with S while S's departure is in flight. S = (n, c) departs, an insert (n-1, d) swaps in
+       before S is rewritten and c is inserted, and the departure's update then sets S from the root. The entry
+       of d is lost and c has two.
+     - high
+     - Inserts wait from the departure decision until S has been rewritten.
+     - ``test=swap_window``, which lands an enqueue to an empty connection with an early E in each of the 16
+       cycles after ``dep_valid``. An assertion that no connection holds two entries would need a
+       per-connection index that the design does not keep, so the bench checks at the ports that every pointer
+       leaves exactly once and every backlogged connection keeps departing.
+   * - 4
+     - A bound of 6 cycles from credit to pointer cannot hold with the 16-cycle spacing. The counter reaches 0 at
+       a departure in cycle T, a credit arrives at T+1, and the spacing holds ``dep_valid`` back to T+16. This
+       happens on every ramp into credit-limited running.
+     - medium
+     - ``dep_valid`` comes no later than 6 cycles after the last of a credit pulse, the end of the spacing, a new
+       S, and ``now`` reaching E(S).
+     - The latency assertion in every testbench run, and ``test=ramp`` with credits at the trunk rate.
+   * - 5
+     - Toggle handshakes across the two resets go out of step. After an AXI reset alone the core sees a phantom
+       request built from reset values, and a write accepted in the first cycle after the reset is lost while
+       BVALID returns OKAY. A core reset alone swallows the first read after initialization and returns stale
+       data.
+     - high
+     - A four-phase level handshake. Each reset returns its half to idle, and a core job whose request has
+       fallen ends without a response.
+     - ``test=reset_core`` and ``test=reset_axi``, which reset each domain alone in the middle of AXI and cell
+       traffic and present an access in the first cycle after each reset ends.
+   * - 6
+     - A credit counter set to 8 by a core reset overruns the framer. The framer holds 8 cells with the counter
+       at 0, a core reset alone sets it to 8, and 8 more cells go into a full buffer. With the trunk running, the
+       8 late credits are dropped and the overflow bit is set after a normal reset.
+     - high
+     - The counter is 0 after reset, and the framer grants its buffer depth by credit pulses. A reset can lose
+       credits but never overrun the framer.
+     - ``test=framer_reset``, a core reset alone while the framer model holds cells, with the model asserting
+       that it is never overrun.
+   * - 7
+     - Five flop levels give about 2,000 fewer cells, so the rule "take the count nearer 30,000" picks six
+       anywhere in the estimate, and there were no budgets for a thirteenth SRAM.
+     - medium
+     - Six levels and twelve SRAMs are the main configuration, and five is taken only if its count lies nearer
+       30,000. The specification gives the area and the extra loop step of the 13-SRAM case.
+     - Trial synthesis at both settings, with both counts and the choice in ``runs/synthesis-trial.rst``.
+   * - 8
+     - A_ADDR[0] of ``u_hp7`` to ``u_hp9`` is a mux of the registered write index and the loop bit, so it is
+       critical for hold and for setup. A hold delay cell on the mux output (0.2 to 0.6 ns) comes straight out
+       of the 3.02 ns loop.
+     - medium
+     - Hold padding goes on the registered branch ahead of the mux and never on its output, in the base flow
+       and in the ECO.
+     - The flow's check of the A_ADDR[0] loop pins in the timing reports. It runs at placement now, and is to
+       run after routing and in the ECO report.
+   * - 9
+     - ``clk`` and ``axi_aclk`` are not edge-aligned at their registers. The tree of ``clk`` reaches about 3 mm
+       and that of ``axi_aclk`` stays near the west pins, so insertion differs by about 1 ns (fast) to 2 ns
+       (slow), and each of about 70 crossing bits would miss hold by about 0.85 ns.
+     - medium
+     - The ``axi_aclk`` tree is padded at its root to the insertion delay of ``clk`` at both corners, and the
+       crossing bits are in the hold-area estimate.
+     - The clock-tree report, with the mean arrival of both domains at both corners and the hold slack of the
+       crossing paths. Open until the clock tree is built.
+   * - slip
+     - The SRAM-to-SRAM loop was stated one step too long.
+     - low
+     - It is steps 5 to 7, since level 9 has no level below it.
+     - Corrected in the specification.
+
+The ``test=`` entries are runs of the testbench ``tb/shaper_tb.sv``, chosen by that plusarg.
+
+The same cases found these parts to hold: the time base (TAT within 2^17 slots of ``now``, a scrub lag of at
+most 1,024 slots, ``now`` frozen at 2^18 behind E(S), and conformance kept while ``now`` is frozen), the heap
+and memory sizes (1,023 nodes plus S, 640 count bits, the word packing and 2,048 links), a delete on a full
+heap followed by an insert, the macro area of 1.069 mm² with its two 3,138 µm rows in a core of about 3.25 by
+0.81 mm, the pin counts (142 west, 23 north, 23 south), the port budgets, the 512-word capture path, and an IR
+drop far under 3% at the estimated 20 to 40 mW.

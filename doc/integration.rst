@@ -1,0 +1,163 @@
+Huashan-SHP integration notes
+=============================
+
+Huashan-SHP is the ATM cell shaper of the OC-48 upstream trunk. It is one flat hard macro in IHP SG13G2 with
+twelve SRAMs, placed as a 4:1 strip between the queue manager to the north and the trunk framer to the south.
+It runs on a 115 MHz core clock and a 57.5 MHz AXI4-Lite clock from the same root. The behaviour at the ports
+is specified in *Huashan-SHP interface*, and the design, floorplan and budgets in *Huashan-SHP specification*.
+
+The core will be about 3.25 by 0.81 mm. That size rests on an estimate of the cell area until the outline is
+fixed from the first synthesis, and the LEF gives the final one.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 60 14
+
+   * - edge
+     - neighbour
+     - pins
+     - count
+   * - north
+     - queue manager
+     - ``enq_valid``, ``enq_ready``, ``enq_conn[9:0]``, ``enq_ptr[10:0]``
+     - 23
+   * - south
+     - trunk framer
+     - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``
+     - 23
+   * - west
+     - chip
+     - ``s_axi_*`` (120 pins), ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 142
+
+The north and south pins leave a gap at the west end of their edge. Pin layers and positions are in the LEF.
+
+Clocks
+------
+
+``clk`` (8.695 ns) and ``axi_aclk`` (17.39 ns) must come from one root and arrive edge-aligned at the block's
+ports, with ``axi_aclk`` rising on every second rising edge of ``clk``. The block times the two as synchronous
+clocks and has no synchronizers between them, so they must never be driven from unrelated sources. Inside the
+block the ``axi_aclk`` tree is padded at its root to the insertion delay of the ``clk`` tree at both corners,
+which keeps the registers of both domains aligned when the ports are. The block's Liberty view carries the
+insertion delay of its trees in its timing arcs. In scan shift both clocks run at 25 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain, both active low. Each may be asserted
+asynchronously and is released through a two-flop synchronizer in its own clock inside the block, so the chip
+needs no synchronizer of its own. Either reset may be used alone. An AXI reset leaves cell traffic running, and
+a core reset holds new AXI requests off until initialization ends.
+
+A core reset alone loses the credits that the framer had granted, because the counter restarts at 0. The link
+then runs with fewer credits until the framer grants them again, but the framer is never overrun. In
+``test_mode`` the reset pins reach the flops directly, so the test controller must hold them as the test
+needs.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. The SRAMs' array supply is joined to VDD inside the block. The grid
+has Metal1 rails along the cell rows, Metal5 straps over the SRAMs that cross their Metal4 supply pins, and
+TopMetal1 straps running north to south, which are the block's supply pins.
+
+The chip must feed every TopMetal1 strap of the block, for example from TopMetal2 straps crossing them. The
+feed points are defined at layout and given with the LEF.
+
+IR drop
+~~~~~~~
+
+The static drop is limited to 3% of the supply on each rail, counted from the chip's supply to the block's
+cells. That limit covers both levels, because the chip's drop to our TopMetal1 pins and the block's drop below
+them add. The block's share is measured at sign-off with the block fed at its TopMetal1 pins, and the chip
+must keep its own drop within 3% less that figure. We estimate 20 to 40 mW and a block share of well under
+0.1%, but neither is measured yet.
+
+Routing layers
+--------------
+
+Signals inside the block route on Metal1 to Metal5, and the supply uses Metal1, Metal5 and TopMetal1. Only
+TopMetal2 is free for the chip over the block.
+
+Port budgets
+------------
+
+The chip may use the outside delay below on its side of each port. Outside and inside delays are both
+counted from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - ports
+     - clock
+     - period
+     - outside (chip)
+     - inside (block)
+   * - ``enq_*``
+     - ``clk``
+     - 8.695 ns
+     - 3.5 ns
+     - 4.9 ns
+   * - ``dep_*``
+     - ``clk``
+     - 8.695 ns
+     - 3.9 ns
+     - 4.5 ns
+   * - ``s_axi_*``
+     - ``axi_aclk``
+     - 17.39 ns
+     - 9.6 ns
+     - 7.5 ns
+   * - all, in shift
+     - both
+     - 40 ns
+     - 10 ns
+     - 29.7 ns
+
+The AXI ports are timed against ``axi_aclk`` itself. Each input is assumed to be driven by an
+``sg13g2_buf_4`` and each output to see 20 fF.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, seven of them in
+the ``clk`` domain and one in the ``axi_aclk`` domain. In shift mode ``scan_en`` and ``test_mode`` are both 1,
+and in functional use both are 0. The SRAMs are not in the chains, and their BIST inputs are tied off inside
+the block.
+
+The chains are not stitched yet. Until they are, ``scan_out`` is 0, and the chain lengths and which bit carries
+the ``axi_aclk`` chain are not known.
+
+Hand-off views
+--------------
+
+The Makefile is to build these views from a clean checkout, for the base revision and for the ECO revision.
+None of them is produced yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content
+   * - GDS
+     - layout of the block
+   * - LEF
+     - outline, pins, obstructions and supply straps
+   * - Liberty
+     - timing at the slow, typical and fast corners
+   * - netlist
+     - Verilog netlist of the routed block
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+
+The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
+the base revision, so the LEF is the same for both.

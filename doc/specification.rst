@@ -1,0 +1,631 @@
+Huashan-SHP specification
+=========================
+
+Huashan-SHP is the ATM cell shaper on the line card's OC-48 upstream trunk. It paces up to 1,024 VBR
+connections. Each connection is held to a peak-rate GCRA (increment I_p, limit L_p, the CDV tolerance) and a
+sustainable-rate GCRA (I_s, L_s, the burst tolerance), both in virtual-scheduling form. The queue manager
+hands us cell pointers, which we link into one list per connection. Once every slot of 16 core cycles the
+shaper can send the backlogged connection with the earliest eligible time to the trunk framer, which paces
+us with credits. The block is one flat hard macro in IHP SG13G2 with twelve SRAMs, clocked at 115 MHz, and
+software reaches its descriptors and status through an AXI4-Lite target.
+
+The ports, the register map and the behaviour seen at them are given in *Huashan-SHP interface*
+(``doc/interface.rst``) and are not repeated here.
+
+Time base
+---------
+
+A slot is 16 cycles of ``clk``, 16 x 8.695 ns = 139.1 ns, so the shaper can make 1 / 139.1 ns = 7.19 M
+departure decisions a second. The trunk carries 5.65 Mcells/s (the 2,396.16 Mbit/s payload of an OC-48c
+frame in 424-bit cells), which leaves 27% headroom. Sixteen cycles is also what the connection sequencer
+needs to run each of its five jobs once (see `Connection sequencer`_).
+
+``now`` counts slots in 20 bits. TAT_p, TAT_s and the eligible time E are 20-bit slot numbers too, and two
+times are compared by the sign of their difference modulo 2^20. This is correct only while any two times in
+use lie less than 2^19 slots apart. Three rules keep them inside that window.
+
+* Descriptor fields are 16 bits, so I and L are below 2^16. A connection departs at t only when t is at or
+  after TAT - L for both GCRAs, so TAT' = max(t, TAT) + I < t + 2^17. No TAT and no E lies more than 2^17
+  slots ahead of ``now``.
+* ``now`` stops advancing while E(S), the eligible time of the staged minimum, lies 2^18 or more slots behind
+  it. S holds the smallest E, so no E lies more than 2^18 slots behind ``now``. This takes a credit stall of
+  2^18 x 139.1 ns = 36.5 ms.
+* The scrubber visits one connection a slot and moves a TAT that lies behind ``now`` up to ``now``. It comes
+  back to each connection every 1,024 slots, so a TAT lags ``now`` by at most 1,024 slots, and TAT - L by at
+  most 1,024 + 2^16.
+
+The widest spread is therefore 2^17 + 2^18 = 393,216 slots, which is below 2^19 = 524,288 with 2^17 to spare.
+Raising a stale TAT to ``now`` changes no GCRA outcome, because the next departure takes max(t, TAT) with t at
+or after ``now``. A frozen ``now`` keeps conformance as well, since S is then long eligible and t, the frozen
+value, is still at or after E.
+
+The GCRA update and the eligible times are written out in the interface specification. A cell sent at any t
+at or after its connection's E conforms to both GCRAs, by the virtual scheduling algorithm (*Research and
+Implementation of Multi-channel Flow Control Based on FPGA*, section 1.2).
+
+Units
+-----
+
+The top module is ``shaper``. Each module is in a file of its own under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 12 42
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - ``u_rst_core``, ``u_rst_axi``
+     - ``shp_reset_sync``
+     - own
+     - two flops with asynchronous assert and synchronous release, bypassed in ``test_mode``
+   * - ``u_axi``
+     - ``shp_axi``
+     - axi_aclk
+     - AXI4-Lite target, handshake to the core
+   * - ``u_enq``
+     - ``shp_enq``
+     - clk
+     - one-entry enqueue buffer with a registered ``enq_ready``
+   * - ``u_seq``
+     - ``shp_seq``
+     - clk
+     - connection sequencer, slot timer, ``now``, scrubber and initialization
+   * - ``u_gcra``
+     - ``shp_gcra``
+     - clk
+     - dual GCRA in two pipeline stages
+   * - ``u_heap``
+     - ``shp_heap``, ``shp_heap_level``
+     - clk
+     - staged minimum S, operation arbiter and the ten-level heap
+   * - ``u_dep``
+     - ``shp_dep``
+     - clk
+     - credit counter, spacing counter, departure decision and the ``dep_*`` registers
+   * - ``u_sta0`` to ``u_hp9`` (see `Memories`_)
+     - ``shp_sram_*``
+     - clk
+     - memory wrappers, each holding its kit macro as ``u_mem``
+   * -
+     - ``shp_clock_gate``
+     -
+     - wrapper of ``sg13g2_slgcp_1`` (GATE is the enable, SCE is ``scan_en``)
+
+Memories
+--------
+
+All memories are single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` macros from the PDK. Their BIST inputs are tied
+off, A_DLY is tied high, and they are not in the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 12 40 16
+
+   * - instance
+     - macro
+     - words used
+     - content
+     - bank select
+   * - ``u_sta0``, ``u_sta1``
+     - 512x64
+     - 512 each
+     - connection state
+     - conn[9]
+   * - ``u_dsc0``, ``u_dsc1``
+     - 512x64
+     - 512 each
+     - traffic descriptor
+     - conn[9]
+   * - ``u_lnk0`` to ``u_lnk3``
+     - 512x16
+     - 512 each
+     - next pointer of each buffered cell
+     - ptr[10:9]
+   * - ``u_hp6``
+     - 64x64
+     - 32
+     - heap level 6
+     - pair index
+   * - ``u_hp7``
+     - 64x64
+     - 64
+     - heap level 7
+     - pair index
+   * - ``u_hp8``
+     - 256x64
+     - 128
+     - heap level 8
+     - pair index
+   * - ``u_hp9``
+     - 256x64
+     - 256
+     - heap level 9
+     - pair index
+
+The 1,024 connections take two banks of 512 words, and the 2,048 cells that 11-bit pointers can name take four
+banks of 512 links. Every word is filled to its width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - word
+     - fields
+   * - state (64)
+     - [19:0] TAT_p, [39:20] TAT_s, [50:40] head, [61:51] tail, [62] backlogged, [63] spare
+   * - descriptor (64)
+     - [15:0] I_p, [31:16] L_p, [47:32] I_s, [63:48] L_s
+   * - link (16)
+     - [10:0] next pointer, [15:11] spare
+   * - heap (64)
+     - [1:0] left status, [11:2] left conn, [31:12] left E, [51:32] right E, [61:52] right conn,
+       [63:62] right status
+
+A descriptor half is one AXI word and is written alone through the SRAM bit mask, so a departure sees each
+GCRA's (I, L) pair either wholly old or wholly new. In the heap word the two E fields sit in the middle of the
+macro next to its address pins, where the compare logic and the next level's address meet.
+
+The 512-word macros take 6.42 ns from clock to output at the slow corner. Each one's outputs go straight into
+a bank of capture flops at its pins with no logic between, and nothing reads these memories combinationally in
+the cycle after they are addressed.
+
+Heap
+----
+
+The heap is a pipelined P-heap of ten levels keyed by E. Level k holds 2^k nodes, 1,023 in all, and a node is
+{E[19:0], conn[9:0]}. Levels 0 to FLOP_LEVELS - 1 are flops and the rest are SRAMs, where one word holds the two
+children of one parent so that a single read gives both. Above the root, the staged minimum S always holds the
+smallest entry. S and the heap together hold 1,023 + 1 = 1,024 entries, one for each connection, and a
+connection has an entry exactly while its list is not empty.
+
+Each node carries its free count, the number of empty nodes in its subtree. A subtree at level k has
+2^(10-k) - 1 nodes, so the count needs 10 - k bits, and a node is empty when its count equals its subtree
+size. No separate valid bit is kept. Levels 0 to 5 keep the count with the node. The heap word has two status
+bits per node, which hold level 8's count (0 to 3) and level 9's free flag (bit 0). Levels 6 and 7 need 4 and
+3 bits, so their counts are flops in ``shp_heap``: 64 x 4 + 128 x 3 = 640 bits.
+
+Operations
+~~~~~~~~~~
+
+Every operation enters at the root and moves down one level a cycle. In step k it holds an item X and a node p
+of level k, reads p's two children from level k+1, and writes p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - operation
+     - when
+     - what happens
+   * - replace
+     - the departed connection is still backlogged and its E' is later than the root
+     - the root takes the new item, which sinks while the smaller child moves up, and the counts stay
+   * - delete
+     - the departed connection's list became empty
+     - the root's hole sinks while the smaller valid child moves up, the last node on the path becomes
+       empty, and the counts along the path rise by one
+   * - insert
+     - a connection became backlogged
+     - the item goes down the leftmost child with a non-zero count, each node keeps the smaller of itself and
+       the item, and the larger one goes on until it lands in an empty node, while the counts along the path
+       fall by one
+
+After a departure that leaves cells in the list, S takes the earlier of E' and the root, and the heap runs a
+replace only when the root is earlier. After a departure that empties the list, S takes the root and the heap
+runs a delete. An insert whose item is earlier than S swaps with S and inserts the old S instead. Inserts wait from the departure
+decision until S has been rewritten, because a swap in that window would lose the inserted entry and leave the
+departed connection with two.
+
+Operation spacing
+~~~~~~~~~~~~~~~~~
+
+An operation that enters at cycle t0 runs step k in cycle t0 + k. For an SRAM level j, the read address is
+presented in step j - 2 and the registered output is used in step j - 1. The node written in step j goes to its
+SRAM one cycle later, in cycle t0 + j + 1, through the same port. One operation therefore uses level j's port
+in cycles t0 + j - 2 and t0 + j + 1.
+
+A second operation that enters d cycles later reads level j in cycle t0 + d + j - 2. At d = 3 that read falls on
+the first operation's write, on a single port (for example a replace entering at cycle 0 writes level 6 in
+cycle 7, and an insert entering at cycle 3 reads level 6 in cycle 7). At d = 1 or 2 the read comes before the
+write and returns the old word. At d = 4 it comes one cycle after the write and sees the new word. Flop levels
+are written at the end of their step and are safe from d = 2. The arbiter in ``shp_heap`` therefore starts an
+operation at most once every four cycles, with a departure update ahead of an insert, and no result is
+forwarded between operations. A slot carries at most one departure operation and one insert, so the spacing
+costs no throughput.
+
+The loop
+~~~~~~~~
+
+The one-cycle loop of the design is step k for k = 5 to 7. The children arrive from the registered output of
+level k+1's SRAM, the step picks a child, and that one bit becomes bit 0 of the read address of level k+2's
+SRAM in the same cycle. For a replace or a delete the bit depends on the two children alone (the earlier of
+them, or the one that is not empty), and for an insert on whether the left child's count is zero. The
+compares with X decide what p keeps and stay off the loop. The other address bits come from registers. Level 9
+has no level below it, so step 8 is not in the loop. Since the write of a level goes through the same port one
+cycle later, A_ADDR[0] of ``u_hp7``, ``u_hp8`` and ``u_hp9`` is a mux of the registered write index bit and
+the loop bit.
+
+Hold padding for that pin goes on the registered branch ahead of the mux and never on the mux output, in the
+base flow and in the ECO. A delay cell on the output (0.2 to 0.6 ns) would come straight out of the loop's
+3.02 ns.
+
+Flop levels
+~~~~~~~~~~~
+
+FLOP_LEVELS = 6 is the main configuration, with twelve SRAMs. With FLOP_LEVELS = 5, level 5 moves into a
+thirteenth SRAM, ``u_hp5`` (64x64, 16 words used), its 32 x 5 = 160 count bits stay in flops, the macros grow to
+1.119 mm², and the loop gains step 4 from ``u_hp5`` to ``u_hp6`` (whose A_ADDR[0] then also becomes a loop pin).
+This saves about 2,000 cells. ``u_hp5`` is placed in the middle row above ``u_hp6``.
+
+The trial synthesis counts cells at both settings. Five is taken only if its count lies nearer 30,000 than the
+count at six. With five about 2,000 cells smaller, that happens only when six gives more than about 31,000
+cells, above the whole estimate below, so we expect to keep six. The counts and the choice are recorded in
+``runs/synthesis-trial.rst``.
+
+Connection sequencer
+--------------------
+
+``shp_seq`` is the only unit that reaches the state, descriptor and link memories. It runs one job at a time,
+each of a fixed length, and jobs never overlap on the memories. Since a job has written its result before the
+next one reads, nothing needs to be forwarded between jobs, even when two jobs in a row touch one connection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - job
+     - cycles
+     - what it does
+   * - departure
+     - 4
+     - reads state, descriptor and link[departed pointer] in cycle 0, captures them in cycle 1, runs the GCRA in
+       cycles 2 and 3 and writes the state in cycle 3, then updates the heap in cycle 4 while the memories
+       are already free
+   * - head look-ahead
+     - 3
+     - reads the state of S's connection, captures it and updates the prefetched head
+   * - scrub
+     - 3
+     - sets a TAT that lies behind ``now`` to ``now``, one connection a slot
+   * - enqueue
+     - 3
+     - reads the connection's state and descriptor, captures them, and writes link[tail] and the state, handing
+       the E of a newly backlogged connection to the heap's insert register
+   * - register access
+     - 3
+     - one AXI read or write of a descriptor or state word
+
+Priority goes to the departure, then the look-ahead, then the scrub, while enqueue and register access take
+turns at the lowest level. The jobs add up to 4 + 3 + 3 + 3 + 3 = 16 cycles, so at full load each of them runs
+once a slot. A look-ahead is needed whenever S moves to another connection. In a slot where an insert swaps
+with S after the departure's update, a second look-ahead goes ahead of the scrub, the enqueue and the register
+access, and whichever of these comes last runs late.
+
+The new head after a departure is link[departed pointer], read inside the departure job and never ahead of it,
+because an enqueue to a one-cell list rewrites that link. Every state write to S's connection also updates the
+prefetched head, so the head is right even when S itself does not change. The slot timer (a 4-bit phase) and
+``now`` with its freeze live in the sequencer too.
+
+After a core reset the sequencer writes zero to all 512 words of both state banks, which takes 512 cycles and
+empties every list. Descriptors are kept. In the same time ``shp_heap`` sets the status bits of levels 8 and 9
+to empty in 256 cycles. ``now`` starts at 0 when initialization ends.
+
+Departure port
+--------------
+
+The framer link is credit based (*Research on Internal Flow Control Mechanisms of High-Performance Routers*,
+section 2.1.2). The 4-bit credit counter is 0 after a core reset, and the framer grants its buffer depth with
+``dep_credit`` pulses before returning one pulse for each cell it frees. The counter saturates at 15, and a pulse
+beyond that sets the sticky ``credit_overflow`` bit. Because every credit comes from the framer, a core reset of
+the shaper alone can lose credits but never overrun the framer.
+
+``shp_dep`` decides a departure when S is valid, E(S) is at or before ``now``, the counter is not zero, 16 cycles
+have passed since the last departure, the prefetched head is valid, and no departure job is in flight.
+``dep_valid``, ``dep_conn`` and ``dep_ptr`` come from registers.
+
+Latency bound
+~~~~~~~~~~~~~
+
+``dep_valid`` comes no later than 6 cycles after the last of these events: a credit pulse, the end of the
+16-cycle spacing, a new S, and ``now`` reaching E(S). A bound counted from the credit pulse alone cannot hold,
+since after a departure that spends the last credit the spacing holds the next one back by 16 cycles.
+
+Credit, spacing and ``now`` feed the decision directly. A new S is the slow case, because its head must be looked
+up before it can leave. In the worst case a 3-cycle job has just taken the memories when S changes. The two
+cycles that job has left, the three cycles of the look-ahead and the decision register add up to 6. The
+look-ahead outranks every job but a departure, and no departure can be in flight while S waits. The bound has no
+slack, so the testbench asserts it on every departure.
+
+AXI4-Lite target
+----------------
+
+``shp_axi`` runs on ``axi_aclk``. It takes AW and W together, or AR, one request at a time, and passes each to
+the core by a four-phase level handshake. The target raises its request only while the core's acknowledge is
+low and holds it until the acknowledge rises. The core answers with a 64-bit word, from which the target picks
+the 32-bit half and keeps the captured state high word, so a 64-bit state read is never torn.
+
+A reset of either side returns its half of the handshake to idle, and a core job whose request has fallen ends
+without a response. Neither reset alone can therefore create or swallow a request. While the core is in reset or
+initialization, ``awready``, ``wready`` and ``arready`` stay low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - clock
+     - func
+     - shift
+     - note
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - core
+   * - ``axi_aclk``
+     - 17.39 ns (57.5 MHz)
+     - 40 ns (25 MHz)
+     - AXI target, from the same root as ``clk`` and rising with every second ``clk`` edge at the ports
+
+The two clocks are timed together as synchronous, and the handshake has no synchronizers. A crossing path has
+one ``clk`` period, since every ``axi_aclk`` edge coincides with a ``clk`` edge. The two trees start from separate
+ports, and ``clk``'s reaches about 3 mm further along the strip than ``axi_aclk``'s, which stays near the west
+pins. Left alone, their insertion delays would differ by about 1 ns at the fast corner and 2 ns at the slow one,
+and each of about 70 crossing bits would miss hold by about 0.85 ns. ``axi_aclk``'s tree is therefore padded at
+its root to ``clk``'s insertion delay at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - reset
+     - domain
+     - effect
+   * - ``rst_n``
+     - core
+     - empties every list and the heap, clears the credit counter, ``now``, ``credit_overflow`` and every TAT,
+       then initializes for 512 cycles and keeps the descriptors
+   * - ``axi_aresetn``
+     - AXI
+     - returns the target to idle and drops the response of any access in flight, while cell traffic goes on
+
+Both resets are asserted asynchronously and released through ``shp_reset_sync`` in their own clock. In
+``test_mode`` the synchronizers pass the reset pins straight to the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - functional operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz on both clocks
+
+Timing targets
+~~~~~~~~~~~~~~
+
+Setup is checked at the slow corner (1.08 V, 125 °C) and hold at the slow and the fast corner (1.32 V, -40 °C,
+where the SRAM views are characterized at -55 °C), with 5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - base revision
+     - ECO revision
+   * - setup uncertainty
+     - 0.26 ns
+     - 0.26 ns
+   * - hold uncertainty
+     - 0.04 ns
+     - 0.06 ns
+   * - maximum transition
+     - 1.5 ns
+     - 0.9 ns
+   * - hold-buffer area
+     - under 8% of cell area
+     - under 8% of cell area
+
+The ECO revision is a timing-only change on the routed database of the base revision. RTL, pins, SRAM
+placement, the clock tree and the power grid stay frozen, at most 5% of instances are touched, and setup at
+115 MHz must stay met.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. There are eight chains, seven in the ``clk`` domain and one in the ``axi_aclk``
+domain, so no chain crosses clocks. They are stitched by location after global placement, on ``scan_in[7:0]`` and
+``scan_out[7:0]``. With about 4,000 flops a core chain holds
+about 550, and the AXI chain fewer.
+
+Clock gates are ``shp_clock_gate`` instances, one for each heap node group, capture bank and register bank.
+``scan_en`` drives the gate's SCE pin, which opens every gate during shift.
+
+Floorplan
+---------
+
+The block is a 4:1 strip between the queue manager to the north and the trunk framer to the south. Its core
+area is (synthesized cell area + macro area) / 0.53, and the outline is fixed from the first synthesis. The
+measured cell area is in ``runs/synthesis-trial.rst``, and the figures below use the estimate of 0.30 to
+0.40 mm².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 34
+
+   * - macro
+     - count
+     - size (µm)
+     - area (µm²)
+   * - 512x64
+     - 4
+     - 784.48 x 191.34
+     - 600,410
+   * - 512x16
+     - 4
+     - 236.80 x 191.34
+     - 181,237
+   * - 64x64
+     - 2
+     - 784.48 x 64.36
+     - 100,978
+   * - 256x64
+     - 2
+     - 784.48 x 118.78
+     - 186,361
+   * - total
+     - 12
+     -
+     - 1,068,986
+
+With 0.30 to 0.40 mm² of cells (an estimate), the core is (0.30 to 0.40 + 1.069) / 0.53 = 2.58 to 2.77 mm².
+At 4:1 that is 3.21 x 0.80 mm to 3.33 x 0.83 mm, about 3.25 x 0.81 mm in the middle of the range.
+
+.. code-block:: text
+
+    north: enq_* (gap at the west end)
+    +--+--------------+--------------+--------------+--------------+
+    |  |    u_sta0    |    u_sta1    |    u_dsc0    |    u_dsc1    |  R0, pins face south
+    |  +--------------+--------------+--------------+--------------+
+    |  hub: departure, sequencer, GCRA, enqueue,      u_lnk0..u_lnk3 |  middle row, east
+    |  heap levels 0-5 and S           heap steps 7-9               |
+    |  +----------+----------+---------------+---------------+      |
+    |  |  u_hp6   |  u_hp7   |     u_hp8     |     u_hp9     |      |  MX, pins face north
+    +--+----------+----------+---------------+---------------+------+
+    south: dep_* (gap at the west end)
+    west edge: s_axi_*, scan, test_mode, clocks, resets
+
+The PDK's SRAMs have all their pins on one long edge, so each row faces the hub. The north row holds the state
+and descriptor memories in R0 with their pins facing south. The heap row runs west to east along the south
+edge in MX with pins facing north, level 6 next to the flop levels, so each heap step's wires run from the
+middle of one macro to the middle of the next. The state memories sit north of the hub because the departure
+path starts there. The descriptors, captured at their pins and used a cycle later, and the link memories can
+sit further east. The link row is a first placement and may move where a run record shows a better one from
+data flow or congestion.
+
+Both long rows are 4 x 784.48 = 3,138 µm, so they fit the core width for any cell area above 0.24 mm². At
+0.30 mm² they leave 76 µm at the west end for the halos and the AXI logic near its pins. Their heights add up to
+191.34 + 118.78 = 310 µm, which leaves about 500 µm of height for the hub and the link row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 74 14
+
+   * - edge
+     - pins
+     - count
+   * - west
+     - ``s_axi_*`` (120), ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 142
+   * - north
+     - ``enq_valid``, ``enq_ready``, ``enq_conn[9:0]``, ``enq_ptr[10:0]``
+     - 23
+   * - south
+     - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``
+     - 23
+
+Signals route on Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps over the SRAMs that cross
+their Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps, which are the block's supply pins.
+TopMetal2 is left to the chip. This is a first floorplan, and the first placement judges it.
+
+Budgets
+-------
+
+Every budget is at the slow corner. An SRAM delay includes 5% OCV, and port budgets count from the mean
+clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - path
+     - arithmetic
+     - budget
+   * - heap step (SRAM out, compare, next A_ADDR[0])
+     - 8.695 - 0.26 - 5.15 x 1.05
+     - 3.02 ns, plus about 0.5 ns of negative setup at the address pin
+   * - 512-word SRAM out to its capture flop
+     - 8.695 - 0.26 - 6.42 x 1.05
+     - 1.69 ns, wire and setup only
+   * - ``enq_*``, 3.5 ns outside
+     - 8.695 - 3.5 - 0.26
+     - 4.9 ns inside
+   * - ``dep_*``, 3.9 ns outside
+     - 8.695 - 3.9 - 0.26
+     - 4.5 ns inside
+   * - ``s_axi_*``, 9.6 ns outside
+     - 17.39 - 9.6 - 0.26
+     - 7.5 ns inside
+   * - scan ports in shift, 10 ns outside
+     - 40 - 10 - 0.26
+     - 29.7 ns inside
+   * - ``clk`` to ``axi_aclk`` crossing
+     - 8.695 - 0.26
+     - 8.4 ns
+
+The SRAM delays are the slow Liberty's figures at the lightest load and the sharpest clock edge (5.15 ns for
+the 64x64 and 256x64 macros, 6.42 ns for the 512x64). A realistic output load adds a few tens of picoseconds.
+
+Hold
+~~~~
+
+The SRAMs ask for up to 1.4 ns of hold on their address, data, mask and enable pins at the slow corner and up to
+0.7 ns at the fast one. Those pins are driven from registers, so their delay cells never sit in the heap loop
+(with the A_ADDR[0] rule above). Hold buffers must stay under 8% of the standard-cell area in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - cause
+     - delay cells
+     - area (µm²)
+     - share of 0.30 to 0.40 mm²
+   * - SRAM inputs, about 600 distinct nets (tied pins need none)
+     - one ``sg13g2_dlygate4sd1_1`` (14.5 µm²) to two ``sg13g2_dlygate4sd3_1`` (16.3 µm²) a net
+     - 8,700 to 19,600
+     - 2.2 to 6.5%
+   * - ``clk`` to ``axi_aclk`` crossings, about 70 bits, only with unbalanced trees
+     - three to four ``sg13g2_dlygate4sd3_1`` a bit (0.24 to 0.29 ns each at the fast corner)
+     - 3,400 to 4,600
+     - 0.9 to 1.5%
+
+At the worst end the two add up to 8.05%, over the limit. This is a second reason to balance the clock trees.
+With them balanced the crossing bits need no padding, and the SRAM inputs stay within 6.5%.
+
+Power and IR drop
+-----------------
+
+We estimate 20 to 40 mW in the workload, 17 to 33 mA at 1.2 V. The static drop must stay under 3% of the
+supply on each rail, and that limit covers the chip as well, whose drop to our supply pins adds to ours. Inside
+the block the drop is small. A Metal1 rail (0.44 µm wide, 307 Ω/mm) serving one 3.78 µm row, with 40 mW spread
+over the 1.6 mm² of logic, carries 79 µA/mm. Fed from both ends by TopMetal1 straps 200 µm apart it drops
+79 µA/mm x 307 Ω/mm x (0.2 mm)² / 8 = 0.12 mV, about 0.01% of 1.2 V. The figure that counts is the sign-off
+run's, which feeds the block at its TopMetal1 pins.
+
+Size
+----
+
+At FLOP_LEVELS = 6 we estimate about 4,000 flops and 15,000 to 22,000 cells, below the 30,000 cells that the
+block was expected to need. The heap alone holds 2,900 of the flops: 63 nodes x 30 bits and 372 count bits in
+levels 0 to 5, the 640 count bits of levels 6 and 7, and S. The first synthesis replaces these estimates with
+counts.
+
+Acceptance
+----------
+
+The testbench must show, with 1,024 connections backlogged, one departure decision and one heap insert every
+16 cycles, and GCRA conformance of every departure. Both revisions must pass sign-off at every corner.
