@@ -3,6 +3,7 @@
   "files": [
     "rtl/shp_reset_sync.sv",
     "rtl/shp_clock_gate.sv",
+    "rtl/shp_time_compare.sv",
     "rtl/shp_sram_512x64.sv",
     "rtl/shp_sram_512x16.sv",
     "rtl/shp_sram_256x64.sv",
@@ -18,18 +19,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "axi_aclk", "period_ns": 17.39, "target_ns": 17.39}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shaper_tb",
-    "files": ["tb/shp_ref_model.sv", "tb/shaper_tb.sv"],
+    "files": [
+      "tb/shp_ref_model.sv",
+      "tb/shaper_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/shp_ref_model.sv",
@@ -40,10 +64,21 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_decision_interval_cycles", "claimed": 16},
-  "lineage": {"kind": "own", "documents": [
-    "Research and Implementation of Multi-channel Flow Control Based on FPGA, Electronic Design Engineering, 2015, issue 6",
-    "Research on Internal Flow Control Mechanisms of High-Performance Routers, master's thesis, National University of Defense Technology"
-  ]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decision_interval_cycles",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Research and Implementation of Multi-channel Flow Control Based on FPGA, Electronic Design Engineering, 2015, issue 6",
+      "Research on Internal Flow Control Mechanisms of High-Performance Routers, master's thesis, National University of Defense Technology"
+    ]
+  }
 }

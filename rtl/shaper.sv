@@ -106,6 +106,7 @@ module shaper #(
   shp_axi u_axi (
     .axi_aclk      (axi_aclk),
     .axi_rst_n     (axi_rst_n),
+    .core_rst_n    (core_rst_n),
     .core_ready    (core_ready),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

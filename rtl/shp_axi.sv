@@ -4,6 +4,7 @@
 module shp_axi (
   input  logic        axi_aclk,
   input  logic        axi_rst_n,
+  input  logic        core_rst_n,
   input  logic        core_ready,
 
   input  logic        s_axi_awvalid,
@@ -55,10 +56,21 @@ module shp_axi (
   assign read_offer = s_axi_arvalid;
   assign high_word_read = (s_axi_araddr[15:13] == 3'd1) && s_axi_araddr[2];
 
-  // Ready only while the core is out of reset and initialized
-  assign s_axi_awready = take_write_ready && core_ready;
-  assign s_axi_wready = take_write_ready && core_ready;
-  assign s_axi_arready = take_read_ready && core_ready;
+  // Ready only while the core is out of reset and initialized. The copy of core_ready is
+  // cleared by the core reset itself, so the ports close in the cycle that reset starts.
+  logic core_open;
+
+  always_ff @(posedge axi_aclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_open <= 1'b0;
+    end else begin
+      core_open <= core_ready;
+    end
+  end
+
+  assign s_axi_awready = take_write_ready && core_open;
+  assign s_axi_wready = take_write_ready && core_open;
+  assign s_axi_arready = take_read_ready && core_open;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -80,7 +92,7 @@ module shp_axi (
     end else begin
       case (state)
         IDLE: begin
-          if (core_ready && !ack) begin
+          if (core_open && !ack) begin
             if (write_offer && (!prefer_read || !read_offer)) begin
               state <= TAKE_WRITE;
               take_write_ready <= 1'b1;
@@ -91,7 +103,7 @@ module shp_axi (
           end
         end
         TAKE_WRITE: begin
-          if (core_ready) begin
+          if (core_open) begin
             take_write_ready <= 1'b0;
             prefer_read <= 1'b1;
             req <= 1'b1;
@@ -103,7 +115,7 @@ module shp_axi (
           end
         end
         TAKE_READ: begin
-          if (core_ready) begin
+          if (core_open) begin
             take_read_ready <= 1'b0;
             prefer_read <= 1'b0;
             req_write <= 1'b0;

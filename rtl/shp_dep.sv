@@ -63,13 +63,18 @@ module shp_dep (
   end
 
   // Decision
-  logic [19:0] wait_time;
+  logic        now_before_e;
   logic        eligible;
   logic        head_known;
   logic        look_hit;
 
-  assign wait_time = now - s_time;
-  assign eligible = !wait_time[19];
+  shp_time_compare u_eligible (
+    .a       (now),
+    .b       (s_time),
+    .a_first (now_before_e)
+  );
+
+  assign eligible = !now_before_e;
   assign look_hit = look_done && (look_conn == s_conn);
   assign head_known = look_hit || (pf_valid && (pf_conn == s_conn));
   assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !dep_valid

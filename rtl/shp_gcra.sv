@@ -17,8 +17,8 @@ module shp_gcra (
 );
 
   // Stage 1: TAT' = max(t, TAT) + I at a departure, TAT unchanged otherwise
-  logic [19:0] diff_peak;
-  logic [19:0] diff_sust;
+  logic        peak_behind;
+  logic        sust_behind;
   logic [19:0] base_peak;
   logic [19:0] base_sust;
   logic        stage1_departure;
@@ -26,10 +26,20 @@ module shp_gcra (
   logic [15:0] stage1_lim_peak;
   logic [15:0] stage1_lim_sust;
 
-  assign diff_peak = tat_peak - reference;
-  assign diff_sust = tat_sust - reference;
-  assign base_peak = (departure && diff_peak[19]) ? reference : tat_peak;
-  assign base_sust = (departure && diff_sust[19]) ? reference : tat_sust;
+  shp_time_compare u_peak_behind (
+    .a       (tat_peak),
+    .b       (reference),
+    .a_first (peak_behind)
+  );
+
+  shp_time_compare u_sust_behind (
+    .a       (tat_sust),
+    .b       (reference),
+    .a_first (sust_behind)
+  );
+
+  assign base_peak = (departure && peak_behind) ? reference : tat_peak;
+  assign base_sust = (departure && sust_behind) ? reference : tat_sust;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,17 +62,29 @@ module shp_gcra (
   // Stage 2: E = max(TAT_p - L_p, TAT_s - L_s), and at least now for a new backlog
   logic [19:0] bound_peak;
   logic [19:0] bound_sust;
-  logic [19:0] diff_bounds;
+  logic        peak_first;
+  logic        bound_behind;
   logic [19:0] later_bound;
-  logic [19:0] diff_now;
   logic [19:0] eligible_comb;
 
   assign bound_peak = tat_peak_next - {4'd0, stage1_lim_peak};
   assign bound_sust = tat_sust_next - {4'd0, stage1_lim_sust};
-  assign diff_bounds = bound_peak - bound_sust;
-  assign later_bound = diff_bounds[19] ? bound_sust : bound_peak;
-  assign diff_now = later_bound - stage1_reference;
-  assign eligible_comb = (!stage1_departure && diff_now[19]) ? stage1_reference : later_bound;
+
+  shp_time_compare u_bounds (
+    .a       (bound_peak),
+    .b       (bound_sust),
+    .a_first (peak_first)
+  );
+
+  assign later_bound = peak_first ? bound_sust : bound_peak;
+
+  shp_time_compare u_bound_now (
+    .a       (later_bound),
+    .b       (stage1_reference),
+    .a_first (bound_behind)
+  );
+
+  assign eligible_comb = (!stage1_departure && bound_behind) ? stage1_reference : later_bound;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -68,6 +68,12 @@ module shp_heap #(
   logic [19:0]       tok_p_time [10];
   logic [9:0]        tok_p_conn [10];
   logic [9:0]        tok_p_free [10];
+  logic [19:0]       tok_l_time [10];
+  logic [9:0]        tok_l_conn [10];
+  logic [9:0]        tok_l_free [10];
+  logic [19:0]       tok_r_time [10];
+  logic [9:0]        tok_r_conn [10];
+  logic [9:0]        tok_r_free [10];
 
   // Step outputs
   logic [9:0]        step_next;
@@ -100,13 +106,22 @@ module shp_heap #(
   logic [9:0]  start_conn;
   logic        upd_root_first;
   logic        ins_before_s;
-  logic [19:0] diff_root_upd;
-  logic [19:0] diff_ins_s;
 
-  assign diff_root_upd = root_time - upd_time;
-  assign diff_ins_s = ins_time - s_time;
-  assign upd_root_first = root_valid && diff_root_upd[19];
-  assign ins_before_s = diff_ins_s[19];
+  logic root_before_upd;
+
+  shp_time_compare u_root_upd (
+    .a       (root_time),
+    .b       (upd_time),
+    .a_first (root_before_upd)
+  );
+
+  shp_time_compare u_ins_s (
+    .a       (ins_time),
+    .b       (s_time),
+    .a_first (ins_before_s)
+  );
+
+  assign upd_root_first = root_valid && root_before_upd;
 
   assign can_start = ready && (cooldown == 2'd0);
   assign take_upd = upd_valid && can_start;
@@ -192,6 +207,12 @@ module shp_heap #(
   assign tok_p_time[0] = root_time;
   assign tok_p_conn[0] = root_conn;
   assign tok_p_free[0] = root_free;
+  assign tok_l_time[0] = '0;
+  assign tok_l_conn[0] = '0;
+  assign tok_l_free[0] = '0;
+  assign tok_r_time[0] = '0;
+  assign tok_r_conn[0] = '0;
+  assign tok_r_free[0] = '0;
 
   // SRAM-side registers of each memory level (index level - 5)
   logic [4:0]       wr_pending;
@@ -297,13 +318,20 @@ module shp_heap #(
         assign right_time = '0;
         assign right_conn = '0;
         assign right_free = 1'b1;
-      end else if (k + 1 < FLOP_LEVELS) begin : from_flops
-        assign left_time = step[k+1].flops.node_time[left_index[k:0]];
-        assign left_conn = step[k+1].flops.node_conn[left_index[k:0]];
-        assign left_free = step[k+1].flops.node_free[left_index[k:0]];
-        assign right_time = step[k+1].flops.node_time[right_index[k:0]];
-        assign right_conn = step[k+1].flops.node_conn[right_index[k:0]];
-        assign right_free = step[k+1].flops.node_free[right_index[k:0]];
+      end else if (k == 0) begin : from_root_children
+        assign left_time = step[1].flops.node_time[0];
+        assign left_conn = step[1].flops.node_conn[0];
+        assign left_free = step[1].flops.node_free[0];
+        assign right_time = step[1].flops.node_time[1];
+        assign right_conn = step[1].flops.node_conn[1];
+        assign right_free = step[1].flops.node_free[1];
+      end else if (k + 1 < FLOP_LEVELS) begin : from_token
+        assign left_time = tok_l_time[k];
+        assign left_conn = tok_l_conn[k];
+        assign left_free = tok_l_free[k][CW-1:0];
+        assign right_time = tok_r_time[k];
+        assign right_conn = tok_r_conn[k];
+        assign right_free = tok_r_free[k][CW-1:0];
       end else begin : from_memory
         assign left_time = mem_rdata[k-4][31:12];
         assign left_conn = mem_rdata[k-4][11:2];
@@ -353,6 +381,47 @@ module shp_heap #(
       assign step_w_free[k] = 10'(w_free);
       assign step_np_free[k] = 10'(np_free);
 
+      // Grandchildren in flops are read one step ahead, so the next step compares registers
+      // and its index mux stays off the compare path
+      logic [19:0] next_l_time;
+      logic [9:0]  next_l_conn;
+      logic [9:0]  next_l_free;
+      logic [19:0] next_r_time;
+      logic [9:0]  next_r_conn;
+      logic [9:0]  next_r_free;
+
+      if (k + 2 < FLOP_LEVELS) begin : prefetch
+        logic [8:0]  base;
+        logic [19:0] grand_time [4];
+        logic [9:0]  grand_conn [4];
+        logic [9:0]  grand_free [4];
+
+        assign base = {tok_p[k][6:0], 2'b00};
+
+        for (genvar g = 0; g < 4; g++) begin : grandchild
+          logic [8:0] index;
+
+          assign index = base | 9'(g);
+          assign grand_time[g] = step[k+2].flops.node_time[index[k+1:0]];
+          assign grand_conn[g] = step[k+2].flops.node_conn[index[k+1:0]];
+          assign grand_free[g] = 10'(step[k+2].flops.node_free[index[k+1:0]]);
+        end
+
+        assign next_l_time = step_right[k] ? grand_time[2] : grand_time[0];
+        assign next_l_conn = step_right[k] ? grand_conn[2] : grand_conn[0];
+        assign next_l_free = step_right[k] ? grand_free[2] : grand_free[0];
+        assign next_r_time = step_right[k] ? grand_time[3] : grand_time[1];
+        assign next_r_conn = step_right[k] ? grand_conn[3] : grand_conn[1];
+        assign next_r_free = step_right[k] ? grand_free[3] : grand_free[1];
+      end else begin : no_prefetch
+        assign next_l_time = '0;
+        assign next_l_conn = '0;
+        assign next_l_free = '0;
+        assign next_r_time = '0;
+        assign next_r_conn = '0;
+        assign next_r_free = '0;
+      end
+
       // Token to the next step
       if (k < 9) begin : advance
         always_ff @(posedge clk or negedge rst_n) begin
@@ -365,6 +434,12 @@ module shp_heap #(
             tok_p_time[k+1] <= '0;
             tok_p_conn[k+1] <= '0;
             tok_p_free[k+1] <= '0;
+            tok_l_time[k+1] <= '0;
+            tok_l_conn[k+1] <= '0;
+            tok_l_free[k+1] <= '0;
+            tok_r_time[k+1] <= '0;
+            tok_r_conn[k+1] <= '0;
+            tok_r_free[k+1] <= '0;
           end else begin
             tok_active[k+1] <= step_next[k];
             if (step_next[k]) begin
@@ -375,6 +450,12 @@ module shp_heap #(
               tok_p_time[k+1] <= step_np_time[k];
               tok_p_conn[k+1] <= step_np_conn[k];
               tok_p_free[k+1] <= step_np_free[k];
+              tok_l_time[k+1] <= next_l_time;
+              tok_l_conn[k+1] <= next_l_conn;
+              tok_l_free[k+1] <= next_l_free;
+              tok_r_time[k+1] <= next_r_time;
+              tok_r_conn[k+1] <= next_r_conn;
+              tok_r_free[k+1] <= next_r_free;
             end
           end
         end

@@ -41,23 +41,34 @@ module shp_heap_level #(
   localparam logic [1:0] OP_REPLACE = 2'd1;
 
   // Modular compares
-  logic [19:0] diff_x_p;
-  logic [19:0] diff_r_l;
-  logic [19:0] diff_l_x;
-  logic [19:0] diff_r_x;
   logic x_before_p;
   logic r_before_l;
   logic l_before_x;
   logic r_before_x;
 
-  assign diff_x_p = x_time - p_time;
-  assign diff_r_l = right_time - left_time;
-  assign diff_l_x = left_time - x_time;
-  assign diff_r_x = right_time - x_time;
-  assign x_before_p = diff_x_p[19];
-  assign r_before_l = diff_r_l[19];
-  assign l_before_x = diff_l_x[19];
-  assign r_before_x = diff_r_x[19];
+  shp_time_compare u_x_p (
+    .a       (x_time),
+    .b       (p_time),
+    .a_first (x_before_p)
+  );
+
+  shp_time_compare u_r_l (
+    .a       (right_time),
+    .b       (left_time),
+    .a_first (r_before_l)
+  );
+
+  shp_time_compare u_l_x (
+    .a       (left_time),
+    .b       (x_time),
+    .a_first (l_before_x)
+  );
+
+  shp_time_compare u_r_x (
+    .a       (right_time),
+    .b       (x_time),
+    .a_first (r_before_x)
+  );
 
   // Children
   logic left_valid;

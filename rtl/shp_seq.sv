@@ -420,15 +420,25 @@ module shp_seq (
   );
 
   // Scrubbed times
-  logic [19:0] peak_lag;
-  logic [19:0] sust_lag;
+  logic        peak_behind;
+  logic        sust_behind;
   logic [19:0] tat_peak_scrubbed;
   logic [19:0] tat_sust_scrubbed;
 
-  assign peak_lag = tat_peak - now;
-  assign sust_lag = tat_sust - now;
-  assign tat_peak_scrubbed = peak_lag[19] ? now : tat_peak;
-  assign tat_sust_scrubbed = sust_lag[19] ? now : tat_sust;
+  shp_time_compare u_peak_behind (
+    .a       (tat_peak),
+    .b       (now),
+    .a_first (peak_behind)
+  );
+
+  shp_time_compare u_sust_behind (
+    .a       (tat_sust),
+    .b       (now),
+    .a_first (sust_behind)
+  );
+
+  assign tat_peak_scrubbed = peak_behind ? now : tat_peak;
+  assign tat_sust_scrubbed = sust_behind ? now : tat_sust;
 
   // New state word of the job
   logic        state_update;
