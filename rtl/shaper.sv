@@ -199,6 +199,7 @@ module shaper #(
     .enq_conn        (enq_hold_conn),
     .enq_ptr         (enq_hold_ptr),
     .enq_take        (enq_take),
+    .decide          (decide),
     .dep_valid       (dep_valid),
     .dep_conn        (dep_conn),
     .dep_ptr         (dep_ptr),

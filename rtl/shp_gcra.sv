@@ -59,13 +59,12 @@ module shp_gcra (
     end
   end
 
-  // Stage 2: E = max(TAT_p - L_p, TAT_s - L_s), and at least now for a new backlog
+  // Stage 2, registered by the user: E = max(TAT_p - L_p, TAT_s - L_s), at least now for a new backlog
   logic [19:0] bound_peak;
   logic [19:0] bound_sust;
   logic        peak_first;
   logic        bound_behind;
   logic [19:0] later_bound;
-  logic [19:0] eligible_comb;
 
   assign bound_peak = tat_peak_next - {4'd0, stage1_lim_peak};
   assign bound_sust = tat_sust_next - {4'd0, stage1_lim_sust};
@@ -84,14 +83,6 @@ module shp_gcra (
     .a_first (bound_behind)
   );
 
-  assign eligible_comb = (!stage1_departure && bound_behind) ? stage1_reference : later_bound;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      eligible <= '0;
-    end else begin
-      eligible <= eligible_comb;
-    end
-  end
+  assign eligible = (!stage1_departure && bound_behind) ? stage1_reference : later_bound;
 
 endmodule

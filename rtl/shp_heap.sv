@@ -74,6 +74,8 @@ module shp_heap #(
   logic [19:0]       tok_r_time [10];
   logic [9:0]        tok_r_conn [10];
   logic [9:0]        tok_r_free [10];
+  logic [19:0]       tok_sib_time [10];
+  logic              tok_sib_valid [10];
 
   // Step outputs
   logic [9:0]        step_next;
@@ -213,6 +215,8 @@ module shp_heap #(
   assign tok_r_time[0] = '0;
   assign tok_r_conn[0] = '0;
   assign tok_r_free[0] = '0;
+  assign tok_sib_time[0] = '0;
+  assign tok_sib_valid[0] = 1'b0;
 
   // SRAM-side registers of each memory level (index level - 5)
   logic [4:0]       wr_pending;
@@ -251,24 +255,55 @@ module shp_heap #(
 
       // Node storage of flop levels
       if (k < FLOP_LEVELS) begin : flops
+        localparam int IW = (k > 0) ? k : 1;
+        localparam bit DELAYED = (k == FLOP_LEVELS - 1);
+
         logic [19:0]   node_time [2**k];
         logic [9:0]    node_conn [2**k];
         logic [NW-1:0] node_free [2**k];
         logic          gclk;
+        logic          store;
+        logic [IW-1:0] index;
+        logic [19:0]   store_time;
+        logic [9:0]    store_conn;
+        logic [NW-1:0] store_free;
+
+        // The last flop level takes its children from the first SRAM, so its node is written
+        // one cycle after the step, from registers, like the SRAM levels
+        if (DELAYED) begin : late_write
+          always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+              store <= 1'b0;
+              index <= '0;
+              store_time <= '0;
+              store_conn <= '0;
+              store_free <= '0;
+            end else begin
+              store <= tok_active[k];
+              if (tok_active[k]) begin
+                index <= (k > 0) ? tok_p[k][IW-1:0] : '0;
+                store_time <= step_w_time[k];
+                store_conn <= step_w_conn[k];
+                store_free <= w_free;
+              end
+            end
+          end
+        end else begin : direct_write
+          assign store = tok_active[k];
+          assign index = (k > 0) ? tok_p[k][IW-1:0] : '0;
+          assign store_time = step_w_time[k];
+          assign store_conn = step_w_conn[k];
+          assign store_free = w_free;
+        end
 
         // The clock also runs in reset, so the asynchronous reset is seen even when it is
         // already low at power-up, before any edge of it
         shp_clock_gate u_gate (
           .clk     (clk),
-          .enable  (tok_active[k] || !rst_n),
+          .enable  (store || !rst_n),
           .scan_en (scan_en),
           .gclk    (gclk)
         );
-
-        localparam int IW = (k > 0) ? k : 1;
-        logic [IW-1:0] index;
-
-        assign index = (k > 0) ? tok_p[k][IW-1:0] : '0;
 
         always_ff @(posedge gclk or negedge rst_n) begin
           if (!rst_n) begin
@@ -277,10 +312,10 @@ module shp_heap #(
               node_conn[i] <= '0;
               node_free[i] <= {NW{1'b1}};
             end
-          end else if (tok_active[k]) begin
-            node_time[index] <= step_w_time[k];
-            node_conn[index] <= step_w_conn[k];
-            node_free[index] <= w_free;
+          end else if (store) begin
+            node_time[index] <= store_time;
+            node_conn[index] <= store_conn;
+            node_free[index] <= store_free;
           end
         end
       end
@@ -349,8 +384,18 @@ module shp_heap #(
         end
       end
 
+      // Pair flag of the children, where they come from an SRAM
+      logic hint_right;
+
+      if (k + 1 >= FLOP_LEVELS && k < 9) begin : hinted
+        assign hint_right = step[k+1].memory_write.pair_right[tok_p[k][7:0]];
+      end else begin : unhinted
+        assign hint_right = 1'b0;
+      end
+
       shp_heap_level #(
-        .LEVEL (k)
+        .LEVEL  (k),
+        .HINTED (k + 1 >= FLOP_LEVELS && k < 9)
       ) u_level (
         .op_active   (tok_active[k]),
         .op_kind     (tok_op[k]),
@@ -365,6 +410,7 @@ module shp_heap #(
         .right_time  (right_time),
         .right_conn  (right_conn),
         .right_free  (right_free),
+        .hint_right  (hint_right),
         .write       (write),
         .w_time      (step_w_time[k]),
         .w_conn      (step_w_conn[k]),
@@ -440,6 +486,8 @@ module shp_heap #(
             tok_r_time[k+1] <= '0;
             tok_r_conn[k+1] <= '0;
             tok_r_free[k+1] <= '0;
+            tok_sib_time[k+1] <= '0;
+            tok_sib_valid[k+1] <= 1'b0;
           end else begin
             tok_active[k+1] <= step_next[k];
             if (step_next[k]) begin
@@ -456,6 +504,8 @@ module shp_heap #(
               tok_r_time[k+1] <= next_r_time;
               tok_r_conn[k+1] <= next_r_conn;
               tok_r_free[k+1] <= next_r_free;
+              tok_sib_time[k+1] <= step_right[k] ? left_time : right_time;
+              tok_sib_valid[k+1] <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
             end
           end
         end
@@ -477,6 +527,68 @@ module shp_heap #(
           assign status = {1'b0, w_free[0]};
         end else begin : status_none
           assign status = 2'b00;
+        end
+
+        // Pair flags: which child replace and delete take, recomputed from the registered
+        // write and the sibling in the cycle the node is written
+        logic [19:0] flag_time;
+        logic        flag_valid;
+        logic [19:0] flag_sib_time;
+        logic        flag_sib_valid;
+        logic        flag_update;
+        logic        new_first;
+        logic        pair_flag;
+        logic        pair_right [2**(k-1)];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            flag_update <= 1'b0;
+            flag_time <= '0;
+            flag_valid <= 1'b0;
+            flag_sib_time <= '0;
+            flag_sib_valid <= 1'b0;
+          end else begin
+            flag_update <= tok_active[k];
+            if (tok_active[k]) begin
+              flag_time <= step_w_time[k];
+              flag_valid <= (w_free != {NW{1'b1}});
+              flag_sib_time <= tok_sib_time[k];
+              flag_sib_valid <= tok_sib_valid[k];
+            end
+          end
+        end
+
+        logic sib_first;
+
+        shp_time_compare u_pair (
+          .a       (flag_time),
+          .b       (flag_sib_time),
+          .a_first (new_first)
+        );
+
+        shp_time_compare u_pair_sibling (
+          .a       (flag_sib_time),
+          .b       (flag_time),
+          .a_first (sib_first)
+        );
+
+        // Right child taken when it is valid and the left one is empty or strictly later
+        always_comb begin
+          if (wr_right[k-5]) begin
+            pair_flag = flag_valid && (!flag_sib_valid || new_first);
+          end else begin
+            pair_flag = flag_sib_valid && (!flag_valid || sib_first);
+          end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            for (int i = 0; i < 2**(k-1); i++) begin
+              pair_right[i] <= 1'b0;
+            end
+          end else if (flag_update) begin
+            pair_right[wr_addr[k-5][k-2:0]] <= pair_flag;
+          end
         end
 
         always_ff @(posedge clk or negedge rst_n) begin

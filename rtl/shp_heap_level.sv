@@ -1,9 +1,11 @@
 // One step of the pipelined heap. The operation holds item x and node p of level LEVEL, sees
 // p's two children, and decides p's new content and which child the operation moves on to.
-// Times compare modulo 2^20. The child bit for replace and delete comes from the children
-// alone, so the compare with x stays out of the SRAM address loop.
+// Times compare modulo 2^20. Where the children come from an SRAM, the child that replace
+// and delete take is given by a flag kept in flops for each pair (hint_right), so the
+// next SRAM's address does not wait for a compare of the read data.
 module shp_heap_level #(
   parameter int LEVEL = 0,
+  parameter bit HINTED = 1'b0,
   localparam int NW = 10 - LEVEL,
   localparam int CW = (LEVEL < 9) ? 9 - LEVEL : 1
 ) (
@@ -20,6 +22,7 @@ module shp_heap_level #(
   input  logic [19:0]         right_time,
   input  logic [9:0]          right_conn,
   input  logic [CW-1:0]       right_free,
+  input  logic                hint_right,
   output logic                write,
   output logic [19:0]         w_time,
   output logic [9:0]          w_conn,
@@ -81,7 +84,7 @@ module shp_heap_level #(
   assign left_valid = !LEAF && (left_free != CHILD_SIZE);
   assign right_valid = !LEAF && (right_free != CHILD_SIZE);
   assign child_valid = left_valid || right_valid;
-  assign pick_right = right_valid && (!left_valid || r_before_l);
+  assign pick_right = HINTED ? hint_right : (right_valid && (!left_valid || r_before_l));
   assign child_before_x = pick_right ? r_before_x : l_before_x;
   assign p_empty = (p_free == NODE_SIZE);
 

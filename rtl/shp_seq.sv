@@ -13,6 +13,7 @@ module shp_seq (
   input  logic [10:0]       enq_ptr,
   output logic              enq_take,
 
+  input  logic              decide,
   input  logic              dep_valid,
   input  logic [9:0]        dep_conn,
   input  logic [10:0]       dep_ptr,
@@ -140,18 +141,18 @@ module shp_seq (
   logic [10:0] dep_hold_ptr;
   logic [19:0] dep_hold_time;
   logic        dep_pending;
+  logic        enq_new;
   logic        scrub_pending;
+  logic        scrub_late;
   logic [9:0]  scrub_conn;
   logic        look_needed;
   logic        reg_pending;
   logic        enq_ok;
   logic        prefer_reg;
-  logic [1:0]  enq_pipe;
-  logic [1:0]  dep_pipe;
 
   assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn));
   assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
-  assign enq_ok = enq_pending && !ins_valid && (enq_pipe == 2'b00) && !(job_active && (job_kind == JOB_ENQ));
+  assign enq_ok = enq_pending && !ins_valid && !enq_new && !(job_active && (job_kind == JOB_ENQ));
 
   // Job selection
   logic        pick;
@@ -166,12 +167,14 @@ module shp_seq (
         pick_kind = JOB_DEP;
       end else if (look_needed) begin
         pick_kind = JOB_LOOK;
-      end else if (scrub_pending) begin
+      end else if (scrub_late) begin
         pick_kind = JOB_SCRUB;
       end else if (reg_pending && (prefer_reg || !enq_ok)) begin
         pick_kind = JOB_REG;
       end else if (enq_ok) begin
         pick_kind = JOB_ENQ;
+      end else if (scrub_pending) begin
+        pick_kind = JOB_SCRUB;
       end else begin
         pick = 1'b0;
       end
@@ -199,9 +202,9 @@ module shp_seq (
       job_cycle <= '0;
       case (pick_kind)
         JOB_DEP: begin
-          job_conn <= dep_hold_conn;
-          job_ptr <= dep_hold_ptr;
-          job_time <= dep_hold_time;
+          job_conn <= dep_valid ? dep_conn : dep_hold_conn;
+          job_ptr <= dep_valid ? dep_ptr : dep_hold_ptr;
+          job_time <= dep_valid ? now : dep_hold_time;
         end
         JOB_LOOK: begin
           job_conn <= s_conn;
@@ -239,12 +242,9 @@ module shp_seq (
       dep_hold_ptr <= '0;
       dep_hold_time <= '0;
     end else begin
-      if (dep_valid) begin
+      if (decide) begin
         dep_pending <= 1'b1;
         dep_inflight <= 1'b1;
-        dep_hold_conn <= dep_conn;
-        dep_hold_ptr <= dep_ptr;
-        dep_hold_time <= now;
       end else begin
         if (pick && (pick_kind == JOB_DEP)) begin
           dep_pending <= 1'b0;
@@ -253,19 +253,28 @@ module shp_seq (
           dep_inflight <= 1'b0;
         end
       end
+      if (dep_valid) begin
+        dep_hold_conn <= dep_conn;
+        dep_hold_ptr <= dep_ptr;
+        dep_hold_time <= now;
+      end
     end
   end
 
-  // Scrubber, one connection a slot
+  // Scrubber, one connection a slot. It yields to enqueues and register accesses until a
+  // slot has passed, so that it never delays a departure's look-ahead in the busy slots.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scrub_pending <= 1'b0;
+      scrub_late <= 1'b0;
       scrub_conn <= '0;
     end else begin
       if (slot_end) begin
         scrub_pending <= 1'b1;
+        scrub_late <= scrub_pending && !(pick && (pick_kind == JOB_SCRUB));
       end else if (pick && (pick_kind == JOB_SCRUB)) begin
         scrub_pending <= 1'b0;
+        scrub_late <= 1'b0;
       end
       if (pick && (pick_kind == JOB_SCRUB)) begin
         scrub_conn <= scrub_conn + 1'b1;
@@ -576,39 +585,13 @@ module shp_seq (
     end
   end
 
-  // Heap requests, two cycles after the GCRA starts
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dep_pipe <= '0;
-      enq_pipe <= '0;
-    end else begin
-      dep_pipe <= {dep_pipe[0], in_cycle3 && (job_kind == JOB_DEP)};
-      enq_pipe <= {enq_pipe[0], gcra_start && (job_kind == JOB_ENQ)};
-    end
-  end
-
-  logic [9:0] upd_conn_hold;
-  logic       upd_keep_hold;
+  // Heap requests, with E from the GCRA's second stage
   logic [9:0] ins_conn_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upd_keep_hold <= 1'b0;
-      upd_conn_hold <= '0;
+      enq_new <= 1'b0;
       ins_conn_hold <= '0;
-    end else begin
-      if (in_cycle3 && (job_kind == JOB_DEP)) begin
-        upd_keep_hold <= !last_cell;
-        upd_conn_hold <= job_conn;
-      end
-      if (gcra_start && (job_kind == JOB_ENQ)) begin
-        ins_conn_hold <= job_conn;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       upd_valid <= 1'b0;
       upd_keep <= 1'b0;
       upd_time <= '0;
@@ -617,15 +600,19 @@ module shp_seq (
       ins_time <= '0;
       ins_conn <= '0;
     end else begin
-      if (dep_pipe[0]) begin
+      enq_new <= gcra_start && (job_kind == JOB_ENQ);
+      if (gcra_start && (job_kind == JOB_ENQ)) begin
+        ins_conn_hold <= job_conn;
+      end
+      if (in_cycle3 && (job_kind == JOB_DEP)) begin
         upd_valid <= 1'b1;
-        upd_keep <= upd_keep_hold;
+        upd_keep <= !last_cell;
         upd_time <= eligible;
-        upd_conn <= upd_conn_hold;
+        upd_conn <= job_conn;
       end else if (upd_ack) begin
         upd_valid <= 1'b0;
       end
-      if (enq_pipe[1]) begin
+      if (enq_new) begin
         ins_valid <= 1'b1;
         ins_time <= eligible;
         ins_conn <= ins_conn_hold;
