@@ -489,24 +489,24 @@ module shp_heap #(
             tok_sib_time[k+1] <= '0;
             tok_sib_valid[k+1] <= 1'b0;
           end else begin
+            // Loaded in every cycle: the fields are read only with tok_active, and an enable
+            // would put the compare of the SRAM data in front of every token flop
             tok_active[k+1] <= step_next[k];
-            if (step_next[k]) begin
-              tok_op[k+1] <= tok_op[k];
-              tok_x_time[k+1] <= step_nx_time[k];
-              tok_x_conn[k+1] <= step_nx_conn[k];
-              tok_p[k+1] <= step_right[k] ? right_index : left_index;
-              tok_p_time[k+1] <= step_np_time[k];
-              tok_p_conn[k+1] <= step_np_conn[k];
-              tok_p_free[k+1] <= step_np_free[k];
-              tok_l_time[k+1] <= next_l_time;
-              tok_l_conn[k+1] <= next_l_conn;
-              tok_l_free[k+1] <= next_l_free;
-              tok_r_time[k+1] <= next_r_time;
-              tok_r_conn[k+1] <= next_r_conn;
-              tok_r_free[k+1] <= next_r_free;
-              tok_sib_time[k+1] <= step_right[k] ? left_time : right_time;
-              tok_sib_valid[k+1] <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
-            end
+            tok_op[k+1] <= tok_op[k];
+            tok_x_time[k+1] <= step_nx_time[k];
+            tok_x_conn[k+1] <= step_nx_conn[k];
+            tok_p[k+1] <= step_right[k] ? right_index : left_index;
+            tok_p_time[k+1] <= step_np_time[k];
+            tok_p_conn[k+1] <= step_np_conn[k];
+            tok_p_free[k+1] <= step_np_free[k];
+            tok_l_time[k+1] <= next_l_time;
+            tok_l_conn[k+1] <= next_l_conn;
+            tok_l_free[k+1] <= next_l_free;
+            tok_r_time[k+1] <= next_r_time;
+            tok_r_conn[k+1] <= next_r_conn;
+            tok_r_free[k+1] <= next_r_free;
+            tok_sib_time[k+1] <= step_right[k] ? left_time : right_time;
+            tok_sib_valid[k+1] <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
           end
         end
       end
