@@ -108,3 +108,60 @@ and memory sizes (1,023 nodes plus S, 640 count bits, the word packing and 2,048
 heap followed by an insert, the macro area of 1.069 mm² with its two 3,138 µm rows in a core of about 3.25 by
 0.81 mm, the pin counts (142 west, 23 north, 23 south), the port budgets, the 512-word capture path, and an IR
 drop far under 3% at the estimated 20 to 40 mW.
+
+Review of the sequencer change
+------------------------------
+
+The sequencer was changed after that review to run one job at a time with fixed lengths and no forwarding,
+and the look-ahead's head was offered straight to the departure decision. That change was reviewed in the same
+way, from the statement of work and the specification alone, by working cycle-by-cycle cases and a small cycle
+model written from the stated rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - The slot has no slack. With a departure and an insert that swaps with S in every slot, the departure
+       update, two look-aheads, the scrub and the enqueue take 17 cycles, and sparse register traffic keeps
+       shifting the phase, so a third of the departure intervals came out at 17 to 19 cycles.
+     - medium
+     - The departure job starts in the cycle of ``dep_valid`` and offers its update a cycle sooner, and the
+       scrub yields to enqueue and register access until it has waited a whole slot.
+     - ``FIGURE decision_interval_cycles`` of ``test=workload``, and ``test=swap_window``.
+   * - 11
+     - The look-ahead's head is passed on for a connection that is no longer S: S changes to c2 in the
+       look-ahead's last cycle for c1, and the direct offer sends c2 with c1's head.
+     - high
+     - The look-ahead and the prefetched head carry their connection, and either is used only while it
+       equals S's connection in the decision cycle. No insert enters the heap in the decision cycle.
+     - ``test=swap_window``, which lands inserts that swap with S in every cycle after ``dep_valid``, and the
+       pointer check of every run.
+   * - 12
+     - A reset asserted without a clock edge reaches the level handshake, which has no synchronizers. A core
+       reset that falls just before the ``axi_aclk`` edge sampling the acknowledge can give a metastable
+       acknowledge and a part-cleared word; an AXI reset can clear the request's address and data while the
+       core takes them up.
+     - medium
+     - The core latches the request's address, data and strobes when it takes the job. The acknowledge path
+       is not yet protected: open, to be fixed by a reset asserted synchronously in each clock on the
+       crossing flops.
+     - ``test=reset_core`` and ``test=reset_axi`` cover the protocol; the asynchronous assertion itself is not
+       covered by any simulation here.
+   * - 13
+     - The documents did not say which ``now`` the GCRA uses when a slot boundary falls inside the
+       departure job.
+     - low
+     - t is ``now`` in the cycle of ``dep_valid``, latched for the job.
+     - The GCRA check of every departure in every run.
+
+The same review found these to hold: the 6-cycle latency bound from each event, a visibility of 35 cycles at
+worst against the 48 stated, one insert a slot in the workload, a departure and an enqueue on one connection in
+adjacent jobs in either order, a descriptor half written during a departure, a state read while its connection
+changes, the prefetched head after other jobs' writes, and the absence of deadlock from an enqueue waiting for
+the previous insert.

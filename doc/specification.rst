@@ -30,9 +30,9 @@ use lie less than 2^19 slots apart. Three rules keep them inside that window.
 * ``now`` stops advancing while E(S), the eligible time of the staged minimum, lies 2^18 or more slots behind
   it. S holds the smallest E, so no E lies more than 2^18 slots behind ``now``. This takes a credit stall of
   2^18 x 139.1 ns = 36.5 ms.
-* The scrubber visits one connection a slot and moves a TAT that lies behind ``now`` up to ``now``. It comes
-  back to each connection every 1,024 slots, so a TAT lags ``now`` by at most 1,024 slots, and TAT - L by at
-  most 1,024 + 2^16.
+* The scrubber visits one connection a slot and moves a TAT that lies behind ``now`` up to ``now``. It may
+  yield for one slot to enqueues and register accesses, so it comes back to each connection within 2,048
+  slots, a TAT lags ``now`` by at most 2,048 slots, and TAT - L by at most 2,048 + 2^16.
 
 The widest spread is therefore 2^17 + 2^18 = 393,216 slots, which is below 2^19 = 524,288 with 2^17 to spare.
 Raising a stale TAT to ``now`` changes no GCRA outcome, because the next departure takes max(t, TAT) with t at
@@ -240,12 +240,22 @@ The loop
 
 The one-cycle loop of the design is step k for k = 5 to 7. The children arrive from the registered output of
 level k+1's SRAM, the step picks a child, and that one bit becomes bit 0 of the read address of level k+2's
-SRAM in the same cycle. For a replace or a delete the bit depends on the two children alone (the earlier of
-them, or the one that is not empty), and for an insert on whether the left child's count is zero. The
-compares with X decide what p keeps and stay off the loop. The other address bits come from registers. Level 9
-has no level below it, so step 8 is not in the loop. Since the write of a level goes through the same port one
-cycle later, A_ADDR[0] of ``u_hp7``, ``u_hp8`` and ``u_hp9`` is a mux of the registered write index bit and
-the loop bit.
+SRAM in the same cycle. For an insert the bit says whether the left child's count is zero. For a replace or a
+delete it says which child is taken (the earlier one, or the one that is not empty), and this is kept in a flag
+for each SRAM pair, in flops (32, 64, 128 and 256 flags for levels 6 to 9). A flag is recomputed whenever a
+node of its pair is written, from the written node and its sibling, which the operation read one step earlier
+and carries along. The loop bit is then read from flops indexed by registers, and the read data only selects
+the child's value and feeds the compares with X, which decide what p keeps. The other address bits come from
+registers. Level 9 has no level below it, so step 8 is not in the loop. Since the write of a level goes through
+the same port one cycle later, A_ADDR[0] of ``u_hp7``, ``u_hp8`` and ``u_hp9`` is a mux of the registered write
+index bit and the loop bit.
+
+The first placement showed why the flags are needed. With the bit taken from a compare of the read data, the
+SRAM's 5.47 ns clock-to-output, a 20-bit compare and the wire to the next macro missed the clock by 1.2 ns.
+For the same reason the last flop level (level 5) is written one cycle after its step from registers, like the
+SRAM levels, and the flop levels' grandchildren are read one step ahead so that each step compares registers.
+Times are compared by a tree of less-than and equal terms (``shp_time_compare``) instead of a 20-bit
+subtraction.
 
 Hold padding for that pin goes on the registered branch ahead of the mux and never on the mux output, in the
 base flow and in the ECO. A delay cell on the output (0.2 to 0.6 ns) would come straight out of the loop's
@@ -280,9 +290,9 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
      - what it does
    * - departure
      - 4
-     - reads state, descriptor and link[departed pointer] in cycle 0, captures them in cycle 1, runs the GCRA in
-       cycles 2 and 3 and writes the state in cycle 3, then updates the heap in cycle 4 while the memories
-       are already free
+     - starts in the cycle of ``dep_valid`` at the earliest, reads state, descriptor and link[departed pointer]
+       in cycle 0, captures them in cycle 1, runs the GCRA in cycles 2 and 3 and writes the state in cycle 3;
+       the heap update is offered from cycle 4, while the memories are already free
    * - head look-ahead
      - 3
      - reads the state of S's connection, captures it and updates the prefetched head
@@ -297,11 +307,19 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
      - 3
      - one AXI read or write of a descriptor or state word
 
-Priority goes to the departure, then the look-ahead, then the scrub, while enqueue and register access take
-turns at the lowest level. The jobs add up to 4 + 3 + 3 + 3 + 3 = 16 cycles, so at full load each of them runs
-once a slot. A look-ahead is needed whenever S moves to another connection. In a slot where an insert swaps
-with S after the departure's update, a second look-ahead goes ahead of the scrub, the enqueue and the register
-access, and whichever of these comes last runs late.
+Priority goes to the departure, then the look-ahead, then enqueue and register access in turn, and last the
+scrub. A scrub that has waited a whole slot moves up, ahead of enqueue and register access, so every connection
+is still scrubbed within 2,048 slots. The jobs add up to 4 + 3 + 3 + 3 + 3 = 16 cycles. A look-ahead is needed
+whenever S moves to another connection. In a slot where an insert swaps with S after the departure's update, a
+second look-ahead is needed, and the slot then holds the departure, two look-aheads and two more 3-cycle jobs.
+Keeping the scrub at the lowest priority until it is late is what keeps the departure interval at 16 cycles in
+such slots. Under continuous register traffic an enqueue can then run in only two slots of three.
+
+The look-ahead is tagged with its connection. Its head is used, either from the prefetch register or straight
+from the capture register in the look-ahead's last cycle, only while that connection is S's connection in the
+decision cycle, so a change of S during a look-ahead cancels its result. No insert enters the heap in the cycle
+of a departure decision or later until the departure's update has been taken. The departure time t is ``now`` in
+the cycle of ``dep_valid``, latched for the job, so a slot boundary during the job does not change it.
 
 The new head after a departure is link[departed pointer], read inside the departure job and never ahead of it,
 because an enqueue to a one-cell list rewrites that link. Every state write to S's connection also updates the
