@@ -1,0 +1,478 @@
+#!/usr/bin/env python3
+"""Checks the floorplan and the placed layout of the shaper against the flow settings and the floorplan targets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# Targets of the floorplan, the routing and scan, which the settings must keep
+TARGET_UTILIZATION = 0.53
+TARGET_SIGNAL_LAYERS = "Metal1-Metal5"
+TARGET_TRACK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TARGET_TRACK_PITCH = (0.48, 0.42)
+TARGET_ORIENTS = {"north_orient": "R0", "middle_orient": "R0", "south_orient": "MX"}
+UTILIZATION_TOLERANCE = 0.005
+DEF_ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+class InputError(Exception):
+    pass
+
+
+def tcl_words(text):
+    """Splits a Tcl list into words; braces nest, and nothing is substituted."""
+    words, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                raise InputError("unbalanced braces in %r" % text)
+            if depth:
+                word += char
+        elif char.isspace() and not depth:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if depth:
+        raise InputError("unbalanced braces in %r" % text)
+    if word:
+        words.append(word)
+    return words
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = re.fullmatch(r"set\s+(\w+)\s+(.+)", line)
+            if not match:
+                raise InputError("%s:%d: not a plain set line: %s" % (path, number, line))
+            value = match.group(2)
+            settings[match.group(1)] = tcl_words(value[1:-1]) if value.startswith("{") else value
+    return settings
+
+
+def read_lefs(paths):
+    macros, sites = {}, {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^\s*SITE\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sites[name] = (float(size.group(1)), float(size.group(2)))
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            if not size or not kind:
+                raise InputError("%s: macro %s has no SIZE or CLASS" % (path, name))
+            macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "class": kind.group(1)}
+    if not macros:
+        raise InputError("no macro in the LEF files")
+    return macros, sites
+
+
+def def_sections(text):
+    sections = {}
+    for name, body in re.findall(r"^(COMPONENTS|PINS|NETS|BLOCKAGES|SPECIALNETS)\s+\d+\s*;(.*?)^END\s+\1", text, re.S | re.M):
+        statements = []
+        for statement in " ".join(body.split()).split(" ;"):
+            statement = statement.strip()
+            if statement.startswith("-"):
+                statements.append(statement[1:].split())
+            elif statement:
+                raise InputError("unparsed DEF statement in %s: %s" % (name, statement[:80]))
+        sections[name] = statements
+    return sections
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not units or not die:
+        raise InputError("%s has no UNITS or no rectangular DIEAREA" % path)
+    scale = float(units.group(1))
+    layout = {"path": path, "die": [int(value) / scale for value in die.groups()]}
+    layout["rows"] = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        site, x, y, count_x, _, step_x, _ = match.groups()
+        layout["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+    layout["tracks"] = {}
+    for axis, start, count, step, layer in re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)",
+                                                      text, re.M):
+        layout["tracks"].setdefault(layer, {})[axis] = int(step) / scale
+    sections = def_sections(text)
+    for needed in ("COMPONENTS", "PINS", "NETS"):
+        if needed not in sections:
+            raise InputError("%s has no %s section" % (path, needed))
+
+    layout["components"] = {}
+    for words in sections["COMPONENTS"]:
+        name, master = words[0], words[1]
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                place = (word, int(words[index + 2]) / scale, int(words[index + 3]) / scale, words[index + 5])
+        layout["components"][name] = {"master": master, "place": place}
+
+    layout["pins"] = {}
+    for words in sections["PINS"]:
+        pin = {"use": "SIGNAL", "layers": [], "place": None}
+        for index, word in enumerate(words):
+            if word == "USE":
+                pin["use"] = words[index + 1]
+            elif word == "LAYER":
+                pin["layers"].append(words[index + 1])
+                if "shape" not in pin:
+                    pin["shape"] = [int(words[index + offset]) / scale for offset in (3, 4, 7, 8)]
+            elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                pin["place"] = (int(words[index + 2]) / scale, int(words[index + 3]) / scale, words[index + 5])
+        layout["pins"][words[0]] = pin
+
+    layout["nets"] = {}
+    for words in sections["NETS"]:
+        members = []
+        index = 1
+        while index < len(words) and words[index] == "(":
+            members.append((words[index + 1], words[index + 2]))
+            index += 4 if words[index + 3] == ")" else 5
+        layout["nets"][words[0]] = members
+
+    layout["blockages"] = []
+    for words in sections.get("BLOCKAGES", []):
+        if words[0] == "PLACEMENT" and "RECT" in words:
+            at = words.index("RECT")
+            values = [int(words[at + offset]) / scale for offset in (2, 3, 6, 7)]
+            layout["blockages"].append(values)
+    return layout
+
+
+class Checker:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, rule, problems, passed_note):
+        if problems:
+            self.failed += 1
+            for problem in problems[:20]:
+                print("FAIL %s: %s" % (rule, problem))
+            if len(problems) > 20:
+                print("FAIL %s: and %d more" % (rule, len(problems) - 20))
+        else:
+            print("PASS %s: %s" % (rule, passed_note))
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def macro_instances(layout, macros):
+    return {name: item for name, item in layout["components"].items() if macros.get(item["master"], {}).get("class") == "BLOCK"}
+
+
+def find_instance(instances, name):
+    pattern = re.compile(r"(^|[./])%s([./]|$)" % re.escape(name))
+    return [instance for instance in instances if pattern.search(unescape(instance))]
+
+
+def box_of(item, macros):
+    _, x, y, orient = item["place"]
+    size = macros[item["master"]]
+    width, height = size["width"], size["height"]
+    if DEF_ORIENTS[orient] in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def core_box(layout, sites):
+    rows = layout["rows"]
+    if not rows:
+        raise InputError("%s has no rows" % layout["path"])
+    return (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[3] for row in rows), max(row[2] + sites[row[0]][1] for row in rows))
+
+
+def check_settings(check, settings):
+    problems = []
+    needed = ["utilization", "signal_layers", "track_layers", "track_pitch_x", "track_pitch_y", "macro_halo",
+              "north_row", "middle_row", "south_row", "north_pins", "south_pins", "pin_start", "scan_twins",
+              "scan_enable_port", "scan_enable_pin", "scan_data_pin", "core_margin", "site"] + list(TARGET_ORIENTS)
+    missing = [key for key in needed if key not in settings]
+    if missing:
+        raise InputError("settings lack %s" % ", ".join(missing))
+    if abs(float(settings["utilization"]) - TARGET_UTILIZATION) > 1e-9:
+        problems.append("utilization %s, target %s" % (settings["utilization"], TARGET_UTILIZATION))
+    check.result("settings-utilization", problems, "start utilization %s" % settings["utilization"])
+
+    problems = []
+    if settings["signal_layers"] != TARGET_SIGNAL_LAYERS:
+        problems.append("signal layers %s, target %s" % (settings["signal_layers"], TARGET_SIGNAL_LAYERS))
+    if settings["track_layers"] != TARGET_TRACK_LAYERS:
+        problems.append("track layers %s, target %s" % (" ".join(settings["track_layers"]), " ".join(TARGET_TRACK_LAYERS)))
+    pitch = (float(settings["track_pitch_x"]), float(settings["track_pitch_y"]))
+    if pitch != TARGET_TRACK_PITCH:
+        problems.append("track pitches %s, target %s" % (pitch, TARGET_TRACK_PITCH))
+    check.result("settings-routing", problems, "signal layers %s, tracks %s x %s um" % (settings["signal_layers"], *pitch))
+
+    problems = ["%s %s, target %s" % (key, settings[key], value) for key, value in TARGET_ORIENTS.items()
+                if settings[key] != value]
+    check.result("settings-orientation", problems, "north R0, middle R0, south MX")
+
+
+def check_floorplan(check, settings, layout, macros, sites):
+    die = layout["die"]
+    core_x0, core_y0, core_x1, core_y1 = core_box(layout, sites)
+    cell_area = macro_area = 0.0
+    for name, item in layout["components"].items():
+        master = macros.get(item["master"])
+        if master is None:
+            raise InputError("%s: master %s of %s is in no LEF" % (layout["path"], item["master"], name))
+        area = master["width"] * master["height"]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        else:
+            cell_area += area
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    utilization = (cell_area + macro_area) / core_area
+    problems = []
+    if abs(utilization - float(settings["utilization"])) > UTILIZATION_TOLERANCE:
+        problems.append("floorplan utilization %.3f, settings %s" % (utilization, settings["utilization"]))
+    margin = float(settings["core_margin"])
+    if min(core_x0 - die[0], core_y0 - die[1], die[2] - core_x1, die[3] - core_y1) < margin - 1e-6:
+        problems.append("core (%.2f %.2f %.2f %.2f) less than %.2f um inside the die" % (core_x0, core_y0, core_x1, core_y1, margin))
+    check.result("utilization", problems, "floorplan %.3f: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um"
+                 % (utilization, cell_area, macro_area, core_x1 - core_x0, core_y1 - core_y0))
+    return (core_x0, core_y0, core_x1, core_y1)
+
+
+def check_macros(check, settings, layout, macros, sites, core):
+    instances = macro_instances(layout, macros)
+    problems = []
+    rows = {"north": settings["north_row"], "middle": settings["middle_row"], "south": settings["south_row"]}
+    found = {}
+    for row, names in rows.items():
+        for name in names:
+            matches = find_instance(instances, name)
+            if len(matches) != 1:
+                problems.append("%s matches %d macros" % (name, len(matches)))
+                continue
+            item = instances[matches[0]]
+            if item["place"] is None or item["place"][0] != "FIXED":
+                problems.append("%s is not fixed" % name)
+                continue
+            found[name] = (row, box_of(item, macros), DEF_ORIENTS[item["place"][3]])
+    stacked = settings.get("stacked_macro")
+    if stacked and find_instance(instances, stacked):
+        item = instances[find_instance(instances, stacked)[0]]
+        found[stacked] = ("stacked", box_of(item, macros), DEF_ORIENTS[item["place"][3]])
+    known = {match for name in found for match in find_instance(instances, name)}
+    for instance in instances:
+        if instance not in known:
+            problems.append("macro %s has no place in the settings' rows" % unescape(instance))
+    check.result("macro-set", problems, "%d macros, each once" % len(found))
+
+    problems = []
+    for name, (row, box, orient) in found.items():
+        want = settings["stacked_orient"] if row == "stacked" else settings[row + "_orient"]
+        if orient != want:
+            problems.append("%s is %s, the %s row wants %s" % (name, orient, row, want))
+    check.result("macro-orientation", problems, "north and middle rows R0 (pins south), south row MX (pins north)")
+
+    problems = []
+    row_height = sites[settings["site"]][1]
+    for row, names in rows.items():
+        boxes = [found[name][1] for name in names if name in found]
+        if [box[0] for box in boxes] != sorted(box[0] for box in boxes):
+            problems.append("%s row is not in the order %s from west to east" % (row, " ".join(names)))
+        for name in names:
+            if name not in found:
+                continue
+            box = found[name][1]
+            if row == "north" and core[3] - box[3] > row_height:
+                problems.append("%s is not at the north edge of the core" % name)
+            if row == "south" and box[1] - core[1] > 1e-6:
+                problems.append("%s is not at the south edge of the core" % name)
+    for name, (_, box, _) in found.items():
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            problems.append("%s lies outside the core" % name)
+    named = list(found.items())
+    for index, (name, (_, box, _)) in enumerate(named):
+        for other, (_, other_box, _) in named[index + 1:]:
+            if min(box[2], other_box[2]) > max(box[0], other_box[0]) and min(box[3], other_box[3]) > max(box[1], other_box[1]):
+                problems.append("%s overlaps %s" % (name, other))
+    check.result("macro-rows", problems, "rows along the north and south edges, in order, inside the core, no overlap")
+    return [box for _, box, _ in found.values()]
+
+
+def check_keepouts(check, settings, layout, macros, boxes):
+    halo = float(settings["macro_halo"])
+    problems = []
+    cells = 0
+    for name, item in layout["components"].items():
+        master = macros[item["master"]]
+        if master["class"] == "BLOCK" or item["place"] is None:
+            continue
+        cells += 1
+        x0, y0, x1, y1 = box_of(item, macros)
+        for box in boxes:
+            if min(x1, box[2] + halo) - max(x0, box[0] - halo) > 1e-6 and min(y1, box[3] + halo) - max(y0, box[1] - halo) > 1e-6:
+                problems.append("%s (%s) lies within %.1f um of a macro" % (unescape(name), item["master"], halo))
+                break
+        for blockage in layout["blockages"]:
+            if min(x1, blockage[2]) - max(x0, blockage[0]) > 1e-6 and min(y1, blockage[3]) - max(y0, blockage[1]) > 1e-6:
+                problems.append("%s (%s) lies in a placement blockage" % (unescape(name), item["master"]))
+                break
+    check.result("keepouts", problems, "%d cells, none within %.1f um of a macro or in a blockage" % (cells, halo))
+
+
+def pin_box(pin):
+    """The pin's first shape where it is placed; DEF orientations turn the shape about the pin's origin."""
+    if "shape" not in pin:
+        raise InputError("a pin has no shape")
+    x, y, orient = pin["place"]
+    corners = [(pin["shape"][0], pin["shape"][1]), (pin["shape"][2], pin["shape"][3])]
+    turn = {"N": lambda u, v: (u, v), "S": lambda u, v: (-u, -v), "W": lambda u, v: (-v, u), "E": lambda u, v: (v, -u),
+            "FN": lambda u, v: (-u, v), "FS": lambda u, v: (u, -v), "FW": lambda u, v: (v, u), "FE": lambda u, v: (-v, -u)}[orient]
+    points = [turn(u, v) for u, v in corners]
+    return (x + min(p[0] for p in points), y + min(p[1] for p in points),
+            x + max(p[0] for p in points), y + max(p[1] for p in points))
+
+
+def check_pins(check, settings, layout):
+    die = layout["die"]
+    start = float(settings["pin_start"])
+    low, high = TARGET_SIGNAL_LAYERS.split("-")
+    allowed = ["Metal%d" % number for number in range(int(low[5:]), int(high[5:]) + 1)]
+    problems = []
+    counts = {"north": 0, "south": 0, "west": 0}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        name = unescape(name)
+        if pin["place"] is None:
+            problems.append("%s is not placed" % name)
+            continue
+        x0, y0, x1, y1 = pin_box(pin)
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["north_pins"]):
+            side, on_side = "north", abs(y1 - die[3]) < 1e-6 and x0 >= start
+        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["south_pins"]):
+            side, on_side = "south", abs(y0 - die[1]) < 1e-6 and x0 >= start
+        else:
+            side, on_side = "west", abs(x0 - die[0]) < 1e-6
+        x, y = pin["place"][:2]
+        if not on_side:
+            problems.append("%s at (%.2f, %.2f) is not on the %s edge%s" % (name, x, y, side, "" if side == "west" else " east of %.2f um" % start))
+        else:
+            counts[side] += 1
+        for layer in pin["layers"]:
+            if layer not in allowed:
+                problems.append("%s is on %s, outside %s" % (name, layer, TARGET_SIGNAL_LAYERS))
+    check.result("pin-sides", problems, "%(north)d north, %(south)d south, %(west)d west" % counts)
+
+
+def check_tracks(check, settings, layout):
+    problems = []
+    pitch_x, pitch_y = float(settings["track_pitch_x"]), float(settings["track_pitch_y"])
+    for layer in settings["track_layers"]:
+        tracks = layout["tracks"].get(layer)
+        if not tracks or "X" not in tracks or "Y" not in tracks:
+            problems.append("%s has no tracks in both directions" % layer)
+            continue
+        if abs(tracks["X"] - pitch_x) > 1e-6 or abs(tracks["Y"] - pitch_y) > 1e-6:
+            problems.append("%s tracks step %.3f x %.3f um, settings %.3f x %.3f" % (layer, tracks["X"], tracks["Y"], pitch_x, pitch_y))
+    check.result("routing-tracks", problems, "%s on %.2f x %.2f um" % (" ".join(settings["track_layers"]), pitch_x, pitch_y))
+
+
+def check_scan(check, settings, layout):
+    twins = settings["scan_twins"]
+    plain, scan = set(twins[0::2]), set(twins[1::2])
+    enable_pin, data_pin = settings["scan_enable_pin"], settings["scan_data_pin"]
+    port = settings["scan_enable_port"]
+    pin_net = {}
+    for net, members in layout["nets"].items():
+        for member in members:
+            pin_net[member] = net
+    # Repair puts buffers and inverter pairs on the enable net; they are followed back to the port.
+    drivers = {}
+    for net, members in layout["nets"].items():
+        for instance, pin in members:
+            if instance == "PIN":
+                continue
+            master = layout["components"][instance]["master"]
+            if pin == "X" and re.match(r"sg13g2_buf_\d+$", master):
+                drivers[net] = (instance, 0)
+            elif pin == "Y" and re.match(r"sg13g2_inv_\d+$", master):
+                drivers[net] = (instance, 1)
+    problems = []
+    count = 0
+    for name, item in layout["components"].items():
+        master = item["master"]
+        if master in plain or re.match(r"sg13g2_df", master):
+            problems.append("%s is a plain flop (%s)" % (unescape(name), master))
+            continue
+        if master not in scan:
+            continue
+        count += 1
+        net = pin_net.get((name, enable_pin))
+        inversions = 0
+        for _ in range(64):
+            if net is None or ("PIN", port) in layout["nets"][net] or net not in drivers:
+                break
+            driver, inverts = drivers[net]
+            inversions += inverts
+            net = pin_net.get((driver, "A"))
+        if net is None or ("PIN", port) not in layout["nets"][net] or inversions % 2:
+            problems.append("%s/%s is not driven from %s" % (unescape(name), enable_pin, port))
+        if (name, data_pin) not in pin_net:
+            problems.append("%s/%s is unconnected" % (unescape(name), data_pin))
+    if not count:
+        problems.append("no scan flop")
+    check.result("scan-flops", problems, "%d scan flops, none plain, each enabled from %s" % (count, port))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, before scan swap and placement")
+    parser.add_argument("--placed", required=True, help="DEF of the placed layout")
+    parser.add_argument("--lef", action="append", required=True)
+    arguments = parser.parse_args()
+    check = Checker()
+    try:
+        settings = read_settings(arguments.settings)
+        macros, sites = read_lefs(arguments.lef)
+        floorplan = read_def(arguments.floorplan)
+        placed = read_def(arguments.placed)
+        check_settings(check, settings)
+        core = check_floorplan(check, settings, floorplan, macros, sites)
+        boxes = check_macros(check, settings, placed, macros, sites, core)
+        check_keepouts(check, settings, placed, macros, boxes)
+        check_pins(check, settings, placed)
+        check_tracks(check, settings, placed)
+        check_scan(check, settings, placed)
+    except (InputError, OSError, KeyError, IndexError, ValueError) as error:
+        print("FAIL input: %s: %s" % (type(error).__name__, error))
+        print("check_layout: FAIL (could not run)")
+        return 1
+    if check.failed:
+        print("check_layout: FAIL (%d rules)" % check.failed)
+        return 1
+    print("check_layout: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
