@@ -307,13 +307,14 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
      - 3
      - one AXI read or write of a descriptor or state word
 
-Priority goes to the departure, then the look-ahead, then enqueue and register access in turn, and last the
-scrub. A scrub that has waited a whole slot moves up, ahead of enqueue and register access, so every connection
+Priority goes to the departure, then the look-ahead, then the enqueue, then register access, and last the
+scrub. An enqueue cannot start again while its insert waits for the heap, so register accesses always find a
+turn. A scrub that has waited a whole slot moves up, ahead of enqueue and register access, so every connection
 is still scrubbed within 2,048 slots. The jobs add up to 4 + 3 + 3 + 3 + 3 = 16 cycles. A look-ahead is needed
 whenever S moves to another connection. In a slot where an insert swaps with S after the departure's update, a
 second look-ahead is needed, and the slot then holds the departure, two look-aheads and two more 3-cycle jobs.
 Keeping the scrub at the lowest priority until it is late is what keeps the departure interval at 16 cycles in
-such slots. Under continuous register traffic an enqueue can then run in only two slots of three.
+such slots.
 
 The look-ahead is tagged with its connection. Its head is used, either from the prefetch register or straight
 from the capture register in the look-ahead's last cycle, only while that connection is S's connection in the

@@ -148,7 +148,6 @@ module shp_seq (
   logic        look_needed;
   logic        reg_pending;
   logic        enq_ok;
-  logic        prefer_reg;
 
   assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn));
   assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
@@ -169,10 +168,10 @@ module shp_seq (
         pick_kind = JOB_LOOK;
       end else if (scrub_late) begin
         pick_kind = JOB_SCRUB;
-      end else if (reg_pending && (prefer_reg || !enq_ok)) begin
-        pick_kind = JOB_REG;
       end else if (enq_ok) begin
         pick_kind = JOB_ENQ;
+      end else if (reg_pending) begin
+        pick_kind = JOB_REG;
       end else if (scrub_pending) begin
         pick_kind = JOB_SCRUB;
       end else begin
@@ -195,7 +194,6 @@ module shp_seq (
       job_addr <= '0;
       job_wdata <= '0;
       job_wstrb <= '0;
-      prefer_reg <= 1'b0;
     end else if (pick) begin
       job_active <= 1'b1;
       job_kind <= pick_kind;
@@ -218,12 +216,10 @@ module shp_seq (
           job_addr <= req_addr;
           job_wdata <= req_wdata;
           job_wstrb <= req_wstrb;
-          prefer_reg <= 1'b0;
         end
         default: begin
           job_conn <= enq_conn;
           job_ptr <= enq_ptr;
-          prefer_reg <= 1'b1;
         end
       endcase
     end else if (job_last) begin
