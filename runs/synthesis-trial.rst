@@ -2,7 +2,7 @@ Synthesis trial: five or six heap levels in flops
 =================================================
 
 :commit: ``<commit>``
-:RTL: ``dc2f224`` (Shorten the heap steps and the AXI ready outputs)
+:RTL: as of ``cb4da16``
 :date: 2026-12-19
 
 The heap keeps its first levels in flops and the rest in SRAMs. With ``FLOP_LEVELS=6`` levels 0 to 5
@@ -11,8 +11,8 @@ macro, ``u_hp5``. We synthesized both from the same RTL to see which one to carr
 Six is the main configuration, and five would be taken only if its cell count lies nearer 30,000.
 
 Both runs used ``make synth`` and ``make synth-fl5``, with the slow corner libraries,
-``constraints/shaper.sdc`` as the timing goal and 8 threads. The counts below are standard cells only.
-Buffers and ties are the ones synthesis adds at ports and on high fan-out nets. Area is standard cell
+``constraints/shaper.sdc`` as the timing goal and 8 threads. The counts are standard cells only. The
+buffers and ties are the ones synthesis adds at ports and on high fan-out nets. Area is standard cell
 area without the macros.
 
 .. list-table::
@@ -26,29 +26,32 @@ area without the macros.
      - macros
      - setup WNS / TNS (ns)
    * - 6
-     - 27,599
-     - 25,900
-     - 5,064
-     - 451,150
+     - 29,607
+     - 27,359
+     - 5,809
+     - 493,511
      - 12
-     - -0.482 / -310.9
+     - -0.450 / -17.0
    * - 5
-     - 23,469
-     - 22,228
-     - 4,079
-     - 376,510
+     - 25,661
+     - 24,049
+     - 4,904
+     - 420,995
      - 13
-     - -0.361 / -132.7
+     - -0.516 / -29.5
 
-Six levels give 27,599 cells, 2,401 from 30,000. Five levels give 23,469, 6,531 away. The count
-without buffers and ties points the same way. **We keep six levels.**
+Six levels give 29,607 cells, 393 from 30,000. Five levels give 25,661, 6,339 away. The count without
+buffers and ties points the same way. **We keep six levels.**
 
-The slack figures are the synthesis tool's own timing, with ideal clocks and wires estimated from fan-out,
-so they only rank paths. In the six-level netlist the worst endpoints are the ``eligible`` register of
-the GCRA's second stage (about 40 gates from ``stage1_lim_peak``, -0.48 ns) and the level 5 flops that
-load from ``u_hp6``'s read data (-0.40 ns). The synthesis estimate with wires, clock tree and port
-buffers misses 8.695 ns by 0.14 ns for six levels and 0.04 ns for five.
+The slack figures are the synthesis tool's own timing, with ideal clocks and wires estimated from
+fan-out, so they only rank paths. In the six-level netlist the worst endpoints are ``upd_time`` and
+``ins_time`` in the sequencer, reached from ``stage1_lim_peak`` in the GCRA. Timed at the slow corner
+without wires, the same netlist has 0.80 ns of slack left at its worst register (the heap's
+``wr_half``, loaded from SRAM read data) and 0.86 ns on ``u_hp7``'s ``A_MEN``, which ``u_hp6``'s read
+data drives in the same cycle. Both estimates of the synthesis tool, with wires, clock tree and port
+buffers, meet 8.695 ns by 0.01 ns (six levels) and 0.02 ns (five levels).
 
-Not covered here: neither netlist was placed for this record, hold was not timed, and the
-five-level netlist was not checked for equivalence. The six-level netlist was proved equal to the RTL
-by ``make eqcheck``.
+Both netlists were proved equal to the RTL with ``make eqcheck`` and ``make eqcheck-fl5``. The six-level
+netlist also went through ``make ci-flow``. Its place stage reported -0.301 ns of setup slack, -0.656 ns
+of hold slack before any repair, and 36,426 cells at 0.576 utilization, and the early sign-off run passed
+its sdc, constrained and exceptions checks in both modes. The five-level netlist was not placed.

@@ -1,0 +1,153 @@
+# Huashan-SHP shaper block: RTL to placed layout. tools/README.rst says which tool runs each step.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+TOP := shaper
+DESIGN ?= design.json
+FLOP_LEVELS ?= 6
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+         RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CLOCKS := clk axi_aclk
+# Both resets are active low
+RESETS := rst_n axi_aresetn
+SCAN_ENABLES := scan_en
+SCAN_OUTPUTS := scan_out
+FLOW_SDC := constraints/shaper.sdc
+
+SYNTH_DIR := build/synth
+EQUIV_DIR := build/eqcheck
+SIGNOFF_CONFIG := signoff/shaper.toml
+SYNTH_NETLIST := $(SYNTH_DIR)/shaper.v
+SYNTH_NETLIST_FL5 := $(SYNTH_DIR)/shaper_fl5.v
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Sources named by design.json
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+    print(" ".join(value if isinstance(value, list) else ["%s=%s" % item for item in value.items()]))' $(DESIGN) $(1))
+RTL_FILES = $(call design_list,files)
+RTL_INCLUDE = $(call design_list,inc)
+RTL_DEFINES = $(call design_list,defines)
+RTL_SOURCES = $(DESIGN) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDE)))
+
+# A stage is redone when the content of its inputs changes, not their dates. Each stage depends on a
+# digest file (sums of its input files, its settings and the tool versions) that is rewritten only when
+# it differs. $(call write_digest,files,settings)
+define write_digest
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; $(TOOL_VERSIONS); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_SDC) constraints/common.sdc /opt/signoff/sdc.tcl tools/synth.tcl \
+    $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+# $(call synthesis_rules,name,flop levels)
+define synthesis_rules
+$(SYNTH_DIR)/$(1).digest: FORCE
+	$$(call write_digest,$$(SYNTH_INPUTS),flop_levels=$(2) resets=$$(RESETS) srams=$$(SRAMS) threads=$$(THREADS))
+
+$(SYNTH_DIR)/$(1).v: $(SYNTH_DIR)/$(1).digest
+	rm -rf $(SYNTH_DIR)/$(1) && mkdir -p $(SYNTH_DIR)/$(1)
+	python3 -c 'import sys; sys.stdout.write("set rtl_files {%s}\nset rtl_include {%s}\nset rtl_defines {%s}\n" % tuple(sys.argv[1:]))' \
+	    "$$(RTL_FILES)" "$$(RTL_INCLUDE)" "$$(RTL_DEFINES)" > $(SYNTH_DIR)/$(1)/design.tcl
+	$$(call synthesize,$(SYNTH_DIR)/$(1)/run.json,design=$(SYNTH_DIR)/$(1)/design.tcl sdc=$$(FLOW_SDC) \
+	    flop_levels=$(2) "resets=$$(RESETS)" netlist=$$@ reports=$(SYNTH_DIR)/$(1)/reports stages=$(SYNTH_DIR)/$(1)/stages \
+	    "liberty=$$(CELL_LIB_SLOW) $$(SRAM_LIBS_SLOW)" "lef=$$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEFS)") \
+	    > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/$(1)/reports/summary.txt
+endef
+$(eval $(call synthesis_rules,shaper,$(FLOP_LEVELS)))
+$(eval $(call synthesis_rules,shaper_fl5,5))
+
+.PHONY: synth synth-fl5
+synth: $(SYNTH_NETLIST)
+synth-fl5: $(SYNTH_NETLIST_FL5)
+
+# Equivalence with the RTL: the placed netlist once the layout stages exist, else the synthesized one
+EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIV_FLOP_LEVELS ?= $(FLOP_LEVELS)
+EQUIV_STAGES ?= $(SYNTH_DIR)/shaper/stages
+
+$(EQUIV_DIR)/inputs.digest: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call write_digest,$(RTL_SOURCES) $(EQUIV_NETLIST) $(shell find $(EQUIV_STAGES) -type f 2>/dev/null | sort) \
+	    tools/eqcheck.yaml tools/drop_ports.py $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW), \
+	    flop_levels=$(EQUIV_FLOP_LEVELS) threads=$(THREADS))
+
+$(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.digest
+	$(call prove_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_FLOP_LEVELS))
+	tail -n 1 $(EQUIV_DIR)/run.log > $@
+
+.PHONY: eqcheck eqcheck-fl5
+eqcheck: $(EQUIV_DIR)/verdict.txt
+
+# The five-level trial netlist, as synthesized
+eqcheck-fl5: $(SYNTH_NETLIST_FL5)
+	$(MAKE) --no-print-directory eqcheck EQUIV_DIR=$(EQUIV_DIR)/fl5 EQUIV_NETLIST=$(SYNTH_NETLIST_FL5) \
+	    EQUIV_FLOP_LEVELS=5 EQUIV_STAGES=$(SYNTH_DIR)/shaper_fl5/stages
+
+# Sign-off checks of the function: lock, design.json and the testbench on the RTL
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Constraints and taps of the placed layout, every mode and corner, before routing
+.PHONY: early
+early: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF (PLACED_DEF is empty)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(TOP).early
+
+# CI: synthesis through global placement with its own failure checks, then equivalence, the early
+# sign-off run and the layout check, in that order
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-layout
+
+# Everything that CI runs: the function checks, the flow, and the project's checks on bad inputs
+.PHONY: ci
+ci:
+	$(MAKE) bench
+	$(MAKE) ci-flow
+	$(MAKE) faults
+	$(MAKE) check-layout-bad
+
+# The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
+# that names a missing port, and a netlist with one NAND turned into a NOR
+FAULT_DIR := build/synth/fault
+.PHONY: faults fault-sdc fault-eqcheck
+faults: fault-sdc fault-eqcheck
+
+fault-sdc:
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/constraints
+	cp constraints/*.sdc $(FAULT_DIR)/constraints/
+	echo 'set_output_delay 1.0 -clock clk [shaper_ports dep_missing]' >> $(FAULT_DIR)/constraints/common.sdc
+	$(MAKE) --no-print-directory $(FAULT_DIR)/shaper.v SYNTH_DIR=$(FAULT_DIR) FLOW_SDC=$(FAULT_DIR)/constraints/shaper.sdc \
+	    > $(FAULT_DIR)/make.log 2>&1 && { echo "fault-sdc: synthesis passed a constraint on a missing port"; exit 1; } || true
+	grep -q 'no port matches dep_missing' $(FAULT_DIR)/shaper/synth.log
+	@echo "fault-sdc: synthesis stopped on the unmatched constraint, as it should"
+
+fault-eqcheck: $(SYNTH_NETLIST)
+	mkdir -p build/eqcheck/fault
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(SYNTH_NETLIST) > build/eqcheck/fault.v
+	! cmp -s $(SYNTH_NETLIST) build/eqcheck/fault.v
+	$(MAKE) --no-print-directory eqcheck EQUIV_DIR=build/eqcheck/fault EQUIV_NETLIST=build/eqcheck/fault.v \
+	    > build/eqcheck/fault.log 2>&1 && { echo "fault-eqcheck: a changed gate passed"; exit 1; } || true
+	grep -q 'equivalence: exit 1,' build/eqcheck/fault.log
+	@echo "fault-eqcheck: the changed netlist was found not equivalent, as it should"
+
+.PHONY: clean
+clean::
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
