@@ -52,7 +52,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ramp",
+      "+test=heap_spacing",
+      "+test=onecell",
+      "+test=swap_window",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=framer_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

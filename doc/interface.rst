@@ -135,8 +135,9 @@ Enqueue link
 
 A cell is accepted at a rising edge of ``clk`` where ``enq_valid`` and ``enq_ready`` are both high. The
 queue manager holds ``enq_valid``, ``enq_conn`` and ``enq_ptr`` steady until then. ``enq_ready`` does not
-depend on ``enq_valid`` in the same cycle. While the queue manager offers cells, the shaper accepts on
-average at least one every 16 cycles, whatever the register traffic. It appends the pointer to the tail of the connection's list.
+depend on ``enq_valid`` in the same cycle. An offered cell is accepted within 48 cycles. While the queue
+manager offers cells continuously, the shaper accepts them at a mean rate of at least one every 16 cycles,
+whatever the register traffic. It appends the pointer to the tail of the connection's list.
 
 A pointer must not be enqueued again until it has left on the departure link. Pointers are 11 bits, so at
 most 2,048 cells are held at once.

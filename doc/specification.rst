@@ -308,8 +308,8 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
      - one AXI read or write of a descriptor or state word
 
 Priority goes to the departure, then the look-ahead, then the enqueue, then register access, and last the
-scrub. An enqueue cannot start again while its insert waits for the heap, so register accesses always find a
-turn. A scrub that has waited a whole slot moves up, ahead of enqueue and register access, so every connection
+scrub, except that the first register access of each slot goes ahead of the enqueue. Neither can then starve
+the other: a slot holds the departure, a look-ahead, one register access and one enqueue in 13 cycles. A scrub that has waited a whole slot moves up, ahead of enqueue and register access, so every connection
 is still scrubbed within 2,048 slots. The jobs add up to 4 + 3 + 3 + 3 + 3 = 16 cycles. A look-ahead is needed
 whenever S moves to another connection. In a slot where an insert swaps with S after the departure's update, a
 second look-ahead is needed, and the slot then holds the departure, two look-aheads and two more 3-cycle jobs.

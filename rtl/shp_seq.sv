@@ -144,6 +144,7 @@ module shp_seq (
   logic        enq_new;
   logic        scrub_pending;
   logic        scrub_late;
+  logic        reg_turn;
   logic [9:0]  scrub_conn;
   logic        look_needed;
   logic        reg_pending;
@@ -168,6 +169,8 @@ module shp_seq (
         pick_kind = JOB_LOOK;
       end else if (scrub_late) begin
         pick_kind = JOB_SCRUB;
+      end else if (reg_pending && reg_turn) begin
+        pick_kind = JOB_REG;
       end else if (enq_ok) begin
         pick_kind = JOB_ENQ;
       end else if (reg_pending) begin
@@ -254,6 +257,17 @@ module shp_seq (
         dep_hold_ptr <= dep_ptr;
         dep_hold_time <= now;
       end
+    end
+  end
+
+  // One register access a slot goes ahead of enqueues, so neither can starve the other
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_turn <= 1'b1;
+    end else if (slot_end) begin
+      reg_turn <= 1'b1;
+    end else if (pick && (pick_kind == JOB_REG)) begin
+      reg_turn <= 1'b0;
     end
   end
 
@@ -510,57 +524,38 @@ module shp_seq (
   assign read_desc = in_cycle0 && ((job_kind == JOB_DEP) || (job_kind == JOB_ENQ) || ((job_kind == JOB_REG) && !job_write && reg_desc));
   assign write_desc = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_desc;
 
-  always_comb begin
-    sta_read = '0;
-    dsc_read = '0;
-    lnk_read = '0;
-    sta_read[job_conn[9]] = read_state;
-    dsc_read[job_conn[9]] = read_desc;
-    lnk_read[job_ptr[10:9]] = in_cycle0 && (job_kind == JOB_DEP);
-  end
-
-  always_comb begin
-    if (init_active) begin
-      sta_enable = 2'b11;
-      sta_write = 1'b1;
-      sta_addr = init_count[8:0];
-      sta_wdata = '0;
-    end else begin
-      sta_enable = sta_read;
-      sta_enable[job_conn[9]] = read_state || state_update;
-      sta_write = state_update;
-      sta_addr = job_conn[8:0];
-      sta_wdata = new_state;
-    end
-  end
-
-  always_comb begin
-    dsc_enable = dsc_read;
-    dsc_enable[job_conn[9]] = read_desc || write_desc;
-    dsc_write = write_desc;
-    dsc_addr = job_conn[8:0];
-    dsc_wdata = {job_wdata, job_wdata};
-    dsc_wmask = '0;
-    for (int i = 0; i < 4; i++) begin
-      dsc_wmask[32 * job_addr[2] + 8 * i +: 8] = {8{job_wstrb[i]}};
-    end
-  end
-
+  // Bank selects
+  logic [1:0] conn_bank;
+  logic [3:0] ptr_bank;
+  logic [3:0] tail_bank;
+  logic [31:0] lane_mask;
   logic link_append;
 
+  assign conn_bank = job_conn[9] ? 2'b10 : 2'b01;
+  assign ptr_bank = 4'b0001 << job_ptr[10:9];
+  assign tail_bank = 4'b0001 << tail[10:9];
+  assign lane_mask = {{8{job_wstrb[3]}}, {8{job_wstrb[2]}}, {8{job_wstrb[1]}}, {8{job_wstrb[0]}}};
   assign link_append = in_cycle2 && (job_kind == JOB_ENQ) && backlogged;
 
-  always_comb begin
-    lnk_enable = lnk_read;
-    lnk_write = link_append;
-    lnk_addr = job_ptr[8:0];
-    lnk_wdata = {5'd0, job_ptr};
-    if (link_append) begin
-      lnk_enable = '0;
-      lnk_enable[tail[10:9]] = 1'b1;
-      lnk_addr = tail[8:0];
-    end
-  end
+  assign sta_read = read_state ? conn_bank : 2'b00;
+  assign dsc_read = read_desc ? conn_bank : 2'b00;
+  assign lnk_read = (in_cycle0 && (job_kind == JOB_DEP)) ? ptr_bank : 4'b0000;
+
+  assign sta_enable = init_active ? 2'b11 : ((read_state || state_update) ? conn_bank : 2'b00);
+  assign sta_write = init_active || state_update;
+  assign sta_addr = init_active ? init_count[8:0] : job_conn[8:0];
+  assign sta_wdata = init_active ? 64'd0 : new_state;
+
+  assign dsc_enable = (read_desc || write_desc) ? conn_bank : 2'b00;
+  assign dsc_write = write_desc;
+  assign dsc_addr = job_conn[8:0];
+  assign dsc_wdata = {job_wdata, job_wdata};
+  assign dsc_wmask = job_addr[2] ? {lane_mask, 32'd0} : {32'd0, lane_mask};
+
+  assign lnk_enable = link_append ? tail_bank : lnk_read;
+  assign lnk_write = link_append;
+  assign lnk_addr = link_append ? tail[8:0] : job_ptr[8:0];
+  assign lnk_wdata = {5'd0, job_ptr};
 
   // Head look-ahead for the staged minimum, also offered to the decision in its last cycle
   assign look_done = in_cycle2 && (job_kind == JOB_LOOK);
