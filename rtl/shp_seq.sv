@@ -142,6 +142,7 @@ module shp_seq (
   logic [19:0] dep_hold_time;
   logic        dep_pending;
   logic        enq_new;
+  logic        ins_second;
   logic        scrub_pending;
   logic        scrub_late;
   logic        reg_turn;
@@ -152,7 +153,7 @@ module shp_seq (
 
   assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn));
   assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
-  assign enq_ok = enq_pending && !ins_valid && !enq_new && !(job_active && (job_kind == JOB_ENQ));
+  assign enq_ok = enq_pending && !ins_second && !enq_new && !(job_active && (job_kind == JOB_ENQ));
 
   // Job selection
   logic        pick;
@@ -587,9 +588,6 @@ module shp_seq (
       upd_keep <= 1'b0;
       upd_time <= '0;
       upd_conn <= '0;
-      ins_valid <= 1'b0;
-      ins_time <= '0;
-      ins_conn <= '0;
     end else begin
       enq_new <= gcra_start && (job_kind == JOB_ENQ);
       if (gcra_start && (job_kind == JOB_ENQ)) begin
@@ -603,12 +601,42 @@ module shp_seq (
       end else if (upd_ack) begin
         upd_valid <= 1'b0;
       end
-      if (enq_new) begin
-        ins_valid <= 1'b1;
-        ins_time <= eligible;
-        ins_conn <= ins_conn_hold;
-      end else if (ins_ack) begin
-        ins_valid <= 1'b0;
+    end
+  end
+
+  // Two-entry insert queue, so an enqueue need not wait while the heap holds inserts back
+  // during a departure; the head entry is the heap's insert request
+  logic [19:0] ins_second_time;
+  logic [9:0]  ins_second_conn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ins_valid <= 1'b0;
+      ins_time <= '0;
+      ins_conn <= '0;
+      ins_second <= 1'b0;
+      ins_second_time <= '0;
+      ins_second_conn <= '0;
+    end else begin
+      if (ins_ack) begin
+        ins_valid <= ins_second || enq_new;
+        ins_time <= ins_second ? ins_second_time : eligible;
+        ins_conn <= ins_second ? ins_second_conn : ins_conn_hold;
+        ins_second <= ins_second && enq_new;
+        if (ins_second && enq_new) begin
+          ins_second_time <= eligible;
+          ins_second_conn <= ins_conn_hold;
+        end
+      end else if (enq_new) begin
+        if (!ins_valid) begin
+          ins_valid <= 1'b1;
+          ins_time <= eligible;
+          ins_conn <= ins_conn_hold;
+        end else begin
+          ins_second <= 1'b1;
+          ins_second_time <= eligible;
+          ins_second_conn <= ins_conn_hold;
+        end
       end
     end
   end
