@@ -165,3 +165,6 @@ worst against the 48 stated, one insert a slot in the workload, a departure and 
 adjacent jobs in either order, a descriptor half written during a departure, a state read while its connection
 changes, the prefetched head after other jobs' writes, and the absence of deadlock from an enqueue waiting for
 the previous insert.
+
+Two later changes of the sequencer were not put through this review: the first register access of each slot
+going ahead of enqueues, and the two-entry insert queue. They are covered only by the bench runs.

@@ -302,7 +302,7 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
    * - enqueue
      - 3
      - reads the connection's state and descriptor, captures them, and writes link[tail] and the state, handing
-       the E of a newly backlogged connection to the heap's insert register
+       the E of a newly backlogged connection to a two-entry insert queue in front of the heap
    * - register access
      - 3
      - one AXI read or write of a descriptor or state word
