@@ -98,7 +98,7 @@ eqcheck-fl5: $(SYNTH_NETLIST_FL5)
 # Sign-off checks of the function: lock, design.json and the testbench on the RTL
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(TOP).function
 
 # Constraints and taps of the placed layout, every mode and corner, before routing
 .PHONY: early
@@ -119,10 +119,13 @@ ci-flow:
 # Everything that CI runs: the function checks, the flow, and the project's checks on bad inputs
 .PHONY: ci
 ci:
-	$(MAKE) bench
-	$(MAKE) ci-flow
-	$(MAKE) faults
-	$(MAKE) check-layout-bad
+	@passed=0; failed=0; \
+	for step in bench ci-flow faults check-layout-bad layout-faults; do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, and a netlist with one NAND turned into a NOR

@@ -1,7 +1,7 @@
 Synthesis trial: five or six heap levels in flops
 =================================================
 
-:commit: ``<commit>``
+:commit: ``cb4da16`` (RTL of the counts below)
 :RTL: as of ``cb4da16``
 :date: 2026-12-19
 
