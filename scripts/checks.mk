@@ -1,0 +1,119 @@
+# Checks of the routed design, each with a bad input that must fail. Included after flow/flow.mk.
+
+CHECKS_DIR := build/checks
+CHECKS_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/pnr)
+ROUTED_NETLIST ?= $(CHECKS_LAYOUT_DIR)/7_route.v
+SCAN_CHAIN_REPORT ?= $(CHECKS_LAYOUT_DIR)/reports/5_scan_chains.rpt
+ROUTE_SUMMARY ?= $(CHECKS_LAYOUT_DIR)/reports/7_route_summary.rpt
+CHECK_SIM_SECONDS := 900
+HOLD_SHARE_LIMIT := 0.08
+
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(master).v)
+
+.PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad
+checks: scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad
+
+# The checks read the layout as it is and never rebuild it.
+check_inputs = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing, run make route first"; exit 1; }; done
+
+# $(call netlist_run,folder,top,netlist,testbench,plusargs): one simulation, its exit code in folder/status
+define netlist_run
+rm -rf $(1) && mkdir -p $(1)
+printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(3) $(4) > $(1)/files.f
+printf '%s\n' $(5) > $(1)/plusargs.f
+status=0; timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,$(2),$(1)/files.f,$(1)/plusargs.f,$(1)/sim.log) \
+    || status=$$?; echo $$status > $(1)/status
+endef
+
+# Scan shift: every chain of the report, at its length, through the netlist
+# $(call scan_shift,folder,chain report,netlist) leaves its verdict in folder/verdict.txt, and folder/passed
+# only when every chain passed
+define scan_shift
+rm -rf $(1) && mkdir -p $(1)
+python3 scripts/scan_chains.py plusargs $(2) $(1)/lengths.f > $(1)/chains.txt || { cat $(1)/chains.txt; exit 1; }
+$(call netlist_run,$(1)/sim,shaper_scan_tb,$(3),tb/shaper_scan_tb.sv,$$(cat $(1)/lengths.f))
+python3 scripts/scan_chains.py verdict $(2) $(1)/sim/sim.log $$(cat $(1)/sim/status) > $(1)/verdict.txt \
+    && touch $(1)/passed || true
+endef
+
+scan-shift:
+	$(call check_inputs,$(SCAN_CHAIN_REPORT) $(ROUTED_NETLIST))
+	$(call scan_shift,$(CHECKS_DIR)/scan,$(SCAN_CHAIN_REPORT),$(ROUTED_NETLIST))
+	@cat $(CHECKS_DIR)/scan/verdict.txt
+	@test -e $(CHECKS_DIR)/scan/passed
+
+# Three bad inputs: a garbled report must stop the parse; a report with one chain a flop longer, and a
+# netlist whose chain 5 is cut ahead of its last flop, must each fail on that chain alone.
+SCAN_BAD := tests/cases/scan_bad
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan_bad
+
+scan-shift-bad:
+	$(call check_inputs,$(SCAN_CHAIN_REPORT) $(ROUTED_NETLIST))
+	rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
+	python3 scripts/scan_chains.py plusargs $(SCAN_BAD)/garbled_chains.rpt $(SCAN_BAD_DIR)/garbled.f \
+	    > $(SCAN_BAD_DIR)/garbled.txt && { echo "scan-shift-bad: a garbled report was read"; exit 1; } || true
+	grep 'FAIL .*unparsed line: chain 4 ' $(SCAN_BAD_DIR)/garbled.txt
+	python3 scripts/scan_chains.py lengthen $(SCAN_CHAIN_REPORT) 3 $(SCAN_BAD_DIR)/long_chain.rpt
+	$(call scan_shift,$(SCAN_BAD_DIR)/long,$(SCAN_BAD_DIR)/long_chain.rpt,$(ROUTED_NETLIST))
+	python3 scripts/scan_chains.py cut $(SCAN_CHAIN_REPORT) $(ROUTED_NETLIST) 5 $(SCAN_BAD_DIR)/cut.v
+	$(call scan_shift,$(SCAN_BAD_DIR)/cut,$(SCAN_CHAIN_REPORT),$(SCAN_BAD_DIR)/cut.v)
+	@for case in long:3 cut:5; do \
+	    folder=$(SCAN_BAD_DIR)/$${case%:*}; chain=$${case#*:}; \
+	    test ! -e $$folder/passed || { echo "scan-shift-bad: $$folder passed"; exit 1; }; \
+	    grep "^FAIL chain $$chain: [0-9]* of [0-9]* bits wrong" $$folder/verdict.txt \
+	        || { cat $$folder/verdict.txt; echo "scan-shift-bad: chain $$chain was not found wrong"; exit 1; }; \
+	    test "$$(grep -c '^PASS chain' $$folder/verdict.txt)" -eq 7 \
+	        || { cat $$folder/verdict.txt; echo "scan-shift-bad: other chains failed in $$folder"; exit 1; }; \
+	done
+	@echo "scan-shift-bad: the garbled report, the longer chain and the cut chain were each refused, as they should be"
+
+# Reset from an unknown start: no X on a control output from cycle 0 on (the first rising clk edge with
+# the resets low), nor on data outputs while their valid is high
+RESET_X_NETLIST ?= $(ROUTED_NETLIST)
+
+reset-x:
+	$(call check_inputs,$(RESET_X_NETLIST))
+	$(call netlist_run,$(CHECKS_DIR)/reset_x,shaper_reset_x_tb,$(RESET_X_NETLIST),tb/shaper_reset_x_tb.sv,)
+	@grep -E '^(cycle|checked|X on|RESET-X)' $(CHECKS_DIR)/reset_x/sim.log || true
+	@test "$$(cat $(CHECKS_DIR)/reset_x/status)" -eq 0 || { tail -n 20 $(CHECKS_DIR)/reset_x/sim.log; \
+	    echo "reset-x: the simulation exited with $$(cat $(CHECKS_DIR)/reset_x/status)"; exit 1; }
+	@grep -q '^RESET-X PASS' $(CHECKS_DIR)/reset_x/sim.log && ! grep -q 'RESET-X FAIL' $(CHECKS_DIR)/reset_x/sim.log
+
+# The core reset never asserted: enq_ready must be reported X from cycle 0
+reset-x-bad:
+	$(call check_inputs,$(RESET_X_NETLIST))
+	$(call netlist_run,$(CHECKS_DIR)/reset_x_bad,shaper_reset_x_tb,$(RESET_X_NETLIST),tb/shaper_reset_x_tb.sv,+no_core_reset)
+	@grep -E '^(checked|X on|RESET-X)' $(CHECKS_DIR)/reset_x_bad/sim.log || true
+	@test "$$(cat $(CHECKS_DIR)/reset_x_bad/status)" -ne 0 || { echo "reset-x-bad: the run without a core reset passed"; exit 1; }
+	@grep -q '^X on enq_ready in [0-9]* checked edges, first in cycle 0$$' $(CHECKS_DIR)/reset_x_bad/sim.log \
+	    || { tail -n 20 $(CHECKS_DIR)/reset_x_bad/sim.log; echo "reset-x-bad: no X reported on enq_ready"; exit 1; }
+	@echo "reset-x-bad: X on enq_ready from cycle 0 without the core reset, as it should be"
+
+# Hold and delay cells against the standard-cell area of the routed netlist
+hold_share = python3 scripts/hold_share.py --netlist $(1) --summary $(2) --settings flow/settings.tcl \
+    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --top $(TOP) --limit $(HOLD_SHARE_LIMIT) > $(3)
+
+hold-share:
+	$(call check_inputs,$(ROUTED_NETLIST) $(ROUTE_SUMMARY))
+	@mkdir -p $(CHECKS_DIR)
+	$(call hold_share,$(ROUTED_NETLIST),$(ROUTE_SUMMARY),$(CHECKS_DIR)/hold_share.txt) \
+	    || { cat $(CHECKS_DIR)/hold_share.txt; exit 1; }
+	@cat $(CHECKS_DIR)/hold_share.txt
+
+HOLD_BAD := tests/cases/hold_bad
+
+hold-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(call hold_share,$(HOLD_BAD)/netlist.v,$(HOLD_BAD)/summary.rpt,$(CHECKS_DIR)/hold_share_bad.txt) \
+	    && { cat $(CHECKS_DIR)/hold_share_bad.txt; echo "hold-share-bad: the bad netlist passed"; exit 1; } || true
+	@cat $(CHECKS_DIR)/hold_share_bad.txt
+	@grep -q '^FAIL hold share: ' $(CHECKS_DIR)/hold_share_bad.txt
+	@test "$$(grep -c '^FAIL' $(CHECKS_DIR)/hold_share_bad.txt)" -eq 1 \
+	    || { echo "hold-share-bad: the case failed for another reason too"; exit 1; }
+	@echo "hold-share-bad: the share over the limit was refused, as it should be"
+
+.PHONY: clean
+clean::
+	rm -rf $(CHECKS_DIR)
