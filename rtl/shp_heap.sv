@@ -646,7 +646,7 @@ module shp_heap #(
       assign mem_wmask[k-5] = write_whole ? {64{1'b1}} : (wr_right[k-5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
       // One access a cycle on each single-port heap memory
-      no_collision : assert property (@(posedge clk) disable iff (!rst_n || !ready) !(rd_enable[k-5] && wr_pending[k-5]));
+      no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || ready !== 1'b1) !(rd_enable[k-5] && wr_pending[k-5]));
     end
   endgenerate
 

@@ -663,6 +663,6 @@ module shp_seq (
   end
 
   // The departed pointer is the list head
-  head_matches : assert property (@(posedge clk) disable iff (!rst_n) !(in_cycle2 && (job_kind == JOB_DEP)) || (backlogged && (head == job_ptr)));
+  head_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_cycle2 && (job_kind == JOB_DEP)) || (backlogged && (head == job_ptr)));
 
 endmodule
