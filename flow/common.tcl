@@ -155,9 +155,16 @@ proc port_names {patterns} {
     return $names
 }
 
+# The gap at the west end of a macro row ends at its first macro's halo.
+proc row_gap_end {row} {
+    set box [[find_macro [lindex $row 0]] getBBox]
+    expr {[micron [$box xMin]] - $::macro_halo}
+}
+
 # Enqueue pins on the north edge, departure pins on the south edge, both from pin_start eastwards, the rest west.
 # A wire from a north or south pin can cross the macro row beside it only on Metal5, and comes down in the west
-# strip or a gap between macros, so these pins stay near the west end.
+# strip or a gap between macros. The gaps between macros hold only about ten tracks, so these pins stay in the
+# gap at the west end of their row.
 proc place_ports {} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -172,8 +179,10 @@ proc place_ports {} {
         }
     }
     set pin_end [expr {$::pin_start + $::pin_span * $die_width}]
-    set_io_pin_constraint -pin_names $north -region top:$::pin_start-$pin_end
-    set_io_pin_constraint -pin_names $south -region bottom:$::pin_start-$pin_end
+    set north_end [expr {min($pin_end, [row_gap_end $::north_row])}]
+    set south_end [expr {min($pin_end, [row_gap_end $::south_row])}]
+    set_io_pin_constraint -pin_names $north -region top:$::pin_start-$north_end
+    set_io_pin_constraint -pin_names $south -region bottom:$::pin_start-$south_end
     set_io_pin_constraint -pin_names $west -region left:*
     place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
         -corner_avoidance [expr {double([[$block getCoreArea] yMin]) / [$block getDbUnitsPerMicron]}]
@@ -208,4 +217,409 @@ proc check_macros {} {
         }
         lappend boxes [list $name $x0 $y0 $x1 $y1]
     }
+}
+
+# Both timing corners, for the stages from the clock tree on
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_lefs
+    foreach corner {slow fast} {
+        read_liberty -corner $corner [kit_file [set ::cell_lib_$corner]]
+        foreach master $::sram_masters {
+            read_liberty -corner $corner [kit_file $::sram_dir/lib/${master}_[set ::sram_corner_$corner].lib]
+        }
+    }
+}
+
+proc open_corner_stage {database} {
+    set_thread_count $::thread_count
+    read_corner_libraries
+    if {![file readable $database]} {
+        stop_flow "database $database is missing"
+    }
+    read_db $database
+}
+
+proc micron {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc write_report {file text} {
+    set handle [open $file w]
+    puts -nonewline $handle $text
+    close $handle
+}
+
+# Scan flops, and the clock port that reaches each of them
+proc scan_masters {} {
+    lmap {plain scan} $::scan_twins {set scan}
+}
+
+proc is_scan_flop {inst} {
+    expr {[[$inst getMaster] getName] in [scan_masters]}
+}
+
+# A cell of the clock network is followed back through its CLK pin, or through its only input.
+proc clock_port {net {depth 0}} {
+    if {[info exists ::clock_port_of($net)]} {
+        return $::clock_port_of($net)
+    }
+    if {$depth > 64} {
+        stop_flow "clock network above [$net getName] is deeper than 64 cells"
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set port [$bterm getName]
+        }
+    }
+    if {$port eq ""} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            stop_flow "clock net [$net getName] has no driver"
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        if {[dict exists $inputs CLK]} {
+            set port [clock_port [dict get $inputs CLK] [expr {$depth + 1}]]
+        } elseif {[dict size $inputs] == 1} {
+            set port [clock_port [lindex $inputs 1] [expr {$depth + 1}]]
+        } else {
+            stop_flow "clock net [$net getName] comes from [$driver getName] ([[$driver getMaster] getName]), which is no clock cell"
+        }
+    }
+    set ::clock_port_of($net) $port
+    return $port
+}
+
+proc flop_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        stop_flow "flop [$inst getName] has no clock"
+    }
+    clock_port $net
+}
+
+# Synchronizer stages by name, first and second in pairs; the second must take its data from the first.
+proc find_flop {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_scan_flop $inst] && [string match "$name\$*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        stop_flow "flop $name matches [llength $found] scan flops"
+    }
+    return [lindex $found 0]
+}
+
+proc synchronizer_stages {} {
+    set pairs {}
+    foreach {first_name second_name} $::synchronizer_stages {
+        set first [find_flop $first_name]
+        set second [find_flop $second_name]
+        if {[[$second findITerm D] getNet] ne [[$first findITerm Q] getNet]} {
+            stop_flow "synchronizer [$second getName] does not take its data from [$first getName]"
+        }
+        lappend pairs $first $second
+    }
+    return $pairs
+}
+
+# Scan chains, traced from each scan input to its scan output through buffers, delay cells and inverters.
+# A chain may not change clocks, end on a synchronizer's first stage or separate it from its second stage;
+# every scan flop is on exactly one chain, and the chains of a clock differ by at most scan_length_spread.
+proc scan_port {name index} {
+    set bterm [[ord::get_db_block] findBTerm "$name\[$index\]"]
+    if {$bterm eq "NULL"} {
+        stop_flow "port $name\[$index\] is missing"
+    }
+    return $bterm
+}
+
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|dlygate\w*|inv)_\d+$} [[$inst getMaster] getName]
+}
+
+proc chain_successors {net} {
+    set found {}
+    set queue [list $net 0]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq $::scan_data_pin && [is_scan_flop $inst]} {
+                lappend found [list flop $inst $inverted]
+            } elseif {[is_repeater $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        set flip [regexp {^sg13g2_inv_} [[$inst getMaster] getName]]
+                        lappend queue [$out getNet] [expr {$inverted ^ $flip}]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc trace_scan_chains {report_file} {
+    set block [ord::get_db_block]
+    set pairs [synchronizer_stages]
+    set problems {}
+    set on_chain {}
+    set lengths {}
+    set lines {}
+    for {set index 0} {$index < $::scan_chain_count} {incr index} {
+        set in_port [scan_port $::scan_in_port $index]
+        set out_port [scan_port $::scan_out_port $index]
+        set net [$in_port getNet]
+        set chain {}
+        set clocks {}
+        set inverted 0
+        set ended 0
+        while {$net ne "NULL" && !$ended} {
+            set next [chain_successors $net]
+            set flops [lsearch -all -inline -index 0 $next flop]
+            set ports [lsearch -all -inline -index 0 $next port]
+            if {[llength $flops] + [llength $ports] != 1} {
+                lappend problems "chain $index forks or stops after [llength $chain] flops: [lmap item $next {lindex $item 0}]"
+                break
+            }
+            lassign [lindex $next 0] kind item flip
+            set inverted [expr {$inverted ^ $flip}]
+            if {$kind eq "port"} {
+                if {$item ne [$out_port getName]} {
+                    lappend problems "chain $index ends on port $item"
+                }
+                set ended 1
+                break
+            }
+            if {[dict exists $on_chain [$item getName]]} {
+                lappend problems "[$item getName] is on chains [dict get $on_chain [$item getName]] and $index"
+                break
+            }
+            dict set on_chain [$item getName] $index
+            lappend chain $item
+            dict set clocks [flop_clock $item] 1
+            set net [[$item findITerm Q] getNet]
+        }
+        if {!$ended} {
+            lappend problems "chain $index does not reach [$out_port getName]"
+            continue
+        }
+        if {$inverted} {
+            lappend problems "chain $index inverts"
+        }
+        if {[dict size $clocks] != 1} {
+            lappend problems "chain $index mixes the clocks [dict keys $clocks]"
+        }
+        if {![llength $chain]} {
+            lappend problems "chain $index holds no flop"
+            continue
+        }
+        foreach {first second} $pairs {
+            set at [lsearch -exact $chain $first]
+            if {$at >= 0 && [lindex $chain $at+1] ne $second} {
+                lappend problems "chain $index: [$first getName] is not followed by [$second getName]"
+            }
+        }
+        set clock [lindex [dict keys $clocks] 0]
+        dict lappend lengths $clock [llength $chain]
+        set wire 0.0
+        set previous [$in_port getBBox]
+        foreach inst $chain {
+            set box [$inst getBBox]
+            set wire [expr {$wire + abs([$box xCenter] - [$previous xCenter]) + abs([$box yCenter] - [$previous yCenter])}]
+            set previous $box
+        }
+        set box [$out_port getBBox]
+        set wire [expr {$wire + abs([$box xCenter] - [$previous xCenter]) + abs([$box yCenter] - [$previous yCenter])}]
+        lappend lines [format "chain %d  %-9s %5d flops  %8.0f um  %s .. %s" $index $clock [llength $chain] [micron $wire] \
+            [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    }
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} {
+            incr missing
+            if {$missing <= 5} {
+                lappend problems "[$inst getName] is on no chain"
+            }
+        }
+    }
+    dict for {clock counts} $lengths {
+        set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+        if {$spread > $::scan_length_spread} {
+            lappend problems "chains of $clock differ by $spread flops: $counts"
+        }
+    }
+    lappend lines "flops on chains: [dict size $on_chain], on none: $missing"
+    foreach problem $problems {
+        lappend lines "problem: $problem"
+    }
+    write_report $report_file "[join $lines \n]\n"
+    if {[llength $problems]} {
+        stop_flow "scan chains: [llength $problems] problems, first: [lindex $problems 0] (see $report_file)"
+    }
+    return $lines
+}
+
+# Cell counts and timing of a stage, at every corner loaded, in reports/STAGE_summary.rpt
+proc is_filler {master} {
+    regexp {^sg13g2_(fill|decap)_} [$master getName]
+}
+
+proc hold_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "$::hold_cell_prefix*" [$inst getName]]} {
+            set master [$inst getMaster]
+            set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+# standard-cell area without fill, macro area and cell count
+proc cell_area {} {
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![is_filler $master]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    list $cell_area $macro_area $cells
+}
+
+proc stage_summary {stage {extra {}}} {
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [cell_area] cell_area macro_area cells
+    set lines {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        # a stage with the slow libraries alone has one unnamed corner
+        set label [expr {$corner eq "default" ? "slow" : $corner}]
+        lappend lines [format "setup_%s_ns %.3f" $label [worst_slack -max -corner $corner]]
+        lappend lines [format "wns_%s_ns %.3f" $label [worst_negative_slack -max -corner $corner]]
+        lappend lines [format "tns_%s_ns %.3f" $label [total_negative_slack -max -corner $corner]]
+        lappend lines [format "hold_%s_ns %.3f" $label [worst_slack -min -corner $corner]]
+        lappend lines [format "hold_tns_%s_ns %.3f" $label [total_negative_slack -min -corner $corner]]
+    }
+    lappend lines [format "cell_area_um2 %.1f" $cell_area]
+    lappend lines [format "macro_area_um2 %.1f" $macro_area]
+    lappend lines [format "cells %d" $cells]
+    lappend lines [format "utilization %.3f" [expr {($cell_area + $macro_area) / ([micron [$core dx]] * [micron [$core dy]])}]]
+    set hold_area [hold_cell_area]
+    lappend lines [format "hold_cell_area_um2 %.1f" $hold_area]
+    lappend lines [format "hold_cell_share %.4f" [expr {$hold_area / $cell_area}]]
+    lappend lines {*}$extra
+    write_report [env_value LAYOUT_DIR]/reports/${stage}_summary.rpt "[join $lines \n]\n"
+    puts [join $lines \n]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Heap loop: the nets into A_ADDR[0] of u_hp7..u_hp9 stay dont_touch, with one driver that is no buffer or delay cell
+proc loop_nets {} {
+    set loops {}
+    foreach name $::heap_loop_macros {
+        set inst [find_macro $name]
+        set iterm [$inst findITerm $::heap_loop_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            stop_flow "[$inst getName]/$::heap_loop_pin is missing or unconnected"
+        }
+        lappend loops $inst [$iterm getNet]
+    }
+    return $loops
+}
+
+proc loop_pin {inst} {
+    get_pins -of_objects [get_cells [$inst getName]] -filter "name == $::heap_loop_pin"
+}
+
+proc check_loop_nets {stage} {
+    set file [env_value LAYOUT_DIR]/reports/${stage}_heap_loop.rpt
+    write_report $file ""
+    set problems {}
+    foreach {inst net} [loop_nets] {
+        set drivers [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]" : [continue]}
+        }]
+        set handle [open $file a]
+        puts $handle "[$inst getName]/$::heap_loop_pin net [$net getName] dont_touch [$net isDoNotTouch] driver $drivers"
+        close $handle
+        if {![$net isDoNotTouch]} {
+            lappend problems "net [$net getName] lost its dont_touch"
+        }
+        if {[llength $drivers] != 1 || [regexp {buf|dly} [lindex $drivers 0 1]]} {
+            lappend problems "net [$net getName] at [$inst getName]/$::heap_loop_pin is driven by {$drivers}"
+        }
+        report_checks -through [loop_pin $inst] -path_delay min_max -format full_clock_expanded -fields {input_pins} \
+            -digits 3 >> $file
+    }
+    if {[llength $problems]} {
+        stop_flow "heap loop: [join $problems {; }] (see $file)"
+    }
+}
+
+# Violations in a report of the router's checker; a missing report fails, since the check did not run
+proc violation_count {file} {
+    if {![file readable $file]} {
+        stop_flow "no violation report $file"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Hold cells may take at most hold_share_most of the standard-cell area.
+proc check_hold_share {} {
+    set share [expr {[hold_cell_area] / [lindex [cell_area] 0]}]
+    puts [format "Hold cells: %.2f %% of the standard-cell area" [expr {100 * $share}]]
+    if {$share > $::hold_share_most} {
+        stop_flow [format "hold cells take %.2f %% of the standard-cell area, over %.1f %%" [expr {100 * $share}] \
+            [expr {100 * $::hold_share_most}]]
+    }
+}
+
+# Checks of a routed design: the router's own checker, antennas, scan chains and heap loop nets.
+# Returns the violation and antenna counts.
+proc check_routed {stage} {
+    set reports [file normalize [env_value LAYOUT_DIR]]/reports
+    detailed_route -check_only -output_drc $reports/${stage}_drc.rpt
+    set violations [violation_count $reports/${stage}_drc.rpt]
+    set antennas [check_antennas -report_file $reports/${stage}_antenna.rpt]
+    puts "Route DRC violations: $violations, antenna violations: $antennas"
+    trace_scan_chains $reports/${stage}_chains.rpt
+    check_loop_nets $stage
+    list $violations $antennas
 }

@@ -7,6 +7,8 @@ LAYOUT_SDC := $(FLOW_SDC)
 LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 OPENROAD ?= openroad
+# A Python with the klayout module
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 PLACED_DEF := $(LAYOUT_DIR)/shaper_placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/shaper_placed.v
@@ -16,7 +18,8 @@ define layout_stage
 @mkdir -p $(1)/logs
 LAYOUT_DIR=$(1) LAYOUT_NETLIST=$(2) LAYOUT_SDC=$(LAYOUT_SDC) $(PNR) flow/$(3).tcl > $(1)/logs/$(3).log 2>&1 \
     || { tail -n 30 $(1)/logs/$(3).log; exit 1; }
-@grep -h -e '^Outline' -e '^Core widened' -e '^Scan swap' -e '^Loop driver' -e '^LAYOUT-FAIL' $(1)/logs/$(3).log || true
+@grep -h -e '^Outline' -e '^Core widened' -e '^Scan swap' -e '^Loop driver' -e '^chain ' -e '^Scan enable tree' \
+    -e '^Clock ' -e '^Loop pad' -e '^Hold cells' -e '^Route ' -e '^LAYOUT-FAIL' $(1)/logs/$(3).log || true
 endef
 
 # $(call layout_rules,folder,netlist)
@@ -34,6 +37,30 @@ $(1)/4_place.odb $(1)/shaper_placed.def $(1)/shaper_placed.v &: $(1)/3_pdn.odb f
         $$(LAYOUT_CONSTRAINTS)
 	$$(call layout_stage,$(1),$(2),place)
 	cat $(1)/reports/4_place_summary.rpt
+
+$(1)/5_scan.odb $(1)/5_scan.def &: $(1)/4_place.odb flow/scan_stitch.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS)
+	$$(call layout_stage,$(1),$(2),scan_stitch)
+	cat $(1)/reports/5_scan_summary.rpt
+
+$(1)/6_cts.odb $(1)/6_cts.def &: $(1)/5_scan.odb flow/cts.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS)
+	$$(call layout_stage,$(1),$(2),cts)
+	cat $(1)/reports/6_cts_clocks.rpt $(1)/reports/6_cts_summary.rpt
+
+$(1)/7_route.odb $(1)/7_route.def $(1)/7_route.v &: $(1)/6_cts.odb flow/route.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS)
+	$$(call layout_stage,$(1),$(2),route)
+	cat $(1)/reports/7_route_summary.rpt
+
+$(1)/shaper.gds: $(1)/7_route.def flow/gds.py flow/settings.tcl
+	$$(LAYOUT_PYTHON) flow/gds.py --def $(1)/7_route.def --out $$@ --settings flow/settings.tcl > $(1)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(1)/logs/gds.log; exit 1; }
+	tail -n 3 $(1)/logs/gds.log
+
+$(1)/shaper-routed.png: $(1)/7_route.def flow/picture.tcl $$(LAYOUT_SCRIPTS)
+	rm -f $$@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/7_route.def PICTURE_PNG=$$@ PICTURE_WIDTH=1000 \
+	    $$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(1)/logs/picture_routed.log 2>&1 \
+	    || { tail -n 20 $(1)/logs/picture_routed.log; exit 1; }
+	test -s $$@
 
 $(1)/shaper_placed.png: $(1)/shaper_placed.def flow/picture.tcl $$(LAYOUT_SCRIPTS)
 	rm -f $$@
@@ -53,9 +80,14 @@ $(eval $(call layout_rules,$(LAYOUT_DIR),$(SYNTH_NETLIST)))
 $(eval $(call layout_rules,$(LAYOUT_DIR_FL5),$(SYNTH_NETLIST_FL5)))
 
 # floorplan: the database as placement starts from it (outline, macros, pins, scan flops, power grid)
-.PHONY: floorplan place picture check-layout floorplan-fl5 place-fl5 check-layout-bad
+.PHONY: floorplan place picture check-layout floorplan-fl5 place-fl5 check-layout-bad scan cts route gds layout
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 place: $(PLACED_DEF)
+scan: $(LAYOUT_DIR)/5_scan.odb
+cts: $(LAYOUT_DIR)/6_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+gds: $(LAYOUT_DIR)/shaper.gds $(LAYOUT_DIR)/shaper-routed.png
+layout: gds
 picture: $(LAYOUT_DIR)/shaper_placed.png
 check-layout: $(LAYOUT_DIR)/check_layout.txt
 floorplan-fl5: $(LAYOUT_DIR_FL5)/3_pdn.odb
@@ -96,7 +128,8 @@ $(addprefix layout-fault-,$(LAYOUT_FAULTS)): layout-fault-%: $(LAYOUT_DIR)/3_pdn
 	*) echo 'source $(CURDIR)/$(LAYOUT_SDC)' > $(LAYOUT_FAULT_DIR)/$*/shaper.sdc ;; \
 	esac
 	case $* in \
-	macro-overlap|unconnected-supply|grid-gap) FAULT=$* FAULT_SOURCE=$(LAYOUT_DIR)/3_pdn.odb LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/$* \
+	macro-overlap|unconnected-supply|grid-gap) FAULT=$* FAULT_SOURCE=$(LAYOUT_DIR)/3_pdn.odb \
+	    FAULT_OUTPUT=$(LAYOUT_FAULT_DIR)/$*/3_pdn.odb LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/$* \
 	    $(PNR) flow/fault.tcl > $(LAYOUT_FAULT_DIR)/$*/fault.log 2>&1 || { tail -n 20 $(LAYOUT_FAULT_DIR)/$*/fault.log; exit 1; } ;; \
 	*) cp $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_FAULT_DIR)/$*/3_pdn.odb ;; \
 	esac
@@ -105,6 +138,53 @@ $(addprefix layout-fault-,$(LAYOUT_FAULTS)): layout-fault-%: $(LAYOUT_DIR)/3_pdn
 	    && { echo "layout-fault-$*: placement passed a bad input"; exit 1; } || true
 	grep -E '$(fault_message.$*)' $(LAYOUT_FAULT_DIR)/$*/place.log \
 	    || { echo "layout-fault-$*: placement stopped without the expected message"; tail -n 20 $(LAYOUT_FAULT_DIR)/$*/place.log; exit 1; }
+
+# The stages after placement must stop on each of these faults, with its own message. Each fault is put into
+# a copy of the database that a stage, or the checks of a stage on their own, then read.
+STAGE_FAULTS := scan-crossing loop-buffered route-blocked route-short hold-share
+fault_source.scan-crossing := 5_scan.odb
+fault_source.loop-buffered := 5_scan.odb
+fault_source.route-blocked := 6_cts.odb
+fault_source.route-short := 7_route.odb
+fault_source.hold-share := 6_cts.odb
+fault_script.scan-crossing := cts
+fault_script.loop-buffered := cts
+fault_script.route-blocked := route
+fault_script.route-short := check_stage
+fault_script.hold-share := check_stage
+fault_check.route-short := routed
+fault_check.hold-share := hold
+fault_message.scan-crossing := LAYOUT-FAIL: scan chains: .* (mixes the clocks|ends on port)
+fault_message.loop-buffered := LAYOUT-FAIL: heap loop: .* driven by
+fault_message.route-blocked := LAYOUT-FAIL: global route
+fault_message.route-short := LAYOUT-FAIL: routing left [1-9]
+fault_message.hold-share := LAYOUT-FAIL: hold cells take
+
+.PHONY: finish-faults layout-fault-gds-missing $(addprefix layout-fault-,$(STAGE_FAULTS))
+finish-faults: $(addprefix layout-fault-,$(STAGE_FAULTS)) layout-fault-gds-missing
+
+$(addprefix layout-fault-,$(STAGE_FAULTS)): layout-fault-%: $(LAYOUT_DIR)/7_route.odb
+	rm -rf $(LAYOUT_FAULT_DIR)/$* && mkdir -p $(LAYOUT_FAULT_DIR)/$*
+	FAULT=$* FAULT_SOURCE=$(LAYOUT_DIR)/$(fault_source.$*) FAULT_OUTPUT=$(LAYOUT_FAULT_DIR)/$*/$(fault_source.$*) \
+	    LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/$* $(PNR) flow/fault.tcl > $(LAYOUT_FAULT_DIR)/$*/fault.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_FAULT_DIR)/$*/fault.log; exit 1; }
+	CHECK=$(fault_check.$*) CHECK_SOURCE=$(LAYOUT_FAULT_DIR)/$*/$(fault_source.$*) LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/$* \
+	    LAYOUT_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) $(PNR) flow/$(fault_script.$*).tcl \
+	    > $(LAYOUT_FAULT_DIR)/$*/check.log 2>&1 && { echo "layout-fault-$*: a bad input passed"; exit 1; } || true
+	grep -E '$(fault_message.$*)' $(LAYOUT_FAULT_DIR)/$*/check.log \
+	    || { echo "layout-fault-$*: the check stopped without the expected message"; tail -n 20 $(LAYOUT_FAULT_DIR)/$*/check.log; exit 1; }
+
+# The GDS merge must stop when the standard cells' layouts are missing.
+layout-fault-gds-missing: $(LAYOUT_DIR)/7_route.def
+	rm -rf $(LAYOUT_FAULT_DIR)/gds-missing && mkdir -p $(LAYOUT_FAULT_DIR)/gds-missing
+	sed 's|^set cell_gds .*|set cell_gds libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds|' flow/settings.tcl \
+	    > $(LAYOUT_FAULT_DIR)/gds-missing/settings.tcl
+	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/7_route.def --out $(LAYOUT_FAULT_DIR)/gds-missing/shaper.gds \
+	    --settings $(LAYOUT_FAULT_DIR)/gds-missing/settings.tcl > $(LAYOUT_FAULT_DIR)/gds-missing/check.log 2>&1 \
+	    && { echo "layout-fault-gds-missing: a bad input passed"; exit 1; } || true
+	grep -E 'GDS-FAIL: .* placed cells have no layout' $(LAYOUT_FAULT_DIR)/gds-missing/check.log \
+	    || { echo "layout-fault-gds-missing: the merge stopped without the expected message"; \
+	    tail -n 20 $(LAYOUT_FAULT_DIR)/gds-missing/check.log; exit 1; }
 
 .PHONY: clean
 clean::

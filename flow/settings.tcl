@@ -12,9 +12,11 @@ set platform_dir platforms/ihp-sg13g2
 set tech_lef sg13g2_tech.lef
 set cell_lef sg13g2_stdcell.lef
 set cell_lib_slow sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_dir sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set sram_corner_slow slow_1p08V_125C
+set sram_corner_fast fast_1p32V_m55C
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # floorplan: outline
@@ -76,3 +78,52 @@ set tie_separation 5.0
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
 set worst_path_count 10
+
+# scan stitching: seven chains on the core clock and one on the AXI clock
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_count 8
+set scan_axi_chain 7
+set scan_core_clock clk
+set scan_axi_clock axi_aclk
+set scan_length_spread 2
+set scan_port_buffer sg13g2_buf_2
+set synchronizer_stages {u_rst_core.stage1 u_rst_core.stage2 u_rst_axi.stage1 u_rst_axi.stage2}
+
+# clock trees and root padding
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_ndr half
+set cts_max_skew 0.3
+set clock_pad_cell sg13g2_buf_2
+set clock_pad_least 0.05
+set clock_pad_most 20
+
+# repair after the clock trees
+set slew_margin 40
+set cap_margin 20
+set setup_margin 0.0
+set hold_margin 0.1
+set hold_buffer_percent 20
+set hold_share_most 0.08
+set loop_hold_margin 0.0
+set loop_pad_cell sg13g2_dlygate4sd1_1
+set hold_cell_prefix hold
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_setup_least -0.5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set detail_route_seconds 3600
+set route_repair_rounds 2
+set route_setup_margin 0.1
+set route_limit_margin 15
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules rcx_patterns.rules
+
+# GDS merge, kit paths below $PDK_ROOT/ihp-sg13g2
+set layer_map libs.tech/klayout/tech/sg13g2.map
+set cell_gds libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds_dir libs.ref/sg13g2_sram/gds

@@ -1,2 +1,6 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 placement-1,2026-12-19,dc2f224,place,-1.207,-866.824,-0.603,16,,573475.6,34465,"slow corner, ideal clocks; overflow from a trial global route; DRC not run"
+route-1,2026-12-20,cfc1a67,place,-0.068,-0.459,-0.634,,,632572.4,36715,"slow corner, ideal clocks; departure and enqueue pins in the west gaps of their rows"
+route-1,2026-12-20,cfc1a67,scan,-0.068,-0.461,-0.543,,,633178.4,36795,"slow corner, ideal clocks; 7 x 816-817 flops on clk, 127 on axi_aclk"
+route-1,2026-12-20,cfc1a67,cts,0.000,0.000,0.100,,,648521.0,37692,"slow and fast corners; setup slack 0.184 slow; hold cells 0.42 %; axi_aclk root padded by 7 buffers"
+route-1,2026-12-20,cfc1a67,route,0.000,0.000,0.122,0,0,657828.9,38833,"extracted, slow and fast; setup slack 0.231 slow; hold 0.340 slow, 0.122 fast; hold cells 1.22 %; no antenna violation"
