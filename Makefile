@@ -26,6 +26,7 @@ SYNTH_NETLIST_FL5 := $(SYNTH_DIR)/shaper_fl5.v
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # Sources named by design.json
 design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
@@ -98,7 +99,7 @@ eqcheck-fl5: $(SYNTH_NETLIST_FL5)
 # Sign-off checks of the function: lock, design.json and the testbench on the RTL
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).function
 
 # Constraints and taps of the placed layout, every mode and corner, before routing
 .PHONY: early
@@ -126,6 +127,16 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, and the whole
+# sign-off run; every step runs, and the target fails if any of them did
+.PHONY: signoff
+signoff:
+	$(MAKE) layout
+	@status=0; \
+	$(MAKE) --no-print-directory checks check-layout || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, and a netlist with one NAND turned into a NOR
