@@ -53,6 +53,12 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+
+# From RTL freeze on the outline is fixed, whatever the netlist's area
+if {[info exists frozen_core_width]} {
+    set core_width $frozen_core_width
+    set core_height $frozen_core_height
+}
 set core_x0 [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]

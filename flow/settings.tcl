@@ -23,6 +23,10 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set utilization 0.53
 set aspect_ratio 4.0
 set core_margin 10.0
+
+# Outline fixed at RTL freeze: 496,253 um2 of cells and 1,068,986 um2 of SRAM at 53% and 4:1
+set frozen_core_width 3437.28
+set frozen_core_height 858.06
 set west_strip 80.0
 
 # floorplan: macro rows, instance names listed west to east

@@ -180,10 +180,11 @@ The departure pins had spread up to 904 um along the south edge, beneath ``u_hp6
 up through that gap. The pin regions now end at the halo of the first macro of their row, which is the
 gap at the west end that the floorplan plans for them. The overflow went to 0.
 
-On an earlier netlist the tree builder, unbounded, spread the core tree over 1.25 to 2.02 ns to help setup.
-Padding the AXI root to that mean then made the worst ``clk`` to ``axi_aclk`` hold slack -1.45 ns before
-repair, because the crossing registers sat at the early end of the core tree. With the skew bound of 0.3 ns the padding
-helps both directions, as the table above shows.
+On an earlier netlist the tree builder, left unbounded, spread the core registers over 1.25 to 2.02 ns to
+help setup. A mean arrival then stands for few of them, while sign-off wants the registers on port paths
+within 0.3 ns of it, and the padding of the AXI root aims at that mean. With the skew bound of 0.3 ns the
+core registers span 0.27 ns, sign-off's ``clocks`` check passes, and the padding helps the
+crossings in both directions, as the table above shows.
 
 A partial sign-off run on an earlier layout failed ``electrical`` on the slew into SRAM data pins
 (0.708 ns against the SRAMs' 0.595 ns) and the load of one SRAM output (69 fF against 64 fF). Sign-off
@@ -200,8 +201,10 @@ Sign-off and equivalence
 
 ``signoff run`` with ``--only slack,electrical,clocks,routing,antenna,placement,macros,grid`` passed all
 eight checks on this layout (6 minutes 20 seconds), with a setup slack of 0.278 ns and a hold slack of
-0.040 ns. The routed netlist ``build/pnr/7_route.v`` was proved equivalent to the RTL by the project's
-equivalence job with ``scan_en`` held at 0 (7 minutes).
+0.040 ns. A second run with ``--only drc,lvs`` on ``build/pnr/shaper.gds`` passed both (76 minutes, most
+of it in the extra rules on one core). The kit's SRAMs are black boxes to both decks, and the density
+rules were not checked. The routed netlist ``build/pnr/7_route.v`` was proved equivalent to the RTL by the
+project's equivalence job with ``scan_en`` held at 0 (7 minutes).
 
 The flow's checks of these stages were each seen to fail on a bad input (``make finish-faults``): two
 scan inputs swapped between the clocks, a buffer on a heap loop net, a blocked square of the die at
@@ -211,9 +214,9 @@ without the cell layouts.
 Not checked
 -----------
 
-The sign-off checks ``drc``, ``lvs``, ``power`` and ``ir`` and the function and logic checks were not
-part of these runs. No scan shift was simulated, so the chains are known only from tracing the netlist.
-The flow times the functional periods with both test inputs free. The least hold slack in sign-off, 0.040 ns,
-is in its shift mode at the fast corner, on the removal check from ``axi_aresetn`` to ``u_rst_axi.stage1``.
-The flow does not time that check, because its constraints cut hold from the reset ports, and an earlier
-layout had only 0.013 ns there. Fill is filler cells only; no metal fill was drawn.
+The sign-off checks ``power`` and ``ir`` and the function and logic checks were not part of these runs. No
+scan shift was simulated, so the chains are known only from tracing the netlist. The flow times the
+functional periods with both test inputs free. The least hold slack in sign-off, 0.040 ns, is in its shift
+mode at the fast corner, on the removal check from ``axi_aresetn`` to ``u_rst_axi.stage1``. The flow does
+not time that check, because its constraints cut hold from the reset ports, and an earlier layout had only
+0.013 ns there. Fill is filler cells only. No metal fill was drawn, so metal density is open.
