@@ -62,7 +62,8 @@
       "+test=framer_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=enqueue_load"
     ]
   },
   "spec": "doc/interface.rst",

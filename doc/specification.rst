@@ -316,6 +316,11 @@ second look-ahead is needed, and the slot then holds the departure, two look-ahe
 Keeping the scrub at the lowest priority until it is late is what keeps the departure interval at 16 cycles in
 such slots.
 
+An insert that swaps into S brings along the head that its enqueue wrote (the enqueued pointer), so S's head
+is known at once and only the departure's own change of S needs a look-ahead. Without this, a load of enqueues
+to empty connections with early eligible times took two look-aheads a slot and slowed the block to one cell
+every 19 cycles under register traffic.
+
 The look-ahead is tagged with its connection. Its head is used, either from the prefetch register or straight
 from the capture register in the look-ahead's last cycle, only while that connection is S's connection in the
 decision cycle, so a change of S during a look-ahead cancels its result. No insert enters the heap in the cycle

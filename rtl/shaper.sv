@@ -81,6 +81,7 @@ module shaper #(
   logic [19:0] ins_time;
   logic [9:0]  ins_conn;
   logic        ins_ack;
+  logic        ins_swap;
   logic        s_valid;
   logic [19:0] s_time;
   logic [9:0]  s_conn;
@@ -213,6 +214,7 @@ module shaper #(
     .ins_time        (ins_time),
     .ins_conn        (ins_conn),
     .ins_ack         (ins_ack),
+    .ins_swap        (ins_swap),
     .s_valid         (s_valid),
     .s_conn          (s_conn),
     .s_time          (s_time),
@@ -361,6 +363,7 @@ module shaper #(
     .ins_time   (ins_time),
     .ins_conn   (ins_conn),
     .ins_ack    (ins_ack),
+    .ins_swap   (ins_swap),
     .dep_busy   (dep_busy),
     .s_valid    (s_valid),
     .s_time     (s_time),

@@ -20,6 +20,7 @@ module shp_heap #(
   input  logic [19:0]       ins_time,
   input  logic [9:0]        ins_conn,
   output logic              ins_ack,
+  output logic              ins_swap,
   input  logic              dep_busy,
 
   output logic              s_valid,
@@ -130,6 +131,7 @@ module shp_heap #(
   assign take_ins = ins_valid && !upd_valid && !dep_busy && can_start;
   assign upd_ack = take_upd;
   assign ins_ack = take_ins;
+  assign ins_swap = take_ins && (!s_valid || ins_before_s);
 
   always_comb begin
     start = 1'b0;

@@ -28,6 +28,7 @@ module shp_seq (
   output logic [19:0]       ins_time,
   output logic [9:0]        ins_conn,
   input  logic              ins_ack,
+  input  logic              ins_swap,
   input  logic              s_valid,
   input  logic [9:0]        s_conn,
   input  logic [19:0]       s_time,
@@ -143,6 +144,7 @@ module shp_seq (
   logic        dep_pending;
   logic        enq_new;
   logic        ins_second;
+  logic [10:0] ins_head;
   logic        scrub_pending;
   logic        scrub_late;
   logic        reg_turn;
@@ -568,6 +570,12 @@ module shp_seq (
       pf_valid <= 1'b0;
       pf_conn <= '0;
       pf_head <= '0;
+    end else if (ins_swap) begin
+      // An insert that swaps into S brings the head its enqueue wrote, so no look-ahead is
+      // needed for it; the slot then still holds the departure's own look-ahead
+      pf_valid <= 1'b1;
+      pf_conn <= ins_conn;
+      pf_head <= ins_head;
     end else if (look_done) begin
       pf_valid <= 1'b1;
       pf_conn <= job_conn;
@@ -578,12 +586,14 @@ module shp_seq (
   end
 
   // Heap requests, with E from the GCRA's second stage
-  logic [9:0] ins_conn_hold;
+  logic [9:0]  ins_conn_hold;
+  logic [10:0] ins_head_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enq_new <= 1'b0;
       ins_conn_hold <= '0;
+      ins_head_hold <= '0;
       upd_valid <= 1'b0;
       upd_keep <= 1'b0;
       upd_time <= '0;
@@ -592,6 +602,7 @@ module shp_seq (
       enq_new <= gcra_start && (job_kind == JOB_ENQ);
       if (gcra_start && (job_kind == JOB_ENQ)) begin
         ins_conn_hold <= job_conn;
+        ins_head_hold <= job_ptr;
       end
       if (in_cycle3 && (job_kind == JOB_DEP)) begin
         upd_valid <= 1'b1;
@@ -608,34 +619,41 @@ module shp_seq (
   // during a departure; the head entry is the heap's insert request
   logic [19:0] ins_second_time;
   logic [9:0]  ins_second_conn;
+  logic [10:0] ins_second_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ins_valid <= 1'b0;
       ins_time <= '0;
       ins_conn <= '0;
+      ins_head <= '0;
       ins_second <= 1'b0;
       ins_second_time <= '0;
       ins_second_conn <= '0;
+      ins_second_head <= '0;
     end else begin
       if (ins_ack) begin
         ins_valid <= ins_second || enq_new;
         ins_time <= ins_second ? ins_second_time : eligible;
         ins_conn <= ins_second ? ins_second_conn : ins_conn_hold;
+        ins_head <= ins_second ? ins_second_head : ins_head_hold;
         ins_second <= ins_second && enq_new;
         if (ins_second && enq_new) begin
           ins_second_time <= eligible;
           ins_second_conn <= ins_conn_hold;
+          ins_second_head <= ins_head_hold;
         end
       end else if (enq_new) begin
         if (!ins_valid) begin
           ins_valid <= 1'b1;
           ins_time <= eligible;
           ins_conn <= ins_conn_hold;
+          ins_head <= ins_head_hold;
         end else begin
           ins_second <= 1'b1;
           ins_second_time <= eligible;
           ins_second_conn <= ins_conn_hold;
+          ins_second_head <= ins_head_hold;
         end
       end
     end

@@ -829,11 +829,48 @@ module shaper_tb;
 
   int offset_hits[64];
 
+  // One departure of an idle connection at slot t leaves its second cell with E = t + I
+  // exactly. The credit pulse comes early in a chosen slot, so I is written beforehand.
+  task automatic place_entry(input int c, input longint at);
+    longint t, pulse;
+    set_desc(c, 1, 0, 1, 0);
+    enq_new(c);
+    enq_new(c);
+    wait_cycles(64);
+    t = model.now_slot() + 8;
+    pulse = model.init_cycle + SLOT * t + 2;
+    set_desc(c, int'(at - t), 0, 1, 0);
+    plan_pulse(pulse);
+    while (model.count[c] == 2) @(negedge clk);
+    if (model.e_lo[c] != at || model.e_hi[c] != at)
+      fail($sformatf("bench: entry of connection %0d placed at %0d..%0d, not %0d",
+                     c, model.e_lo[c], model.e_hi[c], at));
+  endtask
+
+  // A connection that sends once a slot keeps the minimum after each departure, and its new
+  // E is compared with the heap's root, which waits a little later. The two entries waiting
+  // at slots 170 and 341 (0_1010_1010 and 1_0101_0101) make these pairs of times cross a carry
+  // at every bit up to bit 8, so this must start before slot 43.
+  task automatic carry_sweep(input int fast, input int first);
+    place_entry(first, 170);
+    place_entry(first + 1, 341);
+    if (model.now_slot() > 40) fail("bench: carry sweep starts too late");
+    set_desc(fast, 1, 0, 1, 0);
+    credit_mode = CR_PLENTY;
+    while (model.count[first] + model.count[first + 1] > 0) begin
+      if (model.count[fast] < 3) enq_new(fast);
+      else @(negedge clk);
+    end
+    wait_conn_empty(fast, 400);
+    credit_mode = CR_OFF;
+  endtask
+
   task automatic test_heap_spacing();
     int target, o, kind;
     longint d, a;
     watchdog_cycles = 60000;
     for (int k = 0; k < 64; k++) offset_hits[k] = 0;
+    carry_sweep(200, 201);
     // background 0..31, fresh 32..95, seasoned 96..159
     for (int c = 0; c < 32; c++) set_desc(c, 24 + c % 25, c % 3, 1 + c % 5, 0);
     for (int c = 32; c < 96; c++) set_desc(c, 1, 0, 1, 0);
@@ -1435,6 +1472,10 @@ module shaper_tb;
     set_desc(8, 1, 0, 1, 0);
     enq_new(8);
     wait_conn_empty(8, 200);
+    set_desc(9, 50000, 0, 40000, 0);
+    enq_new(9);
+    wait_conn_empty(9, 200);
+    read_state(9, low, high);
     enq_new(7);
     enq_new(7);
     enq_new(7);
