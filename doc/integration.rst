@@ -6,8 +6,8 @@ twelve SRAMs, placed as a 4:1 strip between the queue manager to the north and t
 It runs on a 115 MHz core clock and a 57.5 MHz AXI4-Lite clock from the same root. The behaviour at the ports
 is specified in *Huashan-SHP interface*, and the design, floorplan and budgets in *Huashan-SHP specification*.
 
-The core will be about 3.25 by 0.81 mm. That size rests on an estimate of the cell area until the outline is
-fixed from the first synthesis, and the LEF gives the final one.
+The outline is fixed at RTL freeze: the core is 3437.28 x 858.06 um and the die 3457.44 x 880.74 um
+(3.045 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
 Pins
 ----
@@ -67,7 +67,9 @@ has Metal1 rails along the cell rows, Metal5 straps over the SRAMs that cross th
 TopMetal1 straps running north to south, which are the block's supply pins.
 
 The chip must feed every TopMetal1 strap of the block, for example from TopMetal2 straps crossing them. The
-feed points are defined at layout and given with the LEF.
+straps run from y = 11.12 to 869.62 um. VDD straps are centred at x = 66.78 + 75.6 k um (k = 0 to 44) and VSS
+straps at x = 28.98 + 75.6 k um (k = 0 to 45). Sign-off feeds each strap at both ends (y = 12.0 and
+868.5 um), and the chip should feed them at least as well.
 
 IR drop
 ~~~~~~~
@@ -75,8 +77,8 @@ IR drop
 The static drop is limited to 3% of the supply on each rail, counted from the chip's supply to the block's
 cells. That limit covers both levels, because the chip's drop to our TopMetal1 pins and the block's drop below
 them add. The block's share is measured at sign-off with the block fed at its TopMetal1 pins, and the chip
-must keep its own drop within 3% less that figure. We estimate 20 to 40 mW and a block share of well under
-0.1%, but neither is measured yet.
+must keep its own drop within 3% less that figure. Sign-off run 1 measured 22.0 mW on the workload and a
+block share of 0.14% (1.7 mV) with those feed points, so the chip has 2.86% left.
 
 Routing layers
 --------------
@@ -138,7 +140,8 @@ Hand-off views
 --------------
 
 The Makefile is to build these views from a clean checkout, for the base revision and for the ECO revision.
-None of them is produced yet.
+Only the GDS and the routed netlist are produced so far (``make layout``); the LEF, Liberty, SPEF and SDC
+views are not yet built.
 
 .. list-table::
    :header-rows: 1

@@ -482,8 +482,7 @@ Floorplan
 
 The block is a 4:1 strip between the queue manager to the north and the trunk framer to the south. Its core
 area is (synthesized cell area + macro area) / 0.53, and the outline is fixed from the first synthesis. The
-measured cell area is in ``runs/synthesis-trial.rst``, and the figures below use the estimate of 0.30 to
-0.40 mm².
+measured cell area is in ``runs/synthesis-trial.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -514,8 +513,10 @@ measured cell area is in ``runs/synthesis-trial.rst``, and the figures below use
      -
      - 1,068,986
 
-With 0.30 to 0.40 mm² of cells (an estimate), the core is (0.30 to 0.40 + 1.069) / 0.53 = 2.58 to 2.77 mm².
-At 4:1 that is 3.21 x 0.80 mm to 3.33 x 0.83 mm, about 3.25 x 0.81 mm in the middle of the range.
+The plan started from an estimate of 0.30 to 0.40 mm² of cells, which gave about 3.25 x 0.81 mm. The
+synthesis of the frozen RTL measured 0.496 mm² (29,774 cells), so the core is (0.496 + 1.069) / 0.53 =
+2.95 mm², and at 4:1 it is 3437.28 x 858.06 µm on the site and row grid. The die is 3457.44 x 880.74 µm.
+The macro rows need 3152 µm, which leaves 285 µm at the west end for the hub's west strip and the AXI logic.
 
 .. code-block:: text
 
@@ -638,15 +639,16 @@ supply on each rail, and that limit covers the chip as well, whose drop to our s
 the block the drop is small. A Metal1 rail (0.44 µm wide, 307 Ω/mm) serving one 3.78 µm row, with 40 mW spread
 over the 1.6 mm² of logic, carries 79 µA/mm. Fed from both ends by TopMetal1 straps 200 µm apart it drops
 79 µA/mm x 307 Ω/mm x (0.2 mm)² / 8 = 0.12 mV, about 0.01% of 1.2 V. The figure that counts is the sign-off
-run's, which feeds the block at its TopMetal1 pins.
+run's, which feeds the block at its TopMetal1 pins: sign-off run 1 measured 22.0 mW and a drop of 0.14%.
 
 Size
 ----
 
 At FLOP_LEVELS = 6 we estimate about 4,000 flops and 15,000 to 22,000 cells, below the 30,000 cells that the
 block was expected to need. The heap alone holds 2,900 of the flops: 63 nodes x 30 bits and 372 count bits in
-levels 0 to 5, the 640 count bits of levels 6 and 7, and S. The first synthesis replaces these estimates with
-counts.
+levels 0 to 5, the 640 count bits of levels 6 and 7, and S. Synthesis counted more: 29,774 cells and 5,840
+flops in the frozen RTL, because the heap also keeps pair flags, prefetched grandchildren and delayed writes
+that placement showed it needs, and the sequencer a two-entry insert queue.
 
 Acceptance
 ----------
