@@ -4,3 +4,6 @@ route-1,2026-12-20,cfc1a67,place,-0.068,-0.459,-0.634,,,632572.4,36715,"slow cor
 route-1,2026-12-20,cfc1a67,scan,-0.068,-0.461,-0.543,,,633178.4,36795,"slow corner, ideal clocks; 7 x 816-817 flops on clk, 127 on axi_aclk"
 route-1,2026-12-20,cfc1a67,cts,0.000,0.000,0.100,,,648521.0,37692,"slow and fast corners; setup slack 0.184 slow; hold cells 0.42 %; axi_aclk root padded by 7 buffers"
 route-1,2026-12-20,cfc1a67,route,0.000,0.000,0.122,0,0,657828.9,38833,"extracted, slow and fast; setup slack 0.231 slow; hold 0.340 slow, 0.122 fast; hold cells 1.22 %; no antenna violation"
+route-2,2026-12-20,65a5a26,route,0.000,0.000,0.119,0,0,659982.6,38933,"frozen RTL; Metal3 adjustment 0.45 (0.5 left 3 tracks of overflow); setup slack 0.138 slow; hold cells 1.41 %"
+signoff-1,2026-12-20,241ca02,signoff,0.000,0.000,0.040,0,0,657828.9,38833,"setup slack 0.278 slow; whole sign-off run: FAIL on structure, sdc, rtl and record (configuration); see signoff-1.rst"
+signoff-2,2026-12-20,65a5a26,signoff,0.000,0.000,0.012,0,0,659982.6,38933,"setup slack 0.134 slow; whole sign-off run with --record on the layout of route-2: SIGNOFF PASS, 29 checks; see signoff-2.rst"
