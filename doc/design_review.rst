@@ -83,8 +83,9 @@ corrected. *Huashan-SHP specification* carries every fix.
      - medium
      - Hold padding goes on the registered branch ahead of the mux and never on its output, in the base flow
        and in the ECO.
-     - The flow's check of the A_ADDR[0] loop pins in the timing reports. It runs at placement now, and is to
-       run after routing and in the ECO report.
+     - The flow's check of the A_ADDR[0] loop pins, at placement, after the clock tree and after routing
+       (``reports/*_heap_loop.rpt``): on the routed layout of the frozen RTL each of the three nets keeps its
+       single logic driver and no buffer or delay cell. The ECO report is still to show the same.
    * - 9
      - ``clk`` and ``axi_aclk`` are not edge-aligned at their registers. The tree of ``clk`` reaches about 3 mm
        and that of ``axi_aclk`` stays near the west pins, so insertion differs by about 1 ns (fast) to 2 ns
@@ -92,8 +93,10 @@ corrected. *Huashan-SHP specification* carries every fix.
      - medium
      - The ``axi_aclk`` tree is padded at its root to the insertion delay of ``clk`` at both corners, and the
        crossing bits are in the hold-area estimate.
-     - The clock-tree report, with the mean arrival of both domains at both corners and the hold slack of the
-       crossing paths. Open until the clock tree is built.
+     - The clock-tree report (``reports/6_cts_clocks.rpt``). On the frozen RTL the tree of ``axi_aclk`` alone
+       arrives 1.25 ns (slow) and 0.64 ns (fast) before that of ``clk``, and the worst crossing hold is
+       -0.64 ns; twelve root buffers bring the mean arrivals within 0.02 ns (slow) and 0.11 ns (fast), and the
+       crossings then hold by 0.05 ns or more before any hold repair.
    * - slip
      - The SRAM-to-SRAM loop was stated one step too long.
      - low
