@@ -7,6 +7,7 @@ SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
 SIM := poppy
 EQUIV := eqcheck
+EQUIV_JOB := tools/eqcheck.yaml
 
 # Versions, part of every stage's input digest
 TOOL_VERSIONS = $(SYNTH) --version && $(EQUIV) --version && laypnr --version
@@ -39,7 +40,7 @@ sed -e "s|@TOP@|$(TOP)|g" \
     -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS),'$(clock)',)|; s|,]|]|" \
     -e "s|@RESETS@|$(foreach port,$(RESETS),$(port): 0,)|; s|,}|}|" \
     -e "s|@HELD@|$(foreach port,$(SCAN_ENABLES),$(port): 0,)|; s|,}|}|" \
-    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(1)/job.yaml
+    -e "s|@THREADS@|$(THREADS)|" $(EQUIV_JOB) > $(1)/job.yaml
 folder="$$(realpath $(1))"; status=0; \
     (cd "$$folder" && $(EQUIV) --config job.yaml > run.log 2>&1) || status=$$?; \
     tail -n 3 "$$folder/run.log"; \
