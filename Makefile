@@ -19,7 +19,7 @@ SCAN_OUTPUTS := scan_out
 FLOW_SDC := constraints/shaper.sdc
 
 SYNTH_DIR := build/synth
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equiv
 SIGNOFF_CONFIG := signoff/shaper.toml
 SYNTH_NETLIST := $(SYNTH_DIR)/shaper.v
 SYNTH_NETLIST_FL5 := $(SYNTH_DIR)/shaper_fl5.v
@@ -81,19 +81,19 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/shaper/stages
 
 $(EQUIV_DIR)/inputs.digest: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call write_digest,$(RTL_SOURCES) $(EQUIV_NETLIST) $(shell find $(EQUIV_STAGES) -type f 2>/dev/null | sort) \
-	    tools/eqcheck.yaml tools/drop_ports.py $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW), \
+	    $(EQUIV_JOB) tools/drop_ports.py $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW), \
 	    flop_levels=$(EQUIV_FLOP_LEVELS) threads=$(THREADS))
 
 $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.digest
 	$(call prove_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_FLOP_LEVELS))
 	tail -n 1 $(EQUIV_DIR)/run.log > $@
 
-.PHONY: eqcheck eqcheck-fl5
-eqcheck: $(EQUIV_DIR)/verdict.txt
+.PHONY: equiv equiv-fl5
+equiv: $(EQUIV_DIR)/verdict.txt
 
 # The five-level trial netlist, as synthesized
-eqcheck-fl5: $(SYNTH_NETLIST_FL5)
-	$(MAKE) --no-print-directory eqcheck EQUIV_DIR=$(EQUIV_DIR)/fl5 EQUIV_NETLIST=$(SYNTH_NETLIST_FL5) \
+equiv-fl5: $(SYNTH_NETLIST_FL5)
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(EQUIV_DIR)/fl5 EQUIV_NETLIST=$(SYNTH_NETLIST_FL5) \
 	    EQUIV_FLOP_LEVELS=5 EQUIV_STAGES=$(SYNTH_DIR)/shaper_fl5/stages
 
 # Sign-off checks of the function: lock, design.json and the testbench on the RTL
@@ -113,7 +113,7 @@ early: $(PLACED_DEF)
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-layout
 
@@ -141,8 +141,8 @@ signoff:
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, and a netlist with one NAND turned into a NOR
 FAULT_DIR := build/synth/fault
-.PHONY: faults fault-sdc fault-eqcheck
-faults: fault-sdc fault-eqcheck
+.PHONY: faults fault-sdc fault-equiv
+faults: fault-sdc fault-equiv
 
 fault-sdc:
 	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/constraints
@@ -153,14 +153,14 @@ fault-sdc:
 	grep -q 'no port matches dep_missing' $(FAULT_DIR)/shaper/synth.log
 	@echo "fault-sdc: synthesis stopped on the unmatched constraint, as it should"
 
-fault-eqcheck: $(SYNTH_NETLIST)
-	mkdir -p build/eqcheck/fault
-	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(SYNTH_NETLIST) > build/eqcheck/fault.v
-	! cmp -s $(SYNTH_NETLIST) build/eqcheck/fault.v
-	$(MAKE) --no-print-directory eqcheck EQUIV_DIR=build/eqcheck/fault EQUIV_NETLIST=build/eqcheck/fault.v \
-	    > build/eqcheck/fault.log 2>&1 && { echo "fault-eqcheck: a changed gate passed"; exit 1; } || true
-	grep -q 'equivalence: exit 1,' build/eqcheck/fault.log
-	@echo "fault-eqcheck: the changed netlist was found not equivalent, as it should"
+fault-equiv: $(SYNTH_NETLIST)
+	mkdir -p build/equiv/fault
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(SYNTH_NETLIST) > build/equiv/fault.v
+	! cmp -s $(SYNTH_NETLIST) build/equiv/fault.v
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv/fault EQUIV_NETLIST=build/equiv/fault.v \
+	    > build/equiv/fault.log 2>&1 && { echo "fault-equiv: a changed gate passed"; exit 1; } || true
+	grep -q 'equivalence: exit 1,' build/equiv/fault.log
+	@echo "fault-equiv: the changed netlist was found not equivalent, as it should"
 
 .PHONY: clean
 clean::

@@ -51,7 +51,7 @@ without wires, the same netlist has 0.80 ns of slack left at its worst register 
 data drives in the same cycle. Both estimates of the synthesis tool, with wires, clock tree and port
 buffers, meet 8.695 ns by 0.01 ns (six levels) and 0.02 ns (five levels).
 
-Both netlists were proved equal to the RTL with ``make eqcheck`` and ``make eqcheck-fl5``. The six-level
+Both netlists were proved equal to the RTL with ``make equiv`` and ``make equiv-fl5``. The six-level
 netlist also went through ``make ci-flow``. Its place stage reported -0.301 ns of setup slack, -0.656 ns
 of hold slack before any repair, and 36,426 cells at 0.576 utilization, and the early sign-off run passed
 its sdc, constrained and exceptions checks in both modes. The five-level netlist was not placed.

@@ -76,7 +76,7 @@ coverage), synthesis through placement with its own failure checks, equivalence 
 the RTL, the early sign-off run on the placed DEF, the layout check, and the checks of the flow on bad
 inputs. `make signoff` builds the layout to GDS, runs the scan shift, four-state reset, hold-share and
 layout checks, and the whole sign-off run (about 30 minutes on 8 threads). Other targets: `make synth`,
-`make place`, `make layout`, `make eqcheck`, `make early`, `make checks`.
+`make place`, `make layout`, `make equiv`, `make early`, `make checks`.
 
 The block is flat, one level, so there is no flat timing across a hierarchy to run.
 
