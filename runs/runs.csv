@@ -7,3 +7,4 @@ route-1,2026-12-20,cfc1a67,route,0.000,0.000,0.122,0,0,657828.9,38833,"extracted
 route-2,2026-12-20,65a5a26,route,0.000,0.000,0.119,0,0,659982.6,38933,"frozen RTL; Metal3 adjustment 0.45 (0.5 left 3 tracks of overflow); setup slack 0.138 slow; hold cells 1.41 %"
 signoff-1,2026-12-20,241ca02,signoff,0.000,0.000,0.040,0,0,657828.9,38833,"setup slack 0.278 slow; whole sign-off run: FAIL on structure, sdc, rtl and record (configuration); see signoff-1.rst"
 signoff-2,2026-12-20,65a5a26,signoff,0.000,0.000,0.012,0,0,659982.6,38933,"setup slack 0.134 slow; whole sign-off run with --record on the layout of route-2: SIGNOFF PASS, 29 checks; see signoff-2.rst"
+signoff-3,2026-12-20,83d7295,signoff,0.000,0.000,0.012,0,0,659982.6,38933,"make signoff on a clean checkout: layout rebuilt to GDS, own checks pass, SIGNOFF PASS with 30 checks including record; 21 minutes"

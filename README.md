@@ -16,12 +16,13 @@ south edge, link SRAMs in the middle row at the east end.*
 
 The RTL is frozen (see below). The base revision has been taken to a routed GDS and through whole
 `signoff run`s. Run 1 failed four checks on points of the configuration that were then fixed
-(runs/signoff-1.rst). Run 2, on the frozen RTL, ended in **SIGNOFF PASS** (runs/signoff-2.rst), and the
-project's own checks (scan shift through all eight chains, four-state reset, hold-buffer share, layout
-targets) pass on the same layout. That run was made from a build folder of its own; `make signoff` rebuilds
-and reruns the whole from a clean checkout. The ECO revision (60 ps hold uncertainty, 0.9 ns transition)
-has not been started, and of the hand-off views only the GDS and the netlist are built, so the block is not
-ready for hand-off. Open items are in `signoff/pending`.
+(runs/signoff-1.rst). Run 2, on the frozen RTL, ended in SIGNOFF PASS and recorded its figures
+(runs/signoff-2.rst). Then `make signoff` on a clean checkout of `83d7295` rebuilt everything to GDS, passed
+the project's own checks (scan shift through all eight chains, four-state reset, hold-buffer share, layout
+targets) and ended in **SIGNOFF PASS** with all 30 applicable checks, so the base revision is signed off.
+The ECO revision (60 ps hold uncertainty, 0.9 ns transition) has not been started, and of the hand-off views
+only the GDS and the netlist are built, so the block is not yet ready for hand-off. Open items are in
+`signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
