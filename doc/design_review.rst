@@ -151,11 +151,10 @@ model written from the stated rules.
        acknowledge and a part-cleared word; an AXI reset can clear the request's address and data while the
        core takes them up.
      - medium
-     - The core latches the request's address, data and strobes when it takes the job. The acknowledge path
-       is not yet protected: open, to be fixed by a reset asserted synchronously in each clock on the
-       crossing flops.
-     - ``test=reset_core`` and ``test=reset_axi`` cover the protocol; the asynchronous assertion itself is not
-       covered by any simulation here.
+     - The core latches the request's address, data and strobes when it takes the job. Closed with case 15
+       below: every register now has a synchronous reset, asserted through the synchronizers.
+     - ``test=reset_core`` and ``test=reset_axi`` cover the protocol, and the timing and reset-pin checks of
+       case 15 cover the assertion.
    * - 13
      - The documents did not say which ``now`` the GCRA uses when a slot boundary falls inside the
        departure job.
@@ -171,3 +170,60 @@ the previous insert.
 
 Two later changes of the sequencer were not put through this review: the first register access of each slot
 going ahead of enqueues, and the two-entry insert queue. They are covered only by the bench runs.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the statement of work raised three more cases. Each was worked through
+the design as it stood, given a directed test or check, and held, so each led to a change of the design and of
+*Huashan-SHP interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - A core reset alone loses the framer's credits for good. The framer has 8 places and the idle shaper
+       holds all 8 credits. ``rst_n`` clears the counter, the framer's buffer is empty, and it sends a pulse
+       only when it frees a cell, so none ever comes and the trunk stops. A framer that leaves reset before
+       the shaper has its first grant ignored in the same way.
+     - high
+     - A new output ``dep_credit_ready``, low while the counter is held in reset. The framer sets the credits
+       it owes to its free places whenever it sees it low, and grants them once it is high. Pulses count only
+       while it is high.
+     - ``test=framer_reset``: a core reset in mid-traffic with cells in the framer, one with the framer idle
+       and all credits in the shaper, and a power-up in which the framer pulses before the shaper leaves
+       reset. Its framer model follows the specified rule and never grants again because ``rst_n`` was
+       pulsed. ``test=reset_core`` puts credit pulses at the edges where a reset takes effect and ends.
+   * - 15
+     - Asynchronous reset assertion reaches SRAM pins and the other clock domain between clock edges. A core
+       reset close to a ``clk`` edge clears the address and enables of ``u_dsc0`` inside the SRAM's hold
+       window (up to 1.4 ns), so a kept descriptor can be corrupted. An AXI reset clears the request,
+       address and data that the running core samples without synchronizers.
+     - high
+     - Both edges of each reset pass a three-stage synchronizer, and every register has a synchronous reset,
+       so a reset is timed like data. The AXI target takes the core reset one stage early and closes its
+       ports by the edge at which the core resets.
+     - Static timing now covers every reset path (``slack`` in sign-off, both modes and corners). The
+       project's reset-pin check fails on any register whose asynchronous set or reset pin is driven.
+       ``test=reset_core`` drops ``rst_n`` 0 to 7 cycles after a descriptor write is taken, with traffic on,
+       and reads every descriptor back; ``test=reset_axi`` drops ``axi_aresetn`` 1 to 10 cycles into a write
+       while cells flow. Each half must read old or new.
+   * - 16
+     - After a descriptor write, a waiting cell departs on an eligible time from the old tolerance. With
+       I_p = 100, L_p = 1000 and TAT_p = 1100, E is 100. Software writes L_p = 0 at slot 20, and the cell
+       leaves at slot 100, 1,000 slots before the new pair allows, while its update already uses the new pair.
+     - high
+     - The look-ahead reads S's descriptor and checks E(S) against it. A bound later than both ``now`` and E(S)
+       puts S back into the heap through the departure update. A write to a connection's descriptor marks the
+       prefetched head and queued inserts of that connection as unchecked, and holds a decision back in the
+       cycle the write is taken. A departure uses one descriptor for its eligibility and its update.
+     - ``test=registers`` with the case above, a tightening write to a connection deep in the heap, a
+       loosening write, a write while the connection waits for credit, and chains of 3 to 8 tightened
+       connections that are put back one after another. The conformance check of every run now uses the
+       pair that the update uses.

@@ -26,8 +26,8 @@ Pins
      - 23
    * - south
      - trunk framer
-     - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``
-     - 23
+     - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``, ``dep_credit_ready``
+     - 24
    * - west
      - chip
      - ``s_axi_*`` (120 pins), ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``, ``scan_en``, ``test_mode``,
@@ -49,15 +49,18 @@ insertion delay of its trees in its timing arcs. In scan shift both clocks run a
 Resets
 ------
 
-``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain, both active low. Each may be asserted
-asynchronously and is released through a two-flop synchronizer in its own clock inside the block, so the chip
-needs no synchronizer of its own. Either reset may be used alone. An AXI reset leaves cell traffic running, and
-a core reset holds new AXI requests off until initialization ends.
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain, both active low. Each pin may change at any
+time. Both its edges pass a three-stage synchronizer in its own clock inside the block, and every register is
+reset synchronously, so the chip needs no synchronizer of its own. The clocks must run while a reset is low, and
+a reset pin must stay low for at least four cycles of its clock. A reset takes effect at the fourth clock edge
+after the pin falls. Either reset may be used alone. An AXI reset leaves cell traffic running, and a core reset
+holds new AXI requests off until initialization ends.
 
-A core reset alone loses the credits that the framer had granted, because the counter restarts at 0. The link
-then runs with fewer credits until the framer grants them again, but the framer is never overrun. In
-``test_mode`` the reset pins reach the flops directly, so the test controller must hold them as the test
-needs.
+A core reset alone discards the credits that the shaper held. The framer sees ``dep_credit_ready`` low and must
+then grant all its free places again once it is high, as *Huashan-SHP interface* specifies, so that traffic
+resumes. A framer reset alone, while the shaper holds credits, would let the framer grant its whole buffer a
+second time: the chip must reset the shaper's core together with the framer. In ``test_mode`` the reset pins
+reach the reset logic directly, so the test controller must hold them as the test needs.
 
 Supply
 ------

@@ -63,7 +63,11 @@ Ports
    * - ``dep_credit``
      - in
      - clk
-     - one credit for each cycle in which it is high
+     - one credit for each cycle in which it is high together with ``dep_credit_ready``
+   * - ``dep_credit_ready``
+     - out
+     - clk
+     - high while the credit counter counts; low during a core reset (see `Credits`_)
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - in/out
      - axi_aclk
@@ -86,7 +90,8 @@ Ports
      -
      - scan chain outputs; 0 in the RTL, where the chains are not yet stitched
 
-Every output has a known value from the first cycle of reset on. Between departures ``dep_conn`` and
+Both clocks must run while a reset is low. Every output has a known value from the fourth rising edge of
+each clock with both resets low (``scan_out`` aside). Between departures ``dep_conn`` and
 ``dep_ptr`` hold the values of the last departure (0 after a core reset). ``s_axi_rdata`` is 0 while
 ``s_axi_rvalid`` is low, and ``s_axi_bresp`` and ``s_axi_rresp`` are always 0.
 
@@ -118,13 +123,21 @@ is high), the shaper applies both GCRAs in virtual-scheduling form::
     TAT_s' = max(t, TAT_s) + I_s
 
 A departure at ``t`` conforms when ``t`` is at or after both TAT_p - L_p and TAT_s - L_s, taken before the
-update. Every departure conforms.
+update, with the same (I, L) pairs that the update uses. Every departure conforms, also after a descriptor
+write to a connection that is backlogged.
 
 A connection is backlogged while its list holds at least one cell. It has an eligible time E:
 
 * when its list becomes non-empty, E = max(n, TAT_p - L_p, TAT_s - L_s), where n is the value of ``now``
   in some cycle from the enqueue's acceptance to 48 cycles after it;
 * after a departure that leaves cells in its list, E = max(TAT_p' - L_p, TAT_s' - L_s), exactly.
+
+A descriptor write to a backlogged connection can make E too early for the new pair. For example, with
+I_p = 100, L_p = 1000 and TAT_p = 1100, E is 100; a write of L_p = 0 at slot 20 means that the next cell may
+not leave before slot 1100. The shaper checks E against the descriptor in force before every departure and
+raises it to max(TAT_p - L_p, TAT_s - L_s) where that is later than both E and ``now``. It never lowers E.
+From the write until the connection's next departure, E therefore lies anywhere from its old value to
+max(E, TAT_p - L_p, TAT_s - L_s) under the new pair.
 
 The shaper moves a TAT that lies behind ``now`` up to ``now`` (the scrubber, one connection a slot). This
 changes no departure time and no GCRA outcome, since every use takes max(t, TAT) with t at or after ``now``,
@@ -137,7 +150,9 @@ A cell is accepted at a rising edge of ``clk`` where ``enq_valid`` and ``enq_rea
 queue manager holds ``enq_valid``, ``enq_conn`` and ``enq_ptr`` steady until then. ``enq_ready`` does not
 depend on ``enq_valid`` in the same cycle. An offered cell is accepted within 48 cycles. While the queue
 manager offers cells continuously, the shaper accepts them at a mean rate of at least one every 16 cycles,
-whatever the register traffic. It appends the pointer to the tail of the connection's list.
+whatever the register traffic. Both figures assume that no E is being raised after a descriptor write (see
+`Latency`_): with r as defined there, a cell is accepted within 48 + 16 r cycles, and the mean rate is not
+bound while r is above zero. It appends the pointer to the tail of the connection's list.
 
 A pointer must not be enqueued again until it has left on the departure link. Pointers are 11 bits, so at
 most 2,048 cells are held at once.
@@ -153,11 +168,25 @@ no back-pressure: the trunk framer grants buffer space by credits.
 Credits
 ~~~~~~~
 
-The credit counter is 4 bits wide and 0 after a core reset. Each cycle in which ``dep_credit`` is high adds
-one credit and each ``dep_valid`` spends one; both in one cycle leave the count unchanged. The framer first
-grants its buffer depth (at most 15) and then returns one pulse for each cell it frees. A pulse that would
-take the count beyond 15 is dropped and sets the sticky bit ``credit_overflow``. Pulses while ``rst_n`` is
-low, and in the two cycles after it rises, are ignored. Pulses during initialization are counted.
+The credit counter is 4 bits wide. A credit is given at a rising edge of ``clk`` where ``dep_credit`` and
+``dep_credit_ready`` are both high, and each ``dep_valid`` spends one; both in one cycle leave the count
+unchanged. A pulse at an edge where ``dep_credit_ready`` is low is not counted. A credit that would take the
+count beyond 15 is dropped and sets the sticky bit ``credit_overflow``.
+
+``dep_credit_ready`` falls at the edge where a core reset takes effect, together with the counter, and rises
+again at the edge at which the reset ends, so credits are counted during initialization. It is low in no
+other case. A shaper reset therefore discards every credit that the shaper held, and the framer must grant
+them again. The framer keeps the credits it owes, which are its free places not yet granted:
+
+* at every edge where ``dep_credit_ready`` is low, it sets the credits owed to its number of free places;
+* at every edge where ``dep_credit_ready`` and ``dep_credit`` are both high, one credit is given;
+* every cell it frees adds one credit owed, and it holds ``dep_credit`` high while any credit is owed.
+
+With this rule the credits held by the shaper, the credits owed and the cells in the framer's buffer add up
+to the buffer's depth while ``dep_credit_ready`` stays high, and at most to the depth around a reset, so the
+framer is never overrun. Traffic resumes after a core reset alone, a framer that leaves its own reset first makes no grant that is
+lost, and the depth may be up to 15. A reset of the framer alone, with the shaper holding credits, is not
+covered by this rule: the chip resets the shaper's core with the framer.
 
 Departure rule
 ~~~~~~~~~~~~~~
@@ -191,6 +220,11 @@ backlogged connection has a visible entry with E at or before ``now``, then ``de
 cycle from T to T + 6. In terms of events: a departure follows within 6 cycles of the last of a credit
 pulse, the end of the 16-cycle spacing, ``now`` reaching E, and the entry becoming visible.
 
+Descriptor writes to backlogged connections loosen the bound. Let r be the number of backlogged connections
+whose descriptor has been written (counted from the write's acceptance) since their last departure. The bound
+is then 6 + 16 r cycles. The shaper checks a connection's E again when it next comes up for a departure, and
+each raise puts it back into the heap, which costs up to 16 cycles.
+
 Throughput
 ~~~~~~~~~~
 
@@ -209,7 +243,8 @@ Requests that meet
   visible.
 * Equal eligible times: the order is free.
 * A descriptor half written while its connection departs: the departure uses that half's (I, L) pair
-  either wholly old or wholly new. The two halves are independent.
+  either wholly old or wholly new, for its conformance and its update alike. The two halves are
+  independent. A departure after the write's response uses the new pair.
 * A state read while the connection changes: the 64-bit word comes from one instant, before or after the
   change (see the state registers).
 
@@ -268,31 +303,38 @@ and answered OKAY.
 Resets
 ------
 
-``rst_n`` resets the core and ``axi_aresetn`` the AXI target. Each is asserted asynchronously and released
-through a two-stage synchronizer in its own clock, so the logic leaves reset at the second rising edge of
-its clock after the pin rises.
+``rst_n`` resets the core and ``axi_aresetn`` the AXI target. Both the assertion and the release of each pin
+pass a synchronizer in its own clock, and every register is reset synchronously, so that a reset changes no
+register or memory pin between clock edges. A reset takes effect at the fourth rising edge of its clock
+after the pin falls: the registers hold their reset values from that edge on. It ends at the fourth rising
+edge after the pin rises, which is the first edge at which the logic runs again. The pin must stay low for
+at least four cycles of its clock, and the clock must run meanwhile.
 
 Core reset
 ~~~~~~~~~~
 
 A core reset empties every list and the heap, sets the credit count, ``now``, ``credit_overflow`` and every
-connection's TAT_p and TAT_s to 0, and keeps the descriptors. Initialization then takes 512 cycles. Until it
-ends ``enq_ready`` and ``dep_valid`` stay low, and the AXI target accepts no new request (``awready``,
-``wready`` and ``arready`` low). A read or write that the target accepted before the core reset is carried
-out and answered after initialization ends. Initialization ends in the first cycle in which ``enq_ready``
-is high, which is at most 520 cycles after ``rst_n`` rises.
+connection's TAT_p and TAT_s to 0, and keeps the descriptors, including one whose write meets the reset.
+Initialization then takes 512 cycles. Right after the edge at which the reset takes effect, and until
+initialization ends, ``enq_ready`` and ``dep_valid`` are low, and the AXI target accepts no new request
+(``awready``, ``wready`` and ``arready`` low at every ``axi_aclk`` edge after that one). ``dep_credit_ready``
+is low from that edge until the reset ends (see `Credits`_). Cells accepted up to that edge are dropped
+with the lists. A read or write that the target accepted before the core reset is carried out
+and answered after initialization ends. Initialization ends in the first cycle in which ``enq_ready`` is
+high, which is at most 520 cycles after ``rst_n`` rises.
 
 AXI reset
 ~~~~~~~~~
 
 An AXI reset returns the target to idle: ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
-are low during it, and the response of any access in flight is dropped. A write in flight may or may not
-have taken effect. The core goes on: cells are accepted and sent as before. The first request after the
-reset ends is accepted and answered as usual.
+are low from the edge at which it takes effect until it ends, and the response of any access in flight is
+dropped. A write in flight may or may not have taken effect, but a descriptor half then holds either its
+old or its new value, never a mixture. The core goes on: cells are accepted and sent as before. The first
+request after the reset ends is accepted and answered as usual.
 
 Test inputs
 -----------
 
 ``scan_en`` and ``test_mode`` are 0 in functional use. ``test_mode`` bypasses the reset synchronizers so
-that the reset pins reach the flops directly, and ``scan_en`` shifts the chains. The chains are stitched in
+that the reset pins reach the registers' reset logic directly, and ``scan_en`` shifts the chains. The chains are stitched in
 the layout; at the RTL ``scan_out`` is 0.

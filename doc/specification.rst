@@ -295,7 +295,8 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
        the heap update is offered from cycle 4, while the memories are already free
    * - head look-ahead
      - 3
-     - reads the state of S's connection, captures it and updates the prefetched head
+     - reads the state and descriptor of S's connection, captures them, updates the prefetched head and
+       checks E(S) against the descriptor in force
    * - scrub
      - 3
      - sets a TAT that lies behind ``now`` to ``now``, one connection a slot
@@ -327,6 +328,23 @@ decision cycle, so a change of S during a look-ahead cancels its result. No inse
 of a departure decision or later until the departure's update has been taken. The departure time t is ``now`` in
 the cycle of ``dep_valid``, latched for the job, so a slot boundary during the job does not change it.
 
+The look-ahead also checks S's eligible time. It forms the bound max(TAT_p - L_p, TAT_s - L_s) from the state
+and descriptor it has just read. Without a descriptor write the bound is never later than E(S), since E was
+made from the same values, and a scrubbed TAT only moves the bound up to ``now`` at most. When a write has made
+the bound later than both ``now`` and E(S), the look-ahead offers no head and puts S back into the heap with the
+bound as its time, through the same path as a departure's update (S takes the smaller of the bound and the root,
+and the heap replaces at the root when the root wins). Inserts wait in the look-ahead's last cycle and until
+that update is taken, so S cannot change under the check. For example, with I_p = 100, L_p = 1000 and
+TAT_p = 1100, E is 100; after software writes L_p = 0 at slot 20 the bound is 1100, and the connection goes back
+into the heap with E = 1100 instead of leaving at slot 100 under the old tolerance.
+
+Every result computed from a descriptor is marked when a write to that connection's descriptor is taken: the
+prefetched head loses its valid bit, so a new look-ahead checks again, and an insert waiting in the queue is
+marked stale, so that it may still swap into S but its head is not taken as checked. A departure decision is
+held back in the cycle in which a write to S's descriptor is taken, because the departure job would read the
+new descriptor after the decision was made under the old one. A departure therefore uses one descriptor for its
+eligibility and its update. E is never lowered by a write, since a late departure still conforms.
+
 The new head after a departure is link[departed pointer], read inside the departure job and never ahead of it,
 because an enqueue to a one-cell list rewrites that link. Every state write to S's connection also updates the
 prefetched head, so the head is right even when S itself does not change. The slot timer (a 4-bit phase) and
@@ -340,13 +358,21 @@ Departure port
 --------------
 
 The framer link is credit based (*Research on Internal Flow Control Mechanisms of High-Performance Routers*,
-section 2.1.2). The 4-bit credit counter is 0 after a core reset, and the framer grants its buffer depth with
+section 2.1.2). The 4-bit credit counter is 0 after a core reset, and the framer grants its free places with
 ``dep_credit`` pulses before returning one pulse for each cell it frees. The counter saturates at 15, and a pulse
-beyond that sets the sticky ``credit_overflow`` bit. Because every credit comes from the framer, a core reset of
-the shaper alone can lose credits but never overrun the framer.
+beyond that sets the sticky ``credit_overflow`` bit.
+
+A core reset of the shaper alone clears the counter. The framer's buffer may then be empty, with every credit
+lost in the shaper, so the framer would never send another pulse and the trunk would stop. The output
+``dep_credit_ready`` closes that gap. It is low while the counter is held in reset, and the framer sets the
+credits it owes to its number of free places at every edge where it sees it low, then grants them once it is
+high. Pulses are counted only at edges where ``dep_credit_ready`` is high, so none is lost unseen. A framer that
+leaves reset before the shaper simply waits for ``dep_credit_ready``. The rule is part of the link protocol in
+*Huashan-SHP interface*.
 
 ``shp_dep`` decides a departure when S is valid, E(S) is at or before ``now``, the counter is not zero, 16 cycles
-have passed since the last departure, the prefetched head is valid, and no departure job is in flight.
+have passed since the last departure, the prefetched head is valid and checked, no departure job or put-back is
+in flight, and no write to S's descriptor is being taken.
 ``dep_valid``, ``dep_conn`` and ``dep_ptr`` come from registers.
 
 Latency bound
@@ -416,8 +442,16 @@ its root to ``clk``'s insertion delay at both corners.
      - AXI
      - returns the target to idle and drops the response of any access in flight, while cell traffic goes on
 
-Both resets are asserted asynchronously and released through ``shp_reset_sync`` in their own clock. In
-``test_mode`` the synchronizers pass the reset pins straight to the flops.
+Both edges of each reset pass three stages of ``shp_reset_sync`` in their own clock, and every register has
+a synchronous reset. A reset therefore changes registers only at clock edges, timed like any other data, and
+never between edges. That matters at the SRAM pins, whose hold window is up to 1.4 ns: an asynchronous clear of
+the address or enable registers inside that window could write a wrong descriptor word, although descriptors
+are kept through a core reset. It matters as much at the crossings between the two clocks and at the link
+outputs, where an asynchronous clear in one domain could reach a register of the other close to its edge. The
+registers that feed clock gates keep their gates open while their reset is low. The AXI target takes the core
+reset from the synchronizer's second stage, one cycle ahead of the core, so that it stops accepting requests by
+the edge at which the core resets. In ``test_mode`` the synchronizers pass the reset pins straight to the reset
+logic.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,7 @@ module shaper #(
   output logic [9:0]  dep_conn,
   output logic [10:0] dep_ptr,
   input  logic        dep_credit,
+  output logic        dep_credit_ready,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -47,21 +48,24 @@ module shaper #(
   assign scan_out = 8'd0;
 
   // Resets
+  logic core_early_n;
   logic core_rst_n;
   logic axi_rst_n;
 
   shp_reset_sync u_rst_core (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk         (clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_early_n (core_early_n),
+    .rst_out_n   (core_rst_n)
   );
 
   shp_reset_sync u_rst_axi (
-    .clk       (axi_aclk),
-    .rst_in_n  (axi_aresetn),
-    .test_mode (test_mode),
-    .rst_out_n (axi_rst_n)
+    .clk         (axi_aclk),
+    .rst_in_n    (axi_aresetn),
+    .test_mode   (test_mode),
+    .rst_early_n (),
+    .rst_out_n   (axi_rst_n)
   );
 
   // Interconnect
@@ -92,6 +96,9 @@ module shaper #(
   logic        look_done;
   logic [9:0]  look_conn;
   logic [10:0] look_head;
+  logic        look_late;
+  logic        look_block;
+  logic        dep_hold;
   logic [19:0] now;
   logic        req;
   logic        req_write;
@@ -107,7 +114,7 @@ module shaper #(
   shp_axi u_axi (
     .axi_aclk      (axi_aclk),
     .axi_rst_n     (axi_rst_n),
-    .core_rst_n    (core_rst_n),
+    .core_early_n  (core_early_n),
     .core_ready    (core_ready),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -162,14 +169,17 @@ module shaper #(
     .pf_conn         (pf_conn),
     .pf_head         (pf_head),
     .look_done       (look_done),
+    .look_late       (look_late),
     .look_conn       (look_conn),
     .look_head       (look_head),
     .dep_inflight    (dep_inflight),
+    .dep_hold        (dep_hold),
     .overflow_clear  (overflow_clear),
     .decide          (decide),
     .dep_valid       (dep_valid),
     .dep_conn        (dep_conn),
     .dep_ptr         (dep_ptr),
+    .dep_credit_ready (dep_credit_ready),
     .credit_count    (credit_count),
     .credit_overflow (credit_overflow)
   );
@@ -223,6 +233,9 @@ module shaper #(
     .pf_conn         (pf_conn),
     .pf_head         (pf_head),
     .look_done       (look_done),
+    .look_late       (look_late),
+    .look_block      (look_block),
+    .dep_hold        (dep_hold),
     .look_conn       (look_conn),
     .look_head       (look_head),
     .now             (now),
@@ -343,10 +356,11 @@ module shaper #(
   logic [4:0][63:0] hp_wmask;
   logic [4:0][63:0] hp_rdata;
 
-  // Inserts wait from the departure decision until S is rewritten
+  // Inserts wait from the departure decision until S is rewritten, and while a look-ahead may
+  // put S back into the heap
   logic dep_busy;
 
-  assign dep_busy = decide || dep_valid || dep_inflight;
+  assign dep_busy = decide || dep_valid || dep_inflight || look_block;
 
   shp_heap #(
     .FLOP_LEVELS (FLOP_LEVELS)

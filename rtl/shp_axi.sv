@@ -4,7 +4,7 @@
 module shp_axi (
   input  logic        axi_aclk,
   input  logic        axi_rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_early_n,
   input  logic        core_ready,
 
   input  logic        s_axi_awvalid,
@@ -56,16 +56,13 @@ module shp_axi (
   assign read_offer = s_axi_arvalid;
   assign high_word_read = (s_axi_araddr[15:13] == 3'd1) && s_axi_araddr[2];
 
-  // Ready only while the core is out of reset and initialized. The copy of core_ready is
-  // cleared by the core reset itself, so the ports close in the cycle that reset starts.
+  // Ready only while the core is out of reset and initialized. The copy takes the core reset
+  // one stage ahead of the core's own, so the ports are closed from the edge at which the core
+  // resets, whichever clk edge that is.
   logic core_open;
 
-  always_ff @(posedge axi_aclk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_open <= 1'b0;
-    end else begin
-      core_open <= core_ready;
-    end
+  always_ff @(posedge axi_aclk) begin
+    core_open <= core_early_n && core_ready;
   end
 
   assign s_axi_awready = take_write_ready && core_open;
@@ -74,7 +71,7 @@ module shp_axi (
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
-  always_ff @(posedge axi_aclk or negedge axi_rst_n) begin
+  always_ff @(posedge axi_aclk) begin
     if (!axi_rst_n) begin
       state <= IDLE;
       prefer_read <= 1'b0;

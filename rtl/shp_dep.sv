@@ -12,38 +12,52 @@ module shp_dep (
   input  logic [9:0]  pf_conn,
   input  logic [10:0] pf_head,
   input  logic        look_done,
+  input  logic        look_late,
   input  logic [9:0]  look_conn,
   input  logic [10:0] look_head,
   input  logic        dep_inflight,
+  input  logic        dep_hold,
   input  logic        overflow_clear,
   output logic        decide,
   output logic        dep_valid,
   output logic [9:0]  dep_conn,
   output logic [10:0] dep_ptr,
+  output logic        dep_credit_ready,
   output logic [3:0]  credit_count,
   output logic        credit_overflow
 );
 
-  // Credits
+  // Credits, counted only while the framer can see that we count them. The framer grants its
+  // free places again whenever it sees dep_credit_ready low, so a core reset loses no credit.
   logic credit_full;
+  logic credit_in;
 
   assign credit_full = (credit_count == 4'd15);
+  assign credit_in = dep_credit && dep_credit_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dep_credit_ready <= 1'b0;
+    end else begin
+      dep_credit_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_count <= '0;
       credit_overflow <= 1'b0;
     end else begin
-      if (dep_credit && !dep_valid) begin
+      if (credit_in && !dep_valid) begin
         if (credit_full) begin
           credit_overflow <= 1'b1;
         end else begin
           credit_count <= credit_count + 1'b1;
         end
-      end else if (!dep_credit && dep_valid) begin
+      end else if (!credit_in && dep_valid) begin
         credit_count <= credit_count - 1'b1;
       end
-      if (overflow_clear && !(dep_credit && !dep_valid && credit_full)) begin
+      if (overflow_clear && !(credit_in && !dep_valid && credit_full)) begin
         credit_overflow <= 1'b0;
       end
     end
@@ -52,7 +66,7 @@ module shp_dep (
   // Spacing since the last departure
   logic [3:0] gap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap <= 4'd15;
     end else if (dep_valid) begin
@@ -75,12 +89,13 @@ module shp_dep (
   );
 
   assign eligible = !now_before_e;
-  assign look_hit = look_done && (look_conn == s_conn);
+  // A look-ahead that finds E too early for the descriptor now in force offers no head
+  assign look_hit = look_done && !look_late && (look_conn == s_conn);
   assign head_known = look_hit || (pf_valid && (pf_conn == s_conn));
-  assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !dep_valid
+  assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !dep_valid && !dep_hold
                   && (credit_count != 4'd0) && (gap == 4'd15);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dep_valid <= 1'b0;
       dep_conn <= '0;

@@ -15,7 +15,7 @@ module shp_enq (
 
   assign enq_ready = core_ready && !pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
       conn <= '0;

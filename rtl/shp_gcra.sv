@@ -41,7 +41,7 @@ module shp_gcra (
   assign base_peak = (departure && peak_behind) ? reference : tat_peak;
   assign base_sust = (departure && sust_behind) ? reference : tat_sust;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tat_peak_next <= '0;
       tat_sust_next <= '0;

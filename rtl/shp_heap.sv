@@ -48,7 +48,7 @@ module shp_heap #(
   assign init_active = !init_count[8];
   assign ready = !init_active && !init_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_count <= '0;
       init_write <= 1'b0;
@@ -157,7 +157,7 @@ module shp_heap #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       cooldown <= '0;
     end else if (start) begin
@@ -168,7 +168,7 @@ module shp_heap #(
   end
 
   // Staged minimum
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= 1'b0;
       s_time <= '0;
@@ -191,7 +191,7 @@ module shp_heap #(
   end
 
   // Step 0 token
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tok_active[0] <= 1'b0;
       tok_op[0] <= '0;
@@ -273,7 +273,7 @@ module shp_heap #(
         // The last flop level takes its children from the first SRAM, so its node is written
         // one cycle after the step, from registers, like the SRAM levels
         if (DELAYED) begin : late_write
-          always_ff @(posedge clk or negedge rst_n) begin
+          always_ff @(posedge clk) begin
             if (!rst_n) begin
               store <= 1'b0;
               index <= '0;
@@ -298,8 +298,7 @@ module shp_heap #(
           assign store_free = w_free;
         end
 
-        // The clock also runs in reset, so the asynchronous reset is seen even when it is
-        // already low at power-up, before any edge of it
+        // The gate opens in reset, since these registers are reset synchronously
         shp_clock_gate u_gate (
           .clk     (clk),
           .enable  (store || !rst_n),
@@ -307,7 +306,7 @@ module shp_heap #(
           .gclk    (gclk)
         );
 
-        always_ff @(posedge gclk or negedge rst_n) begin
+        always_ff @(posedge gclk) begin
           if (!rst_n) begin
             for (int i = 0; i < 2**k; i++) begin
               node_time[i] <= '0;
@@ -327,8 +326,7 @@ module shp_heap #(
         logic [NW-1:0] node_free [2**k];
         logic          gclk;
 
-        // The clock also runs in reset, so the asynchronous reset is seen even when it is
-        // already low at power-up, before any edge of it
+        // The gate opens in reset, since these registers are reset synchronously
         shp_clock_gate u_gate (
           .clk     (clk),
           .enable  (tok_active[k] || !rst_n),
@@ -336,7 +334,7 @@ module shp_heap #(
           .gclk    (gclk)
         );
 
-        always_ff @(posedge gclk or negedge rst_n) begin
+        always_ff @(posedge gclk) begin
           if (!rst_n) begin
             for (int i = 0; i < 2**k; i++) begin
               node_free[i] <= {NW{1'b1}};
@@ -472,7 +470,7 @@ module shp_heap #(
 
       // Token to the next step
       if (k < 9) begin : advance
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk) begin
           if (!rst_n) begin
             tok_active[k+1] <= 1'b0;
             tok_op[k+1] <= '0;
@@ -542,7 +540,7 @@ module shp_heap #(
         logic        pair_flag;
         logic        pair_right [2**(k-1)];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk) begin
           if (!rst_n) begin
             flag_update <= 1'b0;
             flag_time <= '0;
@@ -583,7 +581,7 @@ module shp_heap #(
           end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk) begin
           if (!rst_n) begin
             for (int i = 0; i < 2**(k-1); i++) begin
               pair_right[i] <= 1'b0;
@@ -593,7 +591,7 @@ module shp_heap #(
           end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk) begin
           if (!rst_n) begin
             wr_pending[k-5] <= 1'b0;
             wr_addr[k-5] <= '0;

@@ -2,6 +2,8 @@
 // It runs one job at a time, reading in the job's first cycle and writing in its last, so a
 // job always sees every earlier job's result. Jobs are departure (4 cycles), head look-ahead,
 // scrub, enqueue and register access (3 cycles each), which fit one 16-cycle slot together.
+// The look-ahead also checks S's eligible time against the descriptor in force, and puts S back
+// into the heap when a descriptor write has made it too early.
 // It also keeps the slot timer and now, and clears the state memory after a core reset.
 module shp_seq (
   input  logic              clk,
@@ -38,6 +40,9 @@ module shp_seq (
   output logic [9:0]        pf_conn,
   output logic [10:0]       pf_head,
   output logic              look_done,
+  output logic              look_late,
+  output logic              look_block,
+  output logic              dep_hold,
   output logic [9:0]        look_conn,
   output logic [10:0]       look_head,
   output logic [19:0]       now,
@@ -84,7 +89,7 @@ module shp_seq (
 
   assign init_active = !init_count[9];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_count <= '0;
     end else if (init_active) begin
@@ -92,7 +97,7 @@ module shp_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
     end else begin
@@ -110,7 +115,7 @@ module shp_seq (
   assign freeze = s_valid && (lag[19:18] == 2'b01);
   assign slot_end = core_ready && (slot_phase == 4'd15);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_phase <= '0;
       now <= '0;
@@ -153,7 +158,8 @@ module shp_seq (
   logic        reg_pending;
   logic        enq_ok;
 
-  assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn));
+  // No look-ahead while an update is in flight, since S is about to change
+  assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn)) && !upd_valid;
   assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
   assign enq_ok = enq_pending && !ins_second && !enq_new && !(job_active && (job_kind == JOB_ENQ));
 
@@ -188,7 +194,16 @@ module shp_seq (
 
   assign enq_take = pick && (pick_kind == JOB_ENQ);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Descriptor write taken this cycle. Every result computed from the old descriptor of its
+  // connection is marked stale, and a departure of that connection waits for the next check.
+  logic       desc_write_pick;
+  logic [9:0] desc_write_conn;
+
+  assign desc_write_pick = pick && (pick_kind == JOB_REG) && req_write && (req_addr[15:13] == 3'd0);
+  assign desc_write_conn = req_addr[12:3];
+  assign dep_hold = desc_write_pick && (desc_write_conn == s_conn);
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_active <= 1'b0;
       job_kind <= JOB_DEP;
@@ -236,7 +251,7 @@ module shp_seq (
   end
 
   // Departure bookkeeping
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       dep_pending <= 1'b0;
       dep_inflight <= 1'b0;
@@ -246,6 +261,8 @@ module shp_seq (
     end else begin
       if (decide) begin
         dep_pending <= 1'b1;
+        dep_inflight <= 1'b1;
+      end else if (look_raise) begin
         dep_inflight <= 1'b1;
       end else begin
         if (pick && (pick_kind == JOB_DEP)) begin
@@ -264,7 +281,7 @@ module shp_seq (
   end
 
   // One register access a slot goes ahead of enqueues, so neither can starve the other
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_turn <= 1'b1;
     end else if (slot_end) begin
@@ -276,7 +293,7 @@ module shp_seq (
 
   // Scrubber, one connection a slot. It yields to enqueues and register accesses until a
   // slot has passed, so that it never delays a departure's look-ahead in the busy slots.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       scrub_pending <= 1'b0;
       scrub_late <= 1'b0;
@@ -306,7 +323,7 @@ module shp_seq (
   logic [1:0][63:0] dsc_q;
   logic [3:0][10:0] lnk_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sta_capture <= '0;
       dsc_capture <= '0;
@@ -341,7 +358,7 @@ module shp_seq (
       logic [63:0] sta_word;
       logic [63:0] dsc_word;
 
-      always_ff @(posedge sta_gclk or negedge rst_n) begin
+      always_ff @(posedge sta_gclk) begin
         if (!rst_n) begin
           sta_word <= '0;
         end else if (sta_capture[b]) begin
@@ -349,7 +366,7 @@ module shp_seq (
         end
       end
 
-      always_ff @(posedge dsc_gclk or negedge rst_n) begin
+      always_ff @(posedge dsc_gclk) begin
         if (!rst_n) begin
           dsc_word <= '0;
         end else if (dsc_capture[b]) begin
@@ -373,7 +390,7 @@ module shp_seq (
 
       logic [10:0] next_ptr;
 
-      always_ff @(posedge lnk_gclk or negedge rst_n) begin
+      always_ff @(posedge lnk_gclk) begin
         if (!rst_n) begin
           next_ptr <= '0;
         end else if (lnk_capture[b]) begin
@@ -524,7 +541,8 @@ module shp_seq (
   logic write_desc;
 
   assign read_state = in_cycle0 && ((job_kind != JOB_REG) || (!job_write && reg_state));
-  assign read_desc = in_cycle0 && ((job_kind == JOB_DEP) || (job_kind == JOB_ENQ) || ((job_kind == JOB_REG) && !job_write && reg_desc));
+  assign read_desc = in_cycle0 && ((job_kind == JOB_DEP) || (job_kind == JOB_LOOK) || (job_kind == JOB_ENQ)
+                                    || ((job_kind == JOB_REG) && !job_write && reg_desc));
   assign write_desc = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_desc;
 
   // Bank selects
@@ -561,11 +579,62 @@ module shp_seq (
   assign lnk_wdata = {5'd0, job_ptr};
 
   // Head look-ahead for the staged minimum, also offered to the decision in its last cycle
-  assign look_done = in_cycle2 && (job_kind == JOB_LOOK);
+  logic look_end;
+
+  assign look_end = in_cycle2 && (job_kind == JOB_LOOK);
+  assign look_done = look_end;
+  assign look_block = look_end;
   assign look_conn = job_conn;
   assign look_head = head;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Eligibility check of the look-ahead: bound = max(TAT_p - L_p, TAT_s - L_s) under the
+  // descriptor just read. It is late when it lies after now. S is then put back into the heap
+  // with the bound as its time, through the departure update, unless E(S) is already later.
+  logic [19:0] check_peak;
+  logic [19:0] check_sust;
+  logic        check_peak_first;
+  logic [19:0] check_bound;
+  logic        now_before_peak;
+  logic        now_before_sust;
+  logic        s_before_bound;
+  logic        look_same;
+  logic        look_raise;
+
+  assign check_peak = tat_peak - {4'd0, desc_word[31:16]};
+  assign check_sust = tat_sust - {4'd0, desc_word[63:48]};
+
+  shp_time_compare u_check_order (
+    .a       (check_peak),
+    .b       (check_sust),
+    .a_first (check_peak_first)
+  );
+
+  shp_time_compare u_check_peak (
+    .a       (now),
+    .b       (check_peak),
+    .a_first (now_before_peak)
+  );
+
+  shp_time_compare u_check_sust (
+    .a       (now),
+    .b       (check_sust),
+    .a_first (now_before_sust)
+  );
+
+  assign check_bound = check_peak_first ? check_sust : check_peak;
+  assign look_late = now_before_peak || now_before_sust;
+
+  shp_time_compare u_check_s (
+    .a       (s_time),
+    .b       (check_bound),
+    .a_first (s_before_bound)
+  );
+
+  // S cannot change in this cycle: no update is in flight, and inserts wait on look_block
+  assign look_same = s_valid && (s_conn == job_conn) && !dep_inflight;
+  assign look_raise = look_end && look_late && look_same && s_before_bound;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       pf_valid <= 1'b0;
       pf_conn <= '0;
@@ -573,15 +642,21 @@ module shp_seq (
     end else if (ins_swap) begin
       // An insert that swaps into S brings the head its enqueue wrote, so no look-ahead is
       // needed for it; the slot then still holds the departure's own look-ahead
-      pf_valid <= 1'b1;
+      pf_valid <= !ins_stale_now;
       pf_conn <= ins_conn;
       pf_head <= ins_head;
-    end else if (look_done) begin
-      pf_valid <= 1'b1;
+    end else if (look_end) begin
+      // A late bound seen while S may be moving is checked again at the next look-ahead
+      pf_valid <= (!look_late || look_same) && !(desc_write_pick && (desc_write_conn == job_conn));
       pf_conn <= job_conn;
       pf_head <= head;
-    end else if (state_update && (job_conn == pf_conn)) begin
-      pf_head <= new_state[50:40];
+    end else begin
+      if (state_update && (job_conn == pf_conn)) begin
+        pf_head <= new_state[50:40];
+      end
+      if (desc_write_pick && (desc_write_conn == pf_conn)) begin
+        pf_valid <= 1'b0;
+      end
     end
   end
 
@@ -589,7 +664,7 @@ module shp_seq (
   logic [9:0]  ins_conn_hold;
   logic [10:0] ins_head_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_new <= 1'b0;
       ins_conn_hold <= '0;
@@ -609,6 +684,11 @@ module shp_seq (
         upd_keep <= !last_cell;
         upd_time <= eligible;
         upd_conn <= job_conn;
+      end else if (look_raise) begin
+        upd_valid <= 1'b1;
+        upd_keep <= 1'b1;
+        upd_time <= check_bound;
+        upd_conn <= job_conn;
       end else if (upd_ack) begin
         upd_valid <= 1'b0;
       end
@@ -621,7 +701,42 @@ module shp_seq (
   logic [9:0]  ins_second_conn;
   logic [10:0] ins_second_head;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Stale marks of the queued inserts, whose E came from a descriptor rewritten since. Such an
+  // insert may still swap into S, but then S's head is not taken as checked.
+  logic enq_stale;
+  logic ins_stale;
+  logic ins_second_stale;
+  logic new_stale_now;
+  logic ins_stale_now;
+  logic second_stale_now;
+
+  assign new_stale_now = enq_stale || (desc_write_pick && (desc_write_conn == ins_conn_hold));
+  assign ins_stale_now = ins_stale || (desc_write_pick && (desc_write_conn == ins_conn));
+  assign second_stale_now = ins_second_stale || (desc_write_pick && (desc_write_conn == ins_second_conn));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_stale <= 1'b0;
+      ins_stale <= 1'b0;
+      ins_second_stale <= 1'b0;
+    end else begin
+      enq_stale <= desc_write_pick && (desc_write_conn == job_conn);
+      if (ins_ack) begin
+        ins_stale <= ins_second ? second_stale_now : new_stale_now;
+        ins_second_stale <= new_stale_now;
+      end else if (enq_new && !ins_valid) begin
+        ins_stale <= new_stale_now;
+      end else if (enq_new) begin
+        ins_stale <= ins_stale_now;
+        ins_second_stale <= new_stale_now;
+      end else begin
+        ins_stale <= ins_stale_now;
+        ins_second_stale <= second_stale_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ins_valid <= 1'b0;
       ins_time <= '0;
@@ -660,7 +775,7 @@ module shp_seq (
   end
 
   // Register access answer, held until the request falls
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
       ack_data <= '0;
@@ -681,6 +796,7 @@ module shp_seq (
   end
 
   // The departed pointer is the list head
-  head_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_cycle2 && (job_kind == JOB_DEP)) || (backlogged && (head == job_ptr)));
+  head_matches : assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || $isunknown({job_active, job_kind, job_cycle}))
+                                  !(in_cycle2 && (job_kind == JOB_DEP)) || (backlogged && (head == job_ptr)));
 
 endmodule

@@ -3,7 +3,8 @@
 module shaper_reset_x_tb;
   localparam real PERIOD_NS = 8.695;
   localparam int START_CYCLES = 4;
-  localparam int RESET_CYCLES = 8;
+  localparam int RESET_CYCLES = 10;
+  localparam int RESET_EDGES = 4;
   localparam int INIT_LIMIT = 1000;
   localparam int WAIT_LIMIT = 400;
   localparam int IDLE_CYCLES = 64;
@@ -29,6 +30,7 @@ module shaper_reset_x_tb;
   logic [9:0]  dep_conn;
   logic [10:0] dep_ptr;
   logic        dep_credit = 0;
+  logic        dep_credit_ready;
 
   logic [15:0] s_axi_awaddr = 0;
   logic [2:0]  s_axi_awprot = 0;
@@ -61,10 +63,14 @@ module shaper_reset_x_tb;
     clk = 0;
   end
 
-  // Cycle 0 is the first rising clk edge with both resets low (or, with +no_core_reset, with the AXI
-  // reset low). From the falling edge after it on, every falling clk edge is checked.
+  // The resets act at the fourth rising edge of each clock after the pins fall. Cycle 0 is the
+  // fourth rising clk edge with both resets low (or, with +no_core_reset, with the AXI reset low).
+  // From the falling edge after it on, every falling clk edge is checked, and the AXI outputs from
+  // the fourth rising axi_aclk edge on.
   int  edges = 0;
   int  zero_edge = 32'h7fff_ffff;
+  int  axi_edges = 0;
+  int  axi_zero_edge = 32'h7fff_ffff;
   int  cycle;
   bit  core_reset = 1;
   bit  failed = 0;
@@ -74,6 +80,7 @@ module shaper_reset_x_tb;
   int  first_cycle [string];
 
   always @(posedge clk) edges <= edges + 1;
+  always @(posedge axi_aclk) axi_edges <= axi_edges + 1;
   assign cycle = edges - zero_edge;
 
   // Narrower values arrive zero-extended, so only their own bits can be X.
@@ -97,11 +104,7 @@ module shaper_reset_x_tb;
     end else begin
       note_x("enq_ready", enq_ready, 1);
       note_x("dep_valid", dep_valid, 1);
-      note_x("s_axi_awready", s_axi_awready, 1);
-      note_x("s_axi_wready", s_axi_wready, 1);
-      note_x("s_axi_arready", s_axi_arready, 1);
-      note_x("s_axi_bvalid", s_axi_bvalid, 1);
-      note_x("s_axi_rvalid", s_axi_rvalid, 1);
+      note_x("dep_credit_ready", dep_credit_ready, 1);
       note_x("scan_out", scan_out, 8);
       if (dep_valid === 1'b1) begin
         note_x("dep_conn", dep_conn, 10);
@@ -111,6 +114,13 @@ module shaper_reset_x_tb;
           fail($sformatf("departure %0d is not connection %0d, pointer %0d", departures, CONN, FIRST_POINTER + departures));
         departures++;
       end
+    end
+    if (axi_edges >= axi_zero_edge) begin
+      note_x("s_axi_awready", s_axi_awready, 1);
+      note_x("s_axi_wready", s_axi_wready, 1);
+      note_x("s_axi_arready", s_axi_arready, 1);
+      note_x("s_axi_bvalid", s_axi_bvalid, 1);
+      note_x("s_axi_rvalid", s_axi_rvalid, 1);
       if (s_axi_bvalid === 1'b1) note_x("s_axi_bresp", s_axi_bresp, 2);
       if (s_axi_rvalid === 1'b1) begin
         note_x("s_axi_rdata", s_axi_rdata, 32);
@@ -194,11 +204,12 @@ module shaper_reset_x_tb;
     // unknown start, resets high
     repeat (START_CYCLES) @(negedge clk);
 
-    // reset both domains
+    // reset both domains, with both clocks running
     rst_n = !core_reset;
     axi_aresetn = 0;
-    zero_edge = edges + 1;
-    $display("%.3f ns: resets low (core reset %s), cycle 0 is the next rising edge", $realtime,
+    zero_edge = edges + RESET_EDGES;
+    axi_zero_edge = axi_edges + RESET_EDGES;
+    $display("%.3f ns: resets low (core reset %s), cycle 0 is the fourth rising edge from here", $realtime,
              core_reset ? "on" : "off");
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1;

@@ -24,6 +24,7 @@ module shaper_scan_tb;
   logic [9:0]  dep_conn;
   logic [10:0] dep_ptr;
   logic        dep_credit = 0;
+  logic        dep_credit_ready;
 
   logic [15:0] s_axi_awaddr = 0;
   logic [2:0]  s_axi_awprot = 0;

@@ -23,6 +23,7 @@ module shaper_tb;
   logic [9:0]  dep_conn;
   logic [10:0] dep_ptr;
   logic        dep_credit = 0;
+  logic        dep_credit_ready;
 
   // AXI4-Lite
   logic [15:0] s_axi_awaddr = 0;
@@ -58,6 +59,7 @@ module shaper_tb;
     .dep_conn      (dep_conn),
     .dep_ptr       (dep_ptr),
     .dep_credit    (dep_credit),
+    .dep_credit_ready (dep_credit_ready),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -199,19 +201,29 @@ module shaper_tb;
   longint ins_first = 0;
   longint ins_last = 0;
 
-  // framer model
+  // Framer model: a buffer of framer_depth cells that the trunk empties, and the credits it owes
+  // for its free places. framer_on is low while the framer is in its own reset.
   bit  framer_on = 0;
   int  framer_depth = 8;
   int  framer_held = 0;
   int  framer_owed = 0;
   real framer_acc = 0.0;
   int  framer_peak = 0;
+  int  framer_release = 0;
+  int  framer_held_at_reset = -1;
+  int  framer_owed_at_reset = -1;
+  bit  reset_in_test_mode = 0;
+  int  unready_pulses = 0;
 
-  function automatic string outputs_unknown();
-    if ($isunknown({enq_ready, dep_valid, dep_conn, dep_ptr})) return "cell link";
+  function automatic string core_unknown();
+    if ($isunknown({enq_ready, dep_valid, dep_conn, dep_ptr, dep_credit_ready})) return "cell link";
+    if ($isunknown(scan_out)) return "scan_out";
+    return "";
+  endfunction
+
+  function automatic string axi_unknown();
     if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp})) return "AXI write channels";
     if ($isunknown({s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp})) return "AXI read channels";
-    if ($isunknown(scan_out)) return "scan_out";
     return "";
   endfunction
 
@@ -219,29 +231,26 @@ module shaper_tb;
     string err;
     bit    axi_edge;
     longint opp;
+    int    sum;
     axi_edge = axi_aclk;
     opp = model.opp_start;
     if (trace_from >= 0 && model.cycle + 1 >= trace_from && model.cycle + 1 < trace_from + trace_len)
-      $display("trace %0d: rst_n %0d enq %0d/%0d conn %0d ptr %0d | dep %0d conn %0d ptr %0d credit_in %0d | aw %0d/%0d b %0d/%0d ar %0d/%0d %04h r %0d/%0d | model credit %0d now %0d",
+      $display("trace %0d: rst_n %0d enq %0d/%0d conn %0d ptr %0d | dep %0d conn %0d ptr %0d credit_in %0d/%0d | aw %0d/%0d b %0d/%0d ar %0d/%0d %04h r %0d/%0d | model credit %0d now %0d",
                model.cycle + 1, rst_n, enq_valid, enq_ready, enq_conn, enq_ptr, dep_valid, dep_conn, dep_ptr,
-               dep_credit, s_axi_awvalid, s_axi_awready, s_axi_bvalid, s_axi_bready, s_axi_arvalid,
-               s_axi_arready, s_axi_araddr, s_axi_rvalid, s_axi_rready, model.credit,
+               dep_credit, dep_credit_ready, s_axi_awvalid, s_axi_awready, s_axi_bvalid, s_axi_bready,
+               s_axi_arvalid, s_axi_arready, s_axi_araddr, s_axi_rvalid, s_axi_rready, model.credit,
                model.running ? model.slot_at(model.cycle + 1) : -1);
-    err = model.step(rst_n, enq_valid, enq_ready, enq_conn, enq_ptr,
-                     dep_valid, dep_conn, dep_ptr, dep_credit);
-    if (err != "") fail(err);
+    // in test mode the pins bypass the synchronizers
+    model.reset_delay = test_mode ? 1 : RESET_DELAY;
     if (model.seen_reset) begin
-      err = outputs_unknown();
+      err = core_unknown();
       if (err != "") fail({"X or Z on an output of the ", err});
     end
+    err = model.step(rst_n, enq_valid, enq_ready, enq_conn, enq_ptr,
+                     dep_valid, dep_conn, dep_ptr, dep_credit, dep_credit_ready);
+    if (err != "") fail(err);
     if (model.cycle > watchdog_cycles) fail("watchdog: run too long");
 
-    if (model.reset_event)
-      for (int p = 0; p < POINTERS; p++)
-        if (ptr_state[p] == 2) begin
-          ptr_state[p] = 0;
-          free_ptrs.push_back(p);
-        end
     if (model.enq_event) begin
       ptr_state[enq_ptr] = 2;
       enq_acc_at = model.cycle;
@@ -270,9 +279,32 @@ module shaper_tb;
           fail($sformatf("framer overrun: %0d cells in a buffer of %0d", framer_held, framer_depth));
       end
     end
-    if (framer_on && framer_held + framer_owed + model.credit > framer_depth)
-      fail($sformatf("credit accounting: framer holds %0d, owes %0d, shaper has %0d credits, depth %0d",
-                     framer_held, framer_owed, model.credit, framer_depth));
+    // cells taken at the edge where the reset takes effect are dropped too
+    if (model.reset_event) begin
+      reset_in_test_mode = test_mode;
+      for (int p = 0; p < POINTERS; p++)
+        if (ptr_state[p] == 2) begin
+          ptr_state[p] = 0;
+          free_ptrs.push_back(p);
+        end
+    end
+
+    if (model.seen_reset && dep_credit && !dep_credit_ready) unready_pulses++;
+
+    // the framer's credit rule, on the values sampled at this edge
+    if (framer_on && model.seen_reset) begin
+      if (!dep_credit_ready) framer_owed = framer_depth - framer_held;
+      else if (dep_credit) framer_owed--;
+      if (model.reset_event) begin
+        framer_held_at_reset = framer_held;
+        framer_owed_at_reset = framer_owed;
+      end
+      // the reset edge drops the shaper's credits before the framer sees dep_credit_ready low
+      sum = framer_held + framer_owed + model.credit;
+      if (sum > framer_depth || (sum != framer_depth && !model.reset_event))
+        fail($sformatf("credit accounting: framer holds %0d, owes %0d, shaper has %0d credits, depth %0d",
+                       framer_held, framer_owed, model.credit, framer_depth));
+    end
     if (axi_edge) axi_monitor();
   end
 
@@ -281,8 +313,9 @@ module shaper_tb;
 
   bit     axi_seen_reset = 0;
   longint last_axi_edge = 0;
-  bit     axi_rst_low = 0;
-  int     axi_rise_edges = 0;
+  int     axi_low_edges = 0;
+  int     axi_high_edges = 0;
+  bit     axi_in_reset = 0;
   int     axi_epoch = 0;
   longint aw_hs_at = -1;
   longint b_hs_at = -1;
@@ -291,47 +324,50 @@ module shaper_tb;
   logic [31:0] r_data_seen;
   int     w_out = 0;
   int     r_out = 0;
-  bit     core_blocked = 0;
+  int     core_closed_edges = 0;
   bit     prev_bvalid = 0;
   bit     prev_bready = 0;
   bit     prev_rvalid = 0;
   bit     prev_rready = 0;
   logic [31:0] prev_rdata = 0;
 
-  bit axi_released = 0;
-
   task automatic axi_monitor();
-    bit in_reset;
+    bit take_effect;
     last_axi_edge = model.cycle;
     if (!axi_aresetn) begin
-      if (!axi_rst_low) model.axi_reset();
-      // from a random start, the first edge may still show the state before the reset acted
-      axi_seen_reset = axi_seen_reset || axi_rst_low;
-      axi_rst_low = 1;
-      axi_rise_edges = 0;
-      in_reset = 1;
-    end else if (axi_rst_low) begin
-      axi_rise_edges++;
-      if (axi_rise_edges == 2) axi_rst_low = 0;
-      in_reset = 1;
+      axi_low_edges++;
+      axi_high_edges = 0;
     end else begin
-      in_reset = 0;
+      if (axi_low_edges > 0 && axi_low_edges < model.reset_delay)
+        fail($sformatf("bench: axi_aresetn low for only %0d AXI cycles", axi_low_edges));
+      axi_low_edges = 0;
+      axi_high_edges++;
     end
-    if (!axi_seen_reset) return;
+    take_effect = axi_low_edges == model.reset_delay;
+    if (axi_seen_reset) axi_judge();
 
-    // The target leaves reset at the second edge after the pin rises, and AXI allows no path
-    // from valid to ready, so a ready can show at the third edge at the earliest.
-    if (axi_released && (s_axi_awready || s_axi_wready || s_axi_arready))
-      fail("AXI ready high at the first edge after the AXI reset ended");
-    axi_released = in_reset && !axi_rst_low;
-
-    if (in_reset) begin
-      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-        fail("AXI ready or valid high during AXI reset");
+    // the target goes idle and drops the answers in flight
+    if (take_effect) begin
+      model.axi_reset();
+      axi_seen_reset = 1;
+      axi_in_reset = 1;
       w_out = 0;
       r_out = 0;
       prev_bvalid = 0;
       prev_rvalid = 0;
+    end
+  endtask
+
+  task automatic axi_judge();
+    string err;
+    err = axi_unknown();
+    if (err != "") fail({"X or Z on an output of the ", err});
+
+    // reset values up to the edge at which the AXI reset ends
+    if (axi_in_reset) begin
+      if (axi_aresetn && axi_high_edges == model.reset_delay) axi_in_reset = 0;
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+        fail("AXI ready or valid high during AXI reset");
       return;
     end
 
@@ -341,15 +377,16 @@ module shaper_tb;
     if (prev_bvalid && !prev_bready && !s_axi_bvalid) fail("bvalid dropped before bready");
     if (prev_rvalid && !prev_rready && (!s_axi_rvalid || s_axi_rdata != prev_rdata))
       fail("rvalid or rdata changed before rready");
-    // A ready or answer raised at the edge before rst_n fell shows only at the next edge,
-    // so these are judged from the second AXI edge of the reset on.
-    if (model.seen_reset && !model.running && core_blocked) begin
-      if (s_axi_awready || s_axi_wready || s_axi_arready)
-        fail("AXI ready high during core reset or initialization");
-      if ((s_axi_bvalid && !prev_bvalid) || (s_axi_rvalid && !prev_rvalid))
-        fail("AXI answer during core reset or initialization");
-    end
-    core_blocked = model.seen_reset && !model.running;
+    // No new request from the first AXI edge after a core reset took effect until initialization
+    // ends. An answer raised at an AXI edge up to the reset edge shows at the first of these, so
+    // answers are judged from the second. In test mode the reset acts at the first clk edge after
+    // the pin falls, which the target sees one AXI edge late, so readies get the same allowance.
+    if (model.seen_reset && !model.running && model.cycle > model.reset_at) core_closed_edges++;
+    else core_closed_edges = 0;
+    if (core_closed_edges >= (reset_in_test_mode ? 2 : 1) && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail("AXI ready high during core reset or initialization");
+    if (core_closed_edges >= 2 && ((s_axi_bvalid && !prev_bvalid) || (s_axi_rvalid && !prev_rvalid)))
+      fail("AXI answer during core reset or initialization");
     if (s_axi_bvalid && w_out == 0) fail("bvalid with no write in flight");
     if (s_axi_rvalid && r_out == 0) fail("rvalid with no read in flight");
 
@@ -427,6 +464,7 @@ module shaper_tb;
   always @(negedge clk) begin : credit_driver
     bit pulse;
     longint next;
+    int freed;
     pulse = 0;
     next = model.cycle + 1;
     case (credit_mode)
@@ -439,7 +477,14 @@ module shaper_tb;
         end
       end
       CR_RANDOM: pulse = (rand32() % 1000) < credit_permille;
-      CR_FRAMER: begin
+      CR_FRAMER: if (framer_on) begin
+        // the trunk takes a cell every trunk_period cycles, or framer_release at once
+        if (framer_release > 0) begin
+          freed = (framer_release < framer_held) ? framer_release : framer_held;
+          framer_held -= freed;
+          framer_owed += freed;
+          framer_release = 0;
+        end
         if (framer_held > 0) begin
           framer_acc += 1.0;
           if (framer_acc >= trunk_period) begin
@@ -450,10 +495,7 @@ module shaper_tb;
         end else begin
           framer_acc = 0.0;
         end
-        if (framer_owed > 0) begin
-          framer_owed--;
-          pulse = 1;
-        end
+        pulse = framer_owed > 0;
       end
       default: pulse = 0;
     endcase
@@ -632,8 +674,8 @@ module shaper_tb;
       free_ptrs.push_back(p);
     end
     for (int c = 0; c < CONNS; c++) quarantine[c] = 0;
-    // both resets are low from time 0
-    wait_cycles(4);
+    // both resets are low from time 0, for four AXI cycles and more
+    wait_cycles(2 * RESET_DELAY + 2);
     rst_n = 1;
     axi_aresetn = 1;
     wait_init();
@@ -830,16 +872,16 @@ module shaper_tb;
   int offset_hits[64];
 
   // One departure of an idle connection at slot t leaves its second cell with E = t + I
-  // exactly. The credit pulse comes early in a chosen slot, so I is written beforehand.
+  // exactly. The credit pulse comes early in a chosen slot. I is written before the cells
+  // arrive, since a write to a backlogged connection lengthens the latency bound.
   task automatic place_entry(input int c, input longint at);
     longint t, pulse;
-    set_desc(c, 1, 0, 1, 0);
-    enq_new(c);
-    enq_new(c);
-    wait_cycles(64);
-    t = model.now_slot() + 8;
+    t = model.now_slot() + 10;
     pulse = model.init_cycle + SLOT * t + 2;
     set_desc(c, int'(at - t), 0, 1, 0);
+    enq_new(c);
+    enq_new(c);
+    if (model.vis[c] > pulse) fail($sformatf("bench: connection %0d not visible by the credit pulse", c));
     plan_pulse(pulse);
     while (model.count[c] == 2) @(negedge clk);
     if (model.e_lo[c] != at || model.e_hi[c] != at)
@@ -1080,7 +1122,7 @@ module shaper_tb;
   task automatic test_reset_core();
     longint t0, t_low, rise, init_len, predicted, edge_at;
     bit [31:0] data, d3;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     for (int c = 0; c < 48; c++) set_desc(c, urange(1, 20), urange(0, 5), urange(1, 40), urange(0, 50));
 
     // traffic that leaves cells queued, reads going on
@@ -1099,7 +1141,8 @@ module shaper_tb;
     credit_mode = CR_OFF;
     if (model.cells < 20) fail("bench: too few cells queued before the reset");
 
-    // a read and a write accepted just before rst_n falls, answered after initialization
+    // a read and a write accepted just before rst_n falls, answered before the reset takes effect
+    // or after initialization
     t0 = model.cycle;
     t_low = 0;
     rise = 0;
@@ -1111,11 +1154,15 @@ module shaper_tb;
         rst_n = 0;
         t_low = model.cycle;
         rise = t_low + 7;
-        // pulses in reset and in the two cycles after rst_n rises are ignored, later ones count
-        plan_pulse(t_low + 2);
+        // Pulses up to the edge at which the reset takes effect count and are cleared with the
+        // counter. Those while dep_credit_ready is low, up to the edge at which the reset ends,
+        // are not counted.
         plan_pulse(t_low + 3);
+        plan_pulse(t_low + RESET_DELAY);
+        plan_pulse(t_low + RESET_DELAY + 1);
         plan_pulse(rise);
-        plan_pulse(rise + 1);
+        plan_pulse(rise + RESET_DELAY - 1);
+        plan_pulse(rise + RESET_DELAY);
         plan_pulse(rise + 50);
         plan_pulse(rise + 51);
         plan_pulse(rise + 300);
@@ -1172,27 +1219,68 @@ module shaper_tb;
     wait_conn_empty(9, 200);
     drain(2000);
 
-    // rst_n falls while awready, then arready, is high, so the handshake has not happened and
-    // the request is taken after initialization. The second reset is taken in test mode, where
-    // the pin reaches the flops without the synchronizer.
+    // rst_n falls while awready, then arready, is high. The request is taken at the next AXI
+    // edge, before the reset takes effect, and carried out and answered by the end of
+    // initialization. The second reset is taken in test mode, where the pin reaches the reset
+    // logic without the synchronizer, so the reset acts at the next clk edge.
     for (int k = 0; k < 2; k++) begin
       fork
         if (k == 0) axi_put(16'h0040, 32'h0021_0005);
         else axi_check(16'h0020, data);
         begin
           while (!(s_axi_awready || s_axi_arready)) @(negedge clk);
+          t_low = model.cycle;
           test_mode = (k == 1);
-          core_reset_pulse(3, rise);
+          core_reset_pulse(RESET_DELAY, rise);
           wait_cycles(4);
           test_mode = 0;
         end
       join
-      if (aw_hs_at < model.init_cycle && ar_hs_at < model.init_cycle)
-        fail("bench: request taken before initialization ended");
+      $display("reset_core: request taken %0d cycles after rst_n fell, the reset took effect after %0d",
+               ((k == 0) ? aw_hs_at : ar_hs_at) - t_low, model.reset_at - t_low);
     end
     axi_expect(16'h0040, 32'h0021_0005);
     enq_new(8);
     drain(2000);
+
+    // A descriptor write met by a core reset 0 to 7 cycles after it was taken, with traffic on
+    // connections 0 to 47. The write is carried out and answered, and no other word moves.
+    for (int c = 48; c < 56; c++) set_desc(c, urange(1, 20), urange(0, 5), urange(1, 40), urange(0, 50));
+    credit_mode = CR_RANDOM;
+    credit_permille = 60;
+    traffic_lo = 0;
+    traffic_hi = 47;
+    traffic_depth = 3;
+    traffic_on = 1;
+    fork
+      traffic_loop(4);
+    join_none
+    for (int phase = 0; phase < 8; phase++) begin
+      int c, h;
+      wait_cycles(urange(100, 300));
+      axi_align();
+      c = 48 + phase;
+      h = phase % 2;
+      t0 = model.cycle;
+      fork
+        axi_put(16'(8 * c + 4 * h), ~model.desc_cur[h][c]);
+        begin
+          while (aw_hs_at <= t0) @(negedge clk);
+          wait_cycles(phase);
+          core_reset_pulse(5, rise);
+        end
+      join
+      $display("reset_core: write to %04h answered %0d cycles after it was taken, %0d cells queued",
+               8 * c + 4 * h, b_hs_at - aw_hs_at, model.cells);
+      axi_check(16'(8 * c), data);
+      axi_check(16'(8 * c + 4), data);
+    end
+    traffic_stop();
+    for (int c = 0; c < 56; c++) begin
+      axi_check(16'(8 * c), data);
+      axi_check(16'(8 * c + 4), data);
+    end
+    drain(8000);
   endtask
 
   // ------------------------------------------------------------------
@@ -1217,18 +1305,26 @@ module shaper_tb;
     while (traffic_busy) @(negedge clk);
   endtask
 
-  // With early set, the next request is presented from the first edge after the pin rises,
-  // the earliest that AXI allows, while the synchronizer still holds the target in reset.
+  // The pin stays low for more than RESET_DELAY AXI cycles. With early set, the next request is
+  // presented from the first edge after the pin rises, the earliest that AXI allows, while the
+  // synchronizer still holds the target in reset.
   task automatic axi_reset_pulse(input bit early = 0);
     axi_aresetn = 0;
     axi_epoch++;
+    // The target takes a request when it sees it, before the handshake, and hears of the reset
+    // only when it takes effect. A request still presented is therefore in flight.
+    if (s_axi_awvalid && s_axi_wvalid && w_out == 0) begin
+      w_out++;
+      model.write_accept(s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
+    end
+    if (s_axi_arvalid && r_out == 0) r_out++;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
-    wait_cycles(5);
+    wait_cycles(2 * RESET_DELAY + 2);
     axi_aresetn = 1;
     // to the drive point before the first edge after the synchronizer lets go
-    while (axi_rst_low && !(early && axi_rise_edges >= 1)) @(negedge clk);
+    while (axi_high_edges < (early ? 1 : RESET_DELAY)) @(negedge clk);
     axi_align();
   endtask
 
@@ -1286,6 +1382,36 @@ module shaper_tb;
     axi_check(16'h4008, data);
     for (int c = 0; c < 32; c += 3) read_state(c, data, data);
 
+    // axi_aresetn falls 1 to 10 cycles after a descriptor write to a connection with traffic is
+    // presented. The write may or may not take effect, but the half then reads old or new, never
+    // a mixture, and the cells go on conforming. Every byte that can differ without slowing the
+    // connection to a crawl does.
+    for (int phase = 0; phase < 10; phase++) begin
+      int c, h;
+      bit [31:0] old_pair, new_pair;
+      wait_cycles(urange(20, 80));
+      c = 3 * phase;
+      for (int k = 0; k < 32 && model.count[c] == 0; k++) c = (3 * phase + k) % 32;
+      h = phase % 2;
+      old_pair = model.desc_cur[h][c];
+      new_pair = {16'h0100 | 16'(old_pair[23:16] + 5), 16'(((h == 0) ? 17 : 31) - int'(old_pair[15:0]))};
+      axi_align();
+      t0 = model.cycle;
+      fork
+        axi_write(16'(8 * c + 4 * h), new_pair, 4'hf, ok);
+        begin
+          wait_cycles(1 + phase);
+          axi_reset_pulse(phase % 3 == 0);
+        end
+      join
+      axi_check(16'(8 * c + 4 * h), data);
+      err = model.desc_settle(h, c, data);
+      if (err != "") fail(err);
+      $display("reset_axi: write to connection %0d with %0d cells %0s, reset %0d cycles after it was presented, %0s",
+               c, model.count[c], (aw_hs_at > t0) ? ((b_hs_at > aw_hs_at) ? "answered" : "handshake only") : "no handshake",
+               1 + phase, (data == new_pair) ? "new value" : "old value");
+    end
+
     wait_cycles(400);
     traffic_stop();
     drain(6000);
@@ -1314,18 +1440,74 @@ module shaper_tb;
     join_none
     wait_cycles(3000);
     if (framer_peak < framer_depth) fail($sformatf("bench: framer never filled (peak %0d)", framer_peak));
+
+    // A core reset alone while the framer holds cells and owes credits. The trunk takes three
+    // cells at once just before the reset takes effect, so the credits for them are still owed.
     while (framer_held < 4) @(negedge clk);
-    $display("framer_reset: core reset with %0d cells in the framer", framer_held);
-    core_reset_pulse(5, rise);
+    rst_n = 0;
+    wait_cycles(2);
+    framer_release = 3;
+    wait_cycles(3);
+    rst_n = 1;
+    $display("framer_reset: core reset with %0d cells in the framer and %0d credits owed",
+             framer_held_at_reset, framer_owed_at_reset);
+    if (framer_held_at_reset < 1 || framer_owed_at_reset < 1)
+      fail("bench: the framer held no cell or owed no credit when the reset took effect");
     wait_init();
     if (model.credit > framer_depth - framer_held)
       fail("shaper holds more credit than the framer has room");
     axi_check(16'h4008, data);
-    wait_cycles(3000);
+    resumed_after_reset(3000);
+
+    // Power-up order: the framer is reset with the core and leaves its own reset first. It
+    // drives dep_credit while dep_credit_ready is low, which must not count, and grants its
+    // free places again once dep_credit_ready rises.
+    rst_n = 0;
+    framer_on = 0;
+    framer_held = 0;
+    framer_owed = 0;
+    framer_acc = 0.0;
+    while (!model.in_reset) @(negedge clk);
+    wait_cycles(6);
+    framer_owed = framer_depth;
+    framer_on = 1;
+    unready_pulses = 0;
+    wait_cycles(30);
+    rst_n = 1;
+    wait_init();
+    $display("framer_reset: %0d credit pulses while dep_credit_ready was low", unready_pulses);
+    if (unready_pulses < 20) fail("bench: the framer sent too few pulses during the core reset");
+    axi_check(16'h4008, data);
+    axi_check(16'h4000, data);
+    resumed_after_reset(3000);
+
+    // The framer idle and every credit held by the shaper when the core is reset, so only the
+    // grant after the reset can start the link again
     traffic_stop();
     wait_empty(12000);
+    while (framer_held > 0 || framer_owed > 0) @(negedge clk);
+    wait_cycles(4);
+    if (model.credit != framer_depth)
+      fail($sformatf("bench: the shaper holds %0d credits with the framer idle", model.credit));
+    core_reset_pulse(5, rise);
+    wait_init();
+    for (int c = 0; c < 8; c++) begin
+      enq_new(c);
+      enq_new(c);
+    end
+    wait_empty(4000);
     wait_cycles(400);
     framer_on = 0;
+  endtask
+
+  task automatic resumed_after_reset(input int cycles);
+    longint deps;
+    deps = dep_seen;
+    wait_cycles(cycles);
+    $display("framer_reset: %0d departures in the %0d cycles after initialization", dep_seen - deps, cycles);
+    if (dep_seen - deps < cycles / 30)
+      fail($sformatf("traffic did not resume after the core reset: %0d departures in %0d cycles",
+                     dep_seen - deps, cycles));
   endtask
 
   // ------------------------------------------------------------------
@@ -1337,7 +1519,7 @@ module shaper_tb;
   task automatic race_scenario(input int c, input int h, input int delay, input bit [31:0] old_pair,
                                input bit [31:0] new_pair, input bit [31:0] other_pair);
     bit [31:0] low, high;
-    longint k_ar, k_r, first_tat;
+    longint k_ar, k_r, t;
     bit ok;
     string err;
     if (h == 0) set_desc(c, old_pair[15:0], old_pair[31:16], other_pair[15:0], other_pair[31:16]);
@@ -1358,15 +1540,16 @@ module shaper_tb;
     axi_put(16'(8 * c + 4 * h), new_pair);
     while (model.count[c] == 2) @(negedge clk);
     wait_cycles(24);
-    first_tat = (h == 0) ? model.tat_p[c][0] : model.tat_s[c][0];
     axi_check(16'(16'h2000 + 8 * c), low);
     axi_read(16'(16'h2004 + 8 * c), high, k_ar, k_r, ok);
     err = model.resolve(c, low, high, k_r);
     if (err != "") fail(err);
     model.race_end(h, c);
+    // the connection was idle, so its TAT was at or before t and now holds t + I
+    t = model.slot_at(model.last_dep_of[c]);
     $display("registers: half %0d rewritten, departure %0d cycles after the write was answered, %s pair used",
              h, model.last_dep_of[c] - b_hs_at,
-             (((h == 0) ? model.tat_p[c][0] : model.tat_s[c][0]) == first_tat) ? "old" : "new");
+             (((h == 0) ? model.tat_p[c][0] : model.tat_s[c][0]) == t + old_pair[15:0]) ? "old" : "new");
     plan_pulse(model.cycle + 2);
     wait_conn_empty(c, 3000);
   endtask
@@ -1374,7 +1557,8 @@ module shaper_tb;
   task automatic test_registers();
     bit [31:0] data, low, high, want;
     int conns[10];
-    watchdog_cycles = 60000;
+    longint rise;
+    watchdog_cycles = 80000;
     credit_mode = CR_OFF;
     set_desc(1000, 0, 0, 0, 0);
 
@@ -1502,6 +1686,199 @@ module shaper_tb;
       race_scenario(60 + k, 0, 4 * k - 10, {16'd20, 16'd60}, {16'd0, 16'd30}, {16'd0, 16'd1});
     end
     drain(4000);
+
+    // descriptor writes to backlogged connections, from slot 0 after a core reset
+    credit_mode = CR_OFF;
+    core_reset_pulse(RESET_DELAY, rise);
+    wait_init();
+    axi_align();
+    example_setup(400);
+    credit_mode = CR_PLENTY;
+    deep_tighten(410, 411);
+    loosen(420);
+    wait_conn_empty(400, 20000);
+    $display("registers: connection 400 left at slot %0d after L_p = 0 at slot 20",
+             model.slot_at(model.last_dep_of[400]));
+    if (model.slot_at(model.last_dep_of[400]) < 1100)
+      fail($sformatf("connection 400 left at slot %0d, before slot 1100", model.slot_at(model.last_dep_of[400])));
+    credit_mode = CR_OFF;
+    for (int k = 0; k < 8; k++) next_to_depart(430 + k, 2 + 4 * k);
+    drain(4000);
+
+    // several waiting connections tightened, then put back one after the other
+    tighten_chain(600, 3, 0);
+    tighten_chain(610, 5, 3);
+    tighten_chain(620, 8, 0);
+    tighten_chain(630, 8, 40);
+  endtask
+
+  // n connections wait with E one slot apart and no credit, and a later connection z waits
+  // behind them. L_s = 0 moves every one of the n to TAT_s, about 100 slots on, so a single
+  // credit given delay cycles after the last write is taken must pass all n and send z,
+  // within 6 + 16 n cycles. The earliest of the n is written last. If the credit comes before
+  // that write is answered, it may still leave under its old pair, and a second credit is then
+  // given for z. Three cells offered to a fresh connection meanwhile must each be taken within
+  // 48 + 16 n cycles.
+  task automatic tighten_chain(input int first, input int n, input int delay);
+    int z, y, early, longest;
+    longint t0, pulse, deps, offered;
+    credit_mode = CR_OFF;
+    burn_credit(1000);
+    z = first + n;
+    y = first + n + 1;
+    for (int k = 0; k < n; k++) set_desc(first + k, 1, 0, 100, 4000);
+    set_desc(z, 1, 0, 1, 0);
+    set_desc(y, 1, 0, 1, 0);
+    for (int k = 0; k < n; k++) begin
+      enq_new(first + k);
+      enq_new(first + k);
+    end
+    wait_cycles(60);
+    for (int k = 0; k < n; k++) plan_pulse(model.cycle + 2 + k);
+    for (int k = 0; k < n; k++) while (model.count[first + k] == 2) @(negedge clk);
+    if (model.credit != 0) fail("bench: credit left after the chain's first departures");
+    wait_cycles(64);
+    enq_new(z);
+    wait_cycles(80);
+    for (int k = 0; k < n; k++)
+      if (model.e_hi[first + k] >= model.e_lo[z])
+        fail($sformatf("bench: connection %0d is not ahead of connection %0d", first + k, z));
+
+    for (int k = 1; k < n; k++) axi_put(16'(8 * (first + k) + 4), {16'd0, 16'd100});
+    t0 = model.cycle;
+    deps = dep_seen;
+    pulse = -1;
+    fork
+      axi_put(16'(8 * first + 4), {16'd0, 16'd100});
+      begin
+        while (aw_hs_at <= t0) @(negedge clk);
+        pulse = model.cycle + 1 + delay;
+        plan_pulse(pulse);
+        wait_before(pulse);
+        if (model.vis[z] > pulse || model.e_hi[z] > model.now_slot() || model.nrewritten != n)
+          fail($sformatf("bench: connection %0d not eligible at the credit pulse, or %0d rewritten connections",
+                         z, model.nrewritten));
+        longest = 0;
+        for (int k = 0; k < 3; k++) begin
+          offered = model.cycle;
+          enq_new(y);
+          longest = int'(max2(longest, enq_acc_at - offered));
+        end
+      end
+    join
+    early = -1;
+    while (model.count[z] > 0) begin
+      @(negedge clk);
+      if (dep_seen > deps && model.credit == 0 && early < 0) begin
+        early = model.last_conn;
+        plan_pulse(model.cycle + 2);
+      end
+      if (model.cycle - pulse > 200) fail($sformatf("connection %0d not sent after the chain", z));
+    end
+    if (early >= 0)
+      $display("registers: %0d connections tightened, credit %0d cycles after the last write was taken, connection %0d left first under its old pair",
+               n, delay, early);
+    else
+      $display("registers: %0d connections tightened, credit %0d cycles after the last write was taken, connection %0d left %0d cycles after it (bound %0d)",
+               n, delay, z, model.last_dep_of[z] - pulse - 1, LATENCY + SLOT * n);
+    $display("registers: cells offered with the credit waited up to %0d cycles (bound %0d)", longest, ENQ_WAIT + SLOT * n);
+    credit_mode = CR_PLENTY;
+    wait_empty(4000);
+  endtask
+
+  // The example of the specification: I_p = 100, L_p = 1000 and TAT_p = 1100, so E = 100, with
+  // the sustainable GCRA never limiting, and L_p = 0 written at slot 20. The first departure is
+  // placed at slot t with I_p = 1100 - t, after which I_p is set to 100.
+  task automatic example_setup(input int x);
+    longint t, pulse;
+    t = model.now_slot() + 10;
+    pulse = model.init_cycle + SLOT * t + 2;
+    set_desc(x, int'(1100 - t), 1000, 0, 0);
+    enq_new(x);
+    enq_new(x);
+    if (model.vis[x] > pulse) fail($sformatf("bench: connection %0d not visible by the credit pulse", x));
+    plan_pulse(pulse);
+    while (model.count[x] == 2) @(negedge clk);
+    if (model.tat_p[x][0] != 1100 || model.e_lo[x] != 100 || model.e_hi[x] != 100)
+      fail($sformatf("bench: example set up with TAT_p %0d and E %0d..%0d", model.tat_p[x][0],
+                     model.e_lo[x], model.e_hi[x]));
+    axi_put(16'(8 * x), {16'd1000, 16'd100});
+    if (model.now_slot() >= 20) fail("bench: slot 20 passed before the example's write");
+    while (model.now_slot() < 20) @(negedge clk);
+    axi_align();
+    axi_put(16'(8 * x), {16'd0, 16'd100});
+    $display("registers: L_p = 0 written to connection %0d at slot %0d with TAT_p %0d", x,
+             model.slot_at(aw_hs_at), model.tat_p[x][0]);
+  endtask
+
+  // A tightening write to a connection deep in the heap. y sends four cells on its burst
+  // tolerance and waits with E = t0 + 100, behind fillers at about t0 + 40 and t0 + 80 and ahead
+  // of others up to t0 + 240. L_s = 0 then raises its E to TAT_s = t0 + 400, which it must keep
+  // once the fillers have gone and it is the earliest.
+  task automatic deep_tighten(input int y, input int first);
+    int earlier;
+    longint bound;
+    set_desc(y, 1, 0, 100, 300);
+    for (int k = 0; k < 6; k++) set_desc(first + k, 40 * (k + 1), 0, 1, 0);
+    for (int k = 0; k < 5; k++) enq_new(y);
+    for (int k = 0; k < 6; k++) begin
+      enq_new(first + k);
+      enq_new(first + k);
+    end
+    while (model.count[y] > 1) @(negedge clk);
+    for (int k = 0; k < 6; k++)
+      while (model.count[first + k] > 1) @(negedge clk);
+    earlier = 0;
+    for (int k = 0; k < 6; k++)
+      if (model.count[first + k] > 0 && model.e_hi[first + k] < model.e_lo[y]) earlier++;
+    if (earlier == 0) fail($sformatf("bench: connection %0d is the earliest entry before the write", y));
+    axi_put(16'(8 * y + 4), {16'd0, 16'd100});
+    bound = model.tat_s[y][0];
+    $display("registers: L_s = 0 written to connection %0d at slot %0d with %0d earlier entries, E %0d raised to %0d",
+             y, model.slot_at(aw_hs_at), earlier, model.e_lo[y], bound);
+    wait_conn_empty(y, 20000);
+    if (model.slot_at(model.last_dep_of[y]) < bound)
+      fail($sformatf("connection %0d left at slot %0d, before its TAT_s %0d", y,
+                     model.slot_at(model.last_dep_of[y]), bound));
+  endtask
+
+  // A loosening write: L_p grows from 0 to 50 while the connection waits with E = t + 60.
+  // E is never lowered, so the cell still leaves at t + 60 or later.
+  task automatic loosen(input int u);
+    longint e;
+    set_desc(u, 60, 0, 1, 0);
+    enq_new(u);
+    enq_new(u);
+    while (model.count[u] == 2) @(negedge clk);
+    e = model.e_lo[u];
+    axi_put(16'(8 * u), {16'd50, 16'd60});
+    wait_conn_empty(u, 4000);
+    if (model.slot_at(model.last_dep_of[u]) < e)
+      fail($sformatf("connection %0d left at slot %0d after a larger L_p, before its E %0d", u,
+                     model.slot_at(model.last_dep_of[u]), e));
+  endtask
+
+  // A write to the connection that is next to depart, with the credit held back and given
+  // delay cycles after the write is presented. L_p = 0 raises E from t to t + 30, and a
+  // departure before the write's answer may still use the old pair.
+  task automatic next_to_depart(input int v, input int delay);
+    longint t;
+    set_desc(v, 30, 60, 0, 0);
+    burn_credit(1000);
+    enq_new(v);
+    enq_new(v);
+    wait_cycles(60);
+    plan_pulse(model.cycle + 2);
+    while (model.count[v] == 2) @(negedge clk);
+    t = model.slot_at(model.last_dep_of[v]);
+    wait_cycles(24);
+    axi_align();
+    plan_pulse(model.cycle + delay);
+    axi_put(16'(8 * v), {16'd0, 16'd30});
+    wait_conn_empty(v, 2000);
+    $display("registers: credit %0d cycles after the write, departure %0d cycles after its answer at slot t + %0d, %0s pair used",
+             delay, model.last_dep_of[v] - b_hs_at, model.slot_at(model.last_dep_of[v]) - t,
+             (model.slot_at(model.last_dep_of[v]) < t + 30) ? "old" : "new");
   endtask
 
   // ------------------------------------------------------------------

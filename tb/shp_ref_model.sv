@@ -12,6 +12,7 @@ package shp_ref_model;
   localparam int ENQ_WAIT     = 48;
   localparam int INIT_MIN     = 511;   // 512 cycles of initialization, less one for counting
   localparam int INIT_MAX     = 520;
+  localparam int RESET_DELAY  = 4;     // edges from a reset pin's change to its effect
   localparam int HISTORY      = 16;
   localparam int CANDS        = 4;
   localparam longint FAR      = 64'sh2000_0000_0000_0000;
@@ -24,12 +25,14 @@ package shp_ref_model;
 
   // A continuous offer of at least MEAN_CELLS cells must be taken at one cell every SLOT
   // cycles on average. The mean holds over a long offer only, so the phase may run
-  // MEAN_SLACK cycles over, which is two of the longest single waits.
+  // MEAN_SLACK cycles over, which is two of the longest single waits. An offer is judged
+  // only over cycles in which no rewritten connection waits.
   localparam int MEAN_CELLS   = 64;
   localparam int MEAN_SLACK   = 2 * ENQ_WAIT;
 
-  // A descriptor write answered this close to a departure may or may not be seen by it
-  localparam int DESC_SLACK   = 16;
+  // A departure after a descriptor write's response uses the new pair; one in the cycle of the
+  // response may use either
+  localparam int DESC_SLACK   = 0;
 
   function automatic longint max2(longint a, longint b);
     return (a > b) ? a : b;
@@ -41,11 +44,16 @@ package shp_ref_model;
 
   class shp_model;
 
-    // time base
+    // time base and core reset
     longint cycle;
     bit     seen_reset;
-    bit     rst_low;
+    int     reset_delay;
+    int     rst_low_edges;
+    int     rst_high_edges;
+    bit     in_reset;
+    longint reset_at;
     longint rst_rise;
+    longint rst_end;
     longint init_cycle;
     bit     running;
 
@@ -66,14 +74,17 @@ package shp_ref_model;
     longint tat_p   [CONNS][CANDS];
     longint tat_s   [CONNS][CANDS];
     longint cand_e  [CONNS][CANDS];
-    longint cand_lp [CONNS][CANDS];   // limits in force when E was set
-    longint cand_ls [CONNS][CANDS];
     bit     e_exact [CONNS];
     longint e_extra [CONNS];
     longint e_lo    [CONNS];
     longint e_hi    [CONNS];
     longint vis     [CONNS];
     longint last_dep_of [CONNS];
+
+    // backlogged connections whose descriptor was written since their last departure (r);
+    // each may be put back into the heap once, so the latency and enqueue bounds grow by a slot
+    bit     rewritten [CONNS];
+    int     nrewritten;
 
     // cell lists
     int     head     [CONNS];
@@ -127,6 +138,7 @@ package shp_ref_model;
     int     last_ptr;
     longint opp_start;
     int     enq_wait;
+    int     enq_wait_r;
     longint offer_from;
     longint offer_last;
     int     offer_cells;
@@ -164,10 +176,15 @@ package shp_ref_model;
     function new();
       cycle = 0;
       seen_reset = 0;
-      rst_low = 0;
+      reset_delay = RESET_DELAY;
+      rst_low_edges = 0;
+      rst_high_edges = 0;
+      in_reset = 0;
+      reset_at = -FAR;
       running = 0;
       init_cycle = 0;
       rst_rise = 0;
+      rst_end = 0;
       for (int h = 0; h < 2; h++)
         for (int c = 0; c < CONNS; c++) begin
           desc_cur[h][c] = 0;
@@ -216,9 +233,8 @@ package shp_ref_model;
         tat_p[c][0] = 0;
         tat_s[c][0] = 0;
         cand_e[c][0] = 0;
-        cand_lp[c][0] = 0;
-        cand_ls[c][0] = 0;
         e_exact[c] = 1;
+        rewritten[c] = 0;
         e_extra[c] = -FAR;
         e_lo[c] = 0;
         e_hi[c] = 0;
@@ -238,6 +254,7 @@ package shp_ref_model;
       end
       cells = 0;
       nback = 0;
+      nrewritten = 0;
       credit = 0;
       overflow = 0;
       overflow_unsure = 0;
@@ -247,6 +264,7 @@ package shp_ref_model;
       last_ptr = 0;
       opp_start = -1;
       enq_wait = 0;
+      enq_wait_r = 0;
       offer_from = -1;
       offer_last = -1;
       offer_cells = 0;
@@ -288,10 +306,15 @@ package shp_ref_model;
       bpos[moved] = bpos[c];
     endfunction
 
-    // The (I, L) pairs that a departure or an insert may use for one half
+    // The (I, L) pairs that a departure or an insert may use for one half. A departure after
+    // the write's response uses the new pair, give or take DESC_SLACK cycles.
     function int versions(int h, int c, output bit [31:0] v[3]);
       int n;
       if (race[h][c]) begin
+        if (!desc_busy[h][c] && desc_cur[h][c] == race_b[h][c] && desc_until[h][c] < cycle - DESC_SLACK) begin
+          v[0] = race_b[h][c];
+          return 1;
+        end
         v[0] = race_a[h][c];
         v[1] = race_b[h][c];
         return (race_a[h][c] == race_b[h][c]) ? 1 : 2;
@@ -346,6 +369,31 @@ package shp_ref_model;
       return 0;
     endfunction
 
+    // A descriptor write to a backlogged connection: until its next departure, E lies anywhere
+    // from its old value to the latest bound that any pair gives, and the latency bound is longer.
+    function void rewrite(int c);
+      longint lo, hi;
+      bit was_eligible;
+      if (count[c] == 0) return;
+      was_eligible = !running || e_hi[c] <= now_slot();
+      gcra_bound(c, lo, hi);
+      e_hi[c] = max2(e_hi[c], hi);
+      e_exact[c] = 0;
+      if (!rewritten[c]) begin
+        rewritten[c] = 1;
+        nrewritten++;
+      end
+      // the latency bound holds only while its conditions do, and E may just have risen
+      if (was_eligible) opp_start = -1;
+      elig_dirty = 1;
+    endfunction
+
+    function bit write_open(int c);
+      for (int h = 0; h < 2; h++)
+        if (race[h][c] || desc_busy[h][c] || desc_until[h][c] >= cycle - DESC_SLACK) return 1;
+      return 0;
+    endfunction
+
     function void add_credit();
       if (credit == CREDIT_MAX) begin
         overflow = 1;
@@ -360,9 +408,9 @@ package shp_ref_model;
     // one clock edge; the arguments are the values sampled at that edge
 
     function string step(bit rst_n, bit enq_valid, bit enq_ready, int enq_conn, int enq_ptr,
-                         bit dep_valid, int dep_conn, int dep_ptr, bit dep_credit);
+                         bit dep_valid, int dep_conn, int dep_ptr, bit dep_credit, bit dep_credit_ready);
       string err;
-      longint now_k;
+      bit take_effect;
       cycle++;
       reset_event = 0;
       dep_event = 0;
@@ -372,26 +420,57 @@ package shp_ref_model;
       credit_hist[cycle & 255] = credit;
       overflow_hist[cycle & 255] = overflow;
 
-      // core reset
+      // rst_n passes a synchronizer both ways, so the core runs on until the fourth low edge
+      err = "";
       if (!rst_n) begin
-        if (!rst_low) begin
-          core_reset();
-          reset_event = 1;
+        rst_low_edges++;
+        rst_high_edges = 0;
+      end else begin
+        if (rst_low_edges > 0) begin
+          rst_rise = cycle;
+          if (rst_low_edges < reset_delay)
+            err = $sformatf("bench: rst_n low for only %0d cycles", rst_low_edges);
         end
-        // from a random start, the first edge may still show the state before the reset acted
-        seen_reset = rst_low || seen_reset;
-        rst_low = 1;
-        if (!seen_reset) return "";
+        rst_low_edges = 0;
+        rst_high_edges++;
+      end
+      take_effect = rst_low_edges == reset_delay;
+
+      if (err == "") err = edge_checks(rst_n, enq_valid, enq_ready, enq_conn, enq_ptr,
+                                       dep_valid, dep_conn, dep_ptr, dep_credit, dep_credit_ready);
+
+      // cells taken up to this edge are dropped with the lists
+      if (take_effect) begin
+        core_reset();
+        seen_reset = 1;
+        in_reset = 1;
+        reset_at = cycle;
+        reset_event = 1;
+      end
+      return err;
+    endfunction
+
+    function string edge_checks(bit rst_n, bit enq_valid, bit enq_ready, int enq_conn, int enq_ptr,
+                                bit dep_valid, int dep_conn, int dep_ptr, bit dep_credit,
+                                bit dep_credit_ready);
+      string err;
+      longint now_k;
+      int r, bound;
+      if (!seen_reset) return "";
+
+      // core reset: the outputs hold their reset values up to the edge at which it ends
+      if (in_reset) begin
+        if (rst_n && rst_high_edges == reset_delay) begin
+          in_reset = 0;
+          rst_end = cycle;
+        end
         if (dep_valid) return "dep_valid high during core reset";
         if (enq_ready) return "enq_ready high during core reset";
         if (dep_conn != 0 || dep_ptr != 0) return "dep_conn or dep_ptr not 0 during core reset";
+        if (dep_credit_ready) return "dep_credit_ready high during core reset";
         return "";
       end
-      if (rst_low) begin
-        rst_low = 0;
-        rst_rise = cycle;
-      end
-      if (!seen_reset) return "";
+      if (!dep_credit_ready) return "dep_credit_ready low outside a core reset";
 
       // initialization
       if (!running) begin
@@ -400,12 +479,12 @@ package shp_ref_model;
         if (!enq_ready) begin
           if (cycle - rst_rise >= INIT_MAX)
             return $sformatf("initialization not over %0d cycles after rst_n rose", INIT_MAX);
-          if (dep_credit && cycle >= rst_rise + 2) add_credit();
+          if (dep_credit && dep_credit_ready) add_credit();
           return "";
         end
-        if (cycle - rst_rise < INIT_MIN)
-          return $sformatf("enq_ready high %0d cycles after rst_n rose, before initialization could end",
-                           cycle - rst_rise);
+        if (cycle - rst_end < INIT_MIN)
+          return $sformatf("enq_ready high %0d cycles after the core reset ended, before initialization could end",
+                           cycle - rst_end);
         running = 1;
         init_cycle = cycle;
         elig_dirty = 1;
@@ -415,6 +494,8 @@ package shp_ref_model;
       // latency bound, judged on the state of this cycle
       if (opp_start < 0 && credit > 0 && cycle - last_dep >= SLOT && eligible(now_k))
         opp_start = cycle;
+      r = nrewritten;
+      bound = LATENCY + SLOT * r;
 
       if (dep_valid) begin
         err = departure(dep_conn, dep_ptr, now_k);
@@ -424,32 +505,44 @@ package shp_ref_model;
         if (dep_conn != last_conn || dep_ptr != last_ptr)
           return $sformatf("dep_conn/dep_ptr moved to %0d/%0d between departures (last %0d/%0d)",
                            dep_conn, dep_ptr, last_conn, last_ptr);
-        if (opp_start >= 0 && cycle - opp_start >= LATENCY)
+        if (opp_start >= 0 && cycle - opp_start >= bound)
           return $sformatf("no departure in cycles %0d..%0d although credit, spacing and an eligible visible entry were there",
                            opp_start, cycle);
       end
 
-      // enqueue, its wait and the mean rate of a continuous offer
-      if (enq_valid && offer_from < 0) offer_from = cycle;
+      // enqueue, its wait and the mean rate of a continuous offer. The wait is held to
+      // ENQ_WAIT + SLOT r with the largest r seen during it.
+      if (r > 0) begin
+        err = offer_end();
+        if (err != "") return err;
+      end else if (enq_valid && offer_from < 0) begin
+        offer_from = cycle;
+      end
+      if (enq_valid) enq_wait_r = int'(max2(enq_wait_r, r));
       if (enq_valid && enq_ready) begin
         err = enqueue(enq_conn, enq_ptr, now_k);
         if (err != "") return err;
         max_enq_wait = int'(max2(max_enq_wait, enq_wait + 1));
         enq_wait = 0;
-        offer_cells++;
-        offer_last = cycle;
+        enq_wait_r = 0;
+        if (offer_from >= 0) begin
+          offer_cells++;
+          offer_last = cycle;
+        end
       end else if (enq_valid) begin
         enq_wait++;
-        if (enq_wait >= ENQ_WAIT)
-          return $sformatf("enqueue offered for %0d cycles without being accepted", enq_wait);
+        if (enq_wait >= ENQ_WAIT + SLOT * enq_wait_r)
+          return $sformatf("enqueue offered for %0d cycles without being accepted, with %0d rewritten connections waiting",
+                           enq_wait, enq_wait_r);
       end else begin
         enq_wait = 0;
+        enq_wait_r = 0;
         err = offer_end();
         if (err != "") return err;
       end
 
       if (dep_valid) credit--;
-      if (dep_credit) add_credit();
+      if (dep_credit && dep_credit_ready) add_credit();
       return "";
     endfunction
 
@@ -501,6 +594,10 @@ package shp_ref_model;
       live[p] = 0;
       cells--;
       count[c]--;
+      if (rewritten[c]) begin
+        rewritten[c] = 0;
+        nrewritten--;
+      end
       if (count[c] == 0) begin
         back_remove(c);
         vis[c] = FAR;
@@ -516,6 +613,8 @@ package shp_ref_model;
           vis[c] = max2(vis[c], accepted[nxt] + NEW_VISIBLE);
         end
         set_e_from_cand(c);
+        // a write still open may yet change the pair that the next check uses
+        if (write_open(c)) rewrite(c);
       end
       last_dep = cycle;
       last_conn = c;
@@ -541,14 +640,13 @@ package shp_ref_model;
       e_hi[c] = max2(e_hi[c], e_extra[c]);
     endfunction
 
-    // Both GCRAs at time t for every candidate state and descriptor version. A limit that
-    // was rewritten while the connection stayed backlogged is judged by either value, since
-    // the pending E was set under the old one.
+    // Both GCRAs at time t for every candidate state and descriptor version. A departure
+    // conforms under the same pairs that its update uses.
     function string gcra(int c, longint t);
       bit [31:0] vp[3], vs[3];
       int np, ns, n;
       longint ip, lp, is, ls, tp, ts, e;
-      longint new_p[CANDS], new_s[CANDS], new_e[CANDS], new_lp[CANDS], new_ls[CANDS];
+      longint new_p[CANDS], new_s[CANDS], new_e[CANDS];
       bit dup;
       if (!desc_known[0][c] || !desc_known[1][c])
         return $sformatf("bench: connection %0d departed before its descriptor was written", c);
@@ -562,8 +660,7 @@ package shp_ref_model;
             lp = vp[i][31:16];
             is = vs[j][15:0];
             ls = vs[j][31:16];
-            if ((t >= tat_p[c][k] - lp || t >= tat_p[c][k] - cand_lp[c][k]) &&
-                (t >= tat_s[c][k] - ls || t >= tat_s[c][k] - cand_ls[c][k])) begin
+            if (t >= tat_p[c][k] - lp && t >= tat_s[c][k] - ls) begin
               tp = max2(t, tat_p[c][k]) + ip;
               ts = max2(t, tat_s[c][k]) + is;
               e = max2(tp - lp, ts - ls);
@@ -575,8 +672,6 @@ package shp_ref_model;
                 new_p[n] = tp;
                 new_s[n] = ts;
                 new_e[n] = e;
-                new_lp[n] = lp;
-                new_ls[n] = ls;
                 n++;
               end
             end
@@ -591,8 +686,6 @@ package shp_ref_model;
         tat_p[c][m] = new_p[m];
         tat_s[c][m] = new_s[m];
         cand_e[c][m] = new_e[m];
-        cand_lp[c][m] = new_lp[m];
-        cand_ls[c][m] = new_ls[m];
       end
       return "";
     endfunction
@@ -613,10 +706,6 @@ package shp_ref_model;
         count[c] = 1;
         ht_known[c] = 1;
         gcra_bound(c, g_lo, g_hi);
-        for (int k = 0; k < ncand[c]; k++) begin
-          cand_lp[c][k] = desc_cur[0][c][31:16];
-          cand_ls[c][k] = desc_cur[1][c][31:16];
-        end
         e_exact[c] = 0;
         e_extra[c] = -FAR;
         e_lo[c] = max2(now_k, g_lo);
@@ -625,6 +714,7 @@ package shp_ref_model;
         if (last_dep_of[c] == cycle) e_lo[c] = g_lo;
         vis[c] = cycle + NEW_VISIBLE;
         back_add(c);
+        if (write_open(c)) rewrite(c);
         inserts++;
         insert_event = 1;
         insert_conn = c;
@@ -658,6 +748,7 @@ package shp_ref_model;
         desc_busy[h][c] = 1;
         desc_lost[h][c] = 0;
         if (strb != 4'hf && !desc_known[h][c]) desc_lost[h][c] = 1;
+        rewrite(c);
       end else if (addr == 16'h4000 && strb[0] && data[1]) begin
         w1c_busy = 1;
         w1c_from = cycle;
@@ -865,8 +956,6 @@ package shp_ref_model;
           tat_p[c][n] = tat_p[c][k];
           tat_s[c][n] = tat_s[c][k];
           cand_e[c][n] = cand_e[c][k];
-          cand_lp[c][n] = cand_lp[c][k];
-          cand_ls[c][n] = cand_ls[c][k];
           n++;
         end
       if (n == 0)
