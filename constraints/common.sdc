@@ -7,7 +7,6 @@ foreach {name value} {
     enq_budget   3.5
     dep_budget   3.9
     axi_budget   9.6
-    reset_timing asynchronous
 } {
     if {![info exists $name]} { set $name $value }
 }
@@ -67,7 +66,7 @@ shaper_port_delays $core_clock $enq_budget \
 
 # Departure link
 shaper_port_delays $core_clock $dep_budget \
-    [shaper_ports dep_credit] [shaper_ports dep_valid dep_conn* dep_ptr*]
+    [shaper_ports dep_credit] [shaper_ports dep_valid dep_conn* dep_ptr* dep_credit_ready]
 
 # AXI4-Lite target
 shaper_port_delays $axi_clock $axi_budget \
@@ -79,15 +78,8 @@ shaper_port_delays $axi_clock $axi_budget \
 # Test ports, on the core clock
 shaper_port_delays $core_clock $test_budget [shaper_ports scan_en test_mode scan_in*] [shaper_ports scan_out*]
 
-# Resets
-if {$reset_timing eq "asynchronous"} {
-    # rst_n and axi_aresetn are asserted asynchronously and released through two-stage synchronizers,
-    # so they have no port budget. An assertion must still reach every register it clears within one
-    # core clock period, which also bounds the direct path that test_mode opens past the synchronizers.
-    set_max_delay $clk_period -ignore_clock_latency -from [shaper_ports rst_n axi_aresetn]
-    # No hold or removal check from the reset pins: the synchronizers time the release.
-    set_false_path -hold -from [shaper_ports rst_n axi_aresetn]
-} else {
-    shaper_port_delays $core_clock $test_budget [shaper_ports rst_n] {}
-    shaper_port_delays $axi_clock $test_budget [shaper_ports axi_aresetn] {}
-}
+# Resets. The pins reach only the first stages of the reset synchronizers, which take them at any time,
+# and in test_mode the reset logic past the synchronizers. They get the test ports' budget so that both
+# paths are timed; in func a late pin costs one cycle of reset latency, never a wrong register.
+shaper_port_delays $core_clock $test_budget [shaper_ports rst_n] {}
+shaper_port_delays $axi_clock $test_budget [shaper_ports axi_aresetn] {}

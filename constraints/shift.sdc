@@ -6,9 +6,6 @@ set enq_budget 10.0
 set dep_budget 10.0
 set axi_budget 10.0
 set test_budget 10.0
-# The tester drives the resets as ordinary inputs on the test clock, and test_mode takes them past the
-# synchronizers straight to the registers, so they get port budgets here instead of a delay bound.
-set reset_timing clocked
 
 # scan_en is 1 while the chains shift
 set_case_analysis 1 [get_ports scan_en]

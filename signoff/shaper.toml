@@ -31,17 +31,27 @@ output_ns = [0.0, 2.174]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The reset pins feed only the synchronizers' first stages in func, and the reset logic through the test_mode
+# bypass in shift; they keep the test ports' share of the cycle, as the constraints give them
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.174]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "axi_aresetn"
+modes = ["func"]
+input_ns = [0.0, 2.174]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
-reason = "asynchronous assertion, release through each domain's two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in shift the reset pins drive the flops directly"
+reason = "assertion and release pass each domain's reset synchronizer, and every register is reset synchronously"
 
 [[mode]]
 name = "func"
