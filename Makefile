@@ -108,7 +108,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(TOP).early
 
 # CI: synthesis through global placement with its own failure checks, then equivalence, the early
-# sign-off run and the layout check, in that order
+# sign-off run, the layout check and the reset pins, in that order
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) synth
@@ -116,6 +116,7 @@ ci-flow:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-layout
+	$(MAKE) reset-pins RESET_PINS_NETLIST=$(PLACED_NETLIST)
 
 # Everything that CI runs: the function checks, the flow, and the project's checks on bad inputs
 .PHONY: ci
@@ -139,10 +140,13 @@ signoff:
 	exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
-# that names a missing port, and a netlist with one NAND turned into a NOR
+# that names a missing port, a netlist with one NAND turned into a NOR, and one with a driven reset pin
 FAULT_DIR := build/synth/fault
-.PHONY: faults fault-sdc fault-equiv
-faults: fault-sdc fault-equiv
+.PHONY: faults fault-sdc fault-equiv fault-reset-pins
+faults: fault-sdc fault-equiv fault-reset-pins
+
+fault-reset-pins: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory reset-pins-bad RESET_PINS_NETLIST=$(SYNTH_NETLIST)
 
 fault-sdc:
 	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/constraints

@@ -12,8 +12,8 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdce
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(master).v)
 
-.PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad
-checks: scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad
+.PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad reset-pins reset-pins-bad
+checks: scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad reset-pins reset-pins-bad
 
 # The checks read the layout as it is and never rebuild it.
 check_inputs = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing, run make route first"; exit 1; }; done
@@ -113,6 +113,29 @@ hold-share-bad:
 	@test "$$(grep -c '^FAIL' $(CHECKS_DIR)/hold_share_bad.txt)" -eq 1 \
 	    || { echo "hold-share-bad: the case failed for another reason too"; exit 1; }
 	@echo "hold-share-bad: the share over the limit was refused, as it should be"
+
+# Every register is reset synchronously, so no asynchronous set or reset pin may be driven: a clear between
+# clock edges would reach SRAM pins, the other clock domain or the link outputs untimed
+RESET_PINS_NETLIST ?= $(ROUTED_NETLIST)
+
+reset-pins:
+	$(call check_inputs,$(RESET_PINS_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/reset_pins.py --netlist $(RESET_PINS_NETLIST) > $(CHECKS_DIR)/reset_pins.txt \
+	    || { cat $(CHECKS_DIR)/reset_pins.txt; exit 1; }
+	@cat $(CHECKS_DIR)/reset_pins.txt
+
+# The same netlist with one register's reset pin on rst_n must fail on that pin alone
+reset-pins-bad:
+	$(call check_inputs,$(RESET_PINS_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	sed '0,/\.RESET_B([^)]*)/s//.RESET_B(rst_n)/' $(RESET_PINS_NETLIST) > $(CHECKS_DIR)/reset_pins_bad.v
+	! cmp -s $(RESET_PINS_NETLIST) $(CHECKS_DIR)/reset_pins_bad.v
+	python3 scripts/reset_pins.py --netlist $(CHECKS_DIR)/reset_pins_bad.v > $(CHECKS_DIR)/reset_pins_bad.txt \
+	    && { cat $(CHECKS_DIR)/reset_pins_bad.txt; echo "reset-pins-bad: a driven reset pin passed"; exit 1; } || true
+	@cat $(CHECKS_DIR)/reset_pins_bad.txt
+	@grep -q '^FAIL reset pins: 1 of [0-9]* ' $(CHECKS_DIR)/reset_pins_bad.txt
+	@echo "reset-pins-bad: the reset pin on rst_n was refused, as it should be"
 
 .PHONY: clean
 clean::
