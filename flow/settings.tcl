@@ -116,7 +116,7 @@ set loop_pad_cell sg13g2_dlygate4sd1_1
 set hold_cell_prefix hold
 
 # routing
-set route_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set global_setup_least -0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
