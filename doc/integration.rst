@@ -6,8 +6,8 @@ twelve SRAMs, placed as a 4:1 strip between the queue manager to the north and t
 It runs on a 115 MHz core clock and a 57.5 MHz AXI4-Lite clock from the same root. The behaviour at the ports
 is specified in *Huashan-SHP interface*, and the design, floorplan and budgets in *Huashan-SHP specification*.
 
-The outline is fixed at RTL freeze: the core is 3437.28 x 858.06 um and the die 3457.44 x 880.74 um
-(3.045 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
+The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
+(3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
 Pins
 ----
@@ -70,9 +70,9 @@ has Metal1 rails along the cell rows, Metal5 straps over the SRAMs that cross th
 TopMetal1 straps running north to south, which are the block's supply pins.
 
 The chip must feed every TopMetal1 strap of the block, for example from TopMetal2 straps crossing them. The
-straps run from y = 11.12 to 869.62 um. VDD straps are centred at x = 66.78 + 75.6 k um (k = 0 to 44) and VSS
-straps at x = 28.98 + 75.6 k um (k = 0 to 45). Sign-off feeds each strap at both ends (y = 12.0 and
-868.5 um), and the chip should feed them at least as well.
+VDD straps run from y = 11.12 to 880.96 um and VSS straps from 10.71 to 881.37 um. VDD straps are centred
+at x = 66.78 + 75.6 k um and VSS straps at x = 28.98 + 75.6 k um (k = 0 to 45 for both). Sign-off feeds
+each strap at both ends (y = 12.0 and 880.0 um), and the chip should feed them at least as well.
 
 IR drop
 ~~~~~~~

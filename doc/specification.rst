@@ -548,9 +548,11 @@ measured cell area is in ``runs/synthesis-trial.rst``.
      - 1,068,986
 
 The plan started from an estimate of 0.30 to 0.40 mm² of cells, which gave about 3.25 x 0.81 mm. The
-synthesis of the frozen RTL measured 0.496 mm² (29,774 cells), so the core is (0.496 + 1.069) / 0.53 =
-2.95 mm², and at 4:1 it is 3437.28 x 858.06 µm on the site and row grid. The die is 3457.44 x 880.74 µm.
-The macro rows need 3152 µm, which leaves 285 µm at the west end for the hub's west strip and the AXI logic.
+synthesis of the first frozen RTL measured 0.496 mm² (29,774 cells), which gave a core of 3437.28 x 858.06 µm.
+The revised RTL, with synchronous resets, measures 0.533 mm² (33,639 cells), so the outline was fixed again:
+the core is (0.533 + 1.069) / 0.53 = 3.02 mm², and at 4:1 it is 3477.12 x 869.40 µm on the site and row grid.
+The die is 3497.28 x 892.08 µm. The macro rows need 3152 µm, which leaves 325 µm at the west end for the hub's
+west strip and the AXI logic.
 
 .. code-block:: text
 
@@ -682,7 +684,9 @@ At FLOP_LEVELS = 6 we estimate about 4,000 flops and 15,000 to 22,000 cells, bel
 block was expected to need. The heap alone holds 2,900 of the flops: 63 nodes x 30 bits and 372 count bits in
 levels 0 to 5, the 640 count bits of levels 6 and 7, and S. Synthesis counted more: 29,774 cells and 5,840
 flops in the frozen RTL, because the heap also keeps pair flags, prefetched grandchildren and delayed writes
-that placement showed it needs, and the sequencer a two-entry insert queue.
+that placement showed it needs, and the sequencer a two-entry insert queue. The synchronous resets of the
+revised RTL add a gate ahead of nearly every register: it synthesizes to 33,639 cells (31,436 without
+buffers and ties) and 5,879 flops, 13% more than the frozen RTL, and the outline stays as it was fixed.
 
 Acceptance
 ----------

@@ -24,9 +24,9 @@ set utilization 0.53
 set aspect_ratio 4.0
 set core_margin 10.0
 
-# Outline fixed at RTL freeze: 496,253 um2 of cells and 1,068,986 um2 of SRAM at 53% and 4:1
-set frozen_core_width 3437.28
-set frozen_core_height 858.06
+# Outline fixed at RTL freeze: 532,686 um2 of cells and 1,068,986 um2 of SRAM at 53% and 4:1
+set frozen_core_width 3477.12
+set frozen_core_height 869.40
 set west_strip 80.0
 
 # floorplan: macro rows, instance names listed west to east

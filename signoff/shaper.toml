@@ -18,8 +18,8 @@ extra_rules = false
 # The chip feeds each TopMetal1 strap of the block at both ends; x is the strap centre in the routed
 # DEF of the frozen outline
 [power]
-sources.VDD = [["TopMetal1", 66.78, 12.0], ["TopMetal1", 66.78, 868.5], ["TopMetal1", 142.38, 12.0], ["TopMetal1", 142.38, 868.5], ["TopMetal1", 217.98, 12.0], ["TopMetal1", 217.98, 868.5], ["TopMetal1", 293.58, 12.0], ["TopMetal1", 293.58, 868.5], ["TopMetal1", 369.18, 12.0], ["TopMetal1", 369.18, 868.5], ["TopMetal1", 444.78, 12.0], ["TopMetal1", 444.78, 868.5], ["TopMetal1", 520.38, 12.0], ["TopMetal1", 520.38, 868.5], ["TopMetal1", 595.98, 12.0], ["TopMetal1", 595.98, 868.5], ["TopMetal1", 671.58, 12.0], ["TopMetal1", 671.58, 868.5], ["TopMetal1", 747.18, 12.0], ["TopMetal1", 747.18, 868.5], ["TopMetal1", 822.78, 12.0], ["TopMetal1", 822.78, 868.5], ["TopMetal1", 898.38, 12.0], ["TopMetal1", 898.38, 868.5], ["TopMetal1", 973.98, 12.0], ["TopMetal1", 973.98, 868.5], ["TopMetal1", 1049.58, 12.0], ["TopMetal1", 1049.58, 868.5], ["TopMetal1", 1125.18, 12.0], ["TopMetal1", 1125.18, 868.5], ["TopMetal1", 1200.78, 12.0], ["TopMetal1", 1200.78, 868.5], ["TopMetal1", 1276.38, 12.0], ["TopMetal1", 1276.38, 868.5], ["TopMetal1", 1351.98, 12.0], ["TopMetal1", 1351.98, 868.5], ["TopMetal1", 1427.58, 12.0], ["TopMetal1", 1427.58, 868.5], ["TopMetal1", 1503.18, 12.0], ["TopMetal1", 1503.18, 868.5], ["TopMetal1", 1578.78, 12.0], ["TopMetal1", 1578.78, 868.5], ["TopMetal1", 1654.38, 12.0], ["TopMetal1", 1654.38, 868.5], ["TopMetal1", 1729.98, 12.0], ["TopMetal1", 1729.98, 868.5], ["TopMetal1", 1805.58, 12.0], ["TopMetal1", 1805.58, 868.5], ["TopMetal1", 1881.18, 12.0], ["TopMetal1", 1881.18, 868.5], ["TopMetal1", 1956.78, 12.0], ["TopMetal1", 1956.78, 868.5], ["TopMetal1", 2032.38, 12.0], ["TopMetal1", 2032.38, 868.5], ["TopMetal1", 2107.98, 12.0], ["TopMetal1", 2107.98, 868.5], ["TopMetal1", 2183.58, 12.0], ["TopMetal1", 2183.58, 868.5], ["TopMetal1", 2259.18, 12.0], ["TopMetal1", 2259.18, 868.5], ["TopMetal1", 2334.78, 12.0], ["TopMetal1", 2334.78, 868.5], ["TopMetal1", 2410.38, 12.0], ["TopMetal1", 2410.38, 868.5], ["TopMetal1", 2485.98, 12.0], ["TopMetal1", 2485.98, 868.5], ["TopMetal1", 2561.58, 12.0], ["TopMetal1", 2561.58, 868.5], ["TopMetal1", 2637.18, 12.0], ["TopMetal1", 2637.18, 868.5], ["TopMetal1", 2712.78, 12.0], ["TopMetal1", 2712.78, 868.5], ["TopMetal1", 2788.38, 12.0], ["TopMetal1", 2788.38, 868.5], ["TopMetal1", 2863.98, 12.0], ["TopMetal1", 2863.98, 868.5], ["TopMetal1", 2939.58, 12.0], ["TopMetal1", 2939.58, 868.5], ["TopMetal1", 3015.18, 12.0], ["TopMetal1", 3015.18, 868.5], ["TopMetal1", 3090.78, 12.0], ["TopMetal1", 3090.78, 868.5], ["TopMetal1", 3166.38, 12.0], ["TopMetal1", 3166.38, 868.5], ["TopMetal1", 3241.98, 12.0], ["TopMetal1", 3241.98, 868.5], ["TopMetal1", 3317.58, 12.0], ["TopMetal1", 3317.58, 868.5], ["TopMetal1", 3393.18, 12.0], ["TopMetal1", 3393.18, 868.5]]
-sources.VSS = [["TopMetal1", 28.98, 12.0], ["TopMetal1", 28.98, 868.5], ["TopMetal1", 104.58, 12.0], ["TopMetal1", 104.58, 868.5], ["TopMetal1", 180.18, 12.0], ["TopMetal1", 180.18, 868.5], ["TopMetal1", 255.78, 12.0], ["TopMetal1", 255.78, 868.5], ["TopMetal1", 331.38, 12.0], ["TopMetal1", 331.38, 868.5], ["TopMetal1", 406.98, 12.0], ["TopMetal1", 406.98, 868.5], ["TopMetal1", 482.58, 12.0], ["TopMetal1", 482.58, 868.5], ["TopMetal1", 558.18, 12.0], ["TopMetal1", 558.18, 868.5], ["TopMetal1", 633.78, 12.0], ["TopMetal1", 633.78, 868.5], ["TopMetal1", 709.38, 12.0], ["TopMetal1", 709.38, 868.5], ["TopMetal1", 784.98, 12.0], ["TopMetal1", 784.98, 868.5], ["TopMetal1", 860.58, 12.0], ["TopMetal1", 860.58, 868.5], ["TopMetal1", 936.18, 12.0], ["TopMetal1", 936.18, 868.5], ["TopMetal1", 1011.78, 12.0], ["TopMetal1", 1011.78, 868.5], ["TopMetal1", 1087.38, 12.0], ["TopMetal1", 1087.38, 868.5], ["TopMetal1", 1162.98, 12.0], ["TopMetal1", 1162.98, 868.5], ["TopMetal1", 1238.58, 12.0], ["TopMetal1", 1238.58, 868.5], ["TopMetal1", 1314.18, 12.0], ["TopMetal1", 1314.18, 868.5], ["TopMetal1", 1389.78, 12.0], ["TopMetal1", 1389.78, 868.5], ["TopMetal1", 1465.38, 12.0], ["TopMetal1", 1465.38, 868.5], ["TopMetal1", 1540.98, 12.0], ["TopMetal1", 1540.98, 868.5], ["TopMetal1", 1616.58, 12.0], ["TopMetal1", 1616.58, 868.5], ["TopMetal1", 1692.18, 12.0], ["TopMetal1", 1692.18, 868.5], ["TopMetal1", 1767.78, 12.0], ["TopMetal1", 1767.78, 868.5], ["TopMetal1", 1843.38, 12.0], ["TopMetal1", 1843.38, 868.5], ["TopMetal1", 1918.98, 12.0], ["TopMetal1", 1918.98, 868.5], ["TopMetal1", 1994.58, 12.0], ["TopMetal1", 1994.58, 868.5], ["TopMetal1", 2070.18, 12.0], ["TopMetal1", 2070.18, 868.5], ["TopMetal1", 2145.78, 12.0], ["TopMetal1", 2145.78, 868.5], ["TopMetal1", 2221.38, 12.0], ["TopMetal1", 2221.38, 868.5], ["TopMetal1", 2296.98, 12.0], ["TopMetal1", 2296.98, 868.5], ["TopMetal1", 2372.58, 12.0], ["TopMetal1", 2372.58, 868.5], ["TopMetal1", 2448.18, 12.0], ["TopMetal1", 2448.18, 868.5], ["TopMetal1", 2523.78, 12.0], ["TopMetal1", 2523.78, 868.5], ["TopMetal1", 2599.38, 12.0], ["TopMetal1", 2599.38, 868.5], ["TopMetal1", 2674.98, 12.0], ["TopMetal1", 2674.98, 868.5], ["TopMetal1", 2750.58, 12.0], ["TopMetal1", 2750.58, 868.5], ["TopMetal1", 2826.18, 12.0], ["TopMetal1", 2826.18, 868.5], ["TopMetal1", 2901.78, 12.0], ["TopMetal1", 2901.78, 868.5], ["TopMetal1", 2977.38, 12.0], ["TopMetal1", 2977.38, 868.5], ["TopMetal1", 3052.98, 12.0], ["TopMetal1", 3052.98, 868.5], ["TopMetal1", 3128.58, 12.0], ["TopMetal1", 3128.58, 868.5], ["TopMetal1", 3204.18, 12.0], ["TopMetal1", 3204.18, 868.5], ["TopMetal1", 3279.78, 12.0], ["TopMetal1", 3279.78, 868.5], ["TopMetal1", 3355.38, 12.0], ["TopMetal1", 3355.38, 868.5], ["TopMetal1", 3430.98, 12.0], ["TopMetal1", 3430.98, 868.5]]
+sources.VDD = [["TopMetal1", 66.78, 12.0], ["TopMetal1", 66.78, 880.0], ["TopMetal1", 142.38, 12.0], ["TopMetal1", 142.38, 880.0], ["TopMetal1", 217.98, 12.0], ["TopMetal1", 217.98, 880.0], ["TopMetal1", 293.58, 12.0], ["TopMetal1", 293.58, 880.0], ["TopMetal1", 369.18, 12.0], ["TopMetal1", 369.18, 880.0], ["TopMetal1", 444.78, 12.0], ["TopMetal1", 444.78, 880.0], ["TopMetal1", 520.38, 12.0], ["TopMetal1", 520.38, 880.0], ["TopMetal1", 595.98, 12.0], ["TopMetal1", 595.98, 880.0], ["TopMetal1", 671.58, 12.0], ["TopMetal1", 671.58, 880.0], ["TopMetal1", 747.18, 12.0], ["TopMetal1", 747.18, 880.0], ["TopMetal1", 822.78, 12.0], ["TopMetal1", 822.78, 880.0], ["TopMetal1", 898.38, 12.0], ["TopMetal1", 898.38, 880.0], ["TopMetal1", 973.98, 12.0], ["TopMetal1", 973.98, 880.0], ["TopMetal1", 1049.58, 12.0], ["TopMetal1", 1049.58, 880.0], ["TopMetal1", 1125.18, 12.0], ["TopMetal1", 1125.18, 880.0], ["TopMetal1", 1200.78, 12.0], ["TopMetal1", 1200.78, 880.0], ["TopMetal1", 1276.38, 12.0], ["TopMetal1", 1276.38, 880.0], ["TopMetal1", 1351.98, 12.0], ["TopMetal1", 1351.98, 880.0], ["TopMetal1", 1427.58, 12.0], ["TopMetal1", 1427.58, 880.0], ["TopMetal1", 1503.18, 12.0], ["TopMetal1", 1503.18, 880.0], ["TopMetal1", 1578.78, 12.0], ["TopMetal1", 1578.78, 880.0], ["TopMetal1", 1654.38, 12.0], ["TopMetal1", 1654.38, 880.0], ["TopMetal1", 1729.98, 12.0], ["TopMetal1", 1729.98, 880.0], ["TopMetal1", 1805.58, 12.0], ["TopMetal1", 1805.58, 880.0], ["TopMetal1", 1881.18, 12.0], ["TopMetal1", 1881.18, 880.0], ["TopMetal1", 1956.78, 12.0], ["TopMetal1", 1956.78, 880.0], ["TopMetal1", 2032.38, 12.0], ["TopMetal1", 2032.38, 880.0], ["TopMetal1", 2107.98, 12.0], ["TopMetal1", 2107.98, 880.0], ["TopMetal1", 2183.58, 12.0], ["TopMetal1", 2183.58, 880.0], ["TopMetal1", 2259.18, 12.0], ["TopMetal1", 2259.18, 880.0], ["TopMetal1", 2334.78, 12.0], ["TopMetal1", 2334.78, 880.0], ["TopMetal1", 2410.38, 12.0], ["TopMetal1", 2410.38, 880.0], ["TopMetal1", 2485.98, 12.0], ["TopMetal1", 2485.98, 880.0], ["TopMetal1", 2561.58, 12.0], ["TopMetal1", 2561.58, 880.0], ["TopMetal1", 2637.18, 12.0], ["TopMetal1", 2637.18, 880.0], ["TopMetal1", 2712.78, 12.0], ["TopMetal1", 2712.78, 880.0], ["TopMetal1", 2788.38, 12.0], ["TopMetal1", 2788.38, 880.0], ["TopMetal1", 2863.98, 12.0], ["TopMetal1", 2863.98, 880.0], ["TopMetal1", 2939.58, 12.0], ["TopMetal1", 2939.58, 880.0], ["TopMetal1", 3015.18, 12.0], ["TopMetal1", 3015.18, 880.0], ["TopMetal1", 3090.78, 12.0], ["TopMetal1", 3090.78, 880.0], ["TopMetal1", 3166.38, 12.0], ["TopMetal1", 3166.38, 880.0], ["TopMetal1", 3241.98, 12.0], ["TopMetal1", 3241.98, 880.0], ["TopMetal1", 3317.58, 12.0], ["TopMetal1", 3317.58, 880.0], ["TopMetal1", 3393.18, 12.0], ["TopMetal1", 3393.18, 880.0], ["TopMetal1", 3468.78, 12.0], ["TopMetal1", 3468.78, 880.0]]
+sources.VSS = [["TopMetal1", 28.98, 12.0], ["TopMetal1", 28.98, 880.0], ["TopMetal1", 104.58, 12.0], ["TopMetal1", 104.58, 880.0], ["TopMetal1", 180.18, 12.0], ["TopMetal1", 180.18, 880.0], ["TopMetal1", 255.78, 12.0], ["TopMetal1", 255.78, 880.0], ["TopMetal1", 331.38, 12.0], ["TopMetal1", 331.38, 880.0], ["TopMetal1", 406.98, 12.0], ["TopMetal1", 406.98, 880.0], ["TopMetal1", 482.58, 12.0], ["TopMetal1", 482.58, 880.0], ["TopMetal1", 558.18, 12.0], ["TopMetal1", 558.18, 880.0], ["TopMetal1", 633.78, 12.0], ["TopMetal1", 633.78, 880.0], ["TopMetal1", 709.38, 12.0], ["TopMetal1", 709.38, 880.0], ["TopMetal1", 784.98, 12.0], ["TopMetal1", 784.98, 880.0], ["TopMetal1", 860.58, 12.0], ["TopMetal1", 860.58, 880.0], ["TopMetal1", 936.18, 12.0], ["TopMetal1", 936.18, 880.0], ["TopMetal1", 1011.78, 12.0], ["TopMetal1", 1011.78, 880.0], ["TopMetal1", 1087.38, 12.0], ["TopMetal1", 1087.38, 880.0], ["TopMetal1", 1162.98, 12.0], ["TopMetal1", 1162.98, 880.0], ["TopMetal1", 1238.58, 12.0], ["TopMetal1", 1238.58, 880.0], ["TopMetal1", 1314.18, 12.0], ["TopMetal1", 1314.18, 880.0], ["TopMetal1", 1389.78, 12.0], ["TopMetal1", 1389.78, 880.0], ["TopMetal1", 1465.38, 12.0], ["TopMetal1", 1465.38, 880.0], ["TopMetal1", 1540.98, 12.0], ["TopMetal1", 1540.98, 880.0], ["TopMetal1", 1616.58, 12.0], ["TopMetal1", 1616.58, 880.0], ["TopMetal1", 1692.18, 12.0], ["TopMetal1", 1692.18, 880.0], ["TopMetal1", 1767.78, 12.0], ["TopMetal1", 1767.78, 880.0], ["TopMetal1", 1843.38, 12.0], ["TopMetal1", 1843.38, 880.0], ["TopMetal1", 1918.98, 12.0], ["TopMetal1", 1918.98, 880.0], ["TopMetal1", 1994.58, 12.0], ["TopMetal1", 1994.58, 880.0], ["TopMetal1", 2070.18, 12.0], ["TopMetal1", 2070.18, 880.0], ["TopMetal1", 2145.78, 12.0], ["TopMetal1", 2145.78, 880.0], ["TopMetal1", 2221.38, 12.0], ["TopMetal1", 2221.38, 880.0], ["TopMetal1", 2296.98, 12.0], ["TopMetal1", 2296.98, 880.0], ["TopMetal1", 2372.58, 12.0], ["TopMetal1", 2372.58, 880.0], ["TopMetal1", 2448.18, 12.0], ["TopMetal1", 2448.18, 880.0], ["TopMetal1", 2523.78, 12.0], ["TopMetal1", 2523.78, 880.0], ["TopMetal1", 2599.38, 12.0], ["TopMetal1", 2599.38, 880.0], ["TopMetal1", 2674.98, 12.0], ["TopMetal1", 2674.98, 880.0], ["TopMetal1", 2750.58, 12.0], ["TopMetal1", 2750.58, 880.0], ["TopMetal1", 2826.18, 12.0], ["TopMetal1", 2826.18, 880.0], ["TopMetal1", 2901.78, 12.0], ["TopMetal1", 2901.78, 880.0], ["TopMetal1", 2977.38, 12.0], ["TopMetal1", 2977.38, 880.0], ["TopMetal1", 3052.98, 12.0], ["TopMetal1", 3052.98, 880.0], ["TopMetal1", 3128.58, 12.0], ["TopMetal1", 3128.58, 880.0], ["TopMetal1", 3204.18, 12.0], ["TopMetal1", 3204.18, 880.0], ["TopMetal1", 3279.78, 12.0], ["TopMetal1", 3279.78, 880.0], ["TopMetal1", 3355.38, 12.0], ["TopMetal1", 3355.38, 880.0], ["TopMetal1", 3430.98, 12.0], ["TopMetal1", 3430.98, 880.0]]
 
 # The scan ports carry no traffic in func, but the chains' first and last flops still reach them; they
 # keep the share of the cycle that the shift limits give them (10 of 40 ns)
