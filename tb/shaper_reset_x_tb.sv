@@ -65,8 +65,8 @@ module shaper_reset_x_tb;
 
   // The resets act at the fourth rising edge of each clock after the pins fall. Cycle 0 is the
   // fourth rising clk edge with both resets low (or, with +no_core_reset, with the AXI reset low).
-  // From the falling edge after it on, every falling clk edge is checked, and the AXI outputs from
-  // the fourth rising axi_aclk edge on.
+  // From the falling edge after it on, every falling clk edge is checked, and the AXI outputs and
+  // scan_out from the fourth rising axi_aclk edge on.
   int  edges = 0;
   int  zero_edge = 32'h7fff_ffff;
   int  axi_edges = 0;
@@ -105,7 +105,6 @@ module shaper_reset_x_tb;
       note_x("enq_ready", enq_ready, 1);
       note_x("dep_valid", dep_valid, 1);
       note_x("dep_credit_ready", dep_credit_ready, 1);
-      note_x("scan_out", scan_out, 8);
       if (dep_valid === 1'b1) begin
         note_x("dep_conn", dep_conn, 10);
         note_x("dep_ptr", dep_ptr, 11);
@@ -116,6 +115,8 @@ module shaper_reset_x_tb;
       end
     end
     if (axi_edges >= axi_zero_edge) begin
+      // the chains of both clocks end on scan_out
+      if (edges >= zero_edge) note_x("scan_out", scan_out, 8);
       note_x("s_axi_awready", s_axi_awready, 1);
       note_x("s_axi_wready", s_axi_wready, 1);
       note_x("s_axi_arready", s_axi_arready, 1);
