@@ -129,11 +129,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, and the whole
-# sign-off run; every step runs, and the target fails if any of them did
+# Sign-off from a clean checkout: the layout to GDS and the hand-off views, the project's own checks on
+# it, and the whole sign-off run; every step runs, and the target fails if any of them did
 .PHONY: signoff
 signoff:
 	$(MAKE) layout
+	$(MAKE) views
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \

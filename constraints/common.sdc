@@ -47,8 +47,10 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.04 [all_clocks]
 
 # Environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+if {![info exists port_environment] || $port_environment} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    set_load 0.020 [all_outputs]
+}
 set_max_transition 1.5 [current_design]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -93,6 +93,56 @@ check-layout: $(LAYOUT_DIR)/check_layout.txt
 floorplan-fl5: $(LAYOUT_DIR_FL5)/3_pdn.odb
 place-fl5: $(LAYOUT_DIR_FL5)/shaper_placed.def
 
+# Hand-off views of the routed block. Each timing corner is written in a run of its own, because with
+# several corners loaded the fast view takes the slow corner's delays.
+VIEW_DIR = $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_FILES = $(addprefix $(VIEW_DIR)/shaper,.lef .sdc .gds .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
+VIEW_INPUTS = $(LAYOUT_DIR)/7_route.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+
+# $(call view_stage,view,corner,constraints)
+define view_stage
+@mkdir -p $(VIEW_DIR)/logs
+LAYOUT_DIR=$(LAYOUT_DIR) VIEW=$(1) VIEW_CORNER=$(2) LAYOUT_SDC=$(3) $(PNR) flow/views.tcl \
+    > $(VIEW_DIR)/logs/$(1)$(if $(2),_$(2)).log 2>&1 || { tail -n 30 $(VIEW_DIR)/logs/$(1)$(if $(2),_$(2)).log; exit 1; }
+@grep -h -e '^View ' -e '^LAYOUT-FAIL' $(VIEW_DIR)/logs/$(1)$(if $(2),_$(2)).log || true
+endef
+
+# A view must hold something and name the top cell: $(call check_view,file,test of the name)
+check_view = test -s $(1) && $(2) || { echo "$(1) is empty or does not name $(TOP)"; exit 1; }
+gds_top_cells = $(LAYOUT_PYTHON) -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); \
+    print("\n".join(cell.name for cell in layout.top_cells()))'
+
+$(VIEW_DIR)/shaper.lef: $(VIEW_INPUTS)
+	$(call view_stage,lef,,)
+	$(call check_view,$@,grep -qx 'MACRO $(TOP)' $@)
+
+$(VIEW_DIR)/shaper_%.spef: $(VIEW_INPUTS)
+	$(call view_stage,spef,$*,)
+	$(call check_view,$@,head -n 5 $@ | grep -qx '*DESIGN "$(TOP)"')
+
+$(VIEW_DIR)/shaper_%.lib: $(VIEW_DIR)/shaper_%.spef $(VIEW_INPUTS) $(LAYOUT_CONSTRAINTS)
+	$(call view_stage,liberty,$*,constraints/views.sdc)
+	$(call check_view,$@,grep -q '^ *cell ("$(TOP)")' $@)
+
+$(VIEW_DIR)/shaper.sdc: $(VIEW_DIR)/shaper_slow.spef $(VIEW_DIR)/shaper_fast.spef $(VIEW_INPUTS) $(LAYOUT_CONSTRAINTS)
+	$(call view_stage,sdc,,constraints/func.sdc)
+	$(call check_view,$@,grep -qx 'current_design $(TOP)' $@)
+
+$(VIEW_DIR)/shaper.gds: $(LAYOUT_DIR)/shaper.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call check_view,$@,$(gds_top_cells) $@ | grep -qx '$(TOP)')
+
+$(VIEW_DIR)/shaper.v: $(LAYOUT_DIR)/7_route.v
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call check_view,$@,grep -q '^module $(TOP)\b' $@)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $^
+
 # The layout check must fail on the bad case, with every rule that the case breaks
 LAYOUT_BAD := tests/cases/layout_bad
 check-layout-bad:
