@@ -227,3 +227,57 @@ the design as it stood, given a directed test or check, and held, so each led to
        loosening write, a write while the connection waits for credit, and chains of 3 to 8 tightened
        connections that are put back one after another. The conformance check of every run now uses the
        pair that the update uses.
+
+Review of those changes
+-----------------------
+
+The three changes were reviewed in the same way, from the statement of work and the specification alone,
+by working cycle-level cases, some of them run on a scratch testbench written from the stated rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - Several connections tightened while they wait are put back one after another, each with its own
+       look-ahead and heap update. With eight of them, a visible eligible entry waited 54 cycles for its
+       departure against a bound of 22, and an offered cell waited over 48 cycles, since look-aheads
+       outrank enqueues.
+     - high
+     - The bounds grow with the number r of backlogged connections whose descriptor was written since
+       their last departure: 6 + 16 r cycles for a departure and 48 + 16 r for an enqueue, and the mean
+       enqueue rate is bound only while r is 0.
+     - ``test=registers``, with chains of 3, 5 and 8 tightened connections, the credit given at once and
+       40 cycles later, and cells offered during the chain.
+   * - 18
+     - Each put-back started a second look-ahead of the same connection while its update was still in
+       flight, and threw it away, so a put-back took 6 cycles instead of 3.
+     - medium
+     - No look-ahead starts while a heap update is in flight.
+     - The chains of case 17, which now take about 3 cycles less for each connection.
+   * - 19
+     - With one tightening write a slot and a put-back for each, the slot needs 19 cycles and the
+       enqueue is the job that loses, against "one cell every 16 cycles, whatever the register traffic".
+     - medium
+     - Not fixed in the design. The specification bounds the mean rate only while no E waits to be raised,
+       so the enqueue rate under sustained tightening writes stays a known weakness.
+     - Not tested at a sustained rate of one tightening write a slot.
+   * - 20
+     - The specification said that ``dep_credit_ready`` rises at the first edge after the reset ends,
+       one edge later than the register rises.
+     - low
+     - It rises at the edge at which the reset ends.
+     - ``test=framer_reset``, ``test=reset_core`` and ``test=registers`` check the edge; a design that
+       raises it one edge late fails them.
+
+The same review found these to hold: the credit sum of the framer, its owed credits and the shaper's count
+while ``dep_credit_ready`` is high, and its repair at the first low edge after a pulse lost at the reset edge;
+a ``dep_valid`` in the cycle before the reset edge; the framer leaving reset first; both reset edges taking
+effect at the fourth clock edge; an AXI request accepted at the reset edge itself, which is carried out after
+initialization; the acknowledge cleared under a raised request; no entry lost or doubled by a put-back, no
+livelock, since a raised entry passes its next check; and E never lowered.
