@@ -136,15 +136,16 @@ the ``clk`` domain and one in the ``axi_aclk`` domain. In shift mode ``scan_en``
 and in functional use both are 0. The SRAMs are not in the chains, and their BIST inputs are tied off inside
 the block.
 
-The chains are not stitched yet. Until they are, ``scan_out`` is 0, and the chain lengths and which bit carries
-the ``axi_aclk`` chain are not known.
+The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed block
+chains 0 to 6 hold 821 or 822 flops each on ``clk``, and chain 7 holds the 128 flops of ``axi_aclk``
+(``build/pnr/reports/5_scan_chains.rpt`` lists them in order). The resets act through the synchronizers'
+bypass in ``test_mode``, as data of the registers, so a reset during shift must be held as the test needs.
 
 Hand-off views
 --------------
 
-The Makefile is to build these views from a clean checkout, for the base revision and for the ECO revision.
-Only the GDS and the routed netlist are produced so far (``make layout``); the LEF, Liberty, SPEF and SDC
-views are not yet built.
+``make views`` builds these views from the routed database into ``build/pnr/views/``, and ``make signoff``
+builds them from a clean checkout. So far they exist for the base revision only.
 
 .. list-table::
    :header-rows: 1
@@ -152,18 +153,23 @@ views are not yet built.
 
    * - view
      - content
-   * - GDS
+   * - ``shaper.gds``
      - layout of the block
-   * - LEF
-     - outline, pins, obstructions and supply straps
-   * - Liberty
-     - timing at the slow, typical and fast corners
-   * - netlist
+   * - ``shaper.lef``
+     - outline, pins and supply straps; every layer up to TopMetal1 is closed over the whole block
+   * - ``shaper_slow.lib``, ``shaper_typ.lib``, ``shaper_fast.lib``
+     - timing models of the ``func`` mode, each written in a run of its own with that corner's cells, SRAMs
+       and parasitics, and without a port driver or load
+   * - ``shaper.v``
      - Verilog netlist of the routed block
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef``
+     - extracted parasitics, with the capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off takes it
+   * - ``shaper.sdc``
+     - constraints of the ``func`` mode, written out with the port budgets resolved
+
+The timing models carry no OCV derate, so the chip applies its own 5% to the block's arcs, as it does to its
+own cells. The SDC names the slow library for the port drivers. The ``shift`` mode is given by
+``constraints/shift.sdc`` in the repository and is not written as a view.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
 the base revision, so the LEF is the same for both.

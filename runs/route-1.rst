@@ -29,7 +29,7 @@ Every run used 8 threads. From the floorplan to the picture the stages took 3 mi
      - GDS merge and picture
      - 24
 
-.. image:: shaper-routed.png
+.. image:: route-1-routed.png
    :alt: routed layout: state and descriptor SRAMs along the north edge, heap SRAMs along the south edge,
          link SRAMs in the middle row at the east end, logic and its wiring in between
 

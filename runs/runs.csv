@@ -8,3 +8,6 @@ route-2,2026-12-20,65a5a26,route,0.000,0.000,0.119,0,0,659982.6,38933,"frozen RT
 signoff-1,2026-12-20,241ca02,signoff,0.000,0.000,0.040,0,0,657828.9,38833,"setup slack 0.278 slow; whole sign-off run: FAIL on structure, sdc, rtl and record (configuration); see signoff-1.rst"
 signoff-2,2026-12-20,65a5a26,signoff,0.000,0.000,0.012,0,0,659982.6,38933,"setup slack 0.134 slow; whole sign-off run with --record on the layout of route-2: SIGNOFF PASS, 29 checks; see signoff-2.rst"
 signoff-3,2026-12-20,83d7295,signoff,0.000,0.000,0.012,0,0,659982.6,38933,"make signoff on a clean checkout: layout rebuilt to GDS, own checks pass, SIGNOFF PASS with 30 checks including record; 21 minutes"
+route-3,2026-12-20,454e30e,route,,,,1,,,,"revised RTL (synchronous resets, dep_credit_ready, eligibility check) in the old outline: global route stopped on one Metal2 track over its adjusted capacity"
+route-3,2026-12-20,8760d06,route,0.000,0.000,0.138,0,0,,47730,"Metal2 reserve 0.6; setup 0.287 slow at the route stage; floorplan utilization 0.543, refused by the layout check"
+signoff-4,2026-12-20,f199445,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"outline fixed again at 53%: core 3477.12 x 869.40 um; setup slack 0.221 slow; whole sign-off run with --record: SIGNOFF PASS, 29 checks; see signoff-4.rst"

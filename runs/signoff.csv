@@ -1,19 +1,18 @@
 name,figure,value
 shaper,bench_backlogged_connections,1024
-shaper,bench_cycles,76576
+shaper,bench_cycles,76584
 shaper,bench_decision_interval_cycles,16
 shaper,bench_gcra_violations,0
 shaper,bench_insert_interval_cycles,16
-shaper,cell_area_um2,659983
-shaper,core_area_um2,2.94939e+06
-shaper,die_area_um2,3.04511e+06
-shaper,excepted_endpoints,12
-shaper,exceptions,6
-shaper,hold_slack_ns,0.012147
-shaper,max_delays_ns,8.695
+shaper,cell_area_um2,730958
+shaper,core_area_um2,3.02301e+06
+shaper,die_area_um2,3.11985e+06
+shaper,excepted_endpoints,0
+shaper,exceptions,4
+shaper,hold_slack_ns,0.145435
 shaper,period_ns,8.695
-shaper,power_mw,21.8095
-shaper,setup_slack_ns,0.13446
-shaper,synth_cells,29860
-shaper,timed_endpoints,37554
-shaper,wire_length_um,2.58032e+06
+shaper,power_mw,21.9231
+shaper,setup_slack_ns,0.221287
+shaper,synth_cells,33639
+shaper,timed_endpoints,25836
+shaper,wire_length_um,2.84468e+06
