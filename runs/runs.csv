@@ -11,3 +11,4 @@ signoff-3,2026-12-20,83d7295,signoff,0.000,0.000,0.012,0,0,659982.6,38933,"make 
 route-3,2026-12-20,454e30e,route,,,,1,,,,"revised RTL (synchronous resets, dep_credit_ready, eligibility check) in the old outline: global route stopped on one Metal2 track over its adjusted capacity"
 route-3,2026-12-20,8760d06,route,0.000,0.000,0.138,0,0,,47730,"Metal2 reserve 0.6; setup 0.287 slow at the route stage; floorplan utilization 0.543, refused by the layout check"
 signoff-4,2026-12-20,f199445,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"outline fixed again at 53%: core 3477.12 x 869.40 um; setup slack 0.221 slow; whole sign-off run with --record: SIGNOFF PASS, 29 checks; see signoff-4.rst"
+signoff-5,2026-12-20,811039f,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"make signoff on a clean checkout: layout and hand-off views rebuilt, own checks pass, SIGNOFF PASS with 30 checks including record; 28 minutes"

@@ -21,8 +21,11 @@ could let a cell leave early under the old tolerance. The revised RTL adds the o
 synchronizes both reset edges and resets every register synchronously, and checks each departing
 connection's eligible time against the descriptor in force (*Huashan-SHP design review*, cases 14 to 20).
 Its synthesis is 13% larger, so the outline was fixed again at 53% utilization. Sign-off run 4 on the revised
-RTL ended in **SIGNOFF PASS** with 29 checks and recorded its figures, and the project's own checks passed on
-the same layout. `make views` now builds the hand-off views. The ECO revision (60 ps hold uncertainty,
+RTL ended in **SIGNOFF PASS** with 29 checks and recorded its figures. Then `make signoff` on a clean checkout
+of `811039f` rebuilt the layout and the hand-off views, passed the project's own checks (scan shift through
+all eight chains, four-state reset, hold-buffer share, reset pins, layout targets) and ended in **SIGNOFF
+PASS** with all 30 applicable checks including record (28 minutes), so the revised base revision is signed
+off. The ECO revision (60 ps hold uncertainty,
 0.9 ns transition) has not been started. Open items are in `signoff/pending`.
 
 | target | specification | measured | source |
