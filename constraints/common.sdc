@@ -1,12 +1,14 @@
 # Shaper timing shared by the flow and the sign-off modes
 
-# Functional periods and budgets, unless the including file has set its own
+# Functional periods, budgets and limits, unless the including file has set its own
 foreach {name value} {
-    clk_period   8.695
-    axi_period   17.39
-    enq_budget   3.5
-    dep_budget   3.9
-    axi_budget   9.6
+    clk_period       8.695
+    axi_period       17.39
+    enq_budget       3.5
+    dep_budget       3.9
+    axi_budget       9.6
+    hold_uncertainty 0.04
+    max_transition   1.5
 } {
     if {![info exists $name]} { set $name $value }
 }
@@ -44,14 +46,14 @@ create_clock -name clk -period $clk_period [shaper_ports clk]
 create_clock -name axi_aclk -period $axi_period [shaper_ports axi_aclk]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Environment
 if {![info exists port_environment] || $port_environment} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
     set_load 0.020 [all_outputs]
 }
-set_max_transition 1.5 [current_design]
+set_max_transition $max_transition [current_design]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
