@@ -93,6 +93,24 @@ check-layout: $(LAYOUT_DIR)/check_layout.txt
 floorplan-fl5: $(LAYOUT_DIR_FL5)/3_pdn.odb
 place-fl5: $(LAYOUT_DIR_FL5)/shaper_placed.def
 
+# ECO revision: timing repair on the routed database of the base revision, under the ECO's constraints
+ECO_SDC := constraints/eco.sdc
+
+$(LAYOUT_DIR)/8_eco.odb $(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/8_eco.v &: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl \
+        $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/logs/eco.log 2>&1 \
+	    || { grep -h '^ECO ' $(LAYOUT_DIR)/logs/eco.log; tail -n 30 $(LAYOUT_DIR)/logs/eco.log; exit 1; }
+	@grep -h -e '^ECO ' -e '^Route ' $(LAYOUT_DIR)/logs/eco.log
+
+$(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def flow/gds.py flow/settings.tcl
+	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/8_eco.def --out $@ --settings flow/settings.tcl \
+	    > $(LAYOUT_DIR)/logs/gds_eco.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds_eco.log; exit 1; }
+	tail -n 3 $(LAYOUT_DIR)/logs/gds_eco.log
+
+.PHONY: eco
+eco: $(LAYOUT_DIR)/shaper_eco.gds
+
 # Hand-off views of the routed block. Each timing corner is written in a run of its own, because with
 # several corners loaded the fast view takes the slow corner's delays.
 VIEW_DIR = $(LAYOUT_DIR)/views
