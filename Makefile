@@ -130,7 +130,10 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the layout to GDS and the hand-off views, the project's own checks on
-# it, and the whole sign-off run; every step runs, and the target fails if any of them did
+# it, the whole sign-off run, then the ECO revision on the routed database and its own sign-off run;
+# every step runs, and the target fails if any of them did
+ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
+
 .PHONY: signoff
 signoff:
 	$(MAKE) layout
@@ -138,6 +141,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
 	exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
