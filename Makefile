@@ -142,6 +142,8 @@ signoff:
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
+	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
 	exit $$status
 

@@ -262,6 +262,9 @@ foreach {when figures} [list before $before after $after] {
 lappend lines {*}$change_lines
 write_report $reports/8_eco_summary.rpt "[join $lines \n]\n"
 
+# area and hold cells of the ECO database, in the form that the hold-share check reads
+stage_summary 8_eco_area
+
 # before and after, for the log
 puts [format "ECO %-22s %12s %12s" figure before after]
 dict for {key value} $before {
