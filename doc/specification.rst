@@ -498,7 +498,12 @@ where the SRAM views are characterized at -55 °C), with 5% early and late derat
 
 The ECO revision is a timing-only change on the routed database of the base revision. RTL, pins, SRAM
 placement, the clock tree and the power grid stay frozen, at most 5% of instances are touched, and setup at
-115 MHz must stay met.
+115 MHz must stay met. The stage ``flow/eco.tcl`` applies it to ``7_route.odb`` under the ECO's constraints
+(``constraints/eco_*.sdc``): it repairs transitions and missed hold, legalizes only the new and resized cells,
+reroutes the touched nets and writes ``8_eco.odb`` with a report of the figures before and after. The same
+loop rule holds there: no delay cell goes on an A_ADDR[0] net of ``u_hp7`` to ``u_hp9``. The ECO has its own
+sign-off configuration, ``signoff/shaper_eco.toml``, whose frozen table compares its layout with the base
+revision's.
 
 Scan and clock gating
 ---------------------

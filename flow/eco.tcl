@@ -201,8 +201,9 @@ check_macros
 check_supply_pins
 check_grid 8_eco
 
-# checks of the routed design
+# checks of the routed design, the heap loop's address nets among them
 lassign [check_routed 8_eco] violations antennas
+check_loop_nets 8_eco
 
 # The statement allows at most 5 % of the instances to be touched.
 set most_touched 0.05
