@@ -25,14 +25,22 @@ RTL ended in **SIGNOFF PASS** with 29 checks and recorded its figures. Then `mak
 of `811039f` rebuilt the layout and the hand-off views, passed the project's own checks (scan shift through
 all eight chains, four-state reset, hold-buffer share, reset pins, layout targets) and ended in **SIGNOFF
 PASS** with all 30 applicable checks including record (28 minutes), so the revised base revision is signed
-off. The ECO revision (60 ps hold uncertainty,
-0.9 ns transition) has not been started. Open items are in `signoff/pending`.
+off.
+
+The ECO revision (60 ps hold uncertainty, 0.9 ns transition) is the stage `make eco` on that routed database.
+It touched 24 of 47,737 instances and ended in **SIGNOFF PASS** under its own configuration
+(`signoff/shaper_eco.toml`, with the frozen check against the base layout); its report of hold slack, worst
+transition, WNS and hold-buffer area before and after is runs/eco-1.rst. Open items are in
+`signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | core clock, slow corner with 5% OCV | 115 MHz (8.695 ns), 0.26 ns setup uncertainty | setup slack +0.221 ns | sign-off run 4 |
 | hold, every mode and corner | 0.04 ns uncertainty | hold slack +0.145 ns (fast) | sign-off run 4 |
+| hold, ECO revision | 0.06 ns uncertainty | hold slack +0.111 ns (fast) | ECO sign-off (runs/eco-1.rst) |
 | maximum transition | 1.5 ns | met (electrical check) | sign-off run 4 |
+| maximum transition, ECO revision | 0.9 ns | 0.849 ns worst | ECO sign-off |
+| ECO instances touched | at most 5% | 0.05% (24 of 47,737) | ECO stage |
 | static IR drop | 3% a rail | 0.11% (1.3 mV) at 21.9 mW | sign-off run 4, feeds on the TopMetal1 straps |
 | hold buffers | under 8% of cell area | 1.33% | `make hold-share` on the layout of run 4 |
 | DRC, LVS | no violation | 0 markers, clean | sign-off run 4 (extra rules off, as at a release) |
@@ -83,7 +91,8 @@ coverage), synthesis through placement with its own failure checks, equivalence 
 the RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, and the checks of the
 flow on bad inputs. `make signoff` builds the layout to GDS and the hand-off views, runs the scan shift,
 four-state reset, hold-share, reset-pin and layout checks, and the whole sign-off run (about 30 minutes on
-8 threads). `make views` writes the hand-off views into `build/pnr/views/`: the abstract LEF, Liberty and
+8 threads), then the ECO stage and its own sign-off run (about 25 minutes more). `make eco` runs the ECO
+stage alone. `make views` writes the hand-off views into `build/pnr/views/`: the abstract LEF, Liberty and
 SPEF for the slow, typical and fast corners, the func SDC, the GDS and the routed netlist. Other targets:
 `make synth`, `make place`, `make layout`, `make equiv`, `make early`, `make checks`.
 
