@@ -150,9 +150,9 @@ A cell is accepted at a rising edge of ``clk`` where ``enq_valid`` and ``enq_rea
 queue manager holds ``enq_valid``, ``enq_conn`` and ``enq_ptr`` steady until then. ``enq_ready`` does not
 depend on ``enq_valid`` in the same cycle. An offered cell is accepted within 48 cycles. While the queue
 manager offers cells continuously, the shaper accepts them at a mean rate of at least one every 16 cycles,
-whatever the register traffic. Both figures assume that no E is being raised after a descriptor write (see
-`Latency`_): with r as defined there, a cell is accepted within 48 + 16 r cycles, and the mean rate is not
-bound while r is above zero. It appends the pointer to the tail of the connection's list.
+whatever the register traffic. It appends the pointer to the tail of the connection's list. Both figures
+assume that no E is being raised after a descriptor write (see `Latency`_). With r as defined there, a cell
+is accepted within 48 + 16 r cycles, and the mean rate is not bound while r is above zero.
 
 A pointer must not be enqueued again until it has left on the departure link. Pointers are 11 bits, so at
 most 2,048 cells are held at once.
@@ -184,8 +184,8 @@ them again. The framer keeps the credits it owes, which are its free places not 
 
 With this rule the credits held by the shaper, the credits owed and the cells in the framer's buffer add up
 to the buffer's depth while ``dep_credit_ready`` stays high, and at most to the depth around a reset, so the
-framer is never overrun. Traffic resumes after a core reset alone, a framer that leaves its own reset first makes no grant that is
-lost, and the depth may be up to 15. A reset of the framer alone, with the shaper holding credits, is not
+framer is never overrun. Traffic resumes after a core reset alone, a framer that leaves its own reset first
+makes no grant that is lost, and the depth may be up to 15. A reset of the framer alone, with the shaper holding credits, is not
 covered by this rule: the chip resets the shaper's core with the framer.
 
 Departure rule
