@@ -13,3 +13,4 @@ route-3,2026-12-20,8760d06,route,0.000,0.000,0.138,0,0,,47730,"Metal2 reserve 0.
 signoff-4,2026-12-20,f199445,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"outline fixed again at 53%: core 3477.12 x 869.40 um; setup slack 0.221 slow; whole sign-off run with --record: SIGNOFF PASS, 29 checks; see signoff-4.rst"
 signoff-5,2026-12-20,811039f,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"make signoff on a clean checkout: layout and hand-off views rebuilt, own checks pass, SIGNOFF PASS with 30 checks including record; 28 minutes"
 eco-1,2026-12-20,c4eedaf,eco,0.000,0.000,0.111,0,0,731078.0,47739,"ECO on the layout of signoff-4: 0.06 ns hold uncertainty, 0.9 ns transition; 24 instances touched (0.05 %); worst slew 0.849 ns; ECO sign-off with --record: SIGNOFF PASS, 30 checks including frozen; see eco-1.rst"
+signoff-6,2026-12-20,cd47dd7,signoff,0.000,0.000,0.111,0,0,731078.0,47739,"make signoff on a clean checkout with the ECO: base SIGNOFF PASS (30 checks), ECO stage (24 instances), ECO SIGNOFF PASS (31 checks including record and frozen), own checks pass; 50 minutes"

@@ -30,7 +30,9 @@ off.
 The ECO revision (60 ps hold uncertainty, 0.9 ns transition) is the stage `make eco` on that routed database.
 It touched 24 of 47,737 instances and ended in **SIGNOFF PASS** under its own configuration
 (`signoff/shaper_eco.toml`, with the frozen check against the base layout); its report of hold slack, worst
-transition, WNS and hold-buffer area before and after is runs/eco-1.rst. Open items are in
+transition, WNS and hold-buffer area before and after is runs/eco-1.rst. `make signoff` on a clean checkout of
+`cd47dd7` rebuilt both revisions and ended in SIGNOFF PASS for each (30 checks for the base, 31 for the ECO
+including record and frozen), with every own check passing, in 50 minutes. Open items are in
 `signoff/pending`.
 
 | target | specification | measured | source |
