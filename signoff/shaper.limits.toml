@@ -84,3 +84,8 @@ min = 1024
 [[goal]]
 figure = "bench_gcra_violations"
 max = 0
+
+# Outline fixed at RTL freeze: 53% starting utilization, 4:1, die 3497.28 x 892.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 3120000
