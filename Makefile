@@ -129,19 +129,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: the layout to GDS and the hand-off views, the project's own checks on
-# it, the whole sign-off run, then the ECO revision on the routed database and its own sign-off run;
-# every step runs, and the target fails if any of them did
+# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off
+# run, then the ECO revision on the routed database, the hand-off views of both revisions and the ECO's
+# own sign-off run; every step runs, and the target fails if any of them did
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
 signoff:
 	$(MAKE) layout
-	$(MAKE) views
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \

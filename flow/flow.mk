@@ -111,19 +111,29 @@ $(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def flow/gds.py flow/settings.
 .PHONY: eco
 eco: $(LAYOUT_DIR)/shaper_eco.gds
 
-# Hand-off views of the routed block. Each timing corner is written in a run of its own, because with
-# several corners loaded the fast view takes the slow corner's delays.
+# Hand-off views of the routed block, for the base revision and the ECO revision, each from its own database.
+# Each timing corner is written in a run of its own, because with several corners loaded the fast view
+# takes the slow corner's delays.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_FILES = $(addprefix $(VIEW_DIR)/shaper,.lef .sdc .gds .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
-VIEW_INPUTS = $(LAYOUT_DIR)/7_route.odb flow/views.tcl $(LAYOUT_SCRIPTS)
+VIEW_MODES := func shift
+VIEW_KIT = $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_*.lib) \
+    $(LAYOUT_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef $(FLOW_HOME)/platforms/ihp-sg13g2/*.rules)
+VIEW_SOURCES = flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS) $(VIEW_KIT)
 
-# $(call view_stage,view,corner,constraints)
+# $(call view_files,name)
+view_files = $(addprefix $(VIEW_DIR)/$(1),.lef .gds .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+# $(call view_stage,name,database,view,corner,mode,constraints). The view is deleted first, so that a run
+# that writes nothing or another file can't leave an old one to pass the checks.
+view_log = $(VIEW_DIR)/logs/$(1)_$(3)$(if $(4)$(5),_$(4)$(5)).log
 define view_stage
 @mkdir -p $(VIEW_DIR)/logs
-LAYOUT_DIR=$(LAYOUT_DIR) VIEW=$(1) VIEW_CORNER=$(2) LAYOUT_SDC=$(3) $(PNR) flow/views.tcl \
-    > $(VIEW_DIR)/logs/$(1)$(if $(2),_$(2)).log 2>&1 || { tail -n 30 $(VIEW_DIR)/logs/$(1)$(if $(2),_$(2)).log; exit 1; }
-@grep -h -e '^View ' -e '^LAYOUT-FAIL' $(VIEW_DIR)/logs/$(1)$(if $(2),_$(2)).log || true
+@rm -f $@
+LAYOUT_DIR=$(LAYOUT_DIR) VIEW=$(3) VIEW_NAME=$(1) VIEW_DATABASE=$(2) VIEW_CORNER=$(4) VIEW_MODE=$(5) LAYOUT_SDC=$(6) \
+    $(PNR) flow/views.tcl > $(view_log) 2>&1 || { tail -n 30 $(view_log); exit 1; }
+@grep -h -e '^View ' -e '^LAYOUT-FAIL' $(view_log) || true
 endef
 
 # A view must hold something and name the top cell: $(call check_view,file,test of the name)
@@ -131,34 +141,88 @@ check_view = test -s $(1) && $(2) || { echo "$(1) is empty or does not name $(TO
 gds_top_cells = $(LAYOUT_PYTHON) -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); \
     print("\n".join(cell.name for cell in layout.top_cells()))'
 
-$(VIEW_DIR)/shaper.lef: $(VIEW_INPUTS)
-	$(call view_stage,lef,,)
-	$(call check_view,$@,grep -qx 'MACRO $(TOP)' $@)
+# $(call view_rules,name,routed stage,layout GDS,prefix of the constraint files). The views of a revision
+# are redone when the digest of its database, the scripts, the constraints or the kit's views changes.
+define view_rules
+$(VIEW_DIR)/$(1).digest: $(LAYOUT_DIR)/$(2).odb FORCE
+	$$(call write_digest,$(LAYOUT_DIR)/$(2).odb $$(VIEW_SOURCES),name=$(1) corners=$$(VIEW_CORNERS) modes=$$(VIEW_MODES))
 
-$(VIEW_DIR)/shaper_%.spef: $(VIEW_INPUTS)
-	$(call view_stage,spef,$*,)
-	$(call check_view,$@,head -n 5 $@ | grep -qx '*DESIGN "$(TOP)"')
+$(VIEW_DIR)/$(1).lef: $(VIEW_DIR)/$(1).digest
+	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,lef,,,)
+	$$(call check_view,$$@,grep -qx 'MACRO $$(TOP)' $$@)
 
-$(VIEW_DIR)/shaper_%.lib: $(VIEW_DIR)/shaper_%.spef $(VIEW_INPUTS) $(LAYOUT_CONSTRAINTS)
-	$(call view_stage,liberty,$*,constraints/views.sdc)
-	$(call check_view,$@,grep -q '^ *cell ("$(TOP)")' $@)
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)_$(corner).spef): $(VIEW_DIR)/$(1)_%.spef: $(VIEW_DIR)/$(1).digest
+	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,spef,$$*,,)
+	$$(call check_view,$$@,head -n 5 $$@ | grep -qx '*DESIGN "$$(TOP)"')
 
-$(VIEW_DIR)/shaper.sdc: $(VIEW_DIR)/shaper_slow.spef $(VIEW_DIR)/shaper_fast.spef $(VIEW_INPUTS) $(LAYOUT_CONSTRAINTS)
-	$(call view_stage,sdc,,constraints/func.sdc)
-	$(call check_view,$@,grep -qx 'current_design $(TOP)' $@)
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)_$(corner).lib): $(VIEW_DIR)/$(1)_%.lib: $(VIEW_DIR)/$(1)_%.spef \
+        $(VIEW_DIR)/$(1).digest
+	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,liberty,$$*,,constraints/$(4)views.sdc)
+	$$(call check_view,$$@,grep -qx 'library ($(1)_$$*) {' $$@ && grep -q '^ *cell ("$$(TOP)")' $$@)
 
-$(VIEW_DIR)/shaper.gds: $(LAYOUT_DIR)/shaper.gds
-	@mkdir -p $(@D)
-	cp $< $@
-	$(call check_view,$@,$(gds_top_cells) $@ | grep -qx '$(TOP)')
+$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(1)_$(mode).sdc): $(VIEW_DIR)/$(1)_%.sdc: $(VIEW_DIR)/$(1)_slow.spef \
+        $(VIEW_DIR)/$(1)_fast.spef $(VIEW_DIR)/$(1).digest
+	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,sdc,,$$*,constraints/$(4)$$*.sdc)
+	$$(call check_view,$$@,grep -qx 'current_design $$(TOP)' $$@)
 
-$(VIEW_DIR)/shaper.v: $(LAYOUT_DIR)/7_route.v
-	@mkdir -p $(@D)
-	cp $< $@
-	$(call check_view,$@,grep -q '^module $(TOP)\b' $@)
+$(VIEW_DIR)/$(1).gds: $(LAYOUT_DIR)/$(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call check_view,$$@,$$(gds_top_cells) $$@ | grep -qx '$$(TOP)')
+
+$(VIEW_DIR)/$(1).v: $(LAYOUT_DIR)/$(2).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call check_view,$$@,grep -q '^module $$(TOP)\b' $$@)
+endef
+$(eval $(call view_rules,shaper,7_route,shaper.gds,))
+$(eval $(call view_rules,shaper_eco,8_eco,shaper_eco.gds,eco_))
+
+# Port arcs of the two revisions at the slow corner, and their abstracts
+COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_eco_slow.lib shaper.lef shaper_eco.lef)
+
+$(VIEW_DIR)/compare.txt: $(COMPARE_INPUTS) scripts/compare_views.py
+	python3 scripts/compare_views.py --cell $(TOP) --liberty $(wordlist 1,2,$^) --lef $(wordlist 3,4,$^) > $@.new \
+	    || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@sed '/^$$/q' $@
+
+# The comparison must stop on a Liberty view without the cell, one cut short, one whose cell has no arcs,
+# and a LEF without the macro. Each case is made from the base revision's views.
+COMPARE_BAD_DIR = $(VIEW_DIR)/compare_bad
+COMPARE_FAULTS := no-cell cut-short no-arcs no-macro
+compare_message.no-cell := COMPARE-FAIL: .*holds 0 cells named "$(TOP)"
+compare_message.cut-short := COMPARE-FAIL: .*the file ends where
+compare_message.no-arcs := COMPARE-FAIL: .*cell "$(TOP)" has no port arcs
+compare_message.no-macro := COMPARE-FAIL: .*no MACRO $(TOP)
+
+.PHONY: views-compare views-compare-bad $(addprefix views-compare-bad-,$(COMPARE_FAULTS))
+views-compare: $(VIEW_DIR)/compare.txt
+views-compare-bad: $(addprefix views-compare-bad-,$(COMPARE_FAULTS))
+
+$(addprefix views-compare-bad-,$(COMPARE_FAULTS)): views-compare-bad-%: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef \
+        scripts/compare_views.py
+	rm -rf $(COMPARE_BAD_DIR)/$* && mkdir -p $(COMPARE_BAD_DIR)/$*
+	cp $(VIEW_DIR)/shaper_slow.lib $(COMPARE_BAD_DIR)/$*/shaper.lib
+	cp $(VIEW_DIR)/shaper.lef $(COMPARE_BAD_DIR)/$*/shaper.lef
+	case $* in \
+	no-cell) { sed -n '/^ *cell *(/q;p' $(VIEW_DIR)/shaper_slow.lib; echo '}'; } > $(COMPARE_BAD_DIR)/$*/shaper.lib ;; \
+	cut-short) head -n $$(($$(wc -l < $(VIEW_DIR)/shaper_slow.lib) / 2)) $(VIEW_DIR)/shaper_slow.lib \
+	    > $(COMPARE_BAD_DIR)/$*/shaper.lib ;; \
+	no-arcs) { sed -n '/^ *cell *(/q;p' $(VIEW_DIR)/shaper_slow.lib; \
+	    printf '  cell ("%s") {\n    pin ("clk") {\n      direction : input;\n    }\n  }\n}\n' $(TOP); } \
+	    > $(COMPARE_BAD_DIR)/$*/shaper.lib ;; \
+	no-macro) grep -v '^MACRO ' $(VIEW_DIR)/shaper.lef > $(COMPARE_BAD_DIR)/$*/shaper.lef ;; \
+	esac
+	python3 scripts/compare_views.py --cell $(TOP) --liberty $(VIEW_DIR)/shaper_slow.lib $(COMPARE_BAD_DIR)/$*/shaper.lib \
+	    --lef $(VIEW_DIR)/shaper.lef $(COMPARE_BAD_DIR)/$*/shaper.lef > $(COMPARE_BAD_DIR)/$*/compare.log 2>&1 \
+	    && { echo "views-compare-bad-$*: the comparison passed a bad input"; exit 1; } || true
+	grep -E '$(compare_message.$*)' $(COMPARE_BAD_DIR)/$*/compare.log \
+	    || { echo "views-compare-bad-$*: the comparison stopped without the expected message"; \
+	    tail -n 5 $(COMPARE_BAD_DIR)/$*/compare.log; exit 1; }
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(call view_files,shaper) $(call view_files,shaper_eco) $(VIEW_DIR)/compare.txt
 	@ls -l $^
 
 # The layout check must fail on the bad case, with every rule that the case breaks
