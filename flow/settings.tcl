@@ -108,7 +108,9 @@ set clock_pad_most 20
 set slew_margin 40
 set cap_margin 20
 set setup_margin 0.0
-set hold_margin 0.1
+# The flow's extraction reads hold at the fast corner up to 0.105 ns better than sign-off's does (SRAM write
+# data on long wires), and the ECO revision asks 0.02 ns more, so hold is repaired to 0.13 ns
+set hold_margin 0.13
 set hold_buffer_percent 20
 set hold_share_most 0.08
 set loop_hold_margin 0.0
