@@ -130,8 +130,9 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off
-# run, then the ECO revision on the routed database, the hand-off views of both revisions and the ECO's
-# own sign-off run; every step runs, and the target fails if any of them did
+# run and the hold-margin report on its parasitics, then the ECO revision on the routed database, the
+# hand-off views of both revisions, the ECO's own sign-off run and the port slack of both; every step
+# runs, and the target fails if any of them did
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -140,12 +141,27 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
+	$(MAKE) --no-print-directory port-slack || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on both routed layouts, side by side. A whole run of a block this size leaves
+# them out and they take over an hour, so they run apart from the signoff target.
+DRC_EXTRA_CONFIG := signoff/shaper_drc_extra.toml
+
+.PHONY: drc-extra
+drc-extra: $(LAYOUT_DIR)/shaper.gds $(LAYOUT_DIR)/shaper_eco.gds
+	@signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=base -D layout=$(LAYOUT_DIR) \
+	    --out build/signoff/$(TOP)-drc-extra-base > build/signoff/$(TOP)-drc-extra-base.log 2>&1 & base=$$!; \
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=eco -D layout=$(LAYOUT_DIR) -D def=8_eco.def -D gds=shaper_eco.gds \
+	    --out build/signoff/$(TOP)-drc-extra-eco > build/signoff/$(TOP)-drc-extra-eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-eco.log; exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, a netlist with one NAND turned into a NOR, and one with a driven reset pin

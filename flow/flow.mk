@@ -111,6 +111,42 @@ $(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def flow/gds.py flow/settings.
 .PHONY: eco
 eco: $(LAYOUT_DIR)/shaper_eco.gds
 
+# Hold margin of the flow: its extraction against sign-off's at the fast corner, and the setup slack and hold
+# cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run.
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+HOLD_MARGIN_REPORT = $(LAYOUT_DIR)/reports/7_route_hold_margin.rpt
+
+$(HOLD_MARGIN_REPORT): $(LAYOUT_DIR)/7_route.odb flow/hold_margin.tcl $(LAYOUT_SCRIPTS) \
+        $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	LAYOUT_DIR=$(LAYOUT_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) LAYOUT_SDC=constraints/func.sdc $(PNR) \
+	    flow/hold_margin.tcl > $(LAYOUT_DIR)/logs/hold_margin.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/hold_margin.log; exit 1; }
+	cat $@
+
+.PHONY: hold-margin
+hold-margin: $(HOLD_MARGIN_REPORT)
+
+# Worst slack at each interface's ports, on sign-off's parasitics of each revision
+ECO_SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-eco/parasitics
+PORT_SLACK_REPORTS = $(LAYOUT_DIR)/reports/7_route_port_slack.rpt $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt
+
+# $(call port_slack,database,parasitics,constraints)
+define port_slack
+LAYOUT_DIR=$(LAYOUT_DIR) PORT_DATABASE=$(1) SIGNOFF_PARASITICS=$(2) LAYOUT_SDC=$(3) PORT_REPORT=$@ $(PNR) \
+    flow/port_slack.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 30 $(@:.rpt=.log); exit 1; }
+endef
+
+$(LAYOUT_DIR)/reports/7_route_port_slack.rpt: $(LAYOUT_DIR)/7_route.odb flow/port_slack.tcl $(LAYOUT_SCRIPTS) \
+        $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call port_slack,$(LAYOUT_DIR)/7_route.odb,$(SIGNOFF_PARASITICS),constraints/func.sdc)
+
+$(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_slack.tcl $(LAYOUT_SCRIPTS) \
+        $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call port_slack,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func.sdc)
+
+.PHONY: port-slack
+port-slack: $(PORT_SLACK_REPORTS)
+	@cat $^
+
 # Hand-off views of the routed block, for the base revision and the ECO revision, each from its own database.
 # Each timing corner is written in a run of its own, because with several corners loaded the fast view
 # takes the slow corner's delays.
