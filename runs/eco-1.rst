@@ -3,7 +3,7 @@ ECO 1: hold and transition
 
 The ECO revision tightens two targets of the base revision: the hold uncertainty goes from 0.04 to 0.06 ns
 and the maximum transition on core nets from 1.5 to 0.9 ns. We ran the ECO stage (``make eco``,
-``flow/eco.tcl``) on the routed database of sign-off run 4 (``build/lead/pnr/7_route.odb``, revised RTL) and
+``flow/eco.tcl``) on the routed database of sign-off run 4 (its ``7_route.odb``, revised RTL) and
 then the ECO's own sign-off configuration with ``--record``.
 
 Cause

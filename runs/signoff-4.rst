@@ -7,7 +7,7 @@ the other clock domain between clock edges, and a descriptor write could let a c
 from the old tolerance. The fixes are a new output ``dep_credit_ready``, three-stage synchronizers on both
 reset edges with a synchronous reset on every register, and an eligibility check in the head look-ahead that
 puts S back into the heap (review cases 14 to 20 in *Huashan-SHP design review*). This run took the revised
-RTL to GDS in ``build/lead/pnr`` and through a whole ``signoff run --record``.
+RTL to GDS in a layout folder of its own and through a whole ``signoff run --record``.
 
 Synthesis and outline
 ---------------------
