@@ -151,11 +151,14 @@ signoff:
 	exit $$status
 
 # The kit's extra DRC rules on both routed layouts, side by side. A whole run of a block this size leaves
-# them out and they take over an hour, so they run apart from the signoff target.
+# them out and they take over an hour, so they run apart from the signoff target, on the layouts in
+# LAYOUT_DIR as they stand.
 DRC_EXTRA_CONFIG := signoff/shaper_drc_extra.toml
 
 .PHONY: drc-extra
-drc-extra: $(LAYOUT_DIR)/shaper.gds $(LAYOUT_DIR)/shaper_eco.gds
+drc-extra:
+	@for file in shaper.gds 7_route.def shaper_eco.gds 8_eco.def; do test -s $(LAYOUT_DIR)/$$file \
+	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout eco)"; exit 1; }; done
 	@signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=base -D layout=$(LAYOUT_DIR) \
 	    --out build/signoff/$(TOP)-drc-extra-base > build/signoff/$(TOP)-drc-extra-base.log 2>&1 & base=$$!; \
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=eco -D layout=$(LAYOUT_DIR) -D def=8_eco.def -D gds=shaper_eco.gds \

@@ -672,6 +672,55 @@ The SRAMs ask for up to 1.4 ns of hold on their address, data, mask and enable p
 At the worst end the two add up to 8.05%, over the limit. This is a second reason to balance the clock trees.
 With them balanced the crossing bits need no padding, and the SRAM inputs stay within 6.5%.
 
+The layout flow repairs hold to a margin above these targets, because its own timing reads hold better than
+sign-off does. The flow extracts the routed wires once and reads that nominal extraction at both corners, while
+sign-off takes the fast corner with 12% less capacitance and its own via resistances. Less capacitance speeds
+up a long data wire more than the buffered clock tree, so the flow's figure is the more optimistic one. We
+measured the difference endpoint by endpoint (``make hold-margin``, which times the routed database with each
+extraction under the ``func`` constraints and writes ``reports/7_route_hold_margin.rpt``). On the 12,918 hold
+endpoints of the base layout repaired to 0.10 ns (sign-off run 7), the flow's slack at the fast corner was
+higher by 5 ps at the median, 81 ps at the 99.9th percentile and 105 ps at most, at ``u_lnk2`` pin
+``A_DIN[9]``, a long wire into an SRAM data pin. The margin is that worst case plus the ECO revision's 0.02 ns
+of extra uncertainty, so that the base layout already meets both revisions: 0.105 + 0.02 = 0.125 ns, which the
+flow rounds up to ``hold_margin`` = 0.13 ns. The layout repaired to 0.13 ns (sign-off run 8) measured 107 ps at
+most, at the same pin, which the margin still covers. The slew limit has the same cause
+at the slow corner, where sign-off's 12% more capacitance made the worst transition 0.992 ns against the flow's
+0.893 ns.
+
+The margin costs hold cells, and the paths at risk are those into the heap SRAMs, whose setup slack is the
+smallest after the SRAM read paths. The table compares the base layout repaired to 0.10 ns and to 0.13 ns
+(sign-off runs 7 and 8, ``reports/7_route_hold_margin.rpt`` of each, sign-off's parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 0.10 ns
+     - 0.13 ns
+   * - worst setup slack at a heap SRAM address pin (``u_hp9``), slow corner
+     - 1.342 ns
+     - 1.290 ns
+   * - worst setup slack at a heap SRAM write-data pin (``u_hp6``), slow corner
+     - 6.140 ns
+     - 6.150 ns
+   * - hold cells on the heap SRAMs' address and write-data nets
+     - 411
+     - 475
+   * - hold cells in the block, and their share of the cell area
+     - 972, 1.24%
+     - 1,484, 1.79%
+   * - worst hold slack at sign-off, fast corner
+     - 0.145 ns
+     - 0.170 ns
+   * - worst setup slack at sign-off, slow corner
+     - 0.221 ns
+     - 0.332 ns
+
+The address pins keep more than 1.2 ns of setup slack and the write-data pins more than 6 ns, so the margin
+costs no timing there, and the block's worst setup path (an SRAM read into its capture register) carries no
+hold cell. The hold cells stay far below the 8% limit.
+
 Power and IR drop
 -----------------
 

@@ -79,7 +79,9 @@ foreach {label slacks} [list "flow's extraction" $flow_hold "sign-off's extracti
             incr under
         }
     }
-    lappend lines [format "%-44s %8.3f ns, %d under %.2f ns" "worst slack, $label" [lindex $sorted 0] $under $hold_margin]
+    set worst [lindex [lsort -real -stride 2 -index 1 $slacks] 0]
+    lappend lines [format "%-44s %8.3f ns, %d under %.2f ns, at %s" "worst slack, $label" [lindex $sorted 0] $under \
+        $hold_margin $worst]
 }
 
 # cost at the heap SRAMs' address and write-data pins, on sign-off's extraction: setup slack at the slow

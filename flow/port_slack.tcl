@@ -19,8 +19,19 @@ set ::clock_tree_built 1
 read_constraints [env_value LAYOUT_SDC]
 set_propagated_clock [all_clocks]
 
+# find_timing_paths gives the worst path of each path group
+proc worst_of {paths} {
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
 proc worst_path {direction ports delay corner} {
-    set path [find_timing_paths -$direction $ports -path_delay $delay -corner $corner -group_path_count 1]
+    set path [worst_of [find_timing_paths -$direction $ports -path_delay $delay -corner $corner -group_path_count 1]]
     if {$path eq ""} {
         return [list "" ""]
     }
@@ -63,6 +74,21 @@ foreach {interface patterns} $groups {
 }
 if {$timed == 0} {
     stop_flow "no port path was timed"
+}
+
+# Register-to-register crossings between the two clocks. A skew between the clock pins moves these slacks
+# one for one, so they bound the skew that the chip may leave between clk and axi_aclk.
+lappend lines "" [format "%-22s %-6s %9s  %s" crossing check "slack ns" "path"]
+foreach {from to} {clk axi_aclk axi_aclk clk} {
+    foreach {check delay corner} {setup max slow hold min fast} {
+        set path [worst_of [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
+            -path_delay $delay -corner $corner -group_path_count 1]]
+        if {$path eq ""} {
+            stop_flow "no $check path from $from to $to"
+        }
+        lappend lines [format "%-22s %-6s %9.3f  %s to %s" "$from to $to" $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
 }
 
 write_report $report_file "[join $lines \n]\n"
