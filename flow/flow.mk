@@ -24,33 +24,42 @@ endef
 
 # $(call layout_rules,folder,netlist)
 define layout_rules
-$(1)/1_floorplan.odb $(1)/1_floorplan.def &: $(2) flow/floorplan.tcl $$(LAYOUT_SCRIPTS)
+# A stage is redone when the content of its script, the settings or the constraints changes, not their dates
+$(1)/floorplan.digest $(1)/scan_swap.digest $(1)/pdn.digest: $(1)/%.digest: FORCE
+	$$(call write_digest,flow/$$*.tcl $$(LAYOUT_SCRIPTS),threads=$$(THREADS))
+
+$(1)/place.digest $(1)/scan_stitch.digest $(1)/cts.digest $(1)/route.digest: $(1)/%.digest: FORCE
+	$$(call write_digest,flow/$$*.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS),threads=$$(THREADS))
+
+$(1)/gds.digest: FORCE
+	$$(call write_digest,flow/gds.py flow/settings.tcl,)
+
+$(1)/1_floorplan.odb $(1)/1_floorplan.def &: $(2) $(1)/floorplan.digest
 	$$(call layout_stage,$(1),$(2),floorplan)
 
-$(1)/2_scan_swap.odb &: $(1)/1_floorplan.odb flow/scan_swap.tcl $$(LAYOUT_SCRIPTS)
+$(1)/2_scan_swap.odb &: $(1)/1_floorplan.odb $(1)/scan_swap.digest
 	$$(call layout_stage,$(1),$(2),scan_swap)
 
-$(1)/3_pdn.odb &: $(1)/2_scan_swap.odb flow/pdn.tcl $$(LAYOUT_SCRIPTS)
+$(1)/3_pdn.odb &: $(1)/2_scan_swap.odb $(1)/pdn.digest
 	$$(call layout_stage,$(1),$(2),pdn)
 
-$(1)/4_place.odb $(1)/shaper_placed.def $(1)/shaper_placed.v &: $(1)/3_pdn.odb flow/place.tcl $$(LAYOUT_SCRIPTS) \
-        $$(LAYOUT_CONSTRAINTS)
+$(1)/4_place.odb $(1)/shaper_placed.def $(1)/shaper_placed.v &: $(1)/3_pdn.odb $(1)/place.digest
 	$$(call layout_stage,$(1),$(2),place)
 	cat $(1)/reports/4_place_summary.rpt
 
-$(1)/5_scan.odb $(1)/5_scan.def &: $(1)/4_place.odb flow/scan_stitch.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS)
+$(1)/5_scan.odb $(1)/5_scan.def &: $(1)/4_place.odb $(1)/scan_stitch.digest
 	$$(call layout_stage,$(1),$(2),scan_stitch)
 	cat $(1)/reports/5_scan_summary.rpt
 
-$(1)/6_cts.odb $(1)/6_cts.def &: $(1)/5_scan.odb flow/cts.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS)
+$(1)/6_cts.odb $(1)/6_cts.def &: $(1)/5_scan.odb $(1)/cts.digest
 	$$(call layout_stage,$(1),$(2),cts)
 	cat $(1)/reports/6_cts_clocks.rpt $(1)/reports/6_cts_summary.rpt
 
-$(1)/7_route.odb $(1)/7_route.def $(1)/7_route.v &: $(1)/6_cts.odb flow/route.tcl $$(LAYOUT_SCRIPTS) $$(LAYOUT_CONSTRAINTS)
+$(1)/7_route.odb $(1)/7_route.def $(1)/7_route.v &: $(1)/6_cts.odb $(1)/route.digest
 	$$(call layout_stage,$(1),$(2),route)
 	cat $(1)/reports/7_route_summary.rpt
 
-$(1)/shaper.gds: $(1)/7_route.def flow/gds.py flow/settings.tcl
+$(1)/shaper.gds: $(1)/7_route.def $(1)/gds.digest
 	$$(LAYOUT_PYTHON) flow/gds.py --def $(1)/7_route.def --out $$@ --settings flow/settings.tcl > $(1)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(1)/logs/gds.log; exit 1; }
 	tail -n 3 $(1)/logs/gds.log
@@ -96,14 +105,16 @@ place-fl5: $(LAYOUT_DIR_FL5)/shaper_placed.def
 # ECO revision: timing repair on the routed database of the base revision, under the ECO's constraints
 ECO_SDC := constraints/eco.sdc
 
-$(LAYOUT_DIR)/8_eco.odb $(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/8_eco.v &: $(LAYOUT_DIR)/7_route.odb flow/eco.tcl \
-        $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS)
+$(LAYOUT_DIR)/eco.digest: FORCE
+	$(call write_digest,flow/eco.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS),threads=$(THREADS))
+
+$(LAYOUT_DIR)/8_eco.odb $(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/8_eco.v &: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/eco.digest
 	@mkdir -p $(LAYOUT_DIR)/logs
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(ECO_SDC) $(PNR) flow/eco.tcl > $(LAYOUT_DIR)/logs/eco.log 2>&1 \
 	    || { grep -h '^ECO ' $(LAYOUT_DIR)/logs/eco.log; tail -n 30 $(LAYOUT_DIR)/logs/eco.log; exit 1; }
 	@grep -h -e '^ECO ' -e '^Route ' $(LAYOUT_DIR)/logs/eco.log
 
-$(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def flow/gds.py flow/settings.tcl
+$(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/gds.digest
 	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/8_eco.def --out $@ --settings flow/settings.tcl \
 	    > $(LAYOUT_DIR)/logs/gds_eco.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds_eco.log; exit 1; }
 	tail -n 3 $(LAYOUT_DIR)/logs/gds_eco.log
@@ -112,14 +123,19 @@ $(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def flow/gds.py flow/settings.
 eco: $(LAYOUT_DIR)/shaper_eco.gds
 
 # Hold margin of the flow: its extraction against sign-off's at the fast corner, and the setup slack and hold
-# cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run.
+# cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run, one corner a run.
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 HOLD_MARGIN_REPORT = $(LAYOUT_DIR)/reports/7_route_hold_margin.rpt
+TIMING_REPORT_SCRIPTS = $(LAYOUT_SCRIPTS) flow/single_corner.tcl
 
-$(HOLD_MARGIN_REPORT): $(LAYOUT_DIR)/7_route.odb flow/hold_margin.tcl $(LAYOUT_SCRIPTS) \
+$(HOLD_MARGIN_REPORT): $(LAYOUT_DIR)/7_route.odb flow/hold_margin.tcl $(TIMING_REPORT_SCRIPTS) \
         $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
-	LAYOUT_DIR=$(LAYOUT_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) LAYOUT_SDC=constraints/func.sdc $(PNR) \
-	    flow/hold_margin.tcl > $(LAYOUT_DIR)/logs/hold_margin.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/hold_margin.log; exit 1; }
+	for corner in fast slow; do \
+	    LAYOUT_DIR=$(LAYOUT_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) LAYOUT_SDC=constraints/func.sdc \
+	    TIMING_CORNER=$$corner MARGIN_REPORT=$(@:.rpt=_$$corner.rpt) $(PNR) flow/hold_margin.tcl \
+	    > $(LAYOUT_DIR)/logs/hold_margin_$$corner.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/logs/hold_margin_$$corner.log; exit 1; }; \
+	done
+	{ cat $(@:.rpt=_fast.rpt); echo; cat $(@:.rpt=_slow.rpt); } > $@
 	cat $@
 
 .PHONY: hold-margin
@@ -129,17 +145,21 @@ hold-margin: $(HOLD_MARGIN_REPORT)
 ECO_SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-eco/parasitics
 PORT_SLACK_REPORTS = $(LAYOUT_DIR)/reports/7_route_port_slack.rpt $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt
 
-# $(call port_slack,database,parasitics,constraints)
+# $(call port_slack,database,parasitics,constraints), setup at the slow corner and hold at the fast one
 define port_slack
-LAYOUT_DIR=$(LAYOUT_DIR) PORT_DATABASE=$(1) SIGNOFF_PARASITICS=$(2) LAYOUT_SDC=$(3) PORT_REPORT=$@ $(PNR) \
-    flow/port_slack.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 30 $(@:.rpt=.log); exit 1; }
+for corner in slow fast; do \
+    LAYOUT_DIR=$(LAYOUT_DIR) PORT_DATABASE=$(1) SIGNOFF_PARASITICS=$(2) LAYOUT_SDC=$(3) TIMING_CORNER=$$corner \
+    PORT_REPORT=$(@:.rpt=_$$corner.rpt) $(PNR) flow/port_slack.tcl > $(@:.rpt=_$$corner.log) 2>&1 \
+    || { tail -n 30 $(@:.rpt=_$$corner.log); exit 1; }; \
+done
+{ cat $(@:.rpt=_slow.rpt); echo; cat $(@:.rpt=_fast.rpt); } > $@
 endef
 
-$(LAYOUT_DIR)/reports/7_route_port_slack.rpt: $(LAYOUT_DIR)/7_route.odb flow/port_slack.tcl $(LAYOUT_SCRIPTS) \
+$(LAYOUT_DIR)/reports/7_route_port_slack.rpt: $(LAYOUT_DIR)/7_route.odb flow/port_slack.tcl $(TIMING_REPORT_SCRIPTS) \
         $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 	$(call port_slack,$(LAYOUT_DIR)/7_route.odb,$(SIGNOFF_PARASITICS),constraints/func.sdc)
 
-$(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_slack.tcl $(LAYOUT_SCRIPTS) \
+$(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_slack.tcl $(TIMING_REPORT_SCRIPTS) \
         $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 	$(call port_slack,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func.sdc)
 

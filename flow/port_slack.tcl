@@ -1,20 +1,18 @@
-# Worst slack at each interface's ports, on a revision's database with sign-off's parasitics
+# Worst slack at each interface's ports and across the clocks, on a revision's database with sign-off's
+# parasitics: setup at the slow corner or hold at the fast one, one corner a run
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] single_corner.tcl]
 
-set layout_dir [file normalize [env_value LAYOUT_DIR]]
 set database [file normalize [env_value PORT_DATABASE]]
 set parasitics [file normalize [env_value SIGNOFF_PARASITICS]]
 set report_file [file normalize [env_value PORT_REPORT]]
-open_corner_stage $database
-
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-    if {![file readable $parasitics/$file]} {
-        stop_flow "parasitics $parasitics/$file are missing"
-    }
-    read_spef -corner $corner $parasitics/$file
-}
+set corner [env_value TIMING_CORNER]
+set check [dict get {slow setup fast hold} $corner]
+set delay [dict get {slow max fast min} $corner]
+open_single_corner_stage $database $corner
 
 # The wires go in before the constraints, because the port budgets count from the clock arrival on them.
+read_spef [corner_spef $parasitics $corner]
 set ::clock_tree_built 1
 read_constraints [env_value LAYOUT_SDC]
 set_propagated_clock [all_clocks]
@@ -30,18 +28,8 @@ proc worst_of {paths} {
     return $worst
 }
 
-proc worst_path {direction ports delay corner} {
-    set path [worst_of [find_timing_paths -$direction $ports -path_delay $delay -corner $corner -group_path_count 1]]
-    if {$path eq ""} {
-        return [list "" ""]
-    }
-    set point [expr {$direction eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
-    list [get_property $path slack] [get_full_name $point]
-}
-
 set lines {}
-lappend lines "Port slack of [file tail $database], constraints [env_value LAYOUT_SDC], parasitics $parasitics"
-lappend lines "setup at the slow corner, hold at the fast corner"
+lappend lines "Port $check slack of [file tail $database] at the $corner corner, constraints [env_value LAYOUT_SDC]"
 lappend lines [format "%-10s %-9s %-6s %9s  %s" interface direction check "slack ns" "far end"]
 set groups {
     queue       {enq_valid enq_conn* enq_ptr* enq_ready}
@@ -52,8 +40,7 @@ set groups {
 }
 set timed 0
 foreach {interface patterns} $groups {
-    set ports [get_ports $patterns]
-    if {![llength $ports]} {
+    if {![llength [get_ports $patterns]]} {
         stop_flow "no ports match $patterns"
     }
     foreach {direction label filter} {from input "direction == input" to output "direction == output"} {
@@ -61,15 +48,15 @@ foreach {interface patterns} $groups {
         if {![llength $selected]} {
             continue
         }
-        foreach {check delay corner} {setup max slow hold min fast} {
-            lassign [worst_path $direction $selected $delay $corner] slack where
-            if {$slack eq ""} {
-                lappend lines [format "%-10s %-9s %-6s %9s  %s" $interface $label $check "-" "no timed path"]
-                continue
-            }
-            incr timed
-            lappend lines [format "%-10s %-9s %-6s %9.3f  %s" $interface $label $check $slack $where]
+        set path [worst_of [find_timing_paths -$direction $selected -path_delay $delay -group_path_count 1]]
+        if {$path eq ""} {
+            lappend lines [format "%-10s %-9s %-6s %9s  %s" $interface $label $check "-" "no timed path"]
+            continue
         }
+        incr timed
+        set far [expr {$direction eq "from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+        lappend lines [format "%-10s %-9s %-6s %9.3f  %s" $interface $label $check [get_property $path slack] \
+            [get_full_name $far]]
     }
 }
 if {$timed == 0} {
@@ -80,15 +67,13 @@ if {$timed == 0} {
 # one for one, so they bound the skew that the chip may leave between clk and axi_aclk.
 lappend lines "" [format "%-22s %-6s %9s  %s" crossing check "slack ns" "path"]
 foreach {from to} {clk axi_aclk axi_aclk clk} {
-    foreach {check delay corner} {setup max slow hold min fast} {
-        set path [worst_of [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
-            -path_delay $delay -corner $corner -group_path_count 1]]
-        if {$path eq ""} {
-            stop_flow "no $check path from $from to $to"
-        }
-        lappend lines [format "%-22s %-6s %9.3f  %s to %s" "$from to $to" $check [get_property $path slack] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set path [worst_of [find_timing_paths -from [all_registers -clock $from] -to [all_registers -clock $to] \
+        -path_delay $delay -group_path_count 1]]
+    if {$path eq ""} {
+        stop_flow "no $check path from $from to $to"
     }
+    lappend lines [format "%-22s %-6s %9.3f  %s to %s" "$from to $to" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 write_report $report_file "[join $lines \n]\n"
