@@ -281,3 +281,73 @@ a ``dep_valid`` in the cycle before the reset edge; the framer leaving reset fir
 effect at the fourth clock edge; an AXI request accepted at the reset edge itself, which is carried out after
 initialization; the acknowledge cleared under a raised request; no entry lost or doubled by a put-back, no
 livelock, since a raised entry passes its next check; and E never lowered.
+
+Review of both revisions before release
+---------------------------------------
+
+Both revisions had passed sign-off when everything that had landed was read once more, without running the
+flow, for items still open or never checked. Seven classes of finding came up. Each was fixed at its cause or
+is listed with its figure in *Huashan-SHP integration notes*, the README or the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The outline fixed at RTL freeze was held only by the flow's settings. A later change could grow the
+       die and still pass, since the limits held no bound on it.
+     - medium
+     - The limits now hold ``die_area_um2`` at most 3,120,000 µm² as a goal, from 53% utilization and 4:1.
+     - The goals check of both configurations (3,119,853.5 µm² in the release run).
+   * - 22
+     - The kit's extra DRC rules had last run on a layout before the RTL freeze. A whole run of a block this
+       size leaves them out, so neither the frozen nor the ECO layout had met them.
+     - high
+     - ``make drc-extra`` runs them on both routed layouts with a configuration of their own.
+     - runs/drc-extra-1.rst.
+   * - 23
+     - Five control mutants survived with no better test and no argument in the run records, and three earlier
+       survivors were explained only outside them.
+     - medium
+     - Each got a directed test or an argument that no port or register read separates it, naming the logic
+       that it shows to be redundant.
+     - runs/mutants-1.rst.
+   * - 24
+     - The pending list held a row under which nothing fails (the cells bar is a ceiling at twice the planned
+       size), and the planned size of about 30,000 cells no longer matched the revised RTL.
+     - low
+     - The row is removed, so the pending list holds only real misses. The README gives 33,639 cells against
+       the estimate, with the cause (a synchronous reset on every register, +3,779 cells).
+     - The release runs, in which nothing may be open.
+   * - 25
+     - The flow repaired hold to 0.1 ns with no derivation. The flow's extraction reads hold at the fast corner
+       up to 0.105 ns better than sign-off's, so an endpoint repaired to exactly 0.1 ns could miss sign-off,
+       and the ECO's 0.02 ns more on top.
+     - high
+     - The margin is derived in *Huashan-SHP specification*, section Hold, and raised to 0.13 ns. Its cost at
+       the heap SRAMs' address and write-data pins is shown there.
+     - ``make hold-margin`` (every endpoint at the fast corner with both extractions) on the layouts repaired
+       to 0.10 and 0.13 ns, sign-off runs 7 and 8.
+   * - 26
+     - Two run records named a build folder that did not say what it held. The integration notes
+       quoted power and IR drop of sign-off run 1. Some figures named no run, and the flow's worst transition
+       (0.893 ns) and sign-off's (0.992 ns) were not told apart. The CI equivalence job's don't-care allowance
+       named no bits.
+     - low
+     - Records and notes corrected. Every figure names its run, and the tool notes name the open reference
+       bits (one out-of-range read of the heap's pair flags) and why the sign-off proof needs no allowance.
+     - Reading only, no test.
+   * - 27
+     - The hand-off views existed for the base revision alone, with no SDC for the ``shift`` mode, and the
+       integration notes gave no port slack, no clock alignment as a figure, no reset order between the
+       framer and the core and no word on memory test.
+     - medium
+     - ``make views`` builds both revisions with an SDC for each mode and compares their port arcs and
+       abstracts. The integration notes give the release run's figures, a skew limit of ±100 ps between the
+       clock pins, the reset order and what test the SRAMs have.
+     - ``make views``, ``make port-slack`` and ``make views-compare-bad`` in the release run.

@@ -46,6 +46,34 @@ block the ``axi_aclk`` tree is padded at its root to the insertion delay of the 
 which keeps the registers of both domains aligned when the ports are. The block's Liberty view carries the
 insertion delay of its trees in its timing arcs. In scan shift both clocks run at 25 MHz.
 
+The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and
+the clock uncertainty (0.26 ns for setup, 0.04 ns for hold, 0.06 ns in the ECO revision) is the only
+allowance. A skew at the pins moves the slack of every crossing path one for one. The register-to-register
+crossings of the release run leave the slack below (``make port-slack``, sign-off's parasitics), so
+``axi_aclk`` may arrive up to 209 ps early or 209 ps late against ``clk`` before a crossing fails hold. The
+chip must keep the skew between the two pins within ±100 ps at both corners, which leaves half of that slack
+for the chip's own variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - crossing
+     - setup, base
+     - hold, base
+     - setup, ECO
+     - hold, ECO
+   * - ``clk`` to ``axi_aclk``
+     - 5.106 ns
+     - 0.230 ns
+     - 5.106 ns
+     - 0.210 ns
+   * - ``axi_aclk`` to ``clk``
+     - 2.184 ns
+     - 0.229 ns
+     - 2.184 ns
+     - 0.209 ns
+
 Resets
 ------
 
@@ -53,14 +81,33 @@ Resets
 time. Both its edges pass a three-stage synchronizer in its own clock inside the block, and every register is
 reset synchronously, so the chip needs no synchronizer of its own. The clocks must run while a reset is low, and
 a reset pin must stay low for at least four cycles of its clock. A reset takes effect at the fourth clock edge
-after the pin falls. Either reset may be used alone. An AXI reset leaves cell traffic running, and a core reset
-holds new AXI requests off until initialization ends.
+after the pin falls and ends at the fourth edge after it rises.
 
-A core reset alone discards the credits that the shaper held. The framer sees ``dep_credit_ready`` low and must
-then grant all its free places again once it is high, as *Huashan-SHP interface* specifies, so that traffic
-resumes. A framer reset alone, while the shaper holds credits, would let the framer grant its whole buffer a
-second time: the chip must reset the shaper's core together with the framer. In ``test_mode`` the reset pins
-reach the reset logic directly, so the test controller must hold them as the test needs.
+The domains may be reset in any order, together or alone:
+
+* Core alone. Every list, the heap, the credit count, ``now`` and every TAT are cleared, and the descriptors
+  are kept. Initialization takes 512 cycles, and ``enq_ready`` rises at most 520 cycles after ``rst_n`` rises.
+  AXI requests are held off until then, and a request accepted before the reset is answered after it.
+* AXI alone. The target returns to idle and drops the response of any access in flight, while cells are
+  accepted and sent as before. A descriptor half written at that moment holds either its old or its new
+  value.
+* Both. The two ends follow their own clocks, so either may end first. Software waits for ``init_done``
+  (status bit 0) before it writes descriptors.
+
+The block and the trunk framer share the credit link, so their resets must be ordered as follows:
+
+* A core reset alone discards the credits that the shaper held. ``dep_credit_ready`` is low from the edge at
+  which the reset takes effect until the edge at which it ends, and the framer sets its owed credits to its
+  free places at every edge where it sees it low. Once it is high again, the framer grants them and traffic
+  resumes. The full rule is in *Huashan-SHP interface*, section Credits.
+* A framer reset must be applied together with a core reset of the shaper (the same reset, or ``rst_n`` held
+  low over the framer's reset). A framer reset alone, while the shaper holds credits, would let the framer
+  grant its whole buffer a second time and overrun it.
+* At power-up the two may leave reset in either order. Pulses that the framer gives while
+  ``dep_credit_ready`` is low are not counted, and the framer grants them again once it is high.
+
+In ``test_mode`` the reset pins reach the reset logic directly, so the test controller must hold them as the
+test needs.
 
 Supply
 ------
@@ -80,8 +127,27 @@ IR drop
 The static drop is limited to 3% of the supply on each rail, counted from the chip's supply to the block's
 cells. That limit covers both levels, because the chip's drop to our TopMetal1 pins and the block's drop below
 them add. The block's share is measured at sign-off with the block fed at its TopMetal1 pins, and the chip
-must keep its own drop within 3% less that figure. Sign-off run 1 measured 22.0 mW on the workload and a
-block share of 0.14% (1.7 mV) with those feed points, so the chip has 2.86% left.
+must keep its own drop within 3% less that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - release run (sign-off run 9)
+     - base revision
+     - ECO revision
+   * - power on the workload, typical corner
+     - 21.9 mW
+     - 21.9 mW
+   * - block's share of the drop, worst rail
+     - 0.11% (1.33 mV)
+     - 0.11% (1.33 mV)
+   * - left for the chip
+     - 2.89%
+     - 2.89%
+
+The power comes from the workload run of the testbench (1,024 backlogged connections) at the typical corner,
+with the SRAMs' power from their Liberty views, so it is an estimate.
 
 Routing layers
 --------------
@@ -128,6 +194,81 @@ counted from the mean clock arrival at the block's registers.
 The AXI ports are timed against ``axi_aclk`` itself. Each input is assumed to be driven by an
 ``sg13g2_buf_4`` and each output to see 20 fF.
 
+The release run leaves this much slack inside the block at each interface, at the slow corner for setup and
+the fast corner for hold. The figures come from ``make port-slack``, which times each revision's database with
+sign-off's parasitics under its ``func`` constraints, one corner a run (``reports/7_route_port_slack.rpt`` and
+``reports/8_eco_port_slack.rpt``). At the AXI inputs they lie up to 25 ps below sign-off's own, which takes
+another register as the reference of the port budget (0.178 ns at ``s_axi_wstrb[0]`` in the base revision).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - interface
+     - direction
+     - setup, base
+     - hold, base
+     - setup, ECO
+     - hold, ECO
+   * - queue manager
+     - in
+     - 1.937 ns
+     - 0.219 ns
+     - 1.883 ns
+     - 0.203 ns
+   * - queue manager
+     - out
+     - 2.661 ns
+     - 0.429 ns
+     - 2.590 ns
+     - 0.432 ns
+   * - framer
+     - in
+     - 1.871 ns
+     - 0.285 ns
+     - 1.865 ns
+     - 0.269 ns
+   * - framer
+     - out
+     - 1.900 ns
+     - 0.370 ns
+     - 1.894 ns
+     - 0.339 ns
+   * - AXI
+     - in
+     - 3.600 ns
+     - 0.154 ns
+     - 3.600 ns
+     - 0.134 ns
+   * - AXI
+     - out
+     - 5.665 ns
+     - 0.337 ns
+     - 5.665 ns
+     - 0.317 ns
+   * - scan and test ports
+     - in
+     - 4.733 ns
+     - 0.207 ns
+     - 4.728 ns
+     - 0.190 ns
+   * - scan and test ports
+     - out
+     - 5.109 ns
+     - 0.158 ns
+     - 5.104 ns
+     - 0.142 ns
+   * - resets
+     - in
+     - 4.948 ns
+     - 0.182 ns
+     - 4.943 ns
+     - 0.162 ns
+
+The ECO's hold slack is lower mostly because of its larger hold uncertainty (0.02 ns). Its setup slack lies
+at most 71 ps below the base's (queue manager outputs). The cells that the ECO added and resized are the only
+difference between the two layouts.
+
 Scan
 ----
 
@@ -141,35 +282,119 @@ chains 0 to 6 hold 821 or 822 flops each on ``clk``, and chain 7 holds the 128 f
 (``build/pnr/reports/5_scan_chains.rpt`` lists them in order). The resets act through the synchronizers'
 bypass in ``test_mode``, as data of the registers, so a reset during shift must be held as the test needs.
 
-Hand-off views
---------------
+Memory test
+-----------
 
-``make views`` builds these views from the routed database into ``build/pnr/views/``, and ``make signoff``
-builds them from a clean checkout. So far they exist for the base revision only.
+The block gives no manufacturing test of its SRAMs. The twelve macros have BIST ports, but the block ties them
+off, brings none of them to a pin, and leaves the SRAMs out of the scan chains, so neither the chip's memory
+BIST nor scan patterns reach the arrays. Scan covers the logic around them, up to the SRAM pins and from
+their outputs on. What software can do over AXI is limited to four of the twelve:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 14 60
 
-   * - view
+   * - SRAMs
+     - instances
+     - access from outside the block
+   * - descriptors, 2 x 512 x 64
+     - ``u_dsc0``, ``u_dsc1``
+     - every bit written and read back over AXI (addresses 0x0000 to 0x1FFF), so a march test in
+       software covers them, with the core idle
+   * - connection state, 2 x 512 x 64
+     - ``u_sta0``, ``u_sta1``
+     - read only over AXI. A core reset writes every word to zero, so software can check the zero pattern
+       after initialization, and TAT values after traffic; no other pattern can be written
+   * - heap, 64 x 64, 64 x 64, 256 x 64 and 256 x 64
+     - ``u_hp6`` to ``u_hp9``
+     - none; they are used only by traffic
+   * - link lists, 4 x 512 x 16
+     - ``u_lnk0`` to ``u_lnk3``
+     - none; they are used only by traffic
+
+A stuck bit in a heap or link SRAM shows only as wrong traffic: a connection sent out of order, a lost or
+repeated cell pointer. A functional test at the ports with a heavy workload (1,024 backlogged connections)
+uses the heap and link SRAMs, but we have not measured which words and bits it writes with both values, and it
+is no substitute for a memory test. The chip must
+decide whether that is enough for production, or ask for a block revision that brings the BIST ports out.
+
+Fill and density
+----------------
+
+The block draws no metal fill and no Activ or GatPoly fill, and its density was not checked. The chip's fill
+and its density check must cover the block's area on every layer. The block's own DRC, with the kit's main
+rules and its extra rules, is clean without fill (runs/drc-extra-1.rst).
+
+Hand-off views
+--------------
+
+``make views`` builds both revisions' views, each from its own routed database, into ``build/pnr/views/``,
+and ``make signoff`` builds them from a clean checkout. The files of the ECO revision carry the prefix
+``shaper_eco``; the Liberty cell is named ``shaper`` in both. The release run 9 built every file below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - file
+     - revision
+     - corner
      - content
-   * - ``shaper.gds``
+   * - ``shaper.gds``, ``shaper_eco.gds``
+     - base, ECO
+     -
      - layout of the block
-   * - ``shaper.lef``
-     - outline, pins and supply straps; every layer up to TopMetal1 is closed over the whole block
-   * - ``shaper_slow.lib``, ``shaper_typ.lib``, ``shaper_fast.lib``
-     - timing models of the ``func`` mode, each written in a run of its own with that corner's cells, SRAMs
-       and parasitics, and without a port driver or load
-   * - ``shaper.v``
+   * - ``shaper.v``, ``shaper_eco.v``
+     - base, ECO
+     -
      - Verilog netlist of the routed block
-   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef``
+   * - ``shaper.lef``, ``shaper_eco.lef``
+     - base, ECO
+     -
+     - outline, pins and supply straps; every layer up to TopMetal1 is closed over the whole block
+   * - ``shaper_slow.lib``, ``shaper_eco_slow.lib``
+     - base, ECO
+     - slow
+     - timing model of the ``func`` mode at 1.08 V, 125 °C
+   * - ``shaper_typ.lib``, ``shaper_eco_typ.lib``
+     - base, ECO
+     - typical
+     - timing model at 1.2 V, 25 °C
+   * - ``shaper_fast.lib``, ``shaper_eco_fast.lib``
+     - base, ECO
+     - fast
+     - timing model at 1.32 V, -40 °C
+   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef`` and the same with ``shaper_eco``
+     - base, ECO
+     - each
      - extracted parasitics, with the capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off takes it
-   * - ``shaper.sdc``
+   * - ``shaper_func.sdc``, ``shaper_eco_func.sdc``
+     - base, ECO
+     -
      - constraints of the ``func`` mode, written out with the port budgets resolved
+   * - ``shaper_shift.sdc``, ``shaper_eco_shift.sdc``
+     - base, ECO
+     -
+     - constraints of the ``shift`` mode
+   * - ``compare.txt``
+     - both
+     - slow
+     - port arcs and abstracts of the two revisions side by side
 
-The timing models carry no OCV derate, so the chip applies its own 5% to the block's arcs, as it does to its
-own cells. The SDC names the slow library for the port drivers. The ``shift`` mode is given by
-``constraints/shift.sdc`` in the repository and is not written as a view.
+Each timing model is written in a run of its own with that corner's cells, SRAMs and parasitics, and without
+a port driver or load, because with several corners loaded the fast model takes the slow corner's delays. The
+ECO's models are written under its own limits, so their tables stop at its 0.9 ns transition. The models
+carry no OCV derate, so the chip applies its own 5% to the block's arcs, as it does to its own cells. The
+SDC names the slow library for the port drivers. The ECO's SDC has 0.06 ns of hold uncertainty and a 0.9 ns
+transition limit, and otherwise equals the base's.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
-the base revision, so the LEF is the same for both.
+the base revision. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. The two LEF
+files differ only in the antenna figures of six input pins (``s_axi_wdata[9]``, ``[16]``, ``[17]``, ``[19]``,
+``[20]`` and ``[25]``), whose input buffers the ECO resized to meet its transition limit; without the antenna
+lines they are identical, so the chip can place either revision on the same footprint. Of the 350 port arcs
+at the slow corner, 89 differ by 1 ps or more, over the range of transitions and loads that both models
+cover. The largest changes are at those six AXI write-data inputs, whose setup constraint fell by up to
+0.459 ns and hold constraint rose by up to 0.359 ns, because their resized buffers now drive the long wires
+into the block faster. Among the clock-to-output arcs only ``s_axi_rdata[7]`` moved by more than 6 ps (62 ps
+earlier), and the clock-tree, period and pulse-width arcs are unchanged.
