@@ -14,3 +14,5 @@ signoff-4,2026-12-20,f199445,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"outli
 signoff-5,2026-12-20,811039f,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"make signoff on a clean checkout: layout and hand-off views rebuilt, own checks pass, SIGNOFF PASS with 30 checks including record; 28 minutes"
 eco-1,2026-12-20,c4eedaf,eco,0.000,0.000,0.111,0,0,731078.0,47739,"ECO on the layout of signoff-4: 0.06 ns hold uncertainty, 0.9 ns transition; 24 instances touched (0.05 %); worst slew 0.849 ns; ECO sign-off with --record: SIGNOFF PASS, 30 checks including frozen; see eco-1.rst"
 signoff-6,2026-12-20,cd47dd7,signoff,0.000,0.000,0.111,0,0,731078.0,47739,"make signoff on a clean checkout with the ECO: base SIGNOFF PASS (30 checks), ECO stage (24 instances), ECO SIGNOFF PASS (31 checks including record and frozen), own checks pass; 50 minutes"
+signoff-7,2026-12-20,4ab5de6,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"make signoff with the limits' die-area goal: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31); hold margin 0.10 ns measured against sign-off's extraction; see hold-margin-1.rst"
+signoff-8,2026-12-20,327ee6d,signoff,0.000,0.000,0.170,0,0,736543.0,48222,"hold margin 0.13 ns: base SIGNOFF PASS (30 checks, setup 0.332 slow), ECO SIGNOFF PASS (31, hold 0.140 fast, 33 instances touched); see hold-margin-1.rst"
