@@ -151,6 +151,14 @@ signoff:
 	$(MAKE) --no-print-directory port-slack || status=1; \
 	exit $$status
 
+# Release runs of both revisions on the build of make signoff: the release bars, with nothing open
+.PHONY: release
+release:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-eco-release || status=1; \
+	exit $$status
+
 # The kit's extra DRC rules on both routed layouts, side by side. A whole run of a block this size leaves
 # them out and they take over an hour, so they run apart from the signoff target, on the layouts in
 # LAYOUT_DIR as they stand.
