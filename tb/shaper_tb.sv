@@ -1122,7 +1122,7 @@ module shaper_tb;
   task automatic test_reset_core();
     longint t0, t_low, rise, init_len, predicted, edge_at;
     bit [31:0] data, d3;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 200000;
     for (int c = 0; c < 48; c++) set_desc(c, urange(1, 20), urange(0, 5), urange(1, 40), urange(0, 50));
 
     // traffic that leaves cells queued, reads going on
@@ -1281,6 +1281,39 @@ module shaper_tb;
       axi_check(16'(8 * c + 4), data);
     end
     drain(8000);
+
+    full_heap_reset();
+  endtask
+
+  // A core reset with all 1,024 connections backlogged, so that S and every node of the heap
+  // hold an entry, then all of them backlogged again and drained. A node that kept its free
+  // count through the reset would lose or repeat an entry on the second fill.
+  task automatic full_heap_reset();
+    longint rise;
+    credit_mode = CR_OFF;
+    core_reset_pulse(RESET_DELAY, rise);
+    wait_init();
+    axi_align();
+    for (int round = 0; round < 2; round++) begin
+      fork
+        if (round == 0)
+          for (int c = 0; c < CONNS; c++) set_desc(c, 1, 0, 1, 0);
+        for (int c = 0; c < CONNS; c++) begin
+          while (!desc_ready(c)) @(negedge clk);
+          enq_new(c);
+        end
+      join
+      if (model.nback != CONNS)
+        fail($sformatf("bench: %0d connections backlogged, not all %0d", model.nback, CONNS));
+      $display("reset_core: %0d connections backlogged at slot %0d", model.nback, model.now_slot());
+      if (round == 0) begin
+        wait_cycles(2 * SLOT);
+        core_reset_pulse(RESET_DELAY, rise);
+        wait_init();
+        axi_align();
+      end
+    end
+    drain(20000);
   endtask
 
   // ------------------------------------------------------------------
@@ -1710,6 +1743,33 @@ module shaper_tb;
     tighten_chain(610, 5, 3);
     tighten_chain(620, 8, 0);
     tighten_chain(630, 8, 40);
+    far_bound(700);
+  endtask
+
+  // A tightening write whose bound lies past slot 32,768 while now is still below it, so bit 15
+  // is the highest bit in which the two differ. After one departure at t, E is t + 1 with
+  // L_s = 40000 and TAT_s = t + 40000. L_s = 0 then makes TAT_s the bound, and the second cell
+  // must stay while credit is plenty. It is still queued when the run ends.
+  task automatic far_bound(input int f);
+    longint t, e;
+    credit_mode = CR_OFF;
+    burn_credit(1000);
+    set_desc(f, 1, 0, 40000, 40000);
+    enq_new(f);
+    enq_new(f);
+    wait_cycles(60);
+    plan_pulse(model.cycle + 2);
+    while (model.count[f] == 2) @(negedge clk);
+    t = model.slot_at(model.last_dep_of[f]);
+    e = model.e_lo[f];
+    if (model.tat_s[f][0] != t + 40000 || e != t + 1 || t + 40000 >= 65536 || t >= 32768 - 200)
+      fail($sformatf("bench: far bound set up with t %0d, E %0d and TAT_s %0d", t, e, model.tat_s[f][0]));
+    axi_put(16'(8 * f + 4), {16'd0, 16'd40000});
+    credit_mode = CR_PLENTY;
+    wait_cycles(100 * SLOT);
+    if (model.count[f] != 1) fail($sformatf("connection %0d left before its TAT_s %0d", f, t + 40000));
+    $display("registers: L_s = 0 written to connection %0d at slot %0d, E %0d raised to %0d", f,
+             model.slot_at(aw_hs_at), e, model.tat_s[f][0]);
   endtask
 
   // n connections wait with E one slot apart and no credit, and a later connection z waits
