@@ -248,7 +248,7 @@ $(VIEW_DIR)/compare.txt: $(COMPARE_INPUTS) scripts/compare_views.py
 COMPARE_BAD_DIR = $(VIEW_DIR)/compare_bad
 COMPARE_FAULTS := no-cell cut-short no-arcs no-macro
 compare_message.no-cell := COMPARE-FAIL: .*holds 0 cells named "$(TOP)"
-compare_message.cut-short := COMPARE-FAIL: .*the file ends where
+compare_message.cut-short := COMPARE-FAIL: .*(the file ends where|is not closed)
 compare_message.no-arcs := COMPARE-FAIL: .*cell "$(TOP)" has no port arcs
 compare_message.no-macro := COMPARE-FAIL: .*no MACRO $(TOP)
 
