@@ -133,7 +133,7 @@ must keep its own drop within 3% less that figure.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - release run (sign-off run 9)
+   * - release run (sign-off run 10)
      - base revision
      - ECO revision
    * - power on the workload, typical corner
@@ -330,7 +330,7 @@ Hand-off views
 
 ``make views`` builds both revisions' views, each from its own routed database, into ``build/pnr/views/``,
 and ``make signoff`` builds them from a clean checkout. The files of the ECO revision carry the prefix
-``shaper_eco``; the Liberty cell is named ``shaper`` in both. The release run 9 built every file below.
+``shaper_eco``; the Liberty cell is named ``shaper`` in both. Release run 10 built every file below.
 
 .. list-table::
    :header-rows: 1

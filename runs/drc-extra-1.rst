@@ -41,5 +41,6 @@ clean under the extra rules, so nothing in the flow needed a change.
 
 Not checked: the kit's density rules, because the block draws no metal or Activ fill and the chip's fill
 covers it (*Huashan-SHP integration notes*, section Fill and density), and the inside of the kit's SRAM macros,
-which both decks treat as black boxes. The release layouts of run 9 come from the same inputs; their GDS was
-not checked again with the extra rules.
+which both decks treat as black boxes. The layouts of the release runs 9 and 10 were rebuilt from a clean
+checkout and have the same ``7_route.def`` and ``8_eco.def`` as run 8 (equal checksums), so these results hold
+for them; their GDS was not checked again with the extra rules.

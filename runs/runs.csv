@@ -16,3 +16,5 @@ eco-1,2026-12-20,c4eedaf,eco,0.000,0.000,0.111,0,0,731078.0,47739,"ECO on the la
 signoff-6,2026-12-20,cd47dd7,signoff,0.000,0.000,0.111,0,0,731078.0,47739,"make signoff on a clean checkout with the ECO: base SIGNOFF PASS (30 checks), ECO stage (24 instances), ECO SIGNOFF PASS (31 checks including record and frozen), own checks pass; 50 minutes"
 signoff-7,2026-12-20,4ab5de6,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"make signoff with the limits' die-area goal: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31); hold margin 0.10 ns measured against sign-off's extraction; see hold-margin-1.rst"
 signoff-8,2026-12-20,327ee6d,signoff,0.000,0.000,0.170,0,0,736543.0,48222,"hold margin 0.13 ns: base SIGNOFF PASS (30 checks, setup 0.332 slow), ECO SIGNOFF PASS (31, hold 0.140 fast, 33 instances touched); see hold-margin-1.rst"
+signoff-9,2026-12-20,0de0e12,signoff,0.000,0.000,0.170,0,0,736543.0,48222,"make signoff on a clean checkout: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31); target failed at views-compare-bad-cut-short, whose truncated Liberty was stopped with another message than expected; fixed in d4c6768; 30 minutes"
+signoff-10,2026-12-20,d4c6768,release,0.000,0.000,0.170,0,0,736543.0,48222,"release 1.0: make signoff on a clean checkout (27 minutes, exit 0), then signoff run --release on both configurations: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31, hold 0.140 fast); figures recorded by a --record run of each; see release-1.rst"
