@@ -729,7 +729,8 @@ supply on each rail, and that limit covers the chip as well, whose drop to our s
 the block the drop is small. A Metal1 rail (0.44 µm wide, 307 Ω/mm) serving one 3.78 µm row, with 40 mW spread
 over the 1.6 mm² of logic, carries 79 µA/mm. Fed from both ends by TopMetal1 straps 200 µm apart it drops
 79 µA/mm x 307 Ω/mm x (0.2 mm)² / 8 = 0.12 mV, about 0.01% of 1.2 V. The figure that counts is the sign-off
-run's, which feeds the block at its TopMetal1 pins: sign-off run 1 measured 22.0 mW and a drop of 0.14%.
+run's, which feeds the block at its TopMetal1 pins: release run 10 measured 21.9 mW and a drop of 0.11%
+(1.33 mV) in both revisions.
 
 Size
 ----
@@ -740,7 +741,8 @@ levels 0 to 5, the 640 count bits of levels 6 and 7, and S. Synthesis counted mo
 flops in the frozen RTL, because the heap also keeps pair flags, prefetched grandchildren and delayed writes
 that placement showed it needs, and the sequencer a two-entry insert queue. The synchronous resets of the
 revised RTL add a gate ahead of nearly every register: it synthesizes to 33,639 cells (31,436 without
-buffers and ties) and 5,879 flops, 13% more than the frozen RTL, and the outline stays as it was fixed.
+buffers and ties) and 5,879 flops, 13% more than the frozen RTL, so the outline was fixed again at 53%
+utilization (section Floorplan).
 
 Acceptance
 ----------
