@@ -97,4 +97,12 @@ Sign-off
 The frozen check compared the ECO layout with the base routed DEF and found no change in ports, pins, pin
 order, outline, clock trees, logic (beyond sizes and buffers) or the TopMetal1 grid; it counted 14 cells
 added, 9 resized, 6 moved and 60 nets rerouted. The figures are in ``runs/signoff.csv`` under ``shaper-eco``.
-The hand-off views are built for the base revision only. Density and the kit's extra DRC rules were not run.
+
+The worst transition differs between the two tables because they come from two timers. The stage's 0.893 ns
+before the ECO is the flow's figure, on its nominal extraction at both corners. Sign-off read 0.992 ns on the
+same layout (its electrical check under the ECO's configuration), because it takes the slow corner with 12%
+more capacitance. That is why the stage repairs transitions with a 15% margin below the limit.
+
+At the time of this run the hand-off views were built for the base revision only, and neither density nor the
+kit's extra DRC rules were run on this layout. Release 1.0 builds the views of both revisions
+(runs/release-1.rst), and the extra rules ran on its layouts (runs/drc-extra-1.rst).
