@@ -40,13 +40,18 @@ A release run compares its figures with ``runs/signoff.csv`` and can't write the
 each configuration with ``--record`` on the same build wrote the figures of this release into the file
 (SIGNOFF PASS with 29 and 30 checks, record not applicable while it writes). Against the file's earlier
 figures, from sign-off run 4 and eco-1, setup slack rose from 0.221 to 0.332 ns, hold slack from 0.145 to
-0.170 ns (base) and from 0.111 to 0.140 ns (ECO), and the cell area by 0.8%, all on the layout rebuilt with the larger hold margin.
+0.170 ns (base) and from 0.111 to 0.140 ns (ECO), and the cell area by 0.8%, all on the layout rebuilt with
+the larger hold margin.
 
 The project's own checks passed on both revisions, and each one's bad input was refused as it should be:
 scan shift through all eight chains (seven of 821 or 822 flops on ``clk``, one of 128 on ``axi_aclk``), the
 four-state reset, the hold-cell share (1.87% of the standard-cell area in both revisions, limit 8%), the
 reset pins (all 5,879 asynchronous set and reset pins tied inactive), the layout check, and the view
 comparison with its four bad cases.
+
+The twelve runs of the RTL testbench, which the sign-off bench check runs in Verilator, also passed in the
+four-state simulator with the kit's SRAM models, run outside make with the options of the netlist checks
+(``test=reset_core`` took 64,403 cycles there, against 64,680 in Verilator).
 
 The layouts are those of run 8 and run 9: ``7_route.def`` and ``8_eco.def`` have the same checksums, and so do
 the port-slack, hold-margin and view-comparison reports, which the integration notes quote.
