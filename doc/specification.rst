@@ -442,13 +442,13 @@ its root to ``clk``'s insertion delay at both corners.
      - AXI
      - returns the target to idle and drops the response of any access in flight, while cell traffic goes on
 
-Both edges of each reset pass three stages of ``shp_reset_sync`` in their own clock, and every register has
-a synchronous reset. A reset therefore changes registers only at clock edges, timed like any other data, and
-never between edges. That matters at the SRAM pins, whose hold window is up to 1.4 ns: an asynchronous clear of
+Both edges of each reset pass three stages of ``shp_reset_sync`` in their own clock, and every register that
+has a reset has a synchronous one (section `Reset`_ says which registers have one). A reset therefore changes
+registers only at clock edges, timed like any other data, and never between edges. That matters at the SRAM pins, whose hold window is up to 1.4 ns: an asynchronous clear of
 the address or enable registers inside that window could write a wrong descriptor word, although descriptors
 are kept through a core reset. It matters as much at the crossings between the two clocks and at the link
 outputs, where an asynchronous clear in one domain could reach a register of the other close to its edge. The
-registers that feed clock gates keep their gates open while their reset is low. The AXI target takes the core
+clock gates of groups that hold a reset register are open while that reset is low (section `Clocking`_). The AXI target takes the core
 reset from the synchronizer's second stage, one cycle ahead of the core, so that it stops accepting requests by
 the edge at which the core resets. In ``test_mode`` the synchronizers pass the reset pins straight to the reset
 logic.
@@ -504,6 +504,186 @@ reroutes the touched nets and writes ``8_eco.odb`` with a report of the figures 
 loop rule holds there: no delay cell goes on an A_ADDR[0] net of ``u_hp7`` to ``u_hp9``. The ECO has its own
 sign-off configuration, ``signoff/shaper_eco.toml``, whose frozen table compares its layout with the base
 revision's.
+
+Reset
+-----
+
+Release 1.1 resets only the registers whose value after a reset matters. A register keeps its synchronous
+reset when it holds control state, when ports or the register map show it, or when it guards other
+registers. A register that holds data loses its reset when a qualifier with a reset says whether it is
+valid, and nothing reads it unless that qualifier says so. After a reset such a register holds an old or
+unknown value until it is loaded. The table gives every register class and its rule. A register that the
+table does not name keeps its reset.
+
+.. list-table:: Registers that keep their reset
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - class
+     - registers
+     - why
+   * - state machines and job control
+     - ``shp_axi``: ``state``, ``prefer_read``, ``take_write_ready``, ``take_read_ready``; ``shp_seq``:
+       ``job_active``, ``job_kind``, ``job_cycle``
+     - they select what every other register loads
+   * - valid and occupancy bits
+     - ``shp_heap``: ``s_valid``, ``tok_active``, ``store`` (level-5 write), ``wr_pending``,
+       ``flag_update``, ``flag_valid``, ``flag_sib_valid``; ``shp_seq``: ``pf_valid``, ``ins_valid``,
+       ``ins_second``, ``sta_capture``, ``dsc_capture``, ``lnk_capture``, the stale marks ``enq_stale``,
+       ``ins_stale``, ``ins_second_stale``; ``shp_enq``: ``pending``
+     - each is the qualifier of a data class below
+   * - heap free counts and pair flags
+     - ``node_free`` of levels 0 to 7, ``pair_right`` of levels 6 to 9
+     - a reset heap is empty because every count equals its subtree size; the flags choose the child
+       that replace and delete take
+   * - counters and pointers
+     - ``shp_seq``: ``init_count``, ``slot_phase``, ``now``, ``scrub_conn``, ``reg_turn``,
+       ``scrub_pending``, ``scrub_late``; ``shp_heap``: ``init_count``, ``init_write``, ``cooldown``;
+       ``shp_dep``: ``credit_count``, ``gap``
+     - ``now`` and the credit count are fixed after a core reset; the others sequence initialization,
+       slots and operation spacing
+   * - handshakes
+     - ``shp_seq``: ``dep_pending``, ``dep_inflight``, ``upd_valid``, ``upd_keep``, ``enq_new``,
+       ``ack``; ``shp_axi``: ``req``, ``req_write``; ``shp_dep``: ``dep_credit_ready``
+     - the enqueue, departure and register handshakes, and the credit rule of the framer link
+   * - outputs and readable registers
+     - ``shp_dep``: ``dep_valid``, ``dep_conn``, ``dep_ptr``, ``credit_overflow``; ``shp_seq``:
+       ``core_ready``; ``shp_axi``: ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_rdata``, ``state_high``
+     - *Huashan-SHP interface* fixes their values after a reset, or an AXI read shows them
+       (``state_high`` is the high word of a state read, returned without a core access)
+   * - reset synchronizers
+     - ``shp_reset_sync`` stages, and ``core_open`` in ``shp_axi``
+     - they carry the reset itself and have no reset pin; ``core_open`` samples the early core reset
+
+The SRAM chip and write enables are not registers of their own. They are decoded from ``job_active``,
+``job_kind``, ``job_cycle``, ``init_count`` and ``wr_pending``, all reset, so no SRAM is enabled in the
+cycle at which a reset takes effect or in any cycle of the reset.
+
+.. list-table:: Registers without reset
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - class
+     - registers
+     - qualifier
+   * - node data of flop levels 0 to 5
+     - ``node_time``, ``node_conn``
+     - the node's free count: a node whose count equals its subtree size is empty, and no step compares
+       or moves its time or connection (a delete writes zeros into it, an insert overwrites it)
+   * - token data fields
+     - ``tok_op``, ``tok_x_time``, ``tok_x_conn``, ``tok_p``, ``tok_p_time``, ``tok_p_conn``,
+       ``tok_p_free``, ``tok_l_*``, ``tok_r_*``, ``tok_sib_time``, ``tok_sib_valid`` of every step
+     - ``tok_active`` of the same step; the SRAM read address that ``tok_p`` forms is used only with
+       the read enable, which is ``tok_active`` of the next step
+   * - pipeline data stages
+     - the level-5 write (``index``, ``store_time``, ``store_conn``, ``store_free``); the pair-flag
+       operands ``flag_time``, ``flag_sib_time``; the GCRA's first stage (``tat_peak_next``,
+       ``tat_sust_next``, ``stage1_*``)
+     - ``store``; ``flag_update``; the job that started the GCRA, whose last cycle or ``enq_new`` reads it
+   * - held requests and job data
+     - ``s_time``, ``s_conn``; ``upd_time``, ``upd_conn``; ``ins_time``, ``ins_conn``, ``ins_head``,
+       ``ins_second_*``, ``ins_conn_hold``, ``ins_head_hold``; ``pf_conn``, ``pf_head``;
+       ``dep_hold_conn``, ``dep_hold_ptr``, ``dep_hold_time``; ``job_conn``, ``job_ptr``, ``job_time``,
+       ``job_write``, ``job_addr``, ``job_wdata``, ``job_wstrb``; ``shp_enq``: ``conn``, ``ptr``
+     - ``s_valid``; ``upd_valid``; ``ins_valid``, ``ins_second``, ``enq_new``; ``pf_valid``;
+       ``dep_pending``; ``job_active`` with ``job_kind``; ``pending``
+   * - crossing data
+     - ``shp_axi``: ``req_addr``, ``req_wdata``, ``req_wstrb``; ``shp_seq``: ``ack_data``
+     - ``req``; ``ack``
+   * - SRAM address and write data
+     - ``wr_addr``, ``wr_right``, ``wr_half`` of the heap levels in SRAM
+     - ``wr_pending``, which is reset, so neither the address nor the data reaches a macro in a write
+   * - read-data captures
+     - ``sta_word``, ``dsc_word`` and ``next_ptr`` of each bank
+     - the job that read the bank, in its later cycles
+
+A compare that reads an unreset register sets no control bit while its qualifier is low: every such
+compare stands in a term with the qualifier, as the tables of the heap steps, the look-ahead and the
+decision show. The stale marks are the one place where a compare with an unreset connection field is taken
+into a register while the qualifier is low: ``ins_stale`` and ``ins_second_stale`` follow a descriptor
+write to whatever connection the empty queue entry holds, and ``enq_stale`` one to ``job_conn``. Each mark
+is loaded afresh, from a compare with a loaded field, when its entry is filled, so no such value is ever
+read. Scan chains end on a register that keeps its reset (section `Scan and clock gating`_), so that
+``scan_out`` is known after a reset in functional mode.
+
+Clocking
+--------
+
+A register group that holds its value in most cycles takes its clock through a ``shp_clock_gate`` whose
+enable is the group's load condition, in place of a hold multiplexer ahead of each flop. Every enable comes
+from registers through a decoder or a few gates. None comes from SRAM read data or from a step of the heap,
+so none lies on the heap loop (section `The loop`_). Two pass through wider logic: the step-0 token's
+enable holds the departure decision (through ``dep_busy``), whose compare of ``now`` with E(S) reads
+registers, and the register-access job fields' enable holds the job selection. Their clock-gating setup
+slack is reported with the layout. A group that holds a register with a
+reset has its gate open while that reset is low, so the reset reaches the register; ``scan_en`` opens every
+gate during shift.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+   :widths: 26 8 34 32
+
+   * - group
+     - gates
+     - enable
+     - flops of each gate
+   * - flop-level node, levels 0 to 5 (one gate a node)
+     - 63
+     - the level's write (``tok_active`` of the step, or ``store`` for level 5) with the node's index,
+       or the core reset
+     - the node's time, connection and free count (36 to 40)
+   * - free counts of levels 6 and 7 (one gate a level)
+     - 2
+     - ``tok_active`` of the step, or the core reset
+     - 256 and 384
+   * - pair flags of levels 6 to 9 (one gate a level)
+     - 4
+     - ``flag_update`` of the level, or the core reset
+     - 32, 64, 128 and 256
+   * - token of step 0
+     - 1
+     - ``upd_ack`` or ``ins_ack``, which holds every cycle that starts an operation (a taken request
+       that starts no operation loads data that ``tok_active`` then ignores)
+     - operation kind, time and connection
+   * - token of steps 1 to 9 (one gate a step)
+     - 9
+     - ``tok_active`` of the step before
+     - the token's data fields
+   * - level-5 write
+     - 1
+     - ``tok_active`` of step 5
+     - index, time, connection and count
+   * - pair-flag operands of levels 6 to 9 (one gate a level)
+     - 4
+     - ``tok_active`` of the step, or the core reset
+     - ``flag_time``, ``flag_sib_time``, ``flag_valid``, ``flag_sib_valid``
+   * - heap SRAM write registers of levels 6 to 9 (one gate a level)
+     - 4
+     - ``tok_active`` of the step; for levels 8 and 9 also the status initialization
+     - ``wr_addr``, ``wr_right``, ``wr_half``
+   * - read-data captures (one gate a bank)
+     - 8
+     - the bank's capture bit
+     - 64 (state, descriptor) or 11 (link)
+   * - GCRA first stage
+     - 1
+     - ``gcra_start``
+     - the two TATs, the reference, the limits and the departure flag
+   * - register-access job fields
+     - 1
+     - a register access picked as the next job
+     - ``job_write``, ``job_addr``, ``job_wdata``, ``job_wstrb``
+   * - departure hold
+     - 1
+     - ``dep_valid``
+     - ``dep_hold_conn``, ``dep_hold_ptr``, ``dep_hold_time``
+   * - access answer
+     - 1
+     - ``req`` in the last cycle of a register-access job
+     - ``ack_data``
+
+All gates are in the ``clk`` domain; the ``axi_aclk`` domain has none, so its tree and the padding that aligns
+it with ``clk`` are as in release 1.0.
 
 Scan and clock gating
 ---------------------
