@@ -351,3 +351,118 @@ is listed with its figure in *Huashan-SHP integration notes*, the README or the 
        abstracts. The integration notes give the release run's figures, a skew limit of ±100 ps between the
        clock pins, the reset order and what test the SRAMs have.
      - ``make views``, ``make port-slack`` and ``make views-compare-bad`` in the release run.
+
+Release 1.1: reset rule and clock gating
+----------------------------------------
+
+Before the RTL of release 1.1 was changed, the specification's sections Reset and Clocking, with their lists
+of the registers that lose their reset and of the gated groups, were given to a reviewer with no part in the
+change, together with *Huashan-SHP interface*. The reviewer worked a core reset alone in mid-traffic and with
+the heap full, an AXI reset alone in each state of the target, a read of every readable register and an SRAM
+access in the first cycle after each reset, scan shift and capture through gated groups, and an unknown value
+from an unreset register reaching a clock-gate enable, an SRAM enable, a compare that sets a control bit or
+a scan output. Thirteen findings came back. The cases that held are the resets with each job and operation in
+flight, the full-heap reset, the AXI reset in each state, the readable registers after each reset, and that
+every gated group with a reset register opens during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - A core reset at ``now`` = 0x90000 leaves E(S) at a stale 0x90010 once S loses its reset. If the
+       freeze of ``now`` compared it without a qualifier, ``now`` would stay at 0 with no connection
+       backlogged, and in four-state simulation turn X at the first slot boundary.
+     - high
+     - Held in the design: the freeze term is ``s_valid`` and the lag compare. The specification now says so
+       in section Reset.
+     - The locked testbench's ``reset_core`` runs in Verilator and in the four-state simulator, and
+       ``make reset-x`` (four-state, routed netlist), release 1.1 runs.
+   * - 29
+     - After a core reset, a descriptor write with the insert queue empty loaded the stale marks, which keep
+       their reset, from compares with unreset connection fields, so they went unknown. Nothing read them
+       before the next fill, but a reset register was no longer known after reset.
+     - medium
+     - Each mark's compare now counts only while its entry is filled (``ins_valid``, ``ins_second``,
+       ``enq_new``, ``job_active``). The compare terms themselves stay.
+     - ``make reset-x`` and the four-state runs of the testbench.
+   * - 30
+     - Chains stitched by location end on whatever flop lies next to the port, often an unreset data
+       register, so ``scan_out`` is unknown after a reset in func mode, which the four-state reset test
+       checks.
+     - medium
+     - The stitching stage moves the last register of each chain that keeps its reset to the chain's end
+       (``scan_tail_patterns`` in the flow settings) and stops when a chain has none.
+     - ``make reset-x`` on the routed netlist (``scan_out`` checked from the fourth edge) and
+       ``make scan-shift`` (all eight chains), release 1.1 runs.
+   * - 31
+     - The specification's table of units said the reset synchronizer asserts asynchronously with two
+       flops, against three synchronous stages everywhere else.
+     - low
+     - Table corrected; the RTL always had three synchronous stages.
+     - Reading only, no test.
+   * - 32
+     - The planned enables of the step-0 token (taken requests, through ``dep_busy`` and the departure
+       decision) and of the register-access job fields (the job selection, fed by the AXI request) passed
+       through wide logic, and a missed gate setup on the second would write a descriptor with stale fields.
+     - medium
+     - The step-0 token is clocked while a request waits (``upd_valid`` or ``ins_valid``, registers). The
+       register-access fields stay on the free clock (see 33). Every enable now comes from registers
+       through a decoder or a few gates.
+     - Clock-gating setup in the flow's and sign-off's timing at the slow corner, release 1.1 runs.
+   * - 33
+     - The register-access job fields and ``ack_data`` are crossing endpoints and start points between
+       ``clk`` and ``axi_aclk``. Behind a gate their leaves sit later than the ``clk`` leaves to which
+       ``axi_aclk``'s root padding is set, and every crossing bit loses that much hold.
+     - medium
+     - Both stay on the free clock, with a hold multiplexer and without reset, so no crossing register is
+       gated and the ``axi_aclk`` domain has no gate.
+     - Crossing slack in ``make port-slack`` and sign-off's hold at the fast corner, release 1.1 runs.
+   * - 34
+     - The first status write to ``u_hp8`` or ``u_hp9`` after a core reset might carry an address register
+       that was never loaded.
+     - low
+     - Held: ``wr_pending`` and the write registers' gate take the same condition, so every cycle with
+       ``wr_pending`` high follows a load of the address and data.
+     - The locked testbench's ``reset_core`` (heap full at the reset) and the SRAM models' four-state runs.
+   * - 35
+     - The list of SRAM enable sources left out the bank selects, which come from the unreset
+       ``job_conn``; disabled macros now see unknown addresses and data.
+     - low
+     - Specification completed: each enable is a bank select ANDed with an access term from reset
+       registers. Pins of a disabled macro are don't-care in its model and in sign-off.
+     - ``make reset-x`` and the gate-level runs of sign-off.
+   * - 36
+     - Reads of the control and status words might not load ``ack_data``.
+     - low
+     - Held: ``ack_data`` loads on every answer, status words included.
+     - ``test=registers`` and ``test=reset_axi`` of the locked testbench.
+   * - 37
+     - Capture mode (``test_mode`` high, ``scan_en`` low) is not timed, and shift hold between neighbours
+       under different gates is not called out.
+     - low
+     - Unchanged from release 1.0: shift is timed with every gate open, and capture is not a sign-off
+       mode. Listed as open.
+     - Sign-off's hold in ``shift``; capture not covered.
+   * - 38
+     - The block's worst setup path, an SRAM read into its capture bank, ends on gated flops.
+     - low
+     - Held: the capture banks were gated in release 1.0 as well.
+     - Sign-off's setup at the slow corner, compared with release 1.0 in the synthesis and power record.
+   * - 39
+     - The specification pointed to a missing section, named a register-bank gate that no table holds, gave
+       36 flops for a level-5 node (35), and did not say that its tables describe FLOP_LEVELS = 6.
+     - low
+     - Corrected.
+     - Reading only, no test.
+   * - 40
+     - AXI acceptance around a core reset depends on the ready outputs taking ``core_open`` in the same
+       cycle.
+     - low
+     - Held, unchanged from release 1.0: the ready outputs are ANDed with ``core_open``.
+     - ``test=reset_axi`` and ``test=reset_core`` of the locked testbench.

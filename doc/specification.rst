@@ -59,7 +59,7 @@ The top module is ``shaper``. Each module is in a file of its own under ``rtl/``
    * - ``u_rst_core``, ``u_rst_axi``
      - ``shp_reset_sync``
      - own
-     - two flops with asynchronous assert and synchronous release, bypassed in ``test_mode``
+     - three stages that both edges of the reset pass, bypassed in ``test_mode``
    * - ``u_axi``
      - ``shp_axi``
      - axi_aclk
@@ -555,9 +555,11 @@ table does not name keeps its reset.
      - ``shp_reset_sync`` stages, and ``core_open`` in ``shp_axi``
      - they carry the reset itself and have no reset pin; ``core_open`` samples the early core reset
 
-The SRAM chip and write enables are not registers of their own. They are decoded from ``job_active``,
-``job_kind``, ``job_cycle``, ``init_count`` and ``wr_pending``, all reset, so no SRAM is enabled in the
-cycle at which a reset takes effect or in any cycle of the reset.
+The SRAM chip and write enables are not registers of their own. Each is a bank select, taken from the
+unreset ``job_conn`` or ``job_ptr``, ANDed with an access term decoded from ``job_active``, ``job_kind``,
+``job_cycle``, ``init_count`` or ``wr_pending``, all reset, so no SRAM is enabled in any cycle of a reset
+after the edge at which it takes effect. The address and data pins of a macro that is not enabled may be
+unknown, which its model and sign-off ignore.
 
 .. list-table:: Registers without reset
    :header-rows: 1
@@ -597,27 +599,30 @@ cycle at which a reset takes effect or in any cycle of the reset.
      - ``sta_word``, ``dsc_word`` and ``next_ptr`` of each bank
      - the job that read the bank, in its later cycles
 
-A compare that reads an unreset register sets no control bit while its qualifier is low: every such
-compare stands in a term with the qualifier, as the tables of the heap steps, the look-ahead and the
-decision show. The stale marks are the one place where a compare with an unreset connection field is taken
-into a register while the qualifier is low: ``ins_stale`` and ``ins_second_stale`` follow a descriptor
-write to whatever connection the empty queue entry holds, and ``enq_stale`` one to ``job_conn``. Each mark
-is loaded afresh, from a compare with a loaded field, when its entry is filled, so no such value is ever
-read. Scan chains end on a register that keeps its reset (section `Scan and clock gating`_), so that
+A compare that reads an unreset register sets no control bit while its qualifier is low, because every
+such compare stands in a term with the qualifier. For example, ``now`` freezes only while ``s_valid`` is high
+and E(S) lags it by 2^18 slots or more, so a stale E(S) after a core reset cannot stop ``now``. The stale
+marks take a descriptor write's compare with a queue entry's connection only while that entry is filled
+(``ins_valid``, ``ins_second``, ``enq_new``, and ``job_active`` for ``enq_stale``), so they stay known after
+a reset. Scan chains end on a register that keeps its reset (section `Scan and clock gating`_), so that
 ``scan_out`` is known after a reset in functional mode.
+
+The tables describe FLOP_LEVELS = 6. At FLOP_LEVELS = 5 the free counts of level 5 join those of levels 6
+and 7, and the rules are the same.
 
 Clocking
 --------
 
 A register group that holds its value in most cycles takes its clock through a ``shp_clock_gate`` whose
 enable is the group's load condition, in place of a hold multiplexer ahead of each flop. Every enable comes
-from registers through a decoder or a few gates. None comes from SRAM read data or from a step of the heap,
-so none lies on the heap loop (section `The loop`_). Two pass through wider logic: the step-0 token's
-enable holds the departure decision (through ``dep_busy``), whose compare of ``now`` with E(S) reads
-registers, and the register-access job fields' enable holds the job selection. Their clock-gating setup
-slack is reported with the layout. A group that holds a register with a
-reset has its gate open while that reset is low, so the reset reaches the register; ``scan_en`` opens every
-gate during shift.
+from registers through a decoder or a few gates. None comes from SRAM read data, from a step of the heap or
+from a compare of two times, so none lies on the heap loop (section `The loop`_), and each meets the gate's
+setup with most of the cycle to spare. A group that holds a register with a reset has its gate open while
+that reset is low, so the reset reaches the register. ``scan_en`` opens every gate during shift.
+
+Registers that cross between ``clk`` and ``axi_aclk`` stay on the free clock: the register-access job fields
+(``job_write``, ``job_addr``, ``job_wdata``, ``job_wstrb``) and ``ack_data``. The crossings are timed against
+the alignment of the two trees, and a gate ahead of their leaves would move them away from it.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -631,7 +636,7 @@ gate during shift.
      - 63
      - the level's write (``tok_active`` of the step, or ``store`` for level 5) with the node's index,
        or the core reset
-     - the node's time, connection and free count (36 to 40)
+     - the node's time, connection and free count (35 to 40)
    * - free counts of levels 6 and 7 (one gate a level)
      - 2
      - ``tok_active`` of the step, or the core reset
@@ -642,8 +647,8 @@ gate during shift.
      - 32, 64, 128 and 256
    * - token of step 0
      - 1
-     - ``upd_ack`` or ``ins_ack``, which holds every cycle that starts an operation (a taken request
-       that starts no operation loads data that ``tok_active`` then ignores)
+     - ``upd_valid`` or ``ins_valid``, high in every cycle that can start an operation; loads in other
+       cycles are ignored, since ``tok_active`` marks the data of an operation
      - operation kind, time and connection
    * - token of steps 1 to 9 (one gate a step)
      - 9
@@ -669,18 +674,10 @@ gate during shift.
      - 1
      - ``gcra_start``
      - the two TATs, the reference, the limits and the departure flag
-   * - register-access job fields
-     - 1
-     - a register access picked as the next job
-     - ``job_write``, ``job_addr``, ``job_wdata``, ``job_wstrb``
    * - departure hold
      - 1
      - ``dep_valid``
      - ``dep_hold_conn``, ``dep_hold_ptr``, ``dep_hold_time``
-   * - access answer
-     - 1
-     - ``req`` in the last cycle of a register-access job
-     - ``ack_data``
 
 All gates are in the ``clk`` domain; the ``axi_aclk`` domain has none, so its tree and the padding that aligns
 it with ``clk`` are as in release 1.0.
@@ -693,8 +690,9 @@ domain, so no chain crosses clocks. They are stitched by location after global p
 ``scan_out[7:0]``. With about 4,000 flops a core chain holds
 about 550, and the AXI chain fewer.
 
-Clock gates are ``shp_clock_gate`` instances, one for each heap node group, capture bank and register bank.
-``scan_en`` drives the gate's SCE pin, which opens every gate during shift.
+Clock gates are ``shp_clock_gate`` instances, 98 in all, for the groups listed in section `Clocking`_.
+``scan_en`` drives the gate's SCE pin, which opens every gate during shift. Each chain ends on a register that
+keeps its reset: the stitching moves the last such register of the chain to its end.
 
 Floorplan
 ---------
