@@ -71,6 +71,17 @@ module shp_axi (
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
+  // Request fields count only while req is high
+  always_ff @(posedge axi_aclk) begin
+    if ((state == TAKE_WRITE) && core_open) begin
+      req_addr <= s_axi_awaddr;
+      req_wdata <= s_axi_wdata;
+      req_wstrb <= s_axi_wstrb;
+    end else if ((state == TAKE_READ) && core_open) begin
+      req_addr <= s_axi_araddr;
+    end
+  end
+
   always_ff @(posedge axi_aclk) begin
     if (!axi_rst_n) begin
       state <= IDLE;
@@ -79,9 +90,6 @@ module shp_axi (
       take_read_ready <= 1'b0;
       req <= 1'b0;
       req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-      req_wstrb <= '0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
@@ -105,9 +113,6 @@ module shp_axi (
             prefer_read <= 1'b1;
             req <= 1'b1;
             req_write <= 1'b1;
-            req_addr <= s_axi_awaddr;
-            req_wdata <= s_axi_wdata;
-            req_wstrb <= s_axi_wstrb;
             state <= WAIT_CORE;
           end
         end
@@ -116,7 +121,6 @@ module shp_axi (
             take_read_ready <= 1'b0;
             prefer_read <= 1'b0;
             req_write <= 1'b0;
-            req_addr <= s_axi_araddr;
             if (high_word_read) begin
               s_axi_rvalid <= 1'b1;
               s_axi_rdata <= state_high;

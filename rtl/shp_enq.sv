@@ -18,14 +18,18 @@ module shp_enq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      conn <= '0;
-      ptr <= '0;
     end else if (enq_valid && enq_ready) begin
       pending <= 1'b1;
-      conn <= enq_conn;
-      ptr <= enq_ptr;
     end else if (take) begin
       pending <= 1'b0;
+    end
+  end
+
+  // The held cell counts only while pending is high
+  always_ff @(posedge clk) begin
+    if (enq_valid && enq_ready) begin
+      conn <= enq_conn;
+      ptr <= enq_ptr;
     end
   end
 

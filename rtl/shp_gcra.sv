@@ -1,7 +1,7 @@
 // Dual GCRA arithmetic in two register stages
 module shp_gcra (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        departure,
   input  logic [19:0] reference,
@@ -41,22 +41,23 @@ module shp_gcra (
   assign base_peak = (departure && peak_behind) ? reference : tat_peak;
   assign base_sust = (departure && sust_behind) ? reference : tat_sust;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tat_peak_next <= '0;
-      tat_sust_next <= '0;
-      stage1_departure <= 1'b0;
-      stage1_reference <= '0;
-      stage1_lim_peak <= '0;
-      stage1_lim_sust <= '0;
-    end else if (start) begin
-      tat_peak_next <= base_peak + (departure ? {4'd0, inc_peak} : 20'd0);
-      tat_sust_next <= base_sust + (departure ? {4'd0, inc_sust} : 20'd0);
-      stage1_departure <= departure;
-      stage1_reference <= reference;
-      stage1_lim_peak <= lim_peak;
-      stage1_lim_sust <= lim_sust;
-    end
+  // No reset: the stage is read only by the job that started it
+  logic gclk;
+
+  shp_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    tat_peak_next <= base_peak + (departure ? {4'd0, inc_peak} : 20'd0);
+    tat_sust_next <= base_sust + (departure ? {4'd0, inc_sust} : 20'd0);
+    stage1_departure <= departure;
+    stage1_reference <= reference;
+    stage1_lim_peak <= lim_peak;
+    stage1_lim_sust <= lim_sust;
   end
 
   // Stage 2, registered by the user: E = max(TAT_p - L_p, TAT_s - L_s), at least now for a new backlog

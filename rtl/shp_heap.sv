@@ -167,44 +167,56 @@ module shp_heap #(
     end
   end
 
-  // Staged minimum
+  // Staged minimum; its time and connection count only while s_valid is high
+  logic upd_keeps_s;
+  logic ins_takes_s;
+
+  assign upd_keeps_s = upd_keep && !upd_root_first;
+  assign ins_takes_s = take_ins && (!s_valid || ins_before_s);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= 1'b0;
-      s_time <= '0;
-      s_conn <= '0;
     end else if (take_upd) begin
-      if (upd_keep && !upd_root_first) begin
-        s_valid <= 1'b1;
-        s_time <= upd_time;
-        s_conn <= upd_conn;
-      end else begin
-        s_valid <= root_valid;
-        s_time <= root_time;
-        s_conn <= root_conn;
-      end
-    end else if (take_ins && (!s_valid || ins_before_s)) begin
+      s_valid <= upd_keeps_s || root_valid;
+    end else if (ins_takes_s) begin
       s_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_upd) begin
+      s_time <= upd_keeps_s ? upd_time : root_time;
+      s_conn <= upd_keeps_s ? upd_conn : root_conn;
+    end else if (ins_takes_s) begin
       s_time <= ins_time;
       s_conn <= ins_conn;
     end
   end
 
-  // Step 0 token
+  // Step 0 token. Its data is clocked while a request waits, an enable from registers alone, and
+  // is read only with tok_active.
+  logic start_gclk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tok_active[0] <= 1'b0;
-      tok_op[0] <= '0;
-      tok_x_time[0] <= '0;
-      tok_x_conn[0] <= '0;
     end else begin
       tok_active[0] <= start;
-      if (start) begin
-        tok_op[0] <= start_op;
-        tok_x_time[0] <= start_time;
-        tok_x_conn[0] <= start_conn;
-      end
     end
+  end
+
+  shp_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (upd_valid || ins_valid),
+    .scan_en (scan_en),
+    .gclk    (start_gclk)
+  );
+
+  always_ff @(posedge start_gclk) begin
+    tok_op[0] <= start_op;
+    tok_x_time[0] <= start_time;
+    tok_x_conn[0] <= start_conn;
   end
 
   assign tok_p[0] = '0;
@@ -263,7 +275,6 @@ module shp_heap #(
         logic [19:0]   node_time [2**k];
         logic [9:0]    node_conn [2**k];
         logic [NW-1:0] node_free [2**k];
-        logic          gclk;
         logic          store;
         logic [IW-1:0] index;
         logic [19:0]   store_time;
@@ -273,22 +284,28 @@ module shp_heap #(
         // The last flop level takes its children from the first SRAM, so its node is written
         // one cycle after the step, from registers, like the SRAM levels
         if (DELAYED) begin : late_write
+          logic gclk;
+
           always_ff @(posedge clk) begin
             if (!rst_n) begin
               store <= 1'b0;
-              index <= '0;
-              store_time <= '0;
-              store_conn <= '0;
-              store_free <= '0;
             end else begin
               store <= tok_active[k];
-              if (tok_active[k]) begin
-                index <= (k > 0) ? tok_p[k][IW-1:0] : '0;
-                store_time <= step_w_time[k];
-                store_conn <= step_w_conn[k];
-                store_free <= w_free;
-              end
             end
+          end
+
+          shp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (tok_active[k]),
+            .scan_en (scan_en),
+            .gclk    (gclk)
+          );
+
+          always_ff @(posedge gclk) begin
+            index <= (k > 0) ? tok_p[k][IW-1:0] : '0;
+            store_time <= step_w_time[k];
+            store_conn <= step_w_conn[k];
+            store_free <= w_free;
           end
         end else begin : direct_write
           assign store = tok_active[k];
@@ -298,26 +315,37 @@ module shp_heap #(
           assign store_free = w_free;
         end
 
-        // The gate opens in reset, since these registers are reset synchronously
-        shp_clock_gate u_gate (
-          .clk     (clk),
-          .enable  (store || !rst_n),
-          .scan_en (scan_en),
-          .gclk    (gclk)
-        );
+        // One gate a node, open in reset for the free count. The node's time and connection have no
+        // reset: they count only while the free count says the node is in use.
+        for (genvar n = 0; n < 2**k; n++) begin : node
+          logic        gclk;
+          logic [19:0] time_q;
+          logic [9:0]  conn_q;
+          logic [NW-1:0] free_q;
 
-        always_ff @(posedge gclk) begin
-          if (!rst_n) begin
-            for (int i = 0; i < 2**k; i++) begin
-              node_time[i] <= '0;
-              node_conn[i] <= '0;
-              node_free[i] <= {NW{1'b1}};
-            end
-          end else if (store) begin
-            node_time[index] <= store_time;
-            node_conn[index] <= store_conn;
-            node_free[index] <= store_free;
+          shp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  ((store && (index == IW'(n))) || !rst_n),
+            .scan_en (scan_en),
+            .gclk    (gclk)
+          );
+
+          always_ff @(posedge gclk) begin
+            time_q <= store_time;
+            conn_q <= store_conn;
           end
+
+          always_ff @(posedge gclk) begin
+            if (!rst_n) begin
+              free_q <= {NW{1'b1}};
+            end else begin
+              free_q <= store_free;
+            end
+          end
+
+          assign node_time[n] = time_q;
+          assign node_conn[n] = conn_q;
+          assign node_free[n] = free_q;
         end
       end
 
@@ -470,44 +498,41 @@ module shp_heap #(
 
       // Token to the next step
       if (k < 9) begin : advance
+        logic gclk;
+
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             tok_active[k+1] <= 1'b0;
-            tok_op[k+1] <= '0;
-            tok_x_time[k+1] <= '0;
-            tok_x_conn[k+1] <= '0;
-            tok_p[k+1] <= '0;
-            tok_p_time[k+1] <= '0;
-            tok_p_conn[k+1] <= '0;
-            tok_p_free[k+1] <= '0;
-            tok_l_time[k+1] <= '0;
-            tok_l_conn[k+1] <= '0;
-            tok_l_free[k+1] <= '0;
-            tok_r_time[k+1] <= '0;
-            tok_r_conn[k+1] <= '0;
-            tok_r_free[k+1] <= '0;
-            tok_sib_time[k+1] <= '0;
-            tok_sib_valid[k+1] <= 1'b0;
           end else begin
-            // Loaded in every cycle: the fields are read only with tok_active, and an enable
-            // would put the compare of the SRAM data in front of every token flop
             tok_active[k+1] <= step_next[k];
-            tok_op[k+1] <= tok_op[k];
-            tok_x_time[k+1] <= step_nx_time[k];
-            tok_x_conn[k+1] <= step_nx_conn[k];
-            tok_p[k+1] <= step_right[k] ? right_index : left_index;
-            tok_p_time[k+1] <= step_np_time[k];
-            tok_p_conn[k+1] <= step_np_conn[k];
-            tok_p_free[k+1] <= step_np_free[k];
-            tok_l_time[k+1] <= next_l_time;
-            tok_l_conn[k+1] <= next_l_conn;
-            tok_l_free[k+1] <= next_l_free;
-            tok_r_time[k+1] <= next_r_time;
-            tok_r_conn[k+1] <= next_r_conn;
-            tok_r_free[k+1] <= next_r_free;
-            tok_sib_time[k+1] <= step_right[k] ? left_time : right_time;
-            tok_sib_valid[k+1] <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
           end
+        end
+
+        // The fields are clocked whenever this step holds an operation, a register enable that
+        // keeps the compare of the SRAM data away from the gate; they are read only with tok_active
+        shp_clock_gate u_gate (
+          .clk     (clk),
+          .enable  (tok_active[k]),
+          .scan_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        always_ff @(posedge gclk) begin
+          tok_op[k+1] <= tok_op[k];
+          tok_x_time[k+1] <= step_nx_time[k];
+          tok_x_conn[k+1] <= step_nx_conn[k];
+          tok_p[k+1] <= step_right[k] ? right_index : left_index;
+          tok_p_time[k+1] <= step_np_time[k];
+          tok_p_conn[k+1] <= step_np_conn[k];
+          tok_p_free[k+1] <= step_np_free[k];
+          tok_l_time[k+1] <= next_l_time;
+          tok_l_conn[k+1] <= next_l_conn;
+          tok_l_free[k+1] <= next_l_free;
+          tok_r_time[k+1] <= next_r_time;
+          tok_r_conn[k+1] <= next_r_conn;
+          tok_r_free[k+1] <= next_r_free;
+          tok_sib_time[k+1] <= step_right[k] ? left_time : right_time;
+          tok_sib_valid[k+1] <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
         end
       end
 
@@ -540,22 +565,36 @@ module shp_heap #(
         logic        pair_flag;
         logic        pair_right [2**(k-1)];
 
+        logic operand_gclk;
+
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             flag_update <= 1'b0;
-            flag_time <= '0;
-            flag_valid <= 1'b0;
-            flag_sib_time <= '0;
-            flag_sib_valid <= 1'b0;
           end else begin
             flag_update <= tok_active[k];
-            if (tok_active[k]) begin
-              flag_time <= step_w_time[k];
-              flag_valid <= (w_free != {NW{1'b1}});
-              flag_sib_time <= tok_sib_time[k];
-              flag_sib_valid <= tok_sib_valid[k];
-            end
           end
+        end
+
+        shp_clock_gate u_operand_gate (
+          .clk     (clk),
+          .enable  (tok_active[k] || !rst_n),
+          .scan_en (scan_en),
+          .gclk    (operand_gclk)
+        );
+
+        always_ff @(posedge operand_gclk) begin
+          if (!rst_n) begin
+            flag_valid <= 1'b0;
+            flag_sib_valid <= 1'b0;
+          end else begin
+            flag_valid <= (w_free != {NW{1'b1}});
+            flag_sib_valid <= tok_sib_valid[k];
+          end
+        end
+
+        always_ff @(posedge operand_gclk) begin
+          flag_time <= step_w_time[k];
+          flag_sib_time <= tok_sib_time[k];
         end
 
         logic sib_first;
@@ -581,34 +620,55 @@ module shp_heap #(
           end
         end
 
-        always_ff @(posedge clk) begin
+        logic flag_gclk;
+
+        shp_clock_gate u_flag_gate (
+          .clk     (clk),
+          .enable  (flag_update || !rst_n),
+          .scan_en (scan_en),
+          .gclk    (flag_gclk)
+        );
+
+        always_ff @(posedge flag_gclk) begin
           if (!rst_n) begin
             for (int i = 0; i < 2**(k-1); i++) begin
               pair_right[i] <= 1'b0;
             end
-          end else if (flag_update) begin
+          end else begin
             pair_right[wr_addr[k-5][k-2:0]] <= pair_flag;
           end
         end
 
+        // SRAM write registers; the macro sees them only with wr_pending, which is reset
+        logic init_level;
+        logic write_gclk;
+
+        assign init_level = init_active && (k >= 8);
+
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             wr_pending[k-5] <= 1'b0;
-            wr_addr[k-5] <= '0;
-            wr_right[k-5] <= 1'b0;
-            wr_half[k-5] <= '0;
-          end else if (init_active && k >= 8) begin
-            wr_pending[k-5] <= 1'b1;
+          end else begin
+            wr_pending[k-5] <= init_level || tok_active[k];
+          end
+        end
+
+        shp_clock_gate u_write_gate (
+          .clk     (clk),
+          .enable  (init_level || tok_active[k]),
+          .scan_en (scan_en),
+          .gclk    (write_gclk)
+        );
+
+        always_ff @(posedge write_gclk) begin
+          if (init_level) begin
             wr_addr[k-5] <= init_count[7:0];
             wr_right[k-5] <= 1'b0;
             wr_half[k-5] <= {30'd0, (k == 8) ? 2'b11 : 2'b01};
           end else begin
-            wr_pending[k-5] <= tok_active[k];
-            if (tok_active[k]) begin
-              wr_addr[k-5] <= 8'(tok_p[k][8:1]);
-              wr_right[k-5] <= tok_p[k][0];
-              wr_half[k-5] <= {step_w_time[k], step_w_conn[k], status};
-            end
+            wr_addr[k-5] <= 8'(tok_p[k][8:1]);
+            wr_right[k-5] <= tok_p[k][0];
+            wr_half[k-5] <= {step_w_time[k], step_w_conn[k], status};
           end
         end
       end

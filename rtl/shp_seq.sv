@@ -208,17 +208,20 @@ module shp_seq (
       job_active <= 1'b0;
       job_kind <= JOB_DEP;
       job_cycle <= '0;
-      job_conn <= '0;
-      job_ptr <= '0;
-      job_time <= '0;
-      job_write <= 1'b0;
-      job_addr <= '0;
-      job_wdata <= '0;
-      job_wstrb <= '0;
     end else if (pick) begin
       job_active <= 1'b1;
       job_kind <= pick_kind;
       job_cycle <= '0;
+    end else if (job_last) begin
+      job_active <= 1'b0;
+    end else if (job_active) begin
+      job_cycle <= job_cycle + 1'b1;
+    end
+  end
+
+  // Job data, read only while job_active is high
+  always_ff @(posedge clk) begin
+    if (pick) begin
       case (pick_kind)
         JOB_DEP: begin
           job_conn <= dep_valid ? dep_conn : dep_hold_conn;
@@ -243,21 +246,15 @@ module shp_seq (
           job_ptr <= enq_ptr;
         end
       endcase
-    end else if (job_last) begin
-      job_active <= 1'b0;
-    end else if (job_active) begin
-      job_cycle <= job_cycle + 1'b1;
     end
   end
+
 
   // Departure bookkeeping
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dep_pending <= 1'b0;
       dep_inflight <= 1'b0;
-      dep_hold_conn <= '0;
-      dep_hold_ptr <= '0;
-      dep_hold_time <= '0;
     end else begin
       if (decide) begin
         dep_pending <= 1'b1;
@@ -272,12 +269,22 @@ module shp_seq (
           dep_inflight <= 1'b0;
         end
       end
-      if (dep_valid) begin
-        dep_hold_conn <= dep_conn;
-        dep_hold_ptr <= dep_ptr;
-        dep_hold_time <= now;
-      end
     end
+  end
+
+  logic hold_gclk;
+
+  shp_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (dep_valid),
+    .scan_en (scan_en),
+    .gclk    (hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    dep_hold_conn <= dep_conn;
+    dep_hold_ptr <= dep_ptr;
+    dep_hold_time <= now;
   end
 
   // One register access a slot goes ahead of enqueues, so neither can starve the other
@@ -343,14 +350,14 @@ module shp_seq (
 
       shp_clock_gate u_sta_gate (
         .clk     (clk),
-        .enable  (sta_capture[b] || !rst_n),
+        .enable  (sta_capture[b]),
         .scan_en (scan_en),
         .gclk    (sta_gclk)
       );
 
       shp_clock_gate u_dsc_gate (
         .clk     (clk),
-        .enable  (dsc_capture[b] || !rst_n),
+        .enable  (dsc_capture[b]),
         .scan_en (scan_en),
         .gclk    (dsc_gclk)
       );
@@ -359,19 +366,11 @@ module shp_seq (
       logic [63:0] dsc_word;
 
       always_ff @(posedge sta_gclk) begin
-        if (!rst_n) begin
-          sta_word <= '0;
-        end else if (sta_capture[b]) begin
-          sta_word <= sta_rdata[b];
-        end
+        sta_word <= sta_rdata[b];
       end
 
       always_ff @(posedge dsc_gclk) begin
-        if (!rst_n) begin
-          dsc_word <= '0;
-        end else if (dsc_capture[b]) begin
-          dsc_word <= dsc_rdata[b];
-        end
+        dsc_word <= dsc_rdata[b];
       end
 
       assign sta_q[b] = sta_word;
@@ -383,7 +382,7 @@ module shp_seq (
 
       shp_clock_gate u_lnk_gate (
         .clk     (clk),
-        .enable  (lnk_capture[b] || !rst_n),
+        .enable  (lnk_capture[b]),
         .scan_en (scan_en),
         .gclk    (lnk_gclk)
       );
@@ -391,11 +390,7 @@ module shp_seq (
       logic [10:0] next_ptr;
 
       always_ff @(posedge lnk_gclk) begin
-        if (!rst_n) begin
-          next_ptr <= '0;
-        end else if (lnk_capture[b]) begin
-          next_ptr <= lnk_rdata[b][10:0];
-        end
+        next_ptr <= lnk_rdata[b][10:0];
       end
 
       assign lnk_q[b] = next_ptr;
@@ -443,7 +438,7 @@ module shp_seq (
 
   shp_gcra u_gcra (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (gcra_start),
     .departure     (gcra_departure),
     .reference     (gcra_reference),
@@ -634,29 +629,30 @@ module shp_seq (
   assign look_same = s_valid && (s_conn == job_conn) && !dep_inflight;
   assign look_raise = look_end && look_late && look_same && s_before_bound;
 
+  // An insert that swaps into S brings the head its enqueue wrote, so no look-ahead is needed for
+  // it; the slot then still holds the departure's own look-ahead. A late bound seen while S may be
+  // moving is checked again at the next look-ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pf_valid <= 1'b0;
-      pf_conn <= '0;
-      pf_head <= '0;
     end else if (ins_swap) begin
-      // An insert that swaps into S brings the head its enqueue wrote, so no look-ahead is
-      // needed for it; the slot then still holds the departure's own look-ahead
       pf_valid <= !ins_stale_now;
+    end else if (look_end) begin
+      pf_valid <= (!look_late || look_same) && !(desc_write_pick && (desc_write_conn == job_conn));
+    end else if (desc_write_pick && (desc_write_conn == pf_conn)) begin
+      pf_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ins_swap) begin
       pf_conn <= ins_conn;
       pf_head <= ins_head;
     end else if (look_end) begin
-      // A late bound seen while S may be moving is checked again at the next look-ahead
-      pf_valid <= (!look_late || look_same) && !(desc_write_pick && (desc_write_conn == job_conn));
       pf_conn <= job_conn;
       pf_head <= head;
-    end else begin
-      if (state_update && (job_conn == pf_conn)) begin
-        pf_head <= new_state[50:40];
-      end
-      if (desc_write_pick && (desc_write_conn == pf_conn)) begin
-        pf_valid <= 1'b0;
-      end
+    end else if (state_update && (job_conn == pf_conn)) begin
+      pf_head <= new_state[50:40];
     end
   end
 
@@ -664,34 +660,40 @@ module shp_seq (
   logic [9:0]  ins_conn_hold;
   logic [10:0] ins_head_hold;
 
+  logic dep_update;
+
+  assign dep_update = in_cycle3 && (job_kind == JOB_DEP);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_new <= 1'b0;
-      ins_conn_hold <= '0;
-      ins_head_hold <= '0;
       upd_valid <= 1'b0;
       upd_keep <= 1'b0;
-      upd_time <= '0;
-      upd_conn <= '0;
     end else begin
       enq_new <= gcra_start && (job_kind == JOB_ENQ);
-      if (gcra_start && (job_kind == JOB_ENQ)) begin
-        ins_conn_hold <= job_conn;
-        ins_head_hold <= job_ptr;
-      end
-      if (in_cycle3 && (job_kind == JOB_DEP)) begin
+      if (dep_update) begin
         upd_valid <= 1'b1;
         upd_keep <= !last_cell;
-        upd_time <= eligible;
-        upd_conn <= job_conn;
       end else if (look_raise) begin
         upd_valid <= 1'b1;
         upd_keep <= 1'b1;
-        upd_time <= check_bound;
-        upd_conn <= job_conn;
       end else if (upd_ack) begin
         upd_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gcra_start && (job_kind == JOB_ENQ)) begin
+      ins_conn_hold <= job_conn;
+      ins_head_hold <= job_ptr;
+    end
+    if (dep_update) begin
+      upd_time <= eligible;
+      upd_conn <= job_conn;
+    end else if (look_raise) begin
+      upd_time <= check_bound;
+      upd_conn <= job_conn;
     end
   end
 
@@ -710,9 +712,11 @@ module shp_seq (
   logic ins_stale_now;
   logic second_stale_now;
 
-  assign new_stale_now = enq_stale || (desc_write_pick && (desc_write_conn == ins_conn_hold));
-  assign ins_stale_now = ins_stale || (desc_write_pick && (desc_write_conn == ins_conn));
-  assign second_stale_now = ins_second_stale || (desc_write_pick && (desc_write_conn == ins_second_conn));
+  // Each compare counts only while its entry holds an insert, since the unreset connection fields
+  // are unknown before the first one
+  assign new_stale_now = enq_new && (enq_stale || (desc_write_pick && (desc_write_conn == ins_conn_hold)));
+  assign ins_stale_now = ins_stale || (ins_valid && desc_write_pick && (desc_write_conn == ins_conn));
+  assign second_stale_now = ins_second_stale || (ins_second && desc_write_pick && (desc_write_conn == ins_second_conn));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -720,7 +724,7 @@ module shp_seq (
       ins_stale <= 1'b0;
       ins_second_stale <= 1'b0;
     end else begin
-      enq_stale <= desc_write_pick && (desc_write_conn == job_conn);
+      enq_stale <= job_active && desc_write_pick && (desc_write_conn == job_conn);
       if (ins_ack) begin
         ins_stale <= ins_second ? second_stale_now : new_stale_now;
         ins_second_stale <= new_stale_now;
@@ -739,50 +743,60 @@ module shp_seq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ins_valid <= 1'b0;
-      ins_time <= '0;
-      ins_conn <= '0;
-      ins_head <= '0;
       ins_second <= 1'b0;
-      ins_second_time <= '0;
-      ins_second_conn <= '0;
-      ins_second_head <= '0;
-    end else begin
-      if (ins_ack) begin
-        ins_valid <= ins_second || enq_new;
-        ins_time <= ins_second ? ins_second_time : eligible;
-        ins_conn <= ins_second ? ins_second_conn : ins_conn_hold;
-        ins_head <= ins_second ? ins_second_head : ins_head_hold;
-        ins_second <= ins_second && enq_new;
-        if (ins_second && enq_new) begin
-          ins_second_time <= eligible;
-          ins_second_conn <= ins_conn_hold;
-          ins_second_head <= ins_head_hold;
-        end
-      end else if (enq_new) begin
-        if (!ins_valid) begin
-          ins_valid <= 1'b1;
-          ins_time <= eligible;
-          ins_conn <= ins_conn_hold;
-          ins_head <= ins_head_hold;
-        end else begin
-          ins_second <= 1'b1;
-          ins_second_time <= eligible;
-          ins_second_conn <= ins_conn_hold;
-          ins_second_head <= ins_head_hold;
-        end
+    end else if (ins_ack) begin
+      ins_valid <= ins_second || enq_new;
+      ins_second <= ins_second && enq_new;
+    end else if (enq_new) begin
+      if (!ins_valid) begin
+        ins_valid <= 1'b1;
+      end else begin
+        ins_second <= 1'b1;
       end
     end
   end
 
-  // Register access answer, held until the request falls
+  always_ff @(posedge clk) begin
+    if (ins_ack) begin
+      ins_time <= ins_second ? ins_second_time : eligible;
+      ins_conn <= ins_second ? ins_second_conn : ins_conn_hold;
+      ins_head <= ins_second ? ins_second_head : ins_head_hold;
+      if (ins_second && enq_new) begin
+        ins_second_time <= eligible;
+        ins_second_conn <= ins_conn_hold;
+        ins_second_head <= ins_head_hold;
+      end
+    end else if (enq_new) begin
+      if (!ins_valid) begin
+        ins_time <= eligible;
+        ins_conn <= ins_conn_hold;
+        ins_head <= ins_head_hold;
+      end else begin
+        ins_second_time <= eligible;
+        ins_second_conn <= ins_conn_hold;
+        ins_second_head <= ins_head_hold;
+      end
+    end
+  end
+
+  // Register access answer, held until the request falls. The data crosses to axi_aclk, so it
+  // stays on the free clock, against which the crossings are aligned.
+  logic answer;
+
+  assign answer = req && in_cycle2 && (job_kind == JOB_REG);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
-      ack_data <= '0;
     end else if (!req) begin
       ack <= 1'b0;
-    end else if (in_cycle2 && (job_kind == JOB_REG)) begin
+    end else if (answer) begin
       ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
       if (reg_desc) begin
         ack_data <= desc_word;
       end else if (reg_state) begin
