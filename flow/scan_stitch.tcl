@@ -92,7 +92,24 @@ proc chain_order {units} {
             set order [concat [lrange $order 0 end-3] [list $first $second] [lindex $order end-2]]
         }
     }
-    return $order
+    # the last register that keeps its reset moves to the end
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {[keeps_reset [lindex $order $index]]} break
+    }
+    if {$index < 0} {
+        stop_flow "a chain of [llength $order] flops holds no register that keeps its reset"
+    }
+    return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+}
+
+proc keeps_reset {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::scan_tail_patterns {
+        if {[regexp $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set core_index {}
