@@ -76,7 +76,8 @@ set sram_m5_pitch 15.12
 set sram_m5_offset 3.0
 
 # placement
-set place_density 0.60
+# 0.55: at 0.60 the sequencer packed under the state SRAMs, and global routing kept one Metal3 edge over
+set place_density 0.55
 set timing_driven 1
 set tie_separation 5.0
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
@@ -129,7 +130,9 @@ set loop_pad_cell sg13g2_dlygate4sd1_1
 set hold_cell_prefix hold
 
 # routing
-set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Metal3 at 0.40: the capture banks under the state SRAMs send two 64-bit words west in one band, which left
+# three horizontal tracks short at 0.45
+set route_adjustments {Metal2 0.6 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 set global_setup_least -0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
