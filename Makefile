@@ -118,11 +118,12 @@ ci-flow:
 	$(MAKE) check-layout
 	$(MAKE) reset-pins RESET_PINS_NETLIST=$(PLACED_NETLIST)
 
-# Everything that CI runs: the function checks, the flow, and the project's checks on bad inputs
+# Everything that CI runs: the function checks in both simulators, the flow, and the project's checks on
+# bad inputs
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in bench ci-flow faults check-layout-bad layout-faults; do \
+	for step in bench bench-four-state bench-four-state-bad ci-flow faults check-layout-bad layout-faults; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
@@ -130,7 +131,8 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off
-# run and the hold-margin report on its parasitics, then the ECO revision on the routed database, the
+# run and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock
+# gates' activity, then the ECO revision on the routed database, the
 # hand-off views of both revisions with their comparison and its bad cases, the ECO's own sign-off run and
 # the port slack of both; every step runs, and the target fails if any of them did
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
@@ -140,6 +142,7 @@ signoff:
 	$(MAKE) layout
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
+	$(MAKE) --no-print-directory bench-four-state gate-activity gate-activity-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \

@@ -624,6 +624,55 @@ Registers that cross between ``clk`` and ``axi_aclk`` stay on the free clock: th
 (``job_write``, ``job_addr``, ``job_wdata``, ``job_wstrb``) and ``ack_data``. The crossings are timed against
 the alignment of the two trees, and a gate ahead of their leaves would move them away from it.
 
+Gate activity
+~~~~~~~~~~~~~
+
+``make gate-activity`` counts, in the workload run of the testbench, the cycles in which each gate's enable
+is high (``scripts/gate_activity.py`` sums them by group). The heap's node gates open least, since a node is
+written about once in 140 cycles, and the step-0 token most, since requests wait there while operations are
+spaced. Every flop behind a gate therefore sees under one clock edge in eight.
+
+.. list-table:: Share of cycles with the gate open, workload run (76,585 cycles)
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - group
+     - gates
+     - open
+   * - flop-level nodes, levels 0 to 5
+     - 63
+     - 0.71%
+   * - free counts, levels 6 and 7
+     - 2
+     - 7.11%
+   * - pair flags, levels 6 to 9
+     - 4
+     - 6.69%
+   * - token, step 0
+     - 1
+     - 12.19%
+   * - tokens, steps 1 to 9
+     - 9
+     - 7.20%
+   * - level-5 write
+     - 1
+     - 7.27%
+   * - pair-flag operands, levels 6 to 9
+     - 4
+     - 6.69%
+   * - heap SRAM write registers, levels 6 to 9
+     - 4
+     - 6.85%
+   * - read-data captures
+     - 8
+     - 5.29%
+   * - GCRA first stage
+     - 1
+     - 7.35%
+   * - departure hold
+     - 1
+     - 4.01%
+
 .. list-table:: Gated groups
    :header-rows: 1
    :widths: 26 8 34 32

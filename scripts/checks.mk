@@ -140,3 +140,75 @@ reset-pins-bad:
 .PHONY: clean
 clean::
 	rm -rf $(CHECKS_DIR)
+
+# The RTL testbench in the four-state simulator: every run of design.json, with the kit's SRAM models, side by
+# side. A run passes when its last line is BENCH PASS and it printed no BENCH FAIL or error.
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD := +period_ns=8.695
+
+# $(call four_state_runs,folder,RTL files): one folder a run, and folder/summary.txt
+define four_state_runs
+rm -rf $(1) && mkdir -p $(1)
+for run in $(BENCH_RUNS); do \
+    folder=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__'); mkdir -p $$folder; \
+    printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(BENCH_FILES) > $$folder/files.f; \
+    printf '%s\n' $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$folder/plusargs.f; \
+    ( status=0; timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$$folder/files.f,$$folder/plusargs.f,$$folder/sim.log) \
+        || status=$$?; echo $$status > $$folder/status ) & \
+done; wait
+for folder in $(1)/*/; do \
+    log=$${folder}sim.log; \
+    if [ "$$(cat $${folder}status)" -eq 0 ] && [ "$$(grep -v '^ *$$' $$log | tail -n 1)" = "BENCH PASS" ] \
+        && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '^Error' $$log; then \
+        echo "PASS $$(basename $$folder) $$(grep -o 'cycles [0-9]*' $$log | tail -n 1)"; \
+    else echo "FAIL $$(basename $$folder): $$(grep -m 1 -e 'BENCH FAIL' -e 'rror' $$log)"; fi; \
+done > $(1)/summary.txt
+cat $(1)/summary.txt
+endef
+
+.PHONY: bench-four-state bench-four-state-bad
+bench-four-state:
+	@$(call four_state_runs,$(FOUR_STATE_DIR),$(RTL_FILES))
+	@test "$$(grep -c '^PASS' $(FOUR_STATE_DIR)/summary.txt)" -eq $(words $(BENCH_RUNS)) \
+	    || { echo "bench-four-state: not every run passed"; exit 1; }
+
+# Bad input: departures that ignore the credit count must fail the workload run
+FOUR_STATE_BAD_DIR = $(CHECKS_DIR)/four_state_bad
+bench-four-state-bad: BENCH_RUNS := +test=workload
+bench-four-state-bad:
+	@rm -rf $(FOUR_STATE_BAD_DIR).rtl && mkdir -p $(FOUR_STATE_BAD_DIR).rtl
+	@sed 's/(credit_count != 4.d0)/1'"'"'b1/' rtl/shp_dep.sv > $(FOUR_STATE_BAD_DIR).rtl/shp_dep.sv
+	@! cmp -s rtl/shp_dep.sv $(FOUR_STATE_BAD_DIR).rtl/shp_dep.sv || { echo "bench-four-state-bad: the fault was not applied"; exit 1; }
+	@$(call four_state_runs,$(FOUR_STATE_BAD_DIR),$(subst rtl/shp_dep.sv,$(FOUR_STATE_BAD_DIR).rtl/shp_dep.sv,$(RTL_FILES)))
+	@grep -q '^FAIL test_workload' $(FOUR_STATE_BAD_DIR)/summary.txt \
+	    || { echo "bench-four-state-bad: the run with departures past the credit count passed"; exit 1; }
+	@echo "bench-four-state-bad: the faulty credit check failed the workload run, as it should"
+
+# Share of cycles in which each clock gate is open on the workload, by gated group
+GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity
+
+.PHONY: gate-activity
+gate-activity:
+	@rm -rf $(GATE_ACTIVITY_DIR) && mkdir -p $(GATE_ACTIVITY_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/gate_activity/gate_probe.sv \
+	    > $(GATE_ACTIVITY_DIR)/files.f
+	@printf '%s\n' +test=workload $(BENCH_PERIOD) > $(GATE_ACTIVITY_DIR)/plusargs.f
+	@timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$(GATE_ACTIVITY_DIR)/files.f,$(GATE_ACTIVITY_DIR)/plusargs.f,$(GATE_ACTIVITY_DIR)/sim.log) \
+	    || { tail -n 20 $(GATE_ACTIVITY_DIR)/sim.log; echo "gate-activity: the workload run failed"; exit 1; }
+	python3 scripts/gate_activity.py $(GATE_ACTIVITY_DIR)/sim.log > $(GATE_ACTIVITY_DIR)/groups.txt
+	@cat $(GATE_ACTIVITY_DIR)/groups.txt
+
+# The summary must refuse a log without probes and a log with a gate of no group
+.PHONY: gate-activity-bad
+gate-activity-bad:
+	@test -s $(GATE_ACTIVITY_DIR)/sim.log || { echo "gate-activity-bad: run make gate-activity first"; exit 1; }
+	@grep -v '^GATE ' $(GATE_ACTIVITY_DIR)/sim.log > $(GATE_ACTIVITY_DIR)/no_probes.log
+	@sed 's/\.u_hold_gate\./.u_spare_gate./' $(GATE_ACTIVITY_DIR)/sim.log > $(GATE_ACTIVITY_DIR)/stray_gate.log
+	@for case in no_probes stray_gate; do \
+	    ! python3 scripts/gate_activity.py $(GATE_ACTIVITY_DIR)/$$case.log > $(GATE_ACTIVITY_DIR)/$$case.out 2>&1 \
+	        || { echo "gate-activity-bad: $$case passed"; exit 1; }; \
+	    grep -q '^GATE-ACTIVITY-FAIL' $(GATE_ACTIVITY_DIR)/$$case.out || { cat $(GATE_ACTIVITY_DIR)/$$case.out; exit 1; }; \
+	done
+	@echo "gate-activity-bad: a log without probes and one with a gate of no group were refused, as they should be"
