@@ -109,4 +109,4 @@ reason = "registers are 32-bit words, so the byte offset is not decoded, and the
 
 [[retimed]]
 registers = ["u_heap.*"]
-reason = "the heap's per-level register arrays inside generate blocks are not paired by name; the equivalence checker proves the whole netlist equal to the RTL in every CI run"
+reason = "the heap's per-level register arrays inside generate blocks are not paired by name; the CI equivalence job proves the whole netlist equal to the RTL, with one out-of-range read of the heap's pair flags taken as don't-care (see tools/README.rst)"
