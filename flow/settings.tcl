@@ -96,15 +96,7 @@ set scan_port_buffer sg13g2_buf_2
 set synchronizer_stages {u_rst_core.stage1 u_rst_core.stage2 u_rst_axi.stage1 u_rst_axi.stage2}
 # Each chain ends on a register that keeps its reset, so that scan_out is known after a reset in func mode.
 # Patterns match instance names with their escapes removed.
-set scan_tail_patterns {
-    {^u_heap\.step\[\d\]\.flops\.node\[\d+\]\.free_q\[}
-    {^u_heap\.step\[\d\]\.counts\.node_free\[}
-    {^u_heap\.step\[\d\]\.memory_write\.pair_right\[}
-    {^u_heap\.tok_active\[}
-    {^u_seq\.(now|slot_phase|scrub_conn|init_count)\[}
-    {^u_dep\.}
-    {^u_axi\.(state|s_axi_rdata|state_high)\[}
-}
+set scan_tail_patterns {{\.free_q\[} {\.counts\.node_free\[} {\.pair_right\[} {^u_heap\.tok_active\[} {^u_seq\.(now|slot_phase|scrub_conn|init_count)\[} {^u_dep\.} {^u_axi\.(state|s_axi_rdata|state_high)\[}}
 
 # clock trees and root padding
 set cts_cluster_size 8
