@@ -167,6 +167,31 @@ $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_sl
 port-slack: $(PORT_SLACK_REPORTS)
 	@cat $^
 
+# Clock-gate enables (setup at the slow corner, hold at the fast one) and the skew inside each clock, for both
+# revisions with their sign-off parasitics
+CLOCK_GATE_REPORTS = $(LAYOUT_DIR)/reports/7_route_clock_gates.rpt $(LAYOUT_DIR)/reports/8_eco_clock_gates.rpt
+
+define clock_gates
+for corner in slow fast; do \
+    LAYOUT_DIR=$(LAYOUT_DIR) GATE_DATABASE=$(1) SIGNOFF_PARASITICS=$(2) LAYOUT_SDC=$(3) TIMING_CORNER=$$corner \
+    GATE_REPORT=$(@:.rpt=_$$corner.rpt) $(PNR) flow/clock_gates.tcl > $(@:.rpt=_$$corner.log) 2>&1 \
+    || { tail -n 30 $(@:.rpt=_$$corner.log); exit 1; }; \
+done
+{ cat $(@:.rpt=_slow.rpt); echo; cat $(@:.rpt=_fast.rpt); } > $@
+endef
+
+$(LAYOUT_DIR)/reports/7_route_clock_gates.rpt: $(LAYOUT_DIR)/7_route.odb flow/clock_gates.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call clock_gates,$(LAYOUT_DIR)/7_route.odb,$(SIGNOFF_PARASITICS),constraints/func.sdc)
+
+$(LAYOUT_DIR)/reports/8_eco_clock_gates.rpt: $(LAYOUT_DIR)/8_eco.odb flow/clock_gates.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call clock_gates,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func.sdc)
+
+.PHONY: clock-gates
+clock-gates: $(CLOCK_GATE_REPORTS)
+	@cat $^
+
 # Hand-off views of the routed block, for the base revision and the ECO revision, each from its own database.
 # Each timing corner is written in a run of its own, because with several corners loaded the fast view
 # takes the slow corner's delays.
