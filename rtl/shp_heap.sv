@@ -213,11 +213,20 @@ module shp_heap #(
     .gclk    (start_gclk)
   );
 
+  // Per-step registers behind the token arrays, so that no array is written from two clocks
+  logic [1:0]  start_op_q;
+  logic [19:0] start_time_q;
+  logic [9:0]  start_conn_q;
+
   always_ff @(posedge start_gclk) begin
-    tok_op[0] <= start_op;
-    tok_x_time[0] <= start_time;
-    tok_x_conn[0] <= start_conn;
+    start_op_q <= start_op;
+    start_time_q <= start_time;
+    start_conn_q <= start_conn;
   end
+
+  assign tok_op[0] = start_op_q;
+  assign tok_x_time[0] = start_time_q;
+  assign tok_x_conn[0] = start_conn_q;
 
   assign tok_p[0] = '0;
   assign tok_p_time[0] = root_time;
@@ -517,23 +526,55 @@ module shp_heap #(
           .gclk    (gclk)
         );
 
+        logic [1:0]  op_q;
+        logic [19:0] x_time_q;
+        logic [9:0]  x_conn_q;
+        logic [8:0]  p_q;
+        logic [19:0] p_time_q;
+        logic [9:0]  p_conn_q;
+        logic [9:0]  p_free_q;
+        logic [19:0] l_time_q;
+        logic [9:0]  l_conn_q;
+        logic [9:0]  l_free_q;
+        logic [19:0] r_time_q;
+        logic [9:0]  r_conn_q;
+        logic [9:0]  r_free_q;
+        logic [19:0] sib_time_q;
+        logic        sib_valid_q;
+
         always_ff @(posedge gclk) begin
-          tok_op[k+1] <= tok_op[k];
-          tok_x_time[k+1] <= step_nx_time[k];
-          tok_x_conn[k+1] <= step_nx_conn[k];
-          tok_p[k+1] <= step_right[k] ? right_index : left_index;
-          tok_p_time[k+1] <= step_np_time[k];
-          tok_p_conn[k+1] <= step_np_conn[k];
-          tok_p_free[k+1] <= step_np_free[k];
-          tok_l_time[k+1] <= next_l_time;
-          tok_l_conn[k+1] <= next_l_conn;
-          tok_l_free[k+1] <= next_l_free;
-          tok_r_time[k+1] <= next_r_time;
-          tok_r_conn[k+1] <= next_r_conn;
-          tok_r_free[k+1] <= next_r_free;
-          tok_sib_time[k+1] <= step_right[k] ? left_time : right_time;
-          tok_sib_valid[k+1] <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
+          op_q <= tok_op[k];
+          x_time_q <= step_nx_time[k];
+          x_conn_q <= step_nx_conn[k];
+          p_q <= step_right[k] ? right_index : left_index;
+          p_time_q <= step_np_time[k];
+          p_conn_q <= step_np_conn[k];
+          p_free_q <= step_np_free[k];
+          l_time_q <= next_l_time;
+          l_conn_q <= next_l_conn;
+          l_free_q <= next_l_free;
+          r_time_q <= next_r_time;
+          r_conn_q <= next_r_conn;
+          r_free_q <= next_r_free;
+          sib_time_q <= step_right[k] ? left_time : right_time;
+          sib_valid_q <= step_right[k] ? (left_free != {CW{1'b1}}) : (right_free != {CW{1'b1}});
         end
+
+        assign tok_op[k+1] = op_q;
+        assign tok_x_time[k+1] = x_time_q;
+        assign tok_x_conn[k+1] = x_conn_q;
+        assign tok_p[k+1] = p_q;
+        assign tok_p_time[k+1] = p_time_q;
+        assign tok_p_conn[k+1] = p_conn_q;
+        assign tok_p_free[k+1] = p_free_q;
+        assign tok_l_time[k+1] = l_time_q;
+        assign tok_l_conn[k+1] = l_conn_q;
+        assign tok_l_free[k+1] = l_free_q;
+        assign tok_r_time[k+1] = r_time_q;
+        assign tok_r_conn[k+1] = r_conn_q;
+        assign tok_r_free[k+1] = r_free_q;
+        assign tok_sib_time[k+1] = sib_time_q;
+        assign tok_sib_valid[k+1] = sib_valid_q;
       end
 
       // Read of the memory two levels down, addressed by the chosen child
