@@ -142,7 +142,7 @@ signoff:
 	$(MAKE) layout
 	@status=0; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
-	$(MAKE) --no-print-directory bench-four-state gate-activity gate-activity-bad || status=1; \
+	$(MAKE) --no-print-directory bench-four-state gate-activity gate-activity-bad flop-classes flop-classes-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \

@@ -212,3 +212,25 @@ gate-activity-bad:
 	    grep -q '^GATE-ACTIVITY-FAIL' $(GATE_ACTIVITY_DIR)/$$case.out || { cat $(GATE_ACTIVITY_DIR)/$$case.out; exit 1; }; \
 	done
 	@echo "gate-activity-bad: a log without probes and one with a gate of no group were refused, as they should be"
+
+# Flops of the synthesized netlist by unit: synchronous reset, clock gating and clock domain. The reset is
+# forced at the pins and at every synchronizer stage, since synthesis folds the test-mode bypass into the logic.
+FLOP_CLASS_RESETS := rst_n axi_aresetn $(foreach stage,1 2 3,u_rst_core.stage$(stage) u_rst_axi.stage$(stage))
+flop_classes = python3 scripts/flop_classes.py --netlist $(1) --liberty $(CELL_LIB_SLOW) --top $(TOP) \
+    $(addprefix --reset ,$(2))
+
+.PHONY: flop-classes flop-classes-bad
+flop-classes:
+	$(call check_inputs,$(SYNTH_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	$(call flop_classes,$(SYNTH_NETLIST),$(FLOP_CLASS_RESETS)) > $(CHECKS_DIR)/flop_classes.txt
+	@cat $(CHECKS_DIR)/flop_classes.txt
+
+# A reset net that the netlist does not hold must stop the count
+flop-classes-bad:
+	$(call check_inputs,$(SYNTH_NETLIST))
+	@! $(call flop_classes,$(SYNTH_NETLIST),core_reset_missing) > $(CHECKS_DIR)/flop_classes_bad.txt 2>&1 \
+	    || { echo "flop-classes-bad: a missing reset net was accepted"; exit 1; }
+	@grep -q '^FLOP-CLASSES-FAIL: reset net core_reset_missing does not exist' $(CHECKS_DIR)/flop_classes_bad.txt \
+	    || { cat $(CHECKS_DIR)/flop_classes_bad.txt; exit 1; }
+	@echo "flop-classes-bad: a missing reset net was refused, as it should be"
