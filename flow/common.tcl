@@ -161,31 +161,37 @@ proc row_gap_end {row} {
     expr {[micron [$box xMin]] - $::macro_halo}
 }
 
-# Enqueue pins on the north edge, departure pins on the south edge, both from pin_start eastwards, the rest west.
-# A wire from a north or south pin can cross the macro row beside it only on Metal5, and comes down in the west
-# strip or a gap between macros. The gaps between macros hold only about ten tracks, so these pins stay in the
-# gap at the west end of their row.
+# Every pin stays where release 1.0 put it: flow/pins.txt holds the shapes of its abstract, and the chip's
+# floorplan counts on them.
 proc place_ports {} {
     set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set die_width [expr {double([$die dx]) / [$block getDbUnitsPerMicron]}]
-    set north [port_names $::north_pins]
-    set south [port_names $::south_pins]
-    set west {}
-    foreach port [get_ports *] {
-        set name [get_name $port]
-        if {$name ni $north && $name ni $south} {
-            lappend west $name
+    set file [open $::pin_locations]
+    set placed {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[llength $line] != 6} {
+            stop_flow "$::pin_locations: unparsed line: $line"
+        }
+        lassign $line name layer x0 y0 x1 y1
+        if {[$block findBTerm $name] eq "NULL"} {
+            stop_flow "$::pin_locations: $name is not a port of the block"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        lappend placed $name
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$bterm getName] ni $placed} {
+            stop_flow "port [$bterm getName] has no location in $::pin_locations"
         }
     }
-    set pin_end [expr {$::pin_start + $::pin_span * $die_width}]
-    set north_end [expr {min($pin_end, [row_gap_end $::north_row])}]
-    set south_end [expr {min($pin_end, [row_gap_end $::south_row])}]
-    set_io_pin_constraint -pin_names $north -region top:$::pin_start-$north_end
-    set_io_pin_constraint -pin_names $south -region bottom:$::pin_start-$south_end
-    set_io_pin_constraint -pin_names $west -region left:*
-    place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical \
-        -corner_avoidance [expr {double([[$block getCoreArea] yMin]) / [$block getDbUnitsPerMicron]}]
 }
 
 # Macros must be fixed, inside the core, on the manufacturing grid and clear of each other.

@@ -2,7 +2,7 @@
 
 LAYOUT_DIR := build/pnr
 LAYOUT_DIR_FL5 := build/pnr/fl5
-LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/pins.txt
 LAYOUT_SDC := $(FLOW_SDC)
 LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
@@ -301,6 +301,20 @@ $(addprefix views-compare-bad-,$(COMPARE_FAULTS)): views-compare-bad-%: $(VIEW_D
 	grep -E '$(compare_message.$*)' $(COMPARE_BAD_DIR)/$*/compare.log \
 	    || { echo "views-compare-bad-$*: the comparison stopped without the expected message"; \
 	    tail -n 5 $(COMPARE_BAD_DIR)/$*/compare.log; exit 1; }
+
+# The base revision's boundary against an earlier release's, built from that release's commit in a worktree
+# of its own: RELEASE_VIEW_DIR holds its shaper.lef and shaper_slow.lib
+RELEASE_VIEW_DIR ?=
+
+.PHONY: views-compare-release
+views-compare-release: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef scripts/compare_views.py
+	@test -n "$(RELEASE_VIEW_DIR)" || { echo "views-compare-release: set RELEASE_VIEW_DIR"; exit 1; }
+	@for file in shaper_slow.lib shaper.lef; do test -s $(RELEASE_VIEW_DIR)/$$file \
+	    || { echo "views-compare-release: $(RELEASE_VIEW_DIR)/$$file is missing"; exit 1; }; done
+	python3 scripts/compare_views.py --cell $(TOP) --labels release current \
+	    --liberty $(RELEASE_VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper_slow.lib \
+	    --lef $(RELEASE_VIEW_DIR)/shaper.lef $(VIEW_DIR)/shaper.lef > $(VIEW_DIR)/compare_release.txt
+	@sed '/^$$/q' $(VIEW_DIR)/compare_release.txt
 
 .PHONY: views
 views: $(call view_files,shaper) $(call view_files,shaper_eco) $(VIEW_DIR)/compare.txt

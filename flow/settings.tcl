@@ -48,9 +48,7 @@ set min_row_width 20.0
 set north_pins {enq_*}
 set south_pins {dep_*}
 set pin_start 40.32
-set pin_span 0.25
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
+set pin_locations flow/pins.txt
 
 # floorplan: routing
 set signal_layers Metal1-Metal5
