@@ -830,6 +830,10 @@ Both long rows are 4 x 784.48 = 3,138 µm, so they fit the core width for any ce
      - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``
      - 23
 
+In release 1.0 the pin placer set each pin along its edge next to the logic that it serves. From release 1.1 on,
+every pin keeps release 1.0's shape and place: ``flow/pins.txt`` is generated from release 1.0's abstract by
+``scripts/pin_locations.py``, and the floorplan fixes each pin there, so the chip's floorplan stays valid.
+
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps over the SRAMs that cross
 their Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps, which are the block's supply pins.
 TopMetal2 is left to the chip. This is a first floorplan, and the first placement judges it.
@@ -967,9 +971,12 @@ block was expected to need. The heap alone holds 2,900 of the flops: 63 nodes x 
 levels 0 to 5, the 640 count bits of levels 6 and 7, and S. Synthesis counted more: 29,774 cells and 5,840
 flops in the frozen RTL, because the heap also keeps pair flags, prefetched grandchildren and delayed writes
 that placement showed it needs, and the sequencer a two-entry insert queue. The synchronous resets of the
-revised RTL add a gate ahead of nearly every register: it synthesizes to 33,639 cells (31,436 without
-buffers and ties) and 5,879 flops, 13% more than the frozen RTL, so the outline was fixed again at 53%
-utilization (section Floorplan).
+revised RTL added a gate ahead of nearly every register: release 1.0 synthesized to 33,639 cells (31,436
+without buffers and ties) and 5,879 flops, 13% more than the frozen RTL, so the outline was fixed again at
+53% utilization (section Floorplan). Release 1.1 keeps the reset only where section Reset asks for it and
+gates the node, token and pipeline groups of section Clocking, which takes away most hold multiplexers: it
+synthesizes to 25,426 cells (24,020 without buffers and ties) with the same 5,879 flops, of which 1,726 keep
+a reset and 5,248 sit behind 98 clock gates (runs/area-power-1.rst). The outline of release 1.0 stays.
 
 Acceptance
 ----------
