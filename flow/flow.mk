@@ -332,6 +332,13 @@ check-layout-bad:
 	done < $(LAYOUT_BAD)/expected.txt; \
 	[ $$missing -eq 0 ] || { cat $(LAYOUT_DIR)/check_layout_bad.txt; exit 1; }
 	@echo "check-layout-bad: every expected rule failed on the bad case, as it should"
+	@sed 's/^set frozen_core_width .*/set frozen_core_width 3400.00/' flow/settings.tcl > $(LAYOUT_DIR)/check_layout_frozen.tcl
+	@python3 scripts/check_layout.py --settings $(LAYOUT_DIR)/check_layout_frozen.tcl --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	    --placed $(PLACED_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) > $(LAYOUT_DIR)/check_layout_frozen.txt \
+	    && { echo "check-layout-bad: a layout off the fixed outline passed"; exit 1; } || true
+	@grep -q '^FAIL utilization: core .* fixed outline 3400.00 x 869.40 um' $(LAYOUT_DIR)/check_layout_frozen.txt \
+	    || { cat $(LAYOUT_DIR)/check_layout_frozen.txt; echo "check-layout-bad: the fixed outline was not checked"; exit 1; }
+	@echo "check-layout-bad: a layout off the fixed outline was refused, as it should be"
 
 # The placement stage must stop on each of these faults, with its own message
 LAYOUT_FAULT_DIR := $(LAYOUT_DIR)/faults

@@ -248,7 +248,15 @@ def check_floorplan(check, settings, layout, macros, sites):
     core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
     utilization = (cell_area + macro_area) / core_area
     problems = []
-    if abs(utilization - float(settings["utilization"])) > UTILIZATION_TOLERANCE:
+    if "frozen_core_width" in settings:
+        # A fixed outline must be kept exactly, and a smaller netlist may fill it less
+        frozen = (float(settings["frozen_core_width"]), float(settings["frozen_core_height"]))
+        if abs(core_x1 - core_x0 - frozen[0]) > 0.005 or abs(core_y1 - core_y0 - frozen[1]) > 0.005:
+            problems.append("core %.2f x %.2f um, fixed outline %.2f x %.2f um"
+                            % (core_x1 - core_x0, core_y1 - core_y0, *frozen))
+        if utilization > float(settings["utilization"]) + UTILIZATION_TOLERANCE:
+            problems.append("floorplan utilization %.3f, above the settings' %s" % (utilization, settings["utilization"]))
+    elif abs(utilization - float(settings["utilization"])) > UTILIZATION_TOLERANCE:
         problems.append("floorplan utilization %.3f, settings %s" % (utilization, settings["utilization"]))
     margin = float(settings["core_margin"])
     if min(core_x0 - die[0], core_y0 - die[1], die[2] - core_x1, die[3] - core_y1) < margin - 1e-6:
