@@ -952,6 +952,12 @@ The address pins keep more than 1.2 ns of setup slack and the write-data pins mo
 costs no timing there, and the block's worst setup path (an SRAM read into its capture register) carries no
 hold cell. The hold cells stay far below the 8% limit.
 
+Release 1.1 was checked against the same derivation (run 12): the flow's extraction read at most 0.100 ns
+more hold slack than sign-off's at the fast corner, inside the 0.105 ns that the margin allows for, and sign-off
+measured +0.148 ns. Its 2,479 hold cells take 3.19% of the cell area (``make hold-share``); the rise from
+release 1.0 comes from the gated leaves and from the pins that stay at release 1.0's places
+(runs/area-power-1.rst).
+
 Power and IR drop
 -----------------
 
@@ -961,7 +967,8 @@ the block the drop is small. A Metal1 rail (0.44 µm wide, 307 Ω/mm) serving on
 over the 1.6 mm² of logic, carries 79 µA/mm. Fed from both ends by TopMetal1 straps 200 µm apart it drops
 79 µA/mm x 307 Ω/mm x (0.2 mm)² / 8 = 0.12 mV, about 0.01% of 1.2 V. The figure that counts is the sign-off
 run's, which feeds the block at its TopMetal1 pins: release run 10 measured 21.9 mW and a drop of 0.11%
-(1.33 mV) in both revisions.
+(1.33 mV) in both revisions of release 1.0, and run 12 measured 10.1 mW and 0.09% (1.13 mV) in both revisions
+of release 1.1, whose gated registers see a clock edge in under one cycle in eight.
 
 Size
 ----
