@@ -9,6 +9,13 @@ is specified in *Huashan-SHP interface*, and the design, floorplan and budgets i
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
+Release 1.1 (commit ``ccb6297``) can replace release 1.0 (``d4c6768``) in both revisions. Its outline, pins,
+layers, supply straps and the behaviour at the ports are those of 1.0: the abstract of its base revision equals
+1.0's except for the antenna figures of the pins, and the pins are placed from 1.0's abstract. What changes
+for the chip is timing and power. The port arcs of the Liberty views moved (section `Hand-off views`_), the
+block draws about half the power (10.1 mW on the workload against 21.9 mW), and the ``clk`` tree holds clock
+gates.
+
 Pins
 ----
 
@@ -43,16 +50,18 @@ Clocks
 ports, with ``axi_aclk`` rising on every second rising edge of ``clk``. The block times the two as synchronous
 clocks and has no synchronizers between them, so they must never be driven from unrelated sources. Inside the
 block the ``axi_aclk`` tree is padded at its root to the insertion delay of the ``clk`` tree at both corners,
-which keeps the registers of both domains aligned when the ports are. The block's Liberty view carries the
-insertion delay of its trees in its timing arcs. In scan shift both clocks run at 25 MHz.
+which keeps the registers of both domains aligned when the ports are. The ``clk`` tree holds 98 clock gates,
+which ``scan_en`` opens in shift; no register that crosses between the clocks sits behind one, and the
+``axi_aclk`` tree has none. The block's Liberty view carries the insertion delay of its trees in its timing
+arcs. In scan shift both clocks run at 25 MHz.
 
 The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and
 the clock uncertainty (0.26 ns for setup, 0.04 ns for hold, 0.06 ns in the ECO revision) is the only
 allowance. A skew at the pins moves the slack of every crossing path one for one. The register-to-register
 crossings of the release run leave the slack below (``make port-slack``, sign-off's parasitics), so
-``axi_aclk`` may arrive up to 209 ps early or 209 ps late against ``clk`` before a crossing fails hold. The
-chip must keep the skew between the two pins within ±100 ps at both corners, which leaves half of that slack
-for the chip's own variation.
+``axi_aclk`` may arrive up to 179 ps early or late against ``clk`` before a crossing fails hold in the ECO
+revision, and 199 ps in the base. The chip must keep the skew between the two pins within ±100 ps at both
+corners, as for release 1.0, which leaves the rest for the chip's own variation.
 
 .. list-table::
    :header-rows: 1
@@ -64,22 +73,24 @@ for the chip's own variation.
      - setup, ECO
      - hold, ECO
    * - ``clk`` to ``axi_aclk``
-     - 5.106 ns
-     - 0.230 ns
-     - 5.106 ns
-     - 0.210 ns
+     - 4.590 ns
+     - 0.199 ns
+     - 4.590 ns
+     - 0.179 ns
    * - ``axi_aclk`` to ``clk``
-     - 2.184 ns
-     - 0.229 ns
-     - 2.184 ns
-     - 0.209 ns
+     - 1.944 ns
+     - 0.237 ns
+     - 1.944 ns
+     - 0.217 ns
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain, both active low. Each pin may change at any
-time. Both its edges pass a three-stage synchronizer in its own clock inside the block, and every register is
-reset synchronously, so the chip needs no synchronizer of its own. The clocks must run while a reset is low, and
+time. Both its edges pass a three-stage synchronizer in its own clock inside the block, and every register that
+holds control state is reset synchronously, so the chip needs no synchronizer of its own. Registers that hold
+data under a qualifier have no reset (*Huashan-SHP specification*, section Reset); the values at the ports and
+in every readable register after a reset are those of release 1.0. The clocks must run while a reset is low, and
 a reset pin must stay low for at least four cycles of its clock. A reset takes effect at the fourth clock edge
 after the pin falls and ends at the fourth edge after it rises.
 
@@ -133,18 +144,18 @@ must keep its own drop within 3% less that figure.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - release run (sign-off run 10)
+   * - release 1.1 (release run 13)
      - base revision
      - ECO revision
    * - power on the workload, typical corner
-     - 21.9 mW
-     - 21.9 mW
+     - 10.1 mW
+     - 10.1 mW
    * - block's share of the drop, worst rail
-     - 0.11% (1.33 mV)
-     - 0.11% (1.33 mV)
+     - 0.09% (1.13 mV)
+     - 0.09% (1.13 mV)
    * - left for the chip
-     - 2.89%
-     - 2.89%
+     - 2.91%
+     - 2.91%
 
 The power comes from the workload run of the testbench (1,024 backlogged connections) at the typical corner,
 with the SRAMs' power from their Liberty views, so it is an estimate.
@@ -197,8 +208,9 @@ The AXI ports are timed against ``axi_aclk`` itself. Each input is assumed to be
 The release run leaves this much slack inside the block at each interface, at the slow corner for setup and
 the fast corner for hold. The figures come from ``make port-slack``, which times each revision's database with
 sign-off's parasitics under its ``func`` constraints, one corner a run (``reports/7_route_port_slack.rpt`` and
-``reports/8_eco_port_slack.rpt``). At the AXI inputs they lie up to 25 ps below sign-off's own, which takes
-another register as the reference of the port budget (0.178 ns at ``s_axi_wstrb[0]`` in the base revision).
+``reports/8_eco_port_slack.rpt``). In release 1.0 they lay up to 25 ps below sign-off's own at the AXI inputs,
+because sign-off takes another register as the reference of the port budget; that was not measured again for
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -212,61 +224,61 @@ another register as the reference of the port budget (0.178 ns at ``s_axi_wstrb[
      - hold, ECO
    * - queue manager
      - in
-     - 1.937 ns
-     - 0.219 ns
-     - 1.883 ns
-     - 0.203 ns
+     - 2.468 ns
+     - 0.138 ns
+     - 2.467 ns
+     - 0.118 ns
    * - queue manager
      - out
-     - 2.661 ns
-     - 0.429 ns
-     - 2.590 ns
-     - 0.432 ns
+     - 2.987 ns
+     - 0.365 ns
+     - 2.945 ns
+     - 0.345 ns
    * - framer
      - in
-     - 1.871 ns
-     - 0.285 ns
-     - 1.865 ns
-     - 0.269 ns
+     - 1.958 ns
+     - 0.396 ns
+     - 1.957 ns
+     - 0.376 ns
    * - framer
      - out
-     - 1.900 ns
-     - 0.370 ns
-     - 1.894 ns
-     - 0.339 ns
+     - 2.204 ns
+     - 0.354 ns
+     - 2.161 ns
+     - 0.334 ns
    * - AXI
      - in
-     - 3.600 ns
-     - 0.154 ns
-     - 3.600 ns
-     - 0.134 ns
+     - 4.500 ns
+     - 0.139 ns
+     - 4.500 ns
+     - 0.121 ns
    * - AXI
      - out
-     - 5.665 ns
-     - 0.337 ns
-     - 5.665 ns
-     - 0.317 ns
+     - 5.872 ns
+     - 0.200 ns
+     - 5.872 ns
+     - 0.180 ns
    * - scan and test ports
      - in
-     - 4.733 ns
-     - 0.207 ns
-     - 4.728 ns
-     - 0.190 ns
-   * - scan and test ports
-     - out
-     - 5.109 ns
-     - 0.158 ns
-     - 5.104 ns
+     - 4.663 ns
      - 0.142 ns
+     - 4.662 ns
+     - 0.122 ns
+   * - scan and test ports
+     - out
+     - 4.687 ns
+     - 0.170 ns
+     - 4.712 ns
+     - 0.150 ns
    * - resets
      - in
-     - 4.948 ns
-     - 0.182 ns
-     - 4.943 ns
-     - 0.162 ns
+     - 5.061 ns
+     - 0.139 ns
+     - 5.059 ns
+     - 0.119 ns
 
 The ECO's hold slack is lower mostly because of its larger hold uncertainty (0.02 ns). Its setup slack lies
-at most 71 ps below the base's (queue manager outputs). The cells that the ECO added and resized are the only
+at most 43 ps below the base's (framer outputs). The cells that the ECO added and resized are the only
 difference between the two layouts.
 
 Scan
@@ -279,7 +291,9 @@ the block.
 
 The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed block
 chains 0 to 6 hold 821 or 822 flops each on ``clk``, and chain 7 holds the 128 flops of ``axi_aclk``
-(``build/pnr/reports/5_scan_chains.rpt`` lists them in order). The resets act through the synchronizers'
+(``build/pnr/reports/5_scan_chains.rpt`` lists them in order). Each chain ends on a register that keeps its
+reset, so ``scan_out`` is known from the fourth clock edge of a reset in functional use, although many data
+registers have no reset. The resets act through the synchronizers'
 bypass in ``test_mode``, as data of the registers, so a reset during shift must be held as the test needs.
 
 Memory test
@@ -330,7 +344,8 @@ Hand-off views
 
 ``make views`` builds both revisions' views, each from its own routed database, into ``build/pnr/views/``,
 and ``make signoff`` builds them from a clean checkout. The files of the ECO revision carry the prefix
-``shaper_eco``; the Liberty cell is named ``shaper`` in both. Release run 10 built every file below.
+``shaper_eco``; the Liberty cell is named ``shaper`` in both. The release run of 1.1 (run 13) built every file
+below.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +395,10 @@ and ``make signoff`` builds them from a clean checkout. The files of the ECO rev
      - both
      - slow
      - port arcs and abstracts of the two revisions side by side
+   * - ``compare_release.txt``
+     - base
+     - slow
+     - port arcs and abstract of the base against release 1.0's (``make views-compare-release``)
 
 Each timing model is written in a run of its own with that corner's cells, SRAMs and parasitics, and without
 a port driver or load, because with several corners loaded the fast model takes the slow corner's delays. The
@@ -390,11 +409,57 @@ transition limit, and otherwise equals the base's.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
 the base revision. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. The two LEF
-files differ only in the antenna figures of six input pins (``s_axi_wdata[9]``, ``[16]``, ``[17]``, ``[19]``,
-``[20]`` and ``[25]``), whose input buffers the ECO resized to meet its transition limit; without the antenna
-lines they are identical, so the chip can place either revision on the same footprint. Of the 350 port arcs
-at the slow corner, 89 differ by 1 ps or more, over the range of transitions and loads that both models
-cover. The largest changes are at those six AXI write-data inputs, whose setup constraint fell by up to
-0.459 ns and hold constraint rose by up to 0.359 ns, because their resized buffers now drive the long wires
-into the block faster. Among the clock-to-output arcs only ``s_axi_rdata[7]`` moved by more than 6 ps (62 ps
-earlier), and the clock-tree, period and pulse-width arcs are unchanged.
+files differ only in the antenna figures of five input pins (``s_axi_wdata[0]``, ``[2]``, ``[14]``, ``[22]``
+and ``[28]``), whose input buffers the ECO resized; without the antenna lines they are identical, so the chip
+can place either revision on the same footprint. Of the 350 port arcs at the slow corner, 46 differ by 1 ps
+or more, over the range of transitions and loads that both models cover. The largest changes are at those
+AXI write-data inputs, whose setup constraint rose by up to 0.380 ns and hold constraint fell by up to
+0.292 ns.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's abstract and slow-corner model were built again from its commit ``d4c6768`` in a worktree of
+their own, equal byte for byte to those of its release run, and compared with release 1.1's base revision
+(``compare_release.txt``). Without the antenna lines the two LEF files are identical: outline, pins, layers,
+obstructions and supply straps are the same. The antenna figures differ, because the nets behind the pins were
+routed anew.
+
+Of the 350 port arcs, 349 moved by 1 ps or more. The chip should time the block with release 1.1's models. The
+extremes that bound the chip's own budgets moved as follows, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - arc, worst over all ports
+     - release 1.0
+     - release 1.1
+     - largest change at one port
+   * - input setup constraint
+     - 2.275 ns
+     - 1.481 ns
+     - -1.134 ns (``s_axi_wstrb[2]``)
+   * - input hold constraint
+     - 1.618 ns
+     - 1.579 ns
+     - +0.958 ns (``s_axi_wstrb[2]``)
+   * - clock to output
+     - 5.584 ns
+     - 5.344 ns
+     - -0.995 ns (``s_axi_rdata[1]``)
+   * - minimum period, ``clk``
+     - 8.399 ns
+     - 8.614 ns
+     - +0.215 ns
+   * - minimum period, ``axi_aclk``
+     - 4.728 ns
+     - 5.957 ns
+     - +1.230 ns
+   * - clock tree, ``clk``, longest and shortest
+     - 2.080, 1.370 ns
+     - 2.088, 1.299 ns
+     -
+
+The largest single change is the minimum period of ``axi_aclk``, still a third of its 17.39 ns. No input asks
+more setup or hold time of the chip than the worst input of release 1.0 did, and no output comes later.

@@ -18,3 +18,7 @@ signoff-7,2026-12-20,4ab5de6,signoff,0.000,0.000,0.145,0,0,730958.3,47725,"make 
 signoff-8,2026-12-20,327ee6d,signoff,0.000,0.000,0.170,0,0,736543.0,48222,"hold margin 0.13 ns: base SIGNOFF PASS (30 checks, setup 0.332 slow), ECO SIGNOFF PASS (31, hold 0.140 fast, 33 instances touched); see hold-margin-1.rst"
 signoff-9,2026-12-20,0de0e12,signoff,0.000,0.000,0.170,0,0,736543.0,48222,"make signoff on a clean checkout: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31); target failed at views-compare-bad-cut-short, whose truncated Liberty was stopped with another message than expected; fixed in d4c6768; 30 minutes"
 signoff-10,2026-12-20,d4c6768,release,0.000,0.000,0.170,0,0,736543.0,48222,"release 1.0: make signoff on a clean checkout (27 minutes, exit 0), then signoff run --release on both configurations: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31, hold 0.140 fast); figures recorded by a --record run of each; see release-1.rst"
+signoff-11,2026-12-20,d4c6768,route,0.000,0.000,,0,0,736543.0,48222,"release 1.0 rebuilt in a worktree of its own for its boundary: routed DEF, LEF and slow Liberty equal to release run 10's by checksum; see release-2.rst"
+trial-1,2026-12-20,de50170,signoff,0.000,0.000,0.152,0,0,684798.1,40831,"first layout of release 1.1, pins still set by the pin placer: base 29 of 30 checks (record failed), 10.3 mW; its pins differed from release 1.0's, so the run was stopped before the ECO sign-off; see area-power-1.rst"
+signoff-12,2026-12-20,440dc98,signoff,0.000,0.000,0.148,0,0,686580.0,41239,"release 1.1 in the working build: base 29 and ECO 30 checks passed, record failed until the --record runs of both (SIGNOFF PASS); layout check failed on the fixed outline and was corrected; 34 ECO instances; see area-power-1.rst, eco-2.rst"
+signoff-13,2026-12-20,ccb6297,release,0.000,0.000,0.148,0,0,686580.0,41239,"release 1.1: make signoff on a clean checkout (29 minutes, exit 0), then make release: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31, hold 0.130 fast, 34 instances touched); layouts equal to run 12's; see release-2.rst"

@@ -1,0 +1,26 @@
+Releases
+========
+
+A checkout of main carries no tags, so each release is named by the commit that its build and figures come
+from. Commits after that one, up to the next release, change only documents and run records unless the table
+says otherwise. To rebuild a release, check its commit out into a worktree of its own and run ``make signoff``
+there (see the README, section Building an earlier release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 58
+
+   * - release
+     - commit
+     - release run
+     - content
+   * - 1.0
+     - ``d4c6768``
+     - run 10, runs/release-1.rst
+     - Base and ECO revisions, every register reset synchronously; 33,639 cells, 21.9 mW on the workload.
+       Both revisions SIGNOFF PASS in ``--release`` runs.
+   * - 1.1
+     - ``ccb6297``
+     - run 13, runs/release-2.rst
+     - Reset only on control state, 98 clock gates, pins and outline of 1.0; 25,426 cells, 10.1 mW on the
+       workload. Base and ECO revisions, signed off in ``--release`` runs (see the record).
