@@ -466,3 +466,315 @@ every gated group with a reset register opens during reset.
      - low
      - Held, unchanged from release 1.0: the ready outputs are ANDed with ``core_open``.
      - ``test=reset_axi`` and ``test=reset_core`` of the locked testbench.
+
+Release 1.2: credit hold and spare cells
+----------------------------------------
+
+Before the metal-only revision was built, the interface and specification text of the credit hold, the plan
+of the spare cells, the RTL patch and the list of logic that the ECO would touch went to a reviewer with no
+part in the change. The reviewer applied the patch to a copy of the RTL and wrote a directed testbench of
+nine cases with a framer model of depth 8 that flags any overrun. That testbench is now
+``eco/credit_hold_cases_tb.sv``, run by ``make hold-cases``. The cases worked were a hold written in each
+cycle of the decision latency, credit pulses in the cycles of the set and the release, a hold across a core
+reset and an AXI reset, set and clear back to back, reads after each reset, partial strobes,
+``credit_overflow`` under the hold, a long hold, the latency bound, the framer-reset sequence, and whether the
+spares within reach can build the patch. Thirty-two findings came back, four of them high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - Register terms against the patch. The five terms of the ECO list match the patched RTL literal by
+       literal. ``hold_write`` has 22 literals (7 true, 15 inverted), ``credit_hold``'s reset is the
+       synchronous core reset, the forcing of ``dep_credit_ready`` and ``credit_count[3:0]`` equals the
+       patch's last-assignment-wins ``if (credit_hold)``, and the read-back term carries ``req`` exactly as
+       ``answer`` does. Neither ``hold_write`` nor ``overflow_clear`` contains ``req``.
+     - low
+     - Held: the terms and the patch are equal. The missing ``req`` matches the W1C clear and is what makes a
+       write cut by an AXI reset "may or may not" (row 48).
+     - signoff equiv of the metal netlist against the synthesis of the patched RTL
+   * - 42
+     - Hold written while a departure is being decided. A credit pulse counted at H gives a decision in
+       cycle H and ``dep_valid`` at H + 1, with ``bvalid`` at H + 3 or H + 4. A pulse at H + 1 is dropped and
+       no departure follows. A pulse at H - 1 gives ``dep_valid`` at H (``pulse_sweep``, 24 offsets).
+     - low
+     - Held: ``decide`` needs ``credit_count != 0`` and the count is 0 in every cycle from H + 1, so
+       ``dep_valid`` cannot rise after H + 1.
+     - ``make hold-cases`` case ``pulse_sweep``; test=credit_hold
+   * - 43
+     - Hold taking effect in each of the 6 cycles of the decision latency (credit pulse, end of spacing, new S
+       with its look-ahead, ``now`` reaching E). 32 write offsets after a departure at full rate
+       (``sweep``) and 80 in the credit-limited case (``credit_sweep``). No ``dep_valid`` after H + 1, count
+       0 and ``dep_credit_ready`` low from H + 1 in every case, and 16 framer resets without overrun.
+     - low
+     - Held for the same reason, whichever event comes last. The waiting S keeps its heap entry and its
+       prefetched head, and leaves first once credit returns.
+     - ``make hold-cases`` case ``sweep`` and ``credit_sweep``; test=credit_hold
+   * - 44
+     - Credit pulse in the cycle of the write. A pulse at H is counted, a pulse at H + 1 is counted by the
+       framer (``dep_credit_ready`` is still high in cycle H) and dropped by the shaper's count at H + 1.
+       From H + 2 the framer sees ``dep_credit_ready`` low and sets what it owes to its free places.
+     - low
+     - Held: both credits are lost in the shaper and given back by the framer's rule. No count is left over.
+     - ``make hold-cases`` case ``pulse_sweep``
+   * - 45
+     - Credit pulse in the cycle of the release. With a write of 0 at H, ``dep_credit_ready`` rises at H + 1,
+       pulses at H and H + 1 are not counted, the first counted pulse is at H + 2, and the count is 0 at H + 1.
+     - low
+     - Held.
+     - ``make hold-cases`` case ``sweep`` (checks the rise at H + 1 and a counted pulse from H + 2)
+   * - 46
+     - ``credit_overflow`` at H + 1. A pulse at H + 1 that finds the count at 15 still sets
+       ``credit_overflow``, because the patch forces only the count (status read 0x3 in ``overflow``). The
+       text says "``credit_overflow`` is not set either". Such a pulse breaks the framer rule (depth over 15),
+       so it is only a mismatch between text and RTL.
+     - low
+     - Text corrected: the pulse at H + 1 sets ``credit_overflow`` as at any other edge. One more AND on the
+       overflow set would cost a spare for a case that a legal framer never makes.
+     - ``make hold-cases`` case ``overflow``
+   * - 47
+     - Hold write in flight across a core reset. A write of 1 accepted just before ``rst_n`` fell was applied,
+       cleared by the reset, and applied again after initialization (``req`` stays high, the job reruns):
+       accepted at 4635, hold set before the reset edge, 0x400C reads 1 after ``enq_ready`` rose at 5158,
+       and ``dep_credit_ready`` was high through initialization and fell after it. The text says "A core
+       reset clears it" and "H comes at most 36 + 16 r cycles after the target accepts the write", neither of
+       which holds here.
+     - medium
+     - Text corrected: a write accepted before a core reset takes effect after initialization, as section
+       Core reset says of every access, and the bound excludes that case. No overrun results, since the
+       framer rule covers the late fall of ``dep_credit_ready``.
+     - ``make hold-cases`` case ``corereset``; test=credit_hold should add a hold write that meets a core reset
+   * - 48
+     - Hold set during a core reset or initialization by a new write. The target accepts nothing from the
+       reset edge until initialization ends, so only the in-flight case of row 47 exists. The first read of
+       0x400C after initialization returns 0.
+     - low
+     - Held.
+     - ``make hold-cases`` case ``corereset``
+   * - 49
+     - AXI reset with a hold write in flight. For an ``axi_aresetn`` pulse 0 to 11 cycles after acceptance,
+       the hold was lost in 2 of 12 cases (the job had not been picked when ``req`` fell) and set in 10, with
+       no response in any. Step 1 of the framer-reset sequence ("wait for the response") then never ends,
+       and software cannot tell which case it is in without a read.
+     - medium
+     - Text corrected: after an AXI reset during the sequence, software reads 0x400C and writes 1 again
+       until it reads 1, before asserting the framer's reset. The behaviour matches section AXI reset.
+     - ``make hold-cases`` case ``axireset``; test=credit_hold should add it
+   * - 50
+     - Read of 0x400C in the first cycle after each reset. After a core reset the first accepted read returns
+       0 (or 1 in row 47's case). After an AXI reset the first read returns the kept value, 1 when the hold
+       was set.
+     - low
+     - Held.
+     - ``make hold-cases`` case ``corereset``, ``axireset``
+   * - 51
+     - Set and clear back to back. The two H are 12 cycles apart (4090, 4102), ``dep_credit_ready`` is low
+       from 4091 to 4103, so the framer sees it low at 11 edges. Clear then set: the ready rises and falls
+       again, and credits counted in between can give one departure, decided against a credit granted
+       after the clear.
+     - low
+     - Held: the two AXI transactions keep the H at least about 12 cycles apart.
+     - ``make hold-cases`` case ``backtoback``
+   * - 52
+     - Write with ``wstrb`` 0, with ``wstrb`` 1110 and data 1, with data 0xFFFFFFFD (bit 0 set) and with data 3.
+       The hold stays 0 for the first two and is set by the last two. A write to 0x400C with bit 1 set does
+       not touch ``credit_overflow``.
+     - low
+     - Held.
+     - ``make hold-cases`` case ``strobe``
+   * - 53
+     - ``credit_overflow`` and its clear during a hold. Under the hold ``credit_in`` is 0, so a write of 2 to
+       0x4000 clears the bit, which it cannot do while a framer keeps pulsing at count 15 (status 0x3, then
+       0x1 after the hold).
+     - low
+     - Held.
+     - ``make hold-cases`` case ``overflow``
+   * - 54
+     - GCRA and ``now`` after a long hold. ``now`` stops only while a connection is backlogged and E(S) lags
+       by 2^18 slots, which the hold causes like any credit stall. When the hold ends every eligible
+       connection leaves in order of E at one cell per 16 cycles. Each departure at t applies max(t, TAT), so
+       each connection conforms, and it also conforms in real time, since ``now`` runs no faster than real
+       time. The text's "stops ... after 36 ms" applies only when a cell waits.
+     - low
+     - Held. The text now says that ``now`` stops only while a cell waits.
+     - Reading only, no test (a 36 ms hold is 4.2 M cycles)
+   * - 55
+     - Bound "H comes at most 36 + 16 r cycles after the target accepts the write". ``req`` rises at the
+       acceptance edge A. ``reg_turn`` can be 0 at A only if a register job was picked earlier in the same
+       slot, and that job's answer, the response and the next handshake put A at least 11 cycles after its
+       pick, so ``reg_turn`` returns to 1 within 5 cycles of A. Worst order before the register job: the
+       rest of the current job (3), one enqueue (3), a departure (4), a look-ahead (3), a late scrub (3) and a
+       second look-ahead (3). So the pick is by A + 19 and H by A + 21. The worst value seen was 17, under
+       full enqueue load and back-to-back accesses.
+     - low
+     - Held, except across a core reset (row 47). The derivation is now in the specification, section
+       Credit hold, and the interface gives 21 + 16 r cycles in place of 36 + 16 r.
+     - ``make hold-cases`` case ``latency``; test=credit_hold should record the largest H - A
+   * - 56
+     - "``bvalid`` rises three or four ``clk`` cycles after H". ``ack`` is set at H + 2 (answer in job cycle
+       2), and the target samples it at the next ``axi_aclk`` edge after H + 2, which is H + 3 or H + 4.
+     - low
+     - Held: 3 or 4 in every one of the 130 or so hold writes simulated.
+     - ``make hold-cases`` case ``sweep``, ``pulse_sweep``
+   * - 57
+     - Framer-reset sequence and its no-overrun argument. The last cell is sent at H + 1 and reaches the
+       framer at H + 2, before ``bvalid`` at H + 3 or later. Note that H + 2 is also the first edge at which
+       the framer sees ``dep_credit_ready`` low, which never happens around a core reset (there the last cell
+       arrives one edge earlier). A framer that computes its free places without the cell arriving at that
+       edge owes one credit too many for that edge.
+     - low
+     - Held: the rule sets what is owed again at every later edge with the ready low (at least about 11 of
+       them before a release), so it corrects itself. The rule now says "counting a cell that arrives at that
+       edge". 16 framer resets in mid-traffic gave no overrun.
+     - ``make hold-cases`` case ``sweep``; test=credit_hold with 1,024 connections backlogged
+   * - 58
+     - Clock of the new register. ``flow/spares.tcl`` puts the flops of the groups made for ``u_axi`` on
+       ``axi_aclk``. In the 1.1 base the median ``u_axi`` cell is at (1259, 605) µm, among the job registers
+       (x 1257 to 1530, y 514 to 563). ``take_spare`` in ``flow/metal_eco.tcl`` picks the nearest free
+       ``sg13g2_sdfrbpq_1`` by master only. With an ``axi_aclk`` flop, ``credit_hold`` samples the one-cycle
+       ``hold_write`` at every second ``clk`` edge and misses half the writes. The specification says only
+       that the spare flops are on the free ``clk`` tree.
+     - high
+     - ECO stage: take a flop only if its CLK net is the ``clk`` tree, and stop otherwise. Text: the groups
+       of ``u_axi`` have their flops on ``axi_aclk``.
+     - signoff equiv (clock source) and frozen ``clock_tree`` on 9_metal; a stage check of the chosen
+       flop's clock
+   * - 59
+     - Spares are dont_touch. ``fix_spares`` marks every spare gate and tie dont_touch, and
+       ``create_spare_group`` marks the tie nets. In the router, disconnecting a pin of such an instance or
+       net fails: on ``7_route.odb`` it gave ``[ERROR ODB-0372] Attempt to disconnect iterm ... of
+       dont_touch net`` and ``[ERROR ODB-0370] ... of dont_touch instance``. ``move_pin`` in
+       ``flow/metal_eco.tcl`` clears neither.
+     - high
+     - ECO stage: clear dont_touch on each chosen spare and on the tie nets it leaves, before rewiring. Used
+       spares must then be accepted by ``check_spares`` (used, not on a tie) if it runs on 9_metal.
+     - make metal (the stage stops at the first rewire today)
+   * - 60
+     - Spare kinds within reach. The gate list in ``flow/metal_eco.tcl`` (13 gates and the flop) needs six
+       ``and2_1`` (five forcings and the reset), two ``nand4_1``, two ``nor2_1``, a mux, an ``or2``, an
+       inverter. A group has two ``and2_1``, so the ANDs alone take the whole stock of three groups. The
+       list also relies on single base nets for ``reg_csr``, cycle-0 register write and ``answer``. If
+       synthesis split those, the decode is built from scratch: 15 inverted literals need more NORs than one
+       group has (11 inverted inputs: NOR4, NOR3 and two NOR2), giving about 20 gates over three or four
+       groups.
+     - medium
+     - Size the reach by kind rather than by "two or three groups". Within 400 µm of the hub there should be
+       several grid and unit groups (to confirm in ``spares.rpt``). Consider three or four ``and2_1`` per
+       group, since a forced value is the commonest fix.
+     - spares.rpt of the base with spares; ``9_metal_eco.rpt`` (spares used and their distance)
+   * - 61
+     - Drive strength and distance. In the 1.1 base ``job_wdata[0]`` is at (616, 624) µm and
+       ``job_wstrb[0]`` at (499, 620), about 0.9 to 1 mm west of the job kind, cycle and address registers
+       and of ``credit_count`` (1547 to 1580, 548 to 571). ``dep_credit_ready`` is 250 µm south of the count
+       at (1537, 314). An ``_1`` output with about 1 mm of wire (about 0.2 pF) has a slow-corner transition
+       of about 1.2 to 1.3 ns (``and2_1`` table: 1.13 ns at 0.18 pF, 1.88 ns at 0.3 pF). That is close to the
+       base's 1.5 ns and over the ECO revision's 0.9 ns. The 400 µm reach of ``take_spare`` is measured
+       from a centroid, so it does not bound these wires. The added load also slows ``job_wdata[0]``'s
+       paths to the descriptor SRAMs' data pins.
+     - medium
+     - ECO: take ``data_0`` and ``strobe_0`` from the nearest net of the same function (the ``dsc_wdata``
+       buffer tree reaches the hub), or put a spare ``buf_2`` next to the source. Check slew and capacitance
+       on every touched net (the stage already fails on a limit violation).
+     - ``9_metal_limits.rpt``; signoff electrical on 9_metal
+   * - 62
+     - Hold timing of the new paths. ``credit_hold`` to ``credit_count[3:0]`` and ``dep_credit_ready`` runs
+       through an inverter and an AND, the shortest new paths, between leaves of the ``clk`` tree that the
+       base never balanced for them. A metal-only change cannot add a hold buffer. ``flow/metal_eco.tcl``
+       stops on negative hold but has no way to mend it.
+     - medium
+     - ECO stage: as a remedy, route through a spare ``buf_2`` or an inverter pair of a nearby group, or
+       choose a farther spare. Fast-corner hold on the seven patched endpoints must be in the report.
+     - ``9_metal_eco.rpt`` slack table; signoff timing on 9_metal at both corners
+   * - 63
+     - Equivalence of a spare flop against the synthesized register. The flop keeps its name
+       ``spare_g<group>_ff_<index>`` while the reference has ``u_seq.credit_hold``. About 70 unused spare
+       flops have no counterpart (D on tie-low, Q only on the chain).
+     - medium
+     - Name the new Q net ``u_seq.credit_hold`` (sign-off pairs a register by its instance or output net, and a
+       net rename changes no mask). Run equivalence with ``scan_en`` held 0 and the scan ports off the
+       comparison, so the unused flops are unobservable.
+     - signoff equiv of 9_metal.v against ``build/metal/synth/shaper.v``
+   * - 64
+     - Reset and scan of the new register. The spare keeps ``RESET_B`` on its tie-high, and the synchronous
+       reset comes through the AND with the net at ``dep_credit_ready``'s D, as the list says. The flop
+       stays in its chain position (SCE and SCD unchanged), so scan shift overwrites ``credit_hold``, and a
+       core reset clears it after test. The base's patterns expect 0 captured in that position.
+     - low
+     - Held for function. Test flow: regenerate the capture patterns for the metal revision. Text: say that
+       a spare flop's ``RESET_B`` is on a tie-high (a tie-low would hold it in reset and break the chain).
+     - signoff ``reset-x`` and ``scan-shift`` on 9_metal; pattern regeneration
+   * - 65
+     - Start database. The metal revision starts from ``7_route.odb``, the base. The ECO revision has
+       other base layers (resized and added cells), and ``doc/integration.rst`` lets the chip place either
+       revision. A chip built on the ECO revision cannot take a metal change made on the base.
+     - medium
+     - Text: the metal revision applies to the base revision's masks. A fix for the ECO revision starts from
+       ``8_eco.odb`` under the ECO's targets (0.9 ns transition, 0.06 ns hold uncertainty).
+     - Reading only, no test
+   * - 66
+     - Testbench of the metal revision. ``eco/credit_hold_tb.patch`` is named in the Makefile and the
+       specification but does not exist, so ``make metal-sources`` fails. The base bench treats 0x400C as
+       unmapped (``unmapped_addr``) and writes random data there. On the patched RTL, ``+test=random
+       +seed=2`` fails with ``BENCH FAIL random cycle 19134: dep_credit_ready low outside a core reset``,
+       and ``+test=registers`` writes 0xDEADBEEF to such words and expects 0 (it passed only because 0x400C
+       was not drawn).
+     - high
+     - The bench patch must drop 0x400C from ``unmapped_addr``, give the reference model the hold (count,
+       ``dep_credit_ready``, read-back, core reset clear, write replay after a core reset) and add
+       test=credit_hold.
+     - bench-metal and bench-four-state-metal
+   * - 67
+     - Software and the revisions. The base and ECO revisions ignore writes to 0x400C. A driver that uses
+       the sequence on such a chip resets the framer while the shaper holds credits, which can overrun it.
+     - medium
+     - Text: software writes 1 and reads 1 back before resetting the framer. If it reads 0, it resets the
+       shaper's core with the framer.
+     - Reading only, no test
+   * - 68
+     - Interplay with ``dep_hold`` and the stale marks. A write to 0x400C is a CSR access, so
+       ``desc_write_pick`` is 0, no decision is held and no stale mark is set.
+     - low
+     - Held. The names ``dep_hold`` (descriptor write to S), ``dep_hold_*`` (departure hold registers) and
+       ``credit_hold`` are easily confused. The specification can say so once.
+     - Reading only, no test
+   * - 69
+     - Spare cell section of the specification. The table lists 19 cells and gives a total of 20, and it
+       leaves out ``sg13g2_a22oi_1``, which ``flow/settings.tcl`` places. "Inputs on tie cells and output
+       open" is not true of the flops: CLK, SCE and SCD are connected and Q feeds the chain. The same
+       section does not say that ``u_axi``'s groups use ``axi_aclk`` (row 58). ``runs/spares-1.rst`` does
+       not exist yet.
+     - low
+     - Text corrected: the table holds the 20 cells with ``sg13g2_a22oi_1``, the section says how a spare
+       flop is wired and that the groups of ``u_axi`` clock their flops from ``axi_aclk``, and the record is
+       runs/spares-1.rst.
+     - Reading only, no test
+   * - 70
+     - The edit to the specification removed the heading "Budgets". Its underline now stands as a
+       transition after the spare table, so the budget table and the Hold subsection fall under
+       Spare cells.
+     - low
+     - Corrected: the title line is back.
+     - docutils build of doc/
+   * - 71
+     - Smaller text gaps. The port table says ``dep_credit_ready`` is "low during a core reset" only. The
+       reset table in section Clocks, resets and modes lists what ``rst_n`` clears without
+       ``credit_hold``. The spare flops add about 70 free-running clock sinks that section Power and IR
+       drop does not yet count.
+     - low
+     - Text corrected in the port and reset tables. The power figure of release 1.2 counts the spares
+       (section Power and IR drop).
+     - Reading only; signoff power on the base with spares
+   * - 72
+     - Make rule and stage disagree. The rule for ``9_metal.odb`` passes ``LAYOUT_DIR`` and ``LAYOUT_SDC``
+       and expects its outputs in ``$(LAYOUT_DIR)``, while ``flow/metal_eco.tcl`` reads ``METAL_DIR`` and
+       writes ``9_metal.*`` there. It also calls ``scripts/metal_patch.py`` to find the base nets by
+       function.
+     - low
+     - Pass ``METAL_DIR`` and point the targets at it, or write to ``LAYOUT_DIR``.
+     - make metal

@@ -67,7 +67,7 @@ Ports
    * - ``dep_credit_ready``
      - out
      - clk
-     - high while the credit counter counts; low during a core reset (see `Credits`_)
+     - high while the credit counter counts; low during a core reset and under the credit hold (see `Credits`_)
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - in/out
      - axi_aclk
@@ -175,18 +175,65 @@ count beyond 15 is dropped and sets the sticky bit ``credit_overflow``.
 
 ``dep_credit_ready`` falls at the edge where a core reset takes effect, together with the counter, and rises
 again at the edge at which the reset ends, so credits are counted during initialization. It is low in no
-other case. A shaper reset therefore discards every credit that the shaper held, and the framer must grant
+other case, except under the credit hold of the metal-only revision (see `Credit hold`_). A shaper reset therefore discards every credit that the shaper held, and the framer must grant
 them again. The framer keeps the credits it owes, which are its free places not yet granted:
 
-* at every edge where ``dep_credit_ready`` is low, it sets the credits owed to its number of free places;
+* at every edge where ``dep_credit_ready`` is low, it sets the credits owed to its number of free places,
+  counting a cell that arrives at that edge;
 * at every edge where ``dep_credit_ready`` and ``dep_credit`` are both high, one credit is given;
 * every cell it frees adds one credit owed, and it holds ``dep_credit`` high while any credit is owed.
 
 With this rule the credits held by the shaper, the credits owed and the cells in the framer's buffer add up
 to the buffer's depth while ``dep_credit_ready`` stays high, and at most to the depth around a reset, so the
 framer is never overrun. Traffic resumes after a core reset alone, a framer that leaves its own reset first
-makes no grant that is lost, and the depth may be up to 15. A reset of the framer alone, with the shaper holding credits, is not
-covered by this rule: the chip resets the shaper's core with the framer.
+makes no grant that is lost, and the depth may be up to 15. In the base and ECO revisions a reset of the
+framer alone, with the shaper holding credits, is not covered by this rule, and the chip must reset the
+shaper's core with the framer. The metal-only revision covers it with the credit hold.
+
+Credit hold
+~~~~~~~~~~~
+
+The metal-only revision can give up its credits without a core reset, so the framer can be reset alone
+while the shaper keeps its lists, its GCRA state and ``now``. The control word at 0x400C holds
+``credit_hold`` in bit 0. A core reset clears it and an AXI reset leaves it. A write with ``wstrb[0]`` low
+leaves it unchanged. A write to 0x400C that the target accepted before a core reset takes effect after
+initialization ends, as section `Core reset`_ states for every access. Let H be the ``clk`` edge at which a
+write to 0x400C takes effect in the core. Without a core reset in between, H comes at most 21 + 16 r cycles
+after the target accepts the write, with r as in `Latency`_, and ``bvalid`` rises three or four ``clk``
+cycles after H.
+
+A write of 1 sets the hold at H. Then:
+
+* ``dep_credit_ready`` falls at H + 1 and stays low while the hold is set;
+* the credit count is 0 from H + 1 on, so a credit given at H + 1 is dropped with the rest. No pulse is
+  counted after it. A pulse at H + 1 that finds the count at 15 still sets ``credit_overflow``, as at any
+  other edge;
+* ``dep_valid`` is low from H + 2 on. It can still rise at H + 1, for a departure decided before the count
+  was cleared, and that departure's job completes as usual.
+
+So the hold is in force once the write's response arrives, whatever departure was being decided. Enqueues
+are still accepted, ``now`` advances (and, while a cell waits, stops as `Time base`_ describes, after
+36 ms), and the heap keeps
+every entry, so the connections that became eligible leave in order of E once the hold ends.
+
+A write of 0 ends the hold at H. ``dep_credit_ready`` rises at H + 1 with the count at 0, and a pulse at
+H + 2 or later is counted. The framer follows its rule above, so it grants again every free place it has.
+
+A reset of the framer alone takes four steps:
+
+#. Write 1 to 0x400C and wait for the response. If an AXI reset drops the response, read 0x400C and repeat
+   the write until it reads 1. A revision without the hold reads the word as 0, and the shaper's core must
+   then be reset with the framer.
+#. Assert the framer's reset. The framer drops the cells in its buffer.
+#. Release the framer's reset.
+#. Write 0 to 0x400C.
+
+The framer is never overrun. From H + 1 on the shaper holds no credit, and its last cell, sent at H + 1 at
+the latest, reached the framer before the response. While ``dep_credit_ready`` is low the framer sets the
+credits it owes to its free places at every edge, before and after its own reset, so when the hold ends the
+credits it owes and the cells in its buffer add up to its depth, and the shaper holds none. The shaper loses
+nothing of its own: its lists, heap, TATs and descriptors are untouched, and every cell that it sent before
+the hold was handed to the framer. The cells lost are those that the framer drops at its reset.
 
 Departure rule
 ~~~~~~~~~~~~~~
@@ -292,6 +339,10 @@ Byte addresses, 32-bit words. A write honours ``wstrb`` byte by byte.
    * - 0x4008
      - RO
      - [3:0] credit count
+   * - 0x400C
+     - RW
+     - [0] ``credit_hold`` (see `Credit hold`_). Only the metal-only revision has it; the base and ECO
+       revisions read the word as 0 and ignore writes.
    * - other
      - RO
      - read as 0, writes ignored
@@ -304,8 +355,11 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``axi_aresetn`` the AXI target. Both the assertion and the release of each pin
-pass a synchronizer in its own clock, and every register is reset synchronously, so that a reset changes no
-register or memory pin between clock edges. A reset takes effect at the fourth rising edge of its clock
+pass a synchronizer in its own clock, and every register that a reset clears takes it synchronously, so that
+a reset changes no register or memory pin between clock edges. Registers that hold data keep their value
+through a reset until they are loaded again, behind a valid bit that the reset clears (*Huashan-SHP
+specification*, section Reset). Every value that a port or a register read shows is defined as this section
+states. A reset takes effect at the fourth rising edge of its clock
 after the pin falls: the registers hold their reset values from that edge on. It ends at the fourth rising
 edge after the pin rises, which is the first edge at which the logic runs again. The pin must stay low for
 at least four cycles of its clock, and the clock must run meanwhile.
@@ -313,8 +367,8 @@ at least four cycles of its clock, and the clock must run meanwhile.
 Core reset
 ~~~~~~~~~~
 
-A core reset empties every list and the heap, sets the credit count, ``now``, ``credit_overflow`` and every
-connection's TAT_p and TAT_s to 0, and keeps the descriptors, including one whose write meets the reset.
+A core reset empties every list and the heap, sets the credit count, ``now``, ``credit_overflow``,
+``credit_hold`` and every connection's TAT_p and TAT_s to 0, and keeps the descriptors, including one whose write meets the reset.
 Initialization then takes 512 cycles. Right after the edge at which the reset takes effect, and until
 initialization ends, ``enq_ready`` and ``dep_valid`` are low, and the AXI target accepts no new request
 (``awready``, ``wready`` and ``arready`` low at every ``axi_aclk`` edge after that one). ``dep_credit_ready``
@@ -329,7 +383,7 @@ AXI reset
 An AXI reset returns the target to idle: ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
 are low from the edge at which it takes effect until it ends, and the response of any access in flight is
 dropped. A write in flight may or may not have taken effect, but a descriptor half then holds either its
-old or its new value, never a mixture. The core goes on: cells are accepted and sent as before. The first
+old or its new value, never a mixture. The core goes on: cells are accepted and sent as before, and ``credit_hold`` keeps its value. The first
 request after the reset ends is accepted and answered as usual.
 
 Test inputs

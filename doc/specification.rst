@@ -375,6 +375,30 @@ have passed since the last departure, the prefetched head is valid and checked, 
 in flight, and no write to S's descriptor is being taken.
 ``dep_valid``, ``dep_conn`` and ``dep_ptr`` come from registers.
 
+Credit hold
+~~~~~~~~~~~
+
+The metal-only revision adds the credit hold of *Huashan-SHP interface*, so the framer can be reset alone.
+``credit_hold`` is a register of ``shp_seq``, loaded from ``job_wdata[0]`` in cycle 0 of a register-access
+write to 0x400C with ``wstrb[0]`` high, in the same way as the clear of ``credit_overflow``, and cleared by a
+core reset. It reads back through the CSR word 3, which read 0 in the base. In ``shp_dep`` it forces the next
+value of ``dep_credit_ready`` and of the credit count to 0. The decision needs a count above 0, so it stops
+one cycle after the count. Nothing else changes: the departure job of a cell already decided runs to its end,
+and the sequencer, heap and ``now`` run on.
+
+We kept the change to what spare cells can build. There is no new gate on the decision itself, which is a
+long path from the heap's compare and the look-ahead, so the last departure can come at H + 1. That cell was
+decided against a credit that the framer granted before the hold, so it has a place in the framer's buffer.
+The hold register runs on the free ``clk`` tree, since the spare flop that holds it sits there (section
+`Spare cells`_), and it keeps its reset like the other readable registers.
+
+A write to 0x400C raises the request to the core at the edge that accepts it. Only a departure, a
+look-ahead, a late scrub and, once the slot's first register access has been taken, one enqueue go ahead of
+it. A register access taken earlier in the same slot was picked at least 11 cycles before the acceptance, so
+that slot ends within 5 cycles of it. The job is therefore picked at most 19 cycles after the acceptance (3
+for the job under way, then 3 + 4 + 3 + 3 + 3), and H follows 2 cycles later. Each raise after a descriptor
+write can add a look-ahead, which 16 r covers, so the interface gives 21 + 16 r cycles.
+
 Latency bound
 ~~~~~~~~~~~~~
 
@@ -436,8 +460,9 @@ its root to ``clk``'s insertion delay at both corners.
      - effect
    * - ``rst_n``
      - core
-     - empties every list and the heap, clears the credit counter, ``now``, ``credit_overflow`` and every TAT,
-       then initializes for 512 cycles and keeps the descriptors
+     - empties every list and the heap, clears the credit counter, ``now``, ``credit_overflow``,
+       ``credit_hold`` (metal-only revision) and every TAT, then initializes for 512 cycles and keeps the
+       descriptors
    * - ``axi_aresetn``
      - AXI
      - returns the target to idle and drops the response of any access in flight, while cell traffic goes on
@@ -496,6 +521,8 @@ where the SRAM views are characterized at -55 °C), with 5% early and late derat
      - under 8% of cell area
      - under 8% of cell area
 
+Release 1.2 adds the metal-only revision, described below. Its targets are the base revision's.
+
 The ECO revision is a timing-only change on the routed database of the base revision. RTL, pins, SRAM
 placement, the clock tree and the power grid stay frozen, at most 5% of instances are touched, and setup at
 115 MHz must stay met. The stage ``flow/eco.tcl`` applies it to ``7_route.odb`` under the ECO's constraints
@@ -504,6 +531,20 @@ reroutes the touched nets and writes ``8_eco.odb`` with a report of the figures 
 loop rule holds there: no delay cell goes on an A_ADDR[0] net of ``u_hp7`` to ``u_hp9``. The ECO has its own
 sign-off configuration, ``signoff/shaper_eco.toml``, whose frozen table compares its layout with the base
 revision's.
+
+The metal-only revision is a functional change made the way a late fix is made on a block whose base masks
+exist. Its RTL is the base RTL with ``eco/credit_hold.patch``, and its testbench the base testbench with
+``eco/credit_hold_tb.patch``. Make applies both to a copy of ``rtl/`` and ``tb/``, so the base sources stay
+as they are. The stage ``flow/metal_eco.tcl`` starts from the routed base, ``7_route.odb``. It finds the
+registers that the patch changes by name and the nearest free spares of each kind, rewires them, reroutes
+only the nets it touched and writes ``9_metal.odb``. No cell is added, moved or resized, so every base layer
+stays. Its sign-off configuration ``signoff/shaper_metal.toml`` holds the base's targets, proves the netlist
+equal to a synthesis of the patched RTL, runs the function checks on the patched RTL and testbench, and
+freezes ports, pins, outline, placement, base layers, the clock tree and the grid's layers against the
+routed base.
+
+The metal-only revision changes the base revision's masks. A chip built on the ECO revision needs a metal
+change of its own, started from ``8_eco.odb`` under the ECO's targets.
 
 Reset
 -----
@@ -548,7 +589,7 @@ table does not name keeps its reset.
      - the enqueue, departure and register handshakes, and the credit rule of the framer link
    * - outputs and readable registers
      - ``shp_dep``: ``dep_valid``, ``dep_conn``, ``dep_ptr``, ``credit_overflow``; ``shp_seq``:
-       ``core_ready``; ``shp_axi``: ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_rdata``, ``state_high``
+       ``core_ready``, ``credit_hold`` (metal-only revision); ``shp_axi``: ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_rdata``, ``state_high``
      - *Huashan-SHP interface* fixes their values after a reset, or an AXI read shows them
        (``state_high`` is the high word of a state read, returned without a core access)
    * - reset synchronizers
@@ -837,6 +878,79 @@ every pin keeps release 1.0's shape and place: ``flow/pins.txt`` is generated fr
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps over the SRAMs that cross
 their Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps, which are the block's supply pins.
 TopMetal2 is left to the chip. This is a first floorplan, and the first placement judges it.
+
+Spare cells
+-----------
+
+From release 1.2 the base revision carries spare cells, so that a functional fix found after its masks are
+made can be built by changing metal alone. A spare gate has its inputs on tie cells and its output open. A
+spare flop takes the clock and the scan enable like every other scan flop and sits in a scan chain, with D on
+a tie-low and ``RESET_B`` on a tie-high. Its clock is ``clk``, except in the groups placed for ``u_axi``,
+whose flops are on ``axi_aclk``, so that a fix in either domain finds a register of its own clock nearby. The
+place stage creates the spares after global placement, legalizes them and fixes them before the clock tree,
+so no later stage moves, resizes or removes one. Every spare and its tie cells are
+named ``spare_g<group>_<kind>_<index>``, so the ECO stage and the sign-off exceptions find them by name.
+
+A late fix is usually a decode of a few register bits, a changed enable or a forced value, and sometimes a new
+register. A group therefore holds the gates of such a fix of four or five gates, with both polarities:
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long wire or a fanout split
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``
+     - 2 each
+     - forcing a value, gating an enable
+   * - ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - decodes of up to 12 bits in two levels
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - a load enable, a compare
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register, with scan
+   * - total
+     - 20
+     -
+
+Every input of a group's gates is on one of six tie-low cells, each with at most eight loads (the
+library's fanout limit), and the flops' ``RESET_B`` pins share a tie-high.
+
+The set is sized from the block. The base routes to about 42,000 instances, and 1 to 2% of that is 400 to
+800 cells. The number of groups comes from the reach we want rather than from the share. The sequencer alone
+spreads over 2.5 mm of the hub, and a fix there should find a group within 200 µm (Manhattan), which takes
+thirteen groups. We place the groups in three passes over the global placement:
+
+* a grid of 580 x 300 µm tiles over the core, one group on the logic cell nearest each tile's centre, so none
+  lands in an SRAM row (18 groups);
+* a group at the median register of each of ``u_seq``, ``u_dep``, ``u_axi`` and ``u_enq``, then more until
+  every cell of the unit has a group within 200 µm (13, 2, 2 and 1 groups);
+* groups until every logic cell has one within 300 µm (4 groups).
+
+That gives 40 groups and 800 cells, 1.9% of the 42,243 routed instances and, with the 280 tie cells, 2.1% of
+the standard-cell area. The worst distance from a logic cell to its nearest group is 294 µm over the block,
+and 187, 144, 173 and 81 µm in the four units. The spares leak 157 nW at the typical corner.
+
+The 80 spare flops (76 on ``clk``, 4 on ``axi_aclk``) are clock sinks in the base. We keep them on the tree,
+so that a new register costs no change to the clock tree, its balance or its sign-off. The tree builder
+balances them with the rest, and they add about 1.5 pF of clock wire and pin capacitance and about 0.27 mW
+of clock power at the typical corner, an estimate without activity. They are scan flops and join the
+chains by location, which grow from 821 or 822 flops to 832 or 833 (the AXI chain from 128 to 132). A chain
+never ends on a spare.
+
+In sign-off the spares are ordinary cells. Only their constant or open outputs need an exception in the
+structure check, with its reason. The figures above are from the build of runs/spares-1.rst.
 
 Budgets
 -------
