@@ -1,5 +1,6 @@
 # Clock trees, AXI clock root padding, setup and hold repair at both corners
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set layout_dir [env_value LAYOUT_DIR]
 set reports $layout_dir/reports
@@ -178,6 +179,7 @@ report_checks -path_delay min -group_path_count $worst_path_count -sort_by_slack
     -fields $path_fields -digits 3 > $reports/6_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_limits.rpt
 
+check_spares 6_cts
 check_hold_share
 stage_summary 6_cts [list "loop_pads $pads" "clock_pads $padding"]
 save_stage 6_cts

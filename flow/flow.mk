@@ -2,7 +2,7 @@
 
 LAYOUT_DIR := build/pnr
 LAYOUT_DIR_FL5 := build/pnr/fl5
-LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/pins.txt
+LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/pins.txt flow/spares.tcl
 LAYOUT_SDC := $(FLOW_SDC)
 LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)

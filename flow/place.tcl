@@ -1,5 +1,6 @@
 # Placement and timing at the slow corner
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set layout_dir [env_value LAYOUT_DIR]
 set reports $layout_dir/reports
@@ -64,6 +65,10 @@ if {$timing_driven} {
     global_placement -density $place_density
 }
 
+# Spare groups go where the global placement put the logic, ahead of the repairs, so that the scan enable tree
+# takes their flops in.
+create_spares
+
 # port buffers, slew and load repair, legalization
 estimate_parasitics -placement
 buffer_ports
@@ -101,6 +106,7 @@ if {$moved} {
     repair_design
 }
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/4_place_check_placement.rpt
 check_macros
@@ -171,6 +177,10 @@ close $summary
 set summary [open $reports/4_place_summary.rpt]
 puts [read $summary]
 close $summary
+
+# spares
+check_spares 4_place
+spare_report $reports/spares.rpt
 
 write_db $layout_dir/4_place.odb
 write_def $layout_dir/shaper_placed.def

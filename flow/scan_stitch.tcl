@@ -1,5 +1,6 @@
 # Scan stitching by location: seven chains on the core clock, one on the AXI clock
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set layout_dir [env_value LAYOUT_DIR]
 set reports $layout_dir/reports
@@ -229,5 +230,6 @@ set file [open $reports/5_scan_chains.rpt a]
 puts $file $line
 close $file
 
+check_spares 5_scan
 stage_summary 5_scan
 save_stage 5_scan

@@ -82,6 +82,21 @@ set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
 set worst_path_count 10
 
+# placement: spare cells for metal-only ECOs, in groups of this mix on a grid over the core and around the units
+# that late fixes touch most. Distances are Manhattan, from a logic cell to the nearest group.
+set spare_prefix spare_
+set spare_mix {sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 2 sg13g2_or2_1 1 sg13g2_nand3_1 1 sg13g2_nor3_1 1 sg13g2_nand4_1 1 sg13g2_nor4_1 1 sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_sdfrbpq_1 2}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_units {u_seq u_dep u_axi u_enq}
+set spare_axi_unit u_axi
+set spare_grid_x 580
+set spare_grid_y 300
+set spare_unit_distance 200
+set spare_distance 300
+set spare_tie_fanout 8
+set spare_row_width 30
+set spare_leakage_lib lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 # scan stitching: seven chains on the core clock and one on the AXI clock
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -137,3 +152,4 @@ set extraction_rules rcx_patterns.rules
 set layer_map libs.tech/klayout/tech/sg13g2.map
 set cell_gds libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds_dir libs.ref/sg13g2_sram/gds
+

@@ -343,7 +343,9 @@ def check_keepouts(check, settings, layout, macros, boxes):
             if min(x1, blockage[2]) - max(x0, blockage[0]) > 1e-6 and min(y1, blockage[3]) - max(y0, blockage[1]) > 1e-6:
                 problems.append("%s (%s) lies in a placement blockage" % (unescape(name), item["master"]))
                 break
-    check.result("keepouts", problems, "%d cells, none within %.1f um of a macro or in a blockage" % (cells, halo))
+    spares = sum(1 for name in layout["components"] if name.startswith(settings.get("spare_prefix", "\0")))
+    check.result("keepouts", problems, "%d cells (%d of them spares), none within %.1f um of a macro or in a blockage"
+                 % (cells, spares, halo))
 
 
 def pin_box(pin):
@@ -448,7 +450,53 @@ def check_scan(check, settings, layout):
             problems.append("%s/%s is unconnected" % (unescape(name), data_pin))
     if not count:
         problems.append("no scan flop")
-    check.result("scan-flops", problems, "%d scan flops, none plain, each enabled from %s" % (count, port))
+    spares = sum(1 for name, item in layout["components"].items() if item["master"] in scan
+                 and name.startswith(settings.get("spare_prefix", "\0")))
+    check.result("scan-flops", problems, "%d scan flops (%d of them spares), none plain, each enabled from %s"
+                 % (count, spares, port))
+
+
+def check_spares(check, settings, layout, macros):
+    """Spare groups of the placed layout: each holds the mix, fixed, with no tie over its fanout."""
+    prefix = settings.get("spare_prefix")
+    if prefix is None:
+        raise InputError("settings lack spare_prefix")
+    mix = settings["spare_mix"]
+    want = {master: int(count) for master, count in zip(mix[0::2], mix[1::2])}
+    fanout = int(settings["spare_tie_fanout"])
+    problems = []
+    groups = {}
+    area = 0.0
+    ties = 0
+    for name, item in layout["components"].items():
+        if not name.startswith(prefix):
+            continue
+        master = item["master"]
+        area += macros[master]["width"] * macros[master]["height"]
+        if item["place"] is None or item["place"][0] != "FIXED":
+            problems.append("%s is %s, not FIXED" % (name, item["place"][0] if item["place"] else "unplaced"))
+        match = re.match(r"(%s[^_]+)_" % re.escape(prefix), name)
+        if not match:
+            problems.append("%s belongs to no group" % name)
+            continue
+        if master.startswith("sg13g2_tie"):
+            ties += 1
+            continue
+        group = groups.setdefault(match.group(1), {})
+        group[master] = group.get(master, 0) + 1
+    if not groups:
+        problems.append("no cell is named %s*" % prefix)
+    for group, found in sorted(groups.items()):
+        if found != want:
+            problems.append("%s holds %s" % (group, ", ".join("%d %s" % (count, master) for master, count in sorted(found.items()))))
+    for net, members in layout["nets"].items():
+        drivers = [instance for instance, _ in members if instance.startswith(prefix)
+                   and layout["components"][instance]["master"].startswith("sg13g2_tie")]
+        if drivers and len(members) - 1 > fanout:
+            problems.append("tie net %s has %d loads, over %d" % (net, len(members) - 1, fanout))
+    cells = sum(sum(found.values()) for found in groups.values())
+    check.result("spares", problems, "%d groups, %d spare cells and %d ties (%.0f um2), fixed, apart from the logic"
+                 % (len(groups), cells, ties, area))
 
 
 def main():
@@ -471,6 +519,7 @@ def main():
         check_pins(check, settings, placed)
         check_tracks(check, settings, placed)
         check_scan(check, settings, placed)
+        check_spares(check, settings, placed, macros)
     except (InputError, OSError, KeyError, IndexError, ValueError) as error:
         print("FAIL input: %s: %s" % (type(error).__name__, error))
         print("check_layout: FAIL (could not run)")

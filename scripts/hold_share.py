@@ -151,7 +151,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        prefix = read_settings(args.settings, ["hold_cell_prefix"])["hold_cell_prefix"]
+        settings = read_settings(args.settings, ["hold_cell_prefix", "spare_prefix"])
+        prefix = settings["hold_cell_prefix"]
         masters = read_lef_sizes(args.lef)
         instances = read_netlist(args.netlist, args.top)
         summary = read_summary(args.summary)
@@ -167,6 +168,7 @@ def main():
         return 1
     cell_area = 0.0
     counts = {"hold buffers": [0, 0.0], "hold delay cells": [0, 0.0], "other delay cells": [0, 0.0]}
+    spares = [0, 0.0]
     macros = 0
     cells = 0
     for name, master in instances:
@@ -179,6 +181,11 @@ def main():
             continue
         cells += 1
         cell_area += area
+        # Spare cells and their ties wait unconnected for a metal-only ECO, so they count apart from the logic.
+        if name.startswith(settings["spare_prefix"]):
+            spares[0] += 1
+            spares[1] += area
+            continue
         delay = DELAY_CELL.fullmatch(master) is not None
         if name.startswith(prefix):
             group = "hold delay cells" if delay else "hold buffers"
@@ -193,9 +200,12 @@ def main():
         return 1
 
     hold_area = sum(area for _, area in counts.values())
-    share = hold_area / cell_area
+    logic_area = cell_area - spares[1]
+    share = hold_area / logic_area
     prefixed_area = counts["hold buffers"][1] + counts["hold delay cells"][1]
     print("netlist %s: %d standard cells, %d macros, %.1f um2 of standard cells" % (args.netlist, cells, macros, cell_area))
+    print("spare cells with their ties: %d, %.1f um2; logic: %d cells, %.1f um2" % (spares[0], spares[1],
+                                                                              cells - spares[0], logic_area))
     for group, (count, area) in counts.items():
         print("%s: %d, %.1f um2" % (group, count, area))
     print("summary %s: cell_area_um2 %.1f, hold_cell_area_um2 %.1f" % (args.summary, summary["cell_area_um2"],
@@ -212,10 +222,11 @@ def main():
             prefix, prefixed_area, summary["hold_cell_area_um2"]))
         failed = True
     if share >= args.limit:
-        print("FAIL hold share: %.2f %% of the standard-cell area, limit below %.1f %%" % (100 * share, 100 * args.limit))
+        print("FAIL hold share: %.2f %% of the logic's standard-cell area, limit below %.1f %%" % (100 * share,
+                                                                                                100 * args.limit))
         failed = True
     else:
-        print("PASS hold share: %.2f %% of the standard-cell area (%.1f um2), limit below %.1f %%" % (
+        print("PASS hold share: %.2f %% of the logic's standard-cell area (%.1f um2), limit below %.1f %%" % (
             100 * share, hold_area, 100 * args.limit))
     return 1 if failed else 0
 
