@@ -28,9 +28,10 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 
-# Sources named by design.json
-design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
-    print(" ".join(value if isinstance(value, list) else ["%s=%s" % item for item in value.items()]))' $(DESIGN) $(1))
+# Sources named by design.json, or by another design description: $(call design_list_of,file,key)
+design_list_of = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; \
+    print(" ".join(value if isinstance(value, list) else ["%s=%s" % item for item in value.items()]))' $(1) $(2))
+design_list = $(call design_list_of,$(DESIGN),$(1))
 RTL_FILES = $(call design_list,files)
 RTL_INCLUDE = $(call design_list,inc)
 RTL_DEFINES = $(call design_list,defines)
@@ -101,6 +102,35 @@ equiv-fl5: $(SYNTH_NETLIST_FL5)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).function
 
+# Metal-only revision: the base's RTL and testbench with the patches of eco/ in a copy of their own, and the
+# synthesis of the patched RTL, which is its equivalence reference. rtl/ and tb/ stay the base's.
+METAL_DIR := build/metal
+METAL_DESIGN := $(METAL_DIR)/design.json
+METAL_PATCHES := eco/credit_hold.patch eco/credit_hold_tb.patch
+METAL_RUNS := +test=credit_hold
+METAL_SIGNOFF_CONFIG := signoff/shaper_metal.toml
+
+$(METAL_DIR)/sources.digest: FORCE
+	$(call write_digest,$(RTL_SOURCES) $(wildcard tb/*) $(METAL_PATCHES) scripts/metal_design.py,runs=$(METAL_RUNS))
+
+$(METAL_DESIGN): $(METAL_DIR)/sources.digest
+	rm -rf $(METAL_DIR)/src && mkdir -p $(METAL_DIR)/src
+	cp -r rtl tb $(METAL_DIR)/src/
+	for patch in $(METAL_PATCHES); do patch -d $(METAL_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch; done
+	python3 scripts/metal_design.py --design $(DESIGN) --root $(METAL_DIR)/src $(addprefix --run=,$(METAL_RUNS)) > $@
+
+.PHONY: metal-sources metal-synth bench-metal bench-four-state-metal
+metal-sources: $(METAL_DESIGN)
+
+metal-synth: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory synth DESIGN=$(METAL_DESIGN) SYNTH_DIR=$(METAL_DIR)/synth
+
+bench-metal: $(METAL_DESIGN)
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)-metal.function
+
+bench-four-state-metal: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory bench-four-state DESIGN=$(METAL_DESIGN) CHECKS_DIR=build/checks/metal
+
 # Constraints and taps of the placed layout, every mode and corner, before routing
 .PHONY: early
 early: $(PLACED_DEF)
@@ -132,9 +162,11 @@ ci:
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off
 # run and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock
-# gates' activity, then the ECO revision on the routed database, the
-# hand-off views of both revisions with their comparison and its bad cases, the ECO's own sign-off run, and
-# the port slack and clock-gate timing of both; every step runs, and the target fails if any of them did
+# gates' activity, then the ECO revision on the routed database, the hand-off views of both revisions with
+# their comparison and its bad cases, the ECO's own sign-off run, and the port slack and clock-gate timing
+# of both. Last, the metal-only revision: its patched sources and their synthesis, the spare-cell ECO on the
+# routed base, its views against the base's, the patched bench in the four-state simulator and its own
+# sign-off run. Every step runs, and the target fails if any of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -152,31 +184,35 @@ signoff:
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
+	$(MAKE) --no-print-directory metal-synth metal views-metal bench-four-state-metal || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-metal || status=1; \
 	exit $$status
 
-# Release runs of both revisions on the build of make signoff: the release bars, with nothing open
+# Release runs of the three revisions on the build of make signoff: the release bars, with nothing open
 .PHONY: release
 release:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-release || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-eco-release || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-metal-release || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules on both routed layouts, side by side. A whole run of a block this size leaves
-# them out and they take over an hour, so they run apart from the signoff target, on the layouts in
-# LAYOUT_DIR as they stand.
+# The kit's extra DRC rules on the routed layouts of the base and the metal-only revision, side by side. A
+# whole run of a block this size leaves them out and they take over an hour, so they run apart from the
+# signoff target, on the layouts in LAYOUT_DIR as they stand. The ECO revision's layout differs from the base
+# only by its repair cells, and had these rules in release 1.0.
 DRC_EXTRA_CONFIG := signoff/shaper_drc_extra.toml
 
 .PHONY: drc-extra
 drc-extra:
-	@for file in shaper.gds 7_route.def shaper_eco.gds 8_eco.def; do test -s $(LAYOUT_DIR)/$$file \
-	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout eco)"; exit 1; }; done
+	@for file in shaper.gds 7_route.def shaper_metal.gds 9_metal.def; do test -s $(LAYOUT_DIR)/$$file \
+	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout metal)"; exit 1; }; done
 	@signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=base -D layout=$(LAYOUT_DIR) \
 	    --out build/signoff/$(TOP)-drc-extra-base > build/signoff/$(TOP)-drc-extra-base.log 2>&1 & base=$$!; \
-	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=eco -D layout=$(LAYOUT_DIR) -D def=8_eco.def -D gds=shaper_eco.gds \
-	    --out build/signoff/$(TOP)-drc-extra-eco > build/signoff/$(TOP)-drc-extra-eco.log 2>&1 & eco=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-eco.log; exit $$status
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=metal -D layout=$(LAYOUT_DIR) -D def=9_metal.def \
+	    -D gds=shaper_metal.gds --out build/signoff/$(TOP)-drc-extra-metal > build/signoff/$(TOP)-drc-extra-metal.log 2>&1 & metal=$$!; \
+	status=0; wait $$base || status=1; wait $$metal || status=1; \
+	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-metal.log; exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, a netlist with one NAND turned into a NOR, and one with a driven reset pin

@@ -949,8 +949,10 @@ of clock power at the typical corner, an estimate without activity. They are sca
 chains by location, which grow from 821 or 822 flops to 832 or 833 (the AXI chain from 128 to 132). A chain
 never ends on a spare.
 
-In sign-off the spares are ordinary cells. Only their constant or open outputs need an exception in the
-structure check, with its reason. The figures above are from the build of runs/spares-1.rst.
+In sign-off the spares are ordinary cells, and they need no exception. The structure check judges constant
+outputs at the block's ports, where ``s_axi_bresp`` and ``s_axi_rresp`` are listed, and not at cell pins. An
+``[[allow]]`` of constant outputs that names ``spare_*`` matched no finding in a trial run and failed the
+check, so none is listed. The figures above are from the build of runs/spares-1.rst.
 
 Budgets
 -------

@@ -122,6 +122,28 @@ $(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/gds.digest
 .PHONY: eco
 eco: $(LAYOUT_DIR)/shaper_eco.gds
 
+# Metal-only revision: the credit hold built from the base's spare cells on its routed database, under the
+# base's constraints
+METAL_SDC := constraints/func.sdc
+
+$(LAYOUT_DIR)/metal.digest: FORCE
+	$(call write_digest,flow/metal_eco.tcl scripts/metal_patch.py $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS),threads=$(THREADS))
+
+$(LAYOUT_DIR)/9_metal.odb $(LAYOUT_DIR)/9_metal.def $(LAYOUT_DIR)/9_metal.v &: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/metal.digest
+	@mkdir -p $(LAYOUT_DIR)/logs
+	LAYOUT_DIR=$(LAYOUT_DIR) METAL_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(METAL_SDC) $(PNR) flow/metal_eco.tcl \
+	    > $(LAYOUT_DIR)/logs/metal_eco.log 2>&1 \
+	    || { grep -h '^Metal ' $(LAYOUT_DIR)/logs/metal_eco.log; tail -n 30 $(LAYOUT_DIR)/logs/metal_eco.log; exit 1; }
+	@grep -h '^Metal ' $(LAYOUT_DIR)/logs/metal_eco.log || true
+
+$(LAYOUT_DIR)/shaper_metal.gds: $(LAYOUT_DIR)/9_metal.def $(LAYOUT_DIR)/gds.digest
+	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/9_metal.def --out $@ --settings flow/settings.tcl \
+	    > $(LAYOUT_DIR)/logs/gds_metal.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds_metal.log; exit 1; }
+	tail -n 3 $(LAYOUT_DIR)/logs/gds_metal.log
+
+.PHONY: metal
+metal: $(LAYOUT_DIR)/shaper_metal.gds
+
 # Hold margin of the flow: its extraction against sign-off's at the fast corner, and the setup slack and hold
 # cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run, one corner a run.
 SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
@@ -258,6 +280,7 @@ $(VIEW_DIR)/$(1).v: $(LAYOUT_DIR)/$(2).v
 endef
 $(eval $(call view_rules,shaper,7_route,shaper.gds,))
 $(eval $(call view_rules,shaper_eco,8_eco,shaper_eco.gds,eco_))
+$(eval $(call view_rules,shaper_metal,9_metal,shaper_metal.gds,))
 
 # Port arcs of the two revisions at the slow corner, and their abstracts
 COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_eco_slow.lib shaper.lef shaper_eco.lef)
@@ -265,6 +288,14 @@ COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_eco_slow.lib sh
 $(VIEW_DIR)/compare.txt: $(COMPARE_INPUTS) scripts/compare_views.py
 	python3 scripts/compare_views.py --cell $(TOP) --liberty $(wordlist 1,2,$^) --lef $(wordlist 3,4,$^) > $@.new \
 	    || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@sed '/^$$/q' $@
+
+# Port arcs and abstract of the metal-only revision against the base's
+$(VIEW_DIR)/compare_metal.txt: $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_metal_slow.lib shaper.lef shaper_metal.lef) \
+        scripts/compare_views.py
+	python3 scripts/compare_views.py --cell $(TOP) --labels base metal --liberty $(wordlist 1,2,$^) \
+	    --lef $(wordlist 3,4,$^) > $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@sed '/^$$/q' $@
 
@@ -318,6 +349,10 @@ views-compare-release: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef script
 
 .PHONY: views
 views: $(call view_files,shaper) $(call view_files,shaper_eco) $(VIEW_DIR)/compare.txt
+	@ls -l $^
+
+.PHONY: views-metal
+views-metal: $(call view_files,shaper_metal) $(VIEW_DIR)/compare_metal.txt
 	@ls -l $^
 
 # The layout check must fail on the bad case, with every rule that the case breaks

@@ -141,11 +141,11 @@ reset-pins-bad:
 clean::
 	rm -rf $(CHECKS_DIR)
 
-# The RTL testbench in the four-state simulator: every run of design.json, with the kit's SRAM models, side by
-# side. A run passes when its last line is BENCH PASS and it printed no BENCH FAIL or error.
+# The RTL testbench in the four-state simulator: every run of the design description, with the kit's SRAM
+# models, side by side. A run passes when its last line is BENCH PASS and it printed no BENCH FAIL or error.
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 BENCH_PERIOD := +period_ns=8.695
 
 # $(call four_state_runs,folder,RTL files): one folder a run, and folder/summary.txt
@@ -234,3 +234,44 @@ flop-classes-bad:
 	@grep -q '^FLOP-CLASSES-FAIL: reset net core_reset_missing does not exist' $(CHECKS_DIR)/flop_classes_bad.txt \
 	    || { cat $(CHECKS_DIR)/flop_classes_bad.txt; exit 1; }
 	@echo "flop-classes-bad: a missing reset net was refused, as it should be"
+
+# Directed cases of the credit hold on the RTL of the metal-only revision, in the four-state simulator. A case
+# passes when it prints HOLD PASS and no error.
+HOLD_CASES := sweep pulse_sweep credit_sweep strobe backtoback overflow corereset axireset latency
+HOLD_CASES_DIR = $(CHECKS_DIR)/hold_cases
+HOLD_CASES_TB := eco/credit_hold_cases_tb.sv
+
+# $(call hold_case_runs,folder,RTL files)
+define hold_case_runs
+rm -rf $(1) && mkdir -p $(1)
+for run in $(HOLD_CASES); do \
+    mkdir -p $(1)/$$run; \
+    printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(HOLD_CASES_TB) > $(1)/$$run/files.f; \
+    echo "+case=$$run" > $(1)/$$run/plusargs.f; \
+    ( status=0; timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,hold_tb,$(1)/$$run/files.f,$(1)/$$run/plusargs.f,$(1)/$$run/sim.log) \
+        || status=$$?; echo $$status > $(1)/$$run/status ) & \
+done; wait
+for run in $(HOLD_CASES); do \
+    log=$(1)/$$run/sim.log; \
+    if [ "$$(cat $(1)/$$run/status)" -eq 0 ] && grep -qx 'HOLD PASS' $$log && ! grep -q -e '^ERROR' -e 'HOLD FAIL' $$log; then \
+        echo "PASS $$run"; else echo "FAIL $$run: $$(grep -m 1 -e '^ERROR' -e 'HOLD FAIL' -e 'rror' $$log)"; fi; \
+done > $(1)/summary.txt
+cat $(1)/summary.txt
+endef
+
+.PHONY: hold-cases hold-cases-bad
+hold-cases: $(METAL_DESIGN)
+	@$(call hold_case_runs,$(HOLD_CASES_DIR),$(call design_list_of,$(METAL_DESIGN),files))
+	@test "$$(grep -c '^PASS' $(HOLD_CASES_DIR)/summary.txt)" -eq $(words $(HOLD_CASES)) \
+	    || { echo "hold-cases: not every case passed"; exit 1; }
+
+# Bad input: a patched RTL whose credit count is not forced to 0 under the hold must fail the sweep
+hold-cases-bad: HOLD_CASES := sweep
+hold-cases-bad: $(METAL_DESIGN)
+	@rm -rf $(HOLD_CASES_DIR)_bad.rtl && mkdir -p $(HOLD_CASES_DIR)_bad.rtl
+	@sed '/if (credit_hold) begin/,/end/s/credit_count <= .0;//' $(METAL_DIR)/src/rtl/shp_dep.sv > $(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv
+	@! cmp -s $(METAL_DIR)/src/rtl/shp_dep.sv $(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv || { echo "hold-cases-bad: the fault was not applied"; exit 1; }
+	@$(call hold_case_runs,$(HOLD_CASES_DIR)_bad,$(subst $(METAL_DIR)/src/rtl/shp_dep.sv,$(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv,$(call design_list_of,$(METAL_DESIGN),files)))
+	@grep -q '^FAIL sweep' $(HOLD_CASES_DIR)_bad/summary.txt \
+	    || { echo "hold-cases-bad: the sweep passed with the credit count left alone under the hold"; exit 1; }
+	@echo "hold-cases-bad: the unforced credit count failed the sweep, as it should"

@@ -69,7 +69,7 @@ load_ff = 20
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
-reason = "assertion and release pass each domain's reset synchronizer, and every register is reset synchronously"
+reason = "assertion and release pass each domain's reset synchronizer, and every register that takes a reset takes it synchronously"
 
 [[mode]]
 name = "func"
