@@ -148,12 +148,13 @@ ci-flow:
 	$(MAKE) check-layout
 	$(MAKE) reset-pins RESET_PINS_NETLIST=$(PLACED_NETLIST)
 
-# Everything that CI runs: the function checks in both simulators, the flow, and the project's checks on
-# bad inputs
+# Everything that CI runs: the function checks in both simulators, of the base and of the metal-only
+# revision with its hold cases, the flow, and the project's checks on bad inputs
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in bench bench-four-state bench-four-state-bad ci-flow faults check-layout-bad layout-faults; do \
+	for step in bench bench-four-state bench-four-state-bad bench-metal bench-four-state-metal hold-cases hold-cases-bad \
+	        ci-flow faults check-layout-bad layout-faults; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
@@ -162,11 +163,11 @@ ci:
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off
 # run and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock
-# gates' activity, then the ECO revision on the routed database, the hand-off views of both revisions with
-# their comparison and its bad cases, the ECO's own sign-off run, and the port slack and clock-gate timing
-# of both. Last, the metal-only revision: its patched sources and their synthesis, the spare-cell ECO on the
-# routed base, its views against the base's, the patched bench in the four-state simulator and its own
-# sign-off run. Every step runs, and the target fails if any of them did.
+# gates' activity, then the ECO revision on the routed database with the spares still in place, the
+# hand-off views of both revisions with their comparison and its bad cases, the ECO's own sign-off run, and
+# the port slack and clock-gate timing of both. Last, the metal-only revision: its patched sources and their synthesis, the spare-cell ECO on the
+# routed base with its pictures, its views against the base's, the patched bench and the hold cases in the
+# four-state simulator, and its own sign-off run. Every step runs, and the target fails if any of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -178,13 +179,15 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory spares-check spares-check-bad || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
-	$(MAKE) --no-print-directory metal-synth metal views-metal bench-four-state-metal || status=1; \
+	$(MAKE) --no-print-directory metal-synth metal metal-pictures metal-fault views-metal bench-four-state-metal || status=1; \
+	$(MAKE) --no-print-directory hold-cases hold-cases-bad CHECKS_DIR=build/checks/metal || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-metal || status=1; \
 	exit $$status
 

@@ -134,15 +134,44 @@ $(LAYOUT_DIR)/9_metal.odb $(LAYOUT_DIR)/9_metal.def $(LAYOUT_DIR)/9_metal.v &: $
 	LAYOUT_DIR=$(LAYOUT_DIR) METAL_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(METAL_SDC) $(PNR) flow/metal_eco.tcl \
 	    > $(LAYOUT_DIR)/logs/metal_eco.log 2>&1 \
 	    || { grep -h '^Metal ' $(LAYOUT_DIR)/logs/metal_eco.log; tail -n 30 $(LAYOUT_DIR)/logs/metal_eco.log; exit 1; }
-	@grep -h '^Metal ' $(LAYOUT_DIR)/logs/metal_eco.log || true
+	@grep -h -E '^Metal (spares|route|Result)' $(LAYOUT_DIR)/logs/metal_eco.log || true
 
 $(LAYOUT_DIR)/shaper_metal.gds: $(LAYOUT_DIR)/9_metal.def $(LAYOUT_DIR)/gds.digest
 	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/9_metal.def --out $@ --settings flow/settings.tcl \
 	    > $(LAYOUT_DIR)/logs/gds_metal.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds_metal.log; exit 1; }
 	tail -n 3 $(LAYOUT_DIR)/logs/gds_metal.log
 
-.PHONY: metal
+# Pictures of the spare groups in the base and of the nets that the metal-only revision rerouted
+$(LAYOUT_DIR)/shaper-spares.png: $(LAYOUT_DIR)/shaper.gds $(LAYOUT_DIR)/7_route.def scripts/mark_layout.py
+	$(LAYOUT_PYTHON) scripts/mark_layout.py --gds $(LAYOUT_DIR)/shaper.gds --def $(LAYOUT_DIR)/7_route.def \
+	    --insts '$(SPARE_PATTERN)' --mark-um 8 --out $@
+
+$(LAYOUT_DIR)/shaper-metal.png: $(LAYOUT_DIR)/shaper_metal.gds $(LAYOUT_DIR)/9_metal.def scripts/mark_layout.py
+	awk '/^Nets rerouted/ {on = 1; next} on && NF == 0 {exit} on {print $$1}' $(LAYOUT_DIR)/reports/9_metal_eco.rpt \
+	    | sed 's/\\//g' > $(LAYOUT_DIR)/reports/9_metal_nets.txt
+	$(LAYOUT_PYTHON) scripts/mark_layout.py --gds $(LAYOUT_DIR)/shaper_metal.gds --def $(LAYOUT_DIR)/9_metal.def \
+	    --nets $(LAYOUT_DIR)/reports/9_metal_nets.txt --mark-um 8 --out $@ --insts $$(awk '/^Spares used/ {on = 1; getline; next} \
+	    on && NF == 0 {exit} on {print $$3}' $(LAYOUT_DIR)/reports/9_metal_eco.rpt)
+
+SPARE_PATTERN := spare_*
+
+# The metal-only ECO must stop when no free spare of a kind that the patch needs is within reach
+.PHONY: metal-fault
+metal-fault: $(LAYOUT_DIR)/7_route.odb
+	rm -rf $(LAYOUT_FAULT_DIR)/metal-spares-used && mkdir -p $(LAYOUT_FAULT_DIR)/metal-spares-used
+	FAULT=metal-spares-used FAULT_SOURCE=$(LAYOUT_DIR)/7_route.odb FAULT_OUTPUT=$(LAYOUT_FAULT_DIR)/metal-spares-used/7_route.odb \
+	    LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/metal-spares-used $(PNR) flow/fault.tcl > $(LAYOUT_FAULT_DIR)/metal-spares-used/fault.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_FAULT_DIR)/metal-spares-used/fault.log; exit 1; }
+	LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/metal-spares-used METAL_DIR=$(LAYOUT_FAULT_DIR)/metal-spares-used LAYOUT_SDC=$(METAL_SDC) \
+	    $(PNR) flow/metal_eco.tcl > $(LAYOUT_FAULT_DIR)/metal-spares-used/check.log 2>&1 \
+	    && { echo "metal-fault: the ECO passed with every spare multiplexer in use"; exit 1; } || true
+	grep -E 'LAYOUT-FAIL: no free sg13g2_mux2_1 within' $(LAYOUT_FAULT_DIR)/metal-spares-used/check.log \
+	    || { echo "metal-fault: the ECO stopped without the expected message"; \
+	    tail -n 20 $(LAYOUT_FAULT_DIR)/metal-spares-used/check.log; exit 1; }
+
+.PHONY: metal metal-pictures
 metal: $(LAYOUT_DIR)/shaper_metal.gds
+metal-pictures: $(LAYOUT_DIR)/shaper-spares.png $(LAYOUT_DIR)/shaper-metal.png
 
 # Hold margin of the flow: its extraction against sign-off's at the fast corner, and the setup slack and hold
 # cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run, one corner a run.

@@ -141,7 +141,17 @@ proc endpoint_slacks {endpoints} {
 }
 
 proc limit_violations {} {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+proc load_count {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
 }
 
 proc worst_slacks {} {
@@ -172,12 +182,14 @@ if {[catch {exec python3 $helper --netlist $metal_dir/9_metal_start.v --liberty 
 puts $message
 source $terms_file
 
-# Of several nets with one function, the patch loads the one with the most setup slack.
+# Of several nets with one function, the patch loads the one with the most setup slack that can take one
+# more load within the library's fanout limit.
 proc term_net {name} {
     set best ""
     set best_slack -1e9
     foreach net_name $::metal_term($name) {
         set net [find_net $net_name]
+        if {[load_count $net] >= $::metal_eco_fanout} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set slack [get_property [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] slack_max]
@@ -188,7 +200,7 @@ proc term_net {name} {
         }
     }
     if {$best eq ""} {
-        stop_flow "no net of $name has a timed driver"
+        stop_flow "no net of $name has a timed driver and room for one more load"
     }
     return $best
 }
@@ -573,7 +585,7 @@ foreach {label target} $endpoints {
             >> $reports/9_metal_paths.rpt}
     }
 }
-report_check_types -max_slew -max_capacitance -violators > $reports/9_metal_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_metal_limits.rpt
 set worst [worst_slacks]
 set limits [limit_violations]
 
@@ -611,7 +623,7 @@ lappend lines "" [format "Signal wire length: %.1f um before, %.1f um after, %.1
     [expr {$length_after - $length_before}]] \
     "Router: $violations DRC violations, $antennas antenna violations" \
     "Cells: [dict size $start] before, [dict size $now] after, [llength $changed] changed" \
-    "Slew and capacitance violations: $limits" "" \
+    "Slew, capacitance and fanout violations: $limits" "" \
     "Slack (ns), before and after" \
     [format "  %-22s %-13s %-13s %-13s %-13s" endpoint "setup slow" "setup fast" "hold slow" "hold fast"]
 foreach {label target} $endpoints {
@@ -639,7 +651,7 @@ dict for {key value} $worst {
     }
 }
 if {$limits} {
-    lappend problems "$limits slew or capacitance violations (see $reports/9_metal_limits.rpt)"
+    lappend problems "$limits slew, capacitance or fanout violations (see $reports/9_metal_limits.rpt)"
 }
 foreach label [dict keys [dict remove $slacks_after dep_credit_ready_port]] {
     if {[dict get $slacks_after $label setup_slow] eq "none"} {

@@ -275,3 +275,30 @@ hold-cases-bad: $(METAL_DESIGN)
 	@grep -q '^FAIL sweep' $(HOLD_CASES_DIR)_bad/summary.txt \
 	    || { echo "hold-cases-bad: the sweep passed with the credit count left alone under the hold"; exit 1; }
 	@echo "hold-cases-bad: the unforced credit count failed the sweep, as it should"
+
+# Spare cells after routing and after the ECO revision's repair: every spare kept where the placement fixed it,
+# with the same cell, FIXED and its inputs on ties
+SPARE_CHECK_LEFS = $(addprefix --lef ,$(LAYOUT_LEFS))
+
+.PHONY: spares-check spares-check-bad
+spares-check:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for stage in 7_route 8_eco; do \
+	    python3 scripts/spare_report.py --settings flow/settings.tcl $(SPARE_CHECK_LEFS) --placed $(PLACED_DEF) \
+	        --def $(LAYOUT_DIR)/$$stage.def > $(CHECKS_DIR)/spares_$$stage.txt || status=1; \
+	    tail -n 1 $(CHECKS_DIR)/spares_$$stage.txt; \
+	done; exit $$status
+
+# Bad input: the routed DEF with one spare moved by one site must fail
+spares-check-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@awk '!done && /^ *- spare_g[0-9]+_nand2_0 / && match($$0, /\( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); $$0 = substr($$0, 1, RSTART - 1) "( " (x + 480) " " substr($$0, RSTART + RLENGTH); \
+	    done = 1} {print}' $(LAYOUT_DIR)/7_route.def > $(CHECKS_DIR)/spares_bad.def
+	@! cmp -s $(LAYOUT_DIR)/7_route.def $(CHECKS_DIR)/spares_bad.def || { echo "spares-check-bad: no spare was moved"; exit 1; }
+	@python3 scripts/spare_report.py --settings flow/settings.tcl $(SPARE_CHECK_LEFS) --placed $(PLACED_DEF) \
+	    --def $(CHECKS_DIR)/spares_bad.def > $(CHECKS_DIR)/spares_bad.txt \
+	    && { echo "spares-check-bad: a moved spare passed"; exit 1; } || true
+	@grep -q 'moved from' $(CHECKS_DIR)/spares_bad.txt || { echo "spares-check-bad: stopped without naming the move"; \
+	    tail -n 3 $(CHECKS_DIR)/spares_bad.txt; exit 1; }
+	@echo "spares-check-bad: the moved spare was found, as it should"
