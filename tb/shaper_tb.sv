@@ -1107,6 +1107,57 @@ module shaper_tb;
     for (int k = 0; k < 16; k++) if (hits[k] > 0) hit++;
     $display("swap_window: enqueues landed at %0d of the 16 offsets after a departure", hit);
     drain(20000);
+    test_tighten_queued();
+  endtask
+
+  // ------------------------------------------------------------------
+  // +test=tighten_queued: a tightening write taken while the insert of its connection waits in
+  // the insert queue behind a departure
+
+  // x departs once at t0 with I_p = 20 and L_p = 12, and its next cell gets E = t0 + 8. d waits
+  // in S for credit. The credit that sends d comes one cycle after the enqueue of x is taken,
+  // so the insert of x waits while the heap holds inserts back around the departure, and L_p = 0
+  // is written offset cycles from the enqueue. Under the new pair x may not leave before t0 + 20.
+  task automatic queued_tighten(input int x, input int d, input int offset);
+    longint t0, at;
+    int p;
+    set_desc(x, 20, 12, 1, 0);
+    burn_credit(d);
+    enq_new(x);
+    wait_cycles(60);
+    plan_pulse(model.cycle + 2);
+    wait_conn_empty(x, 400);
+    t0 = model.slot_at(model.last_dep_of[x]);
+    enq_new(d);
+    wait_cycles(64);
+    if (model.credit != 0 || model.nback != 1) fail("bench: queued tightening not set up");
+    at = model.cycle + 8;
+    p = take_ptr();
+    plan_pulse(at + 1);
+    fork
+      begin
+        wait_before(at);
+        enq_send(x, p);
+      end
+      begin
+        wait_before(at + offset);
+        axi_align();
+        axi_put(16'(8 * x), {16'd0, 16'd20});
+      end
+    join
+    credit_mode = CR_PLENTY;
+    wait_conn_empty(x, 40 * SLOT);
+    credit_mode = CR_OFF;
+    $display("tighten_queued: enqueue at %0d, departure of %0d at %0d, write taken at %0d and answered at %0d; connection %0d left at slot t0 + %0d",
+             enq_acc_at - at, d, model.last_dep_of[d] - at, aw_hs_at - at, b_hs_at - at, x,
+             model.slot_at(model.last_dep_of[x]) - t0);
+  endtask
+
+  task automatic test_tighten_queued();
+    watchdog_cycles = model.cycle + 20000;
+    credit_mode = CR_OFF;
+    set_desc(959, 1, 0, 1, 0);
+    for (int offset = -4; offset <= 8; offset++) queued_tighten(940 + offset + 4, 959, offset);
   endtask
 
   // ------------------------------------------------------------------
@@ -2138,6 +2189,144 @@ module shaper_tb;
     while (load_busy > 0) @(negedge clk);
     axi_align();
     drain(12000);
+    test_tighten_rate();
+  endtask
+
+  // ------------------------------------------------------------------
+  // +test=tighten_rate: the enqueue rate under one tightening descriptor write a slot
+
+  localparam int RATE_FIRST = 520;
+  localparam int RATE_CONNS = 62;
+  localparam int RATE_PERIOD = 64;
+  localparam int RATE_DEPTH = 24;
+  localparam int RATE_IDLE = 1000;
+
+  localparam int WRITES_NONE = 0;
+  localparam int WRITES_TIGHTEN = 1;
+  localparam int WRITES_IDLE = 2;
+
+  int     rate_writes_mode = WRITES_NONE;
+  bit     rate_writer_busy = 0;
+  int     rate_writes = 0;
+  int     rate_max_r = 0;
+  longint rate_r_sum = 0;
+  longint rate_r_cycles = 0;
+
+  // Each connection is offered a cell in turn, skipping full lists, and the next offer follows
+  // every acceptance at once
+  task automatic rate_offer(input int cells, output longint first_at, output longint last_at);
+    int c;
+    c = 0;
+    first_at = -1;
+    last_at = -1;
+    for (int k = 0; k < cells; k++) begin
+      for (int tries = 0; tries < RATE_CONNS && model.count[RATE_FIRST + c] >= RATE_DEPTH; tries++)
+        c = (c + 1) % RATE_CONNS;
+      enq_new(RATE_FIRST + c);
+      if (first_at < 0) first_at = enq_acc_at;
+      last_at = enq_acc_at;
+      c = (c + 1) % RATE_CONNS;
+    end
+  endtask
+
+  // Writes follow each other as fast as the target answers them, which is one a slot under this
+  // load. A tightening write lowers L_p by one on the backlogged connection with the earliest E
+  // that still lies ahead of now, so E must rise past both its old value and now, and the
+  // connection is put back into the heap when the look-ahead checks it. The control writes go
+  // to a connection that is never backlogged.
+  task automatic rate_writer();
+    int pick, c;
+    longint best;
+    rate_writer_busy = 1;
+    while (rate_writes_mode != WRITES_NONE) begin
+      axi_align();
+      pick = -1;
+      best = FAR;
+      for (int k = 0; k < RATE_CONNS; k++) begin
+        c = RATE_FIRST + k;
+        if (model.count[c] > 0 && model.e_hi[c] > model.now_slot() && model.e_hi[c] < best &&
+            model.desc_cur[0][c][31:16] > 0 && !model.desc_busy[0][c]) begin
+          pick = c;
+          best = model.e_hi[c];
+        end
+      end
+      if (rate_writes_mode == WRITES_IDLE) begin
+        axi_put(16'(8 * RATE_IDLE), {16'd0, 16'(rate_writes)});
+        rate_writes++;
+      end else if (pick >= 0) begin
+        axi_put(16'(8 * pick), {16'(model.desc_cur[0][pick][31:16] - 1), 16'(RATE_PERIOD)});
+        rate_writes++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    rate_writer_busy = 0;
+  endtask
+
+  task automatic r_sampler();
+    while (rate_writes_mode != WRITES_NONE) begin
+      @(negedge clk);
+      rate_r_sum += model.nrewritten;
+      rate_r_cycles++;
+      if (model.nrewritten > rate_max_r) rate_max_r = model.nrewritten;
+    end
+  endtask
+
+  // One continuous offer under the given writes, ended by a pause so that the model judges it
+  // on its own
+  task automatic rate_phase(input string name, input int mode, input int cells);
+    longint first_at, last_at, slot0, deps;
+    int writes;
+    rate_writes = 0;
+    rate_max_r = 0;
+    rate_r_sum = 0;
+    rate_r_cycles = 0;
+    for (int k = 0; model.nrewritten > 0; k++) begin
+      if (k > 100 * SLOT) fail("bench: rewritten connections never departed");
+      @(negedge clk);
+    end
+    rate_writes_mode = mode;
+    if (mode != WRITES_NONE)
+      fork
+        rate_writer();
+        r_sampler();
+      join_none
+    rate_offer(16, first_at, last_at);
+    writes = rate_writes;
+    slot0 = model.now_slot();
+    deps = dep_seen;
+    rate_offer(cells, first_at, last_at);
+    $display("tighten_rate: %0s, %0d writes and %0d departures in %0d slots, %0d cells taken at %0.2f cycles each",
+             name, rate_writes - writes, dep_seen - deps, model.now_slot() - slot0, cells,
+             real'(last_at - first_at) / real'(cells - 1));
+    $display("tighten_rate: %0s, r up to %0d and %0.2f on average, longest enqueue wait so far %0d cycles, %0d cells queued",
+             name, rate_max_r, (rate_r_cycles > 0) ? real'(rate_r_sum) / real'(rate_r_cycles) : 0.0,
+             model.max_enq_wait, model.cells);
+    rate_writes_mode = WRITES_NONE;
+    while (rate_writer_busy) @(negedge clk);
+    wait_cycles(2);
+    axi_align();
+  endtask
+
+  // 62 connections with I_p = 64 and L_p = 48 are filled with 16 cells each before credit is
+  // given, so that every list stays backlogged, and credit is then plenty. Each phase offers cells without a gap: no register traffic, then one
+  // tightening write a slot, where every wait must stay within 48 + 16 r cycles, then one write
+  // a slot to an idle connection, where the mean interval must stay within 16 cycles.
+  task automatic test_tighten_rate();
+    longint first_at, last_at;
+    watchdog_cycles = model.cycle + 60000;
+    credit_mode = CR_OFF;
+    for (int k = 0; k < RATE_CONNS; k++) set_desc(RATE_FIRST + k, RATE_PERIOD, 48, 1, 0);
+    set_desc(RATE_IDLE, 1, 0, 1, 0);
+    rate_offer(16 * RATE_CONNS, first_at, last_at);
+    credit_mode = CR_PLENTY;
+    wait_cycles(2);
+    rate_phase("no writes", WRITES_NONE, 128);
+    rate_phase("tightening writes", WRITES_TIGHTEN, 512);
+    rate_phase("idle writes", WRITES_IDLE, 256);
+    core_reset_pulse(RESET_DELAY, first_at);
+    wait_init();
+    axi_align();
   endtask
 
   // ------------------------------------------------------------------
@@ -2156,12 +2345,14 @@ module shaper_tb;
       "heap_spacing": test_heap_spacing();
       "onecell":      test_onecell();
       "swap_window":  test_swap_window();
+      "tighten_queued": test_tighten_queued();
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();
       "framer_reset": test_framer_reset();
       "registers":    test_registers();
       "random":       test_random(seed);
       "enqueue_load": test_enqueue_load();
+      "tighten_rate": test_tighten_rate();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
