@@ -265,8 +265,12 @@ by working cycle-level cases, some of them run on a scratch testbench written fr
        enqueue is the job that loses, against "one cell every 16 cycles, whatever the register traffic".
      - medium
      - Not fixed in the design. The specification bounds the mean rate only while no E waits to be raised,
-       so the enqueue rate under sustained tightening writes stays a known weakness.
-     - Not tested at a sustained rate of one tightening write a slot.
+       so the enqueue rate under sustained tightening writes stays a known weakness. Release 1.2 measured
+       it: 12.3 cycles a cell with one tightening write a slot (case 73 found and fixed a wasted look-ahead
+       first).
+     - ``test=enqueue_load``, which ends with the tightening-rate case (``+test=tighten_rate`` alone): one
+       tightening write a slot to backlogged connections, every cell accepted within 48 + 16 r cycles, mean
+       rate printed.
    * - 20
      - The specification said that ``dep_credit_ready`` rises at the first edge after the reset ends,
        one edge later than the register rises.
@@ -778,3 +782,15 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
      - low
      - Pass ``METAL_DIR`` and point the targets at it, or write to ``LAYOUT_DIR``.
      - make metal
+   * - 73
+     - Found by the tightening-rate case of release 1.2, not by the reviewer. A look-ahead of S's connection
+       has not written ``pf_conn`` in its last cycle, so ``look_needed`` is still high there and the
+       scheduler picks a second look-ahead of the same connection. Every slot with a departure loses three
+       cycles, and with a register access and a late scrub the slot has no room for an enqueue: an offered
+       cell waited over 64 cycles (against 48 + 16 r), and with one write a slot to an idle connection
+       (r = 0) the mean was 27.6 cycles a cell, against the interface's 16 whatever the register traffic.
+     - high
+     - Fixed in the RTL of release 1.2: ``look_needed`` is low while a look-ahead of S's connection is the
+       job in flight. The mean is now 12.3 cycles a cell under tightening writes and 10.7 under writes to an
+       idle connection, and the longest wait 19 cycles.
+     - ``test=enqueue_load`` (tightening-rate case), which fails on the RTL of release 1.1

@@ -158,8 +158,11 @@ module shp_seq (
   logic        reg_pending;
   logic        enq_ok;
 
-  // No look-ahead while an update is in flight, since S is about to change
-  assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn)) && !upd_valid;
+  // No look-ahead while an update is in flight, since S is about to change. A look-ahead of S's connection
+  // in its last cycle has not yet written pf_conn, so it must not count as missing, or a second one is
+  // picked and the slot loses the three cycles that its enqueue needs.
+  assign look_needed = s_valid && !(pf_valid && (pf_conn == s_conn)) && !upd_valid
+                       && !(job_active && (job_kind == JOB_LOOK) && (job_conn == s_conn));
   assign reg_pending = req && !ack && !(job_active && (job_kind == JOB_REG));
   assign enq_ok = enq_pending && !ins_second && !enq_new && !(job_active && (job_kind == JOB_ENQ));
 
