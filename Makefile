@@ -107,7 +107,8 @@ bench:
 METAL_DIR := build/metal
 METAL_DESIGN := $(METAL_DIR)/design.json
 METAL_PATCHES := eco/credit_hold.patch eco/credit_hold_tb.patch
-METAL_RUNS := +test=credit_hold
+# The credit_hold case runs at the end of test=framer_reset, since sign-off takes at most twelve runs
+METAL_RUNS :=
 METAL_SIGNOFF_CONFIG := signoff/shaper_metal.toml
 
 $(METAL_DIR)/sources.digest: FORCE
@@ -167,7 +168,8 @@ ci:
 # hand-off views of both revisions with their comparison and its bad cases, the ECO's own sign-off run, and
 # the port slack and clock-gate timing of both. Last, the metal-only revision: its patched sources and their synthesis, the spare-cell ECO on the
 # routed base with its pictures, its views against the base's, the patched bench and the hold cases in the
-# four-state simulator, and its own sign-off run. Every step runs, and the target fails if any of them did.
+# four-state simulator, its own sign-off run and its port slack. Every step runs, and the target fails if any
+# of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -189,6 +191,7 @@ signoff:
 	$(MAKE) --no-print-directory metal-synth metal metal-pictures metal-fault views-metal bench-four-state-metal || status=1; \
 	$(MAKE) --no-print-directory hold-cases hold-cases-bad CHECKS_DIR=build/checks/metal || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-metal || status=1; \
+	$(MAKE) --no-print-directory port-slack-metal || status=1; \
 	exit $$status
 
 # Release runs of the three revisions on the build of make signoff: the release bars, with nothing open

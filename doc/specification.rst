@@ -317,6 +317,40 @@ second look-ahead is needed, and the slot then holds the departure, two look-ahe
 Keeping the scrub at the lowest priority until it is late is what keeps the departure interval at 16 cycles in
 such slots.
 
+A look-ahead of S's connection is not picked again in its own last cycle, when ``pf_conn`` is still being
+written. Release 1.1 did pick it there, which cost every departure slot three cycles and left no room for
+the enqueue once a register access and a late scrub came too (review case 73).
+
+The testbench measures the enqueue rate with the queue manager offering cells without a gap to 62
+backlogged connections (I_p = 64, L_p = 48, I_s = 1, L_s = 0) and plenty of credit, over 128 to 512 accepted
+cells a phase (``test=enqueue_load``, its tightening-rate part):
+
+.. list-table:: Mean enqueue interval, release 1.2 RTL
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - register traffic
+     - cycles a cell
+     - largest r
+     - longest wait
+   * - none
+     - 7.98
+     - 0
+     - 16 cycles
+   * - one tightening descriptor write a slot (L_p lowered by one on the connection with the earliest E
+       still ahead of ``now``)
+     - 12.30
+     - 5 (2.1 on average)
+     - 19 cycles
+   * - one write a slot to an idle connection
+     - 10.67
+     - 0
+     - 19 cycles
+
+Each write there took one slot on AXI, so the register traffic is as heavy as one master can make it. Every
+cell was accepted within 48 + 16 r cycles. The mean rate under tightening writes is a measurement for this
+load, not a bound, since a put-back can follow each write (*Huashan-SHP interface*, section Enqueue link).
+
 An insert that swaps into S brings along the head that its enqueue wrote (the enqueued pointer), so S's head
 is known at once and only the departure's own change of S needs a look-ahead. Without this, a load of enqueues
 to empty connections with early eligible times took two look-aheads a slot and slowed the block to one cell
@@ -503,23 +537,28 @@ where the SRAM views are characterized at -55 °C), with 5% early and late derat
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - target
      - base revision
      - ECO revision
+     - metal-only revision
    * - setup uncertainty
+     - 0.26 ns
      - 0.26 ns
      - 0.26 ns
    * - hold uncertainty
      - 0.04 ns
      - 0.06 ns
+     - 0.04 ns
    * - maximum transition
      - 1.5 ns
      - 0.9 ns
+     - 1.5 ns
    * - hold-buffer area
      - under 8% of cell area
      - under 8% of cell area
+     - the base's, no cell added
 
 Release 1.2 adds the metal-only revision, described below. Its targets are the base revision's.
 
@@ -935,19 +974,20 @@ thirteen groups. We place the groups in three passes over the global placement:
 * a grid of 580 x 300 µm tiles over the core, one group on the logic cell nearest each tile's centre, so none
   lands in an SRAM row (18 groups);
 * a group at the median register of each of ``u_seq``, ``u_dep``, ``u_axi`` and ``u_enq``, then more until
-  every cell of the unit has a group within 200 µm (13, 2, 2 and 1 groups);
-* groups until every logic cell has one within 300 µm (4 groups).
+  every cell of the unit has a group within 200 µm (13, 1, 2 and 1 groups in release 1.2);
+* groups until every logic cell has one within 300 µm (7 groups).
 
-That gives 40 groups and 800 cells, 1.9% of the 42,243 routed instances and, with the 280 tie cells, 2.1% of
-the standard-cell area. The worst distance from a logic cell to its nearest group is 294 µm over the block,
-and 187, 144, 173 and 81 µm in the four units. The spares leak 157 nW at the typical corner.
+In release 1.2 that gives 42 groups and 840 cells, 2.0% of the 42,137 routed instances and, with the 294 tie
+cells, 2.1% of the standard-cell area. The worst distance from a logic cell to its nearest group is 294 µm
+over the block, and 190, 196, 179 and 160 µm in the four units. The spares and their ties leak 165 nW at the
+typical corner. The counts follow the placement, so a new layout can give a group more or less.
 
-The 80 spare flops (76 on ``clk``, 4 on ``axi_aclk``) are clock sinks in the base. We keep them on the tree,
+The 84 spare flops (80 on ``clk``, 4 on ``axi_aclk``) are clock sinks in the base. We keep them on the tree,
 so that a new register costs no change to the clock tree, its balance or its sign-off. The tree builder
-balances them with the rest, and they add about 1.5 pF of clock wire and pin capacitance and about 0.27 mW
-of clock power at the typical corner, an estimate without activity. They are scan flops and join the
-chains by location, which grow from 821 or 822 flops to 832 or 833 (the AXI chain from 128 to 132). A chain
-never ends on a spare.
+balances them with the rest. They cost about 0.27 mW of clock power at the typical corner in the flow's
+estimate without activity, and the AXI clock's root padding needs more buffers to keep the two trees
+aligned (runs/spares-1.rst). They are scan flops and join the chains by location, which grow from 821 or 822
+flops to 833 (the AXI chain from 128 to 132). A chain never ends on a spare.
 
 In sign-off the spares are ordinary cells, and they need no exception. The structure check judges constant
 outputs at the block's ports, where ``s_axi_bresp`` and ``s_axi_rresp`` are listed, and not at cell pins. An
@@ -1100,9 +1140,13 @@ without buffers and ties) and 5,879 flops, 13% more than the frozen RTL, so the 
 gates the node, token and pipeline groups of section Clocking, which takes away most hold multiplexers: it
 synthesizes to 25,426 cells (24,020 without buffers and ties) with the same 5,879 flops, of which 1,726 keep
 a reset and 5,248 sit behind 98 clock gates (runs/area-power-1.rst). The outline of release 1.0 stays.
+Release 1.2 fixes the look-ahead pick (review case 73) and synthesizes to 25,509 cells (24,098 without buffers
+and ties), with the same flops. Its spare cells are placed by the layout and counted apart (section `Spare
+cells`_).
 
 Acceptance
 ----------
 
 The testbench must show, with 1,024 connections backlogged, one departure decision and one heap insert every
-16 cycles, and GCRA conformance of every departure. Both revisions must pass sign-off at every corner.
+16 cycles, and GCRA conformance of every departure. The metal-only revision must also pass its credit-hold
+case. All three revisions must pass sign-off at every corner.

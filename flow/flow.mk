@@ -218,6 +218,16 @@ $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_sl
 port-slack: $(PORT_SLACK_REPORTS)
 	@cat $^
 
+METAL_SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-metal/parasitics
+
+$(LAYOUT_DIR)/reports/9_metal_port_slack.rpt: $(LAYOUT_DIR)/9_metal.odb flow/port_slack.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(METAL_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(METAL_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call port_slack,$(LAYOUT_DIR)/9_metal.odb,$(METAL_SIGNOFF_PARASITICS),constraints/func.sdc)
+
+.PHONY: port-slack-metal
+port-slack-metal: $(LAYOUT_DIR)/reports/9_metal_port_slack.rpt
+	@cat $^
+
 # Clock-gate enables (setup at the slow corner, hold at the fast one) and the skew inside each clock, for both
 # revisions with their sign-off parasitics
 CLOCK_GATE_REPORTS = $(LAYOUT_DIR)/reports/7_route_clock_gates.rpt $(LAYOUT_DIR)/reports/8_eco_clock_gates.rpt
