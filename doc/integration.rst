@@ -9,12 +9,18 @@ is specified in *Huashan-SHP interface*, and the design, floorplan and budgets i
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.1 (commit ``ccb6297``) can replace release 1.0 (``d4c6768``) in both revisions. Its outline, pins,
-layers, supply straps and the behaviour at the ports are those of 1.0: the abstract of its base revision equals
-1.0's except for the antenna figures of the pins, and the pins are placed from 1.0's abstract. What changes
-for the chip is timing and power. The port arcs of the Liberty views moved (section `Hand-off views`_), the
-block draws about half the power (10.1 mW on the workload against 21.9 mW), and the ``clk`` tree holds clock
-gates.
+Release 1.2 (commit @RELEASE@) holds three revisions of the block:
+
+* the base revision, release 1.1's design with spare cells placed over the standard-cell area and one RTL fix
+  of the sequencer's look-ahead pick, which restores the enqueue rate under register traffic;
+* the ECO revision, the hold and transition ECO of that base, as in release 1.1;
+* the metal-only revision, which adds a credit hold at 0x400C by rewiring spare cells only, so that the
+  framer can be reset alone (section `Credit hold`_). Every base layer of it is the base revision's.
+
+Release 1.2 can replace release 1.1 (``ccb6297``) and 1.0 (``d4c6768``): outline, pins, layers, supply straps
+and the behaviour at the ports are theirs, and the abstract of the base revision equals release 1.1's except
+for the antenna figures of the pins. What changes for the chip is timing and power. The port arcs of the
+Liberty views moved (section `Hand-off views`_), and the spare flops on the clock trees add power.
 
 Pins
 ----
@@ -111,14 +117,94 @@ The block and the trunk framer share the credit link, so their resets must be or
   which the reset takes effect until the edge at which it ends, and the framer sets its owed credits to its
   free places at every edge where it sees it low. Once it is high again, the framer grants them and traffic
   resumes. The full rule is in *Huashan-SHP interface*, section Credits.
-* A framer reset must be applied together with a core reset of the shaper (the same reset, or ``rst_n`` held
-  low over the framer's reset). A framer reset alone, while the shaper holds credits, would let the framer
-  grant its whole buffer a second time and overrun it.
+* In the base and ECO revisions a framer reset must be applied together with a core reset of the shaper (the
+  same reset, or ``rst_n`` held low over the framer's reset). A framer reset alone, while the shaper holds
+  credits, would let the framer grant its whole buffer a second time and overrun it.
+* In the metal-only revision the framer can be reset alone under the credit hold, with the software sequence
+  of section `Credit hold`_, and the shaper keeps its lists and GCRA state.
 * At power-up the two may leave reset in either order. Pulses that the framer gives while
   ``dep_credit_ready`` is low are not counted, and the framer grants them again once it is high.
 
 In ``test_mode`` the reset pins reach the reset logic directly, so the test controller must hold them as the
 test needs.
+
+Credit hold
+-----------
+
+The metal-only revision adds one register, ``credit_hold`` in bit 0 of the control word at 0x400C (read and
+write, 0 after a core reset, kept by an AXI reset). While it is set, ``dep_credit_ready`` is low, the credit
+count is 0 and no ``dep_valid`` is sent. The base and ECO revisions read the word as 0 and ignore writes, so
+software can tell the revisions apart by writing 1 and reading it back. *Huashan-SHP interface*, section
+Credit hold, gives the edges and the bound.
+
+A reset of the framer alone takes four steps:
+
+#. Write 1 to 0x400C and wait for the write response. If an AXI reset drops the response, read 0x400C and
+   write again until it reads 1. If it reads 0 after a response, the block is not the metal-only revision,
+   and the shaper's core must be reset with the framer instead.
+#. Assert the framer's reset. The framer drops the cells in its buffer.
+#. Release the framer's reset.
+#. Write 0 to 0x400C.
+
+By the time the response of step 1 arrives the shaper holds no credit, its last cell has reached the framer,
+and ``dep_credit_ready`` is low, so the framer sets what it owes to its free places at every edge, before and
+after its own reset. When the hold ends, the framer grants its free places again and traffic resumes. The
+framer is never overrun, and the shaper loses no list, no GCRA state and no cell of its own. The cells lost
+are those that the framer drops.
+
+Spare cells
+-----------
+
+The base revision carries 42 groups of 20 spare cells (*Huashan-SHP specification*, section Spare cells):
+840 gates and flops with 294 tie cells, placed and fixed with every input on a tie and every gate output
+open. The spare flops are on the clock trees (80 on ``clk``, 4 on ``axi_aclk``) and in the scan chains. The
+metal-only revision used 14 of them. What is left for later fixes in metal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - kind
+     - in the base
+     - used by the metal-only revision
+     - left
+   * - ``sg13g2_sdfrbpq_1`` (on ``clk``, on ``axi_aclk``)
+     - 84 (80, 4)
+     - 1 (1, 0)
+     - 83 (79, 4)
+   * - ``sg13g2_and2_1``
+     - 84
+     - 6
+     - 78
+   * - ``sg13g2_nor2_1``
+     - 84
+     - 2
+     - 82
+   * - ``sg13g2_inv_1``
+     - 84
+     - 1
+     - 83
+   * - ``sg13g2_nand2_1``
+     - 84
+     - 0
+     - 84
+   * - ``sg13g2_nand4_1``
+     - 42
+     - 2
+     - 40
+   * - ``sg13g2_mux2_1``, ``sg13g2_or2_1``
+     - 42 each
+     - 1 each
+     - 41 each
+   * - ``sg13g2_buf_2``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``
+     - 42 each
+     - 0
+     - 42 each
+
+The used spares sit in groups g08, g18, g22, g31 and g32, near the sequencer's job registers and the credit
+counter. ``runs/spares-1.rst`` has a picture of every group. A later fix starts from the routed database of
+the revision whose masks it changes, with a stage of its own written like ``flow/metal_eco.tcl``.
 
 Supply
 ------
@@ -342,10 +428,11 @@ rules and its extra rules, is clean without fill (runs/drc-extra-1.rst).
 Hand-off views
 --------------
 
-``make views`` builds both revisions' views, each from its own routed database, into ``build/pnr/views/``,
-and ``make signoff`` builds them from a clean checkout. The files of the ECO revision carry the prefix
-``shaper_eco``; the Liberty cell is named ``shaper`` in both. The release run of 1.1 (run 13) built every file
-below.
+``make views`` builds the views of the base and ECO revisions and ``make views-metal`` those of the metal-only
+revision, each from its own routed database, into ``build/pnr/views/``, and ``make signoff`` builds them all
+from a clean checkout. The files of the ECO revision carry the prefix ``shaper_eco`` and those of the
+metal-only revision ``shaper_metal``; the Liberty cell is named ``shaper`` in all three. The release run of
+1.2 (run @RUN@) built every file below.
 
 .. list-table::
    :header-rows: 1
@@ -355,50 +442,54 @@ below.
      - revision
      - corner
      - content
-   * - ``shaper.gds``, ``shaper_eco.gds``
-     - base, ECO
+   * - ``shaper.gds``, ``shaper_eco.gds``, ``shaper_metal.gds``
+     - each
      -
      - layout of the block
-   * - ``shaper.v``, ``shaper_eco.v``
-     - base, ECO
+   * - ``shaper.v``, ``shaper_eco.v``, ``shaper_metal.v``
+     - each
      -
      - Verilog netlist of the routed block
-   * - ``shaper.lef``, ``shaper_eco.lef``
-     - base, ECO
+   * - ``shaper.lef``, ``shaper_eco.lef``, ``shaper_metal.lef``
+     - each
      -
      - outline, pins and supply straps; every layer up to TopMetal1 is closed over the whole block
-   * - ``shaper_slow.lib``, ``shaper_eco_slow.lib``
-     - base, ECO
+   * - ``shaper_slow.lib``, ``shaper_eco_slow.lib``, ``shaper_metal_slow.lib``
+     - each
      - slow
      - timing model of the ``func`` mode at 1.08 V, 125 °C
-   * - ``shaper_typ.lib``, ``shaper_eco_typ.lib``
-     - base, ECO
+   * - ``shaper_typ.lib`` and the same of the other two
+     - each
      - typical
      - timing model at 1.2 V, 25 °C
-   * - ``shaper_fast.lib``, ``shaper_eco_fast.lib``
-     - base, ECO
+   * - ``shaper_fast.lib`` and the same of the other two
+     - each
      - fast
      - timing model at 1.32 V, -40 °C
-   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef`` and the same with ``shaper_eco``
-     - base, ECO
+   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef`` and the same of the other two
+     - each
      - each
      - extracted parasitics, with the capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off takes it
-   * - ``shaper_func.sdc``, ``shaper_eco_func.sdc``
-     - base, ECO
+   * - ``shaper_func.sdc``, ``shaper_eco_func.sdc``, ``shaper_metal_func.sdc``
+     - each
      -
      - constraints of the ``func`` mode, written out with the port budgets resolved
-   * - ``shaper_shift.sdc``, ``shaper_eco_shift.sdc``
-     - base, ECO
+   * - ``shaper_shift.sdc``, ``shaper_eco_shift.sdc``, ``shaper_metal_shift.sdc``
+     - each
      -
      - constraints of the ``shift`` mode
    * - ``compare.txt``
-     - both
+     - base, ECO
      - slow
      - port arcs and abstracts of the two revisions side by side
+   * - ``compare_metal.txt``
+     - base, metal-only
+     - slow
+     - the same for the base and the metal-only revision
    * - ``compare_release.txt``
      - base
      - slow
-     - port arcs and abstract of the base against release 1.0's (``make views-compare-release``)
+     - port arcs and abstract of the base against release 1.1's (``make views-compare-release``)
 
 Each timing model is written in a run of its own with that corner's cells, SRAMs and parasitics, and without
 a port driver or load, because with several corners loaded the fast model takes the slow corner's delays. The
@@ -409,57 +500,64 @@ transition limit, and otherwise equals the base's.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
 the base revision. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. The two LEF
-files differ only in the antenna figures of five input pins (``s_axi_wdata[0]``, ``[2]``, ``[14]``, ``[22]``
-and ``[28]``), whose input buffers the ECO resized; without the antenna lines they are identical, so the chip
-can place either revision on the same footprint. Of the 350 port arcs at the slow corner, 46 differ by 1 ps
-or more, over the range of transitions and loads that both models cover. The largest changes are at those
-AXI write-data inputs, whose setup constraint rose by up to 0.380 ns and hold constraint fell by up to
-0.292 ns.
+files differ only in the antenna figures of ``axi_aresetn``, whose input buffer the ECO resized; without the
+antenna lines they are identical, so the chip can place either revision on the same footprint. Of the 350
+port arcs at the slow corner, 59 differ by 1 ps or more, over the range of transitions and loads that both
+models cover. The largest change is the setup constraint of ``axi_aresetn``, up by 0.110 ns.
 
-Release 1.1 against release 1.0
+The metal-only revision changes metal only. ``compare_metal.txt`` finds its LEF identical to the base's,
+antenna lines included. Of the 350 port arcs, 182 differ by 1 ps or more, most by a few
+picoseconds where rerouted nets pass. The largest change is the setup constraint of ``dep_credit``, up by
+0.402 ns to 1.271 ns, because the credit count's next value now passes one more gate (the hold's AND), and
+the clock-to-output of ``enq_ready``, up by 0.109 ns. A chip that takes the metal-only revision times it with
+its own models.
+
+Release 1.2 against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0's abstract and slow-corner model were built again from its commit ``d4c6768`` in a worktree of
-their own, equal byte for byte to those of its release run, and compared with release 1.1's base revision
+Release 1.1's views from its release run were compared with release 1.2's base revision
 (``compare_release.txt``). Without the antenna lines the two LEF files are identical: outline, pins, layers,
 obstructions and supply straps are the same. The antenna figures differ, because the nets behind the pins were
 routed anew.
 
-Of the 350 port arcs, 349 moved by 1 ps or more. The chip should time the block with release 1.1's models. The
-extremes that bound the chip's own budgets moved as follows, at the slow corner:
+All 350 port arcs moved by 1 ps or more, since the spares, the RTL fix and the longer trees placed and timed
+the block anew. The chip should time the block with release 1.2's models. The extremes that bound the chip's
+own budgets moved as follows, at the slow corner:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - arc, worst over all ports
-     - release 1.0
      - release 1.1
+     - release 1.2
      - largest change at one port
    * - input setup constraint
-     - 2.275 ns
      - 1.481 ns
-     - -1.134 ns (``s_axi_wstrb[2]``)
+     - 1.919 ns
+     - +0.508 ns (``enq_valid``)
    * - input hold constraint
-     - 1.618 ns
      - 1.579 ns
-     - +0.958 ns (``s_axi_wstrb[2]``)
+     - 1.880 ns
+     - +0.579 ns (``dep_credit``)
    * - clock to output
-     - 5.584 ns
      - 5.344 ns
-     - -0.995 ns (``s_axi_rdata[1]``)
+     - 6.229 ns
+     - +1.239 ns (``enq_ready``)
    * - minimum period, ``clk``
-     - 8.399 ns
      - 8.614 ns
-     - +0.215 ns
+     - 8.468 ns
+     - -0.146 ns
    * - minimum period, ``axi_aclk``
-     - 4.728 ns
      - 5.957 ns
-     - +1.230 ns
+     - 6.423 ns
+     - +0.466 ns
    * - clock tree, ``clk``, longest and shortest
-     - 2.080, 1.370 ns
      - 2.088, 1.299 ns
+     - 2.245, 1.462 ns
      -
 
-The largest single change is the minimum period of ``axi_aclk``, still a third of its 17.39 ns. No input asks
-more setup or hold time of the chip than the worst input of release 1.0 did, and no output comes later.
+The ``clk`` tree is about 0.16 ns longer, because it reaches the 80 spare flops as well, and most output arcs
+grew with it. ``enq_ready`` grew most: its path from ``core_ready`` in the sequencer was placed and buffered anew
+and is about 1 ns longer. It still meets its budget inside the block (section `Port budgets`_), but the chip
+must time it with the new model. Release 1.1's comparison with release 1.0 is in runs/release-2.rst.

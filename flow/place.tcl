@@ -72,6 +72,15 @@ create_spares
 # port buffers, slew and load repair, legalization
 estimate_parasitics -placement
 buffer_ports
+
+# The nets between the ports and their buffers are dont_touch, so that no later repair takes a port buffer out
+# or moves it away from its pin (a setup repair after the clock tree once merged the axi_aresetn buffer into
+# its loads). The clock and scan ports are left to the trees and the scan stitching.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [regexp $port_buffer_skip [$bterm getName]]} continue
+    $net setDoNotTouch 1
+}
 repair_design
 
 # A loop net may not be buffered, so one that still misses its slew or load limit gets its driver moved next to

@@ -78,6 +78,7 @@ set sram_m5_offset 3.0
 set place_density 0.55
 set timing_driven 1
 set tie_separation 5.0
+set port_buffer_skip {^(clk|axi_aclk|scan_en|scan_in\[|scan_out\[)}
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
 set worst_path_count 10

@@ -1,0 +1,158 @@
+Metal 1: the credit hold as a metal-only revision
+=================================================
+
+The metal-only revision adds the credit hold of *Huashan-SHP interface* (control word 0x400C) to the routed
+base of release 1.2 by rewiring spare cells, so every base layer stays as it is. The RTL change is
+``eco/credit_hold.patch`` and the testbench's ``eco/credit_hold_tb.patch``. ``make metal`` runs
+``flow/metal_eco.tcl`` on ``7_route.odb`` and writes ``9_metal.odb``, its DEF and netlist, and
+``shaper_metal.gds``. This record is of the build at commit ``f7d08d5``; the stage is deterministic, and a
+second run on the same base gave the same DEF.
+
+How the stage works
+-------------------
+
+No tool computes a functional patch here, so the patch is written in the stage as a gate list in the spare
+kinds. The registers that it changes are found by name (``u_dep.credit_count[3:0]``,
+``u_dep.dep_credit_ready``, ``u_seq.ack_data[0]`` and the ``u_seq.job_*`` fields), since synthesis keeps
+register names. Three decodes that the base already computes are found by their logic function in the base
+netlist (``scripts/metal_patch.py``): the CSR page select ``job_addr[15:4] == 0x400``, the inverted cycle-0
+register write, and the inverted register answer. Of several equal nets the stage loads the one with the most
+setup slack that is still under the library's fanout limit of 8. The same script checks that the D net of
+``dep_credit_ready`` is the core's reset release and that the changed registers sit on the free ``clk``.
+
+.. list-table:: The patch, 13 spare gates and one spare flop
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - output
+     - gate
+     - inputs
+   * - ``write_select_n``
+     - NAND4
+     - CSR page select, ``job_addr[3]``, ``job_addr[2]``, ``job_wstrb[0]``
+   * - ``write``
+     - NOR2
+     - cycle-0 register write (inverted), ``write_select_n``
+   * - ``data``
+     - MUX2
+     - ``credit_hold`` (0), ``job_wdata[0]`` (1), select ``write``
+   * - ``next``, to the spare flop's D
+     - AND2
+     - ``data``, reset release
+   * - ``hold_n``
+     - INV
+     - ``credit_hold``
+   * - ``ready_next``, ``count_next_0`` to ``_3``
+     - AND2 x 5
+     - the old D net of ``dep_credit_ready`` and of each ``credit_count`` bit, ``hold_n``
+   * - ``read_select_n``
+     - NAND4
+     - CSR page select, ``job_addr[3]``, ``job_addr[2]``, ``credit_hold``
+   * - ``read``
+     - NOR2
+     - register answer (inverted), ``read_select_n``
+   * - ``ack_next``, to ``ack_data[0]``'s D
+     - OR2
+     - the old D net of ``ack_data[0]``, ``read``
+
+Each gate takes the nearest free spare of its kind to the centroid of the pins it joins, within 400 µm, and
+the register takes the nearest free spare flop on ``clk`` (the four flops of the AXI target's groups are on
+``axi_aclk`` and are passed over). Every input of a used gate is wired, so no tie sets its function. The
+spare flop keeps its clock, scan and tie-high reset pins, so the clock tree and the scan chains do not
+change. The new logic sits in groups g08, g18, g22, g31 and g32, around the sequencer's job registers and the
+credit counter.
+
+The stage then destroys the wires of every touched net inside an incremental global route and routes the
+patch in detail with every other signal and clock net held as a special net. Where that leaves a violation,
+it routes again with the signal nets free, and a third time with the clock nets free; it lists each net
+outside the patch that moved. It checks that no cell was added, removed, moved, flipped or resized (fill
+included), runs the router's check, the antenna check, the scan chains and the heap loop's nets, and times
+the block again at both corners on extracted wires. The database takes its name only when all of that
+passed.
+
+Report
+------
+
+From ``reports/9_metal_eco.rpt``:
+
+.. code-block:: text
+
+    Spares used
+      signal          master           instance                              location_um from_centroid
+      credit_hold     sg13g2_sdfrbpq_1 spare_g31_ff_1                    (1529.5, 497.1)        33
+      write_select_n  sg13g2_nand4_1   spare_g32_nand4_0                 (1235.0, 591.6)        76
+      ...
+    Nets rerouted (41 of 41 touched)
+    Nets outside the patch that the router moved aside (4, routes run: 2)
+    Signal wire length: 2703777.1 um before, 2708061.1 um after, 4284.0 um added
+    Router: 0 DRC violations, 0 antenna violations
+    Cells: 145412 before, 145412 after, 0 changed
+    Slew, capacitance and fanout violations: 0
+
+The first detailed route, with every other net held, left 6 spacing violations next to pins. The second, with
+the signal nets free, closed them and moved four nets outside the patch a little (``_14802_``, ``net14947``,
+``u_heap.s_conn[1]`` and the tie net ``spare_g08_lo_5``). The 41 touched nets are the 16 new nets, the
+spares' old tie nets and Q net, the old D nets of the six changed registers and the base nets that the patch
+loads (``job_addr[3:2]``, ``job_wdata[0]``, ``job_wstrb[0]``, the three decodes and the reset release), whose
+whole wiring was routed again.
+
+.. list-table:: Slack of the new and changed paths, flow's extraction (ns, before and after)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - endpoint
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - ``credit_hold`` D (the write into the hold register)
+     - none, 4.940
+     - none, 7.020
+     - none, 1.540
+     - none, 0.600
+   * - ``credit_count[0..3]`` D (the hold into the count)
+     - 2.12-2.27, 1.76-1.99
+     - 3.53-3.59, 3.38-3.47
+     - 0.67-0.83, 0.98-1.15
+     - 0.25-0.32, 0.38-0.44
+   * - ``dep_credit_ready`` D
+     - 6.200, 5.760
+     - 7.520, 7.340
+     - 1.600, 1.890
+     - 0.620, 0.730
+   * - ``ack_data[0]`` D (the read-back)
+     - 4.830, 4.320
+     - 6.940, 6.740
+     - 0.830, 1.270
+     - 0.310, 0.480
+   * - ``dep_credit_ready`` port, against its budget
+     - 2.890, 2.890
+     - 3.850, 3.850
+     - 1.080, 1.080
+     - 0.410, 0.410
+
+The block's worst slack did not move: setup +0.277 ns at the slow corner and hold +0.138 ns at the fast corner
+in the flow's extraction, before and after. No new path needed a hold buffer, which a metal-only change could
+not add.
+
+.. image:: shaper-metal.png
+   :alt: metal-only revision with the rerouted nets and the used spares marked
+
+*The metal-only revision: rerouted nets in blue, the 14 spares used in red (``make metal-pictures``). The long
+wires to the west are the base nets ``job_wdata[0]`` and ``job_wstrb[0]``, whose whole wiring was routed
+again.*
+
+Development runs
+----------------
+
+A trial sign-off of the first metal-only layout (on the base of runs/spares-1.rst, run trial-2) passed 22 of
+its checks, including frozen with ``base_layers`` and ``placement``, equivalence with the synthesis of the
+patched RTL and the RTL check, but failed ``electrical``: the inverted register answer had been taken from a
+net with 8 loads, and the patch made it 9, over the library's limit. The stage now loads such a net only
+below the limit and stops on any fanout violation. ``make metal-fault`` takes every spare multiplexer's
+select off its tie, and the stage stops with ``no free sg13g2_mux2_1 within 400 um``.
+
+Sign-off
+--------
+
+To be completed from the release runs.
