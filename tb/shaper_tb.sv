@@ -1108,6 +1108,7 @@ module shaper_tb;
     $display("swap_window: enqueues landed at %0d of the 16 offsets after a departure", hit);
     drain(20000);
     test_tighten_queued();
+    test_tighten_enqueue();
   endtask
 
   // ------------------------------------------------------------------
@@ -1158,6 +1159,45 @@ module shaper_tb;
     credit_mode = CR_OFF;
     set_desc(959, 1, 0, 1, 0);
     for (int offset = -4; offset <= 8; offset++) queued_tighten(940 + offset + 4, 959, offset);
+  endtask
+
+  // ------------------------------------------------------------------
+  // +test=tighten_enqueue: a tightening write whose register job is picked in the last cycle of
+  // the enqueue that makes its connection backlogged, with the heap empty
+
+  // x departs once at t0 with I_p = 20 and L_p = 12, and goes idle. L_p = 0 is presented on AXI
+  // at cycle at, and the next cell of x, whose E is t0 + 8 under the old pair, is offered at
+  // at + shift. Under the new pair x may not leave before t0 + 20.
+  task automatic enqueue_tighten(input int x, input int shift);
+    longint t0, at;
+    int p;
+    set_desc(x, 20, 12, 1, 0);
+    enq_new(x);
+    wait_conn_empty(x, 400);
+    t0 = model.slot_at(model.last_dep_of[x]);
+    wait_cycles(20);
+    axi_align();
+    at = model.cycle + 16;
+    p = take_ptr();
+    fork
+      begin
+        wait_before(at + shift);
+        enq_send(x, p);
+      end
+      begin
+        wait_before(at);
+        axi_put(16'(8 * x), {16'd0, 16'd20});
+      end
+    join
+    wait_conn_empty(x, 40 * SLOT);
+    $display("tighten_enqueue: enqueue at %0d, write taken at %0d and answered at %0d; connection %0d left at slot t0 + %0d",
+             enq_acc_at - at, aw_hs_at - at, b_hs_at - at, x, model.slot_at(model.last_dep_of[x]) - t0);
+  endtask
+
+  task automatic test_tighten_enqueue();
+    watchdog_cycles = model.cycle + 20000;
+    credit_mode = CR_PLENTY;
+    for (int shift = -3; shift <= 6; shift++) enqueue_tighten(968 + shift, shift);
   endtask
 
   // ------------------------------------------------------------------
@@ -2346,6 +2386,7 @@ module shaper_tb;
       "onecell":      test_onecell();
       "swap_window":  test_swap_window();
       "tighten_queued": test_tighten_queued();
+      "tighten_enqueue": test_tighten_enqueue();
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();
       "framer_reset": test_framer_reset();
