@@ -64,7 +64,7 @@ arcs. In scan shift both clocks run at 25 MHz.
 The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and
 the clock uncertainty (0.26 ns for setup, 0.04 ns for hold, 0.06 ns in the ECO revision) is the only
 allowance. A skew at the pins moves the slack of every crossing path one for one. The register-to-register
-crossings of the release run leave the slack below (``make port-slack``, sign-off's parasitics), so
+crossings of release 1.2 leave the slack below (``make port-slack``, sign-off's parasitics of run 15), so
 ``axi_aclk`` may arrive up to 179 ps early or late against ``clk`` before a crossing fails hold in the ECO
 revision, and 199 ps in the base. The chip must keep the skew between the two pins within ±100 ps at both
 corners, as for release 1.0, which leaves the rest for the chip's own variation.
@@ -79,15 +79,15 @@ corners, as for release 1.0, which leaves the rest for the chip's own variation.
      - setup, ECO
      - hold, ECO
    * - ``clk`` to ``axi_aclk``
-     - 4.590 ns
+     - 5.598 ns
      - 0.199 ns
-     - 4.590 ns
+     - 5.598 ns
      - 0.179 ns
    * - ``axi_aclk`` to ``clk``
-     - 1.944 ns
-     - 0.237 ns
-     - 1.944 ns
-     - 0.217 ns
+     - 2.877 ns
+     - 0.207 ns
+     - 2.876 ns
+     - 0.187 ns
 
 Resets
 ------
@@ -228,20 +228,24 @@ must keep its own drop within 3% less that figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
-   * - release 1.1 (release run 13)
+   * - release 1.2 (run 15)
      - base revision
      - ECO revision
+     - metal-only revision
    * - power on the workload, typical corner
-     - 10.1 mW
-     - 10.1 mW
+     - 10.8 mW
+     - 10.8 mW
+     - 10.8 mW
    * - block's share of the drop, worst rail
-     - 0.09% (1.13 mV)
-     - 0.09% (1.13 mV)
+     - 0.08% (0.92 mV)
+     - 0.08% (0.92 mV)
+     - 0.08% (0.93 mV)
    * - left for the chip
-     - 2.91%
-     - 2.91%
+     - 2.92%
+     - 2.92%
+     - 2.92%
 
 The power comes from the workload run of the testbench (1,024 backlogged connections) at the typical corner,
 with the SRAMs' power from their Liberty views, so it is an estimate.
@@ -291,16 +295,16 @@ counted from the mean clock arrival at the block's registers.
 The AXI ports are timed against ``axi_aclk`` itself. Each input is assumed to be driven by an
 ``sg13g2_buf_4`` and each output to see 20 fF.
 
-The release run leaves this much slack inside the block at each interface, at the slow corner for setup and
-the fast corner for hold. The figures come from ``make port-slack``, which times each revision's database with
-sign-off's parasitics under its ``func`` constraints, one corner a run (``reports/7_route_port_slack.rpt`` and
-``reports/8_eco_port_slack.rpt``). In release 1.0 they lay up to 25 ps below sign-off's own at the AXI inputs,
-because sign-off takes another register as the reference of the port budget; that was not measured again for
-release 1.1.
+Release 1.2 leaves this much slack inside the block at each interface, at the slow corner for setup and the
+fast corner for hold. The figures come from ``make port-slack`` and ``make port-slack-metal``, which time each
+revision's database with sign-off's parasitics under its ``func`` constraints, one corner a run
+(``reports/7_route_port_slack.rpt``, ``8_eco_port_slack.rpt`` and ``9_metal_port_slack.rpt``, on run 15's
+parasitics). In release 1.0 they lay up to 25 ps below sign-off's own at the AXI inputs, because sign-off takes
+another register as the reference of the port budget; that was not measured again since.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 16 10 12 12 12 12 13 13
 
    * - interface
      - direction
@@ -308,64 +312,87 @@ release 1.1.
      - hold, base
      - setup, ECO
      - hold, ECO
+     - setup, metal-only
+     - hold, metal-only
    * - queue manager
      - in
-     - 2.468 ns
-     - 0.138 ns
-     - 2.467 ns
-     - 0.118 ns
+     - 1.689 ns
+     - 0.163 ns
+     - 1.689 ns
+     - 0.143 ns
+     - 1.688 ns
+     - 0.163 ns
    * - queue manager
      - out
-     - 2.987 ns
-     - 0.365 ns
-     - 2.945 ns
-     - 0.345 ns
+     - 1.716 ns
+     - 0.511 ns
+     - 1.688 ns
+     - 0.491 ns
+     - 1.586 ns
+     - 0.520 ns
    * - framer
      - in
-     - 1.958 ns
-     - 0.396 ns
-     - 1.957 ns
-     - 0.376 ns
+     - 1.995 ns
+     - 0.306 ns
+     - 1.994 ns
+     - 0.286 ns
+     - 1.551 ns
+     - 0.305 ns
    * - framer
      - out
-     - 2.204 ns
-     - 0.354 ns
-     - 2.161 ns
-     - 0.334 ns
+     - 2.324 ns
+     - 0.389 ns
+     - 2.267 ns
+     - 0.369 ns
+     - 2.316 ns
+     - 0.390 ns
    * - AXI
      - in
-     - 4.500 ns
-     - 0.139 ns
-     - 4.500 ns
-     - 0.121 ns
+     - 4.051 ns
+     - 0.146 ns
+     - 4.051 ns
+     - 0.137 ns
+     - 4.043 ns
+     - 0.146 ns
    * - AXI
      - out
+     - 5.871 ns
+     - 0.338 ns
+     - 5.871 ns
+     - 0.318 ns
      - 5.872 ns
-     - 0.200 ns
-     - 5.872 ns
-     - 0.180 ns
+     - 0.339 ns
    * - scan and test ports
      - in
-     - 4.663 ns
-     - 0.142 ns
-     - 4.662 ns
-     - 0.122 ns
+     - 4.653 ns
+     - 0.173 ns
+     - 4.653 ns
+     - 0.153 ns
+     - 4.652 ns
+     - 0.173 ns
    * - scan and test ports
      - out
-     - 4.687 ns
-     - 0.170 ns
-     - 4.712 ns
-     - 0.150 ns
+     - 4.583 ns
+     - 0.140 ns
+     - 4.583 ns
+     - 0.120 ns
+     - 4.581 ns
+     - 0.140 ns
    * - resets
      - in
-     - 5.061 ns
-     - 0.139 ns
-     - 5.059 ns
-     - 0.119 ns
+     - 4.999 ns
+     - 0.148 ns
+     - 4.999 ns
+     - 0.128 ns
+     - 5.000 ns
+     - 0.148 ns
 
-The ECO's hold slack is lower mostly because of its larger hold uncertainty (0.02 ns). Its setup slack lies
-at most 43 ps below the base's (framer outputs). The cells that the ECO added and resized are the only
-difference between the two layouts.
+The ECO's hold slack is lower mostly because of its larger hold uncertainty (0.02 ns), and its setup slack
+lies at most 57 ps below the base's (framer outputs). In the metal-only revision the framer input loses
+0.444 ns of setup, because ``dep_credit`` now passes the hold's AND into the credit count, and the queue
+manager's output 0.130 ns, where rerouted nets pass the ``enq_ready`` path. Its crossings keep 0.194 ns and
+0.206 ns of hold. The queue manager's output setup slack, 1.716 ns
+against 2.987 ns in release 1.1, is the ``enq_ready`` path of section `Hand-off views`_.
 
 Scan
 ----
@@ -376,11 +403,13 @@ and in functional use both are 0. The SRAMs are not in the chains, and their BIS
 the block.
 
 The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed block
-chains 0 to 6 hold 821 or 822 flops each on ``clk``, and chain 7 holds the 128 flops of ``axi_aclk``
-(``build/pnr/reports/5_scan_chains.rpt`` lists them in order). Each chain ends on a register that keeps its
-reset, so ``scan_out`` is known from the fourth clock edge of a reset in functional use, although many data
-registers have no reset. The resets act through the synchronizers'
-bypass in ``test_mode``, as data of the registers, so a reset during shift must be held as the test needs.
+chains 0 to 6 hold 833 flops each on ``clk``, and chain 7 holds the 132 flops of ``axi_aclk``, the spare flops
+included, which capture 0 in the base revision (``build/pnr/reports/5_scan_chains.rpt`` lists them in order).
+In the metal-only revision one spare flop on ``clk`` (``spare_g31_ff_1``) holds ``credit_hold`` and captures its
+next value, so that revision's capture patterns must be generated from its own netlist. Each chain ends on a
+register that keeps its reset, so ``scan_out`` is known from the fourth clock edge of a reset in functional
+use, although many data registers have no reset. The resets act through the synchronizers' bypass in
+``test_mode``, as data of the registers, so a reset during shift must be held as the test needs.
 
 Memory test
 -----------
@@ -500,16 +529,16 @@ transition limit, and otherwise equals the base's.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
 the base revision. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. The two LEF
-files differ only in the antenna figures of ``axi_aresetn``, whose input buffer the ECO resized; without the
-antenna lines they are identical, so the chip can place either revision on the same footprint. Of the 350
-port arcs at the slow corner, 59 differ by 1 ps or more, over the range of transitions and loads that both
-models cover. The largest change is the setup constraint of ``axi_aresetn``, up by 0.110 ns.
+files are identical, so the chip can place either revision on the same footprint. Of the 350 port arcs at the
+slow corner, 27 differ by 1 ps or more, over the range of transitions and loads that both models cover. The
+largest changes are at AXI write-data inputs whose input buffers the ECO resized: their setup constraint rose
+by up to 0.103 ns and their hold constraint fell by up to 0.091 ns.
 
 The metal-only revision changes metal only. ``compare_metal.txt`` finds its LEF identical to the base's,
-antenna lines included. Of the 350 port arcs, 182 differ by 1 ps or more, most by a few
+antenna lines included. Of the 350 port arcs, 168 differ by 1 ps or more, most by a few
 picoseconds where rerouted nets pass. The largest change is the setup constraint of ``dep_credit``, up by
-0.402 ns to 1.271 ns, because the credit count's next value now passes one more gate (the hold's AND), and
-the clock-to-output of ``enq_ready``, up by 0.109 ns. A chip that takes the metal-only revision times it with
+0.436 ns to 1.342 ns, because the credit count's next value now passes one more gate (the hold's AND), and
+the clock-to-output of ``enq_ready``, up by 0.124 ns. A chip that takes the metal-only revision times it with
 its own models.
 
 Release 1.2 against release 1.1
@@ -534,27 +563,27 @@ own budgets moved as follows, at the slow corner:
      - largest change at one port
    * - input setup constraint
      - 1.481 ns
-     - 1.919 ns
-     - +0.508 ns (``enq_valid``)
+     - 1.817 ns
+     - +0.706 ns (``enq_valid``)
    * - input hold constraint
      - 1.579 ns
-     - 1.880 ns
-     - +0.579 ns (``dep_credit``)
+     - 1.830 ns
+     - +0.542 ns (``dep_credit``)
    * - clock to output
      - 5.344 ns
-     - 6.229 ns
-     - +1.239 ns (``enq_ready``)
+     - 6.260 ns
+     - +1.270 ns (``enq_ready``)
    * - minimum period, ``clk``
      - 8.614 ns
-     - 8.468 ns
-     - -0.146 ns
+     - 8.445 ns
+     - -0.169 ns
    * - minimum period, ``axi_aclk``
      - 5.957 ns
-     - 6.423 ns
-     - +0.466 ns
+     - 6.363 ns
+     - +0.406 ns
    * - clock tree, ``clk``, longest and shortest
      - 2.088, 1.299 ns
-     - 2.245, 1.462 ns
+     - 2.231, 1.459 ns
      -
 
 The ``clk`` tree is about 0.16 ns longer, because it reaches the 80 spare flops as well, and most output arcs

@@ -5,8 +5,8 @@ The metal-only revision adds the credit hold of *Huashan-SHP interface* (control
 base of release 1.2 by rewiring spare cells, so every base layer stays as it is. The RTL change is
 ``eco/credit_hold.patch`` and the testbench's ``eco/credit_hold_tb.patch``. ``make metal`` runs
 ``flow/metal_eco.tcl`` on ``7_route.odb`` and writes ``9_metal.odb``, its DEF and netlist, and
-``shaper_metal.gds``. This record is of the build at commit ``f7d08d5``; the stage is deterministic, and a
-second run on the same base gave the same DEF.
+``shaper_metal.gds``. This record is of the build at commit ``2dbb665`` (run 15). The stage is deterministic:
+two runs on the same base gave the same DEF.
 
 How the stage works
 -------------------
@@ -83,15 +83,15 @@ From ``reports/9_metal_eco.rpt``:
       write_select_n  sg13g2_nand4_1   spare_g32_nand4_0                 (1235.0, 591.6)        76
       ...
     Nets rerouted (41 of 41 touched)
-    Nets outside the patch that the router moved aside (4, routes run: 2)
-    Signal wire length: 2703777.1 um before, 2708061.1 um after, 4284.0 um added
+    Nets outside the patch that the router moved aside (6, routes run: 2)
+    Signal wire length: 2703251.0 um before, 2707524.6 um after, 4273.7 um added
     Router: 0 DRC violations, 0 antenna violations
-    Cells: 145412 before, 145412 after, 0 changed
+    Cells: 145389 before, 145389 after, 0 changed
     Slew, capacitance and fanout violations: 0
 
-The first detailed route, with every other net held, left 6 spacing violations next to pins. The second, with
-the signal nets free, closed them and moved four nets outside the patch a little (``_14802_``, ``net14947``,
-``u_heap.s_conn[1]`` and the tie net ``spare_g08_lo_5``). The 41 touched nets are the 16 new nets, the
+The first detailed route, with every other net held, left 8 spacing violations next to pins. The second, with
+the signal nets free, closed them and moved six nets outside the patch a little (``_07620_``, ``_08787_``,
+``_14802_``, ``net14947``, ``u_heap.s_conn[1]`` and the tie net ``spare_g08_lo_5``). The 41 touched nets are the 16 new nets, the
 spares' old tie nets and Q net, the old D nets of the six changed registers and the base nets that the patch
 loads (``job_addr[3:2]``, ``job_wdata[0]``, ``job_wstrb[0]``, the three decodes and the reset release), whose
 whole wiring was routed again.
@@ -108,30 +108,30 @@ whole wiring was routed again.
    * - ``credit_hold`` D (the write into the hold register)
      - none, 4.940
      - none, 7.020
-     - none, 1.540
+     - none, 1.550
      - none, 0.600
    * - ``credit_count[0..3]`` D (the hold into the count)
-     - 2.12-2.27, 1.76-1.99
-     - 3.53-3.59, 3.38-3.47
-     - 0.67-0.83, 0.98-1.15
-     - 0.25-0.32, 0.38-0.44
+     - 2.06-2.21, 1.66-1.91
+     - 3.51-3.56, 3.35-3.44
+     - 0.67-0.83, 1.00-1.17
+     - 0.25-0.32, 0.38-0.45
    * - ``dep_credit_ready`` D
-     - 6.200, 5.760
-     - 7.520, 7.340
-     - 1.600, 1.890
-     - 0.620, 0.730
+     - 6.210, 5.820
+     - 7.520, 7.360
+     - 1.590, 1.890
+     - 0.620, 0.740
    * - ``ack_data[0]`` D (the read-back)
-     - 4.830, 4.320
-     - 6.940, 6.740
-     - 0.830, 1.270
-     - 0.310, 0.480
+     - 4.870, 4.300
+     - 6.960, 6.750
+     - 0.870, 1.300
+     - 0.330, 0.490
    * - ``dep_credit_ready`` port, against its budget
      - 2.890, 2.890
      - 3.850, 3.850
      - 1.080, 1.080
      - 0.410, 0.410
 
-The block's worst slack did not move: setup +0.277 ns at the slow corner and hold +0.138 ns at the fast corner
+The block's worst slack did not move: setup +0.299 ns at the slow corner and hold +0.145 ns at the fast corner
 in the flow's extraction, before and after. No new path needed a hold buffer, which a metal-only change could
 not add.
 

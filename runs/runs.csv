@@ -22,3 +22,6 @@ signoff-11,2026-12-20,d4c6768,route,0.000,0.000,,0,0,736543.0,48222,"release 1.0
 trial-1,2026-12-20,de50170,signoff,0.000,0.000,0.152,0,0,684798.1,40831,"first layout of release 1.1, pins still set by the pin placer: base 29 of 30 checks (record failed), 10.3 mW; its pins differed from release 1.0's, so the run was stopped before the ECO sign-off; see area-power-1.rst"
 signoff-12,2026-12-20,440dc98,signoff,0.000,0.000,0.148,0,0,686580.0,41239,"release 1.1 in the working build: base 29 and ECO 30 checks passed, record failed until the --record runs of both (SIGNOFF PASS); layout check failed on the fixed outline and was corrected; 34 ECO instances; see area-power-1.rst, eco-2.rst"
 signoff-13,2026-12-20,ccb6297,release,0.000,0.000,0.148,0,0,686580.0,41239,"release 1.1: make signoff on a clean checkout (29 minutes, exit 0), then make release: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31, hold 0.130 fast, 34 instances touched); layouts equal to run 12's; see release-2.rst"
+signoff-14,2026-12-20,8edeecb,signoff,0.000,0.000,0.135,0,0,698861.5,42243,"first base with spare cells (40 groups), before the look-ahead fix: 29 of 30 checks, record failed on power (10.79 mW against 10.13); views' clk minimum period 8.782 ns with the flow's wiring; see spares-1.rst"
+trial-2,2026-12-20,fb66976,signoff,0.000,0.000,0.135,0,0,698861.5,42243,"first metal-only revision on the base of run 14: 22 checks passed with frozen base_layers, equiv and rtl; electrical failed (a decode net loaded to 9 of 8); see metal-1.rst"
+signoff-15,2026-12-20,2dbb665,signoff,0.000,0.000,0.144,0,0,698358.9,42108,"release 1.2 in the working build, --record runs: base SIGNOFF PASS (29), ECO SIGNOFF PASS (30, hold 0.124 fast); a first base record run had failed electrical on the unbuffered axi_aresetn port and was stopped; see spares-1.rst, release-3.rst"

@@ -4,32 +4,49 @@ shaper,bench_cycles,76584
 shaper,bench_decision_interval_cycles,16
 shaper,bench_gcra_violations,0
 shaper,bench_insert_interval_cycles,16
-shaper,cell_area_um2,686580
+shaper,cell_area_um2,698359
 shaper,core_area_um2,3.02301e+06
 shaper,die_area_um2,3.11985e+06
 shaper,excepted_endpoints,0
 shaper,exceptions,4
-shaper,hold_slack_ns,0.148155
+shaper,hold_slack_ns,0.143613
 shaper,period_ns,8.695
-shaper,power_mw,10.1262
-shaper,setup_slack_ns,0.222652
-shaper,synth_cells,25426
-shaper,timed_endpoints,25990
-shaper,wire_length_um,2.61318e+06
+shaper,power_mw,10.794
+shaper,setup_slack_ns,0.37096
+shaper,synth_cells,25509
+shaper,timed_endpoints,26158
+shaper,wire_length_um,2.6918e+06
 shaper-eco,bench_backlogged_connections,1024
 shaper-eco,bench_cycles,76584
 shaper-eco,bench_decision_interval_cycles,16
 shaper-eco,bench_gcra_violations,0
 shaper-eco,bench_insert_interval_cycles,16
-shaper-eco,cell_area_um2,686761
+shaper-eco,cell_area_um2,698693
 shaper-eco,core_area_um2,3.02301e+06
 shaper-eco,die_area_um2,3.11985e+06
 shaper-eco,excepted_endpoints,0
 shaper-eco,exceptions,4
-shaper-eco,hold_slack_ns,0.129795
+shaper-eco,hold_slack_ns,0.123543
 shaper-eco,period_ns,8.695
-shaper-eco,power_mw,10.1272
-shaper-eco,setup_slack_ns,0.222652
-shaper-eco,synth_cells,25426
-shaper-eco,timed_endpoints,25990
-shaper-eco,wire_length_um,2.61189e+06
+shaper-eco,power_mw,10.7955
+shaper-eco,setup_slack_ns,0.372348
+shaper-eco,synth_cells,25509
+shaper-eco,timed_endpoints,26158
+shaper-eco,wire_length_um,2.69036e+06
+shaper-metal,bench_backlogged_connections,1024
+shaper-metal,bench_cycles,76584
+shaper-metal,bench_decision_interval_cycles,16
+shaper-metal,bench_gcra_violations,0
+shaper-metal,bench_insert_interval_cycles,16
+shaper-metal,cell_area_um2,698359
+shaper-metal,core_area_um2,3.02301e+06
+shaper-metal,die_area_um2,3.11985e+06
+shaper-metal,excepted_endpoints,0
+shaper-metal,exceptions,4
+shaper-metal,hold_slack_ns,0.143556
+shaper-metal,period_ns,8.695
+shaper-metal,power_mw,10.7996
+shaper-metal,setup_slack_ns,0.370961
+shaper-metal,synth_cells,25274
+shaper-metal,timed_endpoints,26160
+shaper-metal,wire_length_um,2.69606e+06

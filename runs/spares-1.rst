@@ -7,7 +7,7 @@ the timing-driven global placement, from ``flow/spares.tcl``, and fixes them aft
 stages check that they are still where they were placed (``check_spares`` in the scan and clock-tree
 stages, ``make spares-check`` on the routed and ECO layouts). The first layout with spares was built at the
 commit that added them (``8edeecb``, run 14, 40 groups). The RTL fix of review case 73 then moved the
-placement, and the layout of release 1.2 (run 15, commit ``0a1e30e``) has 42 groups. The figures below are
+placement, and the layout of release 1.2 (run 15, commit ``2dbb665``) has 42 groups. The figures below are
 run 15's unless run 14 is named.
 
 The set
@@ -48,11 +48,11 @@ groups (2 for ``u_dep`` and 4 fill groups).
      - spares
      - ties of the spares
    * - cells
-     - 41,003
+     - 40,974
      - 840
      - 294
    * - area
-     - 684,087 µm²
+     - 683,804 µm²
      - 12,421 µm²
      - 2,134 µm²
    * - leakage, typical corner (Liberty)
@@ -60,7 +60,7 @@ groups (2 for ``u_dep`` and 4 fill groups).
      - 148 nW
      - 17 nW
 
-Spares are 2.0% of the 42,137 routed instances (2.7% with their ties) and, with their ties, 2.1% of the
+Spares are 2.0% of the 42,108 routed instances (2.7% with their ties) and, with their ties, 2.1% of the
 standard-cell area. The worst Manhattan distance from a logic cell to the centre of its nearest group is
 294 µm over the block, and 190, 196, 179 and 160 µm in ``u_seq``, ``u_dep``, ``u_axi`` and ``u_enq``.
 
@@ -73,65 +73,80 @@ blocks, standard cells grey dots.*
 What they cost
 --------------
 
-Sign-off of the base with spares (run 14, ``signoff/shaper.toml`` on the working build) passed 29 of its 30
-checks. Only ``record`` failed, on power, because the recorded figure was still release 1.1's; the
-``--record`` runs of release 1.2 then wrote the new figures (runs/release-3.rst).
+Sign-off of the first base with spares (run 14, ``signoff/shaper.toml`` on the working build of ``8edeecb``)
+passed 29 of its 30 checks. Only ``record`` failed, on power, because the recorded figure was still release
+1.1's. The ``--record`` run of release 1.2's base (run 15) passed all 29 checks that apply.
 
 .. list-table:: Base revision, sign-off figures
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - figure
      - release 1.1 (run 13)
-     - with spares (run 14)
+     - run 14
+     - release 1.2 (run 15)
    * - placed cells, standard-cell area
      - 41,239, 686,580 µm²
      - 42,243, 698,862 µm²
-   * - utilization of the core
-     - 58.1%
-     - 58.5%
+     - 42,108, 698,359 µm²
    * - setup slack, slow corner
      - +0.223 ns
      - +0.240 ns
+     - +0.371 ns
    * - hold slack, fast corner
      - +0.148 ns
      - +0.135 ns
+     - +0.144 ns
    * - power on the workload (clock, sequential)
      - 10.13 mW (3.13, 3.96)
      - 10.79 mW (3.40, 4.34)
-   * - clock skew (sign-off's figure), port skew
+     - 10.79 mW (3.53, 4.34)
+   * - clock skew, port skew (sign-off's figures)
      - 0.161 ns, 0.092 ns
      - 0.308 ns, 0.170 ns
+     - 0.159 ns, 0.069 ns
    * - mean clock arrival, ``clk`` and ``axi_aclk``, slow corner
      - 1.769 ns, 1.800 ns
      - 1.750 ns, 1.920 ns
+     - 1.850 ns, 1.899 ns
    * - IR drop
      - 0.09%
      - 0.08%
+     - 0.08% (0.92 mV)
    * - hold cells, share of cell area (flow's count)
      - 3.04%
      - 3.16%
+     - 2.53%
 
-The 80 flops toggle their clock pins every cycle and keep a constant D, so they add clock and internal
-power: 0.66 mW in all, of which the flow's estimate at the typical corner puts 0.27 mW on the flops' own
+The 84 flops toggle their clock pins every cycle and keep a constant D, so they add clock and internal
+power: about 0.66 mW in all, of which the flow's estimate at the typical corner puts 0.27 mW on the flops' own
 clock pins. The rest comes from a larger tree and from the AXI clock's root padding, which grew from 7 to 11
-buffers and now brings ``axi_aclk`` 0.17 ns later than ``clk`` at the slow corner (sign-off's mean arrival).
-The crossings between the two clocks are timed and pass with the rest of the slack check. Release 1.1 had
-0.03 ns between the two.
+buffers. In run 14 that padding brought ``axi_aclk`` 0.17 ns later than ``clk`` at the slow corner, in
+sign-off's mean arrival; in run 15 the two lie 0.05 ns apart. The crossings between the two clocks are timed
+and pass in both.
 
-The scan chains grew from 821 or 822 flops to 832 or 833, and the AXI chain from 128 to 132. ``make scan-shift``
+The timing model of run 14's base, written by ``make views``, gave a minimum period of 8.782 ns for ``clk``,
+above the 8.695 ns period, while sign-off measured +0.240 ns of setup slack on the same database. The view
+is timed with the flow's own wiring of the GCRA path from the state captures, which read that path about
+0.3 ns worse than sign-off did. Run 15's model gives 8.445 ns (release 1.1's gave 8.614 ns), so the release
+is not affected, but the two analyses can disagree by that much on one path.
+
+The scan chains grew from 821 or 822 flops to 833, and the AXI chain from 128 to 132. ``make scan-shift``
 flushed all eight, and every chain still ends on a register that keeps its reset.
 
 Checks
 ------
 
 * ``check_spares`` in the place, scan and clock-tree stages, and ``make spares-check`` on ``7_route.def`` and
-  ``8_eco.def``: 800 cells and 280 ties in 40 groups, kept, fixed and tied. ``make spares-check-bad`` moves one
+  ``8_eco.def``: 840 cells and 294 ties in 42 groups, kept, fixed and tied. ``make spares-check-bad`` moves one
   spare by a site, and the check names the move.
 * The layout check (``make check-layout``) counts the spares apart and checks the mix of every group.
-* The ECO revision's stage ran unchanged on the base with spares: 59 of 42,255 instances touched (0.14%),
-  24 transition violations over 0.9 ns before and none after (worst 0.763 ns), hold at the fast corner
-  0.119 ns before and 0.131 ns after in the flow's extraction. It moved, resized or removed no spare.
+* The ECO revision's stage ran unchanged on the base with spares: 54 of 42,120 instances touched (0.13%),
+  12 transition violations over 0.9 ns before and none after (worst 0.763 ns), hold at the fast corner
+  0.125 ns before and 0.130 ns after in the flow's extraction. It moved, resized or removed no spare.
+* The first record run of release 1.2's base failed ``electrical``: the setup repair after the clock tree had
+  taken out the input buffer of ``axi_aresetn``, so the port met logic directly. The nets between the ports
+  and their buffers are now dont_touch from placement on, and the run was stopped and repeated (run 15).
 * An ``[[allow]]`` of constant outputs naming ``spare_*`` was tried in a copy of the configuration. The
   structure check failed it, because it matched no finding: the check judges constant outputs at the ports,
   so no exception is listed for the spares.

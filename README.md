@@ -12,140 +12,110 @@ The block holds a ten-level pipelined heap (six levels in flops, four in SRAM) a
 *Routed layout of the base revision of release 1.1, release run 13 (runs/release-2.rst): state and descriptor SRAMs
 along the north edge, heap SRAMs along the south edge, link SRAMs in the middle row at the east end.*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built from commit `ccb6297`; its figures come from that commit, and later commits change
-only documents and run records. Releases are named by commit, since a checkout of main carries no tags
-(runs/releases.rst lists them). Release 1.1 takes the reset off data registers that a qualifier guards and
-gates the clock of register groups that share a load enable, in place of their hold multiplexers
-(*Huashan-SHP specification*, sections Reset and Clocking). Function, ports, pins, outline, SRAM placement and
-power grid are those of release 1.0, so the chip can take 1.1 in place of 1.0. It holds two revisions of the
-block:
+Release 1.2 is built from commit `@REL@`; its figures come from that commit, and later commits change only
+documents and run records. Releases are named by commit, since a checkout of main carries no tags
+(runs/releases.rst lists them). It holds three revisions of the block:
 
-* the base revision, for the chip's first tape-out, and
-* the ECO revision, a hold and transition ECO of the routed base (0.06 ns hold uncertainty, 0.9 ns maximum
-  transition), for use once the carrier's qualification is approved.
+* the base revision, for the chip's first tape-out: release 1.1's design with 840 spare cells in 42 groups
+  over the standard-cell area (*Huashan-SHP specification*, section Spare cells) and one RTL fix, which
+  restores the enqueue rate under register traffic (design review case 73);
+* the ECO revision, the hold and transition ECO of the routed base (0.06 ns hold uncertainty, 0.9 ns maximum
+  transition), made by the unchanged stage of release 1.1;
+* the metal-only revision, which adds a credit hold at CSR 0x400C so that the trunk framer can be reset alone
+  (*Huashan-SHP interface*, section Credit hold). It is built from 13 spare gates and one spare flop on the
+  routed base, and every base layer is the base revision's (runs/metal-1.rst).
 
-Release run 13 ran `make signoff` on a clean checkout of `ccb6297` (29 minutes, exit 0). It rebuilt both
-layouts, their hand-off views and every own check, and then ran `signoff run --release` on each configuration
-(`signoff/shaper.toml` and `signoff/shaper_eco.toml`, the two commands of `make release`, one after the other).
-Both ended in **SIGNOFF PASS** with nothing open (30 checks for the base, 31 for the ECO with its frozen
-check), so both revisions are signed off. The run is recorded in runs/release-2.rst, its figures in runs/signoff.csv, and the
-synthesis and power against release 1.0 in runs/area-power-1.rst. The chip team's document is *Huashan-SHP
-integration notes* (doc/integration.rst).
+Outline, pins, SRAM placement, power grid and the behaviour at the ports are those of releases 1.0 and 1.1,
+and the base revision's abstract equals release 1.1's except for antenna figures. @RELEASE_RUN@ The chip
+team's document is *Huashan-SHP integration notes* (doc/integration.rst).
 
 ## Targets and measured figures
 
-Every figure below comes from release run 13 (runs/release-2.rst) unless another run is named.
+Every figure below comes from the `--record` runs of release 1.2 (run 15, runs/release-3.rst) unless another
+run is named.
 
-| target | specification | base revision | ECO revision |
-|---|---|---|---|
-| cells at synthesis | about 30,000 | 25,426 (1,726 flops keep a reset, 5,248 gated, of 5,879) | same netlist |
-| power on the workload, typical corner | at most 17.5 mW | 10.1 mW (estimate) | 10.1 mW |
-| core clock, slow corner, 5% OCV, clock-gate checks included | 115 MHz (8.695 ns), 0.26 ns setup uncertainty | setup slack +0.223 ns | +0.223 ns |
-| hold, every mode and corner | 0.04 ns (base), 0.06 ns (ECO) uncertainty | hold slack +0.148 ns (fast) | +0.130 ns (fast) |
-| maximum transition | 1.5 ns (base), 0.9 ns (ECO) | met (electrical check) | 0.845 ns worst |
-| ECO instances touched | at most 5% | | 0.08% (34 of 41,251) |
-| hold and delay cells (`make hold-share`) | under 8% of cell area | 3.19% | 3.19% |
-| routed standard-cell area | reported | 686,580 µm² (41,239 cells) | 686,761 µm² (41,262 cells) |
-| static IR drop | 3% a rail | 0.09% (1.13 mV) | 0.09% (1.13 mV) |
-| DRC, LVS | no violation | 0 markers, clean | 0 markers, clean |
-| die area (goal of the limits) | at most 3,120,000 µm² | 3,119,853.5 µm² | 3,119,853.5 µm² |
-| boundary against release 1.0 | outline, pins and layers equal | equal to release 1.0's LEF but for antenna figures (runs/release-2.rst) | |
-| departure decision interval | at most 16 cycles | 16.0 (`test=workload`) | same RTL |
-| heap insert interval | at most 16 cycles | 16.0 (`test=workload`) | same RTL |
-| backlogged connections | 1,024 | 1,024 | same RTL |
-| GCRA violations | 0 | 0 | same RTL |
-| locked testbench | passes | Verilator, four-state simulator (12 runs) and sign-off's gate-level check | same RTL |
-| coverage | 90% lines and branches | 99.0%, 98.5% | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL |
+| target | specification | base revision | ECO revision | metal-only revision |
+|---|---|---|---|---|
+| cells at synthesis | about 30,000 | 25,509 (24,098 without buffers and ties) | same netlist | 25,358 of the patched RTL (its equivalence reference) |
+| spare cells | about 1 to 2% of the instances | 840 in 42 groups (2.0% of 42,108), with 294 ties; 165 nW | same | 14 used, none added or moved |
+| power on the workload, typical corner | at most 17.5 mW | 10.79 mW (estimate) | 10.80 mW | @MET_POWER@ |
+| core clock, slow corner, 5% OCV | 115 MHz (8.695 ns), 0.26 ns setup uncertainty | setup slack +0.371 ns | +0.372 ns | @MET_SETUP@ |
+| hold, every mode and corner | 0.04 ns (base, metal-only), 0.06 ns (ECO) uncertainty | +0.144 ns (fast) | +0.124 ns (fast) | @MET_HOLD@ |
+| maximum transition | 1.5 ns (base, metal-only), 0.9 ns (ECO) | met (electrical check) | 0.843 ns worst | met |
+| ECO instances touched | at most 5% | | 0.13% (54 of 42,120) | |
+| hold and delay cells (`make hold-share`) | under 8% of cell area | 2.67% | 2.69% | the base's |
+| static IR drop | 3% a rail | 0.08% (0.92 mV) | 0.08% (0.92 mV) | @MET_IR@ |
+| DRC, LVS | no violation | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| kit's extra DRC rules (`make drc-extra`) | no violation | @DRCX_BASE@ | not run (release 1.0's ECO layout had them) | @DRCX_MET@ |
+| base layers against the base | unchanged | | | frozen check with `placement` and `base_layers` passes; 0 cells added, moved or resized; @NETS@ nets rerouted |
+| boundary against release 1.1 | LEF equal but antenna figures | equal but antenna figures; all 350 arcs moved (integration notes) | LEF equal to the base's | LEF equal to the base's; 168 arcs moved |
+| departure decision, heap insert interval | at most 16 cycles | 16.0, 16.0 (`test=workload`) | same RTL | same |
+| backlogged connections, GCRA violations | 1,024, 0 | 1,024, 0 | same RTL | same |
+| testbench | passes | 12 runs in Verilator, the four-state simulator and sign-off's gate-level check | same RTL | the same with the credit-hold case (`test=framer_reset` of the patched bench) |
+| coverage | 90% lines and branches | 99.0%, 98.5% | same RTL | @MET_COV@ |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL | @MET_MUT@ |
 
 The power is an estimate from the workload run at the typical corner, with the SRAMs' power taken from their
 Liberty views. Timing rests on the kit's slow, typical and fast Liberty views of the SRAMs.
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-| figure | release 1.0 (run 10, `d4c6768`) | release 1.1 (run 13, `ccb6297`) |
+| figure | release 1.1 (run 13, `ccb6297`) | release 1.2 (run 15) |
 |---|---|---|
-| cells at synthesis | 33,639 | 25,426 |
-| flops with a reset, gated flops, clock gates | 5,879, 3,202, 16 | 1,726, 5,248, 98 |
-| power on the workload (sequential, clock) | 21.9 mW (12.3, 6.2) | 10.1 mW (4.0, 3.1) |
-| routed cells, standard-cell area (base) | 48,222, 736,543 µm² | 41,239, 686,580 µm² |
-| hold cells, share of cell area (base) | 1.87% | 3.19% |
-| setup slack, slow corner (base) | +0.332 ns | +0.223 ns |
-| heap loop, `u_hp9` A_ADDR[0] setup (base) | +1.335 ns | +1.743 ns |
-| hold slack, fast corner (base, ECO) | +0.170 ns, +0.140 ns | +0.148 ns, +0.130 ns |
-| ECO instances touched | 33 | 34 |
+| cells at synthesis | 25,426 | 25,509 (look-ahead fix) |
+| routed cells, standard-cell area (base) | 41,239, 686,580 µm² | 42,108, 698,359 µm² (1,134 spares and ties, 14,555 µm²) |
+| power on the workload (clock, sequential) | 10.13 mW (3.13, 3.96) | 10.79 mW (3.53, 4.34) |
+| setup slack, slow corner (base) | +0.223 ns | +0.371 ns |
+| hold slack, fast corner (base, ECO) | +0.148 ns, +0.130 ns | +0.144 ns, +0.124 ns |
+| ECO instances touched | 34 | 54 |
+| enqueue interval, one tightening write a slot | not measured (review case 19) | 12.3 cycles a cell (27.6 and more before the fix) |
 
-runs/area-power-1.rst holds the synthesis, flop classes, power breakdown and heap loop before and after.
+runs/spares-1.rst holds the spare set and its cost, runs/metal-1.rst the metal-only ECO.
 
 ## Size
 
-The statement of work expected about 30,000 cells. Release 1.1 synthesizes to 25,426 cells (24,020 without
-buffers and ties, 5,879 flops), 15% under it. Release 1.0 had 33,639, because every register carried a
-synchronous reset. The outline of release 1.0 stays: the core is 3477.12 x 869.40 µm inside a die of
-3497.28 x 892.08 µm (3.120 mm²), and `flow/settings.tcl` holds it. The routed base has 41,239 cells and 686,580 µm² of
-standard cells.
+The statement of work expected about 30,000 cells. Release 1.2 synthesizes to 25,509 cells (24,098 without
+buffers and ties, 5,879 flops). The outline of release 1.0 stays: the core is 3477.12 x 869.40 µm inside a die
+of 3497.28 x 892.08 µm (3.120 mm²), and `flow/settings.tcl` holds it. The routed base has 42,108 cells and
+698,359 µm² of standard cells, of which 1,134 cells and 14,555 µm² are spares and their ties.
 
 ## Closed and open
 
-Closed for release 1.1:
+Closed for release 1.2:
 
-* Reset rule and gated groups in the specification, reviewed before the RTL changed (*Huashan-SHP design
-  review*, cases 28 to 40, each with its fix and test or run).
-* The locked testbench passes unchanged in Verilator, in the four-state simulator (`make bench-four-state`)
-  and in sign-off's gate-level check; the four-state reset check passes on the routed netlist.
-* Cells and power below their targets, with flops counted by class (`make flop-classes`) and the gates'
-  activity measured (`make gate-activity`); clock-gate setup and hold and the skew in each clock reported
-  (`make clock-gates`).
-* Both revisions: SIGNOFF PASS in the release runs on a clean checkout, with nothing open; the ECO touched 34 of 41,251 instances.
-* The boundary of release 1.0 rebuilt from `d4c6768` and compared with release 1.1's (runs/release-2.rst).
+* Test gaps of 1.1: mutant 110 is killed by a directed case (end of `test=swap_window`); review case 19 has its
+  run (end of `test=enqueue_load`), which found the look-ahead bug of review case 73, fixed in the RTL; the
+  survivors of the current draw have cases or arguments (runs/mutants-2.rst).
+* Spare cells specified, placed by the data flow and checked after routing (`make spares-check`).
+* The credit hold specified, reviewed before the patch (design review cases 41 to 72), built as a metal-only
+  revision, tested (`test=framer_reset` of the patched bench, `make hold-cases`) and signed off.
+* All three revisions: @SIGNOFF_SUMMARY@
 
 Open, with the reason:
 
-* The mean enqueue rate under sustained tightening descriptor writes (one a slot, each needing a put-back)
-  falls below one cell every 16 cycles. The specification bounds the rate only while no eligible time waits
-  to be raised (review case 19). No test runs that load.
-* Mutant 110 survives and is not redundant: a tightening descriptor write while the connection's insert waits
-  at the head of the insert queue must mark it stale, and no run of the testbench writes in that window. The
-  testbench is locked for this release, so the directed case is listed for after it. Survivors 5, 11 and 90
-  are argued to change nothing at a port (runs/area-power-1.rst).
-* Sign-off's RTL check passes, but notes that 13 of its 20,372 compare points, token bits whose D synthesis
-  tied low, rest on 20,000 random cycles rather than on a proof.
-* The SRAMs have no manufacturing test: their BIST ports are tied off and they are outside the scan chains.
-  Only the descriptor memories can be march-tested over AXI (integration notes, section Memory test).
-* The block draws no metal fill, and the kit's density rules were not run on it. The chip's fill and density
-  check must cover it. The kit's extra DRC rules ran on release 1.0's layouts only (runs/drc-extra-1.rst).
-* Capture mode (`test_mode` high, `scan_en` low) is not a timed mode (review case 37), as in release 1.0.
-* Hold cells take 3.19% of the cell area against 1.87% in release 1.0, mostly because the pins stay at release
-  1.0's places while the logic behind them was placed anew; the limit is 8%.
-* *Huashan-SHP interface* is held unchanged for this release and still says that every register is reset
-  synchronously. Since release 1.1 that is true of the registers that the specification's section Reset
-  lists; the behaviour at the ports that the interface describes is unchanged.
-* The CI equivalence job takes one out-of-range read in the heap as don't-care; the sign-off proof needs no
-  such allowance (`tools/README.rst`).
-* The power figures are estimates from the typical corner with the SRAMs' Liberty power.
+@OPEN@
 
 `signoff/pending` is empty.
 
 ## Release notes
 
-Release 1.1 (`ccb6297`), against release 1.0 (`d4c6768`):
+Release 1.2 (`@REL@`), against release 1.1 (`ccb6297`):
 
-* RTL: registers that hold data under a qualifier have no reset; 98 clock gates replace the hold
-  multiplexers of the heap's nodes, tokens and pipeline registers, the read captures, the GCRA stage and the
-  departure hold. The stale marks of the insert queue take a write only while their entry is filled.
-* Layout: every pin fixed at release 1.0's place (`flow/pins.txt`, generated from its abstract); placement
-  density 0.55 and a Metal3 route adjustment of 0.40 for a congested band under the state SRAMs; every scan
-  chain ends on a register that keeps its reset.
-* Checks: the testbench in the four-state simulator in CI; flop classes, gate activity and clock-gate timing
-  in `make signoff`; the boundary comparison against an earlier release (`make views-compare-release`).
+* RTL: a look-ahead of S's connection is not picked again in its own last cycle (review case 73).
+* Layout: 42 spare groups of 20 cells, fixed before the clock tree, with their flops on the clock trees and
+  in the scan chains; the nets between the ports and their buffers are dont_touch from placement on.
+* Metal-only revision: `eco/credit_hold.patch` and `eco/credit_hold_tb.patch`, the stage `flow/metal_eco.tcl`,
+  the configuration `signoff/shaper_metal.toml`, its views (`make views-metal`) and pictures.
+* Testbench: the directed cases for mutant 110 and review case 19; the reviewer's hold cases
+  (`eco/credit_hold_cases_tb.sv`, `make hold-cases`).
 * Liberty arcs of the ports moved (integration notes, section Hand-off views); the LEF's outline, pins and
-  layers are those of release 1.0.
+  layers are those of release 1.1.
 
-Release 1.0 (`d4c6768`): RTL frozen at `454e30e` with the credit-ready output, synchronous resets and the
-look-ahead's eligibility check; the ECO revision; the flow's hold margin of 0.13 ns; hand-off views of both
-revisions; the die-area goal and the kit's extra DRC rules (runs/release-1.rst).
+Release 1.1 (`ccb6297`): registers that hold data under a qualifier have no reset, 98 clock gates, pins fixed
+at release 1.0's places (runs/release-2.rst). Release 1.0 (`d4c6768`): RTL frozen at `454e30e`, the ECO
+revision, hand-off views of both revisions (runs/release-1.rst).
 
 Known weaknesses are listed under "Open" above.
 
@@ -155,10 +125,11 @@ Known weaknesses are listed under "Open" above.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file; top `shaper` |
 | `tb/` | self-checking testbench and its reference model, and the harnesses of the netlist checks |
+| `eco/` | the metal-only revision's RTL and testbench patches, and the directed hold cases |
 | `tests/` | test inputs written here: bad inputs of the project's own checks, and the clock-gate probe |
 | `constraints/` | SDC: shared part, flow file, the `func` and `shift` sign-off modes, the ECO's and the views' |
-| `flow/` | layout stages from floorplan to GDS, the ECO, the views and the timing reports, the pin locations, and their make rules |
-| `scripts/` | the project's own checks, the view comparison, flop classes and the pin-location generator |
+| `flow/` | layout stages from floorplan to GDS with the spare cells, the two ECO stages, the views and the timing reports, the pin locations, and their make rules |
+| `scripts/` | the project's own checks, the view comparison, flop classes, spare report, the metal patch's signal search, the marked pictures and the pin-location generator |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
@@ -171,32 +142,37 @@ SG13G2 kit in `$PDK_ROOT`, and the sign-off command `signoff`, which judges ever
 SIGNOFF PASS counts as signed off.
 
 The test command is `make ci`. It runs the sign-off command's function checks (design, bench, mutants,
-coverage), the testbench in the four-state simulator with its bad case, synthesis through placement with
-its own failure checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed
-DEF, the layout and reset-pin checks, and the checks of the flow on bad inputs.
+coverage) on the base RTL and on the metal-only revision's patched RTL, both benches in the four-state
+simulator with a bad case, the directed hold cases with theirs, synthesis through placement with its own
+failure checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the
+layout and reset-pin checks, and the checks of the flow on bad inputs.
 
-`make signoff` builds everything from a clean checkout: the base layout to GDS, the project's own checks, the
-whole sign-off run, the hold-margin report, the four-state testbench runs, the gates' activity and the flop
-classes, the ECO stage, the hand-off views of both revisions and their comparison, the ECO's sign-off run,
-and the port-slack and clock-gate reports. It took 29 minutes on 8 threads in release run 13. `make release` then runs `signoff run --release` on
-`signoff/shaper.toml` and `signoff/shaper_eco.toml` on that build. `make drc-extra` runs the kit's extra DRC
-rules on both layouts (over an hour each, side by side).
+`make signoff` builds everything from a clean checkout: the base layout to GDS with its spares, the project's
+own checks, the whole sign-off run, the hold-margin report, the four-state testbench runs, the gates' activity
+and the flop classes, the ECO stage and the spare check after it, the hand-off views of both revisions and
+their comparison, the ECO's sign-off run, the port-slack and clock-gate reports, and then the metal-only
+revision: the patched sources and their synthesis, the spare-cell ECO with its pictures and bad case, its
+views, the patched bench and the hold cases in the four-state simulator, its sign-off run and its port slack.
+@SIGNOFF_TIME@ `make release` then runs `signoff run --release` on `signoff/shaper.toml`,
+`signoff/shaper_eco.toml` and `signoff/shaper_metal.toml` on that build. `make drc-extra` runs the kit's
+extra DRC rules on the base and the metal-only layouts (over an hour each, side by side).
 
-Other targets: `make synth`, `make place`, `make layout`, `make eco`, `make views`, `make views-compare-bad`,
-`make hold-margin`, `make port-slack`, `make clock-gates`, `make equiv`, `make early`, `make checks`,
-`make bench-four-state`, `make gate-activity`, `make flop-classes`. The views are written into
-`build/pnr/views/`.
+Other targets: `make synth`, `make place`, `make layout`, `make eco`, `make metal`, `make metal-synth`,
+`make metal-pictures`, `make views`, `make views-metal`, `make views-compare-bad`, `make hold-margin`,
+`make port-slack`, `make clock-gates`, `make equiv`, `make early`, `make checks`, `make spares-check`,
+`make bench-four-state`, `make bench-metal`, `make hold-cases`, `make gate-activity`, `make flop-classes`. The
+views are written into `build/pnr/views/`.
 
 ### Building an earlier release
 
 Each release is built from its own commit, in a worktree and build folder of its own, so that it can't mix
 with the current build:
 
-    git worktree add ../huashan-1.0 d4c6768
-    cd ../huashan-1.0 && mkdir -p /var/cache/huashan-1.0 && ln -s /var/cache/huashan-1.0 build
+    git worktree add ../huashan-1.1 ccb6297
+    cd ../huashan-1.1 && mkdir -p /var/cache/huashan-1.1 && ln -s /var/cache/huashan-1.1 build
     make signoff        # or only the boundary: make build/pnr/views/shaper.lef build/pnr/views/shaper_slow.lib
 
-The boundary of that build is compared with the current one's by
-`make views-compare-release RELEASE_VIEW_DIR=../huashan-1.0/build/pnr/views` in this checkout.
+Release 1.0 is built the same way from `d4c6768`. The boundary of such a build is compared with the current
+one's by `make views-compare-release RELEASE_VIEW_DIR=../huashan-1.1/build/pnr/views` in this checkout.
 
 The block is flat, one level, so there is no flat timing across a hierarchy to run.
