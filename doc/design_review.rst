@@ -645,10 +645,11 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        ``hold_write`` at every second ``clk`` edge and misses half the writes. The specification says only
        that the spare flops are on the free ``clk`` tree.
      - high
-     - ECO stage: take a flop only if its CLK net is the ``clk`` tree, and stop otherwise. Text: the groups
-       of ``u_axi`` have their flops on ``axi_aclk``.
-     - signoff equiv (clock source) and frozen ``clock_tree`` on 9_metal; a stage check of the chosen
-       flop's clock
+     - Fixed in the ECO stage: it takes the register only from spare flops whose clock traces back to the
+       ``clk`` port, 80 of the 84 (the other four are on ``axi_aclk``). The specification says which groups
+       clock their flops from ``axi_aclk``.
+     - ``make metal`` (``Metal spares: 80 of 84 free flops on clk``); sign-off's equiv (clocks) and frozen
+       ``clock_tree`` of the metal-only revision
    * - 59
      - Spares are dont_touch. ``fix_spares`` marks every spare gate and tie dont_touch, and
        ``create_spare_group`` marks the tie nets. In the router, disconnecting a pin of such an instance or
@@ -656,9 +657,10 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        dont_touch net`` and ``[ERROR ODB-0370] ... of dont_touch instance``. ``move_pin`` in
        ``flow/metal_eco.tcl`` clears neither.
      - high
-     - ECO stage: clear dont_touch on each chosen spare and on the tie nets it leaves, before rewiring. Used
-       spares must then be accepted by ``check_spares`` (used, not on a tie) if it runs on 9_metal.
-     - make metal (the stage stops at the first rewire today)
+     - Fixed in the ECO stage: it lifts dont_touch on each spare and net that it edits and sets it again after
+       the edit. ``make spares-check`` runs on the base and ECO layouts only, where every spare is still on its
+       ties.
+     - ``make metal``, which rewires 14 spares
    * - 60
      - Spare kinds within reach. The gate list in ``flow/metal_eco.tcl`` (13 gates and the flop) needs six
        ``and2_1`` (five forcings and the reset), two ``nand4_1``, two ``nor2_1``, a mux, an ``or2``, an
@@ -668,10 +670,10 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        group has (11 inverted inputs: NOR4, NOR3 and two NOR2), giving about 20 gates over three or four
        groups.
      - medium
-     - Size the reach by kind rather than by "two or three groups". Within 400 µm of the hub there should be
-       several grid and unit groups (to confirm in ``spares.rpt``). Consider three or four ``and2_1`` per
-       group, since a forced value is the commonest fix.
-     - spares.rpt of the base with spares; ``9_metal_eco.rpt`` (spares used and their distance)
+     - Held on release 1.2's base: the patch took 13 gates and one flop from five groups (g08, g18, g22, g31
+       and g32), at most 171 µm from the centroid of their pins, and found single base nets for the three
+       decodes. Three or four AND2 a group were not added, since 78 remain.
+     - ``reports/9_metal_eco.rpt`` (runs/metal-1.rst)
    * - 61
      - Drive strength and distance. In the 1.1 base ``job_wdata[0]`` is at (616, 624) µm and
        ``job_wstrb[0]`` at (499, 620), about 0.9 to 1 mm west of the job kind, cycle and address registers
@@ -682,44 +684,43 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        from a centroid, so it does not bound these wires. The added load also slows ``job_wdata[0]``'s
        paths to the descriptor SRAMs' data pins.
      - medium
-     - ECO: take ``data_0`` and ``strobe_0`` from the nearest net of the same function (the ``dsc_wdata``
-       buffer tree reaches the hub), or put a spare ``buf_2`` next to the source. Check slew and capacitance
-       on every touched net (the stage already fails on a limit violation).
-     - ``9_metal_limits.rpt``; signoff electrical on 9_metal
+     - Held: the metal-only layout has no slew, capacitance or fanout violation, and the new paths keep 1.66 ns
+       of setup or more. A trial found one fanout violation on a decode net (9 loads of 8), so the stage now
+       loads a base net only below the library's limit and stops on any fanout violation.
+     - sign-off's electrical check of the metal-only revision; ``reports/9_metal_limits.rpt``
    * - 62
      - Hold timing of the new paths. ``credit_hold`` to ``credit_count[3:0]`` and ``dep_credit_ready`` runs
        through an inverter and an AND, the shortest new paths, between leaves of the ``clk`` tree that the
        base never balanced for them. A metal-only change cannot add a hold buffer. ``flow/metal_eco.tcl``
        stops on negative hold but has no way to mend it.
      - medium
-     - ECO stage: as a remedy, route through a spare ``buf_2`` or an inverter pair of a nearby group, or
-       choose a farther spare. Fast-corner hold on the seven patched endpoints must be in the report.
-     - ``9_metal_eco.rpt`` slack table; signoff timing on 9_metal at both corners
+     - Held: the new and changed paths keep 0.38 ns of hold or more at the fast corner in the flow's
+       extraction, with no buffer added. The report gives each path's setup and hold before and after.
+     - ``reports/9_metal_eco.rpt``; sign-off's slack check of the metal-only revision at every corner
    * - 63
      - Equivalence of a spare flop against the synthesized register. The flop keeps its name
        ``spare_g<group>_ff_<index>`` while the reference has ``u_seq.credit_hold``. About 70 unused spare
        flops have no counterpart (D on tie-low, Q only on the chain).
      - medium
-     - Name the new Q net ``u_seq.credit_hold`` (sign-off pairs a register by its instance or output net, and a
-       net rename changes no mask). Run equivalence with ``scan_en`` held 0 and the scan ports off the
-       comparison, so the unused flops are unobservable.
-     - signoff equiv of 9_metal.v against ``build/metal/synth/shaper.v``
+     - Held without a rename: sign-off's equivalence paired the spare flop with ``u_seq.credit_hold`` and
+       proved 5,880 registers, with ``scan_en`` held at 0, so the 83 unused spare flops are unobservable there.
+     - sign-off's equiv of the metal-only netlist against the synthesis of the patched RTL
    * - 64
      - Reset and scan of the new register. The spare keeps ``RESET_B`` on its tie-high, and the synchronous
        reset comes through the AND with the net at ``dep_credit_ready``'s D, as the list says. The flop
        stays in its chain position (SCE and SCD unchanged), so scan shift overwrites ``credit_hold``, and a
        core reset clears it after test. The base's patterns expect 0 captured in that position.
      - low
-     - Held for function. Test flow: regenerate the capture patterns for the metal revision. Text: say that
-       a spare flop's ``RESET_B`` is on a tie-high (a tie-low would hold it in reset and break the chain).
-     - signoff ``reset-x`` and ``scan-shift`` on 9_metal; pattern regeneration
+     - Held for function. The specification says that a spare flop's ``RESET_B`` is on a tie-high, and the
+       integration notes that the metal-only revision needs capture patterns of its own.
+     - ``make scan-shift`` and ``make reset-x`` on the base; capture patterns are the chip's
    * - 65
      - Start database. The metal revision starts from ``7_route.odb``, the base. The ECO revision has
        other base layers (resized and added cells), and ``doc/integration.rst`` lets the chip place either
        revision. A chip built on the ECO revision cannot take a metal change made on the base.
      - medium
-     - Text: the metal revision applies to the base revision's masks. A fix for the ECO revision starts from
-       ``8_eco.odb`` under the ECO's targets (0.9 ns transition, 0.06 ns hold uncertainty).
+     - Text added to the specification (section Timing targets): a chip built on the ECO revision needs a metal
+       change of its own from ``8_eco.odb``.
      - Reading only, no test
    * - 66
      - Testbench of the metal revision. ``eco/credit_hold_tb.patch`` is named in the Makefile and the
@@ -729,16 +730,15 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        and ``+test=registers`` writes 0xDEADBEEF to such words and expects 0 (it passed only because 0x400C
        was not drawn).
      - high
-     - The bench patch must drop 0x400C from ``unmapped_addr``, give the reference model the hold (count,
-       ``dep_credit_ready``, read-back, core reset clear, write replay after a core reset) and add
-       test=credit_hold.
-     - bench-metal and bench-four-state-metal
+     - Fixed: ``eco/credit_hold_tb.patch`` moves the unused test word to 0x4014, gives the reference model the
+       hold, and runs the credit-hold case at the end of ``test=framer_reset``.
+     - ``make bench-metal`` (sign-off's function checks on the patched sources) and ``make bench-four-state-
+       metal``
    * - 67
      - Software and the revisions. The base and ECO revisions ignore writes to 0x400C. A driver that uses
        the sequence on such a chip resets the framer while the shaper holds credits, which can overrun it.
      - medium
-     - Text: software writes 1 and reads 1 back before resetting the framer. If it reads 0, it resets the
-       shaper's core with the framer.
+     - Text added to the interface (step 1 of the framer reset) and to the integration notes.
      - Reading only, no test
    * - 68
      - Interplay with ``dep_hold`` and the stale marks. A write to 0x400C is a CSR access, so
@@ -780,8 +780,9 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        writes ``9_metal.*`` there. It also calls ``scripts/metal_patch.py`` to find the base nets by
        function.
      - low
-     - Pass ``METAL_DIR`` and point the targets at it, or write to ``LAYOUT_DIR``.
-     - make metal
+     - Fixed: the make rule passes ``METAL_DIR`` as the layout folder, so the revision's files sit beside the
+       base's.
+     - ``make metal``
    * - 73
      - Found by the tightening-rate case of release 1.2, not by the reviewer. A look-ahead of S's connection
        has not written ``pf_conn`` in its last cycle, so ``look_needed`` is still high there and the

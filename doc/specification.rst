@@ -1124,7 +1124,9 @@ over the 1.6 mm² of logic, carries 79 µA/mm. Fed from both ends by TopMetal1 s
 79 µA/mm x 307 Ω/mm x (0.2 mm)² / 8 = 0.12 mV, about 0.01% of 1.2 V. The figure that counts is the sign-off
 run's, which feeds the block at its TopMetal1 pins: release run 10 measured 21.9 mW and a drop of 0.11%
 (1.33 mV) in both revisions of release 1.0, and run 12 measured 10.1 mW and 0.09% (1.13 mV) in both revisions
-of release 1.1, whose gated registers see a clock edge in under one cycle in eight.
+of release 1.1, whose gated registers see a clock edge in under one cycle in eight. Release 1.2 measured
+10.8 mW and 0.08% (0.92 mV) in each of its three revisions (run 15). The 84 spare flops on the free clock
+trees account for most of the 0.7 mW more.
 
 Size
 ----
