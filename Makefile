@@ -221,7 +221,9 @@ drc-extra:
 	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-metal.log; exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
-# that names a missing port, a netlist with one NAND turned into a NOR, and one with a driven reset pin
+# that names a missing port, a netlist with one NAND of the AXI target turned into a NOR, and one with a
+# driven reset pin. The NAND is taken where a register of the AXI target feeds it: with the first NAND of the
+# netlist, deep in the heap's steps, the checker ran out of time without a verdict.
 FAULT_DIR := build/synth/fault
 .PHONY: faults fault-sdc fault-equiv fault-reset-pins
 faults: fault-sdc fault-equiv fault-reset-pins
@@ -240,7 +242,9 @@ fault-sdc:
 
 fault-equiv: $(SYNTH_NETLIST)
 	mkdir -p build/equiv/fault
-	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(SYNTH_NETLIST) > build/equiv/fault.v
+	awk '!done && /^  sg13g2_nand2_1 / { block = $$0; while ((getline line) > 0) { block = block "\n" line; if (line ~ /\);/) break } \
+	    if (block ~ /u_axi\./) { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1", block); done = 1 } print block; next } { print }' \
+	    $(SYNTH_NETLIST) > build/equiv/fault.v
 	! cmp -s $(SYNTH_NETLIST) build/equiv/fault.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv/fault EQUIV_NETLIST=build/equiv/fault.v \
 	    > build/equiv/fault.log 2>&1 && { echo "fault-equiv: a changed gate passed"; exit 1; } || true
