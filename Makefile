@@ -162,14 +162,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off
-# run and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock
-# gates' activity, then the ECO revision on the routed database with the spares still in place, the
-# hand-off views of both revisions with their comparison and its bad cases, the ECO's own sign-off run, and
-# the port slack and clock-gate timing of both. Last, the metal-only revision: its patched sources and their synthesis, the spare-cell ECO on the
-# routed base with its pictures, its views against the base's, the patched bench and the hold cases in the
-# four-state simulator, its own sign-off run and its port slack. Every step runs, and the target fails if any
-# of them did.
+# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off run
+# and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock gates'
+# activity, then the ECO revision on the routed database with the spares still in place, the hand-off views of
+# both revisions with their comparison and its bad cases, the ECO's own sign-off run, and the port slack and
+# clock-gate timing of both. Last, the metal-only revision: its patched sources and their synthesis, the
+# spare-cell ECO on the routed base with its pictures, its views against the base's, the patched bench and the
+# hold cases in the four-state simulator, scan shift and the four-state reset on its netlist, its own sign-off
+# run and its port slack. Every step runs, and the target fails if any of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -190,6 +190,8 @@ signoff:
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
 	$(MAKE) --no-print-directory metal-synth metal metal-pictures metal-fault views-metal bench-four-state-metal || status=1; \
 	$(MAKE) --no-print-directory hold-cases hold-cases-bad CHECKS_DIR=build/checks/metal || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-x CHECKS_DIR=build/checks/metal-netlist \
+	    ROUTED_NETLIST=$(LAYOUT_DIR)/9_metal.v || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-metal || status=1; \
 	$(MAKE) --no-print-directory port-slack-metal || status=1; \
 	exit $$status
