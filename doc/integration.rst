@@ -9,7 +9,7 @@ is specified in *Huashan-SHP interface*, and the design, floorplan and budgets i
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.2 (commit @RELEASE@) holds three revisions of the block:
+Release 1.2 (commit ``12857e1``) holds three revisions of the block:
 
 * the base revision, release 1.1's design with spare cells placed over the standard-cell area and one RTL fix
   of the sequencer's look-ahead pick, which restores the enqueue rate under register traffic;
@@ -461,7 +461,7 @@ Hand-off views
 revision, each from its own routed database, into ``build/pnr/views/``, and ``make signoff`` builds them all
 from a clean checkout. The files of the ECO revision carry the prefix ``shaper_eco`` and those of the
 metal-only revision ``shaper_metal``; the Liberty cell is named ``shaper`` in all three. The release run of
-1.2 (run @RUN@) built every file below.
+1.2 (run 16) built every file below.
 
 .. list-table::
    :header-rows: 1

@@ -155,4 +155,50 @@ select off its tie, and the stage stops with ``no free sg13g2_mux2_1 within 400 
 Sign-off
 --------
 
-To be completed from the release runs.
+``signoff/shaper_metal.toml`` (``shaper-metal``) includes the locked limits and holds the base's targets. Its
+``[frozen]`` table starts from the routed base. The ``--record`` run of run 15 passed all 30 checks that
+apply, and the release run of run 16 all of them with nothing open (runs/release-3.rst). The frozen check of
+run 15:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+         ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes,
+         base_layers 0 changes, clock_tree 0 changes, layer/TopVia1 0 changes, layer/TopMetal1 0 changes
+         cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 47
+
+Equivalence proved the 5,880 registers of the netlist against the synthesis of the patched RTL (25,274
+cells), with ``scan_en`` at 0. The function checks ran on the patched RTL and testbench, and the credit-hold
+case, at the end of ``test=framer_reset``, passed in Verilator, in the four-state simulator and in the
+gate-level check of the revision's netlist. It resets the framer alone in mid-traffic with 1,024 connections
+backlogged: the hold was in force from the set's response to the clear, 5 cells were dropped by the framer,
+and 153 departures followed in the 3,000 cycles after the clear with the framer at most full (8 of 8).
+
+.. list-table:: Run 15, metal-only against base
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base
+     - metal-only
+   * - setup slack, slow corner
+     - +0.371 ns
+     - +0.371 ns
+   * - hold slack, fast corner
+     - +0.144 ns
+     - +0.144 ns
+   * - power on the workload, IR drop
+     - 10.79 mW, 0.077%
+     - 10.80 mW, 0.077%
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+   * - port slack, framer input (setup)
+     - 1.995 ns
+     - 1.551 ns
+
+The scan chains shift through the revision's netlist (``make scan-shift`` with
+``ROUTED_NETLIST=build/pnr/9_metal.v``: all eight chains, 849 and 148 bits out as shifted in) and the
+four-state reset check passes on it (``make reset-x``). Both were run by hand on the working build, whose
+netlist equals the release run's, and ``make signoff`` runs them after release 1.2. Not run on this revision:
+``make spares-check``, whose rule that every spare sits on its ties no longer holds for the 14 used ones.

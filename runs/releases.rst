@@ -24,3 +24,12 @@ there (see the README, section Building an earlier release).
      - run 13, runs/release-2.rst
      - Reset only on control state, 98 clock gates, pins and outline of 1.0; 25,426 cells, 10.1 mW on the
        workload. Base and ECO revisions, signed off in ``--release`` runs (see the record).
+   * - 1.2
+     - ``12857e1``
+     - run 16, runs/release-3.rst
+     - 840 spare cells in 42 groups, the look-ahead fix, and a third revision, metal-only, which adds the
+       credit hold from spares with every base layer kept; 25,509 cells, 10.8 mW on the workload. The three
+       revisions signed off in ``--release`` runs (see the record). Two later commits changed make rules
+       that no release build of 1.2 ran: the bad case of the CI equivalence job (``b0c9515``), and the scan
+       and reset checks of the metal-only netlist in ``make signoff``, which were run by hand on the release's
+       netlist.

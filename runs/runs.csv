@@ -25,3 +25,4 @@ signoff-13,2026-12-20,ccb6297,release,0.000,0.000,0.148,0,0,686580.0,41239,"rele
 signoff-14,2026-12-20,8edeecb,signoff,0.000,0.000,0.135,0,0,698861.5,42243,"first base with spare cells (40 groups), before the look-ahead fix: 29 of 30 checks, record failed on power (10.79 mW against 10.13); views' clk minimum period 8.782 ns with the flow's wiring; see spares-1.rst"
 trial-2,2026-12-20,fb66976,signoff,0.000,0.000,0.135,0,0,698861.5,42243,"first metal-only revision on the base of run 14: 22 checks passed with frozen base_layers, equiv and rtl; electrical failed (a decode net loaded to 9 of 8); see metal-1.rst"
 signoff-15,2026-12-20,2dbb665,signoff,0.000,0.000,0.144,0,0,698358.9,42108,"release 1.2 in the working build, --record runs: base SIGNOFF PASS (29), ECO SIGNOFF PASS (30, hold 0.124 fast); a first base record run had failed electrical on the unbuffered axi_aresetn port and was stopped; see spares-1.rst, release-3.rst"
+signoff-16,2026-12-20,12857e1,release,0.000,0.000,0.144,0,0,698358.9,42108,"release 1.2: make signoff on a clean checkout (51 minutes, exit 0), then make release: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31, hold 0.124 fast), metal-only SIGNOFF PASS (31, frozen base layers, 47 nets rerouted); layouts equal to run 15's; see release-3.rst"

@@ -9,12 +9,12 @@ The block holds a ten-level pipelined heap (six levels in flops, four in SRAM) a
 
 ![routed layout](runs/shaper-routed.png)
 
-*Routed layout of the base revision of release 1.1, release run 13 (runs/release-2.rst): state and descriptor SRAMs
-along the north edge, heap SRAMs along the south edge, link SRAMs in the middle row at the east end.*
+*Routed layout of the base revision of release 1.2, release run 16 (runs/release-3.rst): state and descriptor
+SRAMs along the north edge, heap SRAMs along the south edge, link SRAMs in the middle row at the east end.*
 
 ## Release 1.2
 
-Release 1.2 is built from commit `@REL@`; its figures come from that commit, and later commits change only
+Release 1.2 is built from commit `12857e1`; its figures come from that commit, and later commits change only
 documents and run records. Releases are named by commit, since a checkout of main carries no tags
 (runs/releases.rst lists them). It holds three revisions of the block:
 
@@ -28,7 +28,10 @@ documents and run records. Releases are named by commit, since a checkout of mai
   routed base, and every base layer is the base revision's (runs/metal-1.rst).
 
 Outline, pins, SRAM placement, power grid and the behaviour at the ports are those of releases 1.0 and 1.1,
-and the base revision's abstract equals release 1.1's except for antenna figures. @RELEASE_RUN@ The chip
+and the base revision's abstract equals release 1.1's except for antenna figures. Release run 16 ran `make signoff` on a clean checkout of `12857e1` (51 minutes, exit 0) and then `make
+release`: `signoff run --release` on `signoff/shaper.toml`, `signoff/shaper_eco.toml` and
+`signoff/shaper_metal.toml` ended in **SIGNOFF PASS** with nothing open (30, 31 and 31 checks), so all three
+revisions are signed off (runs/release-3.rst). The chip
 team's document is *Huashan-SHP integration notes* (doc/integration.rst).
 
 ## Targets and measured figures
@@ -40,22 +43,22 @@ run is named.
 |---|---|---|---|---|
 | cells at synthesis | about 30,000 | 25,509 (24,098 without buffers and ties) | same netlist | 25,358 of the patched RTL (its equivalence reference) |
 | spare cells | about 1 to 2% of the instances | 840 in 42 groups (2.0% of 42,108), with 294 ties; 165 nW | same | 14 used, none added or moved |
-| power on the workload, typical corner | at most 17.5 mW | 10.79 mW (estimate) | 10.80 mW | @MET_POWER@ |
-| core clock, slow corner, 5% OCV | 115 MHz (8.695 ns), 0.26 ns setup uncertainty | setup slack +0.371 ns | +0.372 ns | @MET_SETUP@ |
-| hold, every mode and corner | 0.04 ns (base, metal-only), 0.06 ns (ECO) uncertainty | +0.144 ns (fast) | +0.124 ns (fast) | @MET_HOLD@ |
+| power on the workload, typical corner | at most 17.5 mW | 10.79 mW (estimate) | 10.80 mW | 10.80 mW |
+| core clock, slow corner, 5% OCV | 115 MHz (8.695 ns), 0.26 ns setup uncertainty | setup slack +0.371 ns | +0.372 ns | +0.371 ns |
+| hold, every mode and corner | 0.04 ns (base, metal-only), 0.06 ns (ECO) uncertainty | +0.144 ns (fast) | +0.124 ns (fast) | +0.144 ns (fast) |
 | maximum transition | 1.5 ns (base, metal-only), 0.9 ns (ECO) | met (electrical check) | 0.843 ns worst | met |
 | ECO instances touched | at most 5% | | 0.13% (54 of 42,120) | |
 | hold and delay cells (`make hold-share`) | under 8% of cell area | 2.67% | 2.69% | the base's |
-| static IR drop | 3% a rail | 0.08% (0.92 mV) | 0.08% (0.92 mV) | @MET_IR@ |
+| static IR drop | 3% a rail | 0.08% (0.92 mV) | 0.08% (0.92 mV) | 0.08% (0.93 mV) |
 | DRC, LVS | no violation | 0 markers, clean | 0 markers, clean | 0 markers, clean |
-| kit's extra DRC rules (`make drc-extra`) | no violation | @DRCX_BASE@ | not run (release 1.0's ECO layout had them) | @DRCX_MET@ |
-| base layers against the base | unchanged | | | frozen check with `placement` and `base_layers` passes; 0 cells added, moved or resized; @NETS@ nets rerouted |
+| kit's extra DRC rules (`make drc-extra`) | no violation | 0 markers (862 rules) | not run (release 1.0's ECO layout had them) | 0 markers (862 rules) |
+| base layers against the base | unchanged | | | frozen check with `placement` and `base_layers` passes; 0 cells added, moved or resized; 47 nets rerouted |
 | boundary against release 1.1 | LEF equal but antenna figures | equal but antenna figures; all 350 arcs moved (integration notes) | LEF equal to the base's | LEF equal to the base's; 168 arcs moved |
 | departure decision, heap insert interval | at most 16 cycles | 16.0, 16.0 (`test=workload`) | same RTL | same |
 | backlogged connections, GCRA violations | 1,024, 0 | 1,024, 0 | same RTL | same |
 | testbench | passes | 12 runs in Verilator, the four-state simulator and sign-off's gate-level check | same RTL | the same with the credit-hold case (`test=framer_reset` of the patched bench) |
-| coverage | 90% lines and branches | 99.0%, 98.5% | same RTL | @MET_COV@ |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same RTL | @MET_MUT@ |
+| coverage | 90% lines and branches | 99.0%, 98.5% | same RTL | 99.1%, 98.6% (patched RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (release run) | same RTL | 28 of 30, 19 of 20 (patched RTL) |
 
 The power is an estimate from the workload run at the typical corner, with the SRAMs' power taken from their
 Liberty views. Timing rests on the kit's slow, typical and fast Liberty views of the SRAMs.
@@ -91,17 +94,40 @@ Closed for release 1.2:
 * Spare cells specified, placed by the data flow and checked after routing (`make spares-check`).
 * The credit hold specified, reviewed before the patch (design review cases 41 to 72), built as a metal-only
   revision, tested (`test=framer_reset` of the patched bench, `make hold-cases`) and signed off.
-* All three revisions: @SIGNOFF_SUMMARY@
+* All three revisions: SIGNOFF PASS in the release runs on a clean checkout, with nothing open; the kit's extra
+  DRC rules clean on the base and the metal-only layout.
 
 Open, with the reason:
 
-@OPEN@
+* The credit-hold case runs at the end of `test=framer_reset` of the metal-only revision's bench, and alone as
+  `+test=credit_hold`, not as a run of its own: sign-off takes at most twelve runs, and the base already has
+  twelve.
+* No `[[allow]]` names the spare cells. Sign-off's structure check judges constant outputs at the ports, and an
+  allowance of `spare_*` matched no finding and failed the check in a trial run, so none is listed.
+* Synthesis is not release 1.1's: the look-ahead fix adds 83 cells (25,509 against 25,426).
+* Mutants 5, 11 and 90 survive, argued to change nothing at a port (runs/mutants-2.rst).
+* Sign-off's RTL check passes, but notes that 13 of its 20,372 compare points (20,375 in the metal-only
+  revision), token bits whose D synthesis tied low, rest on 20,000 random cycles rather than on a proof.
+* The port buffers of `axi_aresetn` and `dep_credit` sit about 1.2 mm and 0.7 mm from their pins, near their
+  loads, and the nets to them are frozen from placement on. The chip sees that wire as pin capacitance, which
+  the Liberty views carry.
+* The timing models come from the flow's own timing, which can read a path differently from sign-off: the
+  first base with spares (run 14) had a `clk` minimum period of 8.782 ns in its model while sign-off measured
+  +0.240 ns of setup slack. Release 1.2's model gives 8.445 ns.
+* A chip built on the ECO revision can't take the metal-only change as it is: that needs a metal change of its
+  own from the ECO's routed database.
+* The metal-only revision needs capture patterns of its own, since one spare flop now holds `credit_hold`.
+* Unchanged from earlier releases: the SRAMs have no manufacturing test (BIST tied off, outside the scan chains;
+  integration notes, section Memory test); the block draws no metal fill and the kit's density rules were not
+  run; capture mode is not timed (review case 37); the CI equivalence job takes one out-of-range read in the
+  heap as don't-care (`tools/README.rst`); the power figures are estimates from the typical corner with the
+  SRAMs' Liberty power.
 
 `signoff/pending` is empty.
 
 ## Release notes
 
-Release 1.2 (`@REL@`), against release 1.1 (`ccb6297`):
+Release 1.2 (`12857e1`), against release 1.1 (`ccb6297`):
 
 * RTL: a look-ahead of S's connection is not picked again in its own last cycle (review case 73).
 * Layout: 42 spare groups of 20 cells, fixed before the clock tree, with their flops on the clock trees and
@@ -153,7 +179,7 @@ and the flop classes, the ECO stage and the spare check after it, the hand-off v
 their comparison, the ECO's sign-off run, the port-slack and clock-gate reports, and then the metal-only
 revision: the patched sources and their synthesis, the spare-cell ECO with its pictures and bad case, its
 views, the patched bench and the hold cases in the four-state simulator, its sign-off run and its port slack.
-@SIGNOFF_TIME@ `make release` then runs `signoff run --release` on `signoff/shaper.toml`,
+It took 51 minutes on 8 threads in release run 16. `make release` then runs `signoff run --release` on `signoff/shaper.toml`,
 `signoff/shaper_eco.toml` and `signoff/shaper_metal.toml` on that build. `make drc-extra` runs the kit's
 extra DRC rules on the base and the metal-only layouts (over an hour each, side by side).
 
