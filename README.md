@@ -14,9 +14,9 @@ SRAMs along the north edge, heap SRAMs along the south edge, link SRAMs in the m
 
 ## Release 1.2
 
-Release 1.2 is built from commit `12857e1`; its figures come from that commit, and later commits change only
-documents and run records. Releases are named by commit, since a checkout of main carries no tags
-(runs/releases.rst lists them). It holds three revisions of the block:
+Release 1.2 is built from commit `12857e1`; its figures come from that commit, and later commits change
+documents, run records and two make rules that no release build ran. Releases are named by commit, since a
+checkout of main carries no tags (runs/releases.rst lists them). It holds three revisions of the block:
 
 * the base revision, for the chip's first tape-out: release 1.1's design with 840 spare cells in 42 groups
   over the standard-cell area (*Huashan-SHP specification*, section Spare cells) and one RTL fix, which
@@ -28,11 +28,11 @@ documents and run records. Releases are named by commit, since a checkout of mai
   routed base, and every base layer is the base revision's (runs/metal-1.rst).
 
 Outline, pins, SRAM placement, power grid and the behaviour at the ports are those of releases 1.0 and 1.1,
-and the base revision's abstract equals release 1.1's except for antenna figures. Release run 16 ran `make signoff` on a clean checkout of `12857e1` (51 minutes, exit 0) and then `make
-release`: `signoff run --release` on `signoff/shaper.toml`, `signoff/shaper_eco.toml` and
-`signoff/shaper_metal.toml` ended in **SIGNOFF PASS** with nothing open (30, 31 and 31 checks), so all three
-revisions are signed off (runs/release-3.rst). The chip
-team's document is *Huashan-SHP integration notes* (doc/integration.rst).
+and the base revision's abstract equals release 1.1's except for antenna figures. Release run 16 ran `make
+signoff` on a clean checkout of `12857e1` (51 minutes, exit 0) and then `make release`: `signoff run
+--release` on `signoff/shaper.toml`, `signoff/shaper_eco.toml` and `signoff/shaper_metal.toml` ended in
+**SIGNOFF PASS** with nothing open (30, 31 and 31 checks), so all three revisions are signed off
+(runs/release-3.rst). The chip team's document is *Huashan-SHP integration notes* (doc/integration.rst).
 
 ## Targets and measured figures
 
@@ -41,7 +41,7 @@ run is named.
 
 | target | specification | base revision | ECO revision | metal-only revision |
 |---|---|---|---|---|
-| cells at synthesis | about 30,000 | 25,509 (24,098 without buffers and ties) | same netlist | 25,358 of the patched RTL (its equivalence reference) |
+| cells at synthesis | about 30,000 | 25,509 (24,098 without buffers and ties) | same netlist | 25,274 of the patched RTL (its equivalence reference) |
 | spare cells | about 1 to 2% of the instances | 840 in 42 groups (2.0% of 42,108), with 294 ties; 165 nW | same | 14 used, none added or moved |
 | power on the workload, typical corner | at most 17.5 mW | 10.79 mW (estimate) | 10.80 mW | 10.80 mW |
 | core clock, slow corner, 5% OCV | 115 MHz (8.695 ns), 0.26 ns setup uncertainty | setup slack +0.371 ns | +0.372 ns | +0.371 ns |
