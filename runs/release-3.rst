@@ -139,7 +139,8 @@ resized and 3 moved, 134 nets rerouted; the metal-only revision's 0 cells change
 CI
 --
 
-``.ci/run`` on a clean clone of ``b0c9515`` with an empty HOME: 11 passed, 0 failed, 687 s. The run on
+``.ci/run`` on a clean clone of ``b0c9515`` with an empty HOME: 11 passed, 0 failed, 687 s; on ``fffbe12``,
+the record's own commit, 11 passed, 0 failed, 625 s. The run on
 ``12857e1`` before it had failed its ``faults`` step: the equivalence bad case turned the netlist's first
 NAND into a NOR, which now lies deep in the heap, and the checker ran out of its 15 minutes without a verdict
 instead of finding the difference. The bad case now takes a NAND that an AXI target register feeds, and the
