@@ -102,36 +102,6 @@ equiv-fl5: $(SYNTH_NETLIST_FL5)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).function
 
-# Metal-only revision: the base's RTL and testbench with the patches of eco/ in a copy of their own, and the
-# synthesis of the patched RTL, which is its equivalence reference. rtl/ and tb/ stay the base's.
-METAL_DIR := build/metal
-METAL_DESIGN := $(METAL_DIR)/design.json
-METAL_PATCHES := eco/credit_hold.patch eco/credit_hold_tb.patch
-# The credit_hold case runs at the end of test=framer_reset, since sign-off takes at most twelve runs
-METAL_RUNS :=
-METAL_SIGNOFF_CONFIG := signoff/shaper_metal.toml
-
-$(METAL_DIR)/sources.digest: FORCE
-	$(call write_digest,$(RTL_SOURCES) $(wildcard tb/*) $(METAL_PATCHES) scripts/metal_design.py,runs=$(METAL_RUNS))
-
-$(METAL_DESIGN): $(METAL_DIR)/sources.digest
-	rm -rf $(METAL_DIR)/src && mkdir -p $(METAL_DIR)/src
-	cp -r rtl tb $(METAL_DIR)/src/
-	for patch in $(METAL_PATCHES); do patch -d $(METAL_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch; done
-	python3 scripts/metal_design.py --design $(DESIGN) --root $(METAL_DIR)/src $(addprefix --run=,$(METAL_RUNS)) > $@
-
-.PHONY: metal-sources metal-synth bench-metal bench-four-state-metal
-metal-sources: $(METAL_DESIGN)
-
-metal-synth: $(METAL_DESIGN)
-	$(MAKE) --no-print-directory synth DESIGN=$(METAL_DESIGN) SYNTH_DIR=$(METAL_DIR)/synth
-
-bench-metal: $(METAL_DESIGN)
-	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP)-metal.function
-
-bench-four-state-metal: $(METAL_DESIGN)
-	$(MAKE) --no-print-directory bench-four-state DESIGN=$(METAL_DESIGN) CHECKS_DIR=build/checks/metal
-
 # Constraints and taps of the placed layout, every mode and corner, before routing
 .PHONY: early
 early: $(PLACED_DEF)
@@ -149,12 +119,12 @@ ci-flow:
 	$(MAKE) check-layout
 	$(MAKE) reset-pins RESET_PINS_NETLIST=$(PLACED_NETLIST)
 
-# Everything that CI runs: the function checks in both simulators, of the base and of the metal-only
-# revision with its hold cases, the flow, and the project's checks on bad inputs
+# Everything that CI runs: the function checks in both simulators with the credit hold's directed cases, the
+# flow, and the project's checks on bad inputs
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in bench bench-four-state bench-four-state-bad bench-metal bench-four-state-metal hold-cases hold-cases-bad \
+	for step in bench bench-four-state bench-four-state-bad hold-cases hold-cases-bad \
 	        ci-flow faults check-layout-bad layout-faults; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
@@ -166,10 +136,7 @@ ci:
 # and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock gates'
 # activity, then the ECO revision on the routed database with the spares still in place, the hand-off views of
 # both revisions with their comparison and its bad cases, the ECO's own sign-off run, and the port slack and
-# clock-gate timing of both. Last, the metal-only revision: its patched sources and their synthesis, the
-# spare-cell ECO on the routed base with its pictures, its views against the base's, the patched bench and the
-# hold cases in the four-state simulator, scan shift and the four-state reset on its netlist, its own sign-off
-# run and its port slack. Every step runs, and the target fails if any of them did.
+# clock-gate timing of both. Every step runs, and the target fails if any of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -188,39 +155,32 @@ signoff:
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
-	$(MAKE) --no-print-directory metal-synth metal metal-pictures metal-fault views-metal bench-four-state-metal || status=1; \
-	$(MAKE) --no-print-directory hold-cases hold-cases-bad CHECKS_DIR=build/checks/metal || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-x CHECKS_DIR=build/checks/metal-netlist \
-	    ROUTED_NETLIST=$(LAYOUT_DIR)/9_metal.v || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-metal || status=1; \
-	$(MAKE) --no-print-directory port-slack-metal || status=1; \
+	$(MAKE) --no-print-directory spares-picture hold-cases hold-cases-bad || status=1; \
 	exit $$status
 
-# Release runs of the three revisions on the build of make signoff: the release bars, with nothing open
+# Release runs of both revisions on the build of make signoff: the release bars, with nothing open
 .PHONY: release
 release:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-release || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-eco-release || status=1; \
-	signoff run $(METAL_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-metal-release || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules on the routed layouts of the base and the metal-only revision, side by side. A
-# whole run of a block this size leaves them out and they take over an hour, so they run apart from the
-# signoff target, on the layouts in LAYOUT_DIR as they stand. The ECO revision's layout differs from the base
-# only by its repair cells, and had these rules in release 1.0.
+# The kit's extra DRC rules on the routed layouts of the base and the ECO revision, side by side. A whole
+# run of a block this size leaves them out and they take about an hour, so they run apart from the signoff
+# target, on the layouts in LAYOUT_DIR as they stand.
 DRC_EXTRA_CONFIG := signoff/shaper_drc_extra.toml
 
 .PHONY: drc-extra
 drc-extra:
-	@for file in shaper.gds 7_route.def shaper_metal.gds 9_metal.def; do test -s $(LAYOUT_DIR)/$$file \
-	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout metal)"; exit 1; }; done
+	@for file in shaper.gds 7_route.def shaper_eco.gds 8_eco.def; do test -s $(LAYOUT_DIR)/$$file \
+	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout eco)"; exit 1; }; done
 	@signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=base -D layout=$(LAYOUT_DIR) \
 	    --out build/signoff/$(TOP)-drc-extra-base > build/signoff/$(TOP)-drc-extra-base.log 2>&1 & base=$$!; \
-	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=metal -D layout=$(LAYOUT_DIR) -D def=9_metal.def \
-	    -D gds=shaper_metal.gds --out build/signoff/$(TOP)-drc-extra-metal > build/signoff/$(TOP)-drc-extra-metal.log 2>&1 & metal=$$!; \
-	status=0; wait $$base || status=1; wait $$metal || status=1; \
-	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-metal.log; exit $$status
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=eco -D layout=$(LAYOUT_DIR) -D def=8_eco.def \
+	    -D gds=shaper_eco.gds --out build/signoff/$(TOP)-drc-extra-eco > build/signoff/$(TOP)-drc-extra-eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-eco.log; exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, a netlist with one NAND of the AXI target turned into a NOR, and one with a

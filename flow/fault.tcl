@@ -82,17 +82,6 @@ switch $fault {
             odb::dbInst_create $block $master ${hold_cell_prefix}_fault_$index
         }
     }
-    metal-spares-used {
-        # every spare multiplexer has its select taken off its tie, as if an earlier fix had used it
-        foreach inst [$block getInsts] {
-            if {[string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
-                set select [$inst findITerm S]
-                $inst setDoNotTouch 0
-                [$select getNet] setDoNotTouch 0
-                $select disconnect
-            }
-        }
-    }
     default {
         stop_flow "unknown fault $fault"
     }

@@ -122,56 +122,15 @@ $(LAYOUT_DIR)/shaper_eco.gds: $(LAYOUT_DIR)/8_eco.def $(LAYOUT_DIR)/gds.digest
 .PHONY: eco
 eco: $(LAYOUT_DIR)/shaper_eco.gds
 
-# Metal-only revision: the credit hold built from the base's spare cells on its routed database, under the
-# base's constraints
-METAL_SDC := constraints/func.sdc
-
-$(LAYOUT_DIR)/metal.digest: FORCE
-	$(call write_digest,flow/metal_eco.tcl scripts/metal_patch.py $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS),threads=$(THREADS))
-
-$(LAYOUT_DIR)/9_metal.odb $(LAYOUT_DIR)/9_metal.def $(LAYOUT_DIR)/9_metal.v &: $(LAYOUT_DIR)/7_route.odb $(LAYOUT_DIR)/metal.digest
-	@mkdir -p $(LAYOUT_DIR)/logs
-	LAYOUT_DIR=$(LAYOUT_DIR) METAL_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(METAL_SDC) $(PNR) flow/metal_eco.tcl \
-	    > $(LAYOUT_DIR)/logs/metal_eco.log 2>&1 \
-	    || { grep -h '^Metal ' $(LAYOUT_DIR)/logs/metal_eco.log; tail -n 30 $(LAYOUT_DIR)/logs/metal_eco.log; exit 1; }
-	@grep -h -E '^Metal (spares|route|Result)' $(LAYOUT_DIR)/logs/metal_eco.log || true
-
-$(LAYOUT_DIR)/shaper_metal.gds: $(LAYOUT_DIR)/9_metal.def $(LAYOUT_DIR)/gds.digest
-	$(LAYOUT_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/9_metal.def --out $@ --settings flow/settings.tcl \
-	    > $(LAYOUT_DIR)/logs/gds_metal.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds_metal.log; exit 1; }
-	tail -n 3 $(LAYOUT_DIR)/logs/gds_metal.log
-
-# Pictures of the spare groups in the base and of the nets that the metal-only revision rerouted
+# Picture of the spare groups in the base
 $(LAYOUT_DIR)/shaper-spares.png: $(LAYOUT_DIR)/shaper.gds $(LAYOUT_DIR)/7_route.def scripts/mark_layout.py
 	$(LAYOUT_PYTHON) scripts/mark_layout.py --gds $(LAYOUT_DIR)/shaper.gds --def $(LAYOUT_DIR)/7_route.def \
 	    --insts '$(SPARE_PATTERN)' --mark-um 8 --out $@
 
-$(LAYOUT_DIR)/shaper-metal.png: $(LAYOUT_DIR)/shaper_metal.gds $(LAYOUT_DIR)/9_metal.def scripts/mark_layout.py
-	awk '/^Nets rerouted/ {on = 1; next} on && NF == 0 {exit} on {print $$1}' $(LAYOUT_DIR)/reports/9_metal_eco.rpt \
-	    | sed 's/\\//g' > $(LAYOUT_DIR)/reports/9_metal_nets.txt
-	$(LAYOUT_PYTHON) scripts/mark_layout.py --gds $(LAYOUT_DIR)/shaper_metal.gds --def $(LAYOUT_DIR)/9_metal.def \
-	    --nets $(LAYOUT_DIR)/reports/9_metal_nets.txt --mark-um 8 --out $@ --insts $$(awk '/^Spares used/ {on = 1; getline; next} \
-	    on && NF == 0 {exit} on {print $$3}' $(LAYOUT_DIR)/reports/9_metal_eco.rpt)
-
 SPARE_PATTERN := spare_*
 
-# The metal-only ECO must stop when no free spare of a kind that the patch needs is within reach
-.PHONY: metal-fault
-metal-fault: $(LAYOUT_DIR)/7_route.odb
-	rm -rf $(LAYOUT_FAULT_DIR)/metal-spares-used && mkdir -p $(LAYOUT_FAULT_DIR)/metal-spares-used
-	FAULT=metal-spares-used FAULT_SOURCE=$(LAYOUT_DIR)/7_route.odb FAULT_OUTPUT=$(LAYOUT_FAULT_DIR)/metal-spares-used/7_route.odb \
-	    LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/metal-spares-used $(PNR) flow/fault.tcl > $(LAYOUT_FAULT_DIR)/metal-spares-used/fault.log 2>&1 \
-	    || { tail -n 20 $(LAYOUT_FAULT_DIR)/metal-spares-used/fault.log; exit 1; }
-	LAYOUT_DIR=$(LAYOUT_FAULT_DIR)/metal-spares-used METAL_DIR=$(LAYOUT_FAULT_DIR)/metal-spares-used LAYOUT_SDC=$(METAL_SDC) \
-	    $(PNR) flow/metal_eco.tcl > $(LAYOUT_FAULT_DIR)/metal-spares-used/check.log 2>&1 \
-	    && { echo "metal-fault: the ECO passed with every spare multiplexer in use"; exit 1; } || true
-	grep -E 'LAYOUT-FAIL: no free sg13g2_mux2_1 within' $(LAYOUT_FAULT_DIR)/metal-spares-used/check.log \
-	    || { echo "metal-fault: the ECO stopped without the expected message"; \
-	    tail -n 20 $(LAYOUT_FAULT_DIR)/metal-spares-used/check.log; exit 1; }
-
-.PHONY: metal metal-pictures
-metal: $(LAYOUT_DIR)/shaper_metal.gds
-metal-pictures: $(LAYOUT_DIR)/shaper-spares.png $(LAYOUT_DIR)/shaper-metal.png
+.PHONY: spares-picture
+spares-picture: $(LAYOUT_DIR)/shaper-spares.png
 
 # Hold margin of the flow: its extraction against sign-off's at the fast corner, and the setup slack and hold
 # cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run, one corner a run.
@@ -216,16 +175,6 @@ $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_sl
 
 .PHONY: port-slack
 port-slack: $(PORT_SLACK_REPORTS)
-	@cat $^
-
-METAL_SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-metal/parasitics
-
-$(LAYOUT_DIR)/reports/9_metal_port_slack.rpt: $(LAYOUT_DIR)/9_metal.odb flow/port_slack.tcl $(TIMING_REPORT_SCRIPTS) \
-        $(METAL_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(METAL_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
-	$(call port_slack,$(LAYOUT_DIR)/9_metal.odb,$(METAL_SIGNOFF_PARASITICS),constraints/func.sdc)
-
-.PHONY: port-slack-metal
-port-slack-metal: $(LAYOUT_DIR)/reports/9_metal_port_slack.rpt
 	@cat $^
 
 # Clock-gate enables (setup at the slow corner, hold at the fast one) and the skew inside each clock, for both
@@ -319,7 +268,6 @@ $(VIEW_DIR)/$(1).v: $(LAYOUT_DIR)/$(2).v
 endef
 $(eval $(call view_rules,shaper,7_route,shaper.gds,))
 $(eval $(call view_rules,shaper_eco,8_eco,shaper_eco.gds,eco_))
-$(eval $(call view_rules,shaper_metal,9_metal,shaper_metal.gds,))
 
 # Port arcs of the two revisions at the slow corner, and their abstracts
 COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_eco_slow.lib shaper.lef shaper_eco.lef)
@@ -327,14 +275,6 @@ COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_eco_slow.lib sh
 $(VIEW_DIR)/compare.txt: $(COMPARE_INPUTS) scripts/compare_views.py
 	python3 scripts/compare_views.py --cell $(TOP) --liberty $(wordlist 1,2,$^) --lef $(wordlist 3,4,$^) > $@.new \
 	    || { rm -f $@.new; exit 1; }
-	mv $@.new $@
-	@sed '/^$$/q' $@
-
-# Port arcs and abstract of the metal-only revision against the base's
-$(VIEW_DIR)/compare_metal.txt: $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_metal_slow.lib shaper.lef shaper_metal.lef) \
-        scripts/compare_views.py
-	python3 scripts/compare_views.py --cell $(TOP) --labels base metal --liberty $(wordlist 1,2,$^) \
-	    --lef $(wordlist 3,4,$^) > $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@sed '/^$$/q' $@
 
@@ -388,10 +328,6 @@ views-compare-release: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef script
 
 .PHONY: views
 views: $(call view_files,shaper) $(call view_files,shaper_eco) $(VIEW_DIR)/compare.txt
-	@ls -l $^
-
-.PHONY: views-metal
-views-metal: $(call view_files,shaper_metal) $(VIEW_DIR)/compare_metal.txt
 	@ls -l $^
 
 # The layout check must fail on the bad case, with every rule that the case breaks

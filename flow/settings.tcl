@@ -153,13 +153,3 @@ set extraction_rules rcx_patterns.rules
 set layer_map libs.tech/klayout/tech/sg13g2.map
 set cell_gds libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 set sram_gds_dir libs.ref/sg13g2_sram/gds
-
-# metal-only ECO: spare cells by name and master, how far (um) from the centroid of its pins a spare may be
-# taken, the library's fanout limit for the nets that the patch loads, and the prefix of the nets it adds
-set metal_eco_spare_pattern {^spare_g[0-9]+_}
-set metal_eco_tie_low sg13g2_tielo
-set metal_eco_flop sg13g2_sdfrbpq_1
-set metal_eco_clock clk
-set metal_eco_reach 400.0
-set metal_eco_fanout 8
-set metal_eco_net_prefix credit_hold_

@@ -110,6 +110,7 @@ module shaper #(
   logic [3:0]  credit_count;
   logic        credit_overflow;
   logic        overflow_clear;
+  logic        credit_hold;
 
   shp_axi u_axi (
     .axi_aclk      (axi_aclk),
@@ -175,6 +176,7 @@ module shaper #(
     .dep_inflight    (dep_inflight),
     .dep_hold        (dep_hold),
     .overflow_clear  (overflow_clear),
+    .credit_hold     (credit_hold),
     .decide          (decide),
     .dep_valid       (dep_valid),
     .dep_conn        (dep_conn),
@@ -250,6 +252,7 @@ module shaper #(
     .credit_count    (credit_count),
     .credit_overflow (credit_overflow),
     .overflow_clear  (overflow_clear),
+    .credit_hold     (credit_hold),
     .sta_enable      (sta_enable),
     .sta_write       (sta_write),
     .sta_addr        (sta_addr),

@@ -18,6 +18,7 @@ module shp_dep (
   input  logic        dep_inflight,
   input  logic        dep_hold,
   input  logic        overflow_clear,
+  input  logic        credit_hold,
   output logic        decide,
   output logic        dep_valid,
   output logic [9:0]  dep_conn,
@@ -28,7 +29,8 @@ module shp_dep (
 );
 
   // Credits, counted only while the framer can see that we count them. The framer grants its
-  // free places again whenever it sees dep_credit_ready low, so a core reset loses no credit.
+  // free places again whenever it sees dep_credit_ready low, so a core reset or a credit hold loses
+  // no credit.
   logic credit_full;
   logic credit_in;
 
@@ -39,7 +41,7 @@ module shp_dep (
     if (!rst_n) begin
       dep_credit_ready <= 1'b0;
     end else begin
-      dep_credit_ready <= 1'b1;
+      dep_credit_ready <= !credit_hold;
     end
   end
 
@@ -59,6 +61,9 @@ module shp_dep (
       end
       if (overflow_clear && !(credit_in && !dep_valid && credit_full)) begin
         credit_overflow <= 1'b0;
+      end
+      if (credit_hold) begin
+        credit_count <= '0;
       end
     end
   end

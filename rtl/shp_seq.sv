@@ -58,6 +58,7 @@ module shp_seq (
   input  logic [3:0]        credit_count,
   input  logic              credit_overflow,
   output logic              overflow_clear,
+  output logic              credit_hold,
 
   output logic [1:0]        sta_enable,
   output logic              sta_write,
@@ -526,12 +527,26 @@ module shp_seq (
       2'd0: csr_word = {30'd0, credit_overflow, core_ready};
       2'd1: csr_word = {12'd0, now};
       2'd2: csr_word = {28'd0, credit_count};
-      default: csr_word = '0;
+      default: csr_word = {31'd0, credit_hold};
     endcase
   end
 
   assign overflow_clear = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_csr && (job_addr[3:2] == 2'd0)
                           && job_wstrb[0] && job_wdata[1];
+
+  // Credit hold at 0x400C
+  logic hold_write;
+
+  assign hold_write = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_csr && (job_addr[3:2] == 2'd3)
+                      && job_wstrb[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_hold <= 1'b0;
+    end else if (hold_write) begin
+      credit_hold <= job_wdata[0];
+    end
+  end
 
   // Memory ports
   logic read_state;

@@ -235,11 +235,11 @@ flop-classes-bad:
 	    || { cat $(CHECKS_DIR)/flop_classes_bad.txt; exit 1; }
 	@echo "flop-classes-bad: a missing reset net was refused, as it should be"
 
-# Directed cases of the credit hold on the RTL of the metal-only revision, in the four-state simulator. A case
+# Directed cases of the credit hold on the RTL, in the four-state simulator. A case
 # passes when it prints HOLD PASS and no error.
 HOLD_CASES := sweep pulse_sweep credit_sweep strobe backtoback overflow corereset axireset latency
 HOLD_CASES_DIR = $(CHECKS_DIR)/hold_cases
-HOLD_CASES_TB := eco/credit_hold_cases_tb.sv
+HOLD_CASES_TB := tb/credit_hold_cases_tb.sv
 
 # $(call hold_case_runs,folder,RTL files)
 define hold_case_runs
@@ -260,18 +260,19 @@ cat $(1)/summary.txt
 endef
 
 .PHONY: hold-cases hold-cases-bad
-hold-cases: $(METAL_DESIGN)
-	@$(call hold_case_runs,$(HOLD_CASES_DIR),$(call design_list_of,$(METAL_DESIGN),files))
+hold-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call hold_case_runs,$(HOLD_CASES_DIR),$(RTL_FILES))
 	@test "$$(grep -c '^PASS' $(HOLD_CASES_DIR)/summary.txt)" -eq $(words $(HOLD_CASES)) \
 	    || { echo "hold-cases: not every case passed"; exit 1; }
 
-# Bad input: a patched RTL whose credit count is not forced to 0 under the hold must fail the sweep
+# Bad input: an RTL whose credit count is not forced to 0 under the hold must fail the sweep
 hold-cases-bad: HOLD_CASES := sweep
-hold-cases-bad: $(METAL_DESIGN)
+hold-cases-bad:
 	@rm -rf $(HOLD_CASES_DIR)_bad.rtl && mkdir -p $(HOLD_CASES_DIR)_bad.rtl
-	@sed '/if (credit_hold) begin/,/end/s/credit_count <= .0;//' $(METAL_DIR)/src/rtl/shp_dep.sv > $(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv
-	@! cmp -s $(METAL_DIR)/src/rtl/shp_dep.sv $(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv || { echo "hold-cases-bad: the fault was not applied"; exit 1; }
-	@$(call hold_case_runs,$(HOLD_CASES_DIR)_bad,$(subst $(METAL_DIR)/src/rtl/shp_dep.sv,$(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv,$(call design_list_of,$(METAL_DESIGN),files)))
+	@sed '/if (credit_hold) begin/,/end/s/credit_count <= .0;//' rtl/shp_dep.sv > $(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv
+	@! cmp -s rtl/shp_dep.sv $(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv || { echo "hold-cases-bad: the fault was not applied"; exit 1; }
+	@$(call hold_case_runs,$(HOLD_CASES_DIR)_bad,$(subst rtl/shp_dep.sv,$(HOLD_CASES_DIR)_bad.rtl/shp_dep.sv,$(RTL_FILES)))
 	@grep -q '^FAIL sweep' $(HOLD_CASES_DIR)_bad/summary.txt \
 	    || { echo "hold-cases-bad: the sweep passed with the credit count left alone under the hold"; exit 1; }
 	@echo "hold-cases-bad: the unforced credit count failed the sweep, as it should"

@@ -31,6 +31,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.04, 0.26]
 
+# Capture with scan_en low: the tester clocks both domains at the shift rate (stuck-at patterns)
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.04, 0.26]
+optional = true
+
 [[timing.port]]
 name = "enq_*"
 modes = ["func"]
@@ -62,6 +70,15 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+optional = true
 
 [[timing.port]]
 name = "*"

@@ -152,6 +152,13 @@ package shp_ref_model;
     bit        wr_busy;
     bit [15:0] wr_addr;
 
+    // credit_hold, and a write of it in flight or dropped by an AXI reset
+    bit        hold;
+    bit        hold_new;
+    bit        hold_busy;
+    bit        hold_unsure;
+    longint    hold_until;
+
     // events of the last step, for the bench
     bit     reset_event;
     bit     dep_event;
@@ -199,6 +206,11 @@ package shp_ref_model;
       wr_busy = 0;
       w1c_busy = 0;
       w1c_until = -FAR;
+      hold = 0;
+      hold_new = 0;
+      hold_busy = 0;
+      hold_unsure = 0;
+      hold_until = -FAR;
       departures = 0;
       enqueues = 0;
       inserts = 0;
@@ -271,6 +283,8 @@ package shp_ref_model;
       elig_dirty = 1;
       cap_valid = 0;
       running = 0;
+      hold = 0;
+      hold_until = cycle;
       for (int c = 0; c < CONNS; c++) push_history(c);
     endfunction
 
@@ -456,6 +470,7 @@ package shp_ref_model;
       string err;
       longint now_k;
       int r, bound;
+      bit held, hold_sure;
       if (!seen_reset) return "";
 
       // core reset: the outputs hold their reset values up to the edge at which it ends
@@ -470,7 +485,13 @@ package shp_ref_model;
         if (dep_credit_ready) return "dep_credit_ready high during core reset";
         return "";
       end
-      if (!dep_credit_ready) return "dep_credit_ready low outside a core reset";
+      // While credit_hold is set the counter stays at 0. Between a write of the bit and its
+      // response either value may be in force.
+      held = !dep_credit_ready;
+      hold_sure = !hold_busy && !hold_unsure;
+      if (held && !hold && hold_sure) return "dep_credit_ready low outside a core reset or a credit hold";
+      if (!held && hold && hold_sure) return "dep_credit_ready high while credit_hold is set";
+      if (dep_valid && hold && hold_sure) return "dep_valid while credit_hold is set";
 
       // initialization
       if (!running) begin
@@ -543,6 +564,10 @@ package shp_ref_model;
 
       if (dep_valid) credit--;
       if (dep_credit && dep_credit_ready) add_credit();
+      if (held) begin
+        credit = 0;
+        opp_start = -1;
+      end
       return "";
     endfunction
 
@@ -749,6 +774,9 @@ package shp_ref_model;
         desc_lost[h][c] = 0;
         if (strb != 4'hf && !desc_known[h][c]) desc_lost[h][c] = 1;
         rewrite(c);
+      end else if (addr == 16'h400c && strb[0]) begin
+        hold_busy = 1;
+        hold_new = data[0];
       end else if (addr == 16'h4000 && strb[0] && data[1]) begin
         w1c_busy = 1;
         w1c_from = cycle;
@@ -773,6 +801,11 @@ package shp_ref_model;
         desc_busy[h][c] = 0;
         desc_known[h][c] = 1;
         desc_until[h][c] = cycle;
+      end else if (wr_addr == 16'h400c && hold_busy) begin
+        hold = hold_new;
+        hold_busy = 0;
+        hold_unsure = 0;
+        hold_until = cycle;
       end else if (w1c_busy) begin
         w1c_busy = 0;
         w1c_until = cycle;
@@ -791,6 +824,10 @@ package shp_ref_model;
         h = wr_addr[2];
         c = wr_addr[12:3];
         desc_lost[h][c] = 1;
+      end else if (wr_addr == 16'h400c && hold_busy) begin
+        hold_busy = 0;
+        hold_unsure = 1;
+        hold_until = cycle;
       end else if (w1c_busy) begin
         w1c_busy = 0;
         w1c_until = cycle;
@@ -930,6 +967,11 @@ package shp_ref_model;
           if (data[31:20] != 0 || longint'(data[19:0]) < lo || longint'(data[19:0]) > hi)
             return $sformatf("now reads %0d, model %0d..%0d", data, lo, hi);
           return "";
+        end
+        16'h400c: begin
+          if (data[31:1] != 0) return $sformatf("credit_hold word reads %08h", data);
+          if (hold_busy || hold_unsure || hold_until >= k_ar - 2) return "";
+          if (data[0] != hold) return $sformatf("credit_hold reads %0d, model %0d", data[0], hold);
         end
         16'h4008: begin
           if (data[31:4] == 0)

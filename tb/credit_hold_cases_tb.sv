@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Directed cases of the credit hold, on the RTL of the metal-only revision
+// Directed cases of the credit hold at 0x400C, on the RTL
 module hold_tb;
   logic clk = 0;
   logic axi_aclk = 0;
