@@ -1,6 +1,6 @@
 # The kit's extra DRC rules on a routed layout of any revision. A whole or release run of a block this size
 # leaves them out, so they run here alone: make drc-extra, or
-#   signoff run signoff/shaper_drc_extra.toml --only drc -D revision=metal -D def=9_metal.def -D gds=shaper_metal.gds
+#   signoff run signoff/shaper_drc_extra.toml --only drc -D revision=eco -D def=8_eco.def -D gds=shaper_eco.gds
 include = "signoff/shaper.limits.toml"
 name = "shaper-drc-extra-$revision"
 design = "design.json"
