@@ -67,7 +67,7 @@ Ports
    * - ``dep_credit_ready``
      - out
      - clk
-     - high while the credit counter counts; low during a core reset and under the credit hold (see `Credits`_)
+     - high while the credit counter counts; low during a core reset, a memory test and the credit hold (see `Credits`_)
    * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - in/out
      - axi_aclk
@@ -175,7 +175,8 @@ count beyond 15 is dropped and sets the sticky bit ``credit_overflow``.
 
 ``dep_credit_ready`` falls at the edge where a core reset takes effect, together with the counter, and rises
 again at the edge at which the reset ends, so credits are counted during initialization. It is low in no
-other case, except under the credit hold of the metal-only revision (see `Credit hold`_). A shaper reset therefore discards every credit that the shaper held, and the framer must grant
+other case, except during a memory test (see `Memory test`_) and under the credit hold (see `Credit hold`_).
+A shaper reset therefore discards every credit that the shaper held, and the framer must grant
 them again. The framer keeps the credits it owes, which are its free places not yet granted:
 
 * at every edge where ``dep_credit_ready`` is low, it sets the credits owed to its number of free places,
@@ -186,14 +187,13 @@ them again. The framer keeps the credits it owes, which are its free places not 
 With this rule the credits held by the shaper, the credits owed and the cells in the framer's buffer add up
 to the buffer's depth while ``dep_credit_ready`` stays high, and at most to the depth around a reset, so the
 framer is never overrun. Traffic resumes after a core reset alone, a framer that leaves its own reset first
-makes no grant that is lost, and the depth may be up to 15. In the base and ECO revisions a reset of the
-framer alone, with the shaper holding credits, is not covered by this rule, and the chip must reset the
-shaper's core with the framer. The metal-only revision covers it with the credit hold.
+makes no grant that is lost, and the depth may be up to 15. A reset of the framer alone, with the shaper
+holding credits, needs the credit hold.
 
 Credit hold
 ~~~~~~~~~~~
 
-The metal-only revision can give up its credits without a core reset, so the framer can be reset alone
+The shaper can give up its credits without a core reset, so the framer can be reset alone
 while the shaper keeps its lists, its GCRA state and ``now``. The control word at 0x400C holds
 ``credit_hold`` in bit 0. A core reset clears it and an AXI reset leaves it. A write with ``wstrb[0]`` low
 leaves it unchanged. A write to 0x400C that the target accepted before a core reset takes effect after
@@ -222,8 +222,8 @@ H + 2 or later is counted. The framer follows its rule above, so it grants again
 A reset of the framer alone takes four steps:
 
 #. Write 1 to 0x400C and wait for the response. If an AXI reset drops the response, read 0x400C and repeat
-   the write until it reads 1. A revision without the hold reads the word as 0, and the shaper's core must
-   then be reset with the framer.
+   the write until it reads 1. Release 1.2's base and ECO revisions have no hold and read the word as 0, so
+   with them the shaper's core must be reset with the framer.
 #. Assert the framer's reset. The framer drops the cells in its buffer.
 #. Release the framer's reset.
 #. Write 0 to 0x400C.
@@ -341,8 +341,10 @@ Byte addresses, 32-bit words. A write honours ``wstrb`` byte by byte.
      - [3:0] credit count
    * - 0x400C
      - RW
-     - [0] ``credit_hold`` (see `Credit hold`_). Only the metal-only revision has it; the base and ECO
-       revisions read the word as 0 and ignore writes.
+     - [0] ``credit_hold`` (see `Credit hold`_)
+   * - 0x4010 to 0x401C
+     - RW, RO
+     - memory test control, status and detail (see `Memory test`_)
    * - other
      - RO
      - read as 0, writes ignored
@@ -368,7 +370,8 @@ Core reset
 ~~~~~~~~~~
 
 A core reset empties every list and the heap, sets the credit count, ``now``, ``credit_overflow``,
-``credit_hold`` and every connection's TAT_p and TAT_s to 0, and keeps the descriptors, including one whose write meets the reset.
+``credit_hold`` and every connection's TAT_p and TAT_s to 0, ends a memory test, and keeps the descriptors
+(including one whose write meets the reset) unless a memory test was running.
 Initialization then takes 512 cycles. Right after the edge at which the reset takes effect, and until
 initialization ends, ``enq_ready`` and ``dep_valid`` are low, and the AXI target accepts no new request
 (``awready``, ``wready`` and ``arready`` low at every ``axi_aclk`` edge after that one). ``dep_credit_ready``
@@ -385,6 +388,157 @@ are low from the edge at which it takes effect until it ends, and the response o
 dropped. A write in flight may or may not have taken effect, but a descriptor half then holds either its
 old or its new value, never a mixture. The core goes on: cells are accepted and sent as before, and ``credit_hold`` keeps its value. The first
 request after the reset ends is accepted and answered as usual.
+
+Memory test
+-----------
+
+The shaper tests its twelve SRAMs itself, on ``clk`` at full speed, when software writes the start bit. Each
+SRAM has its own result, so a failure names the SRAM, and the first failing address and bit of the SRAM
+selected in the control word can be read for diagnosis. A test destroys every SRAM's content, so it belongs to
+bring-up and to the chip's production test, not to traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 10 46
+
+   * - index
+     - SRAM
+     - words
+     - bits
+     - content in traffic
+   * - 0, 1
+     - ``u_sta0``, ``u_sta1``
+     - 512
+     - 64
+     - connection state
+   * - 2, 3
+     - ``u_dsc0``, ``u_dsc1``
+     - 512
+     - 64
+     - descriptors
+   * - 4 to 7
+     - ``u_lnk0`` to ``u_lnk3``
+     - 512
+     - 16
+     - links
+   * - 8, 9
+     - ``u_hp6``, ``u_hp7``
+     - 64
+     - 64
+     - heap levels 6 and 7
+   * - 10, 11
+     - ``u_hp8``, ``u_hp9``
+     - 256
+     - 64
+     - heap levels 8 and 9
+
+Algorithm
+~~~~~~~~~
+
+The test runs a march of March C- strength under two data backgrounds, first the checkerboard, in which bit i of
+word a holds (i + a) mod 2, then the solid background of all ones. With D the background word of an
+address, each background runs eight elements over every word, in the order given (up for increasing addresses,
+down for decreasing ones):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - element
+     - order
+     - operations at each address
+   * - 0
+     - up
+     - write D
+   * - 1
+     - up
+     - read D, write ~D
+   * - 2
+     - up
+     - read ~D, write D
+   * - 3
+     - down
+     - read D, write ~D
+   * - 4
+     - down
+     - read ~D, write D
+   * - 5
+     - up
+     - read D
+   * - 6
+     - up
+     - write ~D with only the even bits enabled in the bit mask, read D with its even bits inverted
+   * - 7
+     - up
+     - write ~D with only the odd bits enabled in the bit mask, read ~D
+
+Elements 0 to 5 are March C- (10 operations a word). Elements 6 and 7 write through the bit mask, with each
+bit once enabled and once disabled next to an enabled neighbour. Every operation takes one cycle, so a
+background takes 14 cycles a word. The SRAMs of a row run side by side: the state and descriptor SRAMs and the
+link SRAMs take 2 x 14 x 512 = 14,336 cycles, and the heap SRAMs 2 x 14 x 256 = 7,168 cycles. A 64-word heap
+SRAM takes part only at the addresses below 64, in the same order. After the test every word of every SRAM
+is 0.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - address
+     - access
+     - content
+   * - 0x4010
+     - RW
+     - control: [0] ``start`` (a write of 1 with ``wstrb[0]`` high starts a test if none runs; reads 0),
+       [11:8] ``select`` (the SRAM index whose detail 0x4018 and 0x401C show; written with ``wstrb[1]``)
+   * - 0x4014
+     - RO
+     - status: [0] ``busy``, [1] ``done`` (a test has run to its end since the last core reset), [2]
+       ``pass`` (``done`` and no fail bit set), [27:16] ``fail`` (bit n set when SRAM n failed a read)
+   * - 0x4018
+     - RO
+     - detail of the selected SRAM: [8:0] address and [21:16] bit of its first failing read (the lowest failing
+       bit of that read), [31] its fail bit. The word reads 0 while the fail bit is 0 or ``select`` is above 11.
+   * - 0x401C
+     - RO
+     - detail of the selected SRAM's first failing read: [2:0] element, [4] background (0 checkerboard, 1
+       solid), [8] the value that the failing bit should have read. Reads 0 as 0x4018 does.
+
+The fail bits and the details are live while a test runs. A start clears them. A core reset clears every bit of
+these four words.
+
+Running a test
+~~~~~~~~~~~~~~
+
+Let S be the ``clk`` edge at which ``busy`` rises, and F the one at which it falls.
+
+#. Software writes 1 to 0x4010 and waits for the response. S comes at most 4 cycles after the edge at which
+   ``bvalid`` rises.
+#. From S + 1 to F, the core is held as in a core reset (see `Core reset`_): ``enq_ready``, ``dep_valid``
+   and ``dep_credit_ready`` are low, the lists, the heap, the credit count, ``now``, ``credit_overflow`` and
+   ``credit_hold`` are cleared, and no cell is accepted or sent. A cell accepted before S + 1 is dropped with
+   the lists.
+#. The AXI target keeps accepting requests. Reads and writes of 0x4010 to 0x401C act as the table says.
+   Every other word reads 0 and ignores writes, the descriptors and state included, and each is answered
+   OKAY. A write of 1 to ``start`` while ``busy`` is high is ignored, and a write with ``wstrb[0]`` low
+   changes no ``start``.
+#. F comes once the last compare of every SRAM is done and no request is in the core, at most 14,344 cycles
+   after S. ``done`` rises and ``busy`` falls at F.
+#. From F the core initializes as after a core reset (512 cycles, the state SRAMs written to 0).
+   ``awready``, ``wready`` and ``arready`` are low from the first ``axi_aclk`` edge after F until
+   initialization ends, and a request accepted at or before that edge is answered after initialization.
+   ``enq_ready`` rises at most 520 cycles after F, and ``dep_credit_ready`` rises at F + 1.
+#. Software reads 0x4014, and 0x4018 and 0x401C for each failing SRAM after selecting it.
+#. Before traffic, software writes the descriptor of every connection that it will use, since every
+   descriptor reads 0 after a test. The state, link and heap SRAMs need nothing, and the credit rule of
+   `Credits`_ restores the framer's credits.
+
+A core reset during a test ends it at the edge at which the reset takes effect. ``busy``, ``done`` and every
+fail bit read 0 afterwards, and every SRAM's content, the descriptors included, is unknown. An AXI reset during
+a test leaves the test running and drops the responses in flight, as section `AXI reset`_ states; the first
+request after it is answered by the rules above.
 
 Test inputs
 -----------

@@ -412,19 +412,19 @@ in flight, and no write to S's descriptor is being taken.
 Credit hold
 ~~~~~~~~~~~
 
-The metal-only revision adds the credit hold of *Huashan-SHP interface*, so the framer can be reset alone.
+The credit hold of *Huashan-SHP interface* lets the framer be reset alone. It was first built from spare
+cells as release 1.2's metal-only revision and is part of the RTL from release 1.3.
 ``credit_hold`` is a register of ``shp_seq``, loaded from ``job_wdata[0]`` in cycle 0 of a register-access
 write to 0x400C with ``wstrb[0]`` high, in the same way as the clear of ``credit_overflow``, and cleared by a
-core reset. It reads back through the CSR word 3, which read 0 in the base. In ``shp_dep`` it forces the next
+core reset. It reads back through the CSR word 3. In ``shp_dep`` it forces the next
 value of ``dep_credit_ready`` and of the credit count to 0. The decision needs a count above 0, so it stops
 one cycle after the count. Nothing else changes: the departure job of a cell already decided runs to its end,
 and the sequencer, heap and ``now`` run on.
 
-We kept the change to what spare cells can build. There is no new gate on the decision itself, which is a
-long path from the heap's compare and the look-ahead, so the last departure can come at H + 1. That cell was
-decided against a credit that the framer granted before the hold, so it has a place in the framer's buffer.
-The hold register runs on the free ``clk`` tree, since the spare flop that holds it sits there (section
-`Spare cells`_), and it keeps its reset like the other readable registers.
+The change is the one that spare cells built in release 1.2. There is no new gate on the decision itself,
+which is a long path from the heap's compare and the look-ahead, so the last departure can come at H + 1. That
+cell was decided against a credit that the framer granted before the hold, so it has a place in the framer's
+buffer. The hold register runs on the free ``clk`` tree and keeps its reset like the other readable registers.
 
 A write to 0x400C raises the request to the core at the edge that accepts it. Only a departure, a
 look-ahead, a late scrub and, once the slot's first register access has been taken, one enqueue go ahead of
@@ -457,6 +457,64 @@ the 32-bit half and keeps the captured state high word, so a 64-bit state read i
 A reset of either side returns its half of the handshake to idle, and a core job whose request has fallen ends
 without a response. Neither reset alone can therefore create or swallow a request. While the core is in reset or
 initialization, ``awready``, ``wready`` and ``arready`` stay low.
+
+Memory test
+-----------
+
+A memory test (*Huashan-SHP interface*, section Memory test) runs a march of March C- strength over all twelve
+SRAMs at 115 MHz. The logic sits in front of the SRAMs' functional ports, in the wrappers, and holds the core as
+a core reset does while it runs.
+
+Access
+~~~~~~
+
+Each macro has a second port set for BIST (``A_BIST_CLK``, ``A_BIST_EN`` and the rest), which the wrappers tie
+off. We do not use it. In the kit's Liberty views ``A_DOUT`` is timed only from ``A_CLK`` and ``A_BIST_EN`` has
+no timing arc, so the BIST ports would need ``A_BIST_CLK`` on the same clock as ``A_CLK`` at every macro (a
+second clock pin per macro in the tree) and a proof that ``A_BIST_EN`` settles before either clock edge. A
+multiplexer behind each wrapper, in front of the functional pins, needs neither. Every test path is then an
+ordinary register-to-pin path in ``func``, and the test exercises the pins, drivers and bit masks that traffic
+uses. The cost is a multiplexer on each macro input (140 on a 64-bit macro with 9 address bits, 1,288 in
+all) and its delay, about 0.2 ns at the slow corner, on every path into a macro. The data and mask inputs take
+one of two values per bit parity during a test, so synthesis reduces most of those multiplexers to an AND-OR
+gate. ``A_DOUT`` gains one load a bit, the comparator's.
+
+Structure
+~~~~~~~~~
+
+``shp_mbist`` holds the registers at 0x4010 to 0x401C, starts and ends a test and holds the core. A row
+sequencer, ``shp_mbist_row``, drives the SRAMs of one row of the floorplan with one address, one operation and
+the data and mask of each bit parity: the state and descriptor row (four 512 x 64), the link row (four
+512 x 16) and the heap row (two 64 x 64 and two 256 x 64, with 256 addresses and the 64-word macros enabled
+below address 64). Each wrapper holds its multiplexer and a checker, ``shp_mbist_check``, which compares the
+read data two cycles after the read was issued with the expected value of each bit parity, sets the SRAM's
+fail bit, and stores the address, the lowest failing bit, the element, the background and the expected value
+of the first failing read. The heap row ends after 7,168 cycles and waits for the others.
+
+A test starts at the first edge after the start write's answer at which no request is in the core, so the
+hold never cuts a register access in half. It ends when every row has compared its last read, again at an
+edge with no request in the core. While it runs, ``shp_mbist`` answers every AXI request itself, one cycle
+after the request reaches the core, and the core units run in their synchronous reset, which is the core
+reset ANDed with the inverted hold. When the hold ends, the sequencer and the heap initialize as after a core
+reset. The AXI target's ready term is the core's ready ORed with the hold, so the target stays open during the
+test and closes, as after a reset, for the initialization.
+
+Timing, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All test paths are timed in ``func`` at 8.695 ns, with no exception: sequencer registers to the macro pins
+through the multiplexers, and ``A_DOUT`` through the comparator and first-failure encoder into the checker's
+registers. The sequencers and checkers run on ``clk`` behind one clock gate per row, which opens at the start
+and closes two cycles after the row's last read, so in traffic they see no clock edge. The control register's
+select field and the start request take the ungated clock, since the core writes them. Every test register is a
+scan flop in the chains, which still shift at 25 MHz in eight chains.
+
+Test time and power
+~~~~~~~~~~~~~~~~~~~
+
+A test takes 14,336 operation cycles and ends at most 8 cycles later, 124.7 µs at 115 MHz; initialization adds
+512 cycles. Every SRAM but the heap row's works on every cycle, so the test draws more power than traffic. The
+figures, measured on the test's own simulation, are in section `Power and IR drop`_.
 
 Clocks, resets and modes
 ------------------------
@@ -495,7 +553,7 @@ its root to ``clk``'s insertion delay at both corners.
    * - ``rst_n``
      - core
      - empties every list and the heap, clears the credit counter, ``now``, ``credit_overflow``,
-       ``credit_hold`` (metal-only revision) and every TAT, then initializes for 512 cycles and keeps the
+       ``credit_hold`` and every TAT, ends a memory test, then initializes for 512 cycles and keeps the
        descriptors
    * - ``axi_aresetn``
      - AXI
@@ -537,30 +595,27 @@ where the SRAM views are characterized at -55 °C), with 5% early and late derat
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - target
      - base revision
      - ECO revision
-     - metal-only revision
    * - setup uncertainty
-     - 0.26 ns
      - 0.26 ns
      - 0.26 ns
    * - hold uncertainty
      - 0.04 ns
      - 0.06 ns
-     - 0.04 ns
    * - maximum transition
      - 1.5 ns
      - 0.9 ns
-     - 1.5 ns
    * - hold-buffer area
      - under 8% of cell area
      - under 8% of cell area
-     - the base's, no cell added
 
-Release 1.2 adds the metal-only revision, described below. Its targets are the base revision's.
+Setup and hold are met in the modes ``func``, ``shift`` and ``capture``. In ``capture`` (``test_mode`` 1,
+``scan_en`` 0) the tester clocks both domains at 40 ns with aligned edges and gives every port 10 ns, as in
+``shift``.
 
 The ECO revision is a timing-only change on the routed database of the base revision. RTL, pins, SRAM
 placement, the clock tree and the power grid stay frozen, at most 5% of instances are touched, and setup at
@@ -571,19 +626,9 @@ loop rule holds there: no delay cell goes on an A_ADDR[0] net of ``u_hp7`` to ``
 sign-off configuration, ``signoff/shaper_eco.toml``, whose frozen table compares its layout with the base
 revision's.
 
-The metal-only revision is a functional change made the way a late fix is made on a block whose base masks
-exist. Its RTL is the base RTL with ``eco/credit_hold.patch``, and its testbench the base testbench with
-``eco/credit_hold_tb.patch``. Make applies both to a copy of ``rtl/`` and ``tb/``, so the base sources stay
-as they are. The stage ``flow/metal_eco.tcl`` starts from the routed base, ``7_route.odb``. It finds the
-registers that the patch changes by name and the nearest free spares of each kind, rewires them, reroutes
-only the nets it touched and writes ``9_metal.odb``. No cell is added, moved or resized, so every base layer
-stays. Its sign-off configuration ``signoff/shaper_metal.toml`` holds the base's targets, proves the netlist
-equal to a synthesis of the patched RTL, runs the function checks on the patched RTL and testbench, and
-freezes ports, pins, outline, placement, base layers, the clock tree and the grid's layers against the
-routed base.
-
-The metal-only revision changes the base revision's masks. A chip built on the ECO revision needs a metal
-change of its own, started from ``8_eco.odb`` under the ECO's targets.
+Release 1.2 also had a metal-only revision, which built the credit hold from spare cells on the routed base.
+The credit hold is in the RTL from release 1.3, so that revision is not carried on. README.md says how to
+build it from release 1.2's commit.
 
 Reset
 -----
@@ -628,7 +673,7 @@ table does not name keeps its reset.
      - the enqueue, departure and register handshakes, and the credit rule of the framer link
    * - outputs and readable registers
      - ``shp_dep``: ``dep_valid``, ``dep_conn``, ``dep_ptr``, ``credit_overflow``; ``shp_seq``:
-       ``core_ready``, ``credit_hold`` (metal-only revision); ``shp_axi``: ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_rdata``, ``state_high``
+       ``core_ready``, ``credit_hold``; ``shp_mbist``: the test's control and status; ``shp_axi``: ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_rdata``, ``state_high``
      - *Huashan-SHP interface* fixes their values after a reset, or an AXI read shows them
        (``state_high`` is the high word of a state read, returned without a core access)
    * - reset synchronizers
@@ -1150,5 +1195,7 @@ Acceptance
 ----------
 
 The testbench must show, with 1,024 connections backlogged, one departure decision and one heap insert every
-16 cycles, and GCRA conformance of every departure. The metal-only revision must also pass its credit-hold
-case. All three revisions must pass sign-off at every corner.
+16 cycles and GCRA conformance of every departure. It must pass the credit-hold case, and the memory test
+must pass on fault-free SRAMs and catch, in the SRAM that holds it, each planted fault: a bit stuck at 0 and
+one stuck at 1, an address that reaches another word, a transition fault and a coupling fault between two
+cells. Both revisions must pass sign-off at every corner in every mode.
