@@ -478,7 +478,7 @@ Before the metal-only revision was built, the interface and specification text o
 of the spare cells, the RTL patch and the list of logic that the ECO would touch went to a reviewer with no
 part in the change. The reviewer applied the patch to a copy of the RTL and wrote a directed testbench of
 nine cases with a framer model of depth 8 that flags any overrun. That testbench is now
-``eco/credit_hold_cases_tb.sv``, run by ``make hold-cases``. The cases worked were a hold written in each
+``tb/credit_hold_cases_tb.sv``, run by ``make hold-cases``. The cases worked were a hold written in each
 cycle of the decision latency, credit pulses in the cycles of the set and the release, a hold across a core
 reset and an AXI reset, set and clear back to back, reads after each reset, partial strobes,
 ``credit_overflow`` under the hold, a long hold, the latency bound, the framer-reset sequence, and whether the
@@ -795,3 +795,130 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        job in flight. The mean is now 12.3 cycles a cell under tightening writes and 10.7 under writes to an
        idle connection, and the longest wait 19 cycles.
      - ``test=enqueue_load`` (tightening-rate case), which fails on the RTL of release 1.1
+
+Release 1.3: memory test, capture mode and port boundary
+--------------------------------------------------------
+
+The specification and interface text of the memory test and of the capture mode (commit ``6f623ad``), the
+plan of the port boundary, the RTL as it stood and the kit's SRAM views went to a reviewer with no part in
+the change. The reviewer worked through each reset and mode change of the test cycle by cycle, a test of the
+smallest and the largest SRAM, a bit-mask write, the timing of the test path and the choice of the
+functional pins over the macros' BIST ports, scan and capture through the new logic, the test's power and
+drop, and whether the ports' flops fit near their edges. The review ran no simulation or timing, so its
+delays and power figures are estimates from the Liberty views. The first draft of the test RTL was in the
+working tree during the review and was read only where the text left a gap. Eleven findings came back, one of
+them high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 74
+     - The checker can't meet 8.695 ns behind a 512-word macro. ``A_CLK`` to ``A_DOUT`` of ``u_sta0`` is
+       6.42 ns at the slow corner, which leaves 8.695 - 0.26 - 6.42 x 1.05 = 1.69 ns for an XOR, a 64-input
+       OR, the first-failure encoder and setup, about 2.5 ns in all. The block's worst path is already this
+       read into a plain register, at +0.33 ns.
+     - high
+     - The checker registers the bit-by-bit compare at the SRAM's pins and takes the fail bit and the first
+       failure a cycle later, in all twelve checkers (576 flops). The row carries the address and element
+       one more cycle. A test now ends 14,339 cycles after it starts without requests, inside the 14,344 of
+       the interface.
+     - Sign-off ``func`` setup on the routed layout, and ``test=mbist``, which measures F - S.
+   * - 75
+     - The test multiplexer sits inside the heap loop. With it in the wrapper, the net from the heap's loop
+       mux to ``A_ADDR[0]`` of ``u_hp7`` to ``u_hp9`` passes a second gate, whose inner net the loop rule
+       and the flow's loop check don't cover. Hold repair could put a delay cell there, and the loop padding
+       in the clock-tree stage would stop, since the last gate's input then carries both the register and
+       the SRAM paths.
+     - medium
+     - For those three pins the test's address bit joins the registered branch ahead of the heap's loop
+       mux (its select is the write pending or the test's select), and the wrapper passes bit 0 straight to
+       the pin, so the loop mux stays the pin's only driver. ``u_hp6`` keeps the multiplexer in its wrapper.
+     - The flow's heap-loop check after placement, the tree and routing, and the fault runs of
+       ``test=mbist_faults`` on the heap SRAMs.
+   * - 76
+     - Test power and drop are not given. From the typical Liberty (a 512x64 read takes 68.9 pJ and a write
+       80.0 pJ), the SRAMs alone draw about 60 mW while the heap row runs and 44 mW after it. The hold keeps
+       every clock gate with a reset term open for the whole test, about 3,700 flops that see under one edge
+       in eight in traffic, so the estimate is 65 to 75 mW, about 60 mA.
+     - medium
+     - The power and static drop of the test are measured by sign-off on the test's own run
+       (``signoff/shaper_mbist_power.toml``, the window from S to F), and the current is given to the chip in
+       the integration notes.
+     - The sign-off power and IR-drop run on ``test=mbist``, with its drop against the 3% limit.
+   * - 77
+     - Coupling between bits of one parity in a word is never sensitized. Bits 0 and 2 of a word always hold
+       equal values under both backgrounds and are written together in element 6, so a state-coupling fault
+       between them passes.
+     - medium
+     - The specification states what the test covers: stuck-at, transition and address faults, and coupling
+       between words and between bits of opposite parity in a word. A word-oriented march with seven
+       backgrounds would add about 25,600 cycles and is not taken. The kit does not give the macros' bit
+       order, so the checkerboard is a logical one.
+     - ``test=mbist_faults`` plants a coupling fault between two words in every SRAM.
+   * - 78
+     - How faults are planted and what the bench reads back is not specified. All twelve macros share the
+       kit's behavioral model, so a fault needs a model of its own per instance. Without expected detail
+       words the bench sees only that some fail bit is set.
+     - medium
+     - The bench uses its own models of the four macros, named to sign-off as the macros' models, with a
+       fault chosen per instance by the bench. Each planted fault's SRAM, address and bit are checked against
+       0x4014, 0x4018 and 0x401C, and the other SRAMs must pass.
+     - ``test=mbist_faults``, on the RTL and in sign-off's gate-level runs.
+   * - 79
+     - The port boundary is not in the specification: distances, ports without a buffer or flop, duplicated
+       registers and the views' extraction are missing. ``dep_conn`` and ``dep_ptr`` also feed the
+       sequencer. ``dep_credit`` must stay unregistered, since a flop there would make the 6-cycle latency
+       bound, which has no slack, 7 cycles.
+     - medium
+     - A section Port boundary in the specification, with the distances derived, the exceptions and the
+       copies, and ``dep_credit`` left unregistered. The views take sign-off's parasitics.
+     - The layout check of every port's buffer and flop distance, with a bad case, and the views'
+       comparison against release 1.2.
+   * - 80
+     - The state high word is not 0 during a test. The target answers 0x2004 itself from the word captured
+       by the last 0x2000 read, so during a test it returns the high word of the last read before it.
+     - low
+     - The interface states it: 0x2004 returns the word captured by the last 0x2000 read, and a 0x2000 read
+       during a test captures 0.
+     - Reading only.
+   * - 81
+     - A cell accepted at S + 1 is lost, but the text dropped only cells accepted before S + 1, since
+       ``enq_ready`` is still high in the cycle from S to S + 1.
+     - low
+     - The interface says "up to S + 1", as for a core reset.
+     - ``test=mbist``, which starts a test in mid-traffic and holds the reference model to that rule.
+   * - 82
+     - ``done`` had two meanings. The interface said "a test has run to its end since the last core reset",
+       so ``pass`` could read 1 while a second test runs. The RTL clears it at the start.
+     - low
+     - The interface now says that ``done`` is set when the last test started has run to its end, and that a
+       start clears it.
+     - ``test=mbist``, with status reads during the test.
+   * - 83
+     - Text left behind: no ``capture`` row in the modes table, the new units missing from the units table,
+       the count of clock gates, the checker's gate enable, the integration notes' memory test, and the
+       floorplan's pin count (24 south pins with ``dep_credit_ready``).
+     - low
+     - Tables and sections brought up to date. The checkers' gates open at the start, on a compare and
+       during a core reset, so that a reset clears the fail bits.
+     - Reading only, and a core reset after a failing test in ``test=mbist_faults``.
+   * - 84
+     - Section Reset says no SRAM is enabled in a reset. While ``init_count`` is held at 0 the sequencer
+       writes 0 to address 0 of ``u_sta0`` and ``u_sta1`` in every reset cycle, and so on the functional
+       side of the multiplexer through a whole test. The content does not suffer, since the state is cleared
+       anyway.
+     - low
+     - The sentence is corrected.
+     - Reading only.
+
+The same cases found these to hold: the reasons for the functional pins over the BIST ports (``A_DOUT`` is
+timed from ``A_CLK`` only and ``A_BIST_EN`` has no arc), the counts of 1,288 multiplexers and 14,336 cycles,
+the all-zero content after a test, a complete march of the 64-word macros, the bounds on S and F, the ports'
+behaviour at S and F, each reset and request during a test, the capture constraints with the reset bypass
+timed, room for the port flops near their edges, and the workload power.

@@ -473,7 +473,9 @@ down for decreasing ones):
      - write ~D with only the odd bits enabled in the bit mask, read ~D
 
 Elements 0 to 5 are March C- (10 operations a word). Elements 6 and 7 write through the bit mask, with each
-bit once enabled and once disabled next to an enabled neighbour. Every operation takes one cycle, so a
+bit once enabled and once disabled next to an enabled neighbour. The test finds stuck-at, transition and
+address faults, and coupling faults between words and between bits of opposite parity in one word. Coupling
+between two bits of the same parity in one word is not sensitized. Every operation takes one cycle, so a
 background takes 14 cycles a word. The SRAMs of a row run side by side: the state and descriptor SRAMs and the
 link SRAMs take 2 x 14 x 512 = 14,336 cycles, and the heap SRAMs 2 x 14 x 256 = 7,168 cycles. A 64-word heap
 SRAM takes part only at the addresses below 64, in the same order. After the test every word of every SRAM
@@ -496,7 +498,8 @@ Registers
    * - 0x4014
      - RO
      - status: [0] ``busy``, [1] ``done`` (a test has run to its end since the last core reset), [2]
-       ``pass`` (``done`` and no fail bit set), [27:16] ``fail`` (bit n set when SRAM n failed a read)
+       ``pass`` (``done`` and no fail bit set), [27:16] ``fail`` (bit n set when SRAM n failed a read).
+       ``done`` is set when the last test started has run to its end, and a start clears it.
    * - 0x4018
      - RO
      - detail of the selected SRAM: [8:0] address and [21:16] bit of its first failing read (the lowest failing
@@ -518,11 +521,12 @@ Let S be the ``clk`` edge at which ``busy`` rises, and F the one at which it fal
    ``bvalid`` rises.
 #. From S + 1 to F, the core is held as in a core reset (see `Core reset`_): ``enq_ready``, ``dep_valid``
    and ``dep_credit_ready`` are low, the lists, the heap, the credit count, ``now``, ``credit_overflow`` and
-   ``credit_hold`` are cleared, and no cell is accepted or sent. A cell accepted before S + 1 is dropped with
+   ``credit_hold`` are cleared, and no cell is accepted or sent. A cell accepted up to S + 1 is dropped with
    the lists.
 #. The AXI target keeps accepting requests. Reads and writes of 0x4010 to 0x401C act as the table says.
    Every other word reads 0 and ignores writes, the descriptors and state included, and each is answered
-   OKAY. A write of 1 to ``start`` while ``busy`` is high is ignored, and a write with ``wstrb[0]`` low
+   OKAY. The one exception is 0x2004, which the target answers from the high word captured by the last read
+   of a state low word, as always. A state low-word read during the test captures 0. A write of 1 to ``start`` while ``busy`` is high is ignored, and a write with ``wstrb[0]`` low
    changes no ``start``.
 #. F comes once the last compare of every SRAM is done and no request is in the core, at most 14,344 cycles
    after S. ``done`` rises and ``busy`` falls at F.

@@ -248,7 +248,8 @@ and carries along. The loop bit is then read from flops indexed by registers, an
 the child's value and feeds the compares with X, which decide what p keeps. The other address bits come from
 registers. Level 9 has no level below it, so step 8 is not in the loop. Since the write of a level goes through
 the same port one cycle later, A_ADDR[0] of ``u_hp7``, ``u_hp8`` and ``u_hp9`` is a mux of the registered write
-index bit and the loop bit.
+index bit and the loop bit. The memory test's address bit joins the registered side of that mux, so the mux
+stays the pin's only driver (section `Memory test`_).
 
 The first placement showed why the flags are needed. With the bit taken from a compare of the read data, the
 SRAM's 5.47 ns clock-to-output, a 20-bit compare and the wire to the next macro missed the clock by 1.2 ns.
@@ -486,10 +487,14 @@ Structure
 sequencer, ``shp_mbist_row``, drives the SRAMs of one row of the floorplan with one address, one operation and
 the data and mask of each bit parity: the state and descriptor row (four 512 x 64), the link row (four
 512 x 16) and the heap row (two 64 x 64 and two 256 x 64, with 256 addresses and the 64-word macros enabled
-below address 64). Each wrapper holds its multiplexer and a checker, ``shp_mbist_check``, which compares the
-read data two cycles after the read was issued with the expected value of each bit parity, sets the SRAM's
-fail bit, and stores the address, the lowest failing bit, the element, the background and the expected value
-of the first failing read. The heap row ends after 7,168 cycles and waits for the others.
+below address 64). Each wrapper holds its multiplexer and a checker, ``shp_mbist_check``. In the cycle after
+a read the checker compares the read data bit by bit with the expected value of each bit parity into a
+register at the SRAM's pins (576 flops in all), because ``A_DOUT`` of a 512-word macro arrives 6.4 ns into
+the cycle at the slow corner and leaves no room for more logic. In the next cycle it sets the SRAM's fail bit
+and stores the address, the lowest failing bit, the element, the background and the expected value of the
+first failing read. The heap row ends after 7,168 cycles and waits for the others. On ``u_hp7``, ``u_hp8`` and
+``u_hp9`` the wrapper passes A_ADDR[0] straight through, and the test's address bit enters the heap's loop
+mux on its registered side (section `The loop`_).
 
 A test starts at the first edge after the start write's answer at which no request is in the core, so the
 hold never cuts a register access in half. It ends when every row has compared its last read, again at an
@@ -503,17 +508,23 @@ Timing, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 All test paths are timed in ``func`` at 8.695 ns, with no exception: sequencer registers to the macro pins
-through the multiplexers, and ``A_DOUT`` through the comparator and first-failure encoder into the checker's
-registers. The sequencers and checkers run on ``clk`` behind one clock gate per row, which opens at the start
-and closes two cycles after the row's last read, so in traffic they see no clock edge. The control register's
+through the multiplexers, ``A_DOUT`` through one XOR into the compare register, and that register through
+the first-failure encoder. Each sequencer runs on ``clk`` behind a clock gate of its own, which opens at the
+start and closes when the test ends, and each checker behind one that opens at the start, for a compare and
+during a core reset, so that a reset clears its fail bit even outside a test. In traffic none of them sees a
+clock edge. The control register's
 select field and the start request take the ungated clock, since the core writes them. Every test register is a
 scan flop in the chains, which still shift at 25 MHz in eight chains.
 
 Test time and power
 ~~~~~~~~~~~~~~~~~~~
 
-A test takes 14,336 operation cycles and ends at most 8 cycles later, 124.7 µs at 115 MHz; initialization adds
-512 cycles. Every SRAM but the heap row's works on every cycle, so the test draws more power than traffic. The
+A test takes 14,336 operation cycles and ends 3 cycles after the last, or a few cycles more when a register
+access is in the core then, in all at most 14,344 cycles or 124.7 µs at 115 MHz. Initialization adds 512
+cycles. The test finds stuck-at, transition and address faults, and coupling faults between words and between
+bits of opposite parity in a word. A word-oriented march with seven backgrounds would also sensitize coupling
+between bits of the same parity, for about 25,600 more cycles, and is not taken. The kit does not give the
+macros' bit order, so the checkerboard is a logical one. Every SRAM but the heap row's works on every cycle, so the test draws more power than traffic. The
 figures, measured on the test's own simulation, are in section `Power and IR drop`_.
 
 Clocks, resets and modes
@@ -682,8 +693,9 @@ table does not name keeps its reset.
 
 The SRAM chip and write enables are not registers of their own. Each is a bank select, taken from the
 unreset ``job_conn`` or ``job_ptr``, ANDed with an access term decoded from ``job_active``, ``job_kind``,
-``job_cycle``, ``init_count`` or ``wr_pending``, all reset, so no SRAM is enabled in any cycle of a reset
-after the edge at which it takes effect. The address and data pins of a macro that is not enabled may be
+``job_cycle``, ``init_count`` or ``wr_pending``, all reset. While ``init_count`` is held at 0 the sequencer
+writes 0 to address 0 of ``u_sta0`` and ``u_sta1`` in every cycle of a reset, which does no harm, since the
+initialization clears the state anyway. No other SRAM is enabled in a reset. The address and data pins of a macro that is not enabled may be
 unknown, which its model and sign-off ignore.
 
 .. list-table:: Registers without reset
