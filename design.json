@@ -4,6 +4,7 @@
     "rtl/shp_reset_sync.sv",
     "rtl/shp_clock_gate.sv",
     "rtl/shp_time_compare.sv",
+    "rtl/shp_mbist_check.sv",
     "rtl/shp_sram_512x64.sv",
     "rtl/shp_sram_512x16.sv",
     "rtl/shp_sram_256x64.sv",
@@ -15,6 +16,8 @@
     "rtl/shp_enq.sv",
     "rtl/shp_dep.sv",
     "rtl/shp_axi.sv",
+    "rtl/shp_mbist_row.sv",
+    "rtl/shp_mbist.sv",
     "rtl/shaper.sv"
   ],
   "inc": [],

@@ -111,12 +111,30 @@ module shaper #(
   logic        credit_overflow;
   logic        overflow_clear;
   logic        credit_hold;
+  logic        unit_rst_n;
+  logic        seq_ack;
+  logic [63:0] seq_ack_data;
+  logic        test_ack;
+  logic [63:0] test_ack_data;
+  logic        test_hold;
+  logic        test_start;
+  logic        test_finish;
+  logic        test_write;
+  logic [11:0] test_wdata;
+  logic [1:0]  test_wstrb;
+  logic [1:0]  test_index;
+  logic [31:0] test_word;
+
+  // The memory test holds the core units in reset while it runs, and answers the AXI target itself
+  assign unit_rst_n = core_rst_n && !test_hold;
+  assign ack = test_hold ? test_ack : seq_ack;
+  assign ack_data = test_hold ? test_ack_data : seq_ack_data;
 
   shp_axi u_axi (
     .axi_aclk      (axi_aclk),
     .axi_rst_n     (axi_rst_n),
     .core_early_n  (core_early_n),
-    .core_ready    (core_ready),
+    .core_ready    (core_ready || test_hold),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -145,7 +163,7 @@ module shaper #(
 
   shp_enq u_enq (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n),
     .core_ready (core_ready),
     .enq_valid  (enq_valid),
     .enq_conn   (enq_conn),
@@ -159,7 +177,7 @@ module shaper #(
 
   shp_dep u_dep (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n),
     .core_ready      (core_ready),
     .dep_credit      (dep_credit),
     .s_valid         (s_valid),
@@ -206,7 +224,7 @@ module shaper #(
 
   shp_seq u_seq (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n),
     .scan_en         (scan_en),
     .enq_pending     (enq_pending),
     .enq_conn        (enq_hold_conn),
@@ -247,12 +265,17 @@ module shaper #(
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .req_wstrb       (req_wstrb),
-    .ack             (ack),
-    .ack_data        (ack_data),
+    .ack             (seq_ack),
+    .ack_data        (seq_ack_data),
     .credit_count    (credit_count),
     .credit_overflow (credit_overflow),
     .overflow_clear  (overflow_clear),
     .credit_hold     (credit_hold),
+    .test_write      (test_write),
+    .test_wdata      (test_wdata),
+    .test_wstrb      (test_wstrb),
+    .test_index      (test_index),
+    .test_word       (test_word),
     .sta_enable      (sta_enable),
     .sta_write       (sta_write),
     .sta_addr        (sta_addr),
@@ -271,84 +294,471 @@ module shaper #(
     .lnk_rdata       (lnk_rdata)
   );
 
+  // Memory test: one sequencer for each row of SRAMs, and the control
+  logic [11:0]      test_fail;
+  logic [11:0][8:0] test_fail_addr;
+  logic [11:0][5:0] test_fail_bit;
+  logic [11:0][2:0] test_fail_element;
+  logic [11:0]      test_fail_background;
+  logic [11:0]      test_fail_expected;
+  logic [2:0]       test_row_busy;
+
+  logic       test_sd_select;
+  logic       test_sd_enable;
+  logic       test_sd_write;
+  logic [8:0] test_sd_addr;
+  logic       test_sd_data_even;
+  logic       test_sd_data_odd;
+  logic       test_sd_mask_even;
+  logic       test_sd_mask_odd;
+  logic       test_sd_check_valid;
+  logic       test_sd_check_even;
+  logic       test_sd_check_odd;
+  logic [8:0] test_sd_check_addr;
+  logic [2:0] test_sd_check_element;
+  logic       test_sd_check_background;
+  logic       test_sd_late_even;
+  logic       test_sd_late_odd;
+  logic [8:0] test_sd_late_addr;
+  logic [2:0] test_sd_late_element;
+  logic       test_sd_late_background;
+
+  shp_mbist_row #(
+    .ADDR_BITS (9)
+  ) u_mbist_sd (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .start            (test_start),
+    .finish           (test_finish),
+    .busy             (test_row_busy[0]),
+    .select           (test_sd_select),
+    .op_enable        (test_sd_enable),
+    .op_write         (test_sd_write),
+    .op_addr          (test_sd_addr),
+    .data_even        (test_sd_data_even),
+    .data_odd         (test_sd_data_odd),
+    .mask_even        (test_sd_mask_even),
+    .mask_odd         (test_sd_mask_odd),
+    .check_valid      (test_sd_check_valid),
+    .check_even       (test_sd_check_even),
+    .check_odd        (test_sd_check_odd),
+    .check_addr       (test_sd_check_addr),
+    .check_element    (test_sd_check_element),
+    .check_background (test_sd_check_background),
+    .late_even        (test_sd_late_even),
+    .late_odd         (test_sd_late_odd),
+    .late_addr        (test_sd_late_addr),
+    .late_element     (test_sd_late_element),
+    .late_background  (test_sd_late_background)
+  );
+
+  logic       test_lnk_select;
+  logic       test_lnk_enable;
+  logic       test_lnk_write;
+  logic [8:0] test_lnk_addr;
+  logic       test_lnk_data_even;
+  logic       test_lnk_data_odd;
+  logic       test_lnk_mask_even;
+  logic       test_lnk_mask_odd;
+  logic       test_lnk_check_valid;
+  logic       test_lnk_check_even;
+  logic       test_lnk_check_odd;
+  logic [8:0] test_lnk_check_addr;
+  logic [2:0] test_lnk_check_element;
+  logic       test_lnk_check_background;
+  logic       test_lnk_late_even;
+  logic       test_lnk_late_odd;
+  logic [8:0] test_lnk_late_addr;
+  logic [2:0] test_lnk_late_element;
+  logic       test_lnk_late_background;
+
+  shp_mbist_row #(
+    .ADDR_BITS (9)
+  ) u_mbist_lnk (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .start            (test_start),
+    .finish           (test_finish),
+    .busy             (test_row_busy[1]),
+    .select           (test_lnk_select),
+    .op_enable        (test_lnk_enable),
+    .op_write         (test_lnk_write),
+    .op_addr          (test_lnk_addr),
+    .data_even        (test_lnk_data_even),
+    .data_odd         (test_lnk_data_odd),
+    .mask_even        (test_lnk_mask_even),
+    .mask_odd         (test_lnk_mask_odd),
+    .check_valid      (test_lnk_check_valid),
+    .check_even       (test_lnk_check_even),
+    .check_odd        (test_lnk_check_odd),
+    .check_addr       (test_lnk_check_addr),
+    .check_element    (test_lnk_check_element),
+    .check_background (test_lnk_check_background),
+    .late_even        (test_lnk_late_even),
+    .late_odd         (test_lnk_late_odd),
+    .late_addr        (test_lnk_late_addr),
+    .late_element     (test_lnk_late_element),
+    .late_background  (test_lnk_late_background)
+  );
+
+  logic       test_hp_select;
+  logic       test_hp_enable;
+  logic       test_hp_write;
+  logic [8:0] test_hp_addr;
+  logic       test_hp_data_even;
+  logic       test_hp_data_odd;
+  logic       test_hp_mask_even;
+  logic       test_hp_mask_odd;
+  logic       test_hp_check_valid;
+  logic       test_hp_check_even;
+  logic       test_hp_check_odd;
+  logic [8:0] test_hp_check_addr;
+  logic [2:0] test_hp_check_element;
+  logic       test_hp_check_background;
+  logic       test_hp_late_even;
+  logic       test_hp_late_odd;
+  logic [8:0] test_hp_late_addr;
+  logic [2:0] test_hp_late_element;
+  logic       test_hp_late_background;
+
+  shp_mbist_row #(
+    .ADDR_BITS (8)
+  ) u_mbist_hp (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .start            (test_start),
+    .finish           (test_finish),
+    .busy             (test_row_busy[2]),
+    .select           (test_hp_select),
+    .op_enable        (test_hp_enable),
+    .op_write         (test_hp_write),
+    .op_addr          (test_hp_addr),
+    .data_even        (test_hp_data_even),
+    .data_odd         (test_hp_data_odd),
+    .mask_even        (test_hp_mask_even),
+    .mask_odd         (test_hp_mask_odd),
+    .check_valid      (test_hp_check_valid),
+    .check_even       (test_hp_check_even),
+    .check_odd        (test_hp_check_odd),
+    .check_addr       (test_hp_check_addr),
+    .check_element    (test_hp_check_element),
+    .check_background (test_hp_check_background),
+    .late_even        (test_hp_late_even),
+    .late_odd         (test_hp_late_odd),
+    .late_addr        (test_hp_late_addr),
+    .late_element     (test_hp_late_element),
+    .late_background  (test_hp_late_background)
+  );
+
+  shp_mbist u_mbist (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .control_write   (test_write),
+    .control_wdata   (test_wdata),
+    .control_wstrb   (test_wstrb),
+    .read_index      (test_index),
+    .read_word       (test_word),
+    .req             (req),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .req_wstrb       (req_wstrb),
+    .core_ack        (seq_ack),
+    .ack             (test_ack),
+    .ack_data        (test_ack_data),
+    .hold            (test_hold),
+    .start           (test_start),
+    .finish          (test_finish),
+    .row_busy        (test_row_busy),
+    .fail            (test_fail),
+    .fail_addr       (test_fail_addr),
+    .fail_bit        (test_fail_bit),
+    .fail_element    (test_fail_element),
+    .fail_background (test_fail_background),
+    .fail_expected   (test_fail_expected)
+  );
+
   shp_sram_512x64 u_sta0 (
-    .clk    (clk),
-    .enable (sta_enable[0]),
-    .write  (sta_write),
-    .addr   (sta_addr),
-    .wdata  (sta_wdata),
-    .wmask  ({64{1'b1}}),
-    .rdata  (sta_rdata[0])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (sta_enable[0]),
+    .write            (sta_write),
+    .addr             (sta_addr),
+    .wdata            (sta_wdata),
+    .wmask            ({64{1'b1}}),
+    .rdata            (sta_rdata[0]),
+    .bist_select      (test_sd_select),
+    .bist_enable      (test_sd_enable),
+    .bist_write       (test_sd_write),
+    .bist_addr        (test_sd_addr),
+    .bist_data_even   (test_sd_data_even),
+    .bist_data_odd    (test_sd_data_odd),
+    .bist_mask_even   (test_sd_mask_even),
+    .bist_mask_odd    (test_sd_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_sd_check_valid),
+    .check_even       (test_sd_check_even),
+    .check_odd        (test_sd_check_odd),
+    .late_even        (test_sd_late_even),
+    .late_odd         (test_sd_late_odd),
+    .late_addr        (test_sd_late_addr),
+    .late_element     (test_sd_late_element),
+    .late_background  (test_sd_late_background),
+    .fail             (test_fail[0]),
+    .fail_addr        (test_fail_addr[0]),
+    .fail_bit         (test_fail_bit[0]),
+    .fail_element     (test_fail_element[0]),
+    .fail_background  (test_fail_background[0]),
+    .fail_expected    (test_fail_expected[0])
   );
 
   shp_sram_512x64 u_sta1 (
-    .clk    (clk),
-    .enable (sta_enable[1]),
-    .write  (sta_write),
-    .addr   (sta_addr),
-    .wdata  (sta_wdata),
-    .wmask  ({64{1'b1}}),
-    .rdata  (sta_rdata[1])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (sta_enable[1]),
+    .write            (sta_write),
+    .addr             (sta_addr),
+    .wdata            (sta_wdata),
+    .wmask            ({64{1'b1}}),
+    .rdata            (sta_rdata[1]),
+    .bist_select      (test_sd_select),
+    .bist_enable      (test_sd_enable),
+    .bist_write       (test_sd_write),
+    .bist_addr        (test_sd_addr),
+    .bist_data_even   (test_sd_data_even),
+    .bist_data_odd    (test_sd_data_odd),
+    .bist_mask_even   (test_sd_mask_even),
+    .bist_mask_odd    (test_sd_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_sd_check_valid),
+    .check_even       (test_sd_check_even),
+    .check_odd        (test_sd_check_odd),
+    .late_even        (test_sd_late_even),
+    .late_odd         (test_sd_late_odd),
+    .late_addr        (test_sd_late_addr),
+    .late_element     (test_sd_late_element),
+    .late_background  (test_sd_late_background),
+    .fail             (test_fail[1]),
+    .fail_addr        (test_fail_addr[1]),
+    .fail_bit         (test_fail_bit[1]),
+    .fail_element     (test_fail_element[1]),
+    .fail_background  (test_fail_background[1]),
+    .fail_expected    (test_fail_expected[1])
   );
 
   shp_sram_512x64 u_dsc0 (
-    .clk    (clk),
-    .enable (dsc_enable[0]),
-    .write  (dsc_write),
-    .addr   (dsc_addr),
-    .wdata  (dsc_wdata),
-    .wmask  (dsc_wmask),
-    .rdata  (dsc_rdata[0])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (dsc_enable[0]),
+    .write            (dsc_write),
+    .addr             (dsc_addr),
+    .wdata            (dsc_wdata),
+    .wmask            (dsc_wmask),
+    .rdata            (dsc_rdata[0]),
+    .bist_select      (test_sd_select),
+    .bist_enable      (test_sd_enable),
+    .bist_write       (test_sd_write),
+    .bist_addr        (test_sd_addr),
+    .bist_data_even   (test_sd_data_even),
+    .bist_data_odd    (test_sd_data_odd),
+    .bist_mask_even   (test_sd_mask_even),
+    .bist_mask_odd    (test_sd_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_sd_check_valid),
+    .check_even       (test_sd_check_even),
+    .check_odd        (test_sd_check_odd),
+    .late_even        (test_sd_late_even),
+    .late_odd         (test_sd_late_odd),
+    .late_addr        (test_sd_late_addr),
+    .late_element     (test_sd_late_element),
+    .late_background  (test_sd_late_background),
+    .fail             (test_fail[2]),
+    .fail_addr        (test_fail_addr[2]),
+    .fail_bit         (test_fail_bit[2]),
+    .fail_element     (test_fail_element[2]),
+    .fail_background  (test_fail_background[2]),
+    .fail_expected    (test_fail_expected[2])
   );
 
   shp_sram_512x64 u_dsc1 (
-    .clk    (clk),
-    .enable (dsc_enable[1]),
-    .write  (dsc_write),
-    .addr   (dsc_addr),
-    .wdata  (dsc_wdata),
-    .wmask  (dsc_wmask),
-    .rdata  (dsc_rdata[1])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (dsc_enable[1]),
+    .write            (dsc_write),
+    .addr             (dsc_addr),
+    .wdata            (dsc_wdata),
+    .wmask            (dsc_wmask),
+    .rdata            (dsc_rdata[1]),
+    .bist_select      (test_sd_select),
+    .bist_enable      (test_sd_enable),
+    .bist_write       (test_sd_write),
+    .bist_addr        (test_sd_addr),
+    .bist_data_even   (test_sd_data_even),
+    .bist_data_odd    (test_sd_data_odd),
+    .bist_mask_even   (test_sd_mask_even),
+    .bist_mask_odd    (test_sd_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_sd_check_valid),
+    .check_even       (test_sd_check_even),
+    .check_odd        (test_sd_check_odd),
+    .late_even        (test_sd_late_even),
+    .late_odd         (test_sd_late_odd),
+    .late_addr        (test_sd_late_addr),
+    .late_element     (test_sd_late_element),
+    .late_background  (test_sd_late_background),
+    .fail             (test_fail[3]),
+    .fail_addr        (test_fail_addr[3]),
+    .fail_bit         (test_fail_bit[3]),
+    .fail_element     (test_fail_element[3]),
+    .fail_background  (test_fail_background[3]),
+    .fail_expected    (test_fail_expected[3])
   );
 
   shp_sram_512x16 u_lnk0 (
-    .clk    (clk),
-    .enable (lnk_enable[0]),
-    .write  (lnk_write),
-    .addr   (lnk_addr),
-    .wdata  (lnk_wdata),
-    .wmask  ({16{1'b1}}),
-    .rdata  (lnk_rdata[0])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (lnk_enable[0]),
+    .write            (lnk_write),
+    .addr             (lnk_addr),
+    .wdata            (lnk_wdata),
+    .wmask            ({16{1'b1}}),
+    .rdata            (lnk_rdata[0]),
+    .bist_select      (test_lnk_select),
+    .bist_enable      (test_lnk_enable),
+    .bist_write       (test_lnk_write),
+    .bist_addr        (test_lnk_addr),
+    .bist_data_even   (test_lnk_data_even),
+    .bist_data_odd    (test_lnk_data_odd),
+    .bist_mask_even   (test_lnk_mask_even),
+    .bist_mask_odd    (test_lnk_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_lnk_check_valid),
+    .check_even       (test_lnk_check_even),
+    .check_odd        (test_lnk_check_odd),
+    .late_even        (test_lnk_late_even),
+    .late_odd         (test_lnk_late_odd),
+    .late_addr        (test_lnk_late_addr),
+    .late_element     (test_lnk_late_element),
+    .late_background  (test_lnk_late_background),
+    .fail             (test_fail[4]),
+    .fail_addr        (test_fail_addr[4]),
+    .fail_bit         (test_fail_bit[4]),
+    .fail_element     (test_fail_element[4]),
+    .fail_background  (test_fail_background[4]),
+    .fail_expected    (test_fail_expected[4])
   );
 
   shp_sram_512x16 u_lnk1 (
-    .clk    (clk),
-    .enable (lnk_enable[1]),
-    .write  (lnk_write),
-    .addr   (lnk_addr),
-    .wdata  (lnk_wdata),
-    .wmask  ({16{1'b1}}),
-    .rdata  (lnk_rdata[1])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (lnk_enable[1]),
+    .write            (lnk_write),
+    .addr             (lnk_addr),
+    .wdata            (lnk_wdata),
+    .wmask            ({16{1'b1}}),
+    .rdata            (lnk_rdata[1]),
+    .bist_select      (test_lnk_select),
+    .bist_enable      (test_lnk_enable),
+    .bist_write       (test_lnk_write),
+    .bist_addr        (test_lnk_addr),
+    .bist_data_even   (test_lnk_data_even),
+    .bist_data_odd    (test_lnk_data_odd),
+    .bist_mask_even   (test_lnk_mask_even),
+    .bist_mask_odd    (test_lnk_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_lnk_check_valid),
+    .check_even       (test_lnk_check_even),
+    .check_odd        (test_lnk_check_odd),
+    .late_even        (test_lnk_late_even),
+    .late_odd         (test_lnk_late_odd),
+    .late_addr        (test_lnk_late_addr),
+    .late_element     (test_lnk_late_element),
+    .late_background  (test_lnk_late_background),
+    .fail             (test_fail[5]),
+    .fail_addr        (test_fail_addr[5]),
+    .fail_bit         (test_fail_bit[5]),
+    .fail_element     (test_fail_element[5]),
+    .fail_background  (test_fail_background[5]),
+    .fail_expected    (test_fail_expected[5])
   );
 
   shp_sram_512x16 u_lnk2 (
-    .clk    (clk),
-    .enable (lnk_enable[2]),
-    .write  (lnk_write),
-    .addr   (lnk_addr),
-    .wdata  (lnk_wdata),
-    .wmask  ({16{1'b1}}),
-    .rdata  (lnk_rdata[2])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (lnk_enable[2]),
+    .write            (lnk_write),
+    .addr             (lnk_addr),
+    .wdata            (lnk_wdata),
+    .wmask            ({16{1'b1}}),
+    .rdata            (lnk_rdata[2]),
+    .bist_select      (test_lnk_select),
+    .bist_enable      (test_lnk_enable),
+    .bist_write       (test_lnk_write),
+    .bist_addr        (test_lnk_addr),
+    .bist_data_even   (test_lnk_data_even),
+    .bist_data_odd    (test_lnk_data_odd),
+    .bist_mask_even   (test_lnk_mask_even),
+    .bist_mask_odd    (test_lnk_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_lnk_check_valid),
+    .check_even       (test_lnk_check_even),
+    .check_odd        (test_lnk_check_odd),
+    .late_even        (test_lnk_late_even),
+    .late_odd         (test_lnk_late_odd),
+    .late_addr        (test_lnk_late_addr),
+    .late_element     (test_lnk_late_element),
+    .late_background  (test_lnk_late_background),
+    .fail             (test_fail[6]),
+    .fail_addr        (test_fail_addr[6]),
+    .fail_bit         (test_fail_bit[6]),
+    .fail_element     (test_fail_element[6]),
+    .fail_background  (test_fail_background[6]),
+    .fail_expected    (test_fail_expected[6])
   );
 
   shp_sram_512x16 u_lnk3 (
-    .clk    (clk),
-    .enable (lnk_enable[3]),
-    .write  (lnk_write),
-    .addr   (lnk_addr),
-    .wdata  (lnk_wdata),
-    .wmask  ({16{1'b1}}),
-    .rdata  (lnk_rdata[3])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (lnk_enable[3]),
+    .write            (lnk_write),
+    .addr             (lnk_addr),
+    .wdata            (lnk_wdata),
+    .wmask            ({16{1'b1}}),
+    .rdata            (lnk_rdata[3]),
+    .bist_select      (test_lnk_select),
+    .bist_enable      (test_lnk_enable),
+    .bist_write       (test_lnk_write),
+    .bist_addr        (test_lnk_addr),
+    .bist_data_even   (test_lnk_data_even),
+    .bist_data_odd    (test_lnk_data_odd),
+    .bist_mask_even   (test_lnk_mask_even),
+    .bist_mask_odd    (test_lnk_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_lnk_check_valid),
+    .check_even       (test_lnk_check_even),
+    .check_odd        (test_lnk_check_odd),
+    .late_even        (test_lnk_late_even),
+    .late_odd         (test_lnk_late_odd),
+    .late_addr        (test_lnk_late_addr),
+    .late_element     (test_lnk_late_element),
+    .late_background  (test_lnk_late_background),
+    .fail             (test_fail[7]),
+    .fail_addr        (test_fail_addr[7]),
+    .fail_bit         (test_fail_bit[7]),
+    .fail_element     (test_fail_element[7]),
+    .fail_background  (test_fail_background[7]),
+    .fail_expected    (test_fail_expected[7])
   );
 
   // Heap and its memories
@@ -369,8 +779,10 @@ module shaper #(
     .FLOP_LEVELS (FLOP_LEVELS)
   ) u_heap (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (unit_rst_n),
     .scan_en    (scan_en),
+    .test_select (test_hp_select),
+    .test_addr0  (test_hp_addr[0]),
     .upd_valid  (upd_valid),
     .upd_keep   (upd_keep),
     .upd_time   (upd_time),
@@ -397,13 +809,39 @@ module shaper #(
   generate
     if (FLOP_LEVELS < 6) begin : level5
       shp_sram_64x64 u_hp5 (
-        .clk    (clk),
-        .enable (hp_enable[0]),
-        .write  (hp_write[0]),
-        .addr   (hp_addr[0][5:0]),
-        .wdata  (hp_wdata[0]),
-        .wmask  (hp_wmask[0]),
-        .rdata  (hp_rdata[0])
+        .clk              (clk),
+        .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
+        .enable           (hp_enable[0]),
+        .write            (hp_write[0]),
+        .addr             (hp_addr[0][5:0]),
+        .wdata            (hp_wdata[0]),
+        .wmask            (hp_wmask[0]),
+        .rdata            (hp_rdata[0]),
+        .bist_select      (1'b0),
+        .bist_enable      (1'b0),
+        .bist_write       (1'b0),
+        .bist_addr        (9'd0),
+        .bist_data_even   (1'b0),
+        .bist_data_odd    (1'b0),
+        .bist_mask_even   (1'b0),
+        .bist_mask_odd    (1'b0),
+        .bist_clear       (1'b0),
+        .check_valid      (1'b0),
+        .check_even       (1'b0),
+        .check_odd        (1'b0),
+        .check_addr       (9'd0),
+        .late_even        (1'b0),
+        .late_odd         (1'b0),
+        .late_addr        (9'd0),
+        .late_element     (3'd0),
+        .late_background  (1'b0),
+        .fail             (),
+        .fail_addr        (),
+        .fail_bit         (),
+        .fail_element     (),
+        .fail_background  (),
+        .fail_expected    ()
       );
     end else begin : no_level5
       assign hp_rdata[0] = '0;
@@ -411,43 +849,151 @@ module shaper #(
   endgenerate
 
   shp_sram_64x64 u_hp6 (
-    .clk    (clk),
-    .enable (hp_enable[1]),
-    .write  (hp_write[1]),
-    .addr   (hp_addr[1][5:0]),
-    .wdata  (hp_wdata[1]),
-    .wmask  (hp_wmask[1]),
-    .rdata  (hp_rdata[1])
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (hp_enable[1]),
+    .write            (hp_write[1]),
+    .addr             (hp_addr[1][5:0]),
+    .wdata            (hp_wdata[1]),
+    .wmask            (hp_wmask[1]),
+    .rdata            (hp_rdata[1]),
+    .bist_select      (test_hp_select),
+    .bist_enable      (test_hp_enable),
+    .bist_write       (test_hp_write),
+    .bist_addr        (test_hp_addr),
+    .bist_data_even   (test_hp_data_even),
+    .bist_data_odd    (test_hp_data_odd),
+    .bist_mask_even   (test_hp_mask_even),
+    .bist_mask_odd    (test_hp_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_hp_check_valid),
+    .check_even       (test_hp_check_even),
+    .check_odd        (test_hp_check_odd),
+    .check_addr       (test_hp_check_addr),
+    .late_even        (test_hp_late_even),
+    .late_odd         (test_hp_late_odd),
+    .late_addr        (test_hp_late_addr),
+    .late_element     (test_hp_late_element),
+    .late_background  (test_hp_late_background),
+    .fail             (test_fail[8]),
+    .fail_addr        (test_fail_addr[8]),
+    .fail_bit         (test_fail_bit[8]),
+    .fail_element     (test_fail_element[8]),
+    .fail_background  (test_fail_background[8]),
+    .fail_expected    (test_fail_expected[8])
   );
 
-  shp_sram_64x64 u_hp7 (
-    .clk    (clk),
-    .enable (hp_enable[2]),
-    .write  (hp_write[2]),
-    .addr   (hp_addr[2][5:0]),
-    .wdata  (hp_wdata[2]),
-    .wmask  (hp_wmask[2]),
-    .rdata  (hp_rdata[2])
+  shp_sram_64x64 #(
+    .LOOP_BIT (1'b1)
+  ) u_hp7 (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (hp_enable[2]),
+    .write            (hp_write[2]),
+    .addr             (hp_addr[2][5:0]),
+    .wdata            (hp_wdata[2]),
+    .wmask            (hp_wmask[2]),
+    .rdata            (hp_rdata[2]),
+    .bist_select      (test_hp_select),
+    .bist_enable      (test_hp_enable),
+    .bist_write       (test_hp_write),
+    .bist_addr        (test_hp_addr),
+    .bist_data_even   (test_hp_data_even),
+    .bist_data_odd    (test_hp_data_odd),
+    .bist_mask_even   (test_hp_mask_even),
+    .bist_mask_odd    (test_hp_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_hp_check_valid),
+    .check_even       (test_hp_check_even),
+    .check_odd        (test_hp_check_odd),
+    .check_addr       (test_hp_check_addr),
+    .late_even        (test_hp_late_even),
+    .late_odd         (test_hp_late_odd),
+    .late_addr        (test_hp_late_addr),
+    .late_element     (test_hp_late_element),
+    .late_background  (test_hp_late_background),
+    .fail             (test_fail[9]),
+    .fail_addr        (test_fail_addr[9]),
+    .fail_bit         (test_fail_bit[9]),
+    .fail_element     (test_fail_element[9]),
+    .fail_background  (test_fail_background[9]),
+    .fail_expected    (test_fail_expected[9])
   );
 
-  shp_sram_256x64 u_hp8 (
-    .clk    (clk),
-    .enable (hp_enable[3]),
-    .write  (hp_write[3]),
-    .addr   (hp_addr[3]),
-    .wdata  (hp_wdata[3]),
-    .wmask  (hp_wmask[3]),
-    .rdata  (hp_rdata[3])
+  shp_sram_256x64 #(
+    .LOOP_BIT (1'b1)
+  ) u_hp8 (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (hp_enable[3]),
+    .write            (hp_write[3]),
+    .addr             (hp_addr[3]),
+    .wdata            (hp_wdata[3]),
+    .wmask            (hp_wmask[3]),
+    .rdata            (hp_rdata[3]),
+    .bist_select      (test_hp_select),
+    .bist_enable      (test_hp_enable),
+    .bist_write       (test_hp_write),
+    .bist_addr        (test_hp_addr),
+    .bist_data_even   (test_hp_data_even),
+    .bist_data_odd    (test_hp_data_odd),
+    .bist_mask_even   (test_hp_mask_even),
+    .bist_mask_odd    (test_hp_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_hp_check_valid),
+    .check_even       (test_hp_check_even),
+    .check_odd        (test_hp_check_odd),
+    .late_even        (test_hp_late_even),
+    .late_odd         (test_hp_late_odd),
+    .late_addr        (test_hp_late_addr),
+    .late_element     (test_hp_late_element),
+    .late_background  (test_hp_late_background),
+    .fail             (test_fail[10]),
+    .fail_addr        (test_fail_addr[10]),
+    .fail_bit         (test_fail_bit[10]),
+    .fail_element     (test_fail_element[10]),
+    .fail_background  (test_fail_background[10]),
+    .fail_expected    (test_fail_expected[10])
   );
 
-  shp_sram_256x64 u_hp9 (
-    .clk    (clk),
-    .enable (hp_enable[4]),
-    .write  (hp_write[4]),
-    .addr   (hp_addr[4]),
-    .wdata  (hp_wdata[4]),
-    .wmask  (hp_wmask[4]),
-    .rdata  (hp_rdata[4])
+  shp_sram_256x64 #(
+    .LOOP_BIT (1'b1)
+  ) u_hp9 (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (hp_enable[4]),
+    .write            (hp_write[4]),
+    .addr             (hp_addr[4]),
+    .wdata            (hp_wdata[4]),
+    .wmask            (hp_wmask[4]),
+    .rdata            (hp_rdata[4]),
+    .bist_select      (test_hp_select),
+    .bist_enable      (test_hp_enable),
+    .bist_write       (test_hp_write),
+    .bist_addr        (test_hp_addr),
+    .bist_data_even   (test_hp_data_even),
+    .bist_data_odd    (test_hp_data_odd),
+    .bist_mask_even   (test_hp_mask_even),
+    .bist_mask_odd    (test_hp_mask_odd),
+    .bist_clear       (test_start),
+    .check_valid      (test_hp_check_valid),
+    .check_even       (test_hp_check_even),
+    .check_odd        (test_hp_check_odd),
+    .late_even        (test_hp_late_even),
+    .late_odd         (test_hp_late_odd),
+    .late_addr        (test_hp_late_addr),
+    .late_element     (test_hp_late_element),
+    .late_background  (test_hp_late_background),
+    .fail             (test_fail[11]),
+    .fail_addr        (test_fail_addr[11]),
+    .fail_bit         (test_fail_bit[11]),
+    .fail_element     (test_fail_element[11]),
+    .fail_background  (test_fail_background[11]),
+    .fail_expected    (test_fail_expected[11])
   );
 
 endmodule

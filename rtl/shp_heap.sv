@@ -9,6 +9,8 @@ module shp_heap #(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              test_select,
+  input  logic              test_addr0,
 
   input  logic              upd_valid,
   input  logic              upd_keep,
@@ -742,7 +744,15 @@ module shp_heap #(
       assign right_half = {wr_half[k-5][1:0], wr_half[k-5][11:2], wr_half[k-5][31:12]};
       assign mem_enable[k-5] = rd_enable[k-5] || wr_pending[k-5];
       assign mem_write[k-5] = wr_pending[k-5];
-      assign mem_addr[k-5] = wr_pending[k-5] ? wr_addr[k-5] : rd_addr[k-5];
+      if (k >= 7) begin : loop_pin
+        // The memory test's address bit joins the registered branch, so that the loop mux stays the last gate
+        // ahead of A_ADDR[0]
+        assign mem_addr[k-5][0] = (wr_pending[k-5] || test_select) ? (test_select ? test_addr0 : wr_addr[k-5][0])
+                                                                   : rd_addr[k-5][0];
+        assign mem_addr[k-5][7:1] = wr_pending[k-5] ? wr_addr[k-5][7:1] : rd_addr[k-5][7:1];
+      end else begin : plain_pin
+        assign mem_addr[k-5] = wr_pending[k-5] ? wr_addr[k-5] : rd_addr[k-5];
+      end
       assign mem_wdata[k-5] = {right_half, wr_half[k-5]};
       assign mem_wmask[k-5] = write_whole ? {64{1'b1}} : (wr_right[k-5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 

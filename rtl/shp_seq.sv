@@ -59,6 +59,11 @@ module shp_seq (
   input  logic              credit_overflow,
   output logic              overflow_clear,
   output logic              credit_hold,
+  output logic              test_write,
+  output logic [11:0]       test_wdata,
+  output logic [1:0]        test_wstrb,
+  output logic [1:0]        test_index,
+  input  logic [31:0]       test_word,
 
   output logic [1:0]        sta_enable,
   output logic              sta_write,
@@ -515,11 +520,13 @@ module shp_seq (
   logic        reg_desc;
   logic        reg_state;
   logic        reg_csr;
+  logic        reg_test;
   logic [31:0] csr_word;
 
   assign reg_desc = (job_addr[15:13] == 3'd0);
   assign reg_state = (job_addr[15:13] == 3'd1);
   assign reg_csr = (job_addr[15:4] == 12'h400);
+  assign reg_test = (job_addr[15:4] == 12'h401);
 
   always_comb begin
     csr_word = '0;
@@ -533,6 +540,12 @@ module shp_seq (
 
   assign overflow_clear = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_csr && (job_addr[3:2] == 2'd0)
                           && job_wstrb[0] && job_wdata[1];
+
+  // Memory test registers at 0x4010 to 0x401C
+  assign test_write = in_cycle0 && (job_kind == JOB_REG) && job_write && reg_test && (job_addr[3:2] == 2'd0);
+  assign test_wdata = job_wdata[11:0];
+  assign test_wstrb = job_wstrb[1:0];
+  assign test_index = job_addr[3:2];
 
   // Credit hold at 0x400C
   logic hold_write;
@@ -821,6 +834,8 @@ module shp_seq (
         ack_data <= state_word;
       end else if (reg_csr) begin
         ack_data <= {32'd0, csr_word};
+      end else if (reg_test) begin
+        ack_data <= {32'd0, test_word};
       end else begin
         ack_data <= '0;
       end
