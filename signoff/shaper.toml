@@ -32,7 +32,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # The reset pins feed only the synchronizers' first stages in func, and the reset logic through the test_mode
-# bypass in shift; they keep the test ports' share of the cycle, as the constraints give them
+# bypass in shift and capture; they keep the test ports' share of the cycle, as the constraints give them
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -60,6 +60,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

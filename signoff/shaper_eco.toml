@@ -50,7 +50,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # The reset pins feed only the synchronizers' first stages in func, and the reset logic through the test_mode
-# bypass in shift; they keep the test ports' share of the cycle, as the constraints give them
+# bypass in shift and capture; they keep the test ports' share of the cycle, as the constraints give them
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -78,6 +78,10 @@ sdc = ["constraints/eco_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/eco_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/eco_capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
