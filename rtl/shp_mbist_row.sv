@@ -1,8 +1,8 @@
 // March sequencer for one row of SRAMs. It walks the eight elements of the memory test under the
 // checkerboard and then the solid background, one operation a cycle, and drives every SRAM of its row
-// with one address and the data and mask of each bit parity. A read's expected value follows it one
-// cycle later to the checkers, which see the SRAMs' output in that cycle, and its address and element
-// one cycle after that, when the checkers take the first failure.
+// from registers with one address and the data and mask of each bit parity. A read's expected value
+// follows it one cycle later to the checkers, which see the SRAMs' output in that cycle, and its address
+// and element one cycle after that, when the checkers take the first failure.
 module shp_mbist_row #(
   parameter int ADDR_BITS = 9
 ) (
@@ -49,7 +49,7 @@ module shp_mbist_row #(
 
   shp_clock_gate u_gate (
     .clk     (clk),
-    .enable  (start || running || check_valid || late_valid || select || !rst_n),
+    .enable  (start || running || op_enable || check_valid || late_valid || select || !rst_n),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -62,6 +62,10 @@ module shp_mbist_row #(
   logic invert_odd;
   logic base_even;
   logic base_odd;
+  logic mask_even_next;
+  logic mask_odd_next;
+  logic [2:0] op_element;
+  logic       op_background;
 
   assign two_ops = (element != 3'd0) && (element != 3'd5);
   assign down = (element == 3'd3) || (element == 3'd4);
@@ -71,8 +75,8 @@ module shp_mbist_row #(
   always_comb begin
     is_read = 1'b0;
     invert_even = 1'b0;
-    mask_even = 1'b1;
-    mask_odd = 1'b1;
+    mask_even_next = 1'b1;
+    mask_odd_next = 1'b1;
     case (element)
       3'd0: begin
         is_read = 1'b0;
@@ -93,12 +97,12 @@ module shp_mbist_row #(
       3'd6: begin
         is_read = phase;
         invert_even = 1'b1;
-        mask_odd = phase;
+        mask_odd_next = phase;
       end
       default: begin
         is_read = phase;
         invert_even = 1'b1;
-        mask_even = phase;
+        mask_even_next = phase;
       end
     endcase
   end
@@ -106,11 +110,32 @@ module shp_mbist_row #(
   // Element 6 reads back D with only its even bits inverted
   assign invert_odd = (element == 3'd6) ? !phase : invert_even;
 
-  assign data_even = base_even ^ invert_even;
-  assign data_odd = base_odd ^ invert_odd;
-  assign op_enable = running;
-  assign op_write = running && !is_read;
-  assign op_addr = 9'(addr);
+  // Operation registers, which drive the SRAMs of the row
+  logic op_read;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      op_enable <= 1'b0;
+      op_write <= 1'b0;
+      op_read <= 1'b0;
+    end else begin
+      op_enable <= running;
+      op_write <= running && !is_read;
+      op_read <= running && is_read;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (running) begin
+      op_addr <= 9'(addr);
+      data_even <= base_even ^ invert_even;
+      data_odd <= base_odd ^ invert_odd;
+      mask_even <= mask_even_next;
+      mask_odd <= mask_odd_next;
+      op_element <= element;
+      op_background <= background;
+    end
+  end
 
   // Step through addresses, elements and backgrounds
   logic last_op;
@@ -157,17 +182,17 @@ module shp_mbist_row #(
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= running && is_read;
+      check_valid <= op_read;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (running && is_read) begin
+    if (op_read) begin
       check_even <= data_even;
       check_odd <= data_odd;
-      check_addr <= 9'(addr);
-      check_element <= element;
-      check_background <= background;
+      check_addr <= op_addr;
+      check_element <= op_element;
+      check_background <= op_background;
     end
   end
 
@@ -200,6 +225,6 @@ module shp_mbist_row #(
     end
   end
 
-  assign busy = running || check_valid || late_valid;
+  assign busy = running || op_enable || check_valid || late_valid;
 
 endmodule
