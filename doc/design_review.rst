@@ -826,7 +826,7 @@ them high.
      - high
      - The checker registers the bit-by-bit compare at the SRAM's pins and takes the fail bit and the first
        failure a cycle later, in all twelve checkers (576 flops). The row carries the address and element
-       one more cycle. A test now ends 14,339 cycles after it starts without requests, inside the 14,344 of
+       one more cycle. A test now ends 14,340 cycles after it starts without requests, inside the 14,348 of
        the interface.
      - Sign-off ``func`` setup on the routed layout, and ``test=mbist``, which measures F - S.
    * - 75

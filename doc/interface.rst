@@ -528,7 +528,7 @@ Let S be the ``clk`` edge at which ``busy`` rises, and F the one at which it fal
    OKAY. The one exception is 0x2004, which the target answers from the high word captured by the last read
    of a state low word, as always. A state low-word read during the test captures 0. A write of 1 to ``start`` while ``busy`` is high is ignored, and a write with ``wstrb[0]`` low
    changes no ``start``.
-#. F comes once the last compare of every SRAM is done and no request is in the core, at most 14,344 cycles
+#. F comes once the last compare of every SRAM is done and no request is in the core, at most 14,348 cycles
    after S. ``done`` rises and ``busy`` falls at F.
 #. From F the core initializes as after a core reset (512 cycles, the state SRAMs written to 0).
    ``awready``, ``wready`` and ``arready`` are low from the first ``axi_aclk`` edge after F until

@@ -519,8 +519,8 @@ scan flop in the chains, which still shift at 25 MHz in eight chains.
 Test time and power
 ~~~~~~~~~~~~~~~~~~~
 
-A test takes 14,336 operation cycles and ends 3 cycles after the last, or a few cycles more when a register
-access is in the core then, in all at most 14,344 cycles or 124.7 µs at 115 MHz. Initialization adds 512
+A test takes 14,336 operation cycles and ends 4 cycles after the last, or a few cycles more when a register
+access is in the core then, in all at most 14,348 cycles or 124.8 µs at 115 MHz. Initialization adds 512
 cycles. The test finds stuck-at, transition and address faults, and coupling faults between words and between
 bits of opposite parity in a word. A word-oriented march with seven backgrounds would also sensitize coupling
 between bits of the same parity, for about 25,600 more cycles, and is not taken. The kit does not give the
