@@ -342,6 +342,9 @@ check-layout-bad:
 	done < $(LAYOUT_BAD)/expected.txt; \
 	[ $$missing -eq 0 ] || { cat $(LAYOUT_DIR)/check_layout_bad.txt; exit 1; }
 	@echo "check-layout-bad: every expected rule failed on the bad case, as it should"
+	@grep -q "^FAIL port-buffers: dep_valid's buffer buffer_far lies .* um from its pin" $(LAYOUT_DIR)/check_layout_bad.txt \
+	    || { cat $(LAYOUT_DIR)/check_layout_bad.txt; echo "check-layout-bad: the buffer moved off dep_valid's pin passed"; exit 1; }
+	@echo "check-layout-bad: the buffer moved off its pin was found, as it should be"
 	@sed 's/^set frozen_core_width .*/set frozen_core_width 3400.00/' flow/settings.tcl > $(LAYOUT_DIR)/check_layout_frozen.tcl
 	@python3 scripts/check_layout.py --settings $(LAYOUT_DIR)/check_layout_frozen.tcl --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	    --placed $(PLACED_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) > $(LAYOUT_DIR)/check_layout_frozen.txt \

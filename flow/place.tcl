@@ -2,6 +2,190 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 
+# Port boundary: edge of a port, legal sites near it and the flops that capture an input
+proc port_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    return north
+}
+
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc compare_along_edge {a b} {
+    set edges [string compare [port_edge $a] [port_edge $b]]
+    if {$edges != 0} { return $edges }
+    lassign [pin_centre $a] ax ay
+    lassign [pin_centre $b] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+}
+
+# Rows as {y x0 x1 site_width height orient taken}, where taken lists the spans of blockages and fixed cells
+proc free_rows {} {
+    set block [ord::get_db_block]
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set taken {}
+        foreach area $blocked {
+            lassign $area x0 y0 x1 y1
+            if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+                lappend taken [list $x0 $x1]
+            }
+        }
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box dy] [$row getOrient] $taken]
+    }
+    return $rows
+}
+
+# Puts the cell on the free legal site whose centre lies nearest (Manhattan) to x y, and fixes it there. A flop
+# weighs its depth from the edge four times, so that a crowd of them spreads along the edge.
+proc place_fixed {inst x y {edge ""}} {
+    set weight_x [expr {$edge eq "west" ? 4 : 1}]
+    set weight_y [expr {$edge in {south north} ? 4 : 1}]
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set index 0
+    foreach row $::boundary_rows {
+        lassign $row row_y x0 x1 site height orient taken
+        set dy [expr {$weight_y * abs($row_y + $height / 2 - $y)}]
+        if {$best ne "" && $dy >= [lindex $best 0]} {
+            incr index
+            continue
+        }
+        set want [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
+        set candidates [list [expr {$x0 + int(floor(double($want - $x0) / $site)) * $site}] \
+            [expr {$x0 + int(ceil(double($want - $x0) / $site)) * $site}]]
+        foreach span $taken {
+            lappend candidates [expr {$x0 + int(floor(double([lindex $span 0] - $width - $x0) / $site)) * $site}] \
+                [expr {$x0 + int(ceil(double([lindex $span 1] - $x0) / $site)) * $site}]
+        }
+        foreach left $candidates {
+            if {$left < $x0 || $left + $width > $x1} continue
+            set free 1
+            foreach span $taken {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            set cost [expr {$dy + $weight_x * abs($left + $width / 2 - $x)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $index $left]
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        stop_flow "no free site for [$inst getName] near ([micron $x], [micron $y]) um"
+    }
+    lassign $best cost index left
+    set row [lindex $::boundary_rows $index]
+    set taken [lindex $row 6]
+    lappend taken [list $left [expr {$left + $width}]]
+    lset ::boundary_rows $index 6 $taken
+    $inst setOrient [lindex $row 5]
+    $inst setLocation $left [lindex $row 0]
+    $inst setPlacementStatus FIRM
+}
+
+# The buffer that a port's net connects to alone
+proc port_buffer {bterm} {
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        return ""
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+
+# Nets that a test input reaches through repeaters. In functional use they are constant, so a cone is not
+# followed through a cell that they steer (the reset synchronizers' bypass, the scan enables).
+proc mode_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set queue {}
+    foreach name $::port_mode_inputs {
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets $net]} continue
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_repeater $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# The flops whose data input an input port reaches through logic, as a list of flop and port
+proc capture_flops {boundary} {
+    set mode [mode_nets]
+    set found {}
+    foreach {bterm buffer} $boundary {
+        if {[$bterm getIoType] ne "INPUT" || [regexp $::port_flop_skip [$bterm getName]]} continue
+        set queue [list [[$buffer findITerm X] getNet]]
+        set seen {}
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[regexp $::sequential_masters [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] in $::capture_pins && ![dict exists $found $inst]} {
+                        dict set found $inst $bterm
+                    }
+                    continue
+                }
+                set steered 0
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && [dict exists $mode [$other getNet]]} {
+                        set steered 1
+                    }
+                }
+                if {$steered} continue
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set layout_dir [env_value LAYOUT_DIR]
 set reports $layout_dir/reports
 open_stage $layout_dir/3_pdn.odb
@@ -56,6 +240,115 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
 
+# Port boundary
+# Every port but the clocks and the scan inputs gets its buffer at its pin, fixed before global placement,
+# with the pin net dont_touch, so that no later stage moves, merges or resizes it and the port arcs stay from
+# one layout to the next.
+buffer_ports -buffer_cell $port_buffer_cell
+set boundary_rows [free_rows]
+set boundary_buffers {}
+foreach bterm [lsort -command compare_along_edge [$block getBTerms]] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [regexp $port_buffer_skip [$bterm getName]]
+        || [llength [$net getITerms]] == 0} continue
+    set buffer [port_buffer $bterm]
+    if {$buffer eq ""} {
+        stop_flow "port [$bterm getName] has no buffer of its own"
+    }
+    lassign [pin_centre $bterm] x y
+    place_fixed $buffer $x $y
+    $net setDoNotTouch 1
+    lappend boundary_buffers $bterm $buffer
+}
+
+# Each port flop goes on the free site nearest its port's buffer: first the flops that drive the outputs, then
+# those that capture the inputs. The tree builder stops at a dont_touch flop, so the flops are only fixed.
+# Where an output flop also feeds the core, a buffer beside it takes the core's loads, so that the port's arc
+# does not see their wire.
+set output_flops 0
+set splits 0
+foreach {bterm buffer} $boundary_buffers {
+    if {[$bterm getIoType] ne "OUTPUT" || [regexp $port_flop_skip [$bterm getName]]} continue
+
+    # A buffer that synthesis put between the flop and the port is passed by, and goes when it drives nothing else.
+    set port_net [[$buffer findITerm A] getNet]
+    set flop [net_driver $port_net]
+    while {$flop ne "" && [regexp {^sg13g2_buf_\d+$} [[$flop getMaster] getName]]} {
+        set source_net [[$flop findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $source_net
+        if {[llength [$port_net getITerms]] == 1} {
+            odb::dbInst_destroy $flop
+            odb::dbNet_destroy $port_net
+        }
+        set port_net $source_net
+        set flop [net_driver $port_net]
+    }
+    if {$flop eq "" || ![regexp $sequential_masters [[$flop getMaster] getName]]} continue
+
+    # The port budgets count from the mean clock arrival, so a flop at the pin misses hold at the port at the fast
+    # corner, and the hold repair after the clock tree put up to three buffers into such an arc. A fixed delay
+    # cell ahead of the port buffer takes their place.
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $port_delay_cell] port_delay_$output_flops]
+    set delay_net [odb::dbNet_create $block port_delay_net_$output_flops]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $delay_net
+    [$delay findITerm A] connect $port_net
+    [$delay findITerm X] connect $delay_net
+    set box [$buffer getBBox]
+    place_fixed $delay [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $delay_net setDoNotTouch 1
+    $delay setDoNotTouch 1
+
+    set box [$delay getBBox]
+    place_fixed $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [port_edge $bterm]
+    incr output_flops
+    set data_net [[$flop findITerm D] getNet]
+    set core_loads {}
+    foreach iterm [$port_net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || $load eq $delay || $load eq $flop} continue
+        set feedback 0
+        foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] eq $data_net} {
+                set feedback 1
+            }
+        }
+        if {!$feedback} {
+            lappend core_loads $iterm
+        }
+    }
+    if {![llength $core_loads]} continue
+    set split [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_split_$splits]
+    set split_net [odb::dbNet_create $block port_split_net_$splits]
+    foreach iterm $core_loads {
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    [$split findITerm A] connect $port_net
+    [$split findITerm X] connect $split_net
+    set box [$flop getBBox]
+    place_fixed $split [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [port_edge $bterm]
+    incr splits
+}
+
+
+set input_flops [capture_flops $boundary_buffers]
+foreach {flop bterm} $input_flops {
+    if {[$flop getPlacementStatus] eq "FIRM"} continue
+    set box [[port_buffer $bterm] getBBox]
+    place_fixed $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [port_edge $bterm]
+}
+
+# The scan_out buffers take the chains' last flops at stitching, so only their place is fixed.
+foreach {bterm buffer} $boundary_buffers {
+    if {![string match "$scan_out_port\\\[*" [$bterm getName]]} {
+        $buffer setDoNotTouch 1
+    }
+}
+puts [format "Port boundary: %d port buffers, %d output flops (%d with a core buffer) and %d input flops fixed" \
+    [expr {[llength $boundary_buffers] / 2}] $output_flops $splits [expr {[llength $input_flops] / 2}]]
+
 # global placement, pins moved to their cells in between
 global_placement -skip_io -density $place_density
 place_ports
@@ -66,21 +359,22 @@ if {$timing_driven} {
 }
 
 # Spare groups go where the global placement put the logic, ahead of the repairs, so that the scan enable tree
-# takes their flops in.
+# takes their flops in. The spares join the scan enable at its port, so their enables are moved behind the
+# port's buffer, and the pin net is dont_touch again.
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_buffer [port_buffer [$block findBTerm $scan_enable_port]]
+$enable_net setDoNotTouch 0
 create_spares
-
-# port buffers, slew and load repair, legalization
-estimate_parasitics -placement
-buffer_ports
-
-# The nets between the ports and their buffers are dont_touch, so that no later repair takes a port buffer out
-# or moves it away from its pin (a setup repair after the clock tree once merged the axi_aresetn buffer into
-# its loads). The clock and scan ports are left to the trees and the scan stitching.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [regexp $port_buffer_skip [$bterm getName]]} continue
-    $net setDoNotTouch 1
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm getInst] ne $enable_buffer} {
+        $iterm disconnect
+        $iterm connect [[$enable_buffer findITerm X] getNet]
+    }
 }
+$enable_net setDoNotTouch 1
+
+# slew and load repair, legalization
+estimate_parasitics -placement
 repair_design
 
 # A loop net may not be buffered, so one that still misses its slew or load limit gets its driver moved next to

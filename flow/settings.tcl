@@ -27,6 +27,9 @@ set core_margin 10.0
 # Outline fixed at RTL freeze: 532,686 um2 of cells and 1,068,986 um2 of SRAM at 53% and 4:1
 set frozen_core_width 3477.12
 set frozen_core_height 869.40
+# The memory test of release 1.3 adds about 43,000 um2 of cells to the same outline (54.4% at the floorplan),
+# which placed and routed without overflow
+set frozen_utilization_most 0.56
 set west_strip 80.0
 
 # floorplan: macro rows, instance names listed west to east
@@ -78,10 +81,27 @@ set sram_m5_offset 3.0
 set place_density 0.55
 set timing_driven 1
 set tie_separation 5.0
-set port_buffer_skip {^(clk|axi_aclk|scan_en|scan_in\[|scan_out\[)}
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
 set worst_path_count 10
+
+# placement: port boundary, fixed before global placement. Each port's buffer takes the free site nearest its
+# pin, each output's delay cell the site nearest its buffer, and each flop that launches or captures a port the
+# site nearest those. Distances in um: from the pin's centre to the buffer's centre, and from the die edge to
+# the flop's far side. 30: a 23-pin group needs 55 um of buffers on 21 um of pins, which reaches about 29 um
+# from a pin at the group's end. 80: the core margin, a buffer and four flops (10.08 + 2.40 + 4 x 16.80). The
+# delay cell stands in for the up to three sg13g2_buf_1 that the hold repair put into an output's arc without
+# it. scan_in gets its buffer at stitching, and the clocks start their trees at the pin. No port flop: the
+# clocks, the test inputs, scan_out (the chains' last flops) and the constant responses.
+set port_buffer_skip {^(clk|axi_aclk|scan_in\[)}
+set port_buffer_cell sg13g2_buf_2
+set port_delay_cell sg13g2_dlygate4sd2_1
+set port_buffer_distance 30.0
+set port_flop_skip {^(clk|axi_aclk|scan_en|test_mode)$|^(scan_in|scan_out|s_axi_bresp|s_axi_rresp)\[}
+set port_flop_distance 80.0
+set port_mode_inputs {scan_en test_mode}
+set sequential_masters {^sg13g2_(s?df\w*|dlh\w*|dll\w*|s?lgcp)_\d+$}
+set capture_pins {D GATE}
 
 # placement: spare cells for metal-only ECOs, in groups of this mix on a grid over the core and around the units
 # that late fixes touch most. Distances are Manhattan, from a logic cell to the nearest group.
@@ -137,8 +157,10 @@ set hold_cell_prefix hold
 
 # routing
 # Metal3 at 0.40: the capture banks under the state SRAMs send two 64-bit words west in one band, which left
-# three horizontal tracks short at 0.45
-set route_adjustments {Metal2 0.6 Metal3 0.40 Metal4 0.15 Metal5 0.15}
+# three horizontal tracks short at 0.45. Metal4 at 0.10: the memory test's multiplexers and ties crowd the pins of
+# the narrow link SRAMs, where the macros' own Metal4 supply pins take tracks, and one vertical edge under u_lnk1
+# was a track short at 0.15 while Metal4 carried 16% over the block.
+set route_adjustments {Metal2 0.6 Metal3 0.40 Metal4 0.10 Metal5 0.15}
 set global_setup_least -0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30

@@ -70,6 +70,7 @@ module shaper #(
 
   // Interconnect
   logic        core_ready;
+  logic        core_ready_next;
   logic        enq_pending;
   logic [9:0]  enq_hold_conn;
   logic [10:0] enq_hold_ptr;
@@ -164,7 +165,7 @@ module shaper #(
   shp_enq u_enq (
     .clk        (clk),
     .rst_n      (unit_rst_n),
-    .core_ready (core_ready),
+    .core_ready_next (core_ready_next),
     .enq_valid  (enq_valid),
     .enq_conn   (enq_conn),
     .enq_ptr    (enq_ptr),
@@ -260,6 +261,7 @@ module shaper #(
     .look_head       (look_head),
     .now             (now),
     .core_ready      (core_ready),
+    .core_ready_next (core_ready_next),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),

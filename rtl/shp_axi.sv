@@ -60,14 +60,64 @@ module shp_axi (
   // one stage ahead of the core's own, so the ports are closed from the edge at which the core
   // resets, whichever clk edge that is.
   logic core_open;
+  logic core_open_next;
+
+  assign core_open_next = core_early_n && core_ready;
 
   always_ff @(posedge axi_aclk) begin
-    core_open <= core_early_n && core_ready;
+    core_open <= core_open_next;
   end
 
-  assign s_axi_awready = take_write_ready && core_open;
-  assign s_axi_wready = take_write_ready && core_open;
-  assign s_axi_arready = take_read_ready && core_open;
+  // Next values of the take flags
+  logic take_write_next;
+  logic take_read_next;
+
+  always_comb begin
+    take_write_next = take_write_ready;
+    take_read_next = take_read_ready;
+    case (state)
+      IDLE: begin
+        if (core_open && !ack) begin
+          if (write_offer && (!prefer_read || !read_offer)) begin
+            take_write_next = 1'b1;
+          end else if (read_offer) begin
+            take_read_next = 1'b1;
+          end
+        end
+      end
+      TAKE_WRITE: begin
+        if (core_open) begin
+          take_write_next = 1'b0;
+        end
+      end
+      TAKE_READ: begin
+        if (core_open) begin
+          take_read_next = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // The ready outputs are flops of their own, one for each port, loaded with the product of the
+  // next take flag and the next core_open, so they keep the cycles of take_*_ready && core_open.
+  always_ff @(posedge axi_aclk) begin
+    if (!axi_rst_n) begin
+      take_write_ready <= 1'b0;
+      take_read_ready <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end else begin
+      take_write_ready <= take_write_next;
+      take_read_ready <= take_read_next;
+      s_axi_awready <= take_write_next && core_open_next;
+      s_axi_wready <= take_write_next && core_open_next;
+      s_axi_arready <= take_read_next && core_open_next;
+    end
+  end
+
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
@@ -86,8 +136,6 @@ module shp_axi (
     if (!axi_rst_n) begin
       state <= IDLE;
       prefer_read <= 1'b0;
-      take_write_ready <= 1'b0;
-      take_read_ready <= 1'b0;
       req <= 1'b0;
       req_write <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -97,19 +145,14 @@ module shp_axi (
     end else begin
       case (state)
         IDLE: begin
-          if (core_open && !ack) begin
-            if (write_offer && (!prefer_read || !read_offer)) begin
-              state <= TAKE_WRITE;
-              take_write_ready <= 1'b1;
-            end else if (read_offer) begin
-              state <= TAKE_READ;
-              take_read_ready <= 1'b1;
-            end
+          if (take_write_next) begin
+            state <= TAKE_WRITE;
+          end else if (take_read_next) begin
+            state <= TAKE_READ;
           end
         end
         TAKE_WRITE: begin
           if (core_open) begin
-            take_write_ready <= 1'b0;
             prefer_read <= 1'b1;
             req <= 1'b1;
             req_write <= 1'b1;
@@ -118,7 +161,6 @@ module shp_axi (
         end
         TAKE_READ: begin
           if (core_open) begin
-            take_read_ready <= 1'b0;
             prefer_read <= 1'b0;
             req_write <= 1'b0;
             if (high_word_read) begin

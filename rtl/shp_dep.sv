@@ -33,15 +33,20 @@ module shp_dep (
   // no credit.
   logic credit_full;
   logic credit_in;
+  logic credit_open;
+  logic departed;
 
   assign credit_full = (credit_count == 4'd15);
-  assign credit_in = dep_credit && dep_credit_ready;
+  assign credit_in = dep_credit && credit_open;
 
+  // dep_credit_ready drives the port alone, and credit_open is its copy for the counter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dep_credit_ready <= 1'b0;
+      credit_open <= 1'b0;
     end else begin
       dep_credit_ready <= !credit_hold;
+      credit_open <= !credit_hold;
     end
   end
 
@@ -50,16 +55,16 @@ module shp_dep (
       credit_count <= '0;
       credit_overflow <= 1'b0;
     end else begin
-      if (credit_in && !dep_valid) begin
+      if (credit_in && !departed) begin
         if (credit_full) begin
           credit_overflow <= 1'b1;
         end else begin
           credit_count <= credit_count + 1'b1;
         end
-      end else if (!credit_in && dep_valid) begin
+      end else if (!credit_in && departed) begin
         credit_count <= credit_count - 1'b1;
       end
-      if (overflow_clear && !(credit_in && !dep_valid && credit_full)) begin
+      if (overflow_clear && !(credit_in && !departed && credit_full)) begin
         credit_overflow <= 1'b0;
       end
       if (credit_hold) begin
@@ -74,7 +79,7 @@ module shp_dep (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap <= 4'd15;
-    end else if (dep_valid) begin
+    end else if (departed) begin
       gap <= 4'd1;
     end else if (gap != 4'd15) begin
       gap <= gap + 1'b1;
@@ -97,16 +102,19 @@ module shp_dep (
   // A look-ahead that finds E too early for the descriptor now in force offers no head
   assign look_hit = look_done && !look_late && (look_conn == s_conn);
   assign head_known = look_hit || (pf_valid && (pf_conn == s_conn));
-  assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !dep_valid && !dep_hold
+  assign decide = core_ready && s_valid && eligible && head_known && !dep_inflight && !departed && !dep_hold
                   && (credit_count != 4'd0) && (gap == 4'd15);
 
+  // departed is the unit's own copy of dep_valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dep_valid <= 1'b0;
+      departed <= 1'b0;
       dep_conn <= '0;
       dep_ptr <= '0;
     end else begin
       dep_valid <= decide;
+      departed <= decide;
       if (decide) begin
         dep_conn <= s_conn;
         dep_ptr <= look_hit ? look_head : pf_head;

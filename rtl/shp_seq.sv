@@ -47,6 +47,7 @@ module shp_seq (
   output logic [10:0]       look_head,
   output logic [19:0]       now,
   output logic              core_ready,
+  output logic              core_ready_next,
 
   input  logic              req,
   input  logic              req_write,
@@ -103,12 +104,10 @@ module shp_seq (
     end
   end
 
+  assign core_ready_next = rst_n && !init_active && heap_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_ready <= 1'b0;
-    end else begin
-      core_ready <= !init_active && heap_ready;
-    end
+    core_ready <= core_ready_next;
   end
 
   // Slot timer and now

@@ -76,7 +76,12 @@ def read_lefs(paths):
             kind = re.search(r"CLASS\s+(\w+)", body)
             if not size or not kind:
                 raise InputError("%s: macro %s has no SIZE or CLASS" % (path, name))
-            macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "class": kind.group(1)}
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                pins[pin] = direction.group(1) if direction else "INPUT"
+            macros[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "class": kind.group(1),
+                            "pins": pins}
     if not macros:
         raise InputError("no macro in the LEF files")
     return macros, sites
@@ -134,6 +139,8 @@ def read_def(path):
         for index, word in enumerate(words):
             if word == "USE":
                 pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
             elif word == "LAYER":
                 pin["layers"].append(words[index + 1])
                 if "shape" not in pin:
@@ -254,8 +261,9 @@ def check_floorplan(check, settings, layout, macros, sites):
         if abs(core_x1 - core_x0 - frozen[0]) > 0.005 or abs(core_y1 - core_y0 - frozen[1]) > 0.005:
             problems.append("core %.2f x %.2f um, fixed outline %.2f x %.2f um"
                             % (core_x1 - core_x0, core_y1 - core_y0, *frozen))
-        if utilization > float(settings["utilization"]) + UTILIZATION_TOLERANCE:
-            problems.append("floorplan utilization %.3f, above the settings' %s" % (utilization, settings["utilization"]))
+        most = float(settings.get("frozen_utilization_most", settings["utilization"]))
+        if utilization > most + UTILIZATION_TOLERANCE:
+            problems.append("floorplan utilization %.3f, above the settings' %s" % (utilization, most))
     elif abs(utilization - float(settings["utilization"])) > UTILIZATION_TOLERANCE:
         problems.append("floorplan utilization %.3f, settings %s" % (utilization, settings["utilization"]))
     margin = float(settings["core_margin"])
@@ -499,6 +507,164 @@ def check_spares(check, settings, layout, macros):
                  % (len(groups), cells, ties, area))
 
 
+def port_edge(box, die):
+    if box[0] <= die[0] + 1e-6:
+        return "west"
+    if box[2] >= die[2] - 1e-6:
+        return "east"
+    if box[1] <= die[1] + 1e-6:
+        return "south"
+    return "north"
+
+
+def edge_depth(box, edge, die):
+    """How far the box reaches into the die from the edge."""
+    return {"west": box[2] - die[0], "east": die[2] - box[0], "south": box[3] - die[1], "north": die[3] - box[1]}[edge]
+
+
+class Netlist:
+    def __init__(self, layout, macros):
+        self.layout, self.macros = layout, macros
+        self.terms = {}
+        self.port_nets = {}
+        for net, members in layout["nets"].items():
+            for instance, pin in members:
+                if instance == "PIN":
+                    self.port_nets[pin] = net
+                else:
+                    self.terms.setdefault(instance, []).append((pin, net))
+
+    def master(self, instance):
+        return self.layout["components"][instance]["master"]
+
+    def direction(self, instance, pin):
+        return self.macros[self.master(instance)]["pins"].get(pin, "INPUT")
+
+    def cells_on(self, net):
+        return [(instance, pin) for instance, pin in self.layout["nets"][net] if instance != "PIN"]
+
+    def driver(self, net):
+        for instance, pin in self.cells_on(net):
+            if self.direction(instance, pin) == "OUTPUT":
+                return instance
+        return None
+
+    def outputs(self, instance):
+        return [net for pin, net in self.terms.get(instance, []) if self.direction(instance, pin) == "OUTPUT"]
+
+
+def check_boundary(check, settings, layout, macros):
+    """Port buffers at their pins and the flops that launch or capture a port in a band along its edge."""
+    needed = ["port_buffer_skip", "port_buffer_distance", "port_delay_cell", "port_flop_skip", "port_flop_distance", "port_mode_inputs",
+              "sequential_masters", "capture_pins"]
+    missing = [key for key in needed if key not in settings]
+    if missing:
+        raise InputError("settings lack %s" % ", ".join(missing))
+    def pattern(key):
+        value = settings[key]
+        return re.compile(" ".join(value) if isinstance(value, list) else value)
+
+    buffer_skip, flop_skip, sequential = pattern("port_buffer_skip"), pattern("port_flop_skip"), pattern("sequential_masters")
+    repeater = re.compile(r"^sg13g2_(buf|dlygate\w*|inv)_\d+$")
+    buffer_limit, flop_limit = float(settings["port_buffer_distance"]), float(settings["port_flop_distance"])
+    die = layout["die"]
+    netlist = Netlist(layout, macros)
+
+    # nets that the test inputs reach through repeaters; a cone does not pass a cell that they steer
+    mode = set()
+    queue = [netlist.port_nets[name] for name in settings["port_mode_inputs"] if name in netlist.port_nets]
+    while queue:
+        net = queue.pop()
+        if net in mode:
+            continue
+        mode.add(net)
+        for instance, pin in netlist.cells_on(net):
+            if repeater.match(netlist.master(instance)) and netlist.direction(instance, pin) == "INPUT":
+                queue.extend(netlist.outputs(instance))
+
+    buffer_problems, flop_problems = [], []
+    buffer_worst, flop_worst = (0.0, "none"), (0.0, "none")
+    buffers = flops = 0
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["place"] is None:
+            continue
+        port = unescape(name)
+        net = netlist.port_nets.get(name)
+        if buffer_skip.search(port) or net is None or not netlist.cells_on(net):
+            continue
+        box = pin_box(pin)
+        edge = port_edge(box, die)
+        cells = netlist.cells_on(net)
+        instance = cells[0][0]
+        item = layout["components"][instance]
+        if len(cells) != 1 or not re.match(r"sg13g2_buf_\d+$", item["master"]):
+            buffer_problems.append("%s connects to %s, not to one buffer of its own"
+                                   % (port, "%d cells" % len(cells) if len(cells) > 1 else item["master"]))
+            continue
+        buffers += 1
+        x0, y0, x1, y1 = box_of(item, macros)
+        distance = abs((x0 + x1) / 2 - (box[0] + box[2]) / 2) + abs((y0 + y1) / 2 - (box[1] + box[3]) / 2)
+        if distance > buffer_worst[0]:
+            buffer_worst = (distance, port)
+        if item["place"][0] != "FIXED":
+            buffer_problems.append("%s's buffer %s is %s, not FIXED" % (port, unescape(instance), item["place"][0]))
+        if distance > buffer_limit + 1e-6:
+            buffer_problems.append("%s's buffer %s lies %.1f um from its pin, over %.1f um"
+                                   % (port, unescape(instance), distance, buffer_limit))
+        if flop_skip.search(port):
+            continue
+
+        # the flop that drives an output's buffer, or the flops whose data an input reaches through logic
+        port_flops = []
+        if pin.get("direction") == "OUTPUT":
+            # through the fixed delay cell ahead of the buffer
+            driver = instance
+            for _ in range(2):
+                inputs = [net for pin_name, net in netlist.terms[driver] if netlist.direction(driver, pin_name) == "INPUT"]
+                driver = netlist.driver(inputs[0]) if inputs else None
+                if driver is None or netlist.master(driver) != settings["port_delay_cell"]:
+                    break
+                if layout["components"][driver]["place"][0] != "FIXED":
+                    flop_problems.append("%s's delay cell %s is not FIXED" % (port, unescape(driver)))
+            if driver is None or not sequential.match(netlist.master(driver)):
+                flop_problems.append("output %s comes from %s, not a flop" % (port, netlist.master(driver) if driver else "nothing"))
+                continue
+            port_flops.append(driver)
+        else:
+            queue, seen = list(netlist.outputs(instance)), set()
+            while queue:
+                net = queue.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for load, load_pin in netlist.cells_on(net):
+                    if netlist.direction(load, load_pin) != "INPUT" or macros[netlist.master(load)]["class"] == "BLOCK":
+                        continue
+                    if sequential.match(netlist.master(load)):
+                        if load_pin in settings["capture_pins"] and load not in port_flops:
+                            port_flops.append(load)
+                        continue
+                    if any(other in mode for _, other in netlist.terms[load]):
+                        continue
+                    queue.extend(netlist.outputs(load))
+        for flop in port_flops:
+            flops += 1
+            depth = edge_depth(box_of(layout["components"][flop], macros), edge, die)
+            if depth > flop_worst[0]:
+                flop_worst = (depth, "%s of %s" % (unescape(flop), port))
+            if depth > flop_limit + 1e-6:
+                flop_problems.append("%s of %s reaches %.1f um from the %s edge, over %.1f um"
+                                     % (unescape(flop), port, depth, edge, flop_limit))
+    check.result("port-buffers", buffer_problems, "%d port buffers fixed, worst %.1f um from its pin (%s), limit %.1f um"
+                 % (buffers, buffer_worst[0], buffer_worst[1], buffer_limit))
+    if buffer_problems:
+        print("NOTE port-buffers: worst %.1f um (%s), limit %.1f um" % (buffer_worst[0], buffer_worst[1], buffer_limit))
+    check.result("port-flops", flop_problems, "%d port flops, worst %.1f um from its edge (%s), limit %.1f um"
+                 % (flops, flop_worst[0], flop_worst[1], flop_limit))
+    if flop_problems:
+        print("NOTE port-flops: worst %.1f um (%s), limit %.1f um" % (flop_worst[0], flop_worst[1], flop_limit))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
@@ -519,6 +685,7 @@ def main():
         check_pins(check, settings, placed)
         check_tracks(check, settings, placed)
         check_scan(check, settings, placed)
+        check_boundary(check, settings, placed, macros)
         check_spares(check, settings, placed, macros)
     except (InputError, OSError, KeyError, IndexError, ValueError) as error:
         print("FAIL input: %s: %s" % (type(error).__name__, error))

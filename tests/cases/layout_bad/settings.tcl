@@ -73,3 +73,12 @@ set tie_separation 5.0
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
 set worst_path_count 10
+set port_buffer_skip {^(clk|axi_aclk|scan_in\[)}
+set port_buffer_cell sg13g2_buf_2
+set port_delay_cell sg13g2_dlygate4sd2_1
+set port_buffer_distance 30.0
+set port_flop_skip {^(clk|axi_aclk|scan_en|test_mode|enq_ready)$|^(scan_in|scan_out|s_axi_bresp|s_axi_rresp)\[}
+set port_flop_distance 80.0
+set port_mode_inputs {scan_en test_mode}
+set sequential_masters {^sg13g2_(s?df\w*|dlh\w*|dll\w*|s?lgcp)_\d+$}
+set capture_pins {D GATE}
