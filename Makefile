@@ -134,9 +134,9 @@ ci:
 
 # Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off run
 # and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock gates'
-# activity, then the ECO revision on the routed database with the spares still in place, the hand-off views of
-# both revisions with their comparison and its bad cases, the ECO's own sign-off run, and the port slack and
-# clock-gate timing of both. Every step runs, and the target fails if any of them did.
+# activity, then the ECO revision on the routed database with the spares still in place, the ECO's own sign-off
+# run, the hand-off views of both revisions from sign-off's parasitics with their comparisons and bad cases,
+# and the port slack and clock-gate timing of both. Every step runs, and the target fails if any of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -149,11 +149,10 @@ signoff:
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory spares-check spares-check-bad || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
+	$(MAKE) --no-print-directory views views-compare-bad views-parasitics-bad views-compare-release || status=1; \
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
 	$(MAKE) --no-print-directory spares-picture hold-cases hold-cases-bad || status=1; \
 	exit $$status

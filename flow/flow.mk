@@ -202,28 +202,29 @@ $(LAYOUT_DIR)/reports/8_eco_clock_gates.rpt: $(LAYOUT_DIR)/8_eco.odb flow/clock_
 clock-gates: $(CLOCK_GATE_REPORTS)
 	@cat $^
 
-# Hand-off views of the routed block, for the base revision and the ECO revision, each from its own database.
-# Each timing corner is written in a run of its own, because with several corners loaded the fast view
-# takes the slow corner's delays.
+# Hand-off views of the routed block, for the base revision and the ECO revision, each from its own database
+# and with the wires of sign-off's extraction of that database. Each timing corner is written in a run of its
+# own, because with several corners loaded the fast view takes the slow corner's delays.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 VIEW_KIT = $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_*.lib) \
-    $(LAYOUT_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef $(FLOW_HOME)/platforms/ihp-sg13g2/*.rules)
+    $(LAYOUT_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef)
 VIEW_SOURCES = flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS) $(VIEW_KIT)
+SIGNOFF_SPEF_FILES := slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef
 
 # $(call view_files,name)
 view_files = $(addprefix $(VIEW_DIR)/$(1),.lef .gds .v $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
-# $(call view_stage,name,database,view,corner,mode,constraints). The view is deleted first, so that a run
-# that writes nothing or another file can't leave an old one to pass the checks.
-view_log = $(VIEW_DIR)/logs/$(1)_$(3)$(if $(4)$(5),_$(4)$(5)).log
+# $(call view_stage,name,database,view,corner,mode,constraints,sign-off parasitics). The view is deleted
+# first, so that a run that writes nothing or another file can't leave an old one to pass the checks.
+view_log = $(@D)/logs/$(1)_$(3)$(if $(4)$(5),_$(4)$(5)).log
 define view_stage
-@mkdir -p $(VIEW_DIR)/logs
+@mkdir -p $(@D)/logs
 @rm -f $@
-LAYOUT_DIR=$(LAYOUT_DIR) VIEW=$(3) VIEW_NAME=$(1) VIEW_DATABASE=$(2) VIEW_CORNER=$(4) VIEW_MODE=$(5) LAYOUT_SDC=$(6) \
-    $(PNR) flow/views.tcl > $(view_log) 2>&1 || { tail -n 30 $(view_log); exit 1; }
+VIEW_DIR=$(@D) VIEW=$(3) VIEW_NAME=$(1) VIEW_DATABASE=$(2) VIEW_CORNER=$(4) VIEW_MODE=$(5) LAYOUT_SDC=$(6) \
+    VIEW_PARASITICS=$(7) $(PNR) flow/views.tcl > $(view_log) 2>&1 || { tail -n 30 $(view_log); exit 1; }
 @grep -h -e '^View ' -e '^LAYOUT-FAIL' $(view_log) || true
 endef
 
@@ -232,30 +233,34 @@ check_view = test -s $(1) && $(2) || { echo "$(1) is empty or does not name $(TO
 gds_top_cells = $(LAYOUT_PYTHON) -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); \
     print("\n".join(cell.name for cell in layout.top_cells()))'
 
-# $(call view_rules,name,routed stage,layout GDS,prefix of the constraint files). The views of a revision
-# are redone when the digest of its database, the scripts, the constraints or the kit's views changes.
+# $(call view_rules,name,database,prefix of the constraint files,view folder,sign-off parasitics). The views
+# of a revision are redone when the digest of its database, the scripts, the constraints or the kit's views
+# changes, or when sign-off writes its parasitics anew.
 define view_rules
-$(VIEW_DIR)/$(1).digest: $(LAYOUT_DIR)/$(2).odb FORCE
-	$$(call write_digest,$(LAYOUT_DIR)/$(2).odb $$(VIEW_SOURCES),name=$(1) corners=$$(VIEW_CORNERS) modes=$$(VIEW_MODES))
+$(4)/$(1).digest: $(2) FORCE
+	$$(call write_digest,$(2) $$(VIEW_SOURCES),name=$(1) corners=$$(VIEW_CORNERS) modes=$$(VIEW_MODES))
 
-$(VIEW_DIR)/$(1).lef: $(VIEW_DIR)/$(1).digest
-	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,lef,,,)
+$(4)/$(1).lef: $(4)/$(1).digest
+	$$(call view_stage,$(1),$(2),lef,,,,)
 	$$(call check_view,$$@,grep -qx 'MACRO $$(TOP)' $$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)_$(corner).spef): $(VIEW_DIR)/$(1)_%.spef: $(VIEW_DIR)/$(1).digest
-	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,spef,$$*,,)
+$(foreach corner,$(VIEW_CORNERS),$(4)/$(1)_$(corner).spef): $(4)/$(1)_%.spef: $(4)/$(1).digest \
+        $(addprefix $(5)/,$(SIGNOFF_SPEF_FILES))
+	$$(call view_stage,$(1),$(2),spef,$$*,,,$(5))
 	$$(call check_view,$$@,head -n 5 $$@ | grep -qx '*DESIGN "$$(TOP)"')
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)_$(corner).lib): $(VIEW_DIR)/$(1)_%.lib: $(VIEW_DIR)/$(1)_%.spef \
-        $(VIEW_DIR)/$(1).digest
-	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,liberty,$$*,,constraints/$(4)views.sdc)
+$(foreach corner,$(VIEW_CORNERS),$(4)/$(1)_$(corner).lib): $(4)/$(1)_%.lib: $(4)/$(1)_%.spef $(4)/$(1).digest
+	$$(call view_stage,$(1),$(2),liberty,$$*,,constraints/$(3)views.sdc,)
 	$$(call check_view,$$@,grep -qx 'library ($(1)_$$*) {' $$@ && grep -q '^ *cell ("$$(TOP)")' $$@)
 
-$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(1)_$(mode).sdc): $(VIEW_DIR)/$(1)_%.sdc: $(VIEW_DIR)/$(1)_slow.spef \
-        $(VIEW_DIR)/$(1)_fast.spef $(VIEW_DIR)/$(1).digest
-	$$(call view_stage,$(1),$(LAYOUT_DIR)/$(2).odb,sdc,,$$*,constraints/$(4)$$*.sdc)
+$(foreach mode,$(VIEW_MODES),$(4)/$(1)_$(mode).sdc): $(4)/$(1)_%.sdc: $(4)/$(1)_slow.spef $(4)/$(1)_fast.spef \
+        $(4)/$(1).digest
+	$$(call view_stage,$(1),$(2),sdc,,$$*,constraints/$(3)$$*.sdc,)
 	$$(call check_view,$$@,grep -qx 'current_design $$(TOP)' $$@)
+endef
 
+# $(call view_copies,name,routed stage,layout GDS)
+define view_copies
 $(VIEW_DIR)/$(1).gds: $(LAYOUT_DIR)/$(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -266,15 +271,19 @@ $(VIEW_DIR)/$(1).v: $(LAYOUT_DIR)/$(2).v
 	cp $$< $$@
 	$$(call check_view,$$@,grep -q '^module $$(TOP)\b' $$@)
 endef
-$(eval $(call view_rules,shaper,7_route,shaper.gds,))
-$(eval $(call view_rules,shaper_eco,8_eco,shaper_eco.gds,eco_))
+$(eval $(call view_rules,shaper,$(LAYOUT_DIR)/7_route.odb,,$(VIEW_DIR),$(SIGNOFF_PARASITICS)))
+$(eval $(call view_rules,shaper_eco,$(LAYOUT_DIR)/8_eco.odb,eco_,$(VIEW_DIR),$(ECO_SIGNOFF_PARASITICS)))
+$(eval $(call view_copies,shaper,7_route,shaper.gds))
+$(eval $(call view_copies,shaper_eco,8_eco,shaper_eco.gds))
 
-# Port arcs of the two revisions at the slow corner, and their abstracts
+# Port arcs of the two revisions at the slow corner, and their abstracts. Every arc that moved by more than
+# COMPARE_THRESHOLD is listed by name.
 COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/,shaper_slow.lib shaper_eco_slow.lib shaper.lef shaper_eco.lef)
+COMPARE_THRESHOLD := 0.2
 
 $(VIEW_DIR)/compare.txt: $(COMPARE_INPUTS) scripts/compare_views.py
-	python3 scripts/compare_views.py --cell $(TOP) --liberty $(wordlist 1,2,$^) --lef $(wordlist 3,4,$^) > $@.new \
-	    || { rm -f $@.new; exit 1; }
+	python3 scripts/compare_views.py --cell $(TOP) --threshold $(COMPARE_THRESHOLD) --liberty $(wordlist 1,2,$^) \
+	    --lef $(wordlist 3,4,$^) > $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@sed '/^$$/q' $@
 
@@ -312,19 +321,81 @@ $(addprefix views-compare-bad-,$(COMPARE_FAULTS)): views-compare-bad-%: $(VIEW_D
 	    || { echo "views-compare-bad-$*: the comparison stopped without the expected message"; \
 	    tail -n 5 $(COMPARE_BAD_DIR)/$*/compare.log; exit 1; }
 
-# The base revision's boundary against an earlier release's, built from that release's commit in a worktree
-# of its own: RELEASE_VIEW_DIR holds its shaper.lef and shaper_slow.lib
-RELEASE_VIEW_DIR ?=
+# The views must stop on sign-off parasitics that name a net otherwise, leave a loaded net out, or belong to
+# another corner. Each case is made from the base's slow file, with the first synthesized net as its victim.
+PARASITICS_BAD_DIR = $(VIEW_DIR)/parasitics_bad
+PARASITICS_FAULTS := renamed dropped corner
+parasitics_message.renamed := LAYOUT-FAIL: reading .*STA-3499
+parasitics_message.dropped := LAYOUT-FAIL: 1 drivers with loads have no wires
+parasitics_message.corner := LAYOUT-FAIL: .*has no line \*C_UNIT 1.12 PF
+
+.PHONY: views-parasitics-bad $(addprefix views-parasitics-bad-,$(PARASITICS_FAULTS))
+views-parasitics-bad: $(addprefix views-parasitics-bad-,$(PARASITICS_FAULTS))
+
+$(addprefix views-parasitics-bad-,$(PARASITICS_FAULTS)): views-parasitics-bad-%: $(LAYOUT_DIR)/7_route.odb \
+        $(addprefix $(SIGNOFF_PARASITICS)/,$(SIGNOFF_SPEF_FILES)) flow/views.tcl
+	rm -rf $(PARASITICS_BAD_DIR)/$* && mkdir -p $(PARASITICS_BAD_DIR)/$*/parasitics
+	case $* in \
+	renamed) awk '!done && /^\*[0-9]+ _[0-9]+_$$/ {$$2 = $$2 "_renamed"; done = 1} 1' \
+	    $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef > $(PARASITICS_BAD_DIR)/$*/parasitics/slow_1p08V_125C.spef ;; \
+	dropped) awk 'victim == "" && /^\*[0-9]+ _[0-9]+_$$/ {victim = $$1} $$1 == "*D_NET" && $$2 == victim {skip = 1} \
+	    !skip {print} skip && $$1 == "*END" {skip = 0}' \
+	    $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef > $(PARASITICS_BAD_DIR)/$*/parasitics/slow_1p08V_125C.spef ;; \
+	corner) cp $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(PARASITICS_BAD_DIR)/$*/parasitics/slow_1p08V_125C.spef ;; \
+	esac
+	VIEW_DIR=$(PARASITICS_BAD_DIR)/$*/views VIEW=spef VIEW_NAME=shaper VIEW_DATABASE=$(LAYOUT_DIR)/7_route.odb \
+	    VIEW_CORNER=slow VIEW_PARASITICS=$(PARASITICS_BAD_DIR)/$*/parasitics $(PNR) flow/views.tcl \
+	    > $(PARASITICS_BAD_DIR)/$*/views.log 2>&1 \
+	    && { echo "views-parasitics-bad-$*: the view passed bad parasitics"; exit 1; } || true
+	grep -E '$(parasitics_message.$*)' $(PARASITICS_BAD_DIR)/$*/views.log \
+	    || { echo "views-parasitics-bad-$*: the view stopped without the expected message"; \
+	    tail -n 5 $(PARASITICS_BAD_DIR)/$*/views.log; exit 1; }
+	test ! -e $(PARASITICS_BAD_DIR)/$*/views/shaper_slow.spef \
+	    || { echo "views-parasitics-bad-$*: the view was written all the same"; exit 1; }
+	rm -f $(PARASITICS_BAD_DIR)/$*/parasitics/slow_1p08V_125C.spef
+
+# The base revision's boundary against release 1.2's. RELEASE_VIEW_DIR holds that release's shaper.lef and
+# shaper_slow.lib, plain or gzipped. views/release-1.2 keeps them as make views-release-1.2 writes them.
+RELEASE_VIEW_DIR ?= views/release-1.2
+release_view = $(firstword $(wildcard $(RELEASE_VIEW_DIR)/$(1) $(RELEASE_VIEW_DIR)/$(1).gz))
 
 .PHONY: views-compare-release
 views-compare-release: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef scripts/compare_views.py
-	@test -n "$(RELEASE_VIEW_DIR)" || { echo "views-compare-release: set RELEASE_VIEW_DIR"; exit 1; }
-	@for file in shaper_slow.lib shaper.lef; do test -s $(RELEASE_VIEW_DIR)/$$file \
-	    || { echo "views-compare-release: $(RELEASE_VIEW_DIR)/$$file is missing"; exit 1; }; done
-	python3 scripts/compare_views.py --cell $(TOP) --labels release current \
-	    --liberty $(RELEASE_VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper_slow.lib \
-	    --lef $(RELEASE_VIEW_DIR)/shaper.lef $(VIEW_DIR)/shaper.lef > $(VIEW_DIR)/compare_release.txt
+	@for file in shaper_slow.lib shaper.lef; do test -s $(RELEASE_VIEW_DIR)/$$file -o -s $(RELEASE_VIEW_DIR)/$$file.gz \
+	    || { echo "views-compare-release: $(RELEASE_VIEW_DIR) holds no $$file or $$file.gz"; exit 1; }; done
+	python3 scripts/compare_views.py --cell $(TOP) --labels release current --threshold $(COMPARE_THRESHOLD) \
+	    --liberty $(call release_view,shaper_slow.lib) $(VIEW_DIR)/shaper_slow.lib \
+	    --lef $(call release_view,shaper.lef) $(VIEW_DIR)/shaper.lef > $(VIEW_DIR)/compare_release.txt.new \
+	    || { rm -f $(VIEW_DIR)/compare_release.txt.new; exit 1; }
+	mv $(VIEW_DIR)/compare_release.txt.new $(VIEW_DIR)/compare_release.txt
 	@sed '/^$$/q' $(VIEW_DIR)/compare_release.txt
+
+# Release 1.2's base views rebuilt by this flow, from a copy of its routed database (commit 12857e1, release
+# run 16) and sign-off's parasitics of its release build, so that both sides of the comparison come from
+# sign-off's extraction. The database is copied first, because the read-only cache must stay untouched.
+RELEASE_DATABASE ?= /var/cache/huashan-rel12/pnr/7_route.odb
+RELEASE_PARASITICS ?= /var/cache/huashan-rel12/signoff/shaper/parasitics
+RELEASE_BUILD_DIR := build/release-1.2
+RELEASE_STORE := views/release-1.2
+RELEASE_VIEWS := shaper.lef shaper_slow.lib
+
+$(RELEASE_BUILD_DIR)/7_route.odb: $(RELEASE_DATABASE)
+	@mkdir -p $(@D)
+	cp $< $@
+$(eval $(call view_rules,shaper,$(RELEASE_BUILD_DIR)/7_route.odb,,$(RELEASE_BUILD_DIR)/views,$(RELEASE_PARASITICS)))
+
+.PHONY: views-release-1.2
+views-release-1.2: $(addprefix $(RELEASE_BUILD_DIR)/views/,$(RELEASE_VIEWS))
+	@mkdir -p $(RELEASE_STORE)
+	for file in $(RELEASE_VIEWS); do gzip -n -9 -c $(RELEASE_BUILD_DIR)/views/$$file > $(RELEASE_STORE)/$$file.gz; done
+	@ls -l $(addprefix $(RELEASE_STORE)/,$(addsuffix .gz,$(RELEASE_VIEWS)))
+
+# Sign-off writes these files and nothing here makes them, so a missing one stops make with its name
+# rather than letting a view fall back on other wires.
+$(sort $(foreach folder,$(SIGNOFF_PARASITICS) $(ECO_SIGNOFF_PARASITICS) $(RELEASE_PARASITICS),\
+    $(addprefix $(folder)/,$(SIGNOFF_SPEF_FILES)))):
+	@echo "$@ is missing: sign-off writes it, so run sign-off on this revision first or point"; \
+	echo "SIGNOFF_PARASITICS, ECO_SIGNOFF_PARASITICS or RELEASE_PARASITICS at a folder that holds it"; exit 1
 
 .PHONY: views
 views: $(call view_files,shaper) $(call view_files,shaper_eco) $(VIEW_DIR)/compare.txt

@@ -3,6 +3,7 @@
 
 import argparse
 import difflib
+import gzip
 import re
 import sys
 
@@ -145,10 +146,11 @@ class Parser:
 
 
 def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
     try:
-        with open(path, encoding="utf-8") as handle:
+        with opener(path, "rt", encoding="utf-8") as handle:
             return handle.read()
-    except (OSError, UnicodeDecodeError) as error:
+    except (OSError, EOFError, UnicodeDecodeError) as error:
         raise CompareError(f"{path}: can't be read: {error}")
 
 
@@ -375,7 +377,10 @@ def compare(args):
     only_base = sum(1 for row in rows if row[4] is None)
     only_other = sum(1 for row in rows if row[3] is None)
     changed = sum(1 for row in both if abs(row[5]) >= 0.0005)
-    largest = sorted(both, key=lambda row: -abs(row[5]))[:args.largest]
+    ranked = sorted(both, key=lambda row: -abs(row[5]))
+    largest = ranked[:args.largest]
+    # An arc that only one view has counts as moved, whatever the threshold.
+    moved = [row for row in ranked if abs(row[5]) > args.threshold] + [row for row in rows if row[5] is None]
     load_unit = base_view.units[1]
 
     def load(limit):
@@ -402,12 +407,16 @@ def compare(args):
         f"Port arcs of cell {args.cell}: {labels[0]} {args.liberty[0]} (library {base_view.name}), "
         f"{labels[1]} {args.liberty[1]} (library {other_view.name})",
         f"{len(rows)} arcs: {len(both)} in both, {only_base} only in {labels[0]}, {only_other} only in {labels[1]}; "
-        f"{changed} differ by 0.001 ns or more, the largest by {number(abs(largest[0][5])) if largest else '-'} ns",
+        f"{changed} differ by 0.001 ns or more, the largest by {number(abs(largest[0][5])) if largest else '-'} ns; "
+        f"{len(moved)} moved by more than {args.threshold:.3f} ns or are in one view only",
         f"range read: {range_text}",
         lef_line,
         "",
         f"Largest differences, {labels[1]} minus {labels[0]}",
         *table(formatted(largest), header),
+        "",
+        f"Arcs that moved by more than {args.threshold:.3f} ns or are in one view only, {labels[1]} minus {labels[0]}",
+        *(table(formatted(moved), header) if moved else ["none"]),
         "",
         "Every arc. The worst value is the largest in the arc's delay or constraint tables, and the smallest "
         "for early delays, over the range of transitions and loads that both views cover.",
@@ -426,6 +435,8 @@ def main():
     parser.add_argument("--lef", nargs=2, required=True, metavar=("BASE", "OTHER"))
     parser.add_argument("--labels", nargs=2, default=("base", "ECO"), metavar=("BASE", "OTHER"))
     parser.add_argument("--largest", type=int, default=10, help="rows in the list of largest differences")
+    parser.add_argument("--threshold", type=float, default=0.2,
+                        help="arcs that moved by more than this many ns are listed by name")
     args = parser.parse_args()
     try:
         compare(args)
