@@ -349,6 +349,62 @@ foreach {bterm buffer} $boundary_buffers {
 puts [format "Port boundary: %d port buffers, %d output flops (%d with a core buffer) and %d input flops fixed" \
     [expr {[llength $boundary_buffers] / 2}] $output_flops $splits [expr {[llength $input_flops] / 2}]]
 
+# Memory test: each checker's compare registers and the XOR gates ahead of them in a band along its SRAM's pin
+# edge, so that the 6.4 ns read of a 512-word macro has only a short wire left to them. The detailed placer keeps
+# other cells out of a region, so a band holds those cells alone and is as thin as they allow. With the
+# checkers' other registers in the bands too, the link SRAMs' bands grew to seven rows and global routing came
+# four tracks short at their west end, so those registers are left to the placer. So are the row sequencers: in
+# boxes of their own at the middle of each row they left a Metal3 track short under the state SRAMs.
+foreach macro_name $test_macros {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {![string match $macro_name.u_check.mismatch* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+        lappend members $inst
+        set data [[$inst findITerm D] getNet]
+        foreach iterm [$data getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+                lappend members [$iterm getInst]
+            }
+        }
+    }
+    if {![llength $members]} {
+        stop_flow "no compare register of $macro_name's memory test checker"
+    }
+    set area 0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+
+    # rows enough for the band to be half full, on whole rows and sites
+    set box [[find_macro $macro_name] getBBox]
+    set core [$block getCoreArea]
+    set first_row [lindex [$block getRows] 0]
+    set row_height [[$first_row getBBox] dy]
+    set site [[$first_row getSite] getWidth]
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set x0 [expr {[$core xMin] + int(ceil(double([$box xMin] - [$core xMin]) / $site)) * $site}]
+    set x1 [expr {[$core xMin] + int(floor(double([$box xMax] - [$core xMin]) / $site)) * $site}]
+    set rows [expr {max(1, int(ceil($area / $test_band_fill / ($x1 - $x0) / $row_height)))}]
+    if {[[find_macro $macro_name] getOrient] eq "MX"} {
+        set y0 [expr {[$core yMin] + int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row_height)) * $row_height}]
+        set y1 [expr {$y0 + $rows * $row_height}]
+    } else {
+        set y1 [expr {[$core yMin] + int(floor(double([$box yMin] - $halo - [$core yMin]) / $row_height)) * $row_height}]
+        set y0 [expr {$y1 - $rows * $row_height}]
+    }
+
+    set region [odb::dbRegion_create $block test_$macro_name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region test_$macro_name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "Test band %s: %d cells in %d rows of %.1f um" $macro_name [llength $members] $rows \
+        [expr {($x1 - $x0) / double([$block getDbUnitsPerMicron])}]]
+}
+
 # global placement, pins moved to their cells in between
 global_placement -skip_io -density $place_density
 place_ports

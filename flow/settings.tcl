@@ -81,6 +81,9 @@ set sram_m5_offset 3.0
 set place_density 0.55
 set timing_driven 1
 set tie_separation 5.0
+# placement: memory test bands along the SRAMs' pins for the checkers' compare registers, half full
+set test_macros {u_sta0 u_sta1 u_dsc0 u_dsc1 u_lnk0 u_lnk1 u_lnk2 u_lnk3 u_hp6 u_hp7 u_hp8 u_hp9}
+set test_band_fill 0.5
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
 set worst_path_count 10
