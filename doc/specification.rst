@@ -536,7 +536,7 @@ Clocks, resets and modes
 
    * - clock
      - func
-     - shift
+     - shift and capture
      - note
    * - ``clk``
      - 8.695 ns (115 MHz)
@@ -545,7 +545,8 @@ Clocks, resets and modes
    * - ``axi_aclk``
      - 17.39 ns (57.5 MHz)
      - 40 ns (25 MHz)
-     - AXI target, from the same root as ``clk`` and rising with every second ``clk`` edge at the ports
+     - AXI target, from the same root as ``clk`` and rising with every second ``clk`` edge at the ports; in
+       test the tester gives both clocks the same edges
 
 The two clocks are timed together as synchronous, and the handshake has no synchronizers. A crossing path has
 one ``clk`` period, since every ``axi_aclk`` edge coincides with a ``clk`` edge. The two trees start from separate
@@ -597,6 +598,16 @@ logic.
      - 1
      - 1
      - scan shift at 25 MHz on both clocks
+   * - ``capture``
+     - 0
+     - 1
+     - the capture cycles of stuck-at patterns, both clocks at 40 ns and every port 10 ns
+
+In ``capture`` the reset synchronizers are bypassed, so ``rst_n`` and ``axi_aresetn`` are timed as
+ordinary inputs of their clocks with the 10 ns port budget, and the tester must drive them that way. Every
+other path is the same as in ``func`` with a longer period, so capture's hold equals func's. On release 1.2's
+layout capture met setup by 24.71 ns and hold by 0.144 ns (0.124 ns in the ECO revision), and the layout flow,
+whose own constraints leave ``scan_en`` and ``test_mode`` free, needed no change for it.
 
 Timing targets
 ~~~~~~~~~~~~~~
@@ -873,10 +884,12 @@ Scan and clock gating
 
 Every flop is a scan flop. There are eight chains, seven in the ``clk`` domain and one in the ``axi_aclk``
 domain, so no chain crosses clocks. They are stitched by location after global placement, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. With about 4,000 flops a core chain holds
-about 550, and the AXI chain fewer.
+``scan_out[7:0]``. Release 1.3 has 7,002 flops at synthesis, 1,115 of them in the memory test, so with the
+spares a core chain holds about 990 and the AXI chain about 135. A load then takes about 990 x 40 ns = 40 µs
+at 25 MHz.
 
-Clock gates are ``shp_clock_gate`` instances, 98 in all, for the groups listed in section `Clocking`_.
+Clock gates are ``shp_clock_gate`` instances, 113 in all: 98 for the groups listed in section `Clocking`_, one
+for each memory test sequencer and one for each checker.
 ``scan_en`` drives the gate's SCE pin, which opens every gate during shift. Each chain ends on a register that
 keeps its reset: the stitching moves the last such register of the chain to its end.
 
@@ -964,12 +977,50 @@ Both long rows are 4 x 784.48 = 3,138 µm, so they fit the core width for any ce
      - ``enq_valid``, ``enq_ready``, ``enq_conn[9:0]``, ``enq_ptr[10:0]``
      - 23
    * - south
-     - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``
-     - 23
+     - ``dep_valid``, ``dep_conn[9:0]``, ``dep_ptr[10:0]``, ``dep_credit``, ``dep_credit_ready``
+     - 24
 
 In release 1.0 the pin placer set each pin along its edge next to the logic that it serves. From release 1.1 on,
 every pin keeps release 1.0's shape and place: ``flow/pins.txt`` is generated from release 1.0's abstract by
 ``scripts/pin_locations.py``, and the floorplan fixes each pin there, so the chip's floorplan stays valid.
+
+Port boundary
+~~~~~~~~~~~~~
+
+From release 1.3 the block's boundary is placed before anything else, so that the port timing arcs stay from
+one layout to the next. Every port but the two clocks and ``scan_in`` gets its own ``sg13g2_buf_2`` on the free
+site nearest its pin, fixed before global placement, and the net from the pin to it is dont_touch. The clocks
+start their trees at the pins, and ``scan_in`` takes its buffer when the chains are stitched. Pins sit 10.08 µm
+(west) or 11.34 µm (north and south) outside the first row, at a 0.84 µm pitch on Metal3 or 0.96 µm on
+Metal2. A buffer is 2.40 µm wide and a row 3.78 µm high, so the 23 pins of the north edge, which span 21 µm,
+need 55 µm of buffers over two rows and about 15 µm past each end of the group. A pin at the end of the group
+therefore finds its buffer up to 29 µm away, and the limit is 30 µm from pin centre to buffer centre.
+
+Every output comes from a flop, which is placed beside its buffer and fixed with it. An output flop that also
+feeds the core has a port copy (``enq_ready``, the three AXI readies and ``dep_credit_ready``, each loaded with
+the next value, so the port's cycles stay), or, for ``dep_valid``, ``dep_conn`` and ``dep_ptr``, a fixed buffer
+beside it that takes the core's loads, so that the port's arc does not see their wires. Between an output flop
+and its buffer sits a delay cell (``sg13g2_dlygate4sd2_1``): without it, hold repair after the tree put up to
+three buffers into nine output arcs, because the port budgets count from the mean clock arrival. The flops that
+capture an input are found by tracing from its buffer through logic to their data pins, and are fixed near the
+buffer too. Every such flop must lie within 80 µm of its port's edge, which is the core margin, a buffer and four
+scan flops (10.08 + 2.40 + 4 x 16.80 µm). The exceptions are the clocks, ``scan_en`` and ``test_mode`` (no
+flop), ``scan_out`` (the chains' last flops, chosen by location at stitching), and ``s_axi_bresp`` and
+``s_axi_rresp``, which are constant. ``dep_credit`` goes into the credit counter without a port register,
+because one would make the 6-cycle latency bound, which has no slack, 7 cycles. The layout check measures every
+port against both limits.
+
+Memory test placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Each checker's compare registers and the XOR gates ahead of them sit in a band along their SRAM's pin edge, three
+or four rows deep and half full, so that the read of a 512-word macro, which arrives 6.4 ns into the cycle, has
+only a short wire left. The band is a placement region that holds those cells alone. The checkers' other
+registers, the row sequencers and the control are placed by the placer from their data flow: the
+sequencers' registers lie between their row's SRAMs and the hub, and the control next to the sequencer's
+register access. Trials with the whole checkers in the bands, or the sequencers in boxes of their own at the
+middle of their rows, left global routing a few tracks short next to the link SRAMs and under the state SRAMs.
+runs/mbist-1.rst gives the positions measured in the release layout.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps over the SRAMs that cross
 their Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps, which are the block's supply pins.
@@ -1202,6 +1253,14 @@ a reset and 5,248 sit behind 98 clock gates (runs/area-power-1.rst). The outline
 Release 1.2 fixes the look-ahead pick (review case 73) and synthesizes to 25,509 cells (24,098 without buffers
 and ties), with the same flops. Its spare cells are placed by the layout and counted apart (section `Spare
 cells`_).
+
+Release 1.3 synthesizes to 32,300 cells (30,385 without buffers and ties), 575,975 µm², with 7,002 flops behind
+113 clock gates. The RTL just before the memory test, with the credit hold, synthesizes to 25,274 cells (23,955
+without buffers and ties) and 464,861 µm² with 5,880 flops, and the same RTL with the memory test to 32,115
+cells and 574,132 µm². The memory test therefore takes 6,841 cells (6,244 without buffers and ties), 109,271
+µm² and 1,115 flops, 576 of them compare registers, and the port copies of the boundary take 185 cells and 7
+flops. With the outline of release 1.2 kept, the cells fill 54.4% of the core at the floorplan, against 53%
+when the outline was fixed.
 
 Acceptance
 ----------
