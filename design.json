@@ -60,13 +60,13 @@
       "+test=heap_spacing",
       "+test=onecell",
       "+test=swap_window",
-      "+test=reset_core",
-      "+test=reset_axi",
+      "+test=resets",
       "+test=framer_reset",
       "+test=registers",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=enqueue_load"
+      "+test=random +seed=1 +rounds=2",
+      "+test=enqueue_load",
+      "+test=mbist",
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/interface.rst",

@@ -85,15 +85,19 @@ sdc = ["constraints/eco_capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/shp_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/shp_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/shp_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/shp_sram_models.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -114,3 +118,8 @@ reason = "registers are 32-bit words, so the byte offset is not decoded, and the
 [[retimed]]
 registers = ["u_heap.*"]
 reason = "the heap's per-level register arrays inside generate blocks are not paired by name; the CI equivalence job proves the whole netlist equal to the RTL, with one out-of-range read of the heap's pair flags taken as don't-care (see tools/README.rst)"
+
+# A bit stuck in one SRAM's model must fail the memory test's runs
+[[fault]]
+patch = "tests/faults/mbist_stuck_lnk0.patch"
+fails = "bench"

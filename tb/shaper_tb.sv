@@ -232,6 +232,10 @@ module shaper_tb;
     return "";
   endfunction
 
+  realtime edge_ns[4];
+  realtime mb_s_ns;
+  realtime mb_f_ns;
+
   always @(posedge clk) begin : monitor
     string err;
     bit    axi_edge;
@@ -255,6 +259,16 @@ module shaper_tb;
                      dep_valid, dep_conn, dep_ptr, dep_credit, dep_credit_ready);
     if (err != "") fail(err);
     if (model.cycle > watchdog_cycles) fail("watchdog: run too long");
+    edge_ns[model.cycle & 3] = $realtime;
+    if (model.mb_event_start) mb_s_ns = edge_ns[model.mb_s & 3];
+    if (model.mb_event_end) begin
+      mb_f_ns = edge_ns[model.mb_f & 3];
+      // the AXI edge between F and this one, if any, is the first after F
+      if (last_axi_edge > model.mb_f) begin
+        if (last_axi_ready) fail("AXI ready high at the first AXI edge after the memory test ended");
+        core_closed_edges = 1;
+      end
+    end
 
     if (model.enq_event) begin
       ptr_state[enq_ptr] = 2;
@@ -343,10 +357,12 @@ module shaper_tb;
   bit     prev_rvalid = 0;
   bit     prev_rready = 0;
   logic [31:0] prev_rdata = 0;
+  bit     last_axi_ready = 0;
 
   task automatic axi_monitor();
     bit take_effect;
     last_axi_edge = model.cycle;
+    last_axi_ready = s_axi_awready || s_axi_wready || s_axi_arready;
     if (!axi_aresetn) begin
       axi_low_edges++;
       axi_high_edges = 0;
@@ -394,7 +410,7 @@ module shaper_tb;
     // ends. An answer raised at an AXI edge up to the reset edge shows at the first of these, so
     // answers are judged from the second. In test mode the reset acts at the first clk edge after
     // the pin falls, which the target sees one AXI edge late, so readies get the same allowance.
-    if (model.seen_reset && !model.running && model.cycle > model.reset_at) core_closed_edges++;
+    if (model.seen_reset && !model.running && !model.mb_hold && model.cycle > model.closed_after) core_closed_edges++;
     else core_closed_edges = 0;
     if (core_closed_edges >= (reset_in_test_mode ? 2 : 1) && (s_axi_awready || s_axi_wready || s_axi_arready))
       fail("AXI ready high during core reset or initialization");
@@ -446,7 +462,7 @@ module shaper_tb;
     while (model.cycle < at - 1) @(negedge clk);
   endtask
 
-  task automatic enq_send(input int c, input int p);
+  task automatic enq_send(input int c, input int p, input int timeout = ENQ_TIMEOUT);
     longint start;
     enq_conn = c[9:0];
     enq_ptr = p[10:0];
@@ -454,7 +470,7 @@ module shaper_tb;
     start = model.cycle;
     do begin
       @(negedge clk);
-      if (model.cycle - start > ENQ_TIMEOUT) fail("enqueue not accepted");
+      if (model.cycle - start > timeout) fail("enqueue not accepted");
     end while (enq_acc_at <= start);
     enq_valid = 0;
   endtask
@@ -769,8 +785,8 @@ module shaper_tb;
 
   function automatic bit [15:0] unmapped_addr();
     case (urange(0, 7))
-      0: return 16'h4014;
-      1: return 16'h4010;
+      0: return 16'h4020;
+      1: return 16'h4ffc;
       2: return 16'h5000;
       3: return 16'h7ffc;
       4: return 16'h8000;
@@ -1471,7 +1487,7 @@ module shaper_tb;
     bit [31:0] data;
     bit ok;
     string err;
-    watchdog_cycles = 40000;
+    watchdog_cycles = model.cycle + 40000;
     w = 40;
     for (int c = 0; c < 32; c++) set_desc(c, urange(1, 16), urange(0, 4), urange(1, 30), urange(0, 40));
     set_desc(w, 5, 0, 5, 0);
@@ -2200,7 +2216,7 @@ module shaper_tb;
     int rates[8];
     int c;
     bit used[CONNS];
-    watchdog_cycles = 120000;
+    watchdog_cycles = model.cycle + 120000;
     rng = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     void'(rand32());
     for (c = 0; c < CONNS; c++) used[c] = 0;
@@ -2492,12 +2508,590 @@ module shaper_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // +test=mbist: the memory test on fault-free SRAMs, in traffic and under both resets
+
+  localparam int MB_START_MAX  = 4;        // S after the edge at which bvalid rose
+  localparam int MB_CYCLES_MIN = 14336;
+  localparam int MB_CYCLES_MAX = 14344;
+
+  localparam int MB_WRITE  = 0;
+  localparam int MB_EXPECT = 1;            // compared with a value and judged by the model
+  localparam int MB_CHECK  = 2;            // judged by the model alone
+  localparam int MB_BUSY   = 3;            // status while a test runs, data giving the fail bits allowed
+
+  longint mb_span = -1;
+
+  // Register accesses are queued, and one process makes them in order. Each AXI task is then
+  // compiled once for these tests, where every call site would otherwise get a copy.
+  typedef struct {
+    int        kind;
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+  } mb_access;
+
+  mb_access  mb_list[$];
+  bit        mb_serving = 0;
+  bit [31:0] mb_last;                      // the last value read
+
+  function automatic void mb_write(input bit [15:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hf);
+    mb_list.push_back('{MB_WRITE, addr, data, strb});
+  endfunction
+
+  function automatic void mb_expect(input bit [15:0] addr, input bit [31:0] value);
+    mb_list.push_back('{MB_EXPECT, addr, value, 4'h0});
+  endfunction
+
+  function automatic void mb_check(input bit [15:0] addr);
+    mb_list.push_back('{MB_CHECK, addr, 32'h0, 4'h0});
+  endfunction
+
+  function automatic void mb_busy(input bit [11:0] allowed);
+    mb_list.push_back('{MB_BUSY, MB_STATUS, 32'(allowed), 4'h0});
+  endfunction
+
+  // A status read answered well inside the test shows busy, with done and pass cleared by the
+  // start, and no fail bit beyond those allowed
+  task automatic mb_server();
+    mb_access access;
+    bit [31:0] data;
+    longint k_ar, k_r;
+    bit ok;
+    forever begin
+      while (mb_list.size() == 0) @(negedge clk);
+      mb_serving = 1;
+      access = mb_list.pop_front();
+      if (access.kind == MB_WRITE) begin
+        axi_put(access.addr, access.data, access.strb);
+      end else if (access.kind == MB_BUSY) begin
+        axi_align();
+        axi_read(MB_STATUS, data, k_ar, k_r, ok);
+        if (!ok) fail("bench: status read dropped");
+        if (k_r <= model.mb_s + MB_SLACK || k_r > model.mb_s + MB_CYCLES_MIN)
+          fail("bench: status read answered outside the memory test");
+        if (!data[0]) fail($sformatf("status reads %08h during the memory test, busy low", data));
+        if (data[31:28] != 0 || data[15:1] != 0) fail($sformatf("status reads %08h during the memory test", data));
+        if ((data[27:16] & ~access.data[11:0]) != 0)
+          fail($sformatf("status reads %08h during the memory test, a fail bit of a fault-free SRAM set", data));
+      end else begin
+        axi_check(access.addr, data);
+        if (access.kind == MB_EXPECT && data !== access.data)
+          fail($sformatf("word %04h reads %08h, expected %08h", access.addr, data, access.data));
+      end
+      mb_last = data;
+      mb_serving = 0;
+    end
+  endtask
+
+  task automatic mb_run();
+    while (mb_list.size() > 0 || mb_serving) @(negedge clk);
+  endtask
+
+  function automatic void mb_select(input int n);
+    mb_write(MB_CONTROL, 32'(n) << 8, 4'b0010);
+  endfunction
+
+  // all four words read 0, as after a core reset
+  function automatic void mb_cleared();
+    for (int k = 0; k < 4; k++) mb_expect(16'(MB_CONTROL + 4 * k), 32'h0);
+  endfunction
+
+  // status after a test: done, and pass when no SRAM failed
+  function automatic bit [31:0] mb_status_after(input bit [11:0] failed);
+    return {4'b0, failed, 13'b0, failed == 0, 1'b1, 1'b0};
+  endfunction
+
+  // the details of every SRAM after a fault-free test
+  function automatic void mb_clean();
+    mb_expect(MB_STATUS, mb_status_after(0));
+    for (int n = 0; n < 12; n++) begin
+      mb_select(n);
+      mb_expect(MB_DETAIL, 32'h0);
+      mb_expect(MB_READ, 32'h0);
+    end
+  endfunction
+
+  // Starts a test and waits for the hold, which the ports show from S + 2 on. bvalid rose at the
+  // AXI edge before the one at which the response was taken.
+  task automatic mb_start();
+    longint answered;
+    mb_write(MB_CONTROL, 32'h1, 4'h1);
+    mb_run();
+    answered = b_hs_at;
+    while (!model.mb_hold) begin
+      @(negedge clk);
+      if (model.cycle > answered + MB_START_MAX + 8)
+        fail("memory test not started after the start write's response");
+    end
+    if (model.mb_s > answered - 2 + MB_START_MAX)
+      fail($sformatf("memory test started %0d cycles after bvalid rose", model.mb_s - (answered - 2)));
+  endtask
+
+  task automatic mb_wait_end();
+    while (model.mb_hold) begin
+      @(negedge clk);
+      if (model.cycle > model.mb_s + MB_CYCLES_MAX + 16)
+        fail($sformatf("memory test still running %0d cycles after S", model.cycle - model.mb_s));
+    end
+    if (model.mb_f - model.mb_s < MB_CYCLES_MIN || model.mb_f - model.mb_s > MB_CYCLES_MAX)
+      fail($sformatf("memory test took %0d cycles from S to F", model.mb_f - model.mb_s));
+  endtask
+
+  // status reads every gap cycles while the test runs
+  task automatic mb_busy_reads(input int reads, input int gap, input bit [11:0] allowed);
+    for (int k = 0; k < reads; k++) begin
+      if (k > 0) wait_cycles(gap);
+      mb_busy(allowed);
+      mb_run();
+    end
+  endtask
+
+  // Descriptor words, and state words of the same connections, after a test. The high state word
+  // shows no time past slot 4,095 yet, so it reads 0; the low word may show the scrubber's moves,
+  // which the model allows.
+  function automatic void mb_zero_words(input int stride);
+    for (int c = 0; c < CONNS; c++)
+      if (c < 32 || c % stride == 0 || c == CONNS - 1) begin
+        mb_expect(16'(8 * c), 32'h0);
+        mb_expect(16'(8 * c + 4), 32'h0);
+        mb_check(16'(16'h2000 + 8 * c));
+        mb_expect(16'(16'h2004 + 8 * c), 32'h0);
+      end
+  endfunction
+
+  // The reads, writes and starts that a running test ignores or answers. captured is the high
+  // state word that the last low-word read before the test captured.
+  task automatic mb_during_test(input bit [31:0] captured);
+    mb_expect(16'h2004, captured);
+    for (int c = 0; c < 32; c += 5) begin
+      mb_expect(16'(8 * c), 32'h0);
+      mb_expect(16'(8 * c + 4), 32'h0);
+      mb_expect(16'(16'h2000 + 8 * c), 32'h0);
+      mb_expect(16'(16'h2004 + 8 * c), 32'h0);
+    end
+    for (int k = 0; k < 4; k++) mb_expect(16'(16'h4000 + 4 * k), 32'h0);
+    mb_expect(unmapped_addr(), 32'h0);
+
+    // descriptor, credit_hold and status writes are ignored
+    mb_write(16'(8 * 7), 32'h1234_5678);
+    mb_expect(16'(8 * 7), 32'h0);
+    mb_write(16'h400c, 32'h1);
+    mb_expect(16'h400c, 32'h0);
+    mb_write(16'h4000, 32'h2);
+
+    // a second start, and a write with no strobe, change nothing
+    mb_write(MB_CONTROL, 32'h1);
+    mb_write(MB_CONTROL, 32'hffff_ffff, 4'h0);
+    mb_expect(MB_CONTROL, 32'h0);
+
+    // select while the test runs, also past the last SRAM
+    mb_write(MB_CONTROL, 32'h0000_0b01, 4'b0010);
+    mb_expect(MB_CONTROL, 32'h0000_0b00);
+    mb_expect(MB_DETAIL, 32'h0);
+    mb_expect(MB_READ, 32'h0);
+    mb_select(15);
+    mb_expect(MB_CONTROL, 32'h0000_0f00);
+    mb_expect(MB_DETAIL, 32'h0);
+    mb_select(0);
+    mb_run();
+    mb_busy_reads(10, 1100, 0);
+  endtask
+
+  task automatic mb_traffic(input int cycles);
+    for (int c = 0; c < 32; c++) set_desc(c, urange(1, 20), urange(0, 5), urange(1, 40), urange(0, 50));
+    credit_mode = CR_RANDOM;
+    credit_permille = 50;
+    traffic_lo = 0;
+    traffic_hi = 31;
+    traffic_depth = 4;
+    traffic_on = 1;
+    reader_lo = 0;
+    reader_hi = 31;
+    reader_on = 1;
+    fork
+      traffic_loop(4);
+      reader_loop();
+    join_none
+    wait_cycles(cycles);
+    traffic_stop();
+    reader_stop();
+  endtask
+
+  // A request presented so that the first AXI edge after cycle at takes it, with a write
+  task automatic mb_after(input longint at, input bit [15:0] read_addr, input bit [15:0] write_addr,
+                          input bit [31:0] write_data, output bit [31:0] data, output longint k_ar,
+                          output longint k_r);
+    longint edge_at;
+    bit ok;
+    edge_at = at + 1;
+    if (((edge_at - last_axi_edge) % 2) != 0) edge_at++;
+    wait_before(edge_at - 1);
+    fork
+      axi_read(read_addr, data, k_ar, k_r, ok);
+      axi_put(write_addr, write_data);
+    join
+    if (!ok) fail("bench: read dropped");
+  endtask
+
+  task automatic test_mbist();
+    bit [31:0] data, captured;
+    longint k_ar, k_r, rise, predicted, t0, deps;
+    bit ok;
+    int c;
+    watchdog_cycles = 150000;
+
+    // Before any test the words read 0, and neither a write with no strobe nor one without
+    // wstrb[0] starts a test. The latter writes select.
+    mb_cleared();
+    mb_write(MB_CONTROL, 32'hffff_ffff, 4'h0);
+    mb_cleared();
+    mb_write(MB_CONTROL, 32'h0000_0a01, 4'b1110);
+    mb_expect(MB_CONTROL, 32'h0000_0a00);
+    mb_expect(MB_STATUS, 32'h0);
+    mb_expect(MB_DETAIL, 32'h0);
+    mb_select(0);
+    mb_run();
+
+    // credit_overflow set, for the test to clear
+    for (int k = 0; k < 17; k++) plan_pulse(model.cycle + 2 + k);
+    wait_cycles(24);
+    mb_expect(16'h4000, 32'h3);
+    mb_run();
+
+    // a test started in traffic, with cells queued and credit still coming
+    mb_traffic(1500);
+    credit_permille = 20;
+    if (model.cells < 16) fail("bench: too few cells queued before the memory test");
+    for (c = 0; c < 32 && model.count[c] == 0; c++);
+    mb_check(16'(16'h2000 + 8 * c));
+    mb_check(16'(16'h2004 + 8 * c));
+    mb_run();
+    captured = mb_last;
+    if (!captured[30]) fail("bench: state read before the memory test shows no backlogged connection");
+    $display("mbist: test started with %0d cells queued", model.cells);
+    mb_start();
+    // an offer held through the test is taken after initialization
+    fork
+      enq_send(1001, take_ptr(), 2 * MB_CYCLES_MAX);
+    join_none
+    mb_during_test(captured);
+    credit_mode = CR_OFF;
+    mb_wait_end();
+    mb_span = model.mb_f - model.mb_s;
+    $display("FIGURE mbist_cycles %0d", mb_span);
+    $display("FIGURE mbist_start_ns %0.3f", mb_s_ns);
+    $display("FIGURE mbist_end_ns %0.3f", mb_f_ns);
+    wait_init();
+    axi_align();
+    $display("mbist: S at %0d, F at %0d, initialization ended %0d cycles after F", model.mb_s, model.mb_f,
+             model.init_cycle - model.mb_f);
+    while (enq_valid) @(negedge clk);
+    mb_clean();
+    mb_zero_words(8);
+    mb_expect(16'h4000, 32'h1);
+    mb_run();
+
+    // traffic again once the descriptors are rewritten
+    mb_traffic(3000);
+    drain(8000);
+
+    // An AXI reset in mid-test drops a read in flight, and the first request after it is answered.
+    // A read and a write presented in the first cycle after F are answered after initialization.
+    credit_mode = CR_RANDOM;
+    mb_start();
+    predicted = model.mb_s + mb_span;
+    wait_cycles(1000);
+    axi_align();
+    t0 = model.cycle;
+    fork
+      axi_read(16'h0018, data, k_ar, k_r, ok);
+      begin
+        while (ar_hs_at <= t0) @(negedge clk);
+        axi_reset_pulse();
+      end
+    join
+    mb_busy_reads(1, 0, 0);
+    mb_after(predicted, MB_STATUS, 16'(8 * 9), 32'h0004_0003, data, k_ar, k_r);
+    if (model.mb_f != predicted)
+      fail($sformatf("bench: F came %0d cycles after S, not %0d as in the first test", model.mb_f - model.mb_s, mb_span));
+    $display("mbist: after an AXI reset in the test, F at %0d, a read taken at %0d and answered at %0d, initialization ended at %0d",
+             model.mb_f, k_ar, k_r, model.init_cycle);
+    if (k_r < model.init_cycle) fail("read presented after F answered before initialization ended");
+    if (data != mb_status_after(0)) fail($sformatf("status reads %08h after the test, expected %08h", data, mb_status_after(0)));
+    mb_expect(16'(8 * 9), 32'h0004_0003);
+    mb_clean();
+    mb_run();
+
+    // A core reset in mid-test ends it and clears the four words. A read and a write presented in
+    // the first cycle after the reset ends are answered after initialization.
+    mb_traffic(1000);
+    mb_select(5);
+    mb_run();
+    mb_start();
+    wait_cycles(3000);
+    mb_busy_reads(1, 0, 0);
+    core_reset_pulse(RESET_DELAY, rise);
+    mb_after(rise + RESET_DELAY - 1, MB_STATUS, 16'(8 * 11), 32'h0006_0005, data, k_ar, k_r);
+    $display("mbist: core reset in the test ended at %0d, a read taken at %0d and answered at %0d, initialization ended at %0d",
+             model.rst_end, k_ar, k_r, model.init_cycle);
+    if (model.rst_end != rise + RESET_DELAY - 1) fail("bench: core reset ended at an unexpected edge");
+    if (data != 0) fail($sformatf("status reads %08h after a core reset in the test", data));
+    mb_cleared();
+    mb_expect(16'(8 * 11), 32'h0006_0005);
+    mb_run();
+    deps = dep_seen;
+    mb_traffic(3000);
+    drain(8000);
+    if (dep_seen - deps < 50) fail("bench: too little traffic after the core reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // +test=mbist_faults: each SRAM with each planted fault once, and fault-free once
+
+  // The memory test's first failing read in SRAM n under its planted fault, found by running the
+  // march of the interface over the words that the fault touches. The words start all zero or all
+  // one as the two bits of start give, physical word of lower address first.
+
+  function automatic int mb_words(int n);
+    if (n < 8) return 512;
+    if (n < 10) return 64;
+    return 256;
+  endfunction
+
+  function automatic int mb_bits(int n);
+    return (n >= 4 && n < 8) ? 16 : 64;
+  endfunction
+
+  // Bit i of word a is (i + a) mod 2 in the checkerboard; every bit is 1 in the solid background
+  function automatic bit [63:0] mb_background(int a, int bg, int bits);
+    bit [63:0] d;
+    d = (bg == 1) ? '1 : (a % 2 == 1) ? 64'h5555_5555_5555_5555 : 64'haaaa_aaaa_aaaa_aaaa;
+    return (bits == 64) ? d : d & ((64'd1 << bits) - 1);
+  endfunction
+
+  // Loops here have run-time bounds, so that the simulator does not unroll them
+  function automatic void march_first_fail(input int n, input bit [1:0] start, output bit found,
+                                           output int address_out, output int bit_out,
+                                           output int element_out, output int background_out,
+                                           output bit expected_out);
+    int        bits, a, s, v, nlog, nops, bg, el, step;
+    int        logical [2];
+    int        physical [2];
+    bit [63:0] word [2];
+    bit [63:0] width_mask, even, odd, d, got, want, old, next;
+    bit        op_write [2];
+    bit [63:0] op_data [2];
+    bit [63:0] op_mask [2];
+    shp_sram_fault::fault_kind k;
+
+    found = 0;
+    address_out = 0;
+    bit_out = 0;
+    element_out = 0;
+    background_out = 0;
+    expected_out = 0;
+    k = shp_sram_fault::kind[n];
+    if (k == shp_sram_fault::FAULT_NONE) return;
+    bits = mb_bits(n);
+    width_mask = (bits == 64) ? '1 : (64'd1 << bits) - 1;
+    even = 64'h5555_5555_5555_5555 & width_mask;
+    odd = ~even & width_mask;
+
+    // logical addresses in increasing order and the physical words behind them
+    logical[0] = shp_sram_fault::address[n];
+    logical[1] = (k == shp_sram_fault::FAULT_ALIAS || k == shp_sram_fault::FAULT_COUPLING) ? shp_sram_fault::other_address[n] : shp_sram_fault::address[n];
+    nlog = (logical[1] == logical[0]) ? 1 : 2;
+    if (nlog == 2 && logical[1] < logical[0]) begin
+      a = logical[0];
+      logical[0] = logical[1];
+      logical[1] = a;
+    end
+    physical[0] = (k == shp_sram_fault::FAULT_ALIAS) ? shp_sram_fault::other_address[n] : logical[0];
+    physical[1] = (k == shp_sram_fault::FAULT_ALIAS) ? shp_sram_fault::other_address[n] : logical[1];
+    word[0] = start[0] ? width_mask : 0;
+    word[1] = start[1] ? width_mask : 0;
+
+    for (int t = 0; t < 16 * nlog; t++) begin
+      bg = t / (8 * nlog);
+      el = (t / nlog) % 8;
+      step = t % nlog;
+      a = (el == 3 || el == 4) ? logical[nlog - 1 - step] : logical[step];
+      s = (physical[0] == ((k == shp_sram_fault::FAULT_ALIAS && a == shp_sram_fault::address[n]) ? shp_sram_fault::other_address[n] : a)) ? 0 : 1;
+      d = mb_background(a, bg, bits);
+      case (el)
+        0: begin
+          nops = 1;
+          op_write[0] = 1; op_data[0] = d; op_mask[0] = width_mask;
+        end
+        1, 3: begin
+          nops = 2;
+          op_write[0] = 0; op_data[0] = d;
+          op_write[1] = 1; op_data[1] = ~d; op_mask[1] = width_mask;
+        end
+        2, 4: begin
+          nops = 2;
+          op_write[0] = 0; op_data[0] = ~d;
+          op_write[1] = 1; op_data[1] = d; op_mask[1] = width_mask;
+        end
+        5: begin
+          nops = 1;
+          op_write[0] = 0; op_data[0] = d;
+        end
+        6: begin
+          nops = 2;
+          op_write[0] = 1; op_data[0] = ~d; op_mask[0] = even;
+          op_write[1] = 0; op_data[1] = d ^ even;
+        end
+        default: begin
+          nops = 2;
+          op_write[0] = 1; op_data[0] = ~d; op_mask[0] = odd;
+          op_write[1] = 0; op_data[1] = ~d;
+        end
+      endcase
+      for (int o = 0; o < nops; o++) begin
+        if (op_write[o]) begin
+          old = word[s];
+          next = (old & ~op_mask[o]) | (op_data[o] & op_mask[o]);
+          if (k == shp_sram_fault::FAULT_TRANSITION && old[shp_sram_fault::bit_index[n]] == !shp_sram_fault::rising[n])
+            next[shp_sram_fault::bit_index[n]] = old[shp_sram_fault::bit_index[n]];
+          if (k == shp_sram_fault::FAULT_COUPLING && physical[s] == shp_sram_fault::address[n] && !old[shp_sram_fault::bit_index[n]] && next[shp_sram_fault::bit_index[n]]) begin
+            v = (physical[0] == shp_sram_fault::other_address[n]) ? 0 : 1;
+            word[v][shp_sram_fault::other_bit[n]] = !word[v][shp_sram_fault::other_bit[n]];
+          end
+          if (k == shp_sram_fault::FAULT_STUCK_0 || k == shp_sram_fault::FAULT_STUCK_1) next[shp_sram_fault::bit_index[n]] = (k == shp_sram_fault::FAULT_STUCK_1);
+          word[s] = next;
+        end else begin
+          got = word[s];
+          if (k == shp_sram_fault::FAULT_STUCK_0 || k == shp_sram_fault::FAULT_STUCK_1) got[shp_sram_fault::bit_index[n]] = (k == shp_sram_fault::FAULT_STUCK_1);
+          want = op_data[o] & width_mask;
+          if (!found && got != want) begin
+            found = 1;
+            address_out = a;
+            bit_out = 0;
+            while (got[bit_out] == want[bit_out]) bit_out++;
+            element_out = el;
+            background_out = bg;
+            expected_out = want[bit_out];
+          end
+        end
+      end
+    end
+  endfunction
+
+
+  localparam int MB_ROUNDS = 6;
+  localparam int MB_STARTS = 4;
+
+  // Fault kind k (0 stuck-at-0, 1 stuck-at-1, 2 alias, 3 transition, 4 coupling, 5 none) in SRAM
+  // n, at the ends of its address range and of its word. The march gives the first failing read
+  // the same address and bit from any start: a transition cell holds the value that element 0
+  // writes, and a coupling aggressor above its victim holds 0.
+  function automatic void mb_plant(input int n, input int k);
+    int w, b;
+    bit odd;
+    w = mb_words(n);
+    b = mb_bits(n);
+    odd = n % 2;
+    case (k)
+      0: if (odd) shp_sram_fault::plant_stuck(n, 2, 1, 0);
+         else shp_sram_fault::plant_stuck(n, w - 1, b - 1, 0);
+      1: if (odd) shp_sram_fault::plant_stuck(n, w - 2, b - 1, 1);
+         else shp_sram_fault::plant_stuck(n, 1, 0, 1);
+      2: shp_sram_fault::plant_alias(n, w - 1, odd ? 3 : w - 2);
+      3: if (odd) shp_sram_fault::plant_transition(n, 3, 0, 0);
+         else shp_sram_fault::plant_transition(n, w - 1, b - 1, 1);
+      4: if (odd) shp_sram_fault::plant_coupling(n, w - 1, b - 1, 1, 0);
+         else shp_sram_fault::plant_coupling(n, w / 4, 0, w - 1, b - 1);
+      default: shp_sram_fault::kind[n] = shp_sram_fault::FAULT_NONE;
+    endcase
+  endfunction
+
+  string mb_kind_names[6] = '{"stuck-at-0", "stuck-at-1", "alias", "transition", "coupling", "none"};
+  int    mb_starts = MB_STARTS;
+
+  task automatic mb_faults_round(input int round);
+    bit [11:0] planted;
+    bit [31:0] where [12];
+    bit [31:0] reads [12][MB_STARTS];
+    bit [31:0] got, how;
+    bit found, expected, matched;
+    int n, start, address, bit_at, element, background, other;
+    string text;
+
+    // Plant, and find what the march must report from each start of the two words. The loop's
+    // bound is a variable, so that the simulator does not unroll the march.
+    shp_sram_fault::clear_faults();
+    planted = 0;
+    for (n = 0; n < 12; n++) begin
+      mb_plant(n, (n + round) % 6);
+      planted[n] = shp_sram_fault::kind[n] != shp_sram_fault::FAULT_NONE;
+    end
+    for (int t = 0; t < 12 * mb_starts; t++) begin
+      n = t / mb_starts;
+      start = t % mb_starts;
+      march_first_fail(n, 2'(start), found, address, bit_at, element, background, expected);
+      if (found != planted[n]) fail($sformatf("bench: the march misses the fault planted in SRAM %0d", n));
+      got = found ? {1'b1, 9'b0, 6'(bit_at), 7'b0, 9'(address)} : 32'h0;
+      if (start > 0 && got != where[n])
+        fail($sformatf("bench: the fault planted in SRAM %0d fails at %08h or at %08h by the start", n, where[n], got));
+      where[n] = got;
+      reads[n][start] = found ? {23'b0, expected, 3'b0, 1'(background), 1'b0, 3'(element)} : 32'h0;
+    end
+
+    mb_start();
+    mb_busy_reads(2, 7000, planted);
+    mb_wait_end();
+    wait_init();
+    axi_align();
+    mb_expect(MB_STATUS, mb_status_after(planted));
+    mb_run();
+
+    // each SRAM's details, and none past index 11
+    for (n = 0; n < 12; n++) begin
+      mb_select(n);
+      mb_expect(MB_CONTROL, 32'(n) << 8);
+      mb_check(MB_DETAIL);
+      mb_run();
+      got = mb_last;
+      mb_check(MB_READ);
+      mb_run();
+      how = mb_last;
+      other = -1;
+      if (shp_sram_fault::kind[n] == shp_sram_fault::FAULT_ALIAS)
+        other = (got[8:0] == shp_sram_fault::address[n]) ? shp_sram_fault::other_address[n] : shp_sram_fault::address[n];
+      if (got != where[n] && !(other >= 0 && got == {where[n][31:9], 9'(other)}))
+        fail($sformatf("SRAM %0d with a %s fault: detail reads %08h, expected %08h", n,
+                       mb_kind_names[(n + round) % 6], got, where[n]));
+      matched = 0;
+      for (start = 0; start < mb_starts; start++) if (how == reads[n][start]) matched = 1;
+      if (got == where[n] && !matched)
+        fail($sformatf("SRAM %0d with a %s fault at %08h: first failing read reads %08h, expected %08h", n,
+                       mb_kind_names[(n + round) % 6], got, how, reads[n][0]));
+      if (planted[n])
+        text = $sformatf("%s %0d:%s@%0d.%0d", text, n, mb_kind_names[(n + round) % 6], got[8:0], got[21:16]);
+    end
+    mb_select(12);
+    mb_expect(MB_DETAIL, 32'h0);
+    mb_expect(MB_READ, 32'h0);
+    mb_run();
+    $display("mbist_faults: round %0d, fail bits %03h,%s", round, planted, text);
+  endtask
+
+  task automatic test_mbist_faults();
+    watchdog_cycles = 120000;
+    for (int round = 0; round < MB_ROUNDS; round++) mb_faults_round(round);
+    shp_sram_fault::clear_faults();
+  endtask
+
+  // ------------------------------------------------------------------
 
   initial begin
-    int seed;
+    int seed, rounds;
+    longint rise;
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 1;
     if (!$value$plusargs("trace=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_len=%d", trace_len)) trace_len = 400;
     start_up();
@@ -2509,14 +3103,31 @@ module shaper_tb;
       "swap_window":  test_swap_window();
       "tighten_queued": test_tighten_queued();
       "tighten_enqueue": test_tighten_enqueue();
-      "reset_core":   test_reset_core();
-      "reset_axi":    test_reset_axi();
+      "resets", "reset_core", "reset_axi": begin
+        if (test_name != "reset_axi") test_reset_core();
+        if (test_name != "reset_core") test_reset_axi();
+      end
       "framer_reset": test_framer_reset();
       "credit_hold":  test_credit_hold();
       "registers":    test_registers();
-      "random":       test_random(seed);
+      "random":
+        for (int k = 0; k < rounds; k++) begin
+          if (k > 0) begin
+            core_reset_pulse(RESET_DELAY, rise);
+            wait_init();
+            axi_align();
+          end
+          test_random(seed + k);
+        end
       "enqueue_load": test_enqueue_load();
       "tighten_rate": test_tighten_rate();
+      "mbist", "mbist_faults": begin
+        fork
+          mb_server();
+        join_none
+        if (test_name == "mbist") test_mbist();
+        else test_mbist_faults();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pass();

@@ -34,6 +34,14 @@ package shp_ref_model;
   // response may use either
   localparam int DESC_SLACK   = 0;
 
+  // Memory test registers. A read answered within MB_SLACK cycles of S or F may come from either
+  // side of the edge.
+  localparam bit [15:0] MB_CONTROL = 16'h4010;
+  localparam bit [15:0] MB_STATUS  = 16'h4014;
+  localparam bit [15:0] MB_DETAIL  = 16'h4018;
+  localparam bit [15:0] MB_READ    = 16'h401c;
+  localparam int        MB_SLACK   = 8;
+
   function automatic longint max2(longint a, longint b);
     return (a > b) ? a : b;
   endfunction
@@ -116,6 +124,7 @@ package shp_ref_model;
 
     // captured high word of the last state low-word read
     bit     cap_valid;
+    bit     cap_zero;
     int     cap_conn;
     bit [31:0] cap_low;
     longint cap_from;
@@ -148,9 +157,23 @@ package shp_ref_model;
     longint elig_now;
     longint elig_next;
 
-    // write in flight on AXI
+    // write in flight on AXI; one that reaches the memory test is ignored
     bit        wr_busy;
     bit [15:0] wr_addr;
+    bit        wr_ignored;
+
+    // Memory test. S is the edge at which busy rose and F the one at which it fell (FAR while it
+    // runs). The core is held as in a core reset from S + 1, which the ports show from S + 2, and
+    // dep_credit_ready rises again at F + 1. AXI requests are closed after closed_after until
+    // initialization ends.
+    bit     mb_armed;
+    longint mb_armed_until;
+    bit     mb_hold;
+    longint mb_s;
+    longint mb_f;
+    bit     mb_event_start;
+    bit     mb_event_end;
+    longint closed_after;
 
     // credit_hold, and a write of it in flight or dropped by an AXI reset
     bit        hold;
@@ -204,6 +227,12 @@ package shp_ref_model;
           race[h][c] = 0;
         end
       wr_busy = 0;
+      wr_ignored = 0;
+      mb_armed = 0;
+      mb_hold = 0;
+      mb_s = -FAR;
+      mb_f = -FAR;
+      closed_after = -FAR;
       w1c_busy = 0;
       w1c_until = -FAR;
       hold = 0;
@@ -431,6 +460,8 @@ package shp_ref_model;
       dep_emptied = 0;
       enq_event = 0;
       insert_event = 0;
+      mb_event_start = 0;
+      mb_event_end = 0;
       credit_hist[cycle & 255] = credit;
       overflow_hist[cycle & 255] = overflow;
 
@@ -455,6 +486,9 @@ package shp_ref_model;
 
       // cells taken up to this edge are dropped with the lists
       if (take_effect) begin
+        if (mb_hold) mb_abort();
+        mb_armed = 0;
+        closed_after = cycle;
         core_reset();
         seen_reset = 1;
         in_reset = 1;
@@ -473,15 +507,23 @@ package shp_ref_model;
       bit held, hold_sure;
       if (!seen_reset) return "";
 
+      // A started memory test shows first as dep_credit_ready low, at S + 2
+      if (mb_armed && cycle > mb_armed_until) mb_armed = 0;
+      if (mb_armed && !in_reset && !dep_credit_ready) mb_begin();
+
+      // the test ends: dep_credit_ready rises at F + 1, and initialization follows
+      if (in_reset && mb_hold && dep_credit_ready) mb_finish();
+
       // core reset: the outputs hold their reset values up to the edge at which it ends
       if (in_reset) begin
-        if (rst_n && rst_high_edges == reset_delay) begin
+        if (!mb_hold && rst_n && rst_high_edges == reset_delay) begin
           in_reset = 0;
           rst_end = cycle;
         end
-        if (dep_valid) return "dep_valid high during core reset";
-        if (enq_ready) return "enq_ready high during core reset";
-        if (dep_conn != 0 || dep_ptr != 0) return "dep_conn or dep_ptr not 0 during core reset";
+        if (dep_valid) return mb_hold ? "dep_valid high during the memory test" : "dep_valid high during core reset";
+        if (enq_ready) return mb_hold ? "enq_ready high during the memory test" : "enq_ready high during core reset";
+        if (dep_conn != 0 || dep_ptr != 0)
+          return mb_hold ? "dep_conn or dep_ptr not 0 during the memory test" : "dep_conn or dep_ptr not 0 during core reset";
         if (dep_credit_ready) return "dep_credit_ready high during core reset";
         return "";
       end
@@ -763,7 +805,12 @@ package shp_ref_model;
       bit [31:0] v;
       wr_busy = 1;
       wr_addr = addr;
-      if (addr < 16'h2000) begin
+      wr_ignored = mb_hold;
+      if (mb_hold) return;
+      if (addr == MB_CONTROL && strb[0] && data[0]) begin
+        mb_armed = 1;
+        mb_armed_until = FAR;
+      end else if (addr < 16'h2000) begin
         h = addr[2];
         c = addr[12:3];
         v = desc_busy[h][c] ? desc_new[h][c] : desc_cur[h][c];
@@ -788,7 +835,13 @@ package shp_ref_model;
       int h, c;
       if (!wr_busy) return;
       wr_busy = 0;
-      if (wr_addr < 16'h2000) begin
+      if (wr_ignored) begin
+        wr_ignored = 0;
+        return;
+      end
+      if (wr_addr == MB_CONTROL && mb_armed) begin
+        mb_armed_until = cycle + MB_SLACK;
+      end else if (wr_addr < 16'h2000) begin
         h = wr_addr[2];
         c = wr_addr[12:3];
         if (desc_lost[h][c]) begin
@@ -820,7 +873,13 @@ package shp_ref_model;
       int h, c;
       if (!wr_busy) return;
       wr_busy = 0;
-      if (wr_addr < 16'h2000) begin
+      if (wr_ignored) begin
+        wr_ignored = 0;
+        return;
+      end
+      if (wr_addr == MB_CONTROL && mb_armed) begin
+        mb_armed_until = cycle + MB_SLACK;
+      end else if (wr_addr < 16'h2000) begin
         h = wr_addr[2];
         c = wr_addr[12:3];
         desc_lost[h][c] = 1;
@@ -919,6 +978,20 @@ package shp_ref_model;
       bit ok;
       from = k_ar - READ_BEFORE;
       to = k_r + READ_AFTER;
+
+      // The test's own words are judged by the test. Every other word reads 0 while it runs, but
+      // for the captured high state word, and a low state word read then captures 0.
+      if (addr >= MB_CONTROL && addr <= MB_READ) return "";
+      if (k_r > mb_s && k_r <= mb_f + MB_SLACK && !(addr >= 16'h2000 && addr < 16'h4000 && addr[2])) begin
+        if (addr >= 16'h2000 && addr < 16'h4000) begin
+          cap_valid = k_r > mb_s + MB_SLACK && k_r <= mb_f;
+          cap_zero = 1;
+        end
+        if (data == 0) return "";
+        if (k_r > mb_s + MB_SLACK && k_r <= mb_f)
+          return $sformatf("word %04h reads %08h during the memory test", addr, data);
+      end
+
       if (addr < 16'h2000) begin
         h = addr[2];
         c = addr[12:3];
@@ -937,6 +1010,7 @@ package shp_ref_model;
                              c, data, tat_p[c][0], tat_s[c][0]);
           if (r < 0) inconclusive_reads++;
           cap_valid = 1;
+          cap_zero = 0;
           cap_conn = c;
           cap_low = data;
           cap_from = from;
@@ -944,6 +1018,7 @@ package shp_ref_model;
           return "";
         end
         if (!cap_valid) return "";
+        if (cap_zero) return (data == 0) ? "" : $sformatf("state high word reads %08h, captured 0 during the memory test", data);
         r = state_match(cap_conn, cap_low, data, 1, cap_from, cap_to);
         if (r == 0)
           return $sformatf("state of connection %0d reads %08h_%08h; model TAT_p %0d TAT_s %0d head %0d tail %0d count %0d",
@@ -1008,6 +1083,68 @@ package shp_ref_model;
       elig_dirty = 1;
       push_history(c);
       return "";
+    endfunction
+
+    // ------------------------------------------------------------------
+    // memory test
+
+    // S + 2: the hold took effect at S + 1, with this edge's outputs already low
+    function void mb_begin();
+      mb_armed = 0;
+      mb_hold = 1;
+      mb_s = cycle - 2;
+      mb_f = FAR;
+      mb_event_start = 1;
+      core_reset();
+      seen_reset = 1;
+      in_reset = 1;
+      reset_at = cycle - 1;
+      reset_event = 1;
+      if (wr_busy) wr_ignored = 1;
+      for (int h = 0; h < 2; h++)
+        for (int c = 0; c < CONNS; c++) begin
+          desc_busy[h][c] = 0;
+          desc_lost[h][c] = 0;
+          race[h][c] = 0;
+        end
+    endfunction
+
+    // F + 2: every SRAM reads 0, the descriptors included. A descriptor write still in flight may
+    // be carried out after initialization, so its half is left unknown.
+    function void mb_finish();
+      int h, c;
+      mb_hold = 0;
+      mb_f = cycle - 2;
+      mb_event_end = 1;
+      in_reset = 0;
+      rst_end = cycle - 1;
+      rst_rise = cycle - 1;
+      closed_after = mb_f;
+      for (h = 0; h < 2; h++)
+        for (c = 0; c < CONNS; c++) begin
+          desc_cur[h][c] = 0;
+          desc_old[h][c] = 0;
+          desc_new[h][c] = 0;
+          desc_known[h][c] = 1;
+          desc_until[h][c] = -FAR;
+        end
+      if (wr_busy && wr_addr < 16'h2000) begin
+        desc_known[wr_addr[2]][wr_addr[12:3]] = 0;
+        wr_ignored = 1;
+      end
+    endfunction
+
+    // a core reset ends the test, and every SRAM's content is unknown
+    function void mb_abort();
+      mb_hold = 0;
+      mb_f = cycle;
+      if (wr_busy) wr_ignored = 1;
+      for (int h = 0; h < 2; h++)
+        for (int c = 0; c < CONNS; c++) begin
+          desc_known[h][c] = 0;
+          desc_busy[h][c] = 0;
+          desc_lost[h][c] = 0;
+        end
     endfunction
 
   endclass
