@@ -11,6 +11,8 @@ HOLD_SHARE_LIMIT := 0.08
 CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(master).v)
+# The testbench plants memory faults through its own SRAM models
+BENCH_SRAM_MODELS := tb/shp_sram_models.sv
 
 .PHONY: checks scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad reset-pins reset-pins-bad
 checks: scan-shift scan-shift-bad reset-x reset-x-bad hold-share hold-share-bad reset-pins reset-pins-bad
@@ -141,7 +143,7 @@ reset-pins-bad:
 clean::
 	rm -rf $(CHECKS_DIR)
 
-# The RTL testbench in the four-state simulator: every run of the design description, with the kit's SRAM
+# The RTL testbench in the four-state simulator: every run of the design description, with the bench's SRAM
 # models, side by side. A run passes when its last line is BENCH PASS and it printed no BENCH FAIL or error.
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
@@ -153,7 +155,7 @@ define four_state_runs
 rm -rf $(1) && mkdir -p $(1)
 for run in $(BENCH_RUNS); do \
     folder=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__'); mkdir -p $$folder; \
-    printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(2) $(BENCH_FILES) > $$folder/files.f; \
+    printf '%s\n' $(CELL_MODELS) $(BENCH_SRAM_MODELS) $(2) $(BENCH_FILES) > $$folder/files.f; \
     printf '%s\n' $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$folder/plusargs.f; \
     ( status=0; timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$$folder/files.f,$$folder/plusargs.f,$$folder/sim.log) \
         || status=$$?; echo $$status > $$folder/status ) & \
@@ -192,7 +194,7 @@ GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity
 .PHONY: gate-activity
 gate-activity:
 	@rm -rf $(GATE_ACTIVITY_DIR) && mkdir -p $(GATE_ACTIVITY_DIR)
-	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/gate_activity/gate_probe.sv \
+	@printf '%s\n' $(CELL_MODELS) $(BENCH_SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/gate_activity/gate_probe.sv \
 	    > $(GATE_ACTIVITY_DIR)/files.f
 	@printf '%s\n' +test=workload $(BENCH_PERIOD) > $(GATE_ACTIVITY_DIR)/plusargs.f
 	@timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$(GATE_ACTIVITY_DIR)/files.f,$(GATE_ACTIVITY_DIR)/plusargs.f,$(GATE_ACTIVITY_DIR)/sim.log) \

@@ -175,6 +175,11 @@ module shaper_tb;
     return p;
   endfunction
 
+  // AXI state that the core monitor reads at the end of a memory test
+  longint last_axi_edge = 0;
+  bit     last_axi_ready = 0;
+  int     core_closed_edges = 0;
+
   // ------------------------------------------------------------------
   // monitor: samples every output just before the edge and runs the model
 
@@ -339,7 +344,6 @@ module shaper_tb;
   // AXI monitor, at every rising edge of axi_aclk
 
   bit     axi_seen_reset = 0;
-  longint last_axi_edge = 0;
   int     axi_low_edges = 0;
   int     axi_high_edges = 0;
   bit     axi_in_reset = 0;
@@ -351,13 +355,11 @@ module shaper_tb;
   logic [31:0] r_data_seen;
   int     w_out = 0;
   int     r_out = 0;
-  int     core_closed_edges = 0;
   bit     prev_bvalid = 0;
   bit     prev_bready = 0;
   bit     prev_rvalid = 0;
   bit     prev_rready = 0;
   logic [31:0] prev_rdata = 0;
-  bit     last_axi_ready = 0;
 
   task automatic axi_monitor();
     bit take_effect;
