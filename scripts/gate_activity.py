@@ -15,6 +15,8 @@ GROUPS = [
     ("read-data captures", r"\.(wide_bank|link_bank)\[\d\]\.u_(sta|dsc|lnk)_gate\."),
     ("GCRA first stage", r"\.u_gcra\.u_gate\."),
     ("departure hold", r"\.u_hold_gate\."),
+    ("memory test sequencers", r"\.u_mbist_(sd|lnk|hp)\.u_gate\."),
+    ("memory test checkers", r"\.u_check\.u_gate\."),
 ]
 
 LINE = re.compile(r"^GATE (\S+) (\d+) (\d+)\s*$")

@@ -45,7 +45,8 @@ package shp_sram_fault;
     return (c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9") || c == "_";
   endfunction
 
-  // The instance name appears as a whole component of the path, escaped or not
+  // The instance name ends a component of the path, escaped or not, and may follow a prefix that ends in
+  // an underscore, which a flattened netlist can add (\u_u_sta0.u_mem)
   function automatic int sram_index(string path);
     string name;
     int    last;
@@ -54,7 +55,7 @@ package shp_sram_fault;
       last = path.len() - name.len();
       for (int i = 0; i <= last; i++)
         if (path.substr(i, i + name.len() - 1) == name &&
-            (i == 0 || !name_char(path[i - 1])) &&
+            (i == 0 || !name_char(path[i - 1]) || path[i - 1] == "_") &&
             (i == last || !name_char(path[i + name.len()])))
           return n;
     end
