@@ -33,20 +33,3 @@ shaper-eco,setup_slack_ns,0.372348
 shaper-eco,synth_cells,25509
 shaper-eco,timed_endpoints,26158
 shaper-eco,wire_length_um,2.69036e+06
-shaper-metal,bench_backlogged_connections,1024
-shaper-metal,bench_cycles,76584
-shaper-metal,bench_decision_interval_cycles,16
-shaper-metal,bench_gcra_violations,0
-shaper-metal,bench_insert_interval_cycles,16
-shaper-metal,cell_area_um2,698359
-shaper-metal,core_area_um2,3.02301e+06
-shaper-metal,die_area_um2,3.11985e+06
-shaper-metal,excepted_endpoints,0
-shaper-metal,exceptions,4
-shaper-metal,hold_slack_ns,0.143556
-shaper-metal,period_ns,8.695
-shaper-metal,power_mw,10.7996
-shaper-metal,setup_slack_ns,0.370961
-shaper-metal,synth_cells,25274
-shaper-metal,timed_endpoints,26160
-shaper-metal,wire_length_um,2.69606e+06

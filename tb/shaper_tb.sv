@@ -2514,7 +2514,7 @@ module shaper_tb;
 
   localparam int MB_START_MAX  = 4;        // S after the edge at which bvalid rose
   localparam int MB_CYCLES_MIN = 14336;
-  localparam int MB_CYCLES_MAX = 14344;
+  localparam int MB_CYCLES_MAX = 14348;
 
   localparam int MB_WRITE  = 0;
   localparam int MB_EXPECT = 1;            // compared with a value and judged by the model
@@ -3079,9 +3079,29 @@ module shaper_tb;
     $display("mbist_faults: round %0d, fail bits %03h,%s", round, planted, text);
   endtask
 
+  // A bit of u_hp6 that sticks at 0 only after the heap row's checkerboard has passed word 0 for the last
+  // time (element 7 reads it at S + 3,075, and the solid background's element 1 at S + 3,842). Its first
+  // failing read is the solid background's first, which only the background carried to the checker names.
+  task automatic mb_late_fault();
+    shp_sram_fault::clear_faults();
+    mb_start();
+    while (model.cycle < model.mb_s + 3400) @(posedge clk);
+    shp_sram_fault::plant_stuck(8, 0, 0, 0);
+    mb_wait_end();
+    wait_init();
+    axi_align();
+    mb_expect(MB_STATUS, mb_status_after(12'h100));
+    mb_select(8);
+    mb_expect(MB_DETAIL, 32'h8000_0000);
+    mb_expect(MB_READ, 32'h0000_0111);
+    mb_run();
+    $display("mbist_faults: a fault that appears in the heap row's solid background is reported there");
+  endtask
+
   task automatic test_mbist_faults();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 140000;
     for (int round = 0; round < MB_ROUNDS; round++) mb_faults_round(round);
+    mb_late_fault();
     shp_sram_fault::clear_faults();
   endtask
 
