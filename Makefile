@@ -132,11 +132,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off run
-# and the hold-margin report on its parasitics, the RTL bench in the four-state simulator and the clock gates'
-# activity, then the ECO revision on the routed database with the spares still in place, the ECO's own sign-off
-# run, the hand-off views of both revisions from sign-off's parasitics with their comparisons and bad cases,
-# and the port slack and clock-gate timing of both. Every step runs, and the target fails if any of them did.
+# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off run,
+# the memory test's power and drop, the hold-margin report on its parasitics, the RTL bench in the four-state
+# simulator and the clock gates' activity, then the ECO revision on the routed database with the spares still
+# in place, the ECO's own sign-off run, the hand-off views of both revisions from sign-off's parasitics with
+# their comparisons and bad cases, and the port slack and clock-gate timing of both. Every step runs, and the
+# target fails if any of them did.
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 .PHONY: signoff
@@ -146,6 +147,7 @@ signoff:
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	$(MAKE) --no-print-directory bench-four-state gate-activity gate-activity-bad flop-classes flop-classes-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory mbist-power || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory spares-check spares-check-bad || status=1; \
@@ -156,6 +158,13 @@ signoff:
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
 	$(MAKE) --no-print-directory spares-picture hold-cases hold-cases-bad || status=1; \
 	exit $$status
+
+# Power and static drop of the base layout while the memory test runs, from the test's own run
+MBIST_POWER_CONFIG := signoff/shaper_mbist_power.toml
+
+.PHONY: mbist-power
+mbist-power:
+	signoff run $(MBIST_POWER_CONFIG) --only power,ir --out build/signoff/$(TOP)-mbist
 
 # Release runs of both revisions on the build of make signoff: the release bars, with nothing open
 .PHONY: release
