@@ -1090,6 +1090,12 @@ cells, 2.1% of the standard-cell area. The worst distance from a logic cell to i
 over the block, and 190, 196, 179 and 160 µm in the four units. The spares and their ties leak 165 nW at the
 typical corner. The counts follow the placement, so a new layout can give a group more or less.
 
+Release 1.3 derives the set again on its own placement: 40 groups and 800 cells (18 on the grid, 12, 2, 2 and
+1 for the four units, and 5 fill groups), 1.6% of the 51,254 routed instances, with 280 tie cells, and 80
+spare flops (76 on ``clk``, 4 on ``axi_aclk``). The worst distance from a logic cell to its nearest group is
+303 µm after legalization (a compare register of ``u_hp8``'s checker, in its band along the SRAM), since the
+fill pass works on the global placement, and 193 µm in the sequencer. They leak 157 nW at the typical corner.
+
 The 84 spare flops (80 on ``clk``, 4 on ``axi_aclk``) are clock sinks in the base. We keep them on the tree,
 so that a new register costs no change to the clock tree, its balance or its sign-off. The tree builder
 balances them with the rest. They cost about 0.27 mW of clock power at the typical corner in the flow's
@@ -1235,6 +1241,16 @@ run's, which feeds the block at its TopMetal1 pins: release run 10 measured 21.9
 of release 1.1, whose gated registers see a clock edge in under one cycle in eight. Release 1.2 measured
 10.8 mW and 0.08% (0.92 mV) in each of its three revisions (run 15). The 84 spare flops on the free clock
 trees account for most of the 0.7 mW more.
+
+Release 1.3 measured 11.80 mW and 0.08% (0.98 mV) in both revisions (run 17). The memory test's gates stay shut
+in traffic (open in 0.01% of the workload's cycles), and the 1,122 more flops and the larger clock tree account
+for the 1.0 mW more. A memory test draws 90.64 mW at the typical corner (44.88 mW in the SRAMs, 26.00 mW in the
+registers, 15.52 mW in the clock tree), with a static drop of 0.23% (2.76 mV) on VDD and 0.21% (2.47 mV) on
+VSS, from sign-off's power and IR checks on the activity of ``test=mbist`` between S and F
+(``signoff/shaper_mbist_power.toml``, ``make mbist-power``). The review had estimated 65 to 75 mW; the hold
+keeps every clock gate with a reset term open for the whole test, which costs more in the registers than it
+assumed. Both figures are estimates from simulations without cell delays and the SRAMs' typical Liberty
+power.
 
 Size
 ----
