@@ -31,6 +31,8 @@ set groups {
     "read-data captures"     {\.u_(sta|dsc|lnk)_gate\.}
     "GCRA first stage"       {\.u_gcra\.u_gate\.}
     "departure hold"         {\.u_hold_gate\.}
+    "test sequencers"        {^u_mbist_(sd|lnk|hp)\.u_gate\.}
+    "test checkers"          {\.u_check\.u_gate\.}
 }
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {
