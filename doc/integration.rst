@@ -9,18 +9,20 @@ is specified in *Huashan-SHP interface*, and the design, floorplan and budgets i
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.2 (commit ``12857e1``) holds three revisions of the block:
+Release 1.3 (commit ``522aa9f``) holds two revisions of the block:
 
-* the base revision, release 1.1's design with spare cells placed over the standard-cell area and one RTL fix
-  of the sequencer's look-ahead pick, which restores the enqueue rate under register traffic;
-* the ECO revision, the hold and transition ECO of that base, as in release 1.1;
-* the metal-only revision, which adds a credit hold at 0x400C by rewiring spare cells only, so that the
-  framer can be reset alone (section `Credit hold`_). Every base layer of it is the base revision's.
+* the base revision, the next full-mask base after release 1.2. It adds a memory test of all twelve SRAMs
+  (section `Memory test`_), has the credit hold in its RTL (section `Credit hold`_), is signed off in the
+  capture mode as well (section `Scan`_), and places its port boundary before anything else, so that the port
+  arcs stay from one layout to the next (section `Hand-off views`_);
+* the ECO revision, the hold and transition ECO of that base, as in release 1.2.
 
-Release 1.2 can replace release 1.1 (``ccb6297``) and 1.0 (``d4c6768``): outline, pins, layers, supply straps
-and the behaviour at the ports are theirs, and the abstract of the base revision equals release 1.1's except
-for the antenna figures of the pins. What changes for the chip is timing and power. The port arcs of the
-Liberty views moved (section `Hand-off views`_), and the spare flops on the clock trees add power.
+Release 1.3 can replace releases 1.2, 1.1 and 1.0: outline, pins, layers, supply straps and the behaviour at
+the ports are theirs, with the memory test's registers and the credit hold added, and the abstract equals
+release 1.2's except for the antenna figures of the pins. What changes for the chip is timing, power and
+test. Every port arc moved once more (section `Release 1.3 against release 1.2`_), the workload takes about
+1 mW more, and a memory test draws about 76 mA while it runs. Release 1.2's metal-only revision is not carried
+on: a chip that needs the credit hold takes release 1.3.
 
 Pins
 ----
@@ -56,18 +58,19 @@ Clocks
 ports, with ``axi_aclk`` rising on every second rising edge of ``clk``. The block times the two as synchronous
 clocks and has no synchronizers between them, so they must never be driven from unrelated sources. Inside the
 block the ``axi_aclk`` tree is padded at its root to the insertion delay of the ``clk`` tree at both corners,
-which keeps the registers of both domains aligned when the ports are. The ``clk`` tree holds 98 clock gates,
-which ``scan_en`` opens in shift; no register that crosses between the clocks sits behind one, and the
+which keeps the registers of both domains aligned when the ports are. The ``clk`` tree holds 113 clock gates
+(15 of them for the memory test), which ``scan_en`` opens in shift; no register that crosses between the clocks sits behind one, and the
 ``axi_aclk`` tree has none. The block's Liberty view carries the insertion delay of its trees in its timing
 arcs. In scan shift both clocks run at 25 MHz.
 
 The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and
 the clock uncertainty (0.26 ns for setup, 0.04 ns for hold, 0.06 ns in the ECO revision) is the only
 allowance. A skew at the pins moves the slack of every crossing path one for one. The register-to-register
-crossings of release 1.2 leave the slack below (``make port-slack``, sign-off's parasitics of run 15), so
-``axi_aclk`` may arrive up to 179 ps early or late against ``clk`` before a crossing fails hold in the ECO
-revision, and 199 ps in the base. The chip must keep the skew between the two pins within ±100 ps at both
-corners, as for release 1.0, which leaves the rest for the chip's own variation.
+crossings of release 1.3 leave the slack below (``make port-slack``, sign-off's parasitics of run 17), so
+``axi_aclk`` may arrive up to 202 ps early or late against ``clk`` before a crossing fails hold in the ECO
+revision, and 222 ps in the base. The chip must keep the skew between the two pins within ±100 ps at both
+corners, as for the earlier releases, which leaves the rest for the chip's own variation. The memory test's
+control now ends the tightest setup crossings, with more than 1.7 ns to spare.
 
 .. list-table::
    :header-rows: 1
@@ -79,15 +82,15 @@ corners, as for release 1.0, which leaves the rest for the chip's own variation.
      - setup, ECO
      - hold, ECO
    * - ``clk`` to ``axi_aclk``
-     - 5.598 ns
-     - 0.199 ns
-     - 5.598 ns
-     - 0.179 ns
+     - 2.338 ns
+     - 0.226 ns
+     - 2.338 ns
+     - 0.206 ns
    * - ``axi_aclk`` to ``clk``
-     - 2.877 ns
-     - 0.207 ns
-     - 2.876 ns
-     - 0.187 ns
+     - 1.761 ns
+     - 0.222 ns
+     - 1.761 ns
+     - 0.202 ns
 
 Resets
 ------
@@ -117,11 +120,12 @@ The block and the trunk framer share the credit link, so their resets must be or
   which the reset takes effect until the edge at which it ends, and the framer sets its owed credits to its
   free places at every edge where it sees it low. Once it is high again, the framer grants them and traffic
   resumes. The full rule is in *Huashan-SHP interface*, section Credits.
-* In the base and ECO revisions a framer reset must be applied together with a core reset of the shaper (the
-  same reset, or ``rst_n`` held low over the framer's reset). A framer reset alone, while the shaper holds
-  credits, would let the framer grant its whole buffer a second time and overrun it.
-* In the metal-only revision the framer can be reset alone under the credit hold, with the software sequence
-  of section `Credit hold`_, and the shaper keeps its lists and GCRA state.
+* A framer reset alone, while the shaper holds credits, needs the credit hold first, with the software
+  sequence of section `Credit hold`_, and the shaper keeps its lists and GCRA state. Without it the framer
+  would grant its whole buffer a second time and overrun it, so otherwise a framer reset must be applied
+  together with a core reset of the shaper.
+* A memory test holds the core as a core reset does, ``dep_credit_ready`` included, so the framer keeps its
+  own rule through it.
 * At power-up the two may leave reset in either order. Pulses that the framer gives while
   ``dep_credit_ready`` is low are not counted, and the framer grants them again once it is high.
 
@@ -131,17 +135,17 @@ test needs.
 Credit hold
 -----------
 
-The metal-only revision adds one register, ``credit_hold`` in bit 0 of the control word at 0x400C (read and
-write, 0 after a core reset, kept by an AXI reset). While it is set, ``dep_credit_ready`` is low, the credit
-count is 0 and no ``dep_valid`` is sent. The base and ECO revisions read the word as 0 and ignore writes, so
-software can tell the revisions apart by writing 1 and reading it back. *Huashan-SHP interface*, section
-Credit hold, gives the edges and the bound.
+The block has one register for it, ``credit_hold`` in bit 0 of the control word at 0x400C (read and write, 0
+after a core reset and after a memory test, kept by an AXI reset). While it is set, ``dep_credit_ready`` is
+low, the credit count is 0 and no ``dep_valid`` is sent. Release 1.2 had it only in its metal-only revision,
+and its base and ECO revisions read the word as 0, so software can tell release 1.2's base from release 1.3
+by writing 1 and reading it back. *Huashan-SHP interface*, section Credit hold, gives the edges and the bound.
 
 A reset of the framer alone takes four steps:
 
 #. Write 1 to 0x400C and wait for the write response. If an AXI reset drops the response, read 0x400C and
-   write again until it reads 1. If it reads 0 after a response, the block is not the metal-only revision,
-   and the shaper's core must be reset with the framer instead.
+   write again until it reads 1. If it reads 0 after a response, the block is release 1.2's base, and the
+   shaper's core must be reset with the framer instead.
 #. Assert the framer's reset. The framer drops the cells in its buffer.
 #. Release the framer's reset.
 #. Write 0 to 0x400C.
@@ -155,56 +159,15 @@ are those that the framer drops.
 Spare cells
 -----------
 
-The base revision carries 42 groups of 20 spare cells (*Huashan-SHP specification*, section Spare cells):
-840 gates and flops with 294 tie cells, placed and fixed with every input on a tie and every gate output
-open. The spare flops are on the clock trees (80 on ``clk``, 4 on ``axi_aclk``) and in the scan chains. The
-metal-only revision used 14 of them. What is left for later fixes in metal:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - kind
-     - in the base
-     - used by the metal-only revision
-     - left
-   * - ``sg13g2_sdfrbpq_1`` (on ``clk``, on ``axi_aclk``)
-     - 84 (80, 4)
-     - 1 (1, 0)
-     - 83 (79, 4)
-   * - ``sg13g2_and2_1``
-     - 84
-     - 6
-     - 78
-   * - ``sg13g2_nor2_1``
-     - 84
-     - 2
-     - 82
-   * - ``sg13g2_inv_1``
-     - 84
-     - 1
-     - 83
-   * - ``sg13g2_nand2_1``
-     - 84
-     - 0
-     - 84
-   * - ``sg13g2_nand4_1``
-     - 42
-     - 2
-     - 40
-   * - ``sg13g2_mux2_1``, ``sg13g2_or2_1``
-     - 42 each
-     - 1 each
-     - 41 each
-   * - ``sg13g2_buf_2``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``,
-       ``sg13g2_a22oi_1``, ``sg13g2_xor2_1``
-     - 42 each
-     - 0
-     - 42 each
-
-The used spares sit in groups g08, g18, g22, g31 and g32, near the sequencer's job registers and the credit
-counter. ``runs/spares-1.rst`` has a picture of every group. A later fix starts from the routed database of
-the revision whose masks it changes, with a stage of its own written like ``flow/metal_eco.tcl``.
+The base revision carries 40 groups of 20 spare cells (*Huashan-SHP specification*, section Spare cells):
+800 gates and flops with 280 tie cells, placed and fixed with every input on a tie and every gate output
+open, and none of them used. The spare flops are on the clock trees (76 on ``clk``, 4 on ``axi_aclk``) and in
+the scan chains. Each group holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_and2_1`` and ``sg13g2_sdfrbpq_1``, and one each of ``sg13g2_buf_2``, ``sg13g2_or2_1``,
+``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``,
+``sg13g2_a22oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``. ``build/pnr/reports/spares.rpt`` lists the groups
+with their places. A later fix in metal starts from the routed database of the revision whose masks it changes,
+with a stage of its own, as release 1.2's metal-only revision did (``flow/metal_eco.tcl`` at ``12857e1``).
 
 Supply
 ------
@@ -230,25 +193,26 @@ must keep its own drop within 3% less that figure.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - release 1.2 (run 15)
+   * - release 1.3 (run 17)
      - base revision
      - ECO revision
-     - metal-only revision
-   * - power on the workload, typical corner
-     - 10.8 mW
-     - 10.8 mW
-     - 10.8 mW
+     - memory test (base)
+   * - power, typical corner
+     - 11.8 mW
+     - 11.8 mW
+     - 90.6 mW
    * - block's share of the drop, worst rail
-     - 0.08% (0.92 mV)
-     - 0.08% (0.92 mV)
-     - 0.08% (0.93 mV)
+     - 0.08% (0.98 mV)
+     - 0.08% (0.98 mV)
+     - 0.23% (2.76 mV)
    * - left for the chip
      - 2.92%
      - 2.92%
-     - 2.92%
+     - 2.77%
 
-The power comes from the workload run of the testbench (1,024 backlogged connections) at the typical corner,
-with the SRAMs' power from their Liberty views, so it is an estimate.
+The power comes from the workload run of the testbench (1,024 backlogged connections), and during the memory
+test from the test's own run between its start and end, at the typical corner, with the SRAMs' power from
+their Liberty views, so it is an estimate.
 
 Routing layers
 --------------
@@ -295,16 +259,16 @@ counted from the mean clock arrival at the block's registers.
 The AXI ports are timed against ``axi_aclk`` itself. Each input is assumed to be driven by an
 ``sg13g2_buf_4`` and each output to see 20 fF.
 
-Release 1.2 leaves this much slack inside the block at each interface, at the slow corner for setup and the
-fast corner for hold. The figures come from ``make port-slack`` and ``make port-slack-metal``, which time each
-revision's database with sign-off's parasitics under its ``func`` constraints, one corner a run
-(``reports/7_route_port_slack.rpt``, ``8_eco_port_slack.rpt`` and ``9_metal_port_slack.rpt``, on run 15's
-parasitics). In release 1.0 they lay up to 25 ps below sign-off's own at the AXI inputs, because sign-off takes
-another register as the reference of the port budget; that was not measured again since.
+Release 1.3 leaves this much slack inside the block at each interface, at the slow corner for setup and the
+fast corner for hold. The figures come from ``make port-slack``, which times each revision's database with
+sign-off's parasitics under its ``func`` constraints, one corner a run (``reports/7_route_port_slack.rpt`` and
+``8_eco_port_slack.rpt``, on run 17's parasitics). In release 1.0 they lay up to 25 ps below sign-off's own at
+the AXI inputs, because sign-off takes another register as the reference of the port budget; that was not
+measured again since.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 12 12 12 12 13 13
+   :widths: 22 12 16 16 16 16
 
    * - interface
      - direction
@@ -312,156 +276,137 @@ another register as the reference of the port budget; that was not measured agai
      - hold, base
      - setup, ECO
      - hold, ECO
-     - setup, metal-only
-     - hold, metal-only
    * - queue manager
      - in
-     - 1.689 ns
-     - 0.163 ns
-     - 1.689 ns
-     - 0.143 ns
-     - 1.688 ns
-     - 0.163 ns
+     - 2.291 ns
+     - 0.164 ns
+     - 2.292 ns
+     - 0.144 ns
    * - queue manager
      - out
-     - 1.716 ns
-     - 0.511 ns
-     - 1.688 ns
-     - 0.491 ns
-     - 1.586 ns
-     - 0.520 ns
+     - 3.815 ns
+     - 0.221 ns
+     - 3.844 ns
+     - 0.227 ns
    * - framer
      - in
-     - 1.995 ns
-     - 0.306 ns
-     - 1.994 ns
-     - 0.286 ns
-     - 1.551 ns
-     - 0.305 ns
+     - 2.502 ns
+     - 0.182 ns
+     - 2.502 ns
+     - 0.163 ns
    * - framer
      - out
-     - 2.324 ns
-     - 0.389 ns
-     - 2.267 ns
-     - 0.369 ns
-     - 2.316 ns
-     - 0.390 ns
+     - 3.284 ns
+     - 0.192 ns
+     - 3.359 ns
+     - 0.187 ns
    * - AXI
      - in
-     - 4.051 ns
-     - 0.146 ns
-     - 4.051 ns
-     - 0.137 ns
-     - 4.043 ns
-     - 0.146 ns
+     - 4.308 ns
+     - 0.138 ns
+     - 4.308 ns
+     - 0.125 ns
    * - AXI
      - out
-     - 5.871 ns
-     - 0.338 ns
-     - 5.871 ns
-     - 0.318 ns
-     - 5.872 ns
-     - 0.339 ns
+     - 6.490 ns
+     - 0.242 ns
+     - 6.490 ns
+     - 0.222 ns
    * - scan and test ports
      - in
-     - 4.653 ns
-     - 0.173 ns
-     - 4.653 ns
-     - 0.153 ns
-     - 4.652 ns
-     - 0.173 ns
+     - 4.678 ns
+     - 0.162 ns
+     - 4.678 ns
+     - 0.142 ns
    * - scan and test ports
      - out
-     - 4.583 ns
-     - 0.140 ns
-     - 4.583 ns
-     - 0.120 ns
-     - 4.581 ns
-     - 0.140 ns
+     - 4.731 ns
+     - 0.168 ns
+     - 4.705 ns
+     - 0.163 ns
    * - resets
      - in
-     - 4.999 ns
-     - 0.148 ns
-     - 4.999 ns
-     - 0.128 ns
-     - 5.000 ns
-     - 0.148 ns
+     - 5.100 ns
+     - 0.164 ns
+     - 5.101 ns
+     - 0.144 ns
 
-The ECO's hold slack is lower mostly because of its larger hold uncertainty (0.02 ns), and its setup slack
-lies at most 57 ps below the base's (framer outputs). In the metal-only revision the framer input loses
-0.444 ns of setup, because ``dep_credit`` now passes the hold's AND into the credit count, and the queue
-manager's output 0.130 ns, where rerouted nets pass the ``enq_ready`` path. Its crossings keep 0.194 ns and
-0.206 ns of hold. The queue manager's output setup slack, 1.716 ns
-against 2.987 ns in release 1.1, is the ``enq_ready`` path of section `Hand-off views`_.
+With every output now launched from a flop beside its pin, the output setup slack grew against release 1.2 (the
+queue manager's from 1.716 to 3.815 ns, the framer's from 2.324 to 3.284 ns), and the inputs' setup slack grew
+as their capture flops moved to the pins. The ECO's hold slack is lower mostly because of its larger hold
+uncertainty (0.02 ns).
 
 Scan
 ----
 
 Every flop is a scan flop. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, seven of them in
 the ``clk`` domain and one in the ``axi_aclk`` domain. In shift mode ``scan_en`` and ``test_mode`` are both 1,
-and in functional use both are 0. The SRAMs are not in the chains, and their BIST inputs are tied off inside
-the block.
+in capture ``scan_en`` is 0 and ``test_mode`` 1, and in functional use both are 0. The SRAMs are not in the
+chains, and their own BIST inputs are tied off inside the block; the memory test below reaches them instead.
 
 The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed block
-chains 0 to 6 hold 833 flops each on ``clk``, and chain 7 holds the 132 flops of ``axi_aclk``, the spare flops
-included, which capture 0 in the base revision (``build/pnr/reports/5_scan_chains.rpt`` lists them in order).
-In the metal-only revision one spare flop on ``clk`` (``spare_g31_ff_1``) holds ``credit_hold`` and captures its
-next value, so that revision's capture patterns must be generated from its own netlist. Each chain ends on a
-register that keeps its reset, so ``scan_out`` is known from the fourth clock edge of a reset in functional
-use, although many data registers have no reset. The resets act through the synchronizers' bypass in
-``test_mode``, as data of the registers, so a reset during shift must be held as the test needs.
+chains 0 to 6 hold 992 or 993 flops each on ``clk``, and chain 7 holds the 135 flops of ``axi_aclk``, the spare
+flops and the memory test's registers included (``build/pnr/reports/5_scan_chains.rpt`` lists them in order).
+A load takes about 993 cycles, 40 µs at 25 MHz. Each chain ends on a register that keeps its reset, so
+``scan_out`` is known from the fourth clock edge of a reset in functional use, although many data registers
+have no reset.
+
+Both test modes are signed off: shift at 25 MHz, and from release 1.3 capture, with both clocks at 40 ns with
+the same edges and every port given 10 ns by the tester. In ``test_mode`` the reset synchronizers are
+bypassed, so ``rst_n`` and ``axi_aresetn`` act as data of the registers and are timed as synchronous inputs
+with that budget: the tester must drive them so, and hold them as the test needs during shift. Capture met
+setup by 25.04 ns and hold by 0.156 ns in the base (0.124 ns in the ECO revision).
 
 Memory test
 -----------
 
-The block gives no manufacturing test of its SRAMs. The twelve macros have BIST ports, but the block ties them
-off, brings none of them to a pin, and leaves the SRAMs out of the scan chains, so neither the chip's memory
-BIST nor scan patterns reach the arrays. Scan covers the logic around them, up to the SRAM pins and from
-their outputs on. What software can do over AXI is limited to four of the twelve:
+The block tests its twelve SRAMs itself (*Huashan-SHP interface*, section Memory test). A test runs a march of
+March C- strength with two bit-mask elements under a checkerboard and a solid background, over every SRAM at
+once, on ``clk`` at 115 MHz, and reports a result for each SRAM with the address and bit of its first failing
+read. It is controlled and read over AXI; no pin is added. It destroys every SRAM's content, descriptors
+included, so it belongs to bring-up and to production test.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 14 60
+A chip's test controller, or its CPU over AXI4-Lite, runs it like this:
 
-   * - SRAMs
-     - instances
-     - access from outside the block
-   * - descriptors, 2 x 512 x 64
-     - ``u_dsc0``, ``u_dsc1``
-     - every bit written and read back over AXI (addresses 0x0000 to 0x1FFF), so a march test in
-       software covers them, with the core idle
-   * - connection state, 2 x 512 x 64
-     - ``u_sta0``, ``u_sta1``
-     - read only over AXI. A core reset writes every word to zero, so software can check the zero pattern
-       after initialization, and TAT values after traffic; no other pattern can be written
-   * - heap, 64 x 64, 64 x 64, 256 x 64 and 256 x 64
-     - ``u_hp6`` to ``u_hp9``
-     - none; they are used only by traffic
-   * - link lists, 4 x 512 x 16
-     - ``u_lnk0`` to ``u_lnk3``
-     - none; they are used only by traffic
+#. Bring the block out of reset with both clocks running at their functional periods (``test_mode`` and
+   ``scan_en`` 0), and wait for ``init_done`` (0x4000 bit 0).
+#. Write 1 to 0x4010 and wait for the response. The test takes 14,340 cycles of ``clk`` (124.7 µs).
+#. Poll 0x4014 until ``busy`` (bit 0) is 0. A read that arrives just after the end waits for the core's
+   initialization, about 4.5 µs more. ``done`` (bit 1) must then be 1 and ``pass`` (bit 2) says whether every
+   SRAM passed; bits 27 to 16 name the failing SRAMs.
+#. For each failing SRAM n, write n << 8 to 0x4010 with ``wstrb`` 0b0010 and read 0x4018 (address and bit
+   of the first failing read) and 0x401C (element, background and expected value).
+#. Before traffic, write the descriptor of every connection in use, since every descriptor reads 0 after a
+   test.
 
-A stuck bit in a heap or link SRAM shows only as wrong traffic: a connection sent out of order, a lost or
-repeated cell pointer. A functional test at the ports with a heavy workload (1,024 backlogged connections)
-uses the heap and link SRAMs, but we have not measured which words and bits it writes with both values, and it
-is no substitute for a memory test. The chip must
-decide whether that is enough for production, or ask for a block revision that brings the BIST ports out.
+While a test runs the block accepts no cell and sends none, and ``dep_credit_ready`` is low, as in a core
+reset, so the queue manager and the framer need nothing special. A core reset ends a test and clears its
+result. The SRAM indices, the algorithm and the register bits are in the interface.
+
+The test draws 90.6 mW at the typical corner, about 76 mA at 1.2 V, for 124.7 µs (runs/mbist-1.rst), eight
+times the workload. The block's static drop during it is 0.23% of VDD (2.76 mV), so the chip keeps 2.77% of
+the 3% for its own drop at that current. The figure is an estimate from a simulation without cell delays and
+the SRAMs' typical Liberty power.
+
+What the test covers: stuck-at, transition and address faults, and coupling faults between words and between
+bits of opposite parity in one word. The kit does not give the macros' physical bit order, so the checkerboard
+is a logical one, and coupling between two bits of the same parity in one word is not sensitized. The test
+runs at the functional clock only; a slower or faster test clock has not been checked.
 
 Fill and density
 ----------------
 
 The block draws no metal fill and no Activ or GatPoly fill, and its density was not checked. The chip's fill
 and its density check must cover the block's area on every layer. The block's own DRC, with the kit's main
-rules and its extra rules, is clean without fill (runs/drc-extra-1.rst).
+rules and its extra rules, is clean without fill on both revisions' layouts (runs/release-4.rst).
 
 Hand-off views
 --------------
 
-``make views`` builds the views of the base and ECO revisions and ``make views-metal`` those of the metal-only
-revision, each from its own routed database, into ``build/pnr/views/``, and ``make signoff`` builds them all
-from a clean checkout. The files of the ECO revision carry the prefix ``shaper_eco`` and those of the
-metal-only revision ``shaper_metal``; the Liberty cell is named ``shaper`` in all three. The release run of
-1.2 (run 16) built every file below.
+``make views`` builds the views of the base and ECO revisions, each from its own routed database and from
+sign-off's parasitics of that database, into ``build/pnr/views/``, and ``make signoff`` builds them all from a
+clean checkout after both sign-off runs. The files of the ECO revision carry the prefix ``shaper_eco``; the
+Liberty cell is named ``shaper`` in both. The release run of 1.3 (run 18) built every file below.
 
 .. list-table::
    :header-rows: 1
@@ -471,122 +416,83 @@ metal-only revision ``shaper_metal``; the Liberty cell is named ``shaper`` in al
      - revision
      - corner
      - content
-   * - ``shaper.gds``, ``shaper_eco.gds``, ``shaper_metal.gds``
+   * - ``shaper.gds``, ``shaper_eco.gds``
      - each
      -
      - layout of the block
-   * - ``shaper.v``, ``shaper_eco.v``, ``shaper_metal.v``
+   * - ``shaper.v``, ``shaper_eco.v``
      - each
      -
      - Verilog netlist of the routed block
-   * - ``shaper.lef``, ``shaper_eco.lef``, ``shaper_metal.lef``
+   * - ``shaper.lef``, ``shaper_eco.lef``
      - each
      -
      - outline, pins and supply straps; every layer up to TopMetal1 is closed over the whole block
-   * - ``shaper_slow.lib``, ``shaper_eco_slow.lib``, ``shaper_metal_slow.lib``
+   * - ``shaper_slow.lib``, ``shaper_eco_slow.lib``
      - each
      - slow
      - timing model of the ``func`` mode at 1.08 V, 125 °C
-   * - ``shaper_typ.lib`` and the same of the other two
+   * - ``shaper_typ.lib``, ``shaper_eco_typ.lib``
      - each
      - typical
      - timing model at 1.2 V, 25 °C
-   * - ``shaper_fast.lib`` and the same of the other two
+   * - ``shaper_fast.lib``, ``shaper_eco_fast.lib``
      - each
      - fast
      - timing model at 1.32 V, -40 °C
-   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef`` and the same of the other two
+   * - ``shaper_slow.spef``, ``shaper_typ.spef``, ``shaper_fast.spef`` and the ECO's
      - each
      - each
-     - extracted parasitics, with the capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off takes it
-   * - ``shaper_func.sdc``, ``shaper_eco_func.sdc``, ``shaper_metal_func.sdc``
-     - each
-     -
-     - constraints of the ``func`` mode, written out with the port budgets resolved
-   * - ``shaper_shift.sdc``, ``shaper_eco_shift.sdc``, ``shaper_metal_shift.sdc``
+     - sign-off's parasitics of the routed block, with the capacitance scaled by 1.12 (slow) and 0.88 (fast)
+   * - ``shaper_func.sdc``, ``shaper_shift.sdc``, ``shaper_capture.sdc`` and the ECO's
      - each
      -
-     - constraints of the ``shift`` mode
+     - constraints of the three modes, written out with the port budgets resolved
    * - ``compare.txt``
      - base, ECO
      - slow
      - port arcs and abstracts of the two revisions side by side
-   * - ``compare_metal.txt``
-     - base, metal-only
-     - slow
-     - the same for the base and the metal-only revision
    * - ``compare_release.txt``
      - base
      - slow
-     - port arcs and abstract of the base against release 1.1's (``make views-compare-release``)
+     - port arcs and abstract of the base against release 1.2's (``make views-compare-release``)
 
-Each timing model is written in a run of its own with that corner's cells, SRAMs and parasitics, and without
-a port driver or load, because with several corners loaded the fast model takes the slow corner's delays. The
-ECO's models are written under its own limits, so their tables stop at its 0.9 ns transition. The models
-carry no OCV derate, so the chip applies its own 5% to the block's arcs, as it does to its own cells. The
-SDC names the slow library for the port drivers. The ECO's SDC has 0.06 ns of hold uncertainty and a 0.9 ns
-transition limit, and otherwise equals the base's.
+Each timing model is written in a run of its own with that corner's cells, SRAMs and sign-off's parasitics of
+that corner, and without a port driver or load, because with several corners loaded the fast model takes the
+slow corner's delays. Before a model is written, the parasitics are checked against their corner and the
+database (``make views-parasitics-bad`` shows each check failing on a bad file). The ECO's models are written
+under its own limits, so their tables stop at its 0.9 ns transition. The models carry no OCV derate, so the
+chip applies its own 5% to the block's arcs, as it does to its own cells. The SDC names the slow library for
+the port drivers. The ECO's SDC has 0.06 ns of hold uncertainty and a 0.9 ns transition limit, and otherwise
+equals the base's.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
-the base revision. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. The two LEF
-files are identical, so the chip can place either revision on the same footprint. Of the 350 port arcs at the
-slow corner, 27 differ by 1 ps or more, over the range of transitions and loads that both models cover. The
-largest changes are at AXI write-data inputs whose input buffers the ECO resized: their setup constraint rose
-by up to 0.103 ns and their hold constraint fell by up to 0.091 ns.
+the base revision, and the two LEF files are identical, so the chip can place either revision on the same
+footprint. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. Of the 350 port arcs at
+the slow corner, 100 differ by 1 ps or more and none by more than 0.2 ns. The largest changes are at AXI
+address and write-data inputs whose input paths the ECO repaired: their setup constraint rose by up to
+0.139 ns.
 
-The metal-only revision changes metal only. ``compare_metal.txt`` finds its LEF identical to the base's,
-antenna lines included. Of the 350 port arcs, 168 differ by 1 ps or more, most by a few
-picoseconds where rerouted nets pass. The largest change is the setup constraint of ``dep_credit``, up by
-0.436 ns to 1.342 ns, because the credit count's next value now passes one more gate (the hold's AND), and
-the clock-to-output of ``enq_ready``, up by 0.124 ns. A chip that takes the metal-only revision times it with
-its own models.
-
-Release 1.2 against release 1.1
+Release 1.3 against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's views from its release run were compared with release 1.2's base revision
-(``compare_release.txt``). Without the antenna lines the two LEF files are identical: outline, pins, layers,
-obstructions and supply straps are the same. The antenna figures differ, because the nets behind the pins were
-routed anew.
+Release 1.2's base views, regenerated from its routed database with sign-off's parasitics, are stored in
+``views/release-1.2/``, and ``make views-compare-release`` compares them with the current base. Without the
+antenna lines the two LEF files are identical: outline, pins, layers, obstructions and supply straps are the
+same.
 
-All 350 port arcs moved by 1 ps or more, since the spares, the RTL fix and the longer trees placed and timed
-the block anew. The chip should time the block with release 1.2's models. The extremes that bound the chip's
-own budgets moved as follows, at the slow corner:
+Every port arc but one moved, 187 of the 350 by more than 0.2 ns, because release 1.3 fixes each port's
+buffer and flop at its pin (runs/boundary-1.rst lists the classes and their causes). The chip must time the
+block with release 1.3's models. At the slow corner:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
+* every clock-to-output arc of the functional outputs fell, by 0.78 to 2.68 ns (``enq_ready`` from 6.33 to
+  3.65 ns), since each output now comes from a flop beside its pin;
+* input setup constraints fell by up to 0.55 ns and the hold constraints rose by up to 0.69 ns
+  (``s_axi_bready``), since each input's capture flop now sits near its pin;
+* the ``clk`` minimum period rose by 0.27 ns with the memory test and the new placement, and ``axi_aclk``'s
+  fell by 0.47 ns;
+* the clock trees' insertion moved by under 0.1 ns.
 
-   * - arc, worst over all ports
-     - release 1.1
-     - release 1.2
-     - largest change at one port
-   * - input setup constraint
-     - 1.481 ns
-     - 1.817 ns
-     - +0.706 ns (``enq_valid``)
-   * - input hold constraint
-     - 1.579 ns
-     - 1.830 ns
-     - +0.542 ns (``dep_credit``)
-   * - clock to output
-     - 5.344 ns
-     - 6.260 ns
-     - +1.270 ns (``enq_ready``)
-   * - minimum period, ``clk``
-     - 8.614 ns
-     - 8.445 ns
-     - -0.169 ns
-   * - minimum period, ``axi_aclk``
-     - 5.957 ns
-     - 6.363 ns
-     - +0.406 ns
-   * - clock tree, ``clk``, longest and shortest
-     - 2.088, 1.299 ns
-     - 2.231, 1.459 ns
-     -
-
-The ``clk`` tree is about 0.16 ns longer, because it reaches the 80 spare flops as well, and most output arcs
-grew with it. ``enq_ready`` grew most: its path from ``core_ready`` in the sequencer was placed and buffered anew
-and is about 1 ns longer. It still meets its budget inside the block (section `Port budgets`_), but the chip
-must time it with the new model. Release 1.1's comparison with release 1.0 is in runs/release-2.rst.
+From this release on, the arcs depend on the port's own buffer and flop, which are fixed at the pins before
+anything else is placed, so a later placement of the core moves them only as far as the flops' clock arrival
+moves.

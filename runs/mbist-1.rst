@@ -5,8 +5,8 @@ Release 1.3 tests its twelve SRAMs itself (*Huashan-SHP interface*, section Memo
 specification*, section Memory test). A row sequencer drives each row of SRAMs through a multiplexer in front
 of the functional pins, a checker beside each SRAM registers the bit-by-bit compare and keeps the first
 failure, and the control at 0x4010 to 0x401C holds the core in reset and answers the AXI target while a test
-runs. The figures below come from the sign-off runs of commit ``2bc6cd5`` (run 17) unless another run is
-named, and from the base layout that they judged.
+runs. The figures below come from the ``--record`` runs of release 1.3 (run 17, commit ``aa631d1``) and from
+the base layout that they judged, unless another run is named.
 
 Faults found and attributed
 ---------------------------
@@ -29,10 +29,11 @@ fail bits of 0x4014, and 0x4018 and 0x401C of every SRAM, failing or clean.
     mbist_faults: a fault that appears in the heap row's solid background is reported there
 
 Every planted fault was found in its own SRAM alone, at the planted address and bit, on the RTL in the bench
-and in the four-state simulator. Sign-off's first gate-level run (run 17) read every SRAM as clean: the
-flattened netlist names a macro ``\u_u_sta0.u_mem``, and the model did not find its instance behind the added
-prefix. With the model fixed (``2bc6cd5``) every run passed on the synthesized and the routed netlist from
-three random starts and from all ones.
+and in the four-state simulator. Sign-off's first whole runs of release 1.3 (trial-3, commit ``a048c99``) read
+every SRAM as clean at gate level: the flattened netlist names a macro ``\u_u_sta0.u_mem``, and the model did
+not find its instance behind the added prefix, so ``test=mbist_faults`` failed there. With the model fixed
+(``2bc6cd5``) every run passed on the synthesized and the routed netlist from three random starts and from all
+ones, in run 17 as in the gate-level run before it.
 
 The bench's checks were seen to fail on bad inputs: with the stuck-at faults made inert ``test=mbist_faults``
 fails (``word 4014 reads 071c0002, expected 07df0002``), and with a stuck-at reported one bit off it fails on
@@ -53,7 +54,8 @@ Time, power and drop
 
 A test takes 14,340 cycles, 124.7 µs at 115 MHz, and initialization adds 514. The power and static drop come
 from sign-off's power and IR checks with the activity of ``test=mbist`` between S and F
-(``signoff/shaper_mbist_power.toml``), on the base layout, at the typical corner:
+(``signoff/shaper_mbist_power.toml``, run at commit ``c42bb16`` on the base layout of run 17), at the typical
+corner:
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +123,7 @@ a placement band along their SRAM's pins. In the base layout the test's register
      - centre (1220, 467) µm, in the hub near the sequencer's register access
 
 Sign-off timed every test path in ``func`` with no exception, and the base met setup by +0.250 ns and hold by
-+0.156 ns (run 17).
++0.156 ns.
 
 Mutants
 -------
