@@ -450,9 +450,10 @@ every gated group with a reset register opens during reset.
      - Capture mode (``test_mode`` high, ``scan_en`` low) is not timed, and shift hold between neighbours
        under different gates is not called out.
      - low
-     - Unchanged from release 1.0: shift is timed with every gate open, and capture is not a sign-off
-       mode. Listed as open.
-     - Sign-off's hold in ``shift``; capture not covered.
+     - Unchanged from release 1.0 to 1.2: shift is timed with every gate open, and capture was not a sign-off
+       mode. From release 1.3 capture is a sign-off mode of both configurations.
+     - Sign-off's hold in ``shift``, and from release 1.3 setup and hold in ``capture`` at every corner
+       (runs/capture-1.rst).
    * - 38
      - The block's worst setup path, an SRAM read into its capture bank, ends on gated flops.
      - low

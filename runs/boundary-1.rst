@@ -40,7 +40,8 @@ Arcs against release 1.2
 
 ``make views-compare-release`` compares the base's LEF and slow Liberty view with release 1.2's, both from
 sign-off's parasitics (``views/release-1.2/``). Without the antenna lines the two LEF files are identical. Of
-the 350 port arcs, 349 moved by 1 ps or more, and 187 by more than 0.2 ns:
+the 350 port arcs, 349 moved by 1 ps or more, and 187 by more than 0.2 ns, each listed in
+runs/boundary-1-arcs.txt:
 
 .. list-table:: Arcs that moved by more than 0.2 ns, by class (slow corner, current minus release 1.2)
    :header-rows: 1
