@@ -128,10 +128,11 @@ Sign-off timed every test path in ``func`` with no exception, and the base met s
 Mutants
 -------
 
-The new draw caught 29 of 30 over all modules and 18 of 20 in control logic. Mutant 95 loaded the heap
+In trial-3 the new draw caught 29 of 30 over all modules and 18 of 20 in control logic. Mutant 95 loaded the heap
 row's late background register on the wrong condition. It changes a report only when the first failure is
 the first read of the solid background, so ``test=mbist_faults`` now ends with a fault in ``u_hp6`` that
-appears after the checkerboard has passed, and must be reported there (``aa631d1``). Survivor 7 is release
+appears after the checkerboard has passed, and must be reported there (``aa631d1``), and run 17 caught 29 of 30
+and 19 of 20. Survivor 7 is release
 1.2's survivor 5 (the inverted clock of level-4 node 14's gate), and 90 is release 1.1's, with their
 arguments in runs/mutants-2.rst.
 

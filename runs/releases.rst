@@ -33,3 +33,10 @@ there (see the README, section Building an earlier release).
        that no release build of 1.2 ran: the bad case of the CI equivalence job (``b0c9515``), and the scan
        and reset checks of the metal-only netlist in ``make signoff``, which were run by hand on the release's
        netlist.
+   * - 1.3
+     - ``522aa9f``
+     - run 18, runs/release-4.rst
+     - Memory test of the twelve SRAMs over AXI (March C- with mask elements, two backgrounds, a result for each
+       SRAM), the credit hold in the RTL, capture as a sign-off mode, and the port boundary fixed at the pins;
+       the metal-only revision not carried on; 32,300 cells, 11.8 mW on the workload, 90.6 mW during a memory
+       test. Base and ECO revisions.

@@ -28,3 +28,4 @@ signoff-15,2026-12-20,2dbb665,signoff,0.000,0.000,0.144,0,0,698358.9,42108,"rele
 signoff-16,2026-12-20,12857e1,release,0.000,0.000,0.144,0,0,698358.9,42108,"release 1.2: make signoff on a clean checkout (51 minutes, exit 0), then make release: base SIGNOFF PASS (30 checks), ECO SIGNOFF PASS (31, hold 0.124 fast), metal-only SIGNOFF PASS (31, frozen base layers, 47 nets rerouted); layouts equal to run 15's; see release-3.rst"
 trial-3,2026-12-21,a048c99,signoff,0.000,0.000,0.156,0,0,843407.5,51254,"first whole runs of release 1.3 (memory test, capture, port boundary): base 29 of 31 checks and ECO 30 of 32, both failing gatesim (test=mbist_faults read every SRAM as clean at gate level, since the model missed the netlist's instance names) and record; setup +0.250 ns; see mbist-1.rst"
 signoff-17,2026-12-21,aa631d1,signoff,0.000,0.000,0.156,0,0,843407.5,51254,"release 1.3 in the working build, --record runs: base SIGNOFF PASS (30), ECO SIGNOFF PASS (31, hold 0.124 fast, 121 instances touched); memory test 90.6 mW, drop 0.23% (c42bb16); extra DRC rules 0 markers on both layouts; see release-4.rst"
+signoff-18,2026-12-21,522aa9f,release,0.000,0.000,0.156,0,0,843407.5,51254,"release 1.3: make signoff on a clean checkout (54 minutes, exit 0), then the two --release runs side by side: base SIGNOFF PASS (31 checks), ECO SIGNOFF PASS (32, hold 0.124 fast); layouts equal to run 17's; memory test 90.64 mW, drop 0.23%; see release-4.rst"
