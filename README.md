@@ -45,7 +45,7 @@ run is named.
 | hold, fast corner | met in every mode (0.04 ns base, 0.06 ns ECO uncertainty) | +0.156 ns in every mode | +0.124 ns in every mode |
 | transition | 1.5 ns base; 0.9 ns ECO, at most 5% of instances touched | met (0.361 ns worst) | 0.868 ns worst; 121 of 51,266 instances touched (0.24%) |
 | power, IR | workload at most 17.5 mW; IR at most 3% on the workload and during the memory test | 11.80 mW (estimate), 0.08% (0.98 mV); memory test 0.23% (2.76 mV) | 11.80 mW, 0.08% |
-| size | cells at synthesis reported, the memory test apart; spares re-derived | 32,300 (30,385 without buffers and ties), of which the memory test 6,841; 41 spare groups, 820 cells | same netlist |
+| size | cells at synthesis reported, the memory test apart; spares re-derived | 32,300 (30,385 without buffers and ties), of which the memory test 6,841; 40 spare groups, 800 cells with 280 ties | same netlist |
 | outline, pins, grid | release 1.2's | the same; LEF equal but antenna figures (`make views-compare-release`) | LEF equal to the base's |
 | boundary | every port's buffer and flop within the stated distances; arcs over 0.2 ns from 1.2 explained | buffers at most 28.7 of 30 µm, flops 68.0 of 80 µm; 187 of the 350 arcs moved by more than 0.2 ns, each class with its cause in runs/boundary-1.rst | |
 | scan | eight chains at 25 MHz, every flop but the stated ones in a chain | 7 x 993 + 135 flops, every flop | the base's |
@@ -111,7 +111,7 @@ Release 1.3 (`522aa9f`), against release 1.2 (`12857e1`):
   registers 0x4010 to 0x401C); the credit hold at 0x400C; `enq_ready`, the AXI readies and
   `dep_credit_ready` from port flops of their own.
 * Layout: port buffers and flops fixed at the pins before global placement; the checkers' compare registers in
-  bands along their SRAMs; spares re-derived (41 groups); Metal4 route adjustment 0.10.
+  bands along their SRAMs; spares re-derived (40 groups); Metal4 route adjustment 0.10.
 * Sign-off: the mode `capture`; the bench's own SRAM models with planted faults; a `[[fault]]` that must fail
   the bench; `signoff/shaper_mbist_power.toml` for the test's power and drop.
 * Testbench: `test=mbist` and `test=mbist_faults`; `test=resets` and one random run with both seeds, so the
