@@ -38,7 +38,7 @@ proc shaper_port_delays {clock_words budget inputs outputs} {
     }
 }
 
-# clk: core, 115 MHz
+# clk: core, 115 MHz or 125 MHz by speed grade
 create_clock -name clk -period $clk_period [shaper_ports clk]
 
 # axi_aclk: AXI4-Lite, half the core rate from the same root with aligned rising edges, so the two

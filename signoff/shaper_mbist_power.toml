@@ -1,7 +1,20 @@
-# Power and static drop while the memory test runs: the base layout with the activity of the test's own
-# run, between the edges at which the core is taken and given back
-include = "signoff/shaper.toml"
+# Power and static drop while the memory test runs at the 115 MHz speed grade: the base layout with the
+# activity of the test's own run, between the edges at which the core is taken and given back
+include = ["signoff/shaper.limits.toml", "signoff/shaper_block.toml", "signoff/grade_115.toml"]
 name = "shaper-mbist"
+design = "design.json"
+
+[vars]
+synth = "build/synth"
+layout = "build/pnr"
+func_sdc = "constraints/func.sdc"
+shift_sdc = "constraints/shift.sdc"
+capture_sdc = "constraints/capture.sdc"
+
+[files]
+synth = "$synth/shaper.v"
+def = "$layout/7_route.def"
+gds = "$layout/shaper.gds"
 
 [power]
 workload = "test=mbist"

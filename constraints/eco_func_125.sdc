@@ -1,0 +1,4 @@
+# Sign-off mode func of the ECO revision at the 125 MHz speed grade
+source [file join [file dirname [info script]] eco_limits.sdc]
+source [file join [file dirname [info script]] grade_125.sdc]
+source [file join [file dirname [info script]] func.sdc]

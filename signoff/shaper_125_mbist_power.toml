@@ -1,0 +1,22 @@
+# Power and static drop while the memory test runs at the 125 MHz speed grade: the base layout with the
+# activity of the test's own run, between the edges at which the core is taken and given back
+include = ["signoff/shaper-125.limits.toml", "signoff/shaper_block.toml", "signoff/grade_125.toml"]
+name = "shaper-125-mbist"
+design = "design_125.json"
+
+[vars]
+synth = "build/synth"
+layout = "build/pnr"
+func_sdc = "constraints/func_125.sdc"
+shift_sdc = "constraints/shift.sdc"
+capture_sdc = "constraints/capture.sdc"
+
+[files]
+synth = "$synth/shaper.v"
+def = "$layout/7_route.def"
+gds = "$layout/shaper.gds"
+
+[power]
+workload = "test=mbist"
+from_ns = "mbist_start_ns"
+to_ns = "mbist_end_ns"
