@@ -50,7 +50,7 @@ endef
 FORCE:
 
 # Synthesis
-SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_SDC) constraints/common.sdc /opt/signoff/sdc.tcl tools/synth.tcl \
+SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_SDC) constraints/common.sdc constraints/grade_125.sdc /opt/signoff/sdc.tcl tools/synth.tcl \
     $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 # $(call synthesis_rules,name,flop levels)

@@ -34,6 +34,15 @@ proc lef_file {name {kit_folder ""}} {
     return [kit_file $kit_folder/$name]
 }
 
+# Cell Liberty of a corner (slow, fast or typ) from the flow platform
+proc cell_lib_file {corner} {
+    set full [file join [env_value FLOW_HOME] $::platform_dir lib [set ::cell_lib_$corner]]
+    if {![file readable $full]} {
+        stop_flow "platform Liberty $full is missing"
+    }
+    return $full
+}
+
 proc read_lefs {} {
     read_lef [lef_file $::tech_lef]
     read_lef [lef_file $::cell_lef]
@@ -44,7 +53,7 @@ proc read_lefs {} {
 
 proc read_libraries {} {
     read_lefs
-    read_liberty [kit_file $::cell_lib_slow]
+    read_liberty [cell_lib_file slow]
     foreach master $::sram_masters {
         read_liberty [kit_file $::sram_dir/lib/${master}_$::sram_corner_slow.lib]
     }
@@ -230,7 +239,7 @@ proc read_corner_libraries {} {
     define_corners slow fast
     read_lefs
     foreach corner {slow fast} {
-        read_liberty -corner $corner [kit_file [set ::cell_lib_$corner]]
+        read_liberty -corner $corner [cell_lib_file $corner]
         foreach master $::sram_masters {
             read_liberty -corner $corner [kit_file $::sram_dir/lib/${master}_[set ::sram_corner_$corner].lib]
         }

@@ -208,7 +208,7 @@ clock-gates: $(CLOCK_GATE_REPORTS)
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-VIEW_KIT = $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_*.lib) \
+VIEW_KIT = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_*.lib) \
     $(LAYOUT_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef)
 VIEW_SOURCES = flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS) $(VIEW_KIT)
 SIGNOFF_SPEF_FILES := slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef

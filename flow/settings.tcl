@@ -6,13 +6,16 @@ set design_top shaper
 set thread_count 8
 
 # kit: LEF views as the sign-off flow reads them, from the flow platform below $FLOW_HOME, or from the kit below
-# $PDK_ROOT/ihp-sg13g2/libs.ref where the platform has none; Liberty from the kit, as in synthesis
+# $PDK_ROOT/ihp-sg13g2/libs.ref where the platform has none. The cells' Liberty comes from the flow platform's lib
+# folder, the revision (0.1.3) that sign-off times with: the kit's own folder holds revision 0.1.4, about 4% slower
+# on long paths, which left the layout's timing about 0.3 ns off sign-off's. SRAM Liberty from the kit, which
+# equals the platform's but for one attribute's form.
 set site CoreSite
 set platform_dir platforms/ihp-sg13g2
 set tech_lef sg13g2_tech.lef
 set cell_lef sg13g2_stdcell.lef
-set cell_lib_slow sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib_fast sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib_slow sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_dir sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set sram_corner_slow slow_1p08V_125C

@@ -6,7 +6,7 @@ proc open_single_corner_stage {database corner} {
     }
     set_thread_count $::thread_count
     read_lefs
-    read_liberty [kit_file [set ::cell_lib_$corner]]
+    read_liberty [cell_lib_file $corner]
     foreach master $::sram_masters {
         read_liberty [kit_file $::sram_dir/lib/${master}_[set ::sram_corner_$corner].lib]
     }

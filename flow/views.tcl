@@ -13,7 +13,7 @@ set view_name [env_value VIEW_NAME]
 set view_database [file normalize [env_value VIEW_DATABASE]]
 
 # typical corner, beside the two of settings.tcl
-set cell_lib_typ sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib_typ sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_corner_typ typ_1p20V_25C
 
 proc requested_corner {} {
@@ -26,7 +26,7 @@ proc requested_corner {} {
 
 proc read_corner_cells {corner} {
     read_lefs
-    read_liberty [kit_file [set ::cell_lib_$corner]]
+    read_liberty [cell_lib_file $corner]
     foreach master $::sram_masters {
         read_liberty [kit_file $::sram_dir/lib/${master}_[set ::sram_corner_$corner].lib]
     }
