@@ -12,11 +12,12 @@ EQUIV_JOB := tools/eqcheck.yaml
 # Versions, part of every stage's input digest
 TOOL_VERSIONS = $(SYNTH) --version && $(EQUIV) --version && laypnr --version
 
-# Kit views
+# Kit views. The cells' Liberty is the flow platform's revision, which sign-off times with (the kit's own folder
+# holds a later, slower revision).
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LEFS = $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(master).lef)
 SRAM_LIBS_SLOW = $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
