@@ -652,6 +652,147 @@ Release 1.2 also had a metal-only revision, which built the credit hold from spa
 The credit hold is in the RTL from release 1.3, so that revision is not carried on. README.md says how to
 build it from release 1.2's commit.
 
+Speed grades
+------------
+
+Release 1.4 signs the block off at two speed grades from one netlist and one layout of each revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - grade
+     - ``clk`` in ``func``
+     - ``axi_aclk`` in ``func``
+     - departures
+   * - 115 MHz
+     - 8.695 ns
+     - 17.39 ns
+     - 7.19 M a second
+   * - 125 MHz
+     - 8.0 ns
+     - 16.0 ns
+     - 7.81 M a second
+
+``axi_aclk`` keeps half the core rate from the same root with aligned edges at both grades. Shift and capture
+stay at 40 ns. The port budgets keep their nanoseconds, so at 125 MHz the block keeps less of each cycle
+inside; the test ports and the resets keep 10 of 40 parts of the cycle (2.174 ns and 2.0 ns). Every other
+target of section `Timing targets`_ holds at both grades. The layout flow closes at 8.0 ns
+(``constraints/shaper.sdc`` reads ``constraints/grade_125.sdc``), so the 115 MHz grade is met with the
+difference, 0.695 ns, as extra margin. Each grade has its own sign-off configurations, ``signoff/shaper.toml``
+and ``signoff/shaper_eco.toml`` at 115 MHz and ``signoff/shaper_125.toml`` and ``signoff/shaper_125_eco.toml``
+at 125 MHz, its own ``func`` constraints (``constraints/func.sdc``, ``constraints/func_125.sdc`` and the ECO's
+``eco_`` forms) and its own design description for the bench's clock (``design.json``, ``design_125.json``).
+
+The flow also times with the cells' Liberty that sign-off reads (the flow platform's revision). Up to release
+1.3 it read the kit folder's later revision, about 4% slower on long paths, which is why its slack stood about
+0.3 ns off sign-off's (release 1.2's open list).
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+Timing release 1.3's routed base at 8.0 ns with sign-off's parasitics (run speed-1, runs/speed-1.rst) left
+262 setup endpoints short, worst -0.445 ns, in four classes. All were register or macro paths inside ``clk``;
+the ports, the AXI paths at 16.0 ns and the crossings met. Every budget below is at the slow corner with the
+5% late derate, and the 0.26 ns uncertainty comes off the cycle first (7.74 ns left). SRAM clock-to-output is
+the slow Liberty's at the lightest load: 5.15 ns for a 64-word or 256-word macro and 6.42 ns for a 512-word
+one, 5.41 ns and 6.74 ns with the derate; sign-off measured 5.48 ns on ``u_hp6``. Setup is 0.49 ns at an SRAM's
+enables and about 0.35 ns at a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - class (release 1.3 at 8.0 ns)
+     - arithmetic at 8.0 ns
+     - left for logic and wire
+     - release 1.3's path
+   * - heap SRAM read to the compare, the write-back registers and the next level's ``A_MEN``, ``A_REN``
+       (189 endpoints, -0.445 ns)
+     - 7.74 - 5.41 - 0.49 at an enable, - 0.35 at a flop
+     - 1.84 ns to an enable, 1.98 ns to a flop
+     - 2.21 ns: a buffer on ``A_DOUT``, the 20-bit compare of the child with X (about 1.0 ns), the step's
+       continue term and the read enable of level k + 2
+   * - sequencer: ``job_conn`` to ``upd_time``, ``upd_conn``, ``ins_time``, ``dep_ptr``, ``dep_pending``
+       (50, -0.379 ns)
+     - 7.74 - 0.41 clock-to-output - 0.35
+     - 6.98 ns
+     - 7.19 ns: the bank select of the 64-bit state and descriptor words (one register, 128 mux selects, a
+       weak gate driving five loads at 0.85 ns slew), two subtract-and-compare stages of the look-ahead
+       check, and the update's enable; launched 0.20 ns later than captured
+   * - GCRA: ``sta_word`` to ``tat_peak_next``, ``tat_sust_next`` (9, -0.401 ns)
+     - 7.74 - 0.38 - 0.35
+     - 7.01 ns
+     - 7.23 ns: bank select, compare of TAT with t, the max and a 20-bit add in series; launched 0.27 ns
+       later than captured (two gated branches)
+   * - memory test: SRAM read to ``mismatch``, ``mismatch`` to ``fail_expected`` (13, -0.232 ns)
+     - 7.74 - 6.74 - 0.35 for a 512-word read
+     - 0.65 ns
+     - 0.88 ns: a wire, the XOR with the expected value and the register's load-enable multiplexer; and the
+       first-failure encoder followed by the expected value's select
+   * - ports (enq, dep, AXI), crossings
+     - 8.0 - 3.5 - 0.26 (enq), 8.0 - 3.9 - 0.26 (dep), 16.0 - 9.6 - 0.26 (AXI), 8.0 - 0.26 (crossing)
+     - 4.24, 3.84, 6.14, 7.74 ns
+     - met on release 1.3 at 8.0 ns with 1.72 ns (enq input) or more
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each class is closed where it arises, in the order the statement prefers: less logic a cycle with every port
+cycle kept, then placement from the data flow, then scheduled clock latency, then sizing. The testbench of
+release 1.3 is held unchanged and must pass on the RTL and on the netlists.
+
+Heap.
+   Two changes to ``shp_heap``, both inside the existing schedule. (a) The read of level k + 2 is enabled
+   whenever an operation holds step k (k = 4 to 7), not only when it goes on, so the read enables come from the
+   token register and no longer wait for the compare. A read that nobody uses returns a word that is never
+   looked at. It cannot meet a write of the same SRAM: a write of level k + 2 comes in cycle t0' + k + 3 for an
+   operation that entered at t0', and operations enter at least four cycles apart, so it falls at least one
+   cycle before or three cycles after the read in cycle t0 + k, the same argument as section
+   `Operation spacing`_; the bench's collision assertion checks it on every cycle. (b) The written node no
+   longer passes the compare's select in the step. The step registers the compare's outcome, one bit per
+   level, beside the two candidates it chooses between (the child read from the SRAM, by the pair flag, and
+   the step's other value), and the written word is selected from those registers in the next cycle, the
+   cycle in which the SRAM write, the pair flag's compare and the delayed node write of level 5 already
+   take the word from registers. The SRAM sees the same word in the same cycle. The paths that remain from
+   ``A_DOUT`` are the compare into a single register (``tok_active`` and the outcome bit, about 1.3 ns of
+   the 1.98 ns), the candidate registers behind the pair flag's mux, and the loop bit of an insert into the
+   next ``A_ADDR[0]`` (section `The loop`_).
+
+Sequencer.
+   Sizing and placement by the layout flow at 8.0 ns. With the flow's target at 8.0 ns and its timing on
+   sign-off's Liberty, placement and repair close it at the clock tree with margin (run speed-2 in
+   runs/speed-1.rst): the bank select is duplicated and upsized by repair and the weak gate goes. The RTL
+   alternative, moving the look-ahead check into cycle 3, would move the put-back's update by one cycle
+   against the departure and insert schedule that the bench checks, and is not taken.
+
+GCRA.
+   ``shp_gcra`` computes max(t, TAT) + I as two sums side by side, TAT + I and t + I, and the compare of TAT
+   with t selects between them, so the compare and the add run in parallel instead of in series (about
+   1.0 ns less). The registered result is the same in every case.
+
+Memory test.
+   ``shp_mbist_check`` loads its compare register on every edge of its gated clock instead of behind a
+   load-enable multiplexer: the register is read only in the cycle after a read of the test, when it holds
+   that read's compare, so the loads in between change nothing that is seen. The expected value of the first
+   failure is taken from two registered values (the even and the odd bits' expected values) by the
+   registered lowest failing bit, instead of through the first-failure encoder into its own register; the
+   status register reads the same value at every cycle.
+
+No clock latency is scheduled apart in this release: the fixes above leave no class that would need it, so
+sign-off's window for registers on port paths (2% of the period or 0.3 ns around the mean arrival) is not
+touched, and hold at the fast corner is repaired as in release 1.3 (0.04 ns, and 0.06 ns in the ECO).
+
+The ECO revision is made by the same stage from the 125 MHz base: 0.06 ns hold uncertainty and 0.9 ns
+transition, at most 5% of instances touched, with setup at 8.0 ns kept, since its constraints read the flow's.
+The known risk is a hold buffer on an SRAM's address or data pins, whose hold windows reach 1.4 ns at the fast
+corner, eating the setup left at 8.0 ns; the loop rule stays (no delay cell on an ``A_ADDR[0]`` of ``u_hp7``
+to ``u_hp9``), and the ECO's report gives setup before and after.
+
+Power and drop scale with the clock: release 1.3's workload figure, 11.80 mW at 115 MHz, becomes about 12.8 mW
+at 125 MHz (limit 17.5 mW), and the memory test's 14,340 cycles take 114.7 us instead of 124.7 us at about
+98 mW. These are estimates until the 125 MHz runs give them (section `Power and IR drop`_).
+
 Reset
 -----
 
