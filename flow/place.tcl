@@ -241,10 +241,26 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 
 # Port boundary
-# Every port but the clocks and the scan inputs gets its buffer at its pin, fixed before global placement,
-# with the pin net dont_touch, so that no later stage moves, merges or resizes it and the port arcs stay from
-# one layout to the next.
+# Every port but the clocks gets its buffer at its pin, fixed before global placement, with the pin net
+# dont_touch, so that no later stage moves, merges or resizes it and the port arcs stay from one layout to the
+# next. The scan inputs have no load before stitching: their buffers are made here with an open output.
 buffer_ports -buffer_cell $port_buffer_cell
+set scan_buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+if {$scan_buffer_master eq "NULL"} {
+    stop_flow "cell $scan_port_buffer is not in the libraries"
+}
+foreach bterm [$block getBTerms] {
+    if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $scan_buffer_master scan_in_buffer_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect [odb::dbNet_create $block scan_in_buffered_$index]
+    $buffer setDoNotTouch 1
+}
 set boundary_rows [free_rows]
 set boundary_buffers {}
 foreach bterm [lsort -command compare_along_edge [$block getBTerms]] {

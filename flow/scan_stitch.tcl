@@ -128,32 +128,14 @@ foreach entry [lsort -integer -index 1 $core_index] band [cut_units [units_of [d
 dict set chains $scan_axi_chain [chain_order [units_of [dict get $domains $scan_axi_clock]]]
 
 # stitching
-set buffer_master [$db findMaster $scan_port_buffer]
-if {$buffer_master eq "NULL"} {
-    stop_flow "cell $scan_port_buffer is not in the libraries"
-}
-
-proc port_buffer {name net_name location} {
-    set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
-    set net [odb::dbNet_create [ord::get_db_block] $net_name]
-    [$inst findITerm X] connect $net
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-set core [$block getCoreArea]
 dict for {index order} $chains {
-    # scan input: a new port buffer drives the first flop
+    # scan input: the port's buffer from placement drives the first flop
     set in_port [scan_port $scan_in_port $index]
     set in_net [$in_port getNet]
-    if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block [$in_port getName]]
-        $in_port connect $in_net
+    set buffer [$block findInst scan_in_buffer_$index]
+    if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne $in_net} {
+        stop_flow "[$in_port getName] has no buffer from placement"
     }
-    set box [$in_port getBBox]
-    set buffer [port_buffer scan_in_buffer_$index scan_in_buffered_$index [list [$core xMin] [$box yCenter]]]
-    [$buffer findITerm A] connect $in_net
     set previous [[$buffer findITerm X] getNet]
 
     foreach inst $order {

@@ -97,9 +97,10 @@ set worst_path_count 10
 # the flop's far side. 30: a 23-pin group needs 55 um of buffers on 21 um of pins, which reaches about 29 um
 # from a pin at the group's end. 80: the core margin, a buffer and four flops (10.08 + 2.40 + 4 x 16.80). The
 # delay cell stands in for the up to three sg13g2_buf_1 that the hold repair put into an output's arc without
-# it. scan_in gets its buffer at stitching, and the clocks start their trees at the pin. No port flop: the
-# clocks, the test inputs, scan_out (the chains' last flops) and the constant responses.
-set port_buffer_skip {^(clk|axi_aclk|scan_in\[)}
+# it. scan_in has no load until stitching, so its buffer is made at the pin with an open output, and
+# stitching connects the chain to it. The clocks start their trees at the pin. No port flop: the clocks, the
+# test inputs, scan_out (the chains' last flops) and the constant responses.
+set port_buffer_skip {^(clk|axi_aclk)$}
 set port_buffer_cell sg13g2_buf_2
 set port_delay_cell sg13g2_dlygate4sd2_1
 set port_buffer_distance 30.0
@@ -120,6 +121,9 @@ set spare_grid_x 580
 set spare_grid_y 300
 set spare_unit_distance 200
 set spare_distance 300
+# The fill pass works on the global placement, and legalization then moved cells and groups enough to leave
+# one logic cell 303 um from its group in release 1.3, so it aims 20 um inside the rule
+set spare_fill_distance 280
 set spare_tie_fanout 8
 set spare_row_width 30
 set spare_leakage_lib lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -53,7 +53,7 @@ proc farthest_centres {points centres target} {
 
 # Group centres, each as {x y origin}: a grid over the core, each tile's centre moved onto its nearest logic
 # cell so that no group lands in an SRAM row, then extra groups in the named units, then any more needed to
-# bring every logic cell within spare_distance.
+# bring every logic cell within spare_fill_distance on the global placement.
 proc spare_centres {cells} {
     set core [[ord::get_db_block] getCoreArea]
     set x0 [micron [$core xMin]]
@@ -98,7 +98,7 @@ proc spare_centres {cells} {
         }
     }
 
-    foreach centre [farthest_centres $cells $centres $::spare_distance] {
+    foreach centre [farthest_centres $cells $centres $::spare_fill_distance] {
         lappend centres [list {*}$centre fill]
     }
     return $centres
@@ -427,7 +427,8 @@ proc spare_report {file} {
     foreach key [concat all $::spare_units] {
         if {![dict exists $worst $key]} continue
         lassign [dict get $worst $key] distance name
-        lappend lines [format "worst_distance_%s_um %.1f (%s)" $key $distance $name]
+        set limit [expr {$key eq "all" ? $::spare_distance : $::spare_unit_distance}]
+        lappend lines [format "worst_distance_%s_um %.1f (%s), rule %.0f" $key $distance $name $limit]
     }
     write_report $file "[join $lines \n]\n"
     puts "Spare cells: $spare_cells and $tie_cells ties in [dict size $members] groups,\
