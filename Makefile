@@ -49,6 +49,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A comma inside a make function call
+, := ,
+
 # Synthesis
 SYNTH_INPUTS = $(RTL_SOURCES) $(FLOW_SDC) constraints/common.sdc constraints/grade_125.sdc /opt/signoff/sdc.tcl tools/synth.tcl \
     $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
@@ -132,46 +135,59 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: the layout to GDS, the project's own checks on it, the whole sign-off run,
-# the memory test's power and drop, the hold-margin report on its parasitics, the RTL bench in the four-state
-# simulator and the clock gates' activity, then the ECO revision on the routed database with the spares still
-# in place, the ECO's own sign-off run, the hand-off views of both revisions from sign-off's parasitics with
-# their comparisons and bad cases, and the port slack and clock-gate timing of both. Every step runs, and the
-# target fails if any of them did.
+# Sign-off from a clean checkout, both revisions at both speed grades: the layout to GDS and the ECO revision on
+# its routed database with the spares still in place, the project's own checks on both, then the four sign-off
+# runs side by side (SIGNOFF_JOBS cores each), the memory test's power and drop at both grades, the hold-margin
+# report on sign-off's parasitics, the hand-off views of both revisions with their comparisons and bad cases,
+# and the port slack and clock-gate timing of both revisions at both grades. Every step runs, and the target
+# fails if any of them did.
+SIGNOFF_CONFIGS := shaper shaper_125 shaper_eco shaper_125_eco
+SIGNOFF_JOBS := 3
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
+
+# $(call side_by_side,configurations,flags,folder suffix): one sign-off run a configuration, all at once, each
+# with its log beside its folder; the status is 1 if any failed
+define side_by_side
+pids=""; for config in $(1); do name=$${config//_/-}; \
+    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(2) --out build/signoff/$$name$(3) \
+        > build/signoff/$$name$(3).log 2>&1 & pids="$$pids $$!"; done; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+for config in $(1); do name=$${config//_/-}; echo "== $$name$(3)"; tail -n 2 build/signoff/$$name$(3).log; done
+endef
 
 .PHONY: signoff
 signoff:
 	$(MAKE) layout
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	$(MAKE) --no-print-directory bench-four-state gate-activity gate-activity-bad flop-classes flop-classes-bad || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory mbist-power || status=1; \
-	$(MAKE) --no-print-directory hold-margin || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory spares-check spares-check-bad || status=1; \
 	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(TOP)-eco || status=1; \
+	$(call side_by_side,$(SIGNOFF_CONFIGS),,); \
+	$(MAKE) --no-print-directory mbist-power || status=1; \
+	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory views views-compare-bad views-parasitics-bad views-compare-release || status=1; \
 	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
 	$(MAKE) --no-print-directory spares-picture hold-cases hold-cases-bad || status=1; \
 	exit $$status
 
-# Power and static drop of the base layout while the memory test runs, from the test's own run
-MBIST_POWER_CONFIG := signoff/shaper_mbist_power.toml
+# Power and static drop of the base layout while the memory test runs, from the test's own run at each grade
+MBIST_POWER_CONFIGS := shaper_mbist_power shaper_125_mbist_power
 
 .PHONY: mbist-power
 mbist-power:
-	signoff run $(MBIST_POWER_CONFIG) --only power,ir --out build/signoff/$(TOP)-mbist
+	@mkdir -p build/signoff; status=0; \
+	$(call side_by_side,$(MBIST_POWER_CONFIGS),--only power$(,)ir,); \
+	exit $$status
 
-# Release runs of both revisions on the build of make signoff: the release bars, with nothing open
+# Release runs of both revisions at both grades on the build of make signoff, side by side: the release
+# bars, with nothing open
 .PHONY: release
 release:
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release $(RELEASE_FLAGS) --out build/signoff/$(TOP)-eco-release || status=1; \
+	@mkdir -p build/signoff; status=0; \
+	$(call side_by_side,$(SIGNOFF_CONFIGS),--release $(RELEASE_FLAGS),-release); \
 	exit $$status
 
 # The kit's extra DRC rules on the routed layouts of the base and the ECO revision, side by side. A whole

@@ -153,7 +153,8 @@ hold-margin: $(HOLD_MARGIN_REPORT)
 
 # Worst slack at each interface's ports, on sign-off's parasitics of each revision
 ECO_SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-eco/parasitics
-PORT_SLACK_REPORTS = $(LAYOUT_DIR)/reports/7_route_port_slack.rpt $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt
+PORT_SLACK_REPORTS = $(addprefix $(LAYOUT_DIR)/reports/,7_route_port_slack.rpt 8_eco_port_slack.rpt \
+    7_route_port_slack_125.rpt 8_eco_port_slack_125.rpt)
 
 # $(call port_slack,database,parasitics,constraints), setup at the slow corner and hold at the fast one
 define port_slack
@@ -173,13 +174,23 @@ $(LAYOUT_DIR)/reports/8_eco_port_slack.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_sl
         $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 	$(call port_slack,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func.sdc)
 
+# The 125 MHz grade on the same databases and parasitics
+$(LAYOUT_DIR)/reports/7_route_port_slack_125.rpt: $(LAYOUT_DIR)/7_route.odb flow/port_slack.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call port_slack,$(LAYOUT_DIR)/7_route.odb,$(SIGNOFF_PARASITICS),constraints/func_125.sdc)
+
+$(LAYOUT_DIR)/reports/8_eco_port_slack_125.rpt: $(LAYOUT_DIR)/8_eco.odb flow/port_slack.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call port_slack,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func_125.sdc)
+
 .PHONY: port-slack
 port-slack: $(PORT_SLACK_REPORTS)
 	@cat $^
 
 # Clock-gate enables (setup at the slow corner, hold at the fast one) and the skew inside each clock, for both
 # revisions with their sign-off parasitics
-CLOCK_GATE_REPORTS = $(LAYOUT_DIR)/reports/7_route_clock_gates.rpt $(LAYOUT_DIR)/reports/8_eco_clock_gates.rpt
+CLOCK_GATE_REPORTS = $(addprefix $(LAYOUT_DIR)/reports/,7_route_clock_gates.rpt 8_eco_clock_gates.rpt \
+    7_route_clock_gates_125.rpt 8_eco_clock_gates_125.rpt)
 
 define clock_gates
 for corner in slow fast; do \
@@ -198,6 +209,14 @@ $(LAYOUT_DIR)/reports/8_eco_clock_gates.rpt: $(LAYOUT_DIR)/8_eco.odb flow/clock_
         $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 	$(call clock_gates,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func.sdc)
 
+$(LAYOUT_DIR)/reports/7_route_clock_gates_125.rpt: $(LAYOUT_DIR)/7_route.odb flow/clock_gates.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call clock_gates,$(LAYOUT_DIR)/7_route.odb,$(SIGNOFF_PARASITICS),constraints/func_125.sdc)
+
+$(LAYOUT_DIR)/reports/8_eco_clock_gates_125.rpt: $(LAYOUT_DIR)/8_eco.odb flow/clock_gates.tcl $(TIMING_REPORT_SCRIPTS) \
+        $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(ECO_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+	$(call clock_gates,$(LAYOUT_DIR)/8_eco.odb,$(ECO_SIGNOFF_PARASITICS),constraints/eco_func_125.sdc)
+
 .PHONY: clock-gates
 clock-gates: $(CLOCK_GATE_REPORTS)
 	@cat $^
@@ -207,7 +226,7 @@ clock-gates: $(CLOCK_GATE_REPORTS)
 # own, because with several corners loaded the fast view takes the slow corner's delays.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift capture
+VIEW_MODES := func func_125 shift capture
 VIEW_KIT = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_*.lib) \
     $(LAYOUT_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef)
 VIEW_SOURCES = flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS) $(VIEW_KIT)
@@ -354,9 +373,9 @@ $(addprefix views-parasitics-bad-,$(PARASITICS_FAULTS)): views-parasitics-bad-%:
 	    || { echo "views-parasitics-bad-$*: the view was written all the same"; exit 1; }
 	rm -f $(PARASITICS_BAD_DIR)/$*/parasitics/slow_1p08V_125C.spef
 
-# The base revision's boundary against release 1.2's. RELEASE_VIEW_DIR holds that release's shaper.lef and
-# shaper_slow.lib, plain or gzipped. views/release-1.2 keeps them as make views-release-1.2 writes them.
-RELEASE_VIEW_DIR ?= views/release-1.2
+# The base revision's boundary against release 1.3's. RELEASE_VIEW_DIR holds that release's shaper.lef and
+# shaper_slow.lib, plain or gzipped. views/release-1.3 keeps them as make views-release-1.3 writes them.
+RELEASE_VIEW_DIR ?= views/release-1.3
 release_view = $(firstword $(wildcard $(RELEASE_VIEW_DIR)/$(1) $(RELEASE_VIEW_DIR)/$(1).gz))
 
 .PHONY: views-compare-release
@@ -370,13 +389,14 @@ views-compare-release: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef script
 	mv $(VIEW_DIR)/compare_release.txt.new $(VIEW_DIR)/compare_release.txt
 	@sed '/^$$/q' $(VIEW_DIR)/compare_release.txt
 
-# Release 1.2's base views rebuilt by this flow, from a copy of its routed database (commit 12857e1, release
-# run 16) and sign-off's parasitics of its release build, so that both sides of the comparison come from
-# sign-off's extraction. The database is copied first, because the read-only cache must stay untouched.
-RELEASE_DATABASE ?= /var/cache/huashan-rel12/pnr/7_route.odb
-RELEASE_PARASITICS ?= /var/cache/huashan-rel12/signoff/shaper/parasitics
-RELEASE_BUILD_DIR := build/release-1.2
-RELEASE_STORE := views/release-1.2
+# Release 1.3's base views rebuilt by this flow, from a copy of its routed database (commit 522aa9f, release
+# run 18) and sign-off's parasitics of its release build, so that both sides of the comparison come from
+# sign-off's extraction and the same cell Liberty. The database is copied first, because the read-only cache
+# must stay untouched.
+RELEASE_DATABASE ?= /var/cache/huashan-rel13/pnr/7_route.odb
+RELEASE_PARASITICS ?= /var/cache/huashan-rel13/signoff/shaper/parasitics
+RELEASE_BUILD_DIR := build/release-1.3
+RELEASE_STORE := views/release-1.3
 RELEASE_VIEWS := shaper.lef shaper_slow.lib
 
 $(RELEASE_BUILD_DIR)/7_route.odb: $(RELEASE_DATABASE)
@@ -384,8 +404,8 @@ $(RELEASE_BUILD_DIR)/7_route.odb: $(RELEASE_DATABASE)
 	cp $< $@
 $(eval $(call view_rules,shaper,$(RELEASE_BUILD_DIR)/7_route.odb,,$(RELEASE_BUILD_DIR)/views,$(RELEASE_PARASITICS)))
 
-.PHONY: views-release-1.2
-views-release-1.2: $(addprefix $(RELEASE_BUILD_DIR)/views/,$(RELEASE_VIEWS))
+.PHONY: views-release-1.3
+views-release-1.3: $(addprefix $(RELEASE_BUILD_DIR)/views/,$(RELEASE_VIEWS))
 	@mkdir -p $(RELEASE_STORE)
 	for file in $(RELEASE_VIEWS); do gzip -n -9 -c $(RELEASE_BUILD_DIR)/views/$$file > $(RELEASE_STORE)/$$file.gz; done
 	@ls -l $(addprefix $(RELEASE_STORE)/,$(addsuffix .gz,$(RELEASE_VIEWS)))
