@@ -121,9 +121,10 @@ set spare_grid_x 580
 set spare_grid_y 300
 set spare_unit_distance 200
 set spare_distance 300
-# The fill pass works on the global placement, and legalization then moved cells and groups enough to leave
-# one logic cell 303 um from its group in release 1.3, so it aims 20 um inside the rule
-set spare_fill_distance 280
+# The unit and fill passes work on the global placement, and legalization then moves cells and groups: in
+# release 1.3 it left a logic cell 303 um from its group, and in a first 1.4 layout a cell of u_axi 224 um
+# from the unit's one group. Both passes aim this far inside their rules.
+set spare_margin 30
 set spare_tie_fanout 8
 set spare_row_width 30
 set spare_leakage_lib lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -53,7 +53,7 @@ proc farthest_centres {points centres target} {
 
 # Group centres, each as {x y origin}: a grid over the core, each tile's centre moved onto its nearest logic
 # cell so that no group lands in an SRAM row, then extra groups in the named units, then any more needed to
-# bring every logic cell within spare_fill_distance on the global placement.
+# bring every logic cell within spare_distance, each pass spare_margin inside its rule on the global placement.
 proc spare_centres {cells} {
     set core [[ord::get_db_block] getCoreArea]
     set x0 [micron [$core xMin]]
@@ -93,12 +93,12 @@ proc spare_centres {cells} {
             list [expr {abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y)}] {*}[lrange $cell 0 1]
         }]] 0]
         lappend centres [list {*}[lrange $seed 1 2] $unit]
-        foreach centre [farthest_centres $members $centres $::spare_unit_distance] {
+        foreach centre [farthest_centres $members $centres [expr {$::spare_unit_distance - $::spare_margin}]] {
             lappend centres [list {*}$centre $unit]
         }
     }
 
-    foreach centre [farthest_centres $cells $centres $::spare_fill_distance] {
+    foreach centre [farthest_centres $cells $centres [expr {$::spare_distance - $::spare_margin}]] {
         lappend centres [list {*}$centre fill]
     }
     return $centres
