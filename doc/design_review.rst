@@ -923,3 +923,123 @@ timed from ``A_CLK`` only and ``A_BIST_EN`` has no arc), the counts of 1,288 mul
 the all-zero content after a test, a complete march of the 64-word macros, the bounds on S and F, the ports'
 behaviour at S and F, each reset and request during a test, the capture constraints with the reset bypass
 timed, room for the port flops near their edges, and the workload power.
+
+Release 1.4: the 125 MHz speed grade
+------------------------------------
+
+The section Speed grades of the specification (commit ``b5984a1``), with the RTL of release 1.3 and the timing
+of its routed base at 8.0 ns (run speed-1), went to a reviewer with no part in the change before any RTL was
+changed. The reviewer worked through a heap level's read, compare and write-back at the slow corner, the chained
+path from one heap SRAM's read to the next one's enable and address, the GCRA update, the sequencer's path,
+hold at the fast corner, the ECO's hold uncertainty against setup on the SRAM pins, the port budgets at 8.0 ns,
+the memory test's compare, and power and drop at 125 MHz. The review ran no simulation, timing or layout, so
+its figures are estimates from the Liberty views and the reports. Twelve findings came back, one of them high.
+The covering runs are those of runs/speed-1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 85
+     - The sequencer class is left to the flow's sizing, and nothing shows that sizing closes it. On release
+       1.3 at 8.0 ns, 1.32 ns of the path is the fan-out of ``job_conn[9]`` to 128 selects, the launch comes
+       0.20 ns after the capture, and sign-off's slow corner reads 12% more capacitance than nominal. The only
+       run at 8.0 ns then stopped at global route. The reviewer proposed four kept copies of the bank select.
+     - high
+     - The routed base at 8.0 ns was timed with sign-off's parasitics before any RTL for this class was
+       written: the sequencer's worst endpoint has +0.30 ns, and it is the block's worst path, above the
+       +0.15 ns that the finding asked for. The copies are not made. The specification gives the figure and
+       the class's check.
+     - Run speed-3 (``flow/class_slack.tcl`` on the routed base and ECO layout at 8.0 ns, sign-off's
+       parasitics), and the sign-off runs at 125 MHz.
+   * - 86
+     - The layout at 8.0 ns did not route: one overflow at global route, north of ``u_hp6``'s pin edge, where
+       change (b) adds about 75 flops and 120 muxes. Most candidates already sit in the next step's token
+       registers during the write cycle.
+     - medium
+     - With the RTL changes the overflow moved to the band under ``u_sta1`` that carries the state and
+       descriptor words west (one track short on a horizontal edge in two layouts), not the heap row. Metal3's
+       global-route reserve goes from 0.40 to 0.35, and both revisions route with no overflow and no DRC.
+       Taking the candidates from the next step's tokens would run longer wires to the write pins, and is not
+       taken.
+     - Runs speed-2 and speed-3: global route with 0 overflow.
+   * - 87
+     - A fifth class is missing: a 512-word read into its capture flop (``u_sta0`` to ``sta_word``,
+       -0.011 ns), with 0.16 pF on the ``A_DOUT`` buffer.
+     - medium
+     - Added to the specification's table. At 8.0 ns the flow closes it with the rest: every ``A_DOUT`` path of
+       the 512-word macros has at least +0.30 ns on the routed base. No split of the load is made.
+     - Run speed-3.
+   * - 88
+     - Without the load enable the memory test's compare still comes to about -0.02 ns, since the wire and the
+       XOR take 0.70 ns of the 0.65 ns left.
+     - medium
+     - Kept, and measured rather than estimated: the class is empty under +0.30 ns on the routed base. The
+       13 endpoints of run speed-1 were 7 compares of ``u_sta0``, one of ``u_dsc1`` and 5 ``fail_expected``
+       registers; ``fail_bit`` met there.
+     - Run speed-3, ``test=mbist`` and ``test=mbist_faults`` on the RTL and in sign-off's gate-level runs.
+   * - 89
+     - The heap's new schedule is right, but the path that remains from ``A_DOUT`` to the compare's register
+       is thinner than the plan says, since the buffer on ``A_DOUT`` (0.49 ns) was left out: about +0.1 ns.
+     - medium
+     - The budget in the specification counts the buffer (1.91 ns from ``A_DOUT``). The routed base gives the
+       class no endpoint under +0.30 ns, so no capacitance rule or placement group is added.
+     - Run speed-3, and the bench on the RTL and the netlists.
+   * - 90
+     - The compare's outcome register needs a defined value during the status writes of levels 8 and 9 after a
+       reset, or X reaches every status bit in the four-state run; the Reset tables do not name it.
+     - medium
+     - In initialization the write registers take outcome 0 and the other value 0, and the status bits are a
+       register of their own outside the select. The new registers are listed in section Reset.
+     - ``shaper_reset_x_tb`` (make reset-x), the four-state bench, ``test=resets`` and ``test=mbist``.
+   * - 91
+     - The speculative reads cannot collide, but the collision assertion is switched off through
+       initialization as well as reset, and the plan's k = 4 to 7 holds only at FLOP_LEVELS = 6.
+     - low
+     - The assertion is disabled in reset only. The read enable already follows the generate condition
+       (level k + 2 from FLOP_LEVELS to 9); the text now says so.
+     - Every bench run on the RTL.
+   * - 92
+     - The power estimate at 125 MHz leaves out the unused reads: at most 0.78 mW at two operations a slot.
+     - low
+     - The bound is in the specification; the figures come from the 125 MHz sign-off runs.
+     - Sign-off power at 125 MHz and make mbist-power at both grades.
+   * - 93
+     - The ECO's hold repair has no setup margin, and the 1.4 ns hold window is the slow corner's (0.64 ns
+       for the address and 0.48 ns for the data at fast). At 8.0 ns a heap SRAM's address pin keeps about
+       0.6 ns of setup, which one delay cell can take.
+     - medium
+     - The ECO's hold repair keeps 0.2 ns of setup on the paths it lengthens (``eco_hold_setup_margin``). The
+       corner is corrected. The loop rule stays; the read branch ahead of ``u_hp9``'s loop mux is not made
+       dont_touch, since the setup margin already covers it.
+     - The ECO stage's report and sign-off setup of ``shaper-125-eco``.
+   * - 94
+     - No clock scheduling is needed for hold, but the plan should keep an earlier ``A_CLK`` of the 512-word
+       macros as the fallback for findings 87 and 88.
+     - low
+     - Named in the specification; not needed on the routed base.
+     - Run speed-3.
+   * - 95
+     - The ports meet at 8.0 ns, but "1.72 ns or more" is wrong (the AXI-to-core crossing has 1.217 ns), and
+       ``axi_aresetn``'s 2.0 ns is an eighth of its cycle, not 10 of 40.
+     - low
+     - Text corrected; the port slack of the new base is recorded.
+     - make port-slack at both grades.
+   * - 96
+     - Figures of the 115 MHz grade alone remain in the interface, the specification and the integration notes
+       (a credit stall of 36 ms is 33.6 ms at 125 MHz, 124.7 us of test time, 76 mA).
+     - low
+     - The 125 MHz values are given beside them.
+     - Reading only.
+
+The same cases found these to hold: the GCRA's two sums equal the old form in every case, wrap and a
+non-departure included; the written word, the pair flag and the delayed level-5 node are those of release 1.3
+in the same cycles; the speculative reads meet no write through initialization, a core reset in mid-operation
+and the memory test, and nothing loads an unused read's data; hold needs no clock scheduling; every port and
+crossing meets at 8.0 ns; and power and drop stay inside their limits. The reviewer did not check the link
+macros' paths, FLOP_LEVELS = 5, the shift and capture modes, scan stitching or the ECO's 5% limit.
