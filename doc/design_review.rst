@@ -967,7 +967,7 @@ The covering runs are those of runs/speed-1.rst.
        global-route reserve goes from 0.40 to 0.35, and both revisions route with no overflow and no DRC.
        Taking the candidates from the next step's tokens would run longer wires to the write pins, and is not
        taken.
-     - Runs speed-2 and speed-3: global route with 0 overflow.
+     - Run speed-3: global route with 0 overflow in the last layout of the run.
    * - 87
      - A fifth class is missing: a 512-word read into its capture flop (``u_sta0`` to ``sta_word``,
        -0.011 ns), with 0.16 pF on the ``A_DOUT`` buffer.
