@@ -19,11 +19,11 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 115 MHz (8.695 ns)
+     - core clock, 115 MHz (8.695 ns) or 125 MHz (8.0 ns) by speed grade
    * - ``axi_aclk``
      - in
      -
-     - AXI4-Lite clock, 57.5 MHz, from the same root as ``clk``, rising edges aligned with every second ``clk`` edge
+     - AXI4-Lite clock, 57.5 MHz or 62.5 MHz, from the same root as ``clk``, rising edges aligned with every second ``clk`` edge
    * - ``rst_n``
      - in
      - async
@@ -106,7 +106,7 @@ All times (TAT_p, TAT_s, the eligible time E and ``now``) are 20-bit slot number
 than ``b`` when ``(a - b) mod 2^20`` is at least 2^19. ``a`` is at or before ``b`` when it is earlier or equal.
 
 ``now`` stops advancing while the staged minimum's eligible time lies 2^18 or more slots behind it. This
-happens only after a credit stall of over 36 ms, and keeps every stored time within 2^19 slots of
+happens only after a credit stall of over 36 ms (33 ms at 125 MHz), and keeps every stored time within 2^19 slots of
 ``now``. A testbench of ordinary length never sees it.
 
 Traffic descriptors and GCRA
@@ -276,7 +276,7 @@ Throughput
 ~~~~~~~~~~
 
 With enough credit and at least one eligible connection, a departure is decided every 16 cycles, 7.19 M a
-second at 115 MHz. At the same time the shaper takes one cell a slot from the queue manager, so a
+second at 115 MHz and 7.81 M at 125 MHz. At the same time the shaper takes one cell a slot from the queue manager, so a
 connection that empties in every slot and is refilled in every slot keeps the heap inserting once a slot.
 
 Requests that meet

@@ -6,7 +6,8 @@ connections. Each connection is held to a peak-rate GCRA (increment I_p, limit L
 sustainable-rate GCRA (I_s, L_s, the burst tolerance), both in virtual-scheduling form. The queue manager
 hands us cell pointers, which we link into one list per connection. Once every slot of 16 core cycles the
 shaper can send the backlogged connection with the earliest eligible time to the trunk framer, which paces
-us with credits. The block is one flat hard macro in IHP SG13G2 with twelve SRAMs, clocked at 115 MHz, and
+us with credits. The block is one flat hard macro in IHP SG13G2 with twelve SRAMs, clocked at 115 MHz or, in
+its faster speed grade, 125 MHz, and
 software reaches its descriptors and status through an AXI4-Lite target.
 
 The ports, the register map and the behaviour seen at them are given in *Huashan-SHP interface*
@@ -18,7 +19,8 @@ Time base
 A slot is 16 cycles of ``clk``, 16 x 8.695 ns = 139.1 ns, so the shaper can make 1 / 139.1 ns = 7.19 M
 departure decisions a second. The trunk carries 5.65 Mcells/s (the 2,396.16 Mbit/s payload of an OC-48c
 frame in 424-bit cells), which leaves 27% headroom. Sixteen cycles is also what the connection sequencer
-needs to run each of its five jobs once (see `Connection sequencer`_).
+needs to run each of its five jobs once (see `Connection sequencer`_). At the 125 MHz speed grade a slot is
+16 x 8.0 ns = 128 ns, 7.81 M decisions a second and 38% headroom (section `Speed grades`_).
 
 ``now`` counts slots in 20 bits. TAT_p, TAT_s and the eligible time E are 20-bit slot numbers too, and two
 times are compared by the sign of their difference modulo 2^20. This is correct only while any two times in
@@ -29,7 +31,7 @@ use lie less than 2^19 slots apart. Three rules keep them inside that window.
   slots ahead of ``now``.
 * ``now`` stops advancing while E(S), the eligible time of the staged minimum, lies 2^18 or more slots behind
   it. S holds the smallest E, so no E lies more than 2^18 slots behind ``now``. This takes a credit stall of
-  2^18 x 139.1 ns = 36.5 ms.
+  2^18 x 139.1 ns = 36.5 ms (33.6 ms at 125 MHz).
 * The scrubber visits one connection a slot and moves a TAT that lies behind ``now`` up to ``now``. It may
   yield for one slot to enqueues and register accesses, so it comes back to each connection within 2,048
   slots, a TAT lags ``now`` by at most 2,048 slots, and TAT - L by at most 2,048 + 2^16.
@@ -463,7 +465,7 @@ Memory test
 -----------
 
 A memory test (*Huashan-SHP interface*, section Memory test) runs a march of March C- strength over all twelve
-SRAMs at 115 MHz. The logic sits in front of the SRAMs' functional ports, in the wrappers, and holds the core as
+SRAMs at either speed grade. The logic sits in front of the SRAMs' functional ports, in the wrappers, and holds the core as
 a core reset does while it runs.
 
 Access
@@ -507,7 +509,7 @@ test and closes, as after a reset, for the initialization.
 Timing, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-All test paths are timed in ``func`` at 8.695 ns, with no exception: sequencer registers to the macro pins
+All test paths are timed in ``func`` at 8.695 ns and 8.0 ns, with no exception: sequencer registers to the macro pins
 through the multiplexers, ``A_DOUT`` through one XOR into the compare register, and that register through
 the first-failure encoder. Each sequencer runs on ``clk`` behind a clock gate of its own, which opens at the
 start and closes when the test ends, and each checker behind one that opens at the start, for a compare and
@@ -520,7 +522,7 @@ Test time and power
 ~~~~~~~~~~~~~~~~~~~
 
 A test takes 14,336 operation cycles and ends 4 cycles after the last, or a few cycles more when a register
-access is in the core then, in all at most 14,348 cycles or 124.8 µs at 115 MHz. Initialization adds 512
+access is in the core then, in all at most 14,348 cycles or 124.8 µs at 115 MHz and 114.8 µs at 125 MHz. Initialization adds 512
 cycles. The test finds stuck-at, transition and address faults, and coupling faults between words and between
 bits of opposite parity in a word. A word-oriented march with seven backgrounds would also sensitize coupling
 between bits of the same parity, for about 25,600 more cycles, and is not taken. The kit does not give the
@@ -641,7 +643,7 @@ Setup and hold are met in the modes ``func``, ``shift`` and ``capture``. In ``ca
 
 The ECO revision is a timing-only change on the routed database of the base revision. RTL, pins, SRAM
 placement, the clock tree and the power grid stay frozen, at most 5% of instances are touched, and setup at
-115 MHz must stay met. The stage ``flow/eco.tcl`` applies it to ``7_route.odb`` under the ECO's constraints
+both speed grades must stay met. The stage ``flow/eco.tcl`` applies it to ``7_route.odb`` under the ECO's constraints
 (``constraints/eco_*.sdc``): it repairs transitions and missed hold, legalizes only the new and resized cells,
 reroutes the touched nets and writes ``8_eco.odb`` with a report of the figures before and after. The same
 loop rule holds there: no delay cell goes on an A_ADDR[0] net of ``u_hp7`` to ``u_hp9``. The ECO has its own
@@ -676,13 +678,14 @@ Release 1.4 signs the block off at two speed grades from one netlist and one lay
 
 ``axi_aclk`` keeps half the core rate from the same root with aligned edges at both grades. Shift and capture
 stay at 40 ns. The port budgets keep their nanoseconds, so at 125 MHz the block keeps less of each cycle
-inside; the test ports and the resets keep 10 of 40 parts of the cycle (2.174 ns and 2.0 ns). Every other
-target of section `Timing targets`_ holds at both grades. The layout flow closes at 8.0 ns
-(``constraints/shaper.sdc`` reads ``constraints/grade_125.sdc``), so the 115 MHz grade is met with the
-difference, 0.695 ns, as extra margin. Each grade has its own sign-off configurations, ``signoff/shaper.toml``
-and ``signoff/shaper_eco.toml`` at 115 MHz and ``signoff/shaper_125.toml`` and ``signoff/shaper_125_eco.toml``
-at 125 MHz, its own ``func`` constraints (``constraints/func.sdc``, ``constraints/func_125.sdc`` and the ECO's
-``eco_`` forms) and its own design description for the bench's clock (``design.json``, ``design_125.json``).
+inside. The test ports and ``rst_n`` keep 10 of 40 parts of the ``clk`` cycle (2.174 ns and 2.0 ns), and
+``axi_aresetn`` takes the same figure on ``axi_aclk``. Every other target of section `Timing targets`_ holds at
+both grades. The layout flow closes at 8.0 ns (``constraints/shaper.sdc`` reads ``constraints/grade_125.sdc``),
+so the 115 MHz grade is met with 0.695 ns more. Each grade has its own sign-off configurations,
+``signoff/shaper.toml`` and ``signoff/shaper_eco.toml`` at 115 MHz and ``signoff/shaper_125.toml`` and
+``signoff/shaper_125_eco.toml`` at 125 MHz, its own ``func`` constraints (``constraints/func.sdc``,
+``constraints/func_125.sdc`` and the ECO's ``eco_`` forms) and its own design description, which sets the
+bench's clock (``design.json``, ``design_125.json``).
 
 The flow also times with the cells' Liberty that sign-off reads (the flow platform's revision). Up to release
 1.3 it read the kit folder's later revision, about 4% slower on long paths, which is why its slack stood about
@@ -692,12 +695,12 @@ Budgets at 8.0 ns
 ~~~~~~~~~~~~~~~~~
 
 Timing release 1.3's routed base at 8.0 ns with sign-off's parasitics (run speed-1, runs/speed-1.rst) left
-262 setup endpoints short, worst -0.445 ns, in four classes. All were register or macro paths inside ``clk``;
+262 setup endpoints short, worst -0.445 ns, in five classes. All were register or macro paths inside ``clk``;
 the ports, the AXI paths at 16.0 ns and the crossings met. Every budget below is at the slow corner with the
 5% late derate, and the 0.26 ns uncertainty comes off the cycle first (7.74 ns left). SRAM clock-to-output is
 the slow Liberty's at the lightest load: 5.15 ns for a 64-word or 256-word macro and 6.42 ns for a 512-word
-one, 5.41 ns and 6.74 ns with the derate; sign-off measured 5.48 ns on ``u_hp6``. Setup is 0.49 ns at an SRAM's
-enables and about 0.35 ns at a flop.
+one, 5.41 ns and 6.74 ns with the derate; sign-off measured 5.48 ns on ``u_hp6`` and 6.81 ns on ``u_sta0``.
+Setup is 0.49 ns at an SRAM's enables and about 0.35 ns at a flop, more behind a slow edge.
 
 .. list-table::
    :header-rows: 1
@@ -709,10 +712,10 @@ enables and about 0.35 ns at a flop.
      - release 1.3's path
    * - heap SRAM read to the compare, the write-back registers and the next level's ``A_MEN``, ``A_REN``
        (189 endpoints, -0.445 ns)
-     - 7.74 - 5.41 - 0.49 at an enable, - 0.35 at a flop
-     - 1.84 ns to an enable, 1.98 ns to a flop
-     - 2.21 ns: a buffer on ``A_DOUT``, the 20-bit compare of the child with X (about 1.0 ns), the step's
-       continue term and the read enable of level k + 2
+     - 7.74 - 5.48 - 0.49 at an enable, - 0.35 at a flop
+     - 1.77 ns to an enable, 1.91 ns to a flop, the buffer on ``A_DOUT`` included
+     - 2.21 ns: a buffer on ``A_DOUT`` (0.49 ns), the 20-bit compare of the child with X, the step's continue
+       term and the read enable of level k + 2
    * - sequencer: ``job_conn`` to ``upd_time``, ``upd_conn``, ``ins_time``, ``dep_ptr``, ``dep_pending``
        (50, -0.379 ns)
      - 7.74 - 0.41 clock-to-output - 0.35
@@ -723,75 +726,95 @@ enables and about 0.35 ns at a flop.
    * - GCRA: ``sta_word`` to ``tat_peak_next``, ``tat_sust_next`` (9, -0.401 ns)
      - 7.74 - 0.38 - 0.35
      - 7.01 ns
-     - 7.23 ns: bank select, compare of TAT with t, the max and a 20-bit add in series; launched 0.27 ns
+     - 7.23 ns: bank select, compare of TAT with t, the max and a 20-bit add in series; launched 0.25 ns
        later than captured (two gated branches)
-   * - memory test: SRAM read to ``mismatch``, ``mismatch`` to ``fail_expected`` (13, -0.232 ns)
-     - 7.74 - 6.74 - 0.35 for a 512-word read
-     - 0.65 ns
-     - 0.88 ns: a wire, the XOR with the expected value and the register's load-enable multiplexer; and the
-       first-failure encoder followed by the expected value's select
+   * - memory test: SRAM read to ``mismatch`` (8), ``mismatch`` to ``fail_expected`` (5), -0.232 ns
+     - 7.74 - 6.81 - 0.35 for a 512-word read
+     - 0.58 ns
+     - 0.94 ns: a buffer and wire (0.41 ns), the XOR with the expected value and the register's load-enable
+       multiplexer; and the first-failure encoder followed by the expected value's select
+   * - 512-word read into its capture register (``u_sta0`` to ``sta_word``, 1, -0.011 ns)
+     - 7.74 - 6.81 - 0.48 behind a 0.5 ns edge
+     - 0.45 ns
+     - 0.53 ns: one buffer driving 0.16 pF of wire towards the sequencer
    * - ports (enq, dep, AXI), crossings
      - 8.0 - 3.5 - 0.26 (enq), 8.0 - 3.9 - 0.26 (dep), 16.0 - 9.6 - 0.26 (AXI), 8.0 - 0.26 (crossing)
      - 4.24, 3.84, 6.14, 7.74 ns
-     - met on release 1.3 at 8.0 ns with 1.72 ns (enq input) or more
+     - met on release 1.3 at 8.0 ns, with 1.72 ns at ``enq`` inputs and 1.22 ns at the worst crossing
+       (``axi_aclk`` to ``clk``)
 
 Fixes by class
 ~~~~~~~~~~~~~~
 
 Each class is closed where it arises, in the order the statement prefers: less logic a cycle with every port
 cycle kept, then placement from the data flow, then scheduled clock latency, then sizing. The testbench of
-release 1.3 is held unchanged and must pass on the RTL and on the netlists.
+release 1.3 is held unchanged and passes on the RTL and on the netlists.
 
 Heap.
-   Two changes to ``shp_heap``, both inside the existing schedule. (a) The read of level k + 2 is enabled
-   whenever an operation holds step k (k = 4 to 7), not only when it goes on, so the read enables come from the
-   token register and no longer wait for the compare. A read that nobody uses returns a word that is never
-   looked at. It cannot meet a write of the same SRAM: a write of level k + 2 comes in cycle t0' + k + 3 for an
-   operation that entered at t0', and operations enter at least four cycles apart, so it falls at least one
-   cycle before or three cycles after the read in cycle t0 + k, the same argument as section
-   `Operation spacing`_; the bench's collision assertion checks it on every cycle. (b) The written node no
-   longer passes the compare's select in the step. The step registers the compare's outcome, one bit per
-   level, beside the two candidates it chooses between (the child read from the SRAM, by the pair flag, and
-   the step's other value), and the written word is selected from those registers in the next cycle, the
-   cycle in which the SRAM write, the pair flag's compare and the delayed node write of level 5 already
-   take the word from registers. The SRAM sees the same word in the same cycle. The paths that remain from
-   ``A_DOUT`` are the compare into a single register (``tok_active`` and the outcome bit, about 1.3 ns of
-   the 1.98 ns), the candidate registers behind the pair flag's mux, and the loop bit of an insert into the
-   next ``A_ADDR[0]`` (section `The loop`_).
+   Two changes to ``shp_heap``, both inside the existing schedule. (a) The read of level k + 2 (k + 2 from
+   FLOP_LEVELS to 9, so k = 4 to 7 with six flop levels) is enabled whenever an operation holds step k, not
+   only when it goes on, so the read enables come from the token register and no longer wait for the compare.
+   A read that nobody uses returns a word that is never looked at. It cannot meet a write of the same SRAM:
+   a write of level k + 2 comes in cycle t0' + k + 3 for an operation that entered at t0', and operations
+   enter at least four cycles apart, so it falls at least one cycle before or three cycles after the read in
+   cycle t0 + k, the same argument as section `Operation spacing`_. Initialization starts no operation, and a
+   core reset clears the tokens and the write pending bits at one edge. The assertion ``no_collision`` in
+   ``shp_heap`` checks it on every cycle out of reset. (b) The written node no longer passes the compare's
+   select in the step. The step registers the compare's outcome (``wr_take``) beside the two values it chooses
+   between, the child read from the SRAM by the pair flag and the step's other value (X or P for an insert, X
+   for a replace that stops, 0 for a delete with no child), and the written word is selected from those
+   registers in the next cycle. That is the cycle in which the SRAM write, the pair flag's compare and the
+   delayed node write of level 5 already take the word from registers, so the SRAM sees the same word in the
+   same cycle. Initialization loads outcome 0, other value 0 and the initial status. The paths that remain
+   from ``A_DOUT`` are the compare into a single register (``tok_active`` and the outcome), the candidate
+   registers behind the pair flag's mux, and the loop bit of an insert into the next ``A_ADDR[0]`` (section
+   `The loop`_).
 
 Sequencer.
-   Sizing and placement by the layout flow at 8.0 ns. With the flow's target at 8.0 ns and its timing on
-   sign-off's Liberty, placement and repair close it at the clock tree with margin (run speed-2 in
-   runs/speed-1.rst): the bank select is duplicated and upsized by repair and the weak gate goes. The RTL
-   alternative, moving the look-ahead check into cycle 3, would move the put-back's update by one cycle
-   against the departure and insert schedule that the bench checks, and is not taken.
+   Sizing and placement by the layout flow at 8.0 ns, with its timing on sign-off's Liberty. On the routed
+   base the class's worst endpoint has +0.30 ns at sign-off's slow corner, and it is the block's worst path
+   (run speed-3). The RTL alternatives were four kept copies of the bank select (design review case 85),
+   which the figure made unnecessary, and moving the look-ahead check into cycle 3, which would move the
+   put-back's update by a cycle against the schedule that the bench checks.
 
 GCRA.
    ``shp_gcra`` computes max(t, TAT) + I as two sums side by side, TAT + I and t + I, and the compare of TAT
    with t selects between them, so the compare and the add run in parallel instead of in series (about
-   1.0 ns less). The registered result is the same in every case.
+   1.0 ns less). The registered result is the same in every case, wrap and a non-departure included.
 
 Memory test.
    ``shp_mbist_check`` loads its compare register on every edge of its gated clock instead of behind a
    load-enable multiplexer: the register is read only in the cycle after a read of the test, when it holds
    that read's compare, so the loads in between change nothing that is seen. The expected value of the first
    failure is taken from two registered values (the even and the odd bits' expected values) by the
-   registered lowest failing bit, instead of through the first-failure encoder into its own register; the
+   registered lowest failing bit, instead of through the first-failure encoder into its own register. The
    status register reads the same value at every cycle.
 
-No clock latency is scheduled apart in this release: the fixes above leave no class that would need it, so
-sign-off's window for registers on port paths (2% of the period or 0.3 ns around the mean arrival) is not
-touched, and hold at the fast corner is repaired as in release 1.3 (0.04 ns, and 0.06 ns in the ECO).
+512-word read into its capture register.
+   No change: the flow at 8.0 ns sizes the buffer on the read data for its wire, and every ``A_DOUT`` path of
+   the 512-word macros has at least +0.30 ns on the routed base.
+
+No clock latency is scheduled apart in this release, so sign-off's window for registers on port paths (2% of
+the period or 0.3 ns around the mean arrival) is not touched, and hold at the fast corner is repaired as in
+release 1.3 (0.04 ns, and 0.06 ns in the ECO). Had the 512-word reads stayed short, an ``A_CLK`` of those four
+macros 0.2 to 0.3 ns earlier would have been the next step, since macros are not port registers.
+
+On the routed base at 8.0 ns (run speed-3) no setup endpoint of either revision lies under +0.30 ns at
+sign-off's slow corner: +0.300 ns in the base and +0.299 ns in the ECO revision. Hold at the fast corner is
++0.125 ns and +0.104 ns. At 115 MHz the same layouts have 0.695 ns more on every ``clk`` path.
 
 The ECO revision is made by the same stage from the 125 MHz base: 0.06 ns hold uncertainty and 0.9 ns
 transition, at most 5% of instances touched, with setup at 8.0 ns kept, since its constraints read the flow's.
-The known risk is a hold buffer on an SRAM's address or data pins, whose hold windows reach 1.4 ns at the fast
-corner, eating the setup left at 8.0 ns; the loop rule stays (no delay cell on an ``A_ADDR[0]`` of ``u_hp7``
+The known risk is a hold cell on an SRAM's address or data pins eating the setup left at 8.0 ns: the windows
+are 0.64 ns (address) and 0.48 ns (data) at the fast corner and up to 1.4 ns at the slow one, and a heap SRAM's
+address pin keeps about 0.6 ns of setup. The ECO's hold repair therefore keeps 0.2 ns of setup on every path
+it lengthens (``eco_hold_setup_margin``), the loop rule stays (no delay cell on an ``A_ADDR[0]`` of ``u_hp7``
 to ``u_hp9``), and the ECO's report gives setup before and after.
 
-Power and drop scale with the clock: release 1.3's workload figure, 11.80 mW at 115 MHz, becomes about 12.8 mW
-at 125 MHz (limit 17.5 mW), and the memory test's 14,340 cycles take 114.7 us instead of 124.7 us at about
-98 mW. These are estimates until the 125 MHz runs give them (section `Power and IR drop`_).
+Power and drop scale with the clock. Release 1.3's workload figure, 11.80 mW at 115 MHz, becomes about
+12.8 mW at 125 MHz, and the unused heap reads add at most 0.78 mW at two operations a slot (limit 17.5 mW).
+The memory test's 14,340 cycles take 114.7 µs instead of 124.7 µs at about 98 mW. The measured figures are
+in section `Power and IR drop`_.
 
 Reset
 -----
@@ -882,11 +905,15 @@ unknown, which its model and sign-off ignore.
      - ``shp_axi``: ``req_addr``, ``req_wdata``, ``req_wstrb``; ``shp_seq``: ``ack_data``
      - ``req``; ``ack``
    * - SRAM address and write data
-     - ``wr_addr``, ``wr_right``, ``wr_half`` of the heap levels in SRAM
+     - ``wr_addr``, ``wr_right``, and the written node of the heap levels in SRAM (``wr_take``,
+       ``wr_child_*``, ``wr_other_*``, ``wr_status``, loaded with 0 and the initial status in initialization)
      - ``wr_pending``, which is reset, so neither the address nor the data reaches a macro in a write
    * - read-data captures
      - ``sta_word``, ``dsc_word`` and ``next_ptr`` of each bank
      - the job that read the bank, in its later cycles
+   * - level 5's delayed node write
+     - ``store_take``, ``store_child_*``, ``store_other_*``, ``index``, ``store_free``
+     - ``store``, which is reset
 
 A compare that reads an unreset register sets no control bit while its qualifier is low, because every
 such compare stands in a term with the qualifier. For example, ``now`` freezes only while ``s_valid`` is high
@@ -1253,7 +1280,8 @@ Budgets
 -------
 
 Every budget is at the slow corner. An SRAM delay includes 5% OCV, and port budgets count from the mean
-clock arrival at the block's registers.
+clock arrival at the block's registers. The table is the 115 MHz grade's; section `Speed grades`_ gives the
+budgets at 8.0 ns.
 
 .. list-table::
    :header-rows: 1
