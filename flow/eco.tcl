@@ -141,8 +141,8 @@ while {$round < $route_repair_rounds && ($round == 0 || [repair_needed])} {
     # repair: transition, hold at both corners, then setup where that lost it
     global_route -start_incremental
     repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only \
-        -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_hold_setup_margin \
+        -max_buffer_percent $hold_buffer_percent -hold_missed_only -skip_cell_moves -skip_placing_again
     # hold cells are weak drivers, so the limits are repaired once more behind them
     repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
     if {[worst_slack -max] < $route_setup_margin} {

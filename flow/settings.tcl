@@ -161,6 +161,9 @@ set setup_margin 0.0
 # data on long wires), and the ECO revision asks 0.02 ns more, so hold is repaired to 0.13 ns
 set hold_margin 0.13
 set hold_buffer_percent 20
+# The ECO's hold cells leave this much setup on the paths they lengthen, which the flow's extraction reads
+# about 0.1 ns more kindly than sign-off's slow corner; at 8.0 ns a heap SRAM's address pin keeps about 0.6 ns
+set eco_hold_setup_margin 0.2
 set hold_share_most 0.08
 set loop_hold_margin 0.0
 set loop_pad_cell sg13g2_dlygate4sd1_1
