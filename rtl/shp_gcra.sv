@@ -19,8 +19,6 @@ module shp_gcra (
   // Stage 1: TAT' = max(t, TAT) + I at a departure, TAT unchanged otherwise
   logic        peak_behind;
   logic        sust_behind;
-  logic [19:0] base_peak;
-  logic [19:0] base_sust;
   logic        stage1_departure;
   logic [19:0] stage1_reference;
   logic [15:0] stage1_lim_peak;
@@ -38,8 +36,20 @@ module shp_gcra (
     .a_first (sust_behind)
   );
 
-  assign base_peak = (departure && peak_behind) ? reference : tat_peak;
-  assign base_sust = (departure && sust_behind) ? reference : tat_sust;
+  // Both sums are formed beside the compare, which only selects one of them
+  logic [19:0] step_peak;
+  logic [19:0] step_sust;
+  logic [19:0] from_tat_peak;
+  logic [19:0] from_tat_sust;
+  logic [19:0] from_reference_peak;
+  logic [19:0] from_reference_sust;
+
+  assign step_peak = departure ? {4'd0, inc_peak} : 20'd0;
+  assign step_sust = departure ? {4'd0, inc_sust} : 20'd0;
+  assign from_tat_peak = tat_peak + step_peak;
+  assign from_tat_sust = tat_sust + step_sust;
+  assign from_reference_peak = reference + {4'd0, inc_peak};
+  assign from_reference_sust = reference + {4'd0, inc_sust};
 
   // No reset: the stage is read only by the job that started it
   logic gclk;
@@ -52,8 +62,8 @@ module shp_gcra (
   );
 
   always_ff @(posedge gclk) begin
-    tat_peak_next <= base_peak + (departure ? {4'd0, inc_peak} : 20'd0);
-    tat_sust_next <= base_sust + (departure ? {4'd0, inc_sust} : 20'd0);
+    tat_peak_next <= (departure && peak_behind) ? from_reference_peak : from_tat_peak;
+    tat_sust_next <= (departure && sust_behind) ? from_reference_sust : from_tat_sust;
     stage1_departure <= departure;
     stage1_reference <= reference;
     stage1_lim_peak <= lim_peak;

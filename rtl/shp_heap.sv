@@ -85,6 +85,11 @@ module shp_heap #(
   logic [9:0]        step_right;
   logic [19:0]       step_w_time [10];
   logic [9:0]        step_w_conn [10];
+  logic [9:0]        step_take;
+  logic [19:0]       step_child_time [10];
+  logic [9:0]        step_child_conn [10];
+  logic [19:0]       step_other_time [10];
+  logic [9:0]        step_other_conn [10];
   logic [9:0]        step_w_free [10];
   logic [19:0]       step_nx_time [10];
   logic [9:0]        step_nx_conn [10];
@@ -296,6 +301,11 @@ module shp_heap #(
         // one cycle after the step, from registers, like the SRAM levels
         if (DELAYED) begin : late_write
           logic gclk;
+          logic        store_take;
+          logic [19:0] store_child_time;
+          logic [9:0]  store_child_conn;
+          logic [19:0] store_other_time;
+          logic [9:0]  store_other_conn;
 
           always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -314,10 +324,16 @@ module shp_heap #(
 
           always_ff @(posedge gclk) begin
             index <= (k > 0) ? tok_p[k][IW-1:0] : '0;
-            store_time <= step_w_time[k];
-            store_conn <= step_w_conn[k];
+            store_take <= step_take[k];
+            store_child_time <= step_child_time[k];
+            store_child_conn <= step_child_conn[k];
+            store_other_time <= step_other_time[k];
+            store_other_conn <= step_other_conn[k];
             store_free <= w_free;
           end
+
+          assign store_time = store_take ? store_child_time : store_other_time;
+          assign store_conn = store_take ? store_child_conn : store_other_conn;
         end else begin : direct_write
           assign store = tok_active[k];
           assign index = (k > 0) ? tok_p[k][IW-1:0] : '0;
@@ -453,6 +469,11 @@ module shp_heap #(
         .write       (write),
         .w_time      (step_w_time[k]),
         .w_conn      (step_w_conn[k]),
+        .take_child  (step_take[k]),
+        .child_time  (step_child_time[k]),
+        .child_conn  (step_child_conn[k]),
+        .other_time  (step_other_time[k]),
+        .other_conn  (step_other_conn[k]),
         .w_free      (w_free),
         .go_right    (step_right[k]),
         .next_active (step_next[k]),
@@ -579,15 +600,25 @@ module shp_heap #(
         assign tok_sib_valid[k+1] = sib_valid_q;
       end
 
-      // Read of the memory two levels down, addressed by the chosen child
+      // Read of the memory two levels down, addressed by the chosen child. It is enabled whenever
+      // the step holds an operation, so the enable does not wait for the compare; a read that the
+      // operation doesn't go on to use is ignored, and operations four cycles apart never meet a write.
       if (k + 2 >= FLOP_LEVELS && k + 2 <= 9) begin : memory_read
-        assign rd_enable[k-3] = step_next[k];
+        assign rd_enable[k-3] = tok_active[k];
         assign rd_addr[k-3] = 8'(step_right[k] ? right_index : left_index);
       end
 
       // Registered write of this level's node, one cycle after the step
       if (k >= FLOP_LEVELS) begin : memory_write
         logic [1:0] status;
+        logic        wr_take;
+        logic [19:0] wr_child_time;
+        logic [9:0]  wr_child_conn;
+        logic [19:0] wr_other_time;
+        logic [9:0]  wr_other_conn;
+        logic [1:0]  wr_status;
+        logic [19:0] wr_time;
+        logic [9:0]  wr_conn;
 
         if (k == 8) begin : status_count
           assign status = w_free[1:0];
@@ -636,9 +667,10 @@ module shp_heap #(
         end
 
         always_ff @(posedge operand_gclk) begin
-          flag_time <= step_w_time[k];
           flag_sib_time <= tok_sib_time[k];
         end
+
+        assign flag_time = wr_time;
 
         logic sib_first;
 
@@ -682,7 +714,8 @@ module shp_heap #(
           end
         end
 
-        // SRAM write registers; the macro sees them only with wr_pending, which is reset
+        // SRAM write registers; the macro sees them only with wr_pending, which is reset. The word is
+        // selected from the registered child and other value here, a cycle after the step's compare.
         logic init_level;
         logic write_gclk;
 
@@ -707,13 +740,25 @@ module shp_heap #(
           if (init_level) begin
             wr_addr[k-5] <= init_count[7:0];
             wr_right[k-5] <= 1'b0;
-            wr_half[k-5] <= {30'd0, (k == 8) ? 2'b11 : 2'b01};
+            wr_take <= 1'b0;
+            wr_other_time <= '0;
+            wr_other_conn <= '0;
+            wr_status <= (k == 8) ? 2'b11 : 2'b01;
           end else begin
             wr_addr[k-5] <= 8'(tok_p[k][8:1]);
             wr_right[k-5] <= tok_p[k][0];
-            wr_half[k-5] <= {step_w_time[k], step_w_conn[k], status};
+            wr_take <= step_take[k];
+            wr_child_time <= step_child_time[k];
+            wr_child_conn <= step_child_conn[k];
+            wr_other_time <= step_other_time[k];
+            wr_other_conn <= step_other_conn[k];
+            wr_status <= status;
           end
         end
+
+        assign wr_time = wr_take ? wr_child_time : wr_other_time;
+        assign wr_conn = wr_take ? wr_child_conn : wr_other_conn;
+        assign wr_half[k-5] = {wr_time, wr_conn, wr_status};
       end
     end
   endgenerate
@@ -757,7 +802,7 @@ module shp_heap #(
       assign mem_wmask[k-5] = write_whole ? {64{1'b1}} : (wr_right[k-5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
       // One access a cycle on each single-port heap memory
-      no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || ready !== 1'b1) !(rd_enable[k-5] && wr_pending[k-5]));
+      no_collision : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_enable[k-5] && wr_pending[k-5]));
     end
   endgenerate
 

@@ -2,7 +2,9 @@
 // p's two children, and decides p's new content and which child the operation moves on to.
 // Times compare modulo 2^20. Where the children come from an SRAM, the child that replace
 // and delete take is given by a flag kept in flops for each pair (hint_right), so the
-// next SRAM's address does not wait for a compare of the read data.
+// next SRAM's address does not wait for a compare of the read data. The written node is
+// either the picked child or the step's other value (take_child), and the SRAM levels
+// register the three instead of the selected word, so the compare drives a single flop.
 module shp_heap_level #(
   parameter int LEVEL = 0,
   parameter bit HINTED = 1'b0,
@@ -26,6 +28,11 @@ module shp_heap_level #(
   output logic                write,
   output logic [19:0]         w_time,
   output logic [9:0]          w_conn,
+  output logic                take_child,
+  output logic [19:0]         child_time,
+  output logic [9:0]          child_conn,
+  output logic [19:0]         other_time,
+  output logic [9:0]          other_conn,
   output logic [NW-1:0]       w_free,
   output logic                go_right,
   output logic                next_active,
@@ -88,11 +95,15 @@ module shp_heap_level #(
   assign child_before_x = pick_right ? r_before_x : l_before_x;
   assign p_empty = (p_free == NODE_SIZE);
 
+  assign child_time = pick_right ? right_time : left_time;
+  assign child_conn = pick_right ? right_conn : left_conn;
+
   // Step decision
   always_comb begin
     write = op_active;
-    w_time = x_time;
-    w_conn = x_conn;
+    take_child = 1'b0;
+    other_time = x_time;
+    other_conn = x_conn;
     w_free = p_free;
     go_right = pick_right;
     next_active = 1'b0;
@@ -106,8 +117,8 @@ module shp_heap_level #(
         if (!p_empty) begin
           next_active = op_active;
           if (!x_before_p) begin
-            w_time = p_time;
-            w_conn = p_conn;
+            other_time = p_time;
+            other_conn = p_conn;
           end else begin
             next_x_time = p_time;
             next_x_conn = p_conn;
@@ -116,8 +127,7 @@ module shp_heap_level #(
       end
       OP_REPLACE: begin
         if (child_valid && child_before_x) begin
-          w_time = pick_right ? right_time : left_time;
-          w_conn = pick_right ? right_conn : left_conn;
+          take_child = 1'b1;
           next_active = op_active;
         end
       end
@@ -125,16 +135,18 @@ module shp_heap_level #(
         // delete
         w_free = p_free + 1'b1;
         if (child_valid) begin
-          w_time = pick_right ? right_time : left_time;
-          w_conn = pick_right ? right_conn : left_conn;
+          take_child = 1'b1;
           next_active = op_active;
         end else begin
-          w_time = '0;
-          w_conn = '0;
+          other_time = '0;
+          other_conn = '0;
         end
       end
     endcase
   end
+
+  assign w_time = take_child ? child_time : other_time;
+  assign w_conn = take_child ? child_conn : other_conn;
 
   assign next_p_time = go_right ? right_time : left_time;
   assign next_p_conn = go_right ? right_conn : left_conn;

@@ -56,10 +56,10 @@ module shp_mbist_check #(
     end
   end
 
+  // Loaded on every edge of the gate, with no load enable in the way of the read: only the compare of
+  // the cycle after check_valid is ever looked at
   always_ff @(posedge gclk) begin
-    if (check_valid) begin
-      mismatch <= rdata ^ expected;
-    end
+    mismatch <= rdata ^ expected;
   end
 
   always_comb begin
@@ -84,14 +84,22 @@ module shp_mbist_check #(
     end
   end
 
+  // The expected value is selected after the registers by the failing bit's parity, so the encoder
+  // ends in a register
+  logic fail_even;
+  logic fail_odd;
+
   always_ff @(posedge gclk) begin
     if (failing && !fail && !clear) begin
       fail_addr <= late_addr;
       fail_bit <= 6'(first);
       fail_element <= late_element;
       fail_background <= late_background;
-      fail_expected <= first[0] ? late_odd : late_even;
+      fail_even <= late_even;
+      fail_odd <= late_odd;
     end
   end
+
+  assign fail_expected = fail_bit[0] ? fail_odd : fail_even;
 
 endmodule
