@@ -170,11 +170,11 @@ set loop_pad_cell sg13g2_dlygate4sd1_1
 set hold_cell_prefix hold
 
 # routing
-# Metal3 at 0.40: the capture banks under the state SRAMs send two 64-bit words west in one band, which left
-# three horizontal tracks short at 0.45. Metal4 at 0.10: the memory test's multiplexers and ties crowd the pins of
+# Metal3 at 0.35: the capture banks under the state SRAMs send two 64-bit words west in one band, which left
+# three horizontal tracks short at 0.45, and one at 0.40 once the layout closed at 8.0 ns. Metal4 at 0.10: the memory test's multiplexers and ties crowd the pins of
 # the narrow link SRAMs, where the macros' own Metal4 supply pins take tracks, and one vertical edge under u_lnk1
 # was a track short at 0.15 while Metal4 carried 16% over the block.
-set route_adjustments {Metal2 0.6 Metal3 0.40 Metal4 0.10 Metal5 0.15}
+set route_adjustments {Metal2 0.6 Metal3 0.35 Metal4 0.10 Metal5 0.15}
 set global_setup_least -0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
