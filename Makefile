@@ -127,7 +127,7 @@ ci-flow:
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in bench bench-four-state bench-four-state-bad hold-cases hold-cases-bad \
+	for step in bench bench-four-state bench-four-state-bad hold-cases hold-cases-bad grade-design grade-design-bad \
 	        ci-flow faults check-layout-bad layout-faults; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
@@ -143,6 +143,8 @@ ci:
 # fails if any of them did.
 SIGNOFF_CONFIGS := shaper shaper_125 shaper_eco shaper_125_eco
 SIGNOFF_JOBS := 3
+# --record for the record runs
+SIGNOFF_FLAGS :=
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 
 # $(call side_by_side,configurations,flags,folder suffix): one sign-off run a configuration, all at once, each
@@ -165,7 +167,7 @@ signoff:
 	$(MAKE) --no-print-directory spares-check spares-check-bad || status=1; \
 	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
-	$(call side_by_side,$(SIGNOFF_CONFIGS),,); \
+	$(call side_by_side,$(SIGNOFF_CONFIGS),$(SIGNOFF_FLAGS),); \
 	$(MAKE) --no-print-directory mbist-power || status=1; \
 	$(MAKE) --no-print-directory hold-margin || status=1; \
 	$(MAKE) --no-print-directory views views-compare-bad views-parasitics-bad views-compare-release || status=1; \

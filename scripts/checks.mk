@@ -305,3 +305,15 @@ spares-check-bad:
 	@grep -q 'moved from' $(CHECKS_DIR)/spares_bad.txt || { echo "spares-check-bad: stopped without naming the move"; \
 	    tail -n 3 $(CHECKS_DIR)/spares_bad.txt; exit 1; }
 	@echo "spares-check-bad: the moved spare was found, as it should"
+
+# The 125 MHz grade's design description is design.json with that grade's periods and flow constraints. The bad
+# case asks for another period and must fail.
+GRADE_DESIGN = python3 scripts/grade_design.py design.json 8.0 16.0 constraints/func_125.sdc design_125.json
+
+.PHONY: grade-design grade-design-bad
+grade-design:
+	$(GRADE_DESIGN) --check
+
+grade-design-bad:
+	python3 scripts/grade_design.py design.json 8.0 16.5 constraints/func_125.sdc design_125.json --check \
+	    && { echo "grade-design-bad: a wrong period passed"; exit 1; } || echo "grade-design-bad: the wrong period failed, as it should"
