@@ -1447,6 +1447,14 @@ cells and 574,132 µm². The memory test therefore takes 6,841 cells (6,244 with
 flops. With the outline of release 1.2 kept, the cells fill 54.4% of the core at the floorplan, against 53%
 when the outline was fixed.
 
+Release 1.4 synthesizes at 8.0 ns, with the cells' Liberty that sign-off reads, to 30,990 cells (29,367 without
+buffers and ties), 565,367 µm², with 7,089 flops behind the same 113 clock gates. Release 1.3's RTL under the
+same synthesis gives 33,082 cells (30,954) and 583,831 µm² with 7,002 flops, so the new target and Liberty
+alone cost 782 cells against release 1.3's 32,300, and the speed work's RTL then saves 2,092 cells and
+18,463 µm². The netlist is flat, so the saving was not split by unit. The 87 new flops are the heap's registered outcome and candidates (net of the
+registers they replace) and one flop a checker for the split expected value. The memory test's own share was
+not measured again; its RTL changed by those 12 flops and the dropped load enables.
+
 Acceptance
 ----------
 
