@@ -33,9 +33,9 @@ corner, all moved by at least 1 ps and 63 by more than 0.2 ns; runs/boundary-2-a
    * - input setup: 15 AXI, ``enq`` and ``dep_credit`` inputs ask 0.20 to 0.47 ns less; ``s_axi_arvalid``,
        ``s_axi_awvalid``, ``s_axi_wvalid`` and ``rst_n`` ask 0.21 to 0.29 ns more
      - 19
-     - the capture paths from the port flops into the core were placed and sized anew for 8.0 ns, faster for
-       most; the four valid and reset inputs feed more logic behind their flops, which the new placement
-       left further away (their paths were not traced one by one)
+     - the capture paths from the pins into the core were placed, sized and clocked anew for 8.0 ns, faster
+       for most; the four that ask more moved the other way in the same rebuilding (their paths were not
+       traced one by one)
    * - ``axi_aclk`` minimum period (+0.22 ns)
      - 1
      - the AXI target's internal paths, placed anew; about a third of the 16.0 ns period
