@@ -3,26 +3,46 @@ Huashan-SHP integration notes
 
 Huashan-SHP is the ATM cell shaper of the OC-48 upstream trunk. It is one flat hard macro in IHP SG13G2 with
 twelve SRAMs, placed as a 4:1 strip between the queue manager to the north and the trunk framer to the south.
-It runs on a 115 MHz core clock and a 57.5 MHz AXI4-Lite clock from the same root. The behaviour at the ports
-is specified in *Huashan-SHP interface*, and the design, floorplan and budgets in *Huashan-SHP specification*.
+It runs on a core clock of 115 MHz or 125 MHz, its two speed grades, with an AXI4-Lite clock of half that rate
+from the same root. The behaviour at the ports is specified in *Huashan-SHP interface*, and the design,
+floorplan and budgets in *Huashan-SHP specification*.
 
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.3 (commit ``522aa9f``) holds two revisions of the block:
+Release 1.4 (commit ``@REL@``) holds two revisions of the block, each signed off at both speed grades on one
+layout:
 
-* the base revision, the next full-mask base after release 1.2. It adds a memory test of all twelve SRAMs
-  (section `Memory test`_), has the credit hold in its RTL (section `Credit hold`_), is signed off in the
-  capture mode as well (section `Scan`_), and places its port boundary before anything else, so that the port
-  arcs stay from one layout to the next (section `Hand-off views`_);
-* the ECO revision, the hold and transition ECO of that base, as in release 1.2.
+* the base revision, the next full-mask base after release 1.3, with the same function, memory test, credit
+  hold, capture mode and port boundary, closed at 8.0 ns;
+* the ECO revision, the hold and transition ECO of that base, as in release 1.3.
 
-Release 1.3 can replace releases 1.2, 1.1 and 1.0: outline, pins, layers, supply straps and the behaviour at
-the ports are theirs, with the memory test's registers and the credit hold added, and the abstract equals
-release 1.2's except for the antenna figures of the pins. What changes for the chip is timing, power and
-test. Every port arc moved once more (section `Release 1.3 against release 1.2`_), the workload takes about
-1 mW more, and a memory test draws about 76 mA while it runs. Release 1.2's metal-only revision is not carried
-on: a chip that needs the credit hold takes release 1.3.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 34
+
+   * - grade
+     - ``clk``
+     - ``axi_aclk``
+     - departures
+     - sign-off configurations and ``func`` constraints
+   * - 115 MHz
+     - 8.695 ns
+     - 17.39 ns
+     - 7.19 M a second
+     - ``signoff/shaper.toml``, ``signoff/shaper_eco.toml``; ``shaper_func.sdc``, ``shaper_eco_func.sdc``
+   * - 125 MHz
+     - 8.0 ns
+     - 16.0 ns
+     - 7.81 M a second
+     - ``signoff/shaper_125.toml``, ``signoff/shaper_125_eco.toml``; ``shaper_func_125.sdc``,
+       ``shaper_eco_func_125.sdc``
+
+A chip picks its grade by the clock it gives the block; nothing inside the block is set for it. Release 1.4 can
+replace releases 1.3, 1.2, 1.1 and 1.0: outline, pins, layers, supply straps and the behaviour at the ports are
+theirs, and the abstract equals release 1.3's except for the antenna figures of the pins. What changes for the
+chip is timing and power: the port arcs moved again (section `Release 1.4 against release 1.3`_), and at
+125 MHz the workload and the memory test draw about 9% more.
 
 Pins
 ----
@@ -54,7 +74,7 @@ The north and south pins leave a gap at the west end of their edge. Pin layers a
 Clocks
 ------
 
-``clk`` (8.695 ns) and ``axi_aclk`` (17.39 ns) must come from one root and arrive edge-aligned at the block's
+``clk`` (8.695 ns, or 8.0 ns at 125 MHz) and ``axi_aclk`` (17.39 ns, or 16.0 ns) must come from one root and arrive edge-aligned at the block's
 ports, with ``axi_aclk`` rising on every second rising edge of ``clk``. The block times the two as synchronous
 clocks and has no synchronizers between them, so they must never be driven from unrelated sources. Inside the
 block the ``axi_aclk`` tree is padded at its root to the insertion delay of the ``clk`` tree at both corners,
@@ -66,31 +86,32 @@ arcs. In scan shift both clocks run at 25 MHz.
 The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and
 the clock uncertainty (0.26 ns for setup, 0.04 ns for hold, 0.06 ns in the ECO revision) is the only
 allowance. A skew at the pins moves the slack of every crossing path one for one. The register-to-register
-crossings of release 1.3 leave the slack below (``make port-slack``, sign-off's parasitics of run 17), so
-``axi_aclk`` may arrive up to 202 ps early or late against ``clk`` before a crossing fails hold in the ECO
-revision, and 222 ps in the base. The chip must keep the skew between the two pins within ±100 ps at both
-corners, as for the earlier releases, which leaves the rest for the chip's own variation. The memory test's
-control now ends the tightest setup crossings, with more than 1.7 ns to spare.
+crossings of release 1.4 leave the slack below (``make port-slack``, sign-off's parasitics of run 19), so
+``axi_aclk`` may arrive up to 214 ps early or late against ``clk`` before a crossing fails hold in the ECO
+revision, and 234 ps in the base. Hold does not depend on the grade. The chip must keep the skew between the
+two pins within ±100 ps at both corners, as for the earlier releases, which leaves the rest for the chip's own
+variation. The tightest setup crossing, from the AXI target's request into the heap's staged minimum, keeps
+1.45 ns at 125 MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 14 14 24 24
 
    * - crossing
-     - setup, base
      - hold, base
-     - setup, ECO
      - hold, ECO
+     - setup, base, 115 / 125 MHz
+     - setup, ECO, 115 / 125 MHz
    * - ``clk`` to ``axi_aclk``
-     - 2.338 ns
-     - 0.226 ns
-     - 2.338 ns
-     - 0.206 ns
+     - 0.276 ns
+     - 0.256 ns
+     - 3.626 / 2.931 ns
+     - 3.628 / 2.933 ns
    * - ``axi_aclk`` to ``clk``
-     - 1.761 ns
-     - 0.222 ns
-     - 1.761 ns
-     - 0.202 ns
+     - 0.234 ns
+     - 0.214 ns
+     - 2.145 / 1.450 ns
+     - 2.493 / 1.798 ns
 
 Resets
 ------
@@ -228,113 +249,124 @@ counted from the mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 20 20 22
+   :widths: 22 12 16 16 16 18
 
    * - ports
      - clock
-     - period
+     - period, 115 / 125 MHz
      - outside (chip)
-     - inside (block)
+     - inside, 115 / 125 MHz
+     - note
    * - ``enq_*``
      - ``clk``
-     - 8.695 ns
+     - 8.695 / 8.0 ns
      - 3.5 ns
-     - 4.9 ns
+     - 4.9 / 4.24 ns
+     -
    * - ``dep_*``
      - ``clk``
-     - 8.695 ns
+     - 8.695 / 8.0 ns
      - 3.9 ns
-     - 4.5 ns
+     - 4.5 / 3.84 ns
+     -
    * - ``s_axi_*``
      - ``axi_aclk``
-     - 17.39 ns
+     - 17.39 / 16.0 ns
      - 9.6 ns
-     - 7.5 ns
-   * - all, in shift
+     - 7.5 / 6.14 ns
+     -
+   * - test ports and resets, in ``func``
+     - ``clk``, ``axi_aclk``
+     - as above
+     - 2.174 / 2.0 ns
+     - the rest
+     - a quarter of the ``clk`` cycle
+   * - all, in shift and capture
      - both
      - 40 ns
      - 10 ns
      - 29.7 ns
+     -
 
-The AXI ports are timed against ``axi_aclk`` itself. Each input is assumed to be driven by an
-``sg13g2_buf_4`` and each output to see 20 fF.
+The outside delays keep their nanoseconds at both grades, so the neighbours' logic needs no change at
+125 MHz; the block keeps the rest of the shorter cycle. The AXI ports are timed against ``axi_aclk`` itself.
+Each input is assumed to be driven by an ``sg13g2_buf_4`` and each output to see 20 fF.
 
-Release 1.3 leaves this much slack inside the block at each interface, at the slow corner for setup and the
-fast corner for hold. The figures come from ``make port-slack``, which times each revision's database with
-sign-off's parasitics under its ``func`` constraints, one corner a run (``reports/7_route_port_slack.rpt`` and
-``8_eco_port_slack.rpt``, on run 17's parasitics). In release 1.0 they lay up to 25 ps below sign-off's own at
-the AXI inputs, because sign-off takes another register as the reference of the port budget; that was not
-measured again since.
+Release 1.4 leaves this much slack inside the block at each interface, at the slow corner for setup and the
+fast corner for hold, which does not depend on the grade. The figures come from ``make port-slack``, which
+times each revision's database with sign-off's parasitics under each grade's ``func`` constraints, one corner a
+run (``reports/7_route_port_slack.rpt``, ``7_route_port_slack_125.rpt`` and the ``8_eco`` ones, on run 19's
+parasitics).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 16 16 16 16
+   :widths: 22 10 18 14 18 14
 
    * - interface
      - direction
-     - setup, base
+     - setup, base, 115 / 125 MHz
      - hold, base
-     - setup, ECO
+     - setup, ECO, 115 / 125 MHz
      - hold, ECO
    * - queue manager
      - in
-     - 2.291 ns
-     - 0.164 ns
-     - 2.292 ns
-     - 0.144 ns
+     - 2.680 / 1.985 ns
+     - 0.173 ns
+     - 2.679 / 1.984 ns
+     - 0.153 ns
    * - queue manager
      - out
-     - 3.815 ns
-     - 0.221 ns
-     - 3.844 ns
-     - 0.227 ns
+     - 3.881 / 3.186 ns
+     - 0.238 ns
+     - 3.897 / 3.202 ns
+     - 0.238 ns
    * - framer
      - in
-     - 2.502 ns
-     - 0.182 ns
-     - 2.502 ns
-     - 0.163 ns
+     - 2.709 / 2.014 ns
+     - 0.243 ns
+     - 2.709 / 2.014 ns
+     - 0.223 ns
    * - framer
      - out
-     - 3.284 ns
-     - 0.192 ns
-     - 3.359 ns
-     - 0.187 ns
-   * - AXI
-     - in
-     - 4.308 ns
-     - 0.138 ns
-     - 4.308 ns
-     - 0.125 ns
-   * - AXI
-     - out
-     - 6.490 ns
-     - 0.242 ns
-     - 6.490 ns
+     - 3.392 / 2.697 ns
      - 0.222 ns
+     - 3.393 / 2.698 ns
+     - 0.180 ns
+   * - AXI
+     - in
+     - 4.471 / 3.081 ns
+     - 0.139 ns
+     - 4.470 / 3.080 ns
+     - 0.135 ns
+   * - AXI
+     - out
+     - 6.427 / 5.037 ns
+     - 0.272 ns
+     - 6.427 / 5.037 ns
+     - 0.252 ns
    * - scan and test ports
      - in
-     - 4.678 ns
+     - 4.806 / 4.284 ns
      - 0.162 ns
-     - 4.678 ns
+     - 4.805 / 4.284 ns
      - 0.142 ns
    * - scan and test ports
      - out
-     - 4.731 ns
-     - 0.168 ns
-     - 4.705 ns
-     - 0.163 ns
+     - 5.038 / 4.517 ns
+     - 0.182 ns
+     - 5.039 / 4.518 ns
+     - 0.172 ns
    * - resets
      - in
-     - 5.100 ns
-     - 0.164 ns
-     - 5.101 ns
-     - 0.144 ns
+     - 4.808 / 4.287 ns
+     - 0.179 ns
+     - 4.808 / 4.287 ns
+     - 0.159 ns
 
-With every output now launched from a flop beside its pin, the output setup slack grew against release 1.2 (the
-queue manager's from 1.716 to 3.815 ns, the framer's from 2.324 to 3.284 ns), and the inputs' setup slack grew
-as their capture flops moved to the pins. The ECO's hold slack is lower mostly because of its larger hold
-uncertainty (0.02 ns).
+Against release 1.3 at 115 MHz, most interfaces gained up to 0.39 ns of setup slack, with the paths sized for
+8.0 ns; the AXI outputs lost 0.06 ns and the resets 0.29 ns, with 6.4 ns and 4.8 ns still to spare. At 125 MHz
+each interface keeps at least 1.98 ns. The ECO's hold slack is lower
+mostly because of its larger hold uncertainty (0.02 ns).
 
 Scan
 ----
@@ -362,7 +394,7 @@ Memory test
 
 The block tests its twelve SRAMs itself (*Huashan-SHP interface*, section Memory test). A test runs a march of
 March C- strength with two bit-mask elements under a checkerboard and a solid background, over every SRAM at
-once, on ``clk`` at 115 MHz, and reports a result for each SRAM with the address and bit of its first failing
+once, on ``clk`` at the functional period, and reports a result for each SRAM with the address and bit of its first failing
 read. It is controlled and read over AXI; no pin is added. It destroys every SRAM's content, descriptors
 included, so it belongs to bring-up and to production test.
 
@@ -370,7 +402,7 @@ A chip's test controller, or its CPU over AXI4-Lite, runs it like this:
 
 #. Bring the block out of reset with both clocks running at their functional periods (``test_mode`` and
    ``scan_en`` 0), and wait for ``init_done`` (0x4000 bit 0).
-#. Write 1 to 0x4010 and wait for the response. The test takes 14,340 cycles of ``clk`` (124.7 µs).
+#. Write 1 to 0x4010 and wait for the response. The test takes 14,340 cycles of ``clk``: 124.7 µs at 115 MHz and 114.7 µs at 125 MHz.
 #. Poll 0x4014 until ``busy`` (bit 0) is 0. A read that arrives just after the end waits for the core's
    initialization, about 4.5 µs more. ``done`` (bit 1) must then be 1 and ``pass`` (bit 2) says whether every
    SRAM passed; bits 27 to 16 name the failing SRAMs.
@@ -383,10 +415,11 @@ While a test runs the block accepts no cell and sends none, and ``dep_credit_rea
 reset, so the queue manager and the framer need nothing special. A core reset ends a test and clears its
 result. The SRAM indices, the algorithm and the register bits are in the interface.
 
-The test draws 90.6 mW at the typical corner, about 76 mA at 1.2 V, for 124.7 µs (runs/mbist-1.rst), eight
-times the workload. The block's static drop during it is 0.23% of VDD (2.76 mV), so the chip keeps 2.77% of
-the 3% for its own drop at that current. The figure is an estimate from a simulation without cell delays and
-the SRAMs' typical Liberty power.
+The test draws 90.3 mW at 115 MHz and 98.2 mW at 125 MHz at the typical corner, about 75 mA and 82 mA at
+1.2 V, eight times the workload (``make mbist-power`` in run 19). The block's static drop during it is 0.23% of
+VDD (2.77 mV) at 115 MHz and 0.25% (3.01 mV) at 125 MHz, so the chip keeps 2.75% of the 3% for its own drop at
+the higher current. The figures are estimates from a simulation without cell delays and the SRAMs' typical
+Liberty power.
 
 What the test covers: stuck-at, transition and address faults, and coupling faults between words and between
 bits of opposite parity in one word. The kit does not give the macros' physical bit order, so the checkerboard

@@ -1264,6 +1264,13 @@ spare flops (76 on ``clk``, 4 on ``axi_aclk``). The worst distance from a logic 
 303 µm after legalization (a compare register of ``u_hp8``'s checker, in its band along the SRAM), since the
 fill pass works on the global placement, and 193 µm in the sequencer. They leak 157 nW at the typical corner.
 
+Release 1.4 aims both passes 30 µm inside their rules on the global placement (``spare_margin``), since
+legalization moves cells and groups afterwards: in release 1.3 it left a cell 303 µm from its group, and in a
+first 1.4 layout a cell of ``u_axi`` 224 µm from the unit's only group. The set grows to 55 groups, 1,100 cells
+and 385 ties (2.4% of the placed instances, 19,060 µm² with the ties), and after legalization every logic cell
+lies within 246 µm of a group, and within 157, 91, 149 and 66 µm in ``u_seq``, ``u_dep``, ``u_axi`` and
+``u_enq`` (run 19).
+
 The 84 spare flops (80 on ``clk``, 4 on ``axi_aclk``) are clock sinks in the base. We keep them on the tree,
 so that a new register costs no change to the clock tree, its balance or its sign-off. The tree builder
 balances them with the rest. They cost about 0.27 mW of clock power at the typical corner in the flow's
@@ -1420,6 +1427,13 @@ VSS, from sign-off's power and IR checks on the activity of ``test=mbist`` betwe
 keeps every clock gate with a reset term open for the whole test, which costs more in the registers than it
 assumed. Both figures are estimates from simulations without cell delays and the SRAMs' typical Liberty
 power.
+
+Release 1.4 measured 12.34 mW and 0.08% (0.90 mV) at 115 MHz and 13.41 mW and 0.08% (0.98 mV) at 125 MHz in
+the base revision (run 19), and the same to 0.01 mW in the ECO revision. Against release 1.3's 11.80 mW, the
+55 spare groups (40 before), the unused heap reads and the layout sized for 8.0 ns add 0.54 mW; the share of
+each was not measured. The memory test draws 90.33 mW at 115 MHz and 98.18 mW at 125 MHz (48.77 mW in the
+SRAMs), with a static drop of 0.23% (2.77 mV) and 0.25% (3.01 mV) on the worse rail (``make mbist-power``, one
+run for each grade). All are estimates as above.
 
 Size
 ----
