@@ -180,9 +180,9 @@ are those that the framer drops.
 Spare cells
 -----------
 
-The base revision carries 40 groups of 20 spare cells (*Huashan-SHP specification*, section Spare cells):
-800 gates and flops with 280 tie cells, placed and fixed with every input on a tie and every gate output
-open, and none of them used. The spare flops are on the clock trees (76 on ``clk``, 4 on ``axi_aclk``) and in
+The base revision carries 55 groups of 20 spare cells (*Huashan-SHP specification*, section Spare cells):
+1,100 gates and flops with 385 tie cells, placed and fixed with every input on a tie and every gate output
+open, and none of them used. The spare flops are on the clock trees (106 on ``clk``, 4 on ``axi_aclk``) and in
 the scan chains. Each group holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
 ``sg13g2_and2_1`` and ``sg13g2_sdfrbpq_1``, and one each of ``sg13g2_buf_2``, ``sg13g2_or2_1``,
 ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``,
@@ -214,22 +214,22 @@ must keep its own drop within 3% less that figure.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - release 1.3 (run 17)
+   * - release 1.4 (run 19), 115 / 125 MHz
      - base revision
      - ECO revision
      - memory test (base)
    * - power, typical corner
-     - 11.8 mW
-     - 11.8 mW
-     - 90.6 mW
+     - 12.3 / 13.4 mW
+     - 12.3 / @ECO125P@ mW
+     - 90.3 / 98.2 mW
    * - block's share of the drop, worst rail
-     - 0.08% (0.98 mV)
-     - 0.08% (0.98 mV)
-     - 0.23% (2.76 mV)
+     - 0.08% / 0.08% (0.90 / 0.98 mV)
+     - 0.08% / @ECO125IR@
+     - 0.23% / 0.25% (2.77 / 3.01 mV)
    * - left for the chip
      - 2.92%
      - 2.92%
-     - 2.77%
+     - 2.75% at 125 MHz
 
 The power comes from the workload run of the testbench (1,024 backlogged connections), and during the memory
 test from the test's own run between its start and end, at the typical corner, with the SRAMs' power from
@@ -438,8 +438,10 @@ Hand-off views
 
 ``make views`` builds the views of the base and ECO revisions, each from its own routed database and from
 sign-off's parasitics of that database, into ``build/pnr/views/``, and ``make signoff`` builds them all from a
-clean checkout after both sign-off runs. The files of the ECO revision carry the prefix ``shaper_eco``; the
-Liberty cell is named ``shaper`` in both. The release run of 1.3 (run 18) built every file below.
+clean checkout after the sign-off runs. The files of the ECO revision carry the prefix ``shaper_eco``; the
+Liberty cell is named ``shaper`` in both. The release run of 1.4 (run 20) built every file below. Both speed
+grades use the same layout, netlist, LEF, parasitics and timing models, since a model's arcs do not depend on
+the period; only the ``func`` constraints differ by grade.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +482,11 @@ Liberty cell is named ``shaper`` in both. The release run of 1.3 (run 18) built 
    * - ``shaper_func.sdc``, ``shaper_shift.sdc``, ``shaper_capture.sdc`` and the ECO's
      - each
      -
-     - constraints of the three modes, written out with the port budgets resolved
+     - constraints of the three modes at 115 MHz, written out with the port budgets resolved
+   * - ``shaper_func_125.sdc``, ``shaper_eco_func_125.sdc``
+     - each
+     -
+     - ``func`` at 125 MHz; shift and capture are the same at both grades
    * - ``compare.txt``
      - base, ECO
      - slow
@@ -488,7 +494,7 @@ Liberty cell is named ``shaper`` in both. The release run of 1.3 (run 18) built 
    * - ``compare_release.txt``
      - base
      - slow
-     - port arcs and abstract of the base against release 1.2's (``make views-compare-release``)
+     - port arcs and abstract of the base against release 1.3's (``make views-compare-release``)
 
 Each timing model is written in a run of its own with that corner's cells, SRAMs and sign-off's parasitics of
 that corner, and without a port driver or load, because with several corners loaded the fast model takes the
@@ -502,30 +508,27 @@ equals the base's.
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
 the base revision, and the two LEF files are identical, so the chip can place either revision on the same
 footprint. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. Of the 350 port arcs at
-the slow corner, 100 differ by 1 ps or more and none by more than 0.2 ns. The largest changes are at AXI
-address and write-data inputs whose input paths the ECO repaired: their setup constraint rose by up to
-0.139 ns.
+the slow corner, 100 differ by 1 ps or more and one by more than 0.2 ns: the ECO revision's ``axi_aclk`` minimum
+period is 0.742 ns shorter, after the ECO resized cells on the AXI target's internal paths. The other large
+changes are at AXI write-data inputs whose input paths the ECO repaired: their setup constraint rose by up to
+0.133 ns.
 
-Release 1.3 against release 1.2
+Release 1.4 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's base views, regenerated from its routed database with sign-off's parasitics, are stored in
-``views/release-1.2/``, and ``make views-compare-release`` compares them with the current base. Without the
+Release 1.3's base views, rebuilt by this flow from its routed database with sign-off's parasitics, are stored
+in ``views/release-1.3/``, and ``make views-compare-release`` compares them with the current base. Without the
 antenna lines the two LEF files are identical: outline, pins, layers, obstructions and supply straps are the
 same.
 
-Every port arc but one moved, 187 of the 350 by more than 0.2 ns, because release 1.3 fixes each port's
-buffer and flop at its pin (runs/boundary-1.rst lists the classes and their causes). The chip must time the
-block with release 1.3's models. At the slow corner:
+Every port arc moved, 63 of the 350 by more than 0.2 ns (runs/boundary-2.rst lists the classes and their
+causes, runs/boundary-2-arcs.txt the arcs). The chip must time the block with release 1.4's models. At the
+slow corner:
 
-* every clock-to-output arc of the functional outputs fell, by 0.78 to 2.68 ns (``enq_ready`` from 6.33 to
-  3.65 ns), since each output now comes from a flop beside its pin;
-* input setup constraints fell by up to 0.55 ns and the hold constraints rose by up to 0.69 ns
-  (``s_axi_bready``), since each input's capture flop now sits near its pin;
-* the ``clk`` minimum period rose by 0.27 ns with the memory test and the new placement, and ``axi_aclk``'s
-  fell by 0.47 ns;
-* the clock trees' insertion moved by under 0.1 ns.
-
-From this release on, the arcs depend on the port's own buffer and flop, which are fixed at the pins before
-anything else is placed, so a later placement of the core moves them only as far as the flops' clock arrival
-moves.
+* the ``clk`` minimum period fell from 8.453 to 7.701 ns, since the layout closes at 8.0 ns;
+* each ``scan_in`` buffer now sits at its pin, so the scan inputs ask up to 0.59 ns less setup and up to
+  0.41 ns more hold, inside the 10 ns test budget;
+* the clock trees' insertion rose by 0.06 to 0.16 ns, and the ``s_axi_rdata`` and ``dep_valid``
+  clock-to-output arcs by up to 0.28 ns;
+* most input setup constraints fell, by up to 0.47 ns; four (``s_axi_arvalid``, ``s_axi_awvalid``,
+  ``s_axi_wvalid`` and ``rst_n``) rose by 0.21 to 0.29 ns.
