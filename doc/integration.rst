@@ -377,9 +377,9 @@ in capture ``scan_en`` is 0 and ``test_mode`` 1, and in functional use both are 
 chains, and their own BIST inputs are tied off inside the block; the memory test below reaches them instead.
 
 The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed block
-chains 0 to 6 hold 992 or 993 flops each on ``clk``, and chain 7 holds the 135 flops of ``axi_aclk``, the spare
-flops and the memory test's registers included (``build/pnr/reports/5_scan_chains.rpt`` lists them in order).
-A load takes about 993 cycles, 40 µs at 25 MHz. Each chain ends on a register that keeps its reset, so
+chains 0 to 6 hold 1,009 or 1,010 flops each on ``clk``, and chain 7 holds the 135 flops of ``axi_aclk``, the
+spare flops and the memory test's registers included (``build/pnr/reports/5_scan_chains.rpt`` lists them in
+order). A load takes about 1,010 cycles, 40 µs at 25 MHz. Each ``scan_in`` has its own buffer at its pin. Each chain ends on a register that keeps its reset, so
 ``scan_out`` is known from the fourth clock edge of a reset in functional use, although many data registers
 have no reset.
 
@@ -387,7 +387,7 @@ Both test modes are signed off: shift at 25 MHz, and from release 1.3 capture, w
 the same edges and every port given 10 ns by the tester. In ``test_mode`` the reset synchronizers are
 bypassed, so ``rst_n`` and ``axi_aresetn`` act as data of the registers and are timed as synchronous inputs
 with that budget: the tester must drive them so, and hold them as the test needs during shift. Capture met
-setup by 25.04 ns and hold by 0.156 ns in the base (0.124 ns in the ECO revision).
+setup by 25.48 ns and hold by 0.125 ns in the base (0.104 ns in the ECO revision) in release 1.4 (run 19).
 
 Memory test
 -----------
