@@ -209,10 +209,12 @@ drc-extra:
 	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-eco.log; exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
-# that names a missing port, a netlist with one NAND of the AXI target turned into a NOR, and one with a
-# driven reset pin. The NAND is taken where a register of the AXI target feeds it: with the first NAND of the
-# netlist, deep in the heap's steps, the checker ran out of time without a verdict.
+# that names a missing port, a netlist whose gate ahead of an AXI read-data register has another function, and
+# one with a driven reset pin. The checker gave no verdict within its time on two earlier choices: the first
+# NAND of the netlist, deep in the heap's steps, and in release 1.4 the first NAND on a register of the AXI
+# target, which was its request to the core.
 FAULT_DIR := build/synth/fault
+FAULT_EQUIV_REGISTER := u_axi.s_axi_rdata[0]$$_DFFE_PP_
 .PHONY: faults fault-sdc fault-equiv fault-reset-pins
 faults: fault-sdc fault-equiv fault-reset-pins
 
@@ -228,11 +230,9 @@ fault-sdc:
 	grep -q 'no port matches dep_missing' $(FAULT_DIR)/shaper/synth.log
 	@echo "fault-sdc: synthesis stopped on the unmatched constraint, as it should"
 
-fault-equiv: $(SYNTH_NETLIST)
+fault-equiv: $(SYNTH_NETLIST) scripts/netlist_fault.py
 	mkdir -p build/equiv/fault
-	awk '!done && /^  sg13g2_nand2_1 / { block = $$0; while ((getline line) > 0) { block = block "\n" line; if (line ~ /\);/) break } \
-	    if (block ~ /u_axi\./) { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1", block); done = 1 } print block; next } { print }' \
-	    $(SYNTH_NETLIST) > build/equiv/fault.v
+	python3 scripts/netlist_fault.py $(SYNTH_NETLIST) '$(FAULT_EQUIV_REGISTER)' build/equiv/fault.v
 	! cmp -s $(SYNTH_NETLIST) build/equiv/fault.v
 	$(MAKE) --no-print-directory equiv EQUIV_DIR=build/equiv/fault EQUIV_NETLIST=build/equiv/fault.v \
 	    > build/equiv/fault.log 2>&1 && { echo "fault-equiv: a changed gate passed"; exit 1; } || true
