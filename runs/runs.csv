@@ -29,3 +29,6 @@ signoff-16,2026-12-20,12857e1,release,0.000,0.000,0.144,0,0,698358.9,42108,"rele
 trial-3,2026-12-21,a048c99,signoff,0.000,0.000,0.156,0,0,843407.5,51254,"first whole runs of release 1.3 (memory test, capture, port boundary): base 29 of 31 checks and ECO 30 of 32, both failing gatesim (test=mbist_faults read every SRAM as clean at gate level, since the model missed the netlist's instance names) and record; setup +0.250 ns; see mbist-1.rst"
 signoff-17,2026-12-21,aa631d1,signoff,0.000,0.000,0.156,0,0,843407.5,51254,"release 1.3 in the working build, --record runs: base SIGNOFF PASS (30), ECO SIGNOFF PASS (31, hold 0.124 fast, 121 instances touched); memory test 90.6 mW, drop 0.23% (c42bb16); extra DRC rules 0 markers on both layouts; see release-4.rst"
 signoff-18,2026-12-21,522aa9f,release,0.000,0.000,0.156,0,0,843407.5,51254,"release 1.3: make signoff on a clean checkout (54 minutes, exit 0), then the two --release runs side by side: base SIGNOFF PASS (31 checks), ECO SIGNOFF PASS (32, hold 0.124 fast); layouts equal to run 17's; memory test 90.64 mW, drop 0.23%; see release-4.rst"
+speed-1,2026-12-21,10c049a,signoff,-0.445,-61.680,0.156,,,843407.5,51254,"release 1.3's routed base timed against the 125 MHz limits (--only timing): 262 setup endpoints short in five classes, ports and crossings met; see speed-1.rst"
+speed-3,2026-12-21,624f129,route,0.000,0.000,0.125,0,0,840869.2,50266,"the fixes of section Speed grades, built in a worktree before their commits; four layouts judged at global route; the last: sign-off at 8.0 ns +0.300 ns base, +0.299 ns ECO; see speed-1.rst"
+signoff-19,2026-12-21,c280290,signoff,0.000,0.000,0.125,0,0,840869.2,50266,"release 1.4 in the working build, make signoff with --record: shaper SIGNOFF PASS (30), shaper-125 PASS (30), shaper-eco PASS (31); shaper-125-eco was killed for memory by a second build started beside it and ran again alone: PASS (31); setup +0.995 / +0.300 ns, hold +0.125 (ECO +0.104); see release-5.rst"
