@@ -10,7 +10,7 @@ floorplan and budgets in *Huashan-SHP specification*.
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.4 (commit ``@REL@``) holds two revisions of the block, each signed off at both speed grades on one
+Release 1.4 (commit ``f86714e``) holds two revisions of the block, each signed off at both speed grades on one
 layout:
 
 * the base revision, the next full-mask base after release 1.3, with the same function, memory test, credit
@@ -220,11 +220,11 @@ must keep its own drop within 3% less that figure.
      - memory test (base)
    * - power, typical corner
      - 12.3 / 13.4 mW
-     - 12.3 / @ECO125P@ mW
+     - 12.3 / 13.4 mW
      - 90.3 / 98.2 mW
    * - block's share of the drop, worst rail
      - 0.08% / 0.08% (0.90 / 0.98 mV)
-     - 0.08% / @ECO125IR@
+     - 0.08% / 0.08% (0.90 / 0.98 mV)
      - 0.23% / 0.25% (2.77 / 3.01 mV)
    * - left for the chip
      - 2.92%

@@ -15,7 +15,7 @@ along the north edge, heap SRAMs along the south edge, link SRAMs in the middle 
 
 ## Release 1.4
 
-Release 1.4 is built from commit `@REL@`; its figures come from that commit, and later commits change only
+Release 1.4 is built from commit `f86714e`; its figures come from that commit, and later commits change only
 documents and run records. Releases are named by commit, since a checkout of main carries no tags
 (runs/releases.rst lists them). It is the next full-mask base after release 1.3, with the same function, and
 holds two revisions of the block, each signed off at both speed grades on one layout:
@@ -41,7 +41,7 @@ run is named. Where a cell gives two figures, the first is at 115 MHz and the se
 | hold, fast corner, every mode | 0.04 ns base, 0.06 ns ECO uncertainty | +0.125 ns | +0.104 ns |
 | transition | 1.5 ns base; 0.9 ns ECO, at most 5% of instances touched, setup at 8.0 ns kept | met (0.351 ns worst) | 0.892 ns worst; 74 of 50,278 instances touched (0.15%) |
 | function | the locked bench unchanged, twelve runs pass; 16-cycle decision and insert intervals, 1,024 backlogged, 0 GCRA violations | 16.0, 16.0, 1,024, 0 at both grades; twelve runs pass on the RTL, in the four-state simulator and in sign-off's gate-level check | same RTL |
-| power, IR | workload at most 17.5 mW, IR at most 3%; memory test drop at most 3% | 12.34 / 13.41 mW (estimates), 0.08% / 0.08%; memory test 90.3 / 98.2 mW, 0.23% / 0.25% | 12.34 / @ECO125P@ mW, 0.08% / 0.08% |
+| power, IR | workload at most 17.5 mW, IR at most 3%; memory test drop at most 3% | 12.34 / 13.41 mW (estimates), 0.08% / 0.08%; memory test 90.3 / 98.2 mW, 0.23% / 0.25% | 12.34 / 13.41 mW, 0.08% / 0.08% |
 | memory test time | stated at each grade | 14,340 cycles: 124.7 µs / 114.7 µs | same RTL |
 | size | cells at synthesis against 1.3's 32,300, the memory test apart, with what the speed work cost | 30,990 (29,367 without buffers and ties); 1.3's RTL under the same synthesis 33,082, so the speed work's RTL saves 2,092 cells; the memory test's share not measured again | same netlist |
 | outline, pins, grid, SRAM placement | release 1.3's; LEF equal but antenna figures | equal (`make views-compare-release`) | LEF equal to the base's |
@@ -114,7 +114,7 @@ Open, with the reason:
 
 ## Release notes
 
-Release 1.4 (`@REL@`), against release 1.3 (`522aa9f`):
+Release 1.4 (`f86714e`), against release 1.3 (`522aa9f`):
 
 * RTL: the heap's SRAM reads of level k + 2 enabled from the step's token; the written node selected from the
   registered compare outcome and its two candidates; the GCRA's two sums beside its compare; the memory test's
