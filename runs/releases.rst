@@ -40,3 +40,11 @@ there (see the README, section Building an earlier release).
        SRAM), the credit hold in the RTL, capture as a sign-off mode, and the port boundary fixed at the pins;
        the metal-only revision not carried on; 32,300 cells, 11.8 mW on the workload, 90.6 mW during a memory
        test. Base and ECO revisions.
+   * - 1.4
+     - ``f86714e``
+     - run 20, runs/release-5.rst
+     - The 125 MHz speed grade beside 115 MHz on one layout of each revision: the heap's reads and written word
+       off the compare's path, the GCRA's sums beside its compare, the memory test's compare without load
+       enable, the layout closed at 8.0 ns with sign-off's cell Liberty; ``scan_in`` buffers at the pins;
+       30,990 cells, 12.3 / 13.4 mW on the workload, 90.3 / 98.2 mW during a memory test. Base and ECO
+       revisions, each in two sign-off configurations.

@@ -32,3 +32,4 @@ signoff-18,2026-12-21,522aa9f,release,0.000,0.000,0.156,0,0,843407.5,51254,"rele
 speed-1,2026-12-21,10c049a,signoff,-0.445,-61.680,0.156,,,843407.5,51254,"release 1.3's routed base timed against the 125 MHz limits (--only timing): 262 setup endpoints short in five classes, ports and crossings met; see speed-1.rst"
 speed-3,2026-12-21,624f129,route,0.000,0.000,0.125,0,0,840869.2,50266,"the fixes of section Speed grades, built in a worktree before their commits; four layouts judged at global route; the last: sign-off at 8.0 ns +0.300 ns base, +0.299 ns ECO; see speed-1.rst"
 signoff-19,2026-12-21,c280290,signoff,0.000,0.000,0.125,0,0,840869.2,50266,"release 1.4 in the working build, make signoff with --record: shaper SIGNOFF PASS (30), shaper-125 PASS (30), shaper-eco PASS (31); shaper-125-eco was killed for memory by a second build started beside it and ran again alone: PASS (31); setup +0.995 / +0.300 ns, hold +0.125 (ECO +0.104); see release-5.rst"
+signoff-20,2026-12-21,f86714e,release,0.000,0.000,0.125,0,0,840869.2,50266,"release 1.4: make signoff on a clean checkout of d7af41a (77 minutes; every check passed but record, whose rows that checkout lacked), fast-forward to f86714e (rows only), then make release, four --release runs side by side (59 minutes, exit 0): shaper SIGNOFF PASS (31), shaper-125 PASS (31), shaper-eco PASS (32), shaper-125-eco PASS (32); layouts equal to run 19's; see release-5.rst"

@@ -25,7 +25,11 @@ holds two revisions of the block, each signed off at both speed grades on one la
 * the ECO revision, the hold and transition ECO of the routed base (0.06 ns hold uncertainty, 0.9 ns maximum
   transition), made by the unchanged stage.
 
-Outline, pins, SRAM placement, power grid and every target of release 1.3 stay. @RELEASE_SUMMARY@ The chip
+Outline, pins, SRAM placement, power grid and every target of release 1.3 stay. Release run 20 ran `make signoff` on a clean checkout (every check passed but
+`record`, whose rows that checkout did not yet hold) and, with the rows of the record runs added, `make
+release`: the four `--release` runs, side by side, on `signoff/shaper.toml`, `signoff/shaper_eco.toml`,
+`signoff/shaper_125.toml` and `signoff/shaper_125_eco.toml` ended in **SIGNOFF PASS** with nothing open (31,
+32, 31 and 32 checks), so both revisions are signed off at both grades (runs/release-5.rst). The chip
 team's document is *Huashan-SHP integration notes* (doc/integration.rst), which says which constraints and views
 go with each grade.
 
@@ -167,9 +171,9 @@ runs, the gates' activity and the flop classes, then the four sign-off runs side
 memory test's power and drop at both grades (`make mbist-power`), the hold-margin report, the hand-off views
 of both revisions from sign-off's parasitics with their comparisons and bad cases, the port-slack and clock-gate
 reports at both grades, the spares' picture and the credit hold's cases. `SIGNOFF_FLAGS=--record` makes its
-sign-off runs the record runs. `make release` then runs `signoff run --release` on the four configurations,
-side by side, on that build. Four runs side by side take about 27 GB of memory; a second build beside them ran
-the machine out of memory once. `make drc-extra` runs the kit's extra DRC rules on the base and the ECO layouts
+sign-off runs the record runs. It took 77 minutes on a clean checkout in release run 20. `make release` then
+runs `signoff run --release` on the four configurations, side by side, on that build (59 minutes). Four runs side by side take about 27 GB of memory; a second build beside them ran
+the machine out of memory once, and `make drc-extra` (about 11 GB) beside them nearly did. `make drc-extra` runs the kit's extra DRC rules on the base and the ECO layouts
 (about an hour, side by side).
 
 Other targets: `make synth`, `make place`, `make layout`, `make eco`, `make views`, `make views-compare-release`,
