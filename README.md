@@ -23,7 +23,7 @@ holds two revisions of the block, each signed off at both speed grades on one la
 * the base revision, closed at 8.0 ns: `clk` at 8.695 ns or 8.0 ns, `axi_aclk` at 17.39 ns or 16.0 ns, 7.19 M
   or 7.81 M departures a second;
 * the ECO revision, the hold and transition ECO of the routed base (0.06 ns hold uncertainty, 0.9 ns maximum
-  transition), made by the unchanged stage.
+  transition), made by the same stage, whose hold repair now keeps 0.2 ns of setup.
 
 Outline, pins, SRAM placement, power grid and every target of release 1.3 stay. Release run 20 ran `make signoff` on a clean checkout (every check passed but
 `record`, whose rows that checkout did not yet hold) and, with the rows of the record runs added, `make
