@@ -103,5 +103,9 @@ take about 11 GB beside the four runs' 27 GB) and run again after it.
 
 ``make drc-extra`` on run 19's layouts (equal to run 20's): @DRCX@
 
-Not run: density and fill (as in every release). The CI job (``.ci/run`` on a clean clone with an empty HOME)
-is in the release notes of the landing.
+CI (``.ci/run`` on a clean clone of ``696bcee``, whose make rules and sources equal the release's, with an
+empty HOME): 11 passed, 0 failed in 12 minutes. An earlier trial on ``f83d771`` had failed the equivalence
+check's bad case, which ended without a verdict; the bad case was changed before the release commit (see the
+Makefile's comment at ``fault-equiv``).
+
+Not run: density and fill (as in every release).
