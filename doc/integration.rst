@@ -431,7 +431,7 @@ Fill and density
 
 The block draws no metal fill and no Activ or GatPoly fill, and its density was not checked. The chip's fill
 and its density check must cover the block's area on every layer. The block's own DRC, with the kit's main
-rules and its extra rules, is clean without fill on both revisions' layouts (runs/release-4.rst).
+rules and its extra rules, is clean without fill on both revisions' layouts (runs/release-5.rst).
 
 Hand-off views
 --------------

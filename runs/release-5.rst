@@ -101,7 +101,9 @@ signed off at both grades. The figures equal run 19's. While it ran, ``make drc-
 stopped twice to keep the machine's memory for the release runs (its four KLayout processes and two drivers
 take about 11 GB beside the four runs' 27 GB) and run again after it.
 
-``make drc-extra`` on run 19's layouts (equal to run 20's): @DRCX@
+``make drc-extra`` on run 19's layouts (equal to run 20's), after the release runs: the kit's deck with its extra
+rules, 862 KLayout rules, found 0 markers on the base and on the ECO layout (72 minutes each, side by side),
+with the GDS equal to the database in both. Density was not checked.
 
 CI (``.ci/run`` on a clean clone of ``696bcee``, whose make rules and sources equal the release's, with an
 empty HOME): 11 passed, 0 failed in 12 minutes. An earlier trial on ``f83d771`` had failed the equivalence

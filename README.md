@@ -52,7 +52,7 @@ run is named. Where a cell gives two figures, the first is at 115 MHz and the se
 | boundary | every port's buffer and flop within the stated distances, `scan_in` included; arcs over 0.2 ns from 1.3 explained | buffers at most 28.7 of 30 µm (177, `scan_in` included), flops 68.0 of 80 µm; 63 of 350 arcs moved by more than 0.2 ns, each class with its cause in runs/boundary-2.rst | |
 | spares | every logic cell within 300 µm of a group, 200 µm in the named units | 55 groups, 1,100 cells with 385 ties; worst 246 µm, units 157 µm | the base's |
 | scan | eight chains at 25 MHz | 7 x 1,009 or 1,010 + 135 flops, every flop | the base's |
-| DRC, LVS, extra DRC rules | clean on the base and the ECO layout | 0 markers, clean; extra rules @DRCX@ | 0 markers, clean; extra rules @DRCX@ |
+| DRC, LVS, extra DRC rules | clean on the base and the ECO layout | 0 markers, clean; extra rules 0 markers (862 rules) | 0 markers, clean; extra rules 0 markers (862 rules) |
 | hold cells | under 8% of cell area | 2.45% | 2.46% |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 control | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL |
 
