@@ -816,6 +816,109 @@ Power and drop scale with the clock. Release 1.3's workload figure, 11.80 mW at 
 The memory test's 14,340 cycles take 114.7 µs instead of 124.7 µs at about 98 mW. The measured figures are
 in section `Power and IR drop`_.
 
+
+Five-level derivative
+---------------------
+
+Release 1.5 adds a derivative of the block for line cards that want less clock power and cell area: the same
+RTL at FLOP_LEVELS = 5 (section `Flop levels`_), in the same outline, with the same pins, power grid, cell name
+(``shaper``) and interface, so that it drops into the six-level block's slot in the chip. Level 5 moves from
+flops into a thirteenth SRAM, ``u_hp5`` (64 x 64, 16 words used), at the same throughput of one departure
+every 16 cycles. The derivative is signed off at the 115 MHz grade only. The six-level block stays as released
+in 1.4, at both grades.
+
+The top's parameter takes its default from the define ``SHP_FLOP_LEVELS`` when one is given, and 6 otherwise.
+The derivative's design description, ``design_fl5.json``, gives ``SHP_FLOP_LEVELS=5`` to the RTL and to the
+testbench, so that the bench and sign-off's function checks run the derivative without overriding a
+parameter. The make variable ``VARIANT=fl5`` builds it under ``build/fl5``, and its sign-off configurations
+are ``signoff/shaper_fl5.toml`` and ``signoff/shaper_fl5_eco.toml``.
+
+Placement of ``u_hp5``
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u_hp5`` is read with the address that step 4 forms from flop level 4, and its read data feed step 5, whose
+loop bit goes to ``A_ADDR[0]`` of ``u_hp6``. It therefore belongs next to ``u_hp6``, on the heap's side of the
+strip. The floorplan stands it on ``u_hp6`` in the middle row, unflipped, so that its pin edge faces ``u_hp6``'s
+across a 60.48 µm channel, and the step's compare and the loop mux sit in that channel between the two pin
+edges. The other twelve SRAMs keep release 1.4's places. The middle row is free of macros above ``u_hp6``
+(the link SRAMs stand at its east end), so ``u_hp5`` takes 0.05 mm² of the logic area west of the state
+SRAMs' heaviest wiring. The first placement of the derivative judges this (run fl5-1).
+
+The new loop step
+~~~~~~~~~~~~~~~~~
+
+The loop gains step 4, from ``u_hp5`` to ``u_hp6``, and ``u_hp6``'s ``A_ADDR[0]`` becomes a loop pin with the
+rules of section `The loop`_: one driver, the mux of the registered write bit and the loop bit, with the memory
+test's address bit on the registered side (``u_hp6``'s wrapper passes ``A_ADDR[0]`` straight through, as
+``u_hp7`` to ``u_hp9`` do). Its budget is the other steps' budget, since ``u_hp5`` is the same macro as
+``u_hp6`` and ``u_hp7``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - path
+     - arithmetic
+     - budget
+   * - ``u_hp5`` out, step 4, ``u_hp6`` ``A_ADDR[0]``, at 115 MHz
+     - 8.695 - 0.26 - 5.15 x 1.05
+     - 3.02 ns
+   * - the same at 8.0 ns
+     - 8.0 - 0.26 - 5.15 x 1.05
+     - 2.33 ns
+   * - ``u_hp5`` out to the step's write-back registers and ``u_hp6``'s ``A_MEN``, at 8.0 ns
+     - 7.74 - 5.48 - 0.49 at an enable, - 0.35 at a flop
+     - 1.77 ns, 1.91 ns
+
+The loop bit itself is read from level 5's 16 pair flags, indexed by registers, so the path from ``A_DOUT``
+into ``A_ADDR[0]`` is only the select of the child and the step's continue term, as at ``u_hp7``. Hold padding
+for the pin goes on the registered branch ahead of the mux, in the base flow and in the ECO, and the flow's
+list of loop pins gains ``u_hp6`` whenever ``u_hp5`` is in the netlist. At the fast corner the pin's hold
+window is the SRAM's (up to 0.7 ns), with the ECO's 0.06 ns of uncertainty on top.
+
+Level 5 in SRAM
+~~~~~~~~~~~~~~~
+
+Level 5 is then initialized like the other SRAM levels. After a core reset and after a memory test the heap
+writes every word of ``u_hp5`` with empty nodes and the status, and the written node is selected a cycle
+after its step from the registered outcome and candidates (release 1.4), with initialization loading
+outcome 0. Level 4 is the last flop level, so it takes the one-cycle-late write of section `The loop`_ that
+level 5 had at six levels. A core reset in mid-operation drops every operation in flight, as at six levels,
+and the SRAM levels' contents are rewritten by the initialization before the heap reports ready. The
+one-access-a-cycle assertion covers ``u_hp5`` as it covers ``u_hp6`` to ``u_hp9``.
+
+Memory test
+~~~~~~~~~~~
+
+``u_hp5`` joins the heap row as SRAM 12, with the same algorithm, backgrounds, checker and fault details as
+``u_hp6``: it takes part at the row's addresses below 64. The heap row still ends after 7,168 cycles and the
+512-word rows set the test's length, so a test takes the same 14,336 operation cycles (at most 14,348 cycles,
+124.8 µs at 115 MHz). 0x4014 bit 28 is ``u_hp5``'s fail bit, and select 12 shows its details. In the
+six-level block bit 28 reads 0 and select 12 shows zero details, as selects 13 to 15 do in both. The memory
+test's module takes the SRAM count as a parameter, so that the six-level block's netlist stays release 1.4's.
+
+Scan, spares and size
+~~~~~~~~~~~~~~~~~~~~~
+
+Scan, spares and the port boundary keep their rules: eight chains at 25 MHz over every flop (seven on ``clk``,
+one on ``axi_aclk``), every port's buffer within 30 µm and flop within 80 µm, and every logic cell within
+300 µm of a spare group and 200 µm in the units. The trial synthesis at 8.0 ns (with ``u_hp5`` still outside the
+test) gives 30,063 cells (28,344 without buffers and ties), 520,555 µm² and 6,196 flops behind 86 clock gates,
+against the six-level block's 30,990 cells, 565,367 µm² and 7,089 flops. ``u_hp5``'s multiplexers and checker
+add about 64 compare registers, 10 detail registers and 300 to 400 cells, so we expect about 30,400 cells, far
+below the derivative's ceiling of 56,000 (twice its own estimate of 28,000). Macro area grows by one 64 x 64
+macro to 1.119 mm².
+
+Power
+~~~~~
+
+The derivative clocks about 830 fewer flops and reads and writes one more SRAM in each heap operation. Level
+5's flops sat behind clock gates that open only for a heap step, so we expect the workload to move by less than
+0.5 mW either way from the six-level block's 12.34 mW at 115 MHz, against the limit of 17.5 mW. A memory test
+adds ``u_hp5``'s accesses at a quarter of the heap row's addresses, about 1 mW on the 90.3 mW of the six-level
+block. The drop stays near 0.1% in traffic and 0.25% in a test, against 3%. The measured figures of both
+configurations are in section `Power and IR drop`_.
+
 Reset
 -----
 
