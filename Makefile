@@ -7,8 +7,21 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 TOP := shaper
+
+# The five-level derivative (VARIANT=fl5) builds from its own design description under build/fl5
+VARIANT ?=
+ifeq ($(VARIANT),)
 DESIGN ?= design.json
 FLOP_LEVELS ?= 6
+BUILD_DIR := build
+else ifeq ($(VARIANT),fl5)
+DESIGN ?= design_fl5.json
+FLOP_LEVELS ?= 5
+BUILD_DIR := build/fl5
+else
+$(error VARIANT must be empty or fl5, not $(VARIANT))
+endif
+SIGNOFF_NAME := $(TOP)$(if $(VARIANT),-$(VARIANT))
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
          RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 CLOCKS := clk axi_aclk
@@ -18,11 +31,10 @@ SCAN_ENABLES := scan_en
 SCAN_OUTPUTS := scan_out
 FLOW_SDC := constraints/shaper.sdc
 
-SYNTH_DIR := build/synth
-EQUIV_DIR := build/equiv
-SIGNOFF_CONFIG := signoff/shaper.toml
+SYNTH_DIR := $(BUILD_DIR)/synth
+EQUIV_DIR := $(BUILD_DIR)/equiv
+SIGNOFF_CONFIG := signoff/$(subst -,_,$(SIGNOFF_NAME)).toml
 SYNTH_NETLIST := $(SYNTH_DIR)/shaper.v
-SYNTH_NETLIST_FL5 := $(SYNTH_DIR)/shaper_fl5.v
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -72,11 +84,9 @@ $(SYNTH_DIR)/$(1).v: $(SYNTH_DIR)/$(1).digest
 	cat $(SYNTH_DIR)/$(1)/reports/summary.txt
 endef
 $(eval $(call synthesis_rules,shaper,$(FLOP_LEVELS)))
-$(eval $(call synthesis_rules,shaper_fl5,5))
 
-.PHONY: synth synth-fl5
+.PHONY: synth
 synth: $(SYNTH_NETLIST)
-synth-fl5: $(SYNTH_NETLIST_FL5)
 
 # Equivalence with the RTL: the placed netlist once the layout stages exist, else the synthesized one
 EQUIV_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
@@ -92,24 +102,19 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.digest
 	$(call prove_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_STAGES),$(EQUIV_FLOP_LEVELS))
 	tail -n 1 $(EQUIV_DIR)/run.log > $@
 
-.PHONY: equiv equiv-fl5
+.PHONY: equiv
 equiv: $(EQUIV_DIR)/verdict.txt
-
-# The five-level trial netlist, as synthesized
-equiv-fl5: $(SYNTH_NETLIST_FL5)
-	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(EQUIV_DIR)/fl5 EQUIV_NETLIST=$(SYNTH_NETLIST_FL5) \
-	    EQUIV_FLOP_LEVELS=5 EQUIV_STAGES=$(SYNTH_DIR)/shaper_fl5/stages
 
 # Sign-off checks of the function: lock, design.json and the testbench on the RTL
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(SIGNOFF_NAME).function
 
 # Constraints and taps of the placed layout, every mode and corner, before routing
 .PHONY: early
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: no placed DEF (PLACED_DEF is empty)"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(TOP).early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(SIGNOFF_NAME).early
 
 # CI: synthesis through global placement with its own failure checks, then equivalence, the early
 # sign-off run, the layout check and the reset pins, in that order
@@ -122,61 +127,89 @@ ci-flow:
 	$(MAKE) check-layout
 	$(MAKE) reset-pins RESET_PINS_NETLIST=$(PLACED_NETLIST)
 
+# The derivative's function checks in both simulators, its synthesis and the synthesized netlist's equivalence
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) bench bench-four-state VARIANT=fl5
+	$(MAKE) synth VARIANT=fl5
+	$(MAKE) equiv VARIANT=fl5 EQUIV_NETLIST=build/fl5/synth/shaper.v
+
 # Everything that CI runs: the function checks in both simulators with the credit hold's directed cases, the
-# flow, and the project's checks on bad inputs
+# flow, the project's checks on bad inputs, and the derivative's function, synthesis and equivalence
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
 	for step in bench bench-four-state bench-four-state-bad hold-cases hold-cases-bad grade-design grade-design-bad \
-	        ci-flow faults check-layout-bad layout-faults; do \
+	        ci-flow faults check-layout-bad layout-faults ci-derivative; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout, both revisions at both speed grades: the layout to GDS and the ECO revision on
-# its routed database with the spares still in place, the project's own checks on both, then the four sign-off
-# runs side by side (SIGNOFF_JOBS cores each), the memory test's power and drop at both grades, the hold-margin
-# report on sign-off's parasitics, the hand-off views of both revisions with their comparisons and bad cases,
-# and the port slack and clock-gate timing of both revisions at both grades. Every step runs, and the target
-# fails if any of them did.
-SIGNOFF_CONFIGS := shaper shaper_125 shaper_eco shaper_125_eco
+# Sign-off from a clean checkout: the six-level block (both revisions at both speed grades) and the five-level
+# derivative (both revisions at 115 MHz). For each configuration the layout to GDS, the ECO revision on its
+# routed database with the spares still in place and the project's own checks on both; then the six sign-off
+# runs, at most SIGNOFF_SLOTS side by side with SIGNOFF_JOBS cores each; the memory test's power and drop; and
+# for each configuration the hold-margin report, the hand-off views with their comparisons and bad cases, the
+# port slack and clock-gate timing and the cell Liberty revision's figures. Every step runs, and the target
+# fails if any of them did. make drc-extra is left out, since its KLayout runs take about 11 GB.
+SIGNOFF_CONFIGS := shaper shaper_125 shaper_eco shaper_125_eco shaper_fl5 shaper_fl5_eco
 SIGNOFF_JOBS := 3
+SIGNOFF_SLOTS := 4
 # --record for the record runs
 SIGNOFF_FLAGS :=
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
+VARIANTS := default fl5
+variant_flag = $(if $(filter-out default,$(1)),VARIANT=$(1))
 
-# $(call side_by_side,configurations,flags,folder suffix): one sign-off run a configuration, all at once, each
-# with its log beside its folder; the status is 1 if any failed
+# $(call side_by_side,configurations,flags,folder suffix): one sign-off run a configuration, at most SIGNOFF_SLOTS
+# at a time, each with its log beside its folder; the status is 1 if any failed
 define side_by_side
-pids=""; for config in $(1); do name=$${config//_/-}; \
+running=0; for config in $(1); do name=$${config//_/-}; \
+    if [ $$running -ge $(SIGNOFF_SLOTS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
     signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(2) --out build/signoff/$$name$(3) \
-        > build/signoff/$$name$(3).log 2>&1 & pids="$$pids $$!"; done; \
-for pid in $$pids; do wait $$pid || status=1; done; \
+        > build/signoff/$$name$(3).log 2>&1 & running=$$((running + 1)); done; \
+while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 for config in $(1); do name=$${config//_/-}; echo "== $$name$(3)"; tail -n 2 build/signoff/$$name$(3).log; done
 endef
 
-.PHONY: signoff
-signoff:
-	$(MAKE) layout
-	@mkdir -p build/signoff; status=0; \
+# The ECO revision and the project's own checks of one configuration's layouts
+.PHONY: layout-checks
+layout-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory checks check-layout || status=1; \
 	$(MAKE) --no-print-directory bench-four-state gate-activity gate-activity-bad flop-classes flop-classes-bad || status=1; \
 	$(MAKE) --no-print-directory spares-check spares-check-bad || status=1; \
-	$(MAKE) --no-print-directory hold-share CHECKS_DIR=build/checks/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
+	$(MAKE) --no-print-directory hold-share CHECKS_DIR=$(CHECKS_DIR)/eco ROUTED_NETLIST=$(LAYOUT_DIR)/8_eco.v \
 	    ROUTE_SUMMARY=$(LAYOUT_DIR)/reports/8_eco_area_summary.rpt || status=1; \
-	$(call side_by_side,$(SIGNOFF_CONFIGS),$(SIGNOFF_FLAGS),); \
-	$(MAKE) --no-print-directory mbist-power || status=1; \
-	$(MAKE) --no-print-directory hold-margin || status=1; \
-	$(MAKE) --no-print-directory views views-compare-bad views-parasitics-bad views-compare-release || status=1; \
-	$(MAKE) --no-print-directory port-slack clock-gates || status=1; \
-	$(MAKE) --no-print-directory spares-picture hold-cases hold-cases-bad || status=1; \
 	exit $$status
 
-# Power and static drop of the base layout while the memory test runs, from the test's own run at each grade
-MBIST_POWER_CONFIGS := shaper_mbist_power shaper_125_mbist_power
+# The reports of one configuration that read sign-off's parasitics
+.PHONY: signoff-reports
+signoff-reports:
+	@status=0; \
+	$(MAKE) --no-print-directory hold-margin || status=1; \
+	$(MAKE) --no-print-directory views views-compare-bad views-parasitics-bad views-compare-release || status=1; \
+	$(MAKE) --no-print-directory port-slack clock-gates liberty-revision || status=1; \
+	$(MAKE) --no-print-directory spares-picture || status=1; \
+	exit $$status
+
+.PHONY: signoff
+signoff:
+	$(foreach variant,$(VARIANTS),$(MAKE) layout $(call variant_flag,$(variant)) && ) true
+	@mkdir -p build/signoff; status=0; \
+	$(foreach variant,$(VARIANTS),$(MAKE) --no-print-directory layout-checks $(call variant_flag,$(variant)) || status=1; ) \
+	$(call side_by_side,$(SIGNOFF_CONFIGS),$(SIGNOFF_FLAGS),); \
+	$(MAKE) --no-print-directory mbist-power || status=1; \
+	$(foreach variant,$(VARIANTS),$(MAKE) --no-print-directory signoff-reports $(call variant_flag,$(variant)) || status=1; ) \
+	$(MAKE) --no-print-directory hold-cases hold-cases-bad || status=1; \
+	exit $$status
+
+# Power and static drop of the base layouts while the memory test runs, from the test's own run: the six-level
+# block at each grade and the derivative at 115 MHz
+MBIST_POWER_CONFIGS := shaper_mbist_power shaper_125_mbist_power shaper_fl5_mbist_power
 
 .PHONY: mbist-power
 mbist-power:
@@ -184,8 +217,8 @@ mbist-power:
 	$(call side_by_side,$(MBIST_POWER_CONFIGS),--only power$(,)ir,); \
 	exit $$status
 
-# Release runs of both revisions at both grades on the build of make signoff, side by side: the release
-# bars, with nothing open
+# Release runs of the six configurations on the build of make signoff, at most SIGNOFF_SLOTS side by side:
+# the release bars, with nothing open
 .PHONY: release
 release:
 	@mkdir -p build/signoff; status=0; \
@@ -202,11 +235,11 @@ drc-extra:
 	@for file in shaper.gds 7_route.def shaper_eco.gds 8_eco.def; do test -s $(LAYOUT_DIR)/$$file \
 	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout eco)"; exit 1; }; done
 	@signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=base -D layout=$(LAYOUT_DIR) \
-	    --out build/signoff/$(TOP)-drc-extra-base > build/signoff/$(TOP)-drc-extra-base.log 2>&1 & base=$$!; \
+	    --out build/signoff/$(SIGNOFF_NAME)-drc-extra-base > build/signoff/$(SIGNOFF_NAME)-drc-extra-base.log 2>&1 & base=$$!; \
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=eco -D layout=$(LAYOUT_DIR) -D def=8_eco.def \
-	    -D gds=shaper_eco.gds --out build/signoff/$(TOP)-drc-extra-eco > build/signoff/$(TOP)-drc-extra-eco.log 2>&1 & eco=$$!; \
+	    -D gds=shaper_eco.gds --out build/signoff/$(SIGNOFF_NAME)-drc-extra-eco > build/signoff/$(SIGNOFF_NAME)-drc-extra-eco.log 2>&1 & eco=$$!; \
 	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 4 build/signoff/$(TOP)-drc-extra-base.log build/signoff/$(TOP)-drc-extra-eco.log; exit $$status
+	tail -n 4 build/signoff/$(SIGNOFF_NAME)-drc-extra-base.log build/signoff/$(SIGNOFF_NAME)-drc-extra-eco.log; exit $$status
 
 # The checks of the synthesis and equivalence stages, each shown to fail on a bad input: a constraint
 # that names a missing port, a netlist whose gate ahead of an AXI read-data register has another function, and

@@ -16,7 +16,7 @@ read_constraints [env_value LAYOUT_SDC]
 set_propagated_clock [all_clocks]
 
 set classes {
-    heap       {^u_hp[6-9]\.u_mem/}                          {^(u_heap\.|u_hp[6-9]\.u_mem/)}
+    heap       {^(level5\.)?u_hp[5-9]\.u_mem/}                {^(u_heap\.|(level5\.)?u_hp[5-9]\.u_mem/)}
     sequencer  {^u_seq\.job_}                                {.}
     gcra       {^u_seq\.(wide_bank|u_gcra)}                  {^u_seq\.u_gcra\.}
     mbist      {.}                                           {\.u_check\.}

@@ -562,10 +562,26 @@ proc net_driver {net} {
     return ""
 }
 
-# Heap loop: the nets into A_ADDR[0] of u_hp7..u_hp9 stay dont_touch, with one driver that is no buffer or delay cell
+# The heap loop's SRAMs and the memory test's, with the derivative's when its thirteenth SRAM is in the netlist
+proc heap_loop_list {} {
+    if {[find_macro $::derivative_macro 1] eq ""} {
+        return $::heap_loop_macros
+    }
+    return [concat $::derivative_loop_macros $::heap_loop_macros]
+}
+
+proc test_macro_list {} {
+    if {[find_macro $::derivative_macro 1] eq ""} {
+        return $::test_macros
+    }
+    return [concat $::test_macros [list $::derivative_macro]]
+}
+
+# Heap loop: the nets into A_ADDR[0] of u_hp7..u_hp9 (and u_hp6 in the derivative) stay dont_touch, with one driver
+# that is no buffer or delay cell
 proc loop_nets {} {
     set loops {}
-    foreach name $::heap_loop_macros {
+    foreach name [heap_loop_list] {
         set inst [find_macro $name]
         set iterm [$inst findITerm $::heap_loop_pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {

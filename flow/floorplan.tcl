@@ -123,13 +123,14 @@ place_row $middle_row $middle_orient {{height} {
     snap_down [expr {($::south_top + $::north_bottom - $height) / 2}] $::core_y0 $::row_height
 }}
 
-# The optional heap level 5 (FLOP_LEVELS=5) stands on level 6, across a channel that both pin edges face.
+# The derivative's heap level 5 stands in the middle row above u_hp6, its pin edge facing u_hp6's. Stacked on
+# u_hp6 across a 60 um channel, the two test bands and the loop step filled the channel, and global routing came
+# 270 tracks short at its east end (run fl5-1).
 set stacked [find_macro $stacked_macro 1]
 if {$stacked ne ""} {
     set base [[find_macro $stacked_on] getBBox]
-    put_macro $stacked [expr {double([$base xMin]) / $dbu}] \
-        [snap_down [expr {double([$base yMax]) / $dbu + $stacked_channel + $row_height - 1e-3}] $core_y0 $row_height] \
-        $stacked_orient
+    set middle [[find_macro [lindex $middle_row 0]] getBBox]
+    put_macro $stacked [expr {double([$base xMin]) / $dbu}] [expr {double([$middle yMin]) / $dbu}] $stacked_orient
 }
 
 foreach inst [$block getInsts] {

@@ -1,7 +1,6 @@
 # Layout stages of the shaper block, included by the top Makefile after tools/tools.mk
 
-LAYOUT_DIR := build/pnr
-LAYOUT_DIR_FL5 := build/pnr/fl5
+LAYOUT_DIR := $(BUILD_DIR)/pnr
 LAYOUT_SCRIPTS := flow/common.tcl flow/settings.tcl flow/pins.txt flow/spares.tcl
 LAYOUT_SDC := $(FLOW_SDC)
 LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
@@ -86,10 +85,9 @@ $(1)/check_layout.txt: $(1)/1_floorplan.def $(1)/shaper_placed.def scripts/check
 	tail -n 1 $$@
 endef
 $(eval $(call layout_rules,$(LAYOUT_DIR),$(SYNTH_NETLIST)))
-$(eval $(call layout_rules,$(LAYOUT_DIR_FL5),$(SYNTH_NETLIST_FL5)))
 
 # floorplan: the database as placement starts from it (outline, macros, pins, scan flops, power grid)
-.PHONY: floorplan place picture check-layout floorplan-fl5 place-fl5 check-layout-bad scan cts route gds layout
+.PHONY: floorplan place picture check-layout check-layout-bad scan cts route gds layout
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 place: $(PLACED_DEF)
 scan: $(LAYOUT_DIR)/5_scan.odb
@@ -99,8 +97,6 @@ gds: $(LAYOUT_DIR)/shaper.gds $(LAYOUT_DIR)/shaper-routed.png
 layout: gds
 picture: $(LAYOUT_DIR)/shaper_placed.png
 check-layout: $(LAYOUT_DIR)/check_layout.txt
-floorplan-fl5: $(LAYOUT_DIR_FL5)/3_pdn.odb
-place-fl5: $(LAYOUT_DIR_FL5)/shaper_placed.def
 
 # ECO revision: timing repair on the routed database of the base revision, under the ECO's constraints
 ECO_SDC := constraints/eco.sdc
@@ -134,7 +130,7 @@ spares-picture: $(LAYOUT_DIR)/shaper-spares.png
 
 # Hold margin of the flow: its extraction against sign-off's at the fast corner, and the setup slack and hold
 # cells at the heap SRAMs' inputs. It reads the parasitics of the last whole sign-off run, one corner a run.
-SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 HOLD_MARGIN_REPORT = $(LAYOUT_DIR)/reports/7_route_hold_margin.rpt
 TIMING_REPORT_SCRIPTS = $(LAYOUT_SCRIPTS) flow/single_corner.tcl
 
@@ -152,7 +148,7 @@ $(HOLD_MARGIN_REPORT): $(LAYOUT_DIR)/7_route.odb flow/hold_margin.tcl $(TIMING_R
 hold-margin: $(HOLD_MARGIN_REPORT)
 
 # Worst slack at each interface's ports, on sign-off's parasitics of each revision
-ECO_SIGNOFF_PARASITICS ?= build/signoff/$(TOP)-eco/parasitics
+ECO_SIGNOFF_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)-eco/parasitics
 PORT_SLACK_REPORTS = $(addprefix $(LAYOUT_DIR)/reports/,7_route_port_slack.rpt 8_eco_port_slack.rpt \
     7_route_port_slack_125.rpt 8_eco_port_slack_125.rpt)
 
@@ -226,7 +222,8 @@ clock-gates: $(CLOCK_GATE_REPORTS)
 # own, because with several corners loaded the fast view takes the slow corner's delays.
 VIEW_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func func_125 shift capture
+# The derivative is signed off at the 115 MHz grade alone
+VIEW_MODES := func $(if $(VARIANT),,func_125) shift capture
 VIEW_KIT = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib $(foreach master,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_*.lib) \
     $(LAYOUT_LEFS) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef)
 VIEW_SOURCES = flow/views.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_CONSTRAINTS) $(VIEW_KIT)
@@ -373,9 +370,10 @@ $(addprefix views-parasitics-bad-,$(PARASITICS_FAULTS)): views-parasitics-bad-%:
 	    || { echo "views-parasitics-bad-$*: the view was written all the same"; exit 1; }
 	rm -f $(PARASITICS_BAD_DIR)/$*/parasitics/slow_1p08V_125C.spef
 
-# The base revision's boundary against release 1.3's. RELEASE_VIEW_DIR holds that release's shaper.lef and
-# shaper_slow.lib, plain or gzipped. views/release-1.3 keeps them as make views-release-1.3 writes them.
-RELEASE_VIEW_DIR ?= views/release-1.3
+# The base revision's boundary against release 1.4's, the six-level block's last release. RELEASE_VIEW_DIR holds
+# that release's shaper.lef and shaper_slow.lib, plain or gzipped. views/release-1.4 keeps them as the flow
+# wrote them in its release build (commit f86714e, release run 20), from sign-off's parasitics of that build.
+RELEASE_VIEW_DIR ?= views/release-1.4
 release_view = $(firstword $(wildcard $(RELEASE_VIEW_DIR)/$(1) $(RELEASE_VIEW_DIR)/$(1).gz))
 
 .PHONY: views-compare-release
@@ -389,33 +387,12 @@ views-compare-release: $(VIEW_DIR)/shaper_slow.lib $(VIEW_DIR)/shaper.lef script
 	mv $(VIEW_DIR)/compare_release.txt.new $(VIEW_DIR)/compare_release.txt
 	@sed '/^$$/q' $(VIEW_DIR)/compare_release.txt
 
-# Release 1.3's base views rebuilt by this flow, from a copy of its routed database (commit 522aa9f, release
-# run 18) and sign-off's parasitics of its release build, so that both sides of the comparison come from
-# sign-off's extraction and the same cell Liberty. The database is copied first, because the read-only cache
-# must stay untouched.
-RELEASE_DATABASE ?= /var/cache/huashan-rel13/pnr/7_route.odb
-RELEASE_PARASITICS ?= /var/cache/huashan-rel13/signoff/shaper/parasitics
-RELEASE_BUILD_DIR := build/release-1.3
-RELEASE_STORE := views/release-1.3
-RELEASE_VIEWS := shaper.lef shaper_slow.lib
-
-$(RELEASE_BUILD_DIR)/7_route.odb: $(RELEASE_DATABASE)
-	@mkdir -p $(@D)
-	cp $< $@
-$(eval $(call view_rules,shaper,$(RELEASE_BUILD_DIR)/7_route.odb,,$(RELEASE_BUILD_DIR)/views,$(RELEASE_PARASITICS)))
-
-.PHONY: views-release-1.3
-views-release-1.3: $(addprefix $(RELEASE_BUILD_DIR)/views/,$(RELEASE_VIEWS))
-	@mkdir -p $(RELEASE_STORE)
-	for file in $(RELEASE_VIEWS); do gzip -n -9 -c $(RELEASE_BUILD_DIR)/views/$$file > $(RELEASE_STORE)/$$file.gz; done
-	@ls -l $(addprefix $(RELEASE_STORE)/,$(addsuffix .gz,$(RELEASE_VIEWS)))
-
 # Sign-off writes these files and nothing here makes them, so a missing one stops make with its name
 # rather than letting a view fall back on other wires.
-$(sort $(foreach folder,$(SIGNOFF_PARASITICS) $(ECO_SIGNOFF_PARASITICS) $(RELEASE_PARASITICS),\
+$(sort $(foreach folder,$(SIGNOFF_PARASITICS) $(ECO_SIGNOFF_PARASITICS),\
     $(addprefix $(folder)/,$(SIGNOFF_SPEF_FILES)))):
 	@echo "$@ is missing: sign-off writes it, so run sign-off on this revision first or point"; \
-	echo "SIGNOFF_PARASITICS, ECO_SIGNOFF_PARASITICS or RELEASE_PARASITICS at a folder that holds it"; exit 1
+	echo "SIGNOFF_PARASITICS or ECO_SIGNOFF_PARASITICS at a folder that holds it"; exit 1
 
 .PHONY: views
 views: $(call view_files,shaper) $(call view_files,shaper_eco) $(VIEW_DIR)/compare.txt
@@ -527,3 +504,5 @@ layout-fault-gds-missing: $(LAYOUT_DIR)/7_route.def
 .PHONY: clean
 clean::
 	rm -rf $(LAYOUT_DIR)
+
+include flow/liberty.mk

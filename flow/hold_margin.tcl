@@ -72,14 +72,19 @@ proc cells_delay {path cells} {
 }
 
 proc heap_pins {macro pattern} {
-    set pins [get_pins $macro.u_mem/$pattern]
+    set name [[find_macro $macro] getName]
+    set pins [get_pins $name/$pattern]
     if {![llength $pins]} {
-        stop_flow "no pins $macro.u_mem/$pattern"
+        stop_flow "no pins $name/$pattern"
     }
     return $pins
 }
 
 set heap_groups {address A_ADDR* "write data" A_DIN*}
+set heap_macros {u_hp6 u_hp7 u_hp8 u_hp9}
+if {[find_macro $derivative_macro 1] ne ""} {
+    set heap_macros [linsert $heap_macros 0 $derivative_macro]
+}
 set lines {}
 
 if {$corner eq "fast"} {
@@ -134,7 +139,7 @@ if {$corner eq "fast"} {
     lappend lines "" "Heap SRAM inputs, hold at the fast corner on sign-off's extraction"
     lappend lines [format "%-18s %5s %10s %11s" input pins "hold min" "hold cells"]
     set chained 0
-    foreach macro {u_hp6 u_hp7 u_hp8 u_hp9} {
+    foreach macro $heap_macros {
         foreach {group pattern} $heap_groups {
             set holds {}
             set cells 0
@@ -163,7 +168,7 @@ if {$corner eq "fast"} {
     # setup at the heap SRAM inputs, and what the hold cells cost the worst path of each group
     lappend lines "Heap SRAM inputs, setup at the slow corner on sign-off's extraction"
     lappend lines [format "%-18s %5s %10s %10s %18s" input pins "setup min" "setup med" "hold cells on worst"]
-    foreach macro {u_hp6 u_hp7 u_hp8 u_hp9} {
+    foreach macro $heap_macros {
         foreach {group pattern} $heap_groups {
             set setups {}
             set worst_path ""

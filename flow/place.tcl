@@ -214,7 +214,7 @@ if {[regexp -line {^.*(Warning|WARNING|Error|ERROR).*$} $setup_log problem]} {
 # Heap loop: A_ADDR[0] of u_hp7..u_hp9 is the output of a mux inside the one-cycle heap loop, so that net is
 # dont_touch and gets no buffer or delay cell. Hold padding belongs on the registered branch ahead of the mux.
 set loop_nets {}
-foreach name $heap_loop_macros {
+foreach name [heap_loop_list] {
     set inst [find_macro $name]
     set iterm [$inst findITerm $heap_loop_pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -371,10 +371,11 @@ puts [format "Port boundary: %d port buffers, %d output flops (%d with a core bu
 # checkers' other registers in the bands too, the link SRAMs' bands grew to seven rows and global routing came
 # four tracks short at their west end, so those registers are left to the placer. So are the row sequencers: in
 # boxes of their own at the middle of each row they left a Metal3 track short under the state SRAMs.
-foreach macro_name $test_macros {
+foreach macro_name [test_macro_list] {
     set members {}
+    regsub {[./]u_mem$} [[find_macro $macro_name] getName] {} wrapper
     foreach inst [$block getInsts] {
-        if {![string match $macro_name.u_check.mismatch* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+        if {![string match $wrapper.u_check.mismatch* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
         lappend members $inst
         set data [[$inst findITerm D] getNet]
         foreach iterm [$data getITerms] {

@@ -42,10 +42,10 @@ set middle_row {u_lnk0 u_lnk1 u_lnk2 u_lnk3}
 set middle_orient R0
 set south_row {u_hp6 u_hp7 u_hp8 u_hp9}
 set south_orient MX
+# The derivative's thirteenth SRAM, in the middle row above this one
 set stacked_macro u_hp5
 set stacked_on u_hp6
 set stacked_orient R0
-set stacked_channel 60.48
 set macro_gap 4.8
 set macro_halo 10.0
 set min_row_width 20.0
@@ -89,6 +89,10 @@ set test_macros {u_sta0 u_sta1 u_dsc0 u_dsc1 u_lnk0 u_lnk1 u_lnk2 u_lnk3 u_hp6 u
 set test_band_fill 0.5
 set heap_loop_macros {u_hp7 u_hp8 u_hp9}
 set heap_loop_pin A_ADDR[0]
+# The five-level derivative's thirteenth SRAM joins the memory test bands, and its loop step makes u_hp6's
+# A_ADDR[0] a loop pin. Both apply when the netlist holds it.
+set derivative_macro u_hp5
+set derivative_loop_macros {u_hp6}
 set worst_path_count 10
 
 # placement: port boundary, fixed before global placement. Each port's buffer takes the free site nearest its
