@@ -1043,3 +1043,205 @@ in the same cycles; the speculative reads meet no write through initialization, 
 and the memory test, and nothing loads an unused read's data; hold needs no clock scheduling; every port and
 crossing meets at 8.0 ns; and power and drop stay inside their limits. The reviewer did not check the link
 macros' paths, FLOP_LEVELS = 5, the shift and capture modes, scan stitching or the ECO's 5% limit.
+
+Release 1.5: the five-level derivative
+--------------------------------------
+
+The section Five-level derivative of the specification (commit ``952d913``), read with its sections Heap, The
+loop, Flop levels, Memory test, Speed grades, Budgets, Hold, Power and IR drop and Size, and the RTL of release
+1.4 went to a reviewer with no part in the change before any RTL was changed. The reviewer worked the reads of
+``u_hp5`` and ``u_hp6`` into their steps at the slow corner, hold on ``u_hp6``'s ``A_ADDR[0]`` at the fast corner
+under the ECO's uncertainty, level 5's initialization, a core reset in mid-operation and the collision assertion
+at five levels, the memory test's thirteenth SRAM, the pins and boundary against release 1.4, and power and drop.
+It read the derivative's first placement (``build/pnr/fl5``, run fl5-1) and both synthesized netlists, and ran,
+in ``build/review-fl5``: traces of the netlists' fan-in cones; the flow's timing (slow corner, placement
+estimate, ideal clocks, 8.0 ns) of the trial's and release 1.4's placed databases; four placements of the
+derivative's netlist with the flow of ``952d913``, one reproducing the trial (-0.641 ns) and three with ``u_hp5``
+elsewhere; and RTL bench runs in the four-state simulator on copies of release 1.4's RTL with the top parameter's
+default set to 5, under release 1.4's bench and SRAM models: the six runs workload, heap_spacing, resets, random
+(seed 1), mbist and mbist_faults, two RTL variants of the loop pin, a spacing mutant and a run at four flop
+levels. It ran no clock tree, routing, sign-off, equivalence or power analysis: its slacks are placement
+estimates, and its power figures estimates from the typical Liberty and the bench's access counts. Ten findings
+came back, one of them high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 97
+     - The new loop step does not exist, and the place chosen for it costs the read of ``u_hp6`` 0.87 ns. At
+       FLOP_LEVELS = 5 the bit into ``u_hp6``'s ``A_ADDR[0]`` is step 4's ``go_right``, which a replace or delete
+       takes from level 5's pair flags and an insert from level 5's counts, both flops indexed by ``tok_p[4]``:
+       the pin's fan-in cone in ``shaper_fl5.v`` holds 106 flops and no SRAM, the flow finds no path from
+       ``u_hp5`` through that pin or through ``u_hp6``'s ``A_MEN`` (``tok_active[4]`` or ``wr_pending[1]``), and
+       the worst path through the pin has +1.989 ns at 8.0 ns in the trial. The same holds for ``u_hp7`` and
+       ``u_hp8`` at six levels (171 and 268 flops): the only SRAM-to-SRAM path in either netlist is ``u_hp8``
+       into ``u_hp9``'s ``A_ADDR[0]``, an insert's bit from level 8's status bits (+1.134 ns in the trial). The
+       3.02 and 2.33 ns rows budget nothing; what binds are the reads into registers at 1.91 ns (8.0 ns) or 2.60
+       ns (8.695 ns). In the trial, with ``u_hp5`` stacked on ``u_hp6``'s pin edge: ``u_hp6`` to
+       ``tok_active[6]`` -0.641 ns, to step 5's ``wr_take`` -0.640 ns, to step 6's ``p_time`` -0.212 ns;
+       ``u_hp5`` to level 4's ``store_take`` -0.036 ns and to ``tok_active[5]`` -0.027 ns. Release 1.4's
+       placement had +0.226 ns on ``u_hp6`` to ``tok_active[6]`` (+0.441 ns routed). ``u_hp5`` obstructs Metal1
+       to Metal4 over its 784 µm and Metal5 runs east-west, so nothing leaves the channel northwards but at its
+       two ends: the worst path runs from ``A_DOUT[31]`` (x = 693 µm) through a buffer driving 0.163 pF to the
+       compare's first gates north of ``u_hp5`` (y = 215 µm), then through a buffer driving 0.135 pF back to
+       ``tok_active[6]`` in the channel, about 1.4 ns in the two buffers and their wires; ``u_hp5``'s own read
+       crosses its macro the same way to step 4's registers. The floorplan snaps the channel to 64.16 µm, 11 rows
+       between the halos, of which ``u_hp6``'s band takes 4 and ``u_hp5``'s would take 4 more (113.40 to 128.52
+       µm), leaving 3 rows for steps 4 and 5 and two wrappers' multiplexers; the trial has no band for ``u_hp5``,
+       whose checker is tied off. The spare grid's tile centre near (880, 160) µm falls inside ``u_hp5``, and its
+       group lands in the channel (``spare_g01``). At 8.695 ns the worst path keeps +0.054 ns before the clock
+       tree and routing, and the flow closes at 8.0 ns for both variants.
+     - high
+     - The derivative's budget names its two read classes into registers (``u_hp5`` into step 4:
+       ``tok_active[5]``, level 4's ``store_*``, step 5's ``p_time`` and sibling; ``u_hp6`` into step 5) and
+       drops the loop rows. ``u_hp5`` stands where its pin edge faces open hub area rather than ``u_hp6``'s pin
+       edge, since nothing ties it to ``u_hp6``. The review placed it in the middle row above ``u_hp6`` (R0 at
+       333.60, 309.96 µm, 234 µm above ``u_hp6``'s pins): worst +0.092 ns at 8.0 ns (``u_hp5`` to
+       ``store_take``), ``u_hp6`` to ``tok_active[6]`` +0.197 ns, ``u_hp5`` to ``tok_active[5]`` +0.100 ns; west
+       of ``u_lnk0`` (R0 at 1734.72 µm) worst -0.017 ns, and the first place in MX (pins north) worst -0.105 ns
+       (sequencer paths), all without ``u_hp5``'s band and unrouted. (Commit ``9f17a51``, which landed during the
+       review, moves ``u_hp5`` to the first of these places.)
+     - The derivative's placement with ``u_hp5``'s band, global route with no overflow, and its routed base timed
+       by class at 8.0 ns (``flow/class_slack.tcl``) with both read classes listed; sign-off setup of
+       ``shaper-fl5`` and ``shaper-fl5-eco``.
+   * - 98
+     - As the RTL stands, ``u_hp6``'s ``A_ADDR[0]`` at five levels is no loop pin: the port block makes
+       ``loop_pin`` only for ``k >= 7``, so level 6 takes the plain mux of the write and read address, and
+       ``u_hp6``'s wrapper (``LOOP_BIT`` 0) puts the test's bit after it, the two-gate structure of finding 75.
+       The two changes must come together. With ``LOOP_BIT`` set on ``u_hp6`` alone, the heap's mux at level 6
+       passes no test bit, and the test's address bit 0 is step 4's ``go_right`` of the held heap: ``test=mbist``
+       fails at cycle 3,895 with status 0x01000001, ``u_hp6``'s fail bit set on a fault-free SRAM. The heap's
+       change alone keeps two gates. The layout's loop check cannot tell either: synthesis merges both muxes into
+       one ``a22oi`` and ``nand2`` at the pin (an ``a221oi`` and ``inv`` at six levels), one driver and no
+       buffer.
+     - medium
+     - ``loop_pin`` for ``k >= FLOP_LEVELS + 1``, the levels whose address a step forms from SRAM data, and
+       ``u_hp6``'s ``LOOP_BIT`` = (FLOP_LEVELS < 6); ``u_hp5`` keeps ``LOOP_BIT`` 0, since step 3 forms its
+       address from flops. At six levels both reduce to release 1.4's RTL. The review's variant with both passes
+       ``test=mbist``, ``test=mbist_faults``, ``test=workload`` and ``test=resets`` at five levels.
+     - ``test=mbist`` and ``test=mbist_faults`` on the derivative's RTL and gate-level netlist, with a bad case
+       (``LOOP_BIT`` on ``u_hp6`` without the heap's change) that must fail ``test=mbist``.
+   * - 99
+     - "The memory test's module takes the SRAM count as a parameter, so that the six-level block's netlist stays
+       release 1.4's" does not follow. The edits to ``shp_heap.sv``, ``shaper.sv`` (define, generate,
+       ``LOOP_BIT``, test wiring) and ``shp_mbist.sv`` change the six-level synthesis's inputs, so its stage
+       digests rerun synthesis and layout (and ``make layout`` of commit ``9f17a51`` builds both variants). A
+       slip such as ``k >= 6`` for the loop pin keeps the six-level bench passing (the test bit is then applied
+       twice, to the same value) while its netlist and layout change.
+     - medium
+     - The specification says how the six-level block stays release 1.4's: its databases, views and sign-off
+       records are kept and not rebuilt, and release 1.5's RTL at FLOP_LEVELS = 6 is proven equivalent to release
+       1.4's routed netlists; a rebuilt six-level layout is a new revision with its own sign-off.
+     - eqcheck of release 1.4's ``7_route.v`` and ``8_eco.v`` against release 1.5's RTL at FLOP_LEVELS = 6, and
+       the release record naming release 1.4's six-level databases.
+   * - 100
+     - Section Level 5 in SRAM says the heap writes every word of ``u_hp5`` with empty nodes and the status after
+       a reset and a test, with initialization loading outcome 0, and that a core reset leaves the SRAM levels
+       rewritten. The RTL writes only levels 8 and 9 (``init_level`` is ``k >= 8``), whose free state lives in
+       the status bits; levels 5 to 7 keep their counts in flops, which reset to empty, so nothing reads an
+       unwritten word of ``u_hp5``, ``u_hp6`` or ``u_hp7`` (a child's validity comes from the counts, and the
+       sibling's from ``tok_sib_valid``). Level 5's ``wr_take`` and candidates load nothing in initialization,
+       guarded by ``wr_pending``. Taken as written, the text would add 256 writes through an 8-bit counter into a
+       6-bit address, each word four times, with a half-word mask, since ``write_whole`` covers only levels 8 and
+       9.
+     - low
+     - The text says that ``u_hp5`` is not written in initialization: its 160 counts and 16 pair flags reset, as
+       levels 6 and 7 do, and only ``u_hp8`` and ``u_hp9`` are rewritten.
+     - ``test=resets``, ``test=mbist`` (traffic after a test) and the four-state runs on the derivative's RTL,
+       and make reset-x on its routed netlist.
+   * - 101
+     - The rule "the list gains ``u_hp6`` whenever ``u_hp5`` is in the netlist" has three homes in the flow of
+       ``952d913``. ``flow/place.tcl`` makes the loop nets dont_touch from ``heap_loop_macros`` itself, while
+       ``cts.tcl``, ``route.tcl`` and ``eco.tcl`` read ``loop_nets`` of ``common.tcl``: a rule added to one stops
+       the clock-tree stage at ``check_loop_nets 6_cts_input`` (the net lost its dont_touch) or lets the
+       placement buffer it. ``hold_margin.tcl`` lists ``u_hp6`` to ``u_hp9`` and finds pins as ``$macro.u_mem``,
+       and ``place.tcl``'s bands match ``$macro_name.u_check.mismatch*``, but the generate block puts the
+       derivative's SRAM at ``level5.u_hp5``: naming ``u_hp5`` stops with "no pins u_hp5.u_mem/A_ADDR*" or "no
+       compare register", and leaving it out drops its 70 address and data pins from the hold table.
+     - low
+     - One proc gives the loop list and one the band list, to every stage, and every lookup goes through
+       ``find_macro``, which accepts the generate prefix. (Commit ``9f17a51``, which landed during the review,
+       does this for the loop list, the bands and ``hold_margin.tcl``.)
+     - The derivative's ``4_place``, ``6_cts``, ``7_route`` and ``8_eco`` heap-loop reports listing ``u_hp6``,
+       the band line of ``u_hp5`` in the placement log, and make hold-margin listing ``u_hp5``.
+   * - 102
+     - Hold at the new pin holds, but two sentences of the loop rule don't match the flow. The fallback pad in
+       ``cts.tcl`` aims at ``loop_hold_margin`` = 0.0 ns, not the 0.13 ns that covers sign-off's extraction and
+       the ECO's 0.02 ns, and the ECO has no pad step: it keeps the pin net dont_touch and leaves hold to
+       ``repair_timing``, which pads upstream, not necessarily on the registered branch. The rule also guards one
+       net of a two-gate mux: at ``u_hp9`` the inner net carries both the write bit and ``u_hp8``'s status bit,
+       and in the trial a slew buffer sits there (``load_slew17262``, 0.39 ns of the only SRAM-to-SRAM path),
+       with the pin at 0.89 ns slew against 0.60 ns before its driver was moved; a hold miss on that branch stops
+       ``cts.tcl``, since the gate input carries the SRAM path. At ``u_hp6`` no SRAM path exists, so a cell on
+       any branch costs no loop time; release 1.4 kept its address pins at +0.211 ns at sign-off's fast corner
+       with one hold cell, and the ECO asks 0.02 ns more.
+     - low
+     - ``loop_hold_margin`` equal to ``hold_margin``. The text says the ECO keeps the loop nets untouched and
+       protects setup with ``eco_hold_setup_margin``, and that the ``u_hp8`` to ``u_hp9`` class is the loop's
+       measure.
+     - make hold-margin on the derivative's base and ECO layouts (``u_hp6`` and ``u_hp5`` address groups at
+       sign-off's fast corner with 0.06 ns), and the heap-loop reports' paths at ``u_hp9``.
+   * - 103
+     - Both power estimates are off. In traffic ``u_hp5`` is read and written in every operation: the workload
+       run at five levels made 5,616 reads and 5,568 writes in 76,585 cycles (levels 6 to 9 the same as at six
+       levels), which at 39.05 and 50.50 pJ (typical Liberty) is 0.75 mW at 115 MHz, and 1.29 mW at two
+       operations a slot. Dropping level 5's 32 node gates and their part of the tree saves about 0.15 mW, so the
+       workload rises by about 0.6 mW, past the 0.5 mW either way and towards 13 mW (limit 17.5 mW). In a test
+       ``u_hp5`` adds 896 reads and 896 writes, 0.64 mW, but the held reset opens level 5's 32 node gates for the
+       whole test at six levels: 1,120 flops clocked every cycle against 198 of level 5's counts, flags and flag
+       operands at five, about 3 mW. The test draws about 2 to 3 mW less, not 1 mW more. All figures are
+       estimates.
+     - low
+     - The estimates are corrected, and the derivative's clock and SRAM power are reported apart from sign-off's
+       figures.
+     - Sign-off power and drop of ``shaper-fl5``, and make mbist-power for the derivative
+       (``signoff/shaper_fl5_mbist_power.toml``).
+   * - 104
+     - Section Flop levels says five saves about 2,000 cells; the trial synthesis gives 927 (30,990 to 30,063),
+       about 550 to 630 once ``u_hp5``'s multiplexers and checker are in. Cell area falls by 44,812 µm² while the
+       macros grow by 50,489 µm², so cells and macros together grow by 5,677 µm² before that test logic, in the
+       same outline. The tables of sections Reset, Clocking, Gate activity and Scan describe six levels only: at
+       five, 70 functional gates (31 node gates instead of 63, three count gates, five each of flag, operand and
+       write gates) and 16 test gates, pair flags of levels 5 to 9; ``scripts/gate_activity.py`` and
+       ``flow/clock_gates.tcl`` would label level 4's delayed write "level-5 write".
+     - low
+     - Section Flop levels takes the trial's figures, and the tables give the derivative's counts or say where
+       they differ.
+     - Reading only, and the derivative's make gate-activity and clock-gate reports.
+   * - 105
+     - Slips in the new section: ``u_hp5`` is addressed in step 3 (from the level-4 node it chose) and its data
+       feed step 4, not 4 and 5; the channel is 64.16 µm, not 60.48 µm; ``u_hp6``'s ``A_MEN`` comes from
+       ``tok_active[4]``, not from ``u_hp5``'s data; the path from ``A_DOUT`` into ``A_ADDR[0]`` is not "the
+       select of the child and the continue term, as at ``u_hp7``", since neither has one. The interface still
+       says twelve SRAMs, fail in [27:16] and ``select`` above 11.
+     - low
+     - Text corrected; the interface gives index 12, [28:16] and "above 12" for the derivative.
+     - Reading only.
+   * - 106
+     - ``SHP_FLOP_LEVELS`` takes any value, but the heap's five memory ports (``[4:0]``, index ``k - 5``) fit
+       only 5 and 6. At 4 the RTL elaborates without a message and runs out of order: ``test=heap_spacing`` fails
+       at cycle 10,110 with connection 113 (E >= 593) sent while 106 (E <= 592) waits.
+     - low
+     - An elaboration check in ``shaper`` that FLOP_LEVELS is 5 or 6.
+     - An elaboration run with ``SHP_FLOP_LEVELS=4`` that must stop.
+
+The same cases found these to hold: at five levels release 1.4's RTL runs release 1.4's bench (workload,
+heap_spacing, resets, random, mbist and mbist_faults pass, the workload in the same 76,585 cycles); the
+one-access assertion covers ``u_hp5`` (a start every three cycles fires it on ``port[5]`` first); level 4 takes
+the delayed write, written at the end of cycle t0 + 5 and read in cycle t0 + 6 by the next operation's step 2;
+the ``[4:0]`` port arrays, the 9-bit initialization counter and the generate branches for
+``k == FLOP_LEVELS - 1`` and ``k >= FLOP_LEVELS`` fit five levels; the test's length stays 14,336 operation
+cycles with ``u_hp5`` at the heap row's 64 lowest addresses, and bit 28 and select 12 follow from a 13-wide fail
+vector; the new pin's hold has no SRAM path behind it; pins, outline and the LEF's geometry stay (its antenna
+figures and the port arcs will differ, as between releases 1.3 and 1.4), and ``u_hp5`` keeps clear of the west
+and south port buffers and flops (``dep_*`` at x = 301 to 323 µm, flops below y = 80 µm); and the static drop
+stays near 0.1% in traffic, by estimate. The reviewer did not check routing or congestion, the clock tree,
+sign-off timing, power or drop of the derivative, the shift and capture modes, scan stitching, the ECO's 5%
+limit, gate-level runs or equivalence, or the flow, bench and interface changes that landed during the review
+(commit ``9f17a51`` and the working tree), which were read only where a finding names them.
