@@ -1,6 +1,12 @@
 // Huashan-SHP ATM cell shaper
+
+// Heap levels held in flops: 6 in the block, 5 in the derivative with a thirteenth SRAM
+`ifndef SHP_FLOP_LEVELS
+`define SHP_FLOP_LEVELS 6
+`endif
+
 module shaper #(
-  parameter int FLOP_LEVELS = 6
+  parameter int FLOP_LEVELS = `SHP_FLOP_LEVELS
 ) (
   input  logic        clk,
   input  logic        axi_aclk,
@@ -296,13 +302,18 @@ module shaper #(
     .lnk_rdata       (lnk_rdata)
   );
 
+  // Only five and six flop levels fit the heap's memory ports
+  levels_supported : assert property (@(posedge clk) FLOP_LEVELS == 5 || FLOP_LEVELS == 6);
+
   // Memory test: one sequencer for each row of SRAMs, and the control
-  logic [11:0]      test_fail;
-  logic [11:0][8:0] test_fail_addr;
-  logic [11:0][5:0] test_fail_bit;
-  logic [11:0][2:0] test_fail_element;
-  logic [11:0]      test_fail_background;
-  logic [11:0]      test_fail_expected;
+  localparam int TEST_SRAMS = (FLOP_LEVELS < 6) ? 13 : 12;
+
+  logic [TEST_SRAMS-1:0]      test_fail;
+  logic [TEST_SRAMS-1:0][8:0] test_fail_addr;
+  logic [TEST_SRAMS-1:0][5:0] test_fail_bit;
+  logic [TEST_SRAMS-1:0][2:0] test_fail_element;
+  logic [TEST_SRAMS-1:0]      test_fail_background;
+  logic [TEST_SRAMS-1:0]      test_fail_expected;
   logic [2:0]       test_row_busy;
 
   logic       test_sd_select;
@@ -455,7 +466,9 @@ module shaper #(
     .late_background  (test_hp_late_background)
   );
 
-  shp_mbist u_mbist (
+  shp_mbist #(
+    .SRAMS (TEST_SRAMS)
+  ) u_mbist (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .control_write   (test_write),
@@ -820,37 +833,40 @@ module shaper #(
         .wdata            (hp_wdata[0]),
         .wmask            (hp_wmask[0]),
         .rdata            (hp_rdata[0]),
-        .bist_select      (1'b0),
-        .bist_enable      (1'b0),
-        .bist_write       (1'b0),
-        .bist_addr        (9'd0),
-        .bist_data_even   (1'b0),
-        .bist_data_odd    (1'b0),
-        .bist_mask_even   (1'b0),
-        .bist_mask_odd    (1'b0),
-        .bist_clear       (1'b0),
-        .check_valid      (1'b0),
-        .check_even       (1'b0),
-        .check_odd        (1'b0),
-        .check_addr       (9'd0),
-        .late_even        (1'b0),
-        .late_odd         (1'b0),
-        .late_addr        (9'd0),
-        .late_element     (3'd0),
-        .late_background  (1'b0),
-        .fail             (),
-        .fail_addr        (),
-        .fail_bit         (),
-        .fail_element     (),
-        .fail_background  (),
-        .fail_expected    ()
+        .bist_select      (test_hp_select),
+        .bist_enable      (test_hp_enable),
+        .bist_write       (test_hp_write),
+        .bist_addr        (test_hp_addr),
+        .bist_data_even   (test_hp_data_even),
+        .bist_data_odd    (test_hp_data_odd),
+        .bist_mask_even   (test_hp_mask_even),
+        .bist_mask_odd    (test_hp_mask_odd),
+        .bist_clear       (test_start),
+        .check_valid      (test_hp_check_valid),
+        .check_even       (test_hp_check_even),
+        .check_odd        (test_hp_check_odd),
+        .check_addr       (test_hp_check_addr),
+        .late_even        (test_hp_late_even),
+        .late_odd         (test_hp_late_odd),
+        .late_addr        (test_hp_late_addr),
+        .late_element     (test_hp_late_element),
+        .late_background  (test_hp_late_background),
+        .fail             (test_fail[TEST_SRAMS-1]),
+        .fail_addr        (test_fail_addr[TEST_SRAMS-1]),
+        .fail_bit         (test_fail_bit[TEST_SRAMS-1]),
+        .fail_element     (test_fail_element[TEST_SRAMS-1]),
+        .fail_background  (test_fail_background[TEST_SRAMS-1]),
+        .fail_expected    (test_fail_expected[TEST_SRAMS-1])
       );
     end else begin : no_level5
       assign hp_rdata[0] = '0;
     end
   endgenerate
 
-  shp_sram_64x64 u_hp6 (
+  // In the derivative the loop reaches u_hp6 too
+  shp_sram_64x64 #(
+    .LOOP_BIT (FLOP_LEVELS < 6)
+  ) u_hp6 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),

@@ -789,7 +789,7 @@ module shp_heap #(
       assign right_half = {wr_half[k-5][1:0], wr_half[k-5][11:2], wr_half[k-5][31:12]};
       assign mem_enable[k-5] = rd_enable[k-5] || wr_pending[k-5];
       assign mem_write[k-5] = wr_pending[k-5];
-      if (k >= 7) begin : loop_pin
+      if (k > FLOP_LEVELS) begin : loop_pin
         // The memory test's address bit joins the registered branch, so that the loop mux stays the last gate
         // ahead of A_ADDR[0]
         assign mem_addr[k-5][0] = (wr_pending[k-5] || test_select) ? (test_select ? test_addr0 : wr_addr[k-5][0])

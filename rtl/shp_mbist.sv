@@ -2,7 +2,9 @@
 // core, then holds the core in reset and starts the three row sequencers. While the hold lasts this
 // unit answers every AXI request itself. The test ends once every row has compared its last read,
 // again at an edge with no access in the core, and the core then initializes as after a reset.
-module shp_mbist (
+module shp_mbist #(
+  parameter int SRAMS = 12
+) (
   input  logic               clk,
   input  logic               rst_n,
 
@@ -26,12 +28,12 @@ module shp_mbist (
   output logic               finish,
   input  logic [2:0]         row_busy,
 
-  input  logic [11:0]        fail,
-  input  logic [11:0][8:0]   fail_addr,
-  input  logic [11:0][5:0]   fail_bit,
-  input  logic [11:0][2:0]   fail_element,
-  input  logic [11:0]        fail_background,
-  input  logic [11:0]        fail_expected
+  input  logic [SRAMS-1:0]        fail,
+  input  logic [SRAMS-1:0][8:0]   fail_addr,
+  input  logic [SRAMS-1:0][5:0]   fail_bit,
+  input  logic [SRAMS-1:0][2:0]   fail_element,
+  input  logic [SRAMS-1:0]        fail_background,
+  input  logic [SRAMS-1:0]        fail_expected
 );
 
   logic       start_request;
@@ -67,11 +69,11 @@ module shp_mbist (
   logic [3:0][31:0] words;
   logic             selected;
 
-  assign selected = (select < 4'd12) && fail[select];
+  assign selected = (select < 4'(SRAMS)) && fail[select];
 
   always_comb begin
     words[0] = {20'd0, select, 8'd0};
-    words[1] = {4'd0, fail, 13'd0, done && (fail == '0), done, hold};
+    words[1] = {{(16 - SRAMS){1'b0}}, fail, 13'd0, done && (fail == '0), done, hold};
     words[2] = '0;
     words[3] = '0;
     if (selected) begin
