@@ -392,7 +392,8 @@ request after the reset ends is accepted and answered as usual.
 Memory test
 -----------
 
-The shaper tests its twelve SRAMs itself, on ``clk`` at full speed, when software writes the start bit. Each
+The shaper tests its twelve SRAMs (thirteen in the five-level derivative) itself, on ``clk`` at full speed, when
+software writes the start bit. Each
 SRAM has its own result, so a failure names the SRAM, and the first failing address and bit of the SRAM
 selected in the control word can be read for diagnosis. A test destroys every SRAM's content, so it belongs to
 bring-up and to the chip's production test, not to traffic.
@@ -431,6 +432,11 @@ bring-up and to the chip's production test, not to traffic.
      - 256
      - 64
      - heap levels 8 and 9
+   * - 12
+     - ``u_hp5``, five-level derivative only
+     - 64
+     - 64
+     - heap level 5 (16 words used)
 
 Algorithm
 ~~~~~~~~~
@@ -498,12 +504,14 @@ Registers
    * - 0x4014
      - RO
      - status: [0] ``busy``, [1] ``done`` (a test has run to its end since the last core reset), [2]
-       ``pass`` (``done`` and no fail bit set), [27:16] ``fail`` (bit n set when SRAM n failed a read).
-       ``done`` is set when the last test started has run to its end, and a start clears it.
+       ``pass`` (``done`` and no fail bit set), [27:16] ``fail`` (bit n set when SRAM n failed a read),
+       [28] ``fail`` of SRAM 12 in the five-level derivative (reads 0 in the six-level block). ``done`` is
+       set when the last test started has run to its end, and a start clears it.
    * - 0x4018
      - RO
      - detail of the selected SRAM: [8:0] address and [21:16] bit of its first failing read (the lowest failing
-       bit of that read), [31] its fail bit. The word reads 0 while the fail bit is 0 or ``select`` is above 11.
+       bit of that read), [31] its fail bit. The word reads 0 while the fail bit is 0 or ``select`` names no SRAM
+       (above 11 in the six-level block, above 12 in the derivative).
    * - 0x401C
      - RO
      - detail of the selected SRAM's first failing read: [2:0] element, [4] background (0 checkerboard, 1

@@ -269,8 +269,9 @@ Flop levels
 
 FLOP_LEVELS = 6 is the main configuration, with twelve SRAMs. With FLOP_LEVELS = 5, level 5 moves into a
 thirteenth SRAM, ``u_hp5`` (64x64, 16 words used), its 32 x 5 = 160 count bits stay in flops, the macros grow to
-1.119 mm², and the loop gains step 4 from ``u_hp5`` to ``u_hp6`` (whose A_ADDR[0] then also becomes a loop pin).
-This saves about 2,000 cells. ``u_hp5`` is placed in the middle row above ``u_hp6``.
+1.119 mm², and ``u_hp6``'s A_ADDR[0] then also becomes a loop pin.
+This was first estimated to save about 2,000 cells; synthesis gives 382 (section `Five-level derivative`_).
+``u_hp5`` is placed in the middle row above ``u_hp6``.
 
 The trial synthesis counts cells at both settings. Five is taken only if its count lies nearer 30,000 than the
 count at six. With five about 2,000 cells smaller, that happens only when six gives more than about 31,000
@@ -836,56 +837,72 @@ are ``signoff/shaper_fl5.toml`` and ``signoff/shaper_fl5_eco.toml``.
 Placement of ``u_hp5``
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``u_hp5`` is read with the address that step 4 forms from flop level 4, and its read data feed step 5, whose
-loop bit goes to ``A_ADDR[0]`` of ``u_hp6``. It therefore belongs next to ``u_hp6``, on the heap's side of the
-strip. The floorplan stands it on ``u_hp6`` in the middle row, unflipped, so that its pin edge faces ``u_hp6``'s
-across a 60.48 µm channel, and the step's compare and the loop mux sit in that channel between the two pin
-edges. The other twelve SRAMs keep release 1.4's places. The middle row is free of macros above ``u_hp6``
-(the link SRAMs stand at its east end), so ``u_hp5`` takes 0.05 mm² of the logic area west of the state
-SRAMs' heaviest wiring. The first placement of the derivative judges this (run fl5-1).
+Step 3 forms ``u_hp5``'s address from the level-4 node it chose, and ``u_hp5``'s read data feed step 4, whose
+compares decide what the operation keeps (``tok_active[5]``, level 4's delayed write ``store_*``, step 4's
+``p_time``). Nothing ties ``u_hp5`` to ``u_hp6`` itself: ``u_hp6``'s address and enables come from flops
+(section `The new loop pin`_). What ``u_hp5`` needs is a pin edge that faces the heap's logic, with room for its
+memory test band, without covering ``u_hp6``'s.
 
-The new loop step
-~~~~~~~~~~~~~~~~~
+The first placement stood ``u_hp5`` on ``u_hp6``, pin edge to pin edge across a 64 µm channel (run fl5-1).
+That channel then held both SRAMs' test bands, step 4 and step 5, and ``u_hp5`` obstructs Metal1 to Metal4 over
+its 784 µm, so ``u_hp6``'s read had to go round it to its compares and back: -0.64 ns at 8.0 ns at placement,
+where release 1.4 had +0.23 ns, and global routing came 270 tracks short at the channel's east end. A channel
+twice as wide routed but missed 8.0 ns by 0.10 ns. ``u_hp5`` now stands in the middle row, at the link SRAMs'
+height, above ``u_hp6`` (R0 at 333.60, 309.96 µm, its pins facing south into the hub, 230 µm above ``u_hp6``'s).
+That layout routed with no overflow and +0.26 ns at 8.0 ns in the flow's timing. The other twelve SRAMs keep
+release 1.4's places.
 
-The loop gains step 4, from ``u_hp5`` to ``u_hp6``, and ``u_hp6``'s ``A_ADDR[0]`` becomes a loop pin with the
-rules of section `The loop`_: one driver, the mux of the registered write bit and the loop bit, with the memory
-test's address bit on the registered side (``u_hp6``'s wrapper passes ``A_ADDR[0]`` straight through, as
-``u_hp7`` to ``u_hp9`` do). Its budget is the other steps' budget, since ``u_hp5`` is the same macro as
-``u_hp6`` and ``u_hp7``:
+The new loop pin
+~~~~~~~~~~~~~~~~
+
+Every heap SRAM whose address a step forms from SRAM data keeps the loop's pin structure: ``A_ADDR[0]`` has one
+driver, the mux of the registered write bit and the loop bit, with the memory test's address bit on the
+registered side, and the wrapper passes the bit straight through. At five levels that rule covers ``u_hp6`` as
+well as ``u_hp7`` to ``u_hp9``, so the heap builds the loop mux for every level past the flop levels, and
+``u_hp6``'s wrapper passes ``A_ADDR[0]`` through. The two changes go together: with the wrapper's alone, the
+test's bit never reaches the pin, and ``test=mbist`` fails on a fault-free ``u_hp6`` (design review case 98).
+``u_hp5`` keeps its wrapper's mux, since step 3 forms its address from flops.
+
+The loop bit at ``u_hp6`` comes from flops alone: a replace or delete takes it from level 5's 16 pair flags and
+an insert from level 5's counts, both indexed by ``tok_p[4]``. So no SRAM path ends on the pin, as at ``u_hp7``
+and ``u_hp8`` in the six-level block, and the only SRAM-to-SRAM path in either configuration remains ``u_hp8``
+into ``u_hp9``'s ``A_ADDR[0]``. What binds are the reads into registers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 40 34 26
 
    * - path
      - arithmetic
-     - budget
-   * - ``u_hp5`` out, step 4, ``u_hp6`` ``A_ADDR[0]``, at 115 MHz
-     - 8.695 - 0.26 - 5.15 x 1.05
-     - 3.02 ns
+     - left for logic and wire
+   * - ``u_hp5`` or ``u_hp6`` read to a register of its step, 115 MHz
+     - 8.695 - 0.26 - 5.48 - 0.35
+     - 2.60 ns
    * - the same at 8.0 ns
-     - 8.0 - 0.26 - 5.15 x 1.05
-     - 2.33 ns
-   * - ``u_hp5`` out to the step's write-back registers and ``u_hp6``'s ``A_MEN``, at 8.0 ns
-     - 7.74 - 5.48 - 0.49 at an enable, - 0.35 at a flop
-     - 1.77 ns, 1.91 ns
+     - 8.0 - 0.26 - 5.48 - 0.35
+     - 1.91 ns
+   * - ``u_hp8`` read to ``u_hp9``'s ``A_ADDR[0]`` at 8.0 ns, unchanged
+     - 7.74 - 5.41
+     - 2.33 ns, with about 0.5 ns of negative setup at the pin
 
-The loop bit itself is read from level 5's 16 pair flags, indexed by registers, so the path from ``A_DOUT``
-into ``A_ADDR[0]`` is only the select of the child and the step's continue term, as at ``u_hp7``. Hold padding
-for the pin goes on the registered branch ahead of the mux, in the base flow and in the ECO, and the flow's
-list of loop pins gains ``u_hp6`` whenever ``u_hp5`` is in the netlist. At the fast corner the pin's hold
-window is the SRAM's (up to 0.7 ns), with the ECO's 0.06 ns of uncertainty on top.
+Hold padding for a loop pin goes on the registered branch ahead of the mux in the base flow, and the flow's
+list of loop pins gains ``u_hp6`` whenever ``u_hp5`` is in the netlist. The ECO keeps every loop net untouched
+and leaves hold to its repair, which keeps 0.2 ns of setup on every path it lengthens. At ``u_hp6`` no SRAM
+path lies behind the pin, so a hold cell on either branch costs no loop time. The fast corner's hold window is
+the SRAM's (up to 0.7 ns), with the ECO's 0.06 ns of uncertainty on top.
 
 Level 5 in SRAM
 ~~~~~~~~~~~~~~~
 
-Level 5 is then initialized like the other SRAM levels. After a core reset and after a memory test the heap
-writes every word of ``u_hp5`` with empty nodes and the status, and the written node is selected a cycle
-after its step from the registered outcome and candidates (release 1.4), with initialization loading
-outcome 0. Level 4 is the last flop level, so it takes the one-cycle-late write of section `The loop`_ that
-level 5 had at six levels. A core reset in mid-operation drops every operation in flight, as at six levels,
-and the SRAM levels' contents are rewritten by the initialization before the heap reports ready. The
-one-access-a-cycle assertion covers ``u_hp5`` as it covers ``u_hp6`` to ``u_hp9``.
+Level 5 in SRAM is not written by the initialization. Its 160 counts and 16 pair flags are flops that reset to
+empty, as levels 6 and 7 do, so no step reads an unwritten word of ``u_hp5``: a child's validity comes from the
+counts and the sibling's from ``tok_sib_valid``. Only ``u_hp8`` and ``u_hp9``, whose free state lives in the
+status bits, are rewritten after a reset and a test. The written node is selected a cycle after its step from
+the registered outcome and candidates (release 1.4), guarded by ``wr_pending``. Level 4 is the last flop level,
+so it takes the one-cycle-late write that level 5 had at six levels: written at the end of cycle t0 + 5 and read
+in cycle t0 + 6 by the next operation's step 2. A core reset in mid-operation drops every operation in flight,
+as at six levels. The one-access-a-cycle assertion covers ``u_hp5`` as it covers ``u_hp6`` to ``u_hp9``. An
+assertion in ``shaper`` stops any level count other than 5 or 6, since the heap's memory ports fit only those.
 
 Memory test
 ~~~~~~~~~~~
@@ -894,8 +911,16 @@ Memory test
 ``u_hp6``: it takes part at the row's addresses below 64. The heap row still ends after 7,168 cycles and the
 512-word rows set the test's length, so a test takes the same 14,336 operation cycles (at most 14,348 cycles,
 124.8 µs at 115 MHz). 0x4014 bit 28 is ``u_hp5``'s fail bit, and select 12 shows its details. In the
-six-level block bit 28 reads 0 and select 12 shows zero details, as selects 13 to 15 do in both. The memory
-test's module takes the SRAM count as a parameter, so that the six-level block's netlist stays release 1.4's.
+six-level block bit 28 reads 0 and select 12 shows zero details, as selects 13 to 15 do in both.
+
+The six-level block
+~~~~~~~~~~~~~~~~~~~
+
+The memory test's control takes the SRAM count as a parameter, and at six levels every change above reduces
+to release 1.4's RTL. We check that by result, not by argument: release 1.5's RTL at FLOP_LEVELS = 6
+synthesizes to release 1.4's netlist byte for byte, and the layout flow, whose scripts changed only where the
+netlist holds ``u_hp5``, rebuilds release 1.4's routed DEF of both revisions byte for byte (run fl5-1). The
+six-level block's sign-off runs are then those of release 1.4's layouts.
 
 Scan, spares and size
 ~~~~~~~~~~~~~~~~~~~~~
@@ -903,21 +928,26 @@ Scan, spares and size
 Scan, spares and the port boundary keep their rules: eight chains at 25 MHz over every flop (seven on ``clk``,
 one on ``axi_aclk``), every port's buffer within 30 µm and flop within 80 µm, and every logic cell within
 300 µm of a spare group and 200 µm in the units. The trial synthesis at 8.0 ns (with ``u_hp5`` still outside the
-test) gives 30,063 cells (28,344 without buffers and ties), 520,555 µm² and 6,196 flops behind 86 clock gates,
-against the six-level block's 30,990 cells, 565,367 µm² and 7,089 flops. ``u_hp5``'s multiplexers and checker
-add about 64 compare registers, 10 detail registers and 300 to 400 cells, so we expect about 30,400 cells, far
-below the derivative's ceiling of 56,000 (twice its own estimate of 28,000). Macro area grows by one 64 x 64
-macro to 1.119 mm².
+test) gave 30,063 cells (28,344 without buffers and ties), 520,555 µm² and 6,196 flops behind 86 clock gates,
+against the six-level block's 30,990 cells, 565,367 µm² and 7,089 flops, so five levels save 927 cells, not the
+2,000 that section `Flop levels`_ first estimated. With ``u_hp5`` in the test the derivative synthesizes to
+30,608 cells (28,913 without buffers and ties), 527,884 µm² and 6,282 flops behind 86 clock gates, 382 cells
+and 807 flops fewer than the six-level block and far below its ceiling of 56,000 (twice its own estimate of
+28,000). Cell area falls by 37,484 µm² while the macros grow by one 64 x 64 macro (50,489 µm²) to 1.119 mm²,
+in the same outline. At five levels the heap has 31 node gates where six levels have 63, and pair flags for
+levels 5 to 9. The tables of sections `Reset`_, `Clocking`_ and `Gate activity`_ give the six-level block.
 
 Power
 ~~~~~
 
-The derivative clocks about 830 fewer flops and reads and writes one more SRAM in each heap operation. Level
-5's flops sat behind clock gates that open only for a heap step, so we expect the workload to move by less than
-0.5 mW either way from the six-level block's 12.34 mW at 115 MHz, against the limit of 17.5 mW. A memory test
-adds ``u_hp5``'s accesses at a quarter of the heap row's addresses, about 1 mW on the 90.3 mW of the six-level
-block. The drop stays near 0.1% in traffic and 0.25% in a test, against 3%. The measured figures of both
-configurations are in section `Power and IR drop`_.
+In traffic ``u_hp5`` is read and written in every heap operation. The workload run at five levels makes 5,616
+reads and 5,568 writes in 76,585 cycles, which at the typical Liberty's 39.05 and 50.50 pJ is 0.75 mW at
+115 MHz, and level 5's node gates and their part of the tree save about 0.15 mW, so we expect the workload
+about 0.6 mW above the six-level block's 12.34 mW (limit 17.5 mW). In a memory test the six-level block's held
+reset keeps level 5's 32 node gates open, 1,120 flops clocked every cycle, where the derivative clocks 198 of
+level 5's counts and flags and adds ``u_hp5``'s 896 reads and writes (0.64 mW), so the test should draw 2 to
+3 mW less. The drop stays near 0.1% in traffic and 0.25% in a test, against 3%. All of these are estimates
+(design review case 103). The measured figures of both configurations are in section `Power and IR drop`_.
 
 Reset
 -----
