@@ -33,3 +33,6 @@ speed-1,2026-12-21,10c049a,signoff,-0.445,-61.680,0.156,,,843407.5,51254,"releas
 speed-3,2026-12-21,624f129,route,0.000,0.000,0.125,0,0,840869.2,50266,"the fixes of section Speed grades, built in a worktree before their commits; four layouts judged at global route; the last: sign-off at 8.0 ns +0.300 ns base, +0.299 ns ECO; see speed-1.rst"
 signoff-19,2026-12-21,c280290,signoff,0.000,0.000,0.125,0,0,840869.2,50266,"release 1.4 in the working build, make signoff with --record: shaper SIGNOFF PASS (30), shaper-125 PASS (30), shaper-eco PASS (31); shaper-125-eco was killed for memory by a second build started beside it and ran again alone: PASS (31); setup +0.995 / +0.300 ns, hold +0.125 (ECO +0.104); see release-5.rst"
 signoff-20,2026-12-21,f86714e,release,0.000,0.000,0.125,0,0,840869.2,50266,"release 1.4: make signoff on a clean checkout of d7af41a (77 minutes; every check passed but record, whose rows that checkout lacked), fast-forward to f86714e (rows only), then make release, four --release runs side by side (59 minutes, exit 0): shaper SIGNOFF PASS (31), shaper-125 PASS (31), shaper-eco PASS (32), shaper-125-eco PASS (32); layouts equal to run 19's; see release-5.rst"
+fl5-1a,2026-12-21,80e431d,cts,-0.156,,0.130,270,,,47461,derivative (RTL of 80e431d in a worktree before its commit) with u_hp5 stacked on u_hp6 across a 64 um channel: global route overflow 270 at the channel's east end; see fl5-1.rst
+fl5-1b,2026-12-21,80e431d,route,-0.097,,0.160,0,0,,,"derivative (the same worktree), channel 120.96 um: routed, u_hp5 to store_take short; see fl5-1.rst"
+fl5-1c,2026-12-21,80e431d,route,0.000,0.000,0.144,0,0,774077.5,48224,"derivative with u_hp5 in the middle row above u_hp6: +0.260 ns at 8.0 ns in the flow's timing, ECO 75 of 48,237 touched; six-level DEFs equal release 1.4's; see fl5-1.rst"
