@@ -443,7 +443,7 @@ module shp_heap #(
       logic hint_right;
 
       if (k + 1 >= FLOP_LEVELS && k < 9) begin : hinted
-        assign hint_right = step[k+1].memory_write.pair_right[tok_p[k][7:0]];
+        assign hint_right = step[k+1].memory_write.pair_right[tok_p[k][k-1:0]];
       end else begin : unhinted
         assign hint_right = 1'b0;
       end
