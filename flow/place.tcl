@@ -286,16 +286,29 @@ set splits 0
 foreach {bterm buffer} $boundary_buffers {
     if {[$bterm getIoType] ne "OUTPUT" || [regexp $port_flop_skip [$bterm getName]]} continue
 
-    # A buffer that synthesis put between the flop and the port is passed by, and goes when it drives nothing else.
+    # A buffer or a pair of inverters that synthesis put between the flop and the port is passed by, and each cell
+    # goes when it drives nothing else. The derivative's synthesis drives dep_valid through four inverters.
     set port_net [[$buffer findITerm A] getNet]
     set flop [net_driver $port_net]
-    while {$flop ne "" && [regexp {^sg13g2_buf_\d+$} [[$flop getMaster] getName]]} {
-        set source_net [[$flop findITerm A] getNet]
+    while {$flop ne ""} {
+        set chain [list $flop]
+        if {[regexp {^sg13g2_inv_\d+$} [[$flop getMaster] getName]]} {
+            set first [net_driver [[$flop findITerm A] getNet]]
+            if {$first eq "" || ![regexp {^sg13g2_inv_\d+$} [[$first getMaster] getName]]} break
+            lappend chain $first
+        } elseif {![regexp {^sg13g2_buf_\d+$} [[$flop getMaster] getName]]} {
+            break
+        }
+        set source_net [[[lindex $chain end] findITerm A] getNet]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $source_net
-        if {[llength [$port_net getITerms]] == 1} {
-            odb::dbInst_destroy $flop
-            odb::dbNet_destroy $port_net
+        foreach cell $chain {
+            set output [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]
+            set net [[$cell findITerm $output] getNet]
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $net
+            }
         }
         set port_net $source_net
         set flop [net_driver $port_net]
