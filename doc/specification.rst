@@ -1059,6 +1059,24 @@ a reset. Scan chains end on a register that keeps its reset (section `Scan and c
 The tables describe FLOP_LEVELS = 6. At FLOP_LEVELS = 5 the free counts of level 5 join those of levels 6
 and 7, and the rules are the same.
 
+Unknown values in random runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``rtl`` check also runs the RTL and the netlist side by side on random inputs, and it leaves 268
+heap SRAM inputs out of that comparison because they are unknown in every random cycle of the RTL (run
+xtrace-1). They are ``A_ADDR``, ``A_DIN`` and ``A_BM`` of the first two SRAM levels (``u_hp6`` and ``u_hp7``).
+Their registers, the token fields of steps 3 and 4 and the write registers of those levels, have no reset and
+load only while an operation passes, as this section lays down. In the random runs no operation gets past step
+1, because the first enqueue reads a descriptor that nothing wrote, and the interface requires software to write
+a connection's descriptor before its first cell. ``u_hp8`` and ``u_hp9`` are spared by the initialization. No
+port or macro sees such a value: a macro uses its address and data only with ``A_MEN`` high, and ``A_MEN`` comes
+from reset registers and is high only when the same operation loaded those registers a cycle earlier. A monitor
+in the bench found no unknown input at any heap SRAM access in four tests. The 43 compare points that rest on
+random cycles are registers that only ever load 0 (a position bit past its level's size, level 6's write
+address bit 5, the status bits of levels 6 and 7, and the leaf's child) and that neither a reset nor the
+initialization loads. The one X that the RTL made itself, a pair flag read past its array, is gone since release
+1.5 at no cost in the netlist.
+
 Clocking
 --------
 
