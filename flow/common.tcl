@@ -570,6 +570,13 @@ proc heap_loop_list {} {
     return [concat $::derivative_loop_macros $::heap_loop_macros]
 }
 
+proc route_adjustment_list {} {
+    if {[find_macro $::derivative_macro 1] eq ""} {
+        return $::route_adjustments
+    }
+    return $::derivative_route_adjustments
+}
+
 proc test_macro_list {} {
     if {[find_macro $::derivative_macro 1] eq ""} {
         return $::test_macros

@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach {layer adjustment} $route_adjustments {
+foreach {layer adjustment} [route_adjustment_list] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 lassign [split $signal_layers -] bottom top

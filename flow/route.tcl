@@ -21,7 +21,7 @@ set summary {}
 
 # global route
 # Crowding on Metal2 and Metal3 slows detailed routing most, so global routing leaves room there.
-foreach {layer adjustment} $route_adjustments {
+foreach {layer adjustment} [route_adjustment_list] {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 if {[catch {tee -variable route_log [list global_route -guide_file $layout_dir/7_route.guide \
