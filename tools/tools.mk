@@ -48,6 +48,6 @@ folder="$$(realpath $(1))"; status=0; \
     if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(1)/run.log"; exit 1; fi
 endef
 
-# Simulation of the project's own netlist checks: $(call simulate_netlist,top,file list,plusarg file,log).
+# Simulation of the project's own netlist checks: $(call simulate_netlist,top,file list,plusarg file,log,defines).
 # The kit's cell models run without their specify blocks, and the SRAM models in their functional form.
-simulate_netlist = $(SIM) sim -f $(2) -f $(3) --top $(1) -nospecify -DFUNCTIONAL > $(4) 2>&1
+simulate_netlist = $(SIM) sim -f $(2) -f $(3) --top $(1) -nospecify -DFUNCTIONAL $(addprefix -D,$(5)) > $(4) 2>&1
