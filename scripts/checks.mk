@@ -1,7 +1,7 @@
 # Checks of the routed design, each with a bad input that must fail. Included after flow/flow.mk.
 
-CHECKS_DIR := build/checks
-CHECKS_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/pnr)
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECKS_LAYOUT_DIR ?= $(LAYOUT_DIR)
 ROUTED_NETLIST ?= $(CHECKS_LAYOUT_DIR)/7_route.v
 SCAN_CHAIN_REPORT ?= $(CHECKS_LAYOUT_DIR)/reports/5_scan_chains.rpt
 ROUTE_SUMMARY ?= $(CHECKS_LAYOUT_DIR)/reports/7_route_summary.rpt
@@ -144,10 +144,12 @@ clean::
 	rm -rf $(CHECKS_DIR)
 
 # The RTL testbench in the four-state simulator: every run of the design description, with the bench's SRAM
-# models, side by side. A run passes when its last line is BENCH PASS and it printed no BENCH FAIL or error.
+# models and the defines of the RTL and the bench, side by side. A run passes when its last line is BENCH PASS
+# and it printed no BENCH FAIL or error.
 FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"].get("defines") or []))')
 BENCH_PERIOD := +period_ns=8.695
 
 # $(call four_state_runs,folder,RTL files): one folder a run, and folder/summary.txt
@@ -157,7 +159,7 @@ for run in $(BENCH_RUNS); do \
     folder=$(1)/$$(echo $$run | tr -d '+' | tr '=,' '__'); mkdir -p $$folder; \
     printf '%s\n' $(CELL_MODELS) $(BENCH_SRAM_MODELS) $(2) $(BENCH_FILES) > $$folder/files.f; \
     printf '%s\n' $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$folder/plusargs.f; \
-    ( status=0; timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$$folder/files.f,$$folder/plusargs.f,$$folder/sim.log) \
+    ( status=0; timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$$folder/files.f,$$folder/plusargs.f,$$folder/sim.log,$(sort $(RTL_DEFINES) $(BENCH_DEFINES))) \
         || status=$$?; echo $$status > $$folder/status ) & \
 done; wait
 for folder in $(1)/*/; do \

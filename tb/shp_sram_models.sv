@@ -2,7 +2,8 @@
 
 package shp_sram_fault;
 
-  localparam int SRAMS = 12;
+  // Index 12 (u_hp5) exists only in the five-level derivative
+  localparam int SRAMS = 13;
 
   typedef enum int {
     FAULT_NONE,
@@ -37,7 +38,8 @@ package shp_sram_fault;
       8: return "u_hp6";
       9: return "u_hp7";
       10: return "u_hp8";
-      default: return "u_hp9";
+      11: return "u_hp9";
+      default: return "u_hp5";
     endcase
   endfunction
 
