@@ -464,15 +464,21 @@ estimate_parasitics -placement
 repair_design
 
 # A loop net may not be buffered, so one that still misses its slew or load limit gets its driver moved next to
-# its SRAM pin, and the driver's inputs, which may take buffers, are repaired again.
+# its SRAM pin, in the strongest size of its cell. Where the cell has only one size, as the derivative's
+# sg13g2_o21ai_1 at u_hp7, which sign-off's slow corner then read at 0.645 ns against the pin's 0.595 ns, an
+# inverter pair beside the pin takes over the net, its second inverter (dont_touch, so that repair keeps its
+# size) the net's one driver. The driver's
+# inputs, which may take buffers, are repaired again.
 report_check_types -max_slew -max_capacitance -violators > $reports/4_place_loop_limits.rpt
 set file [open $reports/4_place_loop_limits.rpt]
 set violators [read $file]
 close $file
 set moved 0
+set strong_loops {}
 foreach loop $loop_nets {
     lassign $loop inst_name net_name driver_name
     if {[string first "$inst_name/$heap_loop_pin" $violators] < 0 && [string first "$driver_name/" $violators] < 0} {
+        lappend strong_loops $loop
         continue
     }
     set macro [$block findInst $inst_name]
@@ -480,16 +486,57 @@ foreach loop $loop_nets {
     set pin_box [[$macro findITerm $heap_loop_pin] getBBox]
     set macro_box [$macro getBBox]
     set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$driver getMaster] getWidth]) / 2}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     if {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
         set y [expr {[$macro_box yMax] + $halo}]
     } else {
         set y [expr {[$macro_box yMin] - $halo - [[$driver getMaster] getHeight]}]
     }
-    $driver setLocation $x $y
+
+    set master_name [[$driver getMaster] getName]
+    set stronger ""
+    foreach size {16 8 4 2} {
+        set name [regsub {_\d+$} $master_name _$size]
+        if {$name ne $master_name && [[ord::get_db] findMaster $name] ne "NULL"} {
+            set stronger $name
+            break
+        }
+    }
+    if {$stronger ne "" && [regexp {_(\d+)$} $stronger -> new_size] && [regexp {_(\d+)$} $master_name -> old_size]
+            && $new_size > $old_size} {
+        $driver swapMaster [[ord::get_db] findMaster $stronger]
+        puts "Loop driver $driver_name resized to $stronger"
+    } elseif {$stronger eq ""} {
+        set net [$block findNet $net_name]
+        set output [lindex [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set inner [odb::dbNet_create $block ${net_name}_loop_inner]
+        set middle [odb::dbNet_create $block ${net_name}_loop_middle]
+        set first [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] ${driver_name}_loop_first]
+        set second [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] ${driver_name}_loop_second]
+        $net setDoNotTouch 0
+        $output disconnect
+        $output connect $inner
+        [$first findITerm A] connect $inner
+        [$first findITerm Y] connect $middle
+        [$second findITerm A] connect $middle
+        [$second findITerm Y] connect $net
+        $net setDoNotTouch 1
+        $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+        $second setLocation $x $y
+        $first setPlacementStatus PLACED
+        $second setPlacementStatus PLACED
+        $second setDoNotTouch 1
+        set driver_name [$second getName]
+        puts "Loop driver $driver_name takes [$net getName] from the single-size $master_name"
+    }
+    set driver [$block findInst $driver_name]
+    $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
     puts "Loop driver $driver_name moved next to $inst_name/$heap_loop_pin"
+    lappend strong_loops [list $inst_name $net_name $driver_name]
     incr moved
 }
+set loop_nets $strong_loops
 if {$moved} {
     estimate_parasitics -placement
     repair_design

@@ -58,7 +58,9 @@ module shaper #(
   logic core_rst_n;
   logic axi_rst_n;
 
-  shp_reset_sync u_rst_core (
+  shp_reset_sync #(
+    .KEEP_BYPASS (FLOP_LEVELS < 6)
+  ) u_rst_core (
     .clk         (clk),
     .rst_in_n    (rst_n),
     .test_mode   (test_mode),
@@ -66,7 +68,9 @@ module shaper #(
     .rst_out_n   (core_rst_n)
   );
 
-  shp_reset_sync u_rst_axi (
+  shp_reset_sync #(
+    .KEEP_BYPASS (FLOP_LEVELS < 6)
+  ) u_rst_axi (
     .clk         (axi_aclk),
     .rst_in_n    (axi_aresetn),
     .test_mode   (test_mode),
