@@ -464,7 +464,7 @@ estimate_parasitics -placement
 repair_design
 
 # A loop net may not be buffered, so one that still misses its slew or load limit gets its driver moved next to
-# its SRAM pin, in the strongest size of its cell. Where the cell has only one size, as the derivative's
+# its SRAM pin, in the strongest size of its cell. Where the cell has no stronger size, as the derivative's
 # sg13g2_o21ai_1 at u_hp7, which sign-off's slow corner then read at 0.645 ns against the pin's 0.595 ns, an
 # inverter pair beside the pin takes over the net, its second inverter (dont_touch, so that repair keeps its
 # size) the net's one driver. The driver's
@@ -528,7 +528,7 @@ foreach loop $loop_nets {
         $second setPlacementStatus PLACED
         $second setDoNotTouch 1
         set driver_name [$second getName]
-        puts "Loop driver $driver_name takes [$net getName] from the single-size $master_name"
+        puts "Loop driver $driver_name takes [$net getName] from $master_name, which has no stronger size"
     }
     set driver [$block findInst $driver_name]
     $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y

@@ -179,9 +179,9 @@ set hold_cell_prefix hold
 # the narrow link SRAMs, where the macros' own Metal4 supply pins take tracks, and one vertical edge under u_lnk1
 # was a track short at 0.15 while Metal4 carried 16% over the block.
 set route_adjustments {Metal2 0.6 Metal3 0.35 Metal4 0.10 Metal5 0.15}
-# The derivative's u_hp5 blocks Metal1 to Metal4 over 784 um of the hub, and one Metal3 edge under u_sta1 came a
-# track short at 0.35, so its Metal3 reserve is 0.30.
-set derivative_route_adjustments {Metal2 0.6 Metal3 0.30 Metal4 0.10 Metal5 0.15}
+# The derivative's u_hp5 blocks Metal1 to Metal4 over 784 um of the hub. Its global routing left one Metal3 edge
+# under u_sta1 a track short, and one vertical edge at u_lnk1's pins, so its reserves are 0.25 and 0.05 there.
+set derivative_route_adjustments {Metal2 0.6 Metal3 0.25 Metal4 0.05 Metal5 0.15}
 set global_setup_least -0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
