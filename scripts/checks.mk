@@ -190,6 +190,35 @@ bench-four-state-bad:
 	    || { echo "bench-four-state-bad: the run with departures past the credit count passed"; exit 1; }
 	@echo "bench-four-state-bad: the faulty credit check failed the workload run, as it should"
 
+# The derivative's loop pin at u_hp6 needs the heap's loop mux and the wrapper's pass-through together. With the
+# wrapper's alone the test's address bit never reaches the pin, and the memory test must fail on a fault-free
+# u_hp6. Runs with VARIANT=fl5.
+LOOP_PIN_BAD_DIR = $(CHECKS_DIR)/loop_pin_bad
+.PHONY: loop-pin-bad levels-bad
+loop-pin-bad: BENCH_RUNS := +test=mbist
+loop-pin-bad:
+	@test "$(FLOP_LEVELS)" = 5 || { echo "loop-pin-bad: the case is the derivative's, run it with VARIANT=fl5"; exit 1; }
+	@rm -rf $(LOOP_PIN_BAD_DIR).rtl && mkdir -p $(LOOP_PIN_BAD_DIR).rtl
+	@sed 's/if (k > FLOP_LEVELS) begin : loop_pin/if (k >= 7) begin : loop_pin/' rtl/shp_heap.sv > $(LOOP_PIN_BAD_DIR).rtl/shp_heap.sv
+	@! cmp -s rtl/shp_heap.sv $(LOOP_PIN_BAD_DIR).rtl/shp_heap.sv || { echo "loop-pin-bad: the fault was not applied"; exit 1; }
+	@$(call four_state_runs,$(LOOP_PIN_BAD_DIR),$(subst rtl/shp_heap.sv,$(LOOP_PIN_BAD_DIR).rtl/shp_heap.sv,$(RTL_FILES)))
+	@grep -q '^FAIL test_mbist' $(LOOP_PIN_BAD_DIR)/summary.txt \
+	    || { echo "loop-pin-bad: the memory test passed with u_hp6's loop pin left to the wrapper alone"; exit 1; }
+	@echo "loop-pin-bad: the loop pin without the heap's mux failed the memory test, as it should"
+
+# Only five and six flop levels fit the heap's memory ports: at four the RTL's assertion must stop the workload.
+LEVELS_BAD_DIR = $(CHECKS_DIR)/levels_bad
+levels-bad: BENCH_RUNS := +test=workload
+levels-bad: RTL_DEFINES := SHP_FLOP_LEVELS=4
+levels-bad: BENCH_DEFINES := SHP_FLOP_LEVELS=4
+levels-bad:
+	@$(call four_state_runs,$(LEVELS_BAD_DIR),$(RTL_FILES))
+	@grep -q '^FAIL test_workload' $(LEVELS_BAD_DIR)/summary.txt \
+	    || { echo "levels-bad: the workload ran at four flop levels"; exit 1; }
+	@grep -q 'levels_supported' $(LEVELS_BAD_DIR)/test_workload/sim.log \
+	    || { echo "levels-bad: the run failed, but not on the level count's assertion"; exit 1; }
+	@echo "levels-bad: four flop levels stopped on the level count's assertion, as it should"
+
 # Share of cycles in which each clock gate is open on the workload, by gated group
 GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity
 
@@ -199,7 +228,7 @@ gate-activity:
 	@printf '%s\n' $(CELL_MODELS) $(BENCH_SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/gate_activity/gate_probe.sv \
 	    > $(GATE_ACTIVITY_DIR)/files.f
 	@printf '%s\n' +test=workload $(BENCH_PERIOD) > $(GATE_ACTIVITY_DIR)/plusargs.f
-	@timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$(GATE_ACTIVITY_DIR)/files.f,$(GATE_ACTIVITY_DIR)/plusargs.f,$(GATE_ACTIVITY_DIR)/sim.log) \
+	@timeout $(CHECK_SIM_SECONDS) $(call simulate_netlist,shaper_tb,$(GATE_ACTIVITY_DIR)/files.f,$(GATE_ACTIVITY_DIR)/plusargs.f,$(GATE_ACTIVITY_DIR)/sim.log,$(sort $(RTL_DEFINES) $(BENCH_DEFINES))) \
 	    || { tail -n 20 $(GATE_ACTIVITY_DIR)/sim.log; echo "gate-activity: the workload run failed"; exit 1; }
 	python3 scripts/gate_activity.py $(GATE_ACTIVITY_DIR)/sim.log > $(GATE_ACTIVITY_DIR)/groups.txt
 	@cat $(GATE_ACTIVITY_DIR)/groups.txt
