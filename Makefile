@@ -152,27 +152,32 @@ ci:
 # Sign-off from a clean checkout: the six-level block (both revisions at both speed grades) and the five-level
 # derivative (both revisions at 115 MHz). For each configuration the layout to GDS, the ECO revision on its
 # routed database with the spares still in place and the project's own checks on both; then the six sign-off
-# runs, at most SIGNOFF_SLOTS side by side with SIGNOFF_JOBS cores each; the memory test's power and drop; and
+# runs, at most SIGNOFF_SLOTS side by side; the memory test's power and drop; and
 # for each configuration the hold-margin report, the hand-off views with their comparisons and bad cases, the
 # port slack and clock-gate timing and the cell Liberty revision's figures. Every step runs, and the target
 # fails if any of them did. make drc-extra is left out, since its KLayout runs take about 11 GB.
 SIGNOFF_CONFIGS := shaper shaper_125 shaper_eco shaper_125_eco shaper_fl5 shaper_fl5_eco
-SIGNOFF_JOBS := 3
 SIGNOFF_SLOTS := 4
+SIGNOFF_CORES := 12
+SIGNOFF_JOBS := 3
 # --record for the record runs
 SIGNOFF_FLAGS :=
 ECO_SIGNOFF_CONFIG := signoff/shaper_eco.toml
 VARIANTS := default fl5
 variant_flag = $(if $(filter-out default,$(1)),VARIANT=$(1))
 
-# $(call side_by_side,configurations,flags,folder suffix): one sign-off run a configuration, at most SIGNOFF_SLOTS
-# at a time, each with its log beside its folder; the status is 1 if any failed
+# $(call side_by_side,configurations,flags,folder suffix): one sign-off run a configuration, in waves of at most
+# SIGNOFF_SLOTS runs that share SIGNOFF_CORES cores (SIGNOFF_JOBS each at least), each run's log beside its
+# folder; the status is 1 if any failed. A wave of two after a wave of four gives each run twice the cores.
 define side_by_side
-running=0; for config in $(1); do name=$${config//_/-}; \
-    if [ $$running -ge $(SIGNOFF_SLOTS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
-    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(2) --out build/signoff/$$name$(3) \
-        > build/signoff/$$name$(3).log 2>&1 & running=$$((running + 1)); done; \
-while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+set -- $(1); while [ $$# -gt 0 ]; do \
+    wave=""; while [ $$# -gt 0 ] && [ $$(echo $$wave | wc -w) -lt $(SIGNOFF_SLOTS) ]; do wave="$$wave $$1"; shift; done; \
+    jobs=$$(( $(SIGNOFF_CORES) / $$(echo $$wave | wc -w) )); [ $$jobs -ge $(SIGNOFF_JOBS) ] || jobs=$(SIGNOFF_JOBS); \
+    pids=""; for config in $$wave; do name=$${config//_/-}; \
+        signoff run signoff/$$config.toml -j $$jobs $(2) --out build/signoff/$$name$(3) \
+            > build/signoff/$$name$(3).log 2>&1 & pids="$$pids $$!"; done; \
+    for pid in $$pids; do wait $$pid || status=1; done; \
+done; \
 for config in $(1); do name=$${config//_/-}; echo "== $$name$(3)"; tail -n 2 build/signoff/$$name$(3).log; done
 endef
 
