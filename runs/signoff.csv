@@ -79,3 +79,43 @@ shaper-eco,setup_slack_ns,0.994349
 shaper-eco,synth_cells,30990
 shaper-eco,timed_endpoints,47253
 shaper-eco,wire_length_um,3.38178e+06
+shaper-fl5,bench_backlogged_connections,1024
+shaper-fl5,bench_cycles,76584
+shaper-fl5,bench_decision_interval_cycles,16
+shaper-fl5,bench_gcra_violations,0
+shaper-fl5,bench_insert_interval_cycles,16
+shaper-fl5,bench_mbist_cycles,14340
+shaper-fl5,bench_mbist_end_ns,152323
+shaper-fl5,bench_mbist_start_ns,27622.8
+shaper-fl5,cell_area_um2,777071
+shaper-fl5,core_area_um2,3.02301e+06
+shaper-fl5,die_area_um2,3.11985e+06
+shaper-fl5,excepted_endpoints,0
+shaper-fl5,exceptions,6
+shaper-fl5,hold_slack_ns,0.146186
+shaper-fl5,period_ns,8.695
+shaper-fl5,power_mw,12.5523
+shaper-fl5,setup_slack_ns,0.865904
+shaper-fl5,synth_cells,30573
+shaper-fl5,timed_endpoints,42720
+shaper-fl5,wire_length_um,3.34541e+06
+shaper-fl5-eco,bench_backlogged_connections,1024
+shaper-fl5-eco,bench_cycles,76584
+shaper-fl5-eco,bench_decision_interval_cycles,16
+shaper-fl5-eco,bench_gcra_violations,0
+shaper-fl5-eco,bench_insert_interval_cycles,16
+shaper-fl5-eco,bench_mbist_cycles,14340
+shaper-fl5-eco,bench_mbist_end_ns,152323
+shaper-fl5-eco,bench_mbist_start_ns,27622.8
+shaper-fl5-eco,cell_area_um2,777519
+shaper-fl5-eco,core_area_um2,3.02301e+06
+shaper-fl5-eco,die_area_um2,3.11985e+06
+shaper-fl5-eco,excepted_endpoints,0
+shaper-fl5-eco,exceptions,6
+shaper-fl5-eco,hold_slack_ns,0.097527
+shaper-fl5-eco,period_ns,8.695
+shaper-fl5-eco,power_mw,12.5523
+shaper-fl5-eco,setup_slack_ns,0.882532
+shaper-fl5-eco,synth_cells,30573
+shaper-fl5-eco,timed_endpoints,42720
+shaper-fl5-eco,wire_length_um,3.34654e+06
