@@ -127,12 +127,12 @@ ci-flow:
 	$(MAKE) check-layout
 	$(MAKE) reset-pins RESET_PINS_NETLIST=$(PLACED_NETLIST)
 
-# The derivative's function checks in both simulators with the bad cases of its loop pin and level count, its
-# synthesis and the synthesized netlist's equivalence
+# The derivative's function checks in both simulators with the bad cases of its loop pin, its level count and
+# the bench's level count, its synthesis and the synthesized netlist's equivalence
 .PHONY: ci-derivative
 ci-derivative:
 	$(MAKE) bench bench-four-state loop-pin-bad VARIANT=fl5
-	$(MAKE) levels-bad
+	$(MAKE) levels-bad bench-levels-bad
 	$(MAKE) synth VARIANT=fl5
 	$(MAKE) equiv VARIANT=fl5 EQUIV_NETLIST=build/fl5/synth/shaper.v
 

@@ -1245,3 +1245,131 @@ stays near 0.1% in traffic, by estimate. The reviewer did not check routing or c
 sign-off timing, power or drop of the derivative, the shift and capture modes, scan stitching, the ECO's 5%
 limit, gate-level runs or equivalence, or the flow, bench and interface changes that landed during the review
 (commit ``9f17a51`` and the working tree), which were read only where a finding names them.
+
+Release 1.5: the testbench diff
+-------------------------------
+
+Release 1.5 lets the testbench run both configurations, the six-level block and the five-level derivative with
+``u_hp5`` as SRAM 12 of the memory test. The diff of ``tb/`` from release 1.4 (``f86714e``) to the current commit
+``8eebf05``, which touches ``tb/shaper_tb.sv`` and ``tb/shp_sram_models.sv``, went to a reviewer with no part in
+the change (the bench has not changed since ``9bca030``). The question was whether every case and check of
+release 1.4's bench still stands at six levels, and whether the new checks prove that ``u_hp5`` is tested and
+its faults attributed to it at five. The reviewer read the diff whole, with the memory test's part of the bench
+around it (``mb_server``, ``mb_status_after``, ``mb_clean``, ``mb_busy_reads``, ``mb_words``, ``mb_plant``,
+``march_first_fail``, ``mb_faults_round`` and ``mb_late_fault``) and ``test_registers``, against
+*Huashan-SHP interface*, section Memory test, and *Huashan-SHP specification*, section Five-level derivative.
+
+The runs below were made in ``build/review-bench``, all through sign-off's design and bench checks. Release 1.4's
+bench was run on release 1.5's RTL to compare the two benches at six levels. The remaining runs take a copy of
+one RTL or bench file with a single change, at five levels. Everything else was read only. The RTL commits that
+landed during the review keep the reset synchronizer's bypass a mux of its own in the derivative, which changes
+nothing that the bench sees. Two findings came back, neither of them a weakened check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 24 30
+
+   * - run
+     - RTL
+     - bench
+     - result
+   * - ``six``
+     - release 1.5, six levels
+     - release 1.5
+     - 16 of 16 items passed, ``test=mbist_faults`` in 112,079 cycles
+   * - ``five``
+     - release 1.5, five levels
+     - release 1.5
+     - 16 of 16 items passed, ``test=mbist_faults`` in 112,103 cycles
+   * - ``r14_bench``
+     - release 1.5, six levels
+     - release 1.4
+     - registers, mbist and mbist_faults pass with the same report lines as ``six``, in 57,603, 63,366 and
+       110,663 cycles (``six``: 57,727, 63,366 and 112,079)
+   * - ``no_hp5``
+     - five levels, SRAM 12's fail bit and details held at 0 in ``shp_mbist``
+     - release 1.5
+     - fails in round 0: "word 4014 reads 07df0002, expected 17df0002"
+   * - ``no_hp5_six_bench``
+     - as ``no_hp5``
+     - release 1.5 with FLOP_LEVELS fixed at 6
+     - ``test=mbist`` and ``test=mbist_faults`` pass
+   * - ``hp6_details``
+     - five levels, select 12 showing ``u_hp6``'s detail words (bit 28 correct)
+     - release 1.5
+     - fails in round 0: "SRAM 12 with a stuck-at-0 fault: detail reads 8000003e, expected 803f003f"
+   * - ``hp5_background``
+     - five levels, ``u_hp5``'s ``late_background`` tied to 0
+     - release 1.5
+     - ``test=mbist_faults`` passes
+   * - ``hp5_background_late``
+     - as ``hp5_background``
+     - release 1.5, ``mb_late_fault`` also planting in ``u_hp5``
+     - fails in the late case: "word 401c reads 00000101, expected 00000111"
+   * - ``late_hp5``
+     - release 1.5, five levels
+     - as ``hp5_background_late``
+     - ``test=mbist_faults`` passes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - 107
+     - The bench takes its level count from ``SHP_FLOP_LEVELS`` alone and never compares it with the design it
+       runs, so every check of ``u_hp5`` hangs on that define. A bench that sees six levels only asks bit 28 and
+       select 12 to read 0, and a five-level design does that whenever ``u_hp5`` is fault-free. A derivative
+       whose ``u_hp5`` result never reaches the control fails ``test=mbist_faults`` in round 0 with the bench as
+       committed (run ``no_hp5``), but passes both ``test=mbist`` and ``test=mbist_faults`` when the bench is
+       built at six levels (run ``no_hp5_six_bench``). The runs we know of are safe. Sign-off's bench check
+       passes the description's defines to the bench (``-DSHP_FLOP_LEVELS=5`` in its build command), as do the
+       four-state and gate-activity runs, and in an RTL compile ``shaper.sv``'s default define comes ahead of the
+       bench. What is exposed is a run that sets the level count through the top's parameter, as the
+       equivalence reference does with ``-G FLOP_LEVELS``, or a netlist run whose file list leaves out the
+       bench's define.
+     - medium
+     - The bench checks its count against the design before the first test. Each SRAM model marks its index
+       present in ``shp_sram_fault`` as it elaborates (``sram_index`` already finds flattened netlist names),
+       and the bench fails unless the present set equals ``MB_PRESENT``, so ``u_hp5`` must exist exactly when
+       FLOP_LEVELS is below 6.
+     - make bench-levels-bad, in CI: the derivative's RTL, its level count set by the top's parameter, under
+       the bench built for six levels stops at cycle 527 on ``SRAM 12 (u_hp5) is in the design``. The opposite
+       case (a bench built for five levels on the six-level RTL) takes the same check and was not made a run.
+   * - 108
+     - ``u_hp5``'s background bit in 0x401C is only ever seen at 0. Every fault that ``mb_faults_round``
+       plants in ``u_hp5`` first fails in the checkerboard, and ``mb_late_fault``, the one case whose first
+       failing read lies in the solid background, plants in ``u_hp6`` alone. ``u_hp5`` takes the heap row's
+       ``late_background`` through its own port list in the ``level5`` generate block, and a derivative with that
+       port tied to 0 passes ``test=mbist_faults`` (run ``hp5_background``). Nothing was weakened here, since
+       release 1.4 also sees the bit at 1 for ``u_hp6`` only.
+     - low
+     - At five levels ``mb_late_fault`` plants the same late bit in ``u_hp5`` (word 0, bit 0, at S + 3,400),
+       expects fail bits 0x1100 and reads select 12 as 0x8000_0000 and 0x0000_0111, as for ``u_hp6``. This holds
+       because ``u_hp5`` takes part at the same addresses in the same order (run ``late_hp5``).
+     - ``test=mbist_faults`` at five levels, with the tied-off port as its bad case (run
+       ``hp5_background_late``).
+
+Nothing in the diff weakens a check of release 1.4, drops a case or loosens a figure. At six levels
+``MB_PRESENT`` is 0xFFF, so the status read during a test still rejects bit 28, and the exact compare of
+``mb_status_after`` still expects bit 28 at 0, because the fail vector's bit 12 is never set there. The clean
+check, the plant loop and the detail loop keep their twelve SRAMs. The check of select 12 after each round
+became selects 12 to 15 with the control word read back, and ``test_registers`` gained the read-back of select
+12 and lost nothing. ``MB_CYCLES_MIN``, ``MB_CYCLES_MAX``, ``MB_START_MAX``, ``MB_SLACK``, ``MB_ROUNDS``,
+``MB_STARTS``, the AXI and enqueue timeouts and every watchdog are unchanged. Release 1.4's bench and the new
+one print the same report lines on the six-level RTL, the new one taking 124 and 1,416 more cycles for its added
+reads (``test=mbist_faults`` at 112,079 cycles against a watchdog of 140,000). At five levels ``u_hp5`` meets
+each of the five fault kinds once in rounds 0 to 4, at words 1, 16, 62 and 63 and bits 0 and 63, as ``u_hp6``
+does. A design that never reports ``u_hp5`` or that shows ``u_hp6``'s details under select 12 fails in round
+0, and one that put ``u_hp6``'s fail bit on bit 28 would fail in rounds 3 and 5, where exactly one of the two
+has a fault (by reading). The fault-free ``test=mbist`` cannot tell such a design by itself, so the proof rests
+on ``test=mbist_faults``, which both design descriptions run. ``mb_words(12)`` is 64, the SRAM models map
+``u_hp5`` to index 12, and the bench's fault patch for sign-off still applies, two lines further down. The
+reviewer did not run the new bench in the four-state simulator or on a netlist, nor sign-off's gatesim,
+coverage or mutant stages, so whether the gate-level runs hand the bench its define was read in the sign-off
+tool's bench setup, not seen in a run. The other benches (reset-X, scan, credit hold and the trace bench), the
+reference model and the RTL beyond the mutants above were not reviewed.

@@ -219,6 +219,25 @@ levels-bad:
 	    || { echo "levels-bad: the run failed, but not on the level count's assertion"; exit 1; }
 	@echo "levels-bad: four flop levels stopped on the level count's assertion, as it should"
 
+# The bench must stop when the design's SRAMs are not those its define promised: with the top's parameter set to
+# five levels and no define, the bench is built for six and the workload run fails on the check of the SRAMs
+# present.
+BENCH_LEVELS_BAD_DIR = $(CHECKS_DIR)/bench_levels_bad
+.PHONY: bench-levels-bad
+bench-levels-bad: BENCH_RUNS := +test=workload
+bench-levels-bad: RTL_DEFINES :=
+bench-levels-bad: BENCH_DEFINES :=
+bench-levels-bad:
+	@rm -rf $(BENCH_LEVELS_BAD_DIR).rtl && mkdir -p $(BENCH_LEVELS_BAD_DIR).rtl
+	@sed 's/parameter int FLOP_LEVELS = `SHP_FLOP_LEVELS/parameter int FLOP_LEVELS = 5/' rtl/shaper.sv > $(BENCH_LEVELS_BAD_DIR).rtl/shaper.sv
+	@! cmp -s rtl/shaper.sv $(BENCH_LEVELS_BAD_DIR).rtl/shaper.sv || { echo "bench-levels-bad: the fault was not applied"; exit 1; }
+	@$(call four_state_runs,$(BENCH_LEVELS_BAD_DIR),$(subst rtl/shaper.sv,$(BENCH_LEVELS_BAD_DIR).rtl/shaper.sv,$(RTL_FILES)))
+	@grep -q '^FAIL test_workload' $(BENCH_LEVELS_BAD_DIR)/summary.txt \
+	    || { echo "bench-levels-bad: the six-level bench ran the derivative"; exit 1; }
+	@grep -q 'SRAM 12 (u_hp5) is in the design' $(BENCH_LEVELS_BAD_DIR)/test_workload/sim.log \
+	    || { echo "bench-levels-bad: the run failed, but not on the SRAMs present"; exit 1; }
+	@echo "bench-levels-bad: the bench built for six levels stopped on the derivative's thirteenth SRAM, as it should"
+
 # Share of cycles in which each clock gate is open on the workload, by gated group
 GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity
 

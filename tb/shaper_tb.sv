@@ -3110,13 +3110,19 @@ module shaper_tb;
     mb_start();
     while (model.cycle < model.mb_s + 3400) @(posedge clk);
     shp_sram_fault::plant_stuck(8, 0, 0, 0);
+    if (MB_SRAMS > 12) shp_sram_fault::plant_stuck(12, 0, 0, 0);
     mb_wait_end();
     wait_init();
     axi_align();
-    mb_expect(MB_STATUS, mb_status_after(13'h100));
+    mb_expect(MB_STATUS, mb_status_after((MB_SRAMS > 12) ? 13'h1100 : 13'h100));
     mb_select(8);
     mb_expect(MB_DETAIL, 32'h8000_0000);
     mb_expect(MB_READ, 32'h0000_0111);
+    if (MB_SRAMS > 12) begin
+      mb_select(12);
+      mb_expect(MB_DETAIL, 32'h8000_0000);
+      mb_expect(MB_READ, 32'h0000_0111);
+    end
     mb_run();
     $display("mbist_faults: a fault that appears in the heap row's solid background is reported there");
   endtask
@@ -3140,6 +3146,13 @@ module shaper_tb;
     if (!$value$plusargs("trace=%d", trace_from)) trace_from = -1;
     if (!$value$plusargs("trace_len=%d", trace_len)) trace_len = 400;
     start_up();
+
+    // The SRAMs in the design must be those the define promised
+    for (int n = 0; n < 13; n++)
+      if (shp_sram_fault::present[n] != MB_PRESENT[n])
+        fail($sformatf("bench: SRAM %0d (%s) is %s the design, but the bench was built for %0d flop levels", n,
+                       shp_sram_fault::sram_name(n), shp_sram_fault::present[n] ? "in" : "missing from", FLOP_LEVELS));
+
     case (test_name)
       "workload":     test_workload();
       "ramp":         test_ramp();

@@ -24,6 +24,7 @@ package shp_sram_fault;
   int        other_address [SRAMS] = '{default: 0};
   int        other_bit     [SRAMS] = '{default: 0};
   bit        rising        [SRAMS] = '{default: 1'b0};
+  bit        present       [SRAMS] = '{default: 1'b0};
 
   function automatic string sram_name(int n);
     case (n)
@@ -118,7 +119,10 @@ module shp_sram_array #(
   logic [BITS-1:0] memory [WORDS];
   int index;
 
-  initial index = sram_index($sformatf("%m"));
+  initial begin
+    index = sram_index($sformatf("%m"));
+    if (index >= 0) present[index] = 1'b1;
+  end
 
   function automatic bit faulty(fault_kind k);
     return index >= 0 && kind[index] == k;
