@@ -1246,6 +1246,17 @@ sign-off timing, power or drop of the derivative, the shift and capture modes, s
 limit, gate-level runs or equivalence, or the flow, bench and interface changes that landed during the review
 (commit ``9f17a51`` and the working tree), which were read only where a finding names them.
 
+The covering runs gave these results. Case 97: with ``u_hp5`` in the middle row the derivative routes with no
+overflow and sign-off of ``shaper-fl5`` and ``shaper-fl5-eco`` passes at 8.695 ns (+0.866 and +0.883 ns), with
++0.170 ns at 8.0 ns (runs/fl5-1.rst, runs/liberty-1.rst). Case 98: make loop-pin-bad fails ``test=mbist`` at cycle
+3,895 with ``u_hp6``'s fail bit, as the review found, and runs in CI. Case 99: the six-level synthesis, routed
+DEFs and views equal release 1.4's byte for byte (runs/fl5-1.rst). Case 100: the text is corrected and
+``test=resets`` and ``test=mbist`` pass at five levels. Case 101: the loop reports list ``u_hp6`` and the
+placement log a band for ``u_hp5``. Case 102: the text is corrected; ``loop_hold_margin`` was left at 0.0 ns,
+since no loop pin took a pad and a change would touch the six-level layout. Case 103: the workload measured
+12.55 mW, 0.21 mW above the six-level block. Case 104: the counts are corrected, and make gate-activity still
+names its groups by the six-level block. Case 106: make levels-bad stops on the assertion, in CI.
+
 Release 1.5: the testbench diff
 -------------------------------
 

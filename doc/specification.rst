@@ -270,7 +270,7 @@ Flop levels
 FLOP_LEVELS = 6 is the main configuration, with twelve SRAMs. With FLOP_LEVELS = 5, level 5 moves into a
 thirteenth SRAM, ``u_hp5`` (64x64, 16 words used), its 32 x 5 = 160 count bits stay in flops, the macros grow to
 1.119 mm², and ``u_hp6``'s A_ADDR[0] then also becomes a loop pin.
-This was first estimated to save about 2,000 cells; synthesis gives 382 (section `Five-level derivative`_).
+This was first estimated to save about 2,000 cells; synthesis gives 417 (section `Five-level derivative`_).
 ``u_hp5`` is placed in the middle row above ``u_hp6``.
 
 The trial synthesis counts cells at both settings. Five is taken only if its count lies nearer 30,000 than the
@@ -931,9 +931,9 @@ one on ``axi_aclk``), every port's buffer within 30 µm and flop within 80 µm, 
 test) gave 30,063 cells (28,344 without buffers and ties), 520,555 µm² and 6,196 flops behind 86 clock gates,
 against the six-level block's 30,990 cells, 565,367 µm² and 7,089 flops, so five levels save 927 cells, not the
 2,000 that section `Flop levels`_ first estimated. With ``u_hp5`` in the test the derivative synthesizes to
-30,608 cells (28,913 without buffers and ties), 527,884 µm² and 6,282 flops behind 86 clock gates, 382 cells
-and 807 flops fewer than the six-level block and far below its ceiling of 56,000 (twice its own estimate of
-28,000). Cell area falls by 37,484 µm² while the macros grow by one 64 x 64 macro (50,489 µm²) to 1.119 mm²,
+30,608 cells, and with its reset bypasses kept as muxes (run fl5-2) to 30,573 cells (28,879 without buffers and
+ties), 527,131 µm² and 6,282 flops behind 86 clock gates, 417 cells and 807 flops fewer than the six-level block
+and far below its ceiling of 56,000 (twice its own estimate of 28,000). Cell area falls by 38,236 µm² while the macros grow by one 64 x 64 macro (50,489 µm²) to 1.119 mm²,
 in the same outline. At five levels the heap has 31 node gates where six levels have 63, and pair flags for
 levels 5 to 9. The tables of sections `Reset`_, `Clocking`_ and `Gate activity`_ give the six-level block.
 
@@ -1586,6 +1586,12 @@ each was not measured. The memory test draws 90.33 mW at 115 MHz and 98.18 mW at
 SRAMs), with a static drop of 0.23% (2.77 mV) and 0.25% (3.01 mV) on the worse rail (``make mbist-power``, one
 run for each grade). All are estimates as above.
 
+Release 1.5's six-level block is release 1.4's. The five-level derivative draws 12.55 mW on the workload at
+115 MHz with a static drop of 0.08% (0.92 mV) in both revisions (run 21), 0.21 mW more than the six-level
+block: ``u_hp5``'s reads and writes in every heap operation (the review estimated 0.75 mW) outweigh the clock
+power of the 807 flops it saves. Its clock tree draws 4.31 mW and its SRAMs 2.06 mW of the total. A memory test
+draws MBIST_FL5_SPEC (``make mbist-power``). All are estimates as above.
+
 Size
 ----
 
@@ -1619,6 +1625,11 @@ alone cost 782 cells against release 1.3's 32,300, and the speed work's RTL then
 18,463 µm². The netlist is flat, so the saving was not split by unit. The 87 new flops are the heap's registered outcome and candidates (net of the
 registers they replace) and one flop a checker for the split expected value. The memory test's own share was
 not measured again; its RTL changed by those 12 flops and the dropped load enables.
+
+Release 1.5 keeps release 1.4's six-level netlist byte for byte. The five-level derivative synthesizes to
+30,573 cells (28,879 without buffers and ties), 527,131 µm², with 6,282 flops behind 86 clock gates: 417 cells,
+807 flops and 38,236 µm² fewer than the six-level block, and far below its ceiling of 56,000 cells. The macros
+grow by one 64 x 64 SRAM to 1.119 mm². Its routed base holds 48,553 cells in 777,071 µm² (run 21).
 
 Acceptance
 ----------

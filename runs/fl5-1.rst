@@ -40,7 +40,8 @@ Synthesis
      - 527,884
      - 13
 
-``u_hp5``'s multiplexers and checker take 545 cells and 86 flops. Against the six-level block the derivative
+``u_hp5``'s multiplexers and checker take 545 cells and 86 flops. The release's netlist, after the reset
+bypass change of run fl5-2, has 30,573 cells (28,879), 527,131 µm² and the same 6,282 flops. Against the six-level block the derivative
 has 382 cells, 807 flops and 37,484 µm² of cells fewer, and one 64 x 64 macro (50,489 µm²) more. Release
 1.5's RTL at six levels gives release 1.4's netlist byte for byte (``cmp`` of ``build/synth/shaper.v``).
 
