@@ -10,12 +10,13 @@ floorplan and budgets in *Huashan-SHP specification*.
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.4 (commit ``f86714e``) holds two revisions of the block, each signed off at both speed grades on one
-layout:
+Release 1.5 (commit ``5f8f99d``) holds two configurations of the block for the same slot of the chip, each in two
+revisions, the base and its hold and transition ECO:
 
-* the base revision, the next full-mask base after release 1.3, with the same function, memory test, credit
-  hold, capture mode and port boundary, closed at 8.0 ns;
-* the ECO revision, the hold and transition ECO of that base, as in release 1.3.
+* the six-level block, as released in 1.4 (commit ``f86714e``): its netlist, layouts and views are release
+  1.4's byte for byte, signed off at both speed grades;
+* the five-level derivative (section `Five-level derivative`_), with a thirteenth SRAM, the same outline, pins,
+  power grid and cell name, signed off at the 115 MHz grade only.
 
 .. list-table::
    :header-rows: 1
@@ -38,11 +39,72 @@ layout:
      - ``signoff/shaper_125.toml``, ``signoff/shaper_125_eco.toml``; ``shaper_func_125.sdc``,
        ``shaper_eco_func_125.sdc``
 
-A chip picks its grade by the clock it gives the block; nothing inside the block is set for it. Release 1.4 can
-replace releases 1.3, 1.2, 1.1 and 1.0: outline, pins, layers, supply straps and the behaviour at the ports are
-theirs, and the abstract equals release 1.3's except for the antenna figures of the pins. What changes for the
-chip is timing and power: the port arcs moved again (section `Release 1.4 against release 1.3`_), and at
-125 MHz the workload and the memory test draw about 9% more.
+A chip picks its grade by the clock it gives the block; nothing inside the block is set for it. The six-level
+block of release 1.5 is release 1.4's, and release 1.4 can replace releases 1.3, 1.2, 1.1 and 1.0: outline,
+pins, layers, supply straps and the behaviour at the ports are theirs, and the abstract equals release 1.3's
+except for the antenna figures of the pins. What changed for the chip in 1.4 is timing and power: the port arcs
+moved (section `Release 1.4 against release 1.3`_), and at 125 MHz the workload and the memory test draw about
+9% more.
+
+Five-level derivative
+---------------------
+
+The derivative is the same RTL with five heap levels in flops instead of six: level 5 moves into a thirteenth
+SRAM, ``u_hp5`` (64 x 64), placed in the middle row above ``u_hp6``. It has 807 fewer flops and 417 fewer cells
+(30,573 at synthesis), the same throughput and the same behaviour at every port, and it drops into the
+six-level block's place in the chip: the outline, pins, layers, supply straps and cell name (``shaper``) are the
+same, and its LEF equals release 1.4's but for the antenna figures of the pins. Its own views and timing must be
+used, since every port arc differs (section `Release 1.5 against release 1.4`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - six-level block
+     - five-level derivative
+   * - speed grades
+     - 115 MHz and 125 MHz
+     - 115 MHz; at 8.0 ns its setup slack is +0.170 ns (base) and +0.187 ns (ECO) with sign-off's parasitics,
+       but it is not signed off at 125 MHz
+   * - sign-off configurations
+     - ``signoff/shaper.toml``, ``shaper_eco.toml``, ``shaper_125.toml``, ``shaper_125_eco.toml``
+     - ``signoff/shaper_fl5.toml``, ``shaper_fl5_eco.toml``
+   * - design description, build
+     - ``design.json``, ``make signoff``
+     - ``design_fl5.json`` (define ``SHP_FLOP_LEVELS=5``), ``make ... VARIANT=fl5``
+   * - views
+     - ``build/pnr/views/``
+     - ``build/fl5/pnr/views/``, the same file names
+   * - ``func`` constraints
+     - ``shaper_func.sdc``, ``shaper_func_125.sdc`` and the ECO's
+     - ``shaper_func.sdc`` and the ECO's; no 125 MHz file
+   * - SRAMs, memory test result bits
+     - twelve; 0x4014 bits 27 to 16, bit 28 reads 0
+     - thirteen; bits 28 to 16, bit 28 is ``u_hp5``, select 12 shows its details
+   * - memory test time
+     - 14,340 cycles, 124.7 µs at 115 MHz
+     - the same
+   * - setup at 8.695 ns, hold at the fast corner (base / ECO)
+     - +0.995 / +0.994 ns, +0.125 / +0.104 ns
+     - +0.866 / +0.883 ns, +0.146 / +0.098 ns
+   * - workload power, static drop at 115 MHz
+     - 12.34 mW, 0.08%
+     - 12.55 mW, 0.08%
+   * - memory test power, static drop at 115 MHz
+     - 90.3 mW, 0.23%
+     - 83.6 mW, 0.29%
+   * - flops, cells at synthesis, cell area at synthesis, macro area
+     - 7,089, 30,990, 565,367 µm², 1.069 mm²
+     - 6,282, 30,573, 527,131 µm², 1.119 mm²
+
+The derivative's figures come from its record runs and the memory test's from its make mbist-power run beside
+them (run 21). The workload draws 0.21 mW more than the six-level block: ``u_hp5`` is read and written
+in every heap operation, which the 807 flops fewer do not pay back. Power figures are estimates from simulations
+without cell delays and the SRAMs' typical Liberty power. The register map and the memory test are the six-level
+block's but for bit 28 of 0x4014 and select 12; software that reads the fail bits as a field of the SRAM count
+serves both.
+
 
 Pins
 ----
@@ -426,6 +488,9 @@ bits of opposite parity in one word. The kit does not give the macros' physical 
 is a logical one, and coupling between two bits of the same parity in one word is not sensitized. The test
 runs at the functional clock only; a slower or faster test clock has not been checked.
 
+In the five-level derivative the test covers thirteen SRAMs in the same 14,340 cycles: ``u_hp5`` takes part
+at the heap row's addresses below 64, as ``u_hp6`` does, and bit 28 of 0x4014 and select 12 report it.
+
 Fill and density
 ----------------
 
@@ -438,10 +503,13 @@ Hand-off views
 
 ``make views`` builds the views of the base and ECO revisions, each from its own routed database and from
 sign-off's parasitics of that database, into ``build/pnr/views/``, and ``make signoff`` builds them all from a
-clean checkout after the sign-off runs. The files of the ECO revision carry the prefix ``shaper_eco``; the
-Liberty cell is named ``shaper`` in both. The release run of 1.4 (run 20) built every file below. Both speed
-grades use the same layout, netlist, LEF, parasitics and timing models, since a model's arcs do not depend on
-the period; only the ``func`` constraints differ by grade.
+clean checkout after the sign-off runs. ``make views VARIANT=fl5`` does the same for the derivative, into
+``build/fl5/pnr/views/``, with the same file names but no 125 MHz constraints. The files of the ECO revision carry
+the prefix ``shaper_eco``; the Liberty cell is named ``shaper`` in both. The release run of 1.5 (run 22) built
+every file below for both configurations. Both speed grades use the same layout, netlist, LEF, parasitics and
+timing models, since a model's arcs do not depend on the period; only the ``func`` constraints differ by grade.
+The timing models are characterized with the flow platform's cell Liberty, revision 0.1.3, the one that
+sign-off times with (section `Cell Liberty revision`_).
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +562,7 @@ the period; only the ``func`` constraints differ by grade.
    * - ``compare_release.txt``
      - base
      - slow
-     - port arcs and abstract of the base against release 1.3's (``make views-compare-release``)
+     - port arcs and abstract of the base against release 1.4's (``make views-compare-release``)
 
 Each timing model is written in a run of its own with that corner's cells, SRAMs and sign-off's parasitics of
 that corner, and without a port driver or load, because with several corners loaded the fast model takes the
@@ -513,13 +581,26 @@ period is 0.742 ns shorter, after the ECO resized cells on the AXI target's inte
 changes are at AXI write-data inputs whose input paths the ECO repaired: their setup constraint rose by up to
 0.133 ns.
 
+Release 1.5 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's base views, as its release build wrote them, are stored in ``views/release-1.4/``, and ``make
+views-compare-release`` compares them with the current base of either configuration. The six-level block's
+views equal release 1.4's: all 350 port arcs are the same to 1 ps, and the LEF files are identical.
+
+The derivative's LEF equals release 1.4's without the antenna lines (1,646 lines each), so outline, pins,
+layers, obstructions and supply straps are the same. Its port arcs are its own: 349 of the 350 differ by 1 ps
+or more and 48 by more than 0.2 ns (``build/fl5/pnr/views/compare_release.txt``). At the slow corner the
+largest are the ``axi_aclk`` minimum period (1.033 ns shorter), the setup of ``s_axi_arvalid``,
+``s_axi_awvalid`` and ``s_axi_wvalid`` (0.77 to 0.84 ns smaller) and the clock-to-output of ``scan_out[5]``
+(0.58 ns longer). A chip that takes the derivative must time it with the derivative's models.
+
 Release 1.4 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's base views, rebuilt by this flow from its routed database with sign-off's parasitics, are stored
-in ``views/release-1.3/``, and ``make views-compare-release`` compares them with the current base. Without the
-antenna lines the two LEF files are identical: outline, pins, layers, obstructions and supply straps are the
-same.
+Release 1.3's base views, rebuilt by the flow of release 1.4 from its routed database with sign-off's
+parasitics, were compared with release 1.4's base. Without the antenna lines the two LEF files are identical:
+outline, pins, layers, obstructions and supply straps are the same.
 
 Every port arc moved, 63 of the 350 by more than 0.2 ns (runs/boundary-2.rst lists the classes and their
 causes, runs/boundary-2-arcs.txt the arcs). The chip must time the block with release 1.4's models. At the
@@ -532,3 +613,76 @@ slow corner:
   clock-to-output arcs by up to 0.28 ns;
 * most input setup constraints fell, by up to 0.47 ns; four (``s_axi_arvalid``, ``s_axi_awvalid``,
   ``s_axi_wvalid`` and ``rst_n``) rose by 0.21 to 0.29 ns.
+
+Cell Liberty revision
+---------------------
+
+The block's flow, its sign-off and its timing models use the flow platform's cell Liberty, revision 0.1.3. The
+kit's own folder holds revision 0.1.4 (4 November 2025), about 4% slower on long paths. A chip that times with
+0.1.4 sees these figures, from ``make liberty-revision``, which times each routed database with sign-off's
+parasitics and either revision (runs/liberty-1.rst). Setup is at the slow corner, hold at the fast corner, in
+``func``; the platform's revision reads sign-off's figures to within 0.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - configuration, revision of the block
+     - grade
+     - setup, 0.1.3
+     - setup, 0.1.4
+     - hold, 0.1.3
+     - hold, 0.1.4
+   * - six-level, base
+     - 115 MHz
+     - +0.994 ns
+     - +0.670 ns
+     - +0.125 ns
+     - +0.099 ns
+   * - six-level, ECO
+     - 115 MHz
+     - +0.994 ns
+     - +0.669 ns
+     - +0.104 ns
+     - +0.076 ns
+   * - six-level, base
+     - 125 MHz
+     - +0.299 ns
+     - **-0.025 ns** (3 endpoints)
+     - +0.125 ns
+     - +0.099 ns
+   * - six-level, ECO
+     - 125 MHz
+     - +0.299 ns
+     - **-0.026 ns** (1 endpoint)
+     - +0.104 ns
+     - +0.076 ns
+   * - derivative, base
+     - 115 MHz
+     - +0.865 ns
+     - +0.677 ns
+     - +0.146 ns
+     - +0.118 ns
+   * - derivative, ECO
+     - 115 MHz
+     - +0.882 ns
+     - +0.600 ns
+     - +0.098 ns
+     - +0.061 ns
+   * - derivative, base, not signed off
+     - 8.0 ns
+     - +0.170 ns
+     - **-0.018 ns** (4 endpoints)
+     - 
+     - 
+   * - derivative, ECO, not signed off
+     - 8.0 ns
+     - +0.187 ns
+     - **-0.095 ns** (6 endpoints)
+     - 
+     - 
+
+With revision 0.1.4 the six-level block misses the 125 MHz grade by 0.025 ns (base) and 0.026 ns (ECO), at
+``u_seq.u_gcra.tat_sust_next[19]`` and, by 1 ps, two ``u_seq.upd_time`` bits. A chip that signs off with 0.1.4
+must run the six-level block at 115 MHz, or take the 125 MHz grade on the strength of sign-off's revision 0.1.3.
+The 115 MHz grade and hold meet with either revision in both configurations.

@@ -904,8 +904,8 @@ in cycle t0 + 6 by the next operation's step 2. A core reset in mid-operation dr
 as at six levels. The one-access-a-cycle assertion covers ``u_hp5`` as it covers ``u_hp6`` to ``u_hp9``. An
 assertion in ``shaper`` stops any level count other than 5 or 6, since the heap's memory ports fit only those.
 
-Memory test
-~~~~~~~~~~~
+Thirteen SRAMs in the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_hp5`` joins the heap row as SRAM 12, with the same algorithm, backgrounds, checker and fault details as
 ``u_hp6``: it takes part at the row's addresses below 64. The heap row still ends after 7,168 cycles and the
@@ -1590,7 +1590,11 @@ Release 1.5's six-level block is release 1.4's. The five-level derivative draws 
 115 MHz with a static drop of 0.08% (0.92 mV) in both revisions (run 21), 0.21 mW more than the six-level
 block: ``u_hp5``'s reads and writes in every heap operation (the review estimated 0.75 mW) outweigh the clock
 power of the 807 flops it saves. Its clock tree draws 4.31 mW and its SRAMs 2.06 mW of the total. A memory test
-draws MBIST_FL5_SPEC (``make mbist-power``). All are estimates as above.
+draws 83.65 mW at 115 MHz (45.58 mW in the SRAMs, 21.63 mW in the registers, 12.60 mW in the clock tree), 6.7 mW
+less than the six-level block, whose held reset keeps level 5's node gates open; the review had estimated 2 to
+3 mW. Its static drop is 0.29% (3.49 mV) on VDD and 0.23% on VSS, the worst point at a gate tree's root buffer
+just east of ``u_hp5``, which interrupts the rails there (``signoff/shaper_fl5_mbist_power.toml``, make
+mbist-power). All are estimates as above.
 
 Size
 ----

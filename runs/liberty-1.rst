@@ -1,5 +1,5 @@
 Cell Liberty revision: release 1.5 timed with the kit's revision 0.1.4
-=====================================================================
+======================================================================
 
 The layout flow, synthesis and sign-off time the standard cells with the flow platform's Liberty, revision
 0.1.3, and the hand-off timing models are characterized with it. The kit's own folder holds revision 0.1.4 (dated

@@ -1,5 +1,5 @@
 Run xtrace-1: unknown heap SRAM inputs in sign-off's rtl check
-=============================================================
+==============================================================
 
 The heap keeps levels 6 to 9 in four single-port SRAMs, ``u_hp6`` to ``u_hp9``. A level is read at the
 address that the step two levels up forms from its token (``tok_p`` and the step's ``go_right``), and
