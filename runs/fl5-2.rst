@@ -62,8 +62,8 @@ The derivative's layout
      - 0, 0, 0
      - 0, 0, 0
    * - hold cells' share of the logic's cell area (make hold-share)
-     - 2.25% (flow report)
      - 2.43%
+     - 2.44%
    * - instances touched by the ECO
      -
      - 87 of 48,566 (0.18%)

@@ -61,7 +61,7 @@ figures for the six-level block, the first is at 115 MHz and the second at 125 M
 | spares: every logic cell within 300 µm of a group, 200 µm in the units | 55 groups, 246 µm, 157 µm | the base's | 53 groups (1,060 cells, 371 ties), 256.5 µm, 167.8 µm | the base's |
 | scan: eight chains at 25 MHz over every flop | 7 x 1,009 or 1,010 + 135 | the base's | 7 x 893 + 137 (6,388 flops) | the base's |
 | DRC, LVS, extra DRC rules | 0, clean, 0 markers (release 1.4's layouts) | 0, clean, 0 markers | 0, clean; extra rules not run | 0, clean; extra rules not run |
-| hold cells under 8% of cell area | 2.45% | 2.46% | 2.25% | 2.43% |
+| hold cells under 8% of cell area | 2.45% | 2.46% | 2.43% | 2.44% |
 | coverage; mutants (26 of 30, 14 of 20 control) | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL |
 
 The power figures are estimates from simulations without cell delays at the typical corner, with the SRAMs'
