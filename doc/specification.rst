@@ -850,7 +850,10 @@ where release 1.4 had +0.23 ns, and global routing came 270 tracks short at the 
 twice as wide routed but missed 8.0 ns by 0.10 ns. ``u_hp5`` now stands in the middle row, at the link SRAMs'
 height, above ``u_hp6`` (R0 at 333.60, 309.96 µm, its pins facing south into the hub, 230 µm above ``u_hp6``'s).
 That layout routed with no overflow and +0.26 ns at 8.0 ns in the flow's timing. The other twelve SRAMs keep
-release 1.4's places.
+release 1.4's places. Because ``u_hp5`` blocks the lower layers in the hub, the derivative routes with reserves
+of 0.25 on Metal3 and 0.05 on Metal4 (0.35 and 0.10 in the block), and three of its loop nets take an inverter
+pair beside their SRAM pin (run fl5-2). Sign-off measures +0.866 ns of setup at 8.695 ns and, with the same
+parasitics, +0.170 ns at 8.0 ns.
 
 The new loop pin
 ~~~~~~~~~~~~~~~~
