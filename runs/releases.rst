@@ -48,3 +48,10 @@ there (see the README, section Building an earlier release).
        enable, the layout closed at 8.0 ns with sign-off's cell Liberty; ``scan_in`` buffers at the pins;
        30,990 cells, 12.3 / 13.4 mW on the workload, 90.3 / 98.2 mW during a memory test. Base and ECO
        revisions, each in two sign-off configurations.
+   * - 1.5
+     - ``5f8f99d``
+     - run 22, runs/release-6.rst
+     - The five-level derivative beside the six-level block: heap level 5 in a thirteenth SRAM, ``u_hp5``, in the
+       same outline, pins and power grid, in the memory test as SRAM 12; 30,573 cells and 6,282 flops, 12.55 mW
+       on the workload, 83.6 mW during a memory test, signed off at 115 MHz in base and ECO revisions. The
+       six-level block is release 1.4's byte for byte and signed off again at both grades.

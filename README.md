@@ -29,9 +29,11 @@ two revisions (the base and its hold and transition ECO: 0.06 ns hold uncertaint
   signed off at 115 MHz.
 
 The six sign-off configurations are `signoff/shaper.toml`, `shaper_eco.toml`, `shaper_125.toml`,
-`shaper_125_eco.toml`, `shaper_fl5.toml` and `shaper_fl5_eco.toml`. runs/release-6.rst records release run 22:
-`make signoff` on a clean checkout of the release commit, and `make release`, the six `--release` runs. The chip
-team's document is *Huashan-SHP integration notes* (doc/integration.rst), which says which views and
+`shaper_125_eco.toml`, `shaper_fl5.toml` and `shaper_fl5_eco.toml`. Release run 22 ran `make signoff` on a clean
+checkout of the release commit, which already held the derivative's record rows (105 minutes, exit 0, every
+sign-off run passing its record checks), and then `make release`: the six `--release` runs ended in **SIGNOFF
+PASS** with nothing open (31, 31, 32, 32, 31 and 32 checks), so the six-level block is signed off at both grades
+and the derivative at 115 MHz, in both revisions (runs/release-6.rst). The chip team's document is *Huashan-SHP integration notes* (doc/integration.rst), which says which views and
 constraints go with each configuration and grade.
 
 ![routed layout of the derivative](runs/shaper-fl5-placed.png)
@@ -89,7 +91,6 @@ Closed for release 1.5:
 
 Open, with the reason:
 
-* RELEASE_STATUS
 * With the kit's cell Liberty 0.1.4 the six-level block misses 125 MHz by 0.025 ns (base) and 0.026 ns (ECO),
   and the derivative would miss 8.0 ns by up to 0.095 ns; sign-off times with the platform's 0.1.3.
 * The derivative's `make drc-extra` was not run: its KLayout runs take about 11 GB and may not run beside the
