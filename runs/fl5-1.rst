@@ -112,7 +112,8 @@ fl5-1c take 2 minutes 11 s.
 
 Release 1.5's flow at six levels rebuilds release 1.4's routed DEF and netlist of both revisions byte for byte
 (``sha256sum`` of ``7_route.def``, ``8_eco.def``, ``7_route.v`` and ``8_eco.v`` against release run 20's
-build). The GDS files differ only in their time stamps.
+build). The GDS files differ only in their time stamps: KLayout's layout comparison finds release run 22's
+``shaper.gds`` and ``shaper_eco.gds`` identical to release run 20's.
 
 Pictures: ``runs/shaper-fl5-placed.png`` and ``runs/shaper-fl5-routed.png``. Not yet checked here: sign-off of
 the derivative, which runs/release-6.rst records.

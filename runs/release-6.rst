@@ -123,5 +123,6 @@ So both revisions of the six-level block are signed off at both grades, and both
 
 Not run: ``make drc-extra`` on the derivative's layouts, since its KLayout runs (about 11 GB, an hour) may not
 run beside the sign-off runs, which took the session from the record runs to the release runs. The six-level
-layouts are release 1.4's, whose extra rules gave 0 markers on both revisions (runs/release-5.rst). Density and
+layouts are release 1.4's (KLayout's layout comparison finds run 22's GDS files identical to run 20's), whose
+extra rules gave 0 markers on both revisions (runs/release-5.rst). Density and
 fill were not checked, as in every release.
