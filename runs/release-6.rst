@@ -61,9 +61,9 @@ clock of a level-4 node gate inverted, and the heap's insert taken beside an upd
 runs/mutants-2.rst. Sign-off's rtl check of the derivative passes with the notes of runs/xtrace-1.rst. The
 project's own checks of the derivative's layouts passed (runs/fl5-2.rst).
 
-CI (``.ci/run`` on a clean clone of ``8eebf05``, whose make rules and sources equal the release's but for the
-bench checks of cases 107 and 108 and make bench-levels-bad, with an empty HOME): 12 passed, 0 failed in 17
-minutes.
+CI (``.ci/run`` on a clean clone with an empty HOME): 12 passed, 0 failed at ``8eebf05`` (17 minutes, beside
+the record runs), at ``67cb942`` (16 minutes) and at ``1940a0f``, whose make rules and sources equal the
+release's (9 minutes).
 
 Run 22: the release run
 -----------------------
