@@ -496,7 +496,8 @@ Fill and density
 
 The block draws no metal fill and no Activ or GatPoly fill, and its density was not checked. The chip's fill
 and its density check must cover the block's area on every layer. The block's own DRC, with the kit's main
-rules and its extra rules, is clean without fill on both revisions' layouts (runs/release-5.rst).
+rules and its extra rules, is clean without fill on both revisions' layouts of both configurations
+(runs/release-5.rst for the six-level block, runs/release-6.rst for the derivative).
 
 Hand-off views
 --------------

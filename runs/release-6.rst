@@ -121,8 +121,46 @@ So both revisions of the six-level block are signed off at both grades, and both
    shaper-fl5-eco  slew/func/slow_1p08V_125C   0 pins over; worst 0.8706 ns (at most 0.9)
    shaper-fl5-eco  drc deck                    ran 590 KLayout rules, 0 markers
 
-Not run: ``make drc-extra`` on the derivative's layouts, since its KLayout runs (about 11 GB, an hour) may not
-run beside the sign-off runs, which took the session from the record runs to the release runs. The six-level
-layouts are release 1.4's (KLayout's layout comparison finds run 22's GDS files identical to run 20's), whose
-extra rules gave 0 markers on both revisions (runs/release-5.rst). Density and
-fill were not checked, as in every release.
+The six-level layouts are release 1.4's (KLayout's layout comparison finds run 22's GDS files identical to run
+20's), whose extra rules gave 0 markers on both revisions (runs/release-5.rst). ``make drc-extra`` on the
+derivative's layouts did not run with runs 21 and 22: its KLayout runs (about 11 GB, an hour) may not run beside
+the sign-off runs. Run 23 below ran it afterwards.
+Density and fill were not checked, as in every release.
+
+Run 23: the derivative's extra DRC rules
+----------------------------------------
+
+The build folder of run 22 was lost with its machine. On a new machine, a clean clone of the release commit
+``5f8f99d`` with an empty build folder ran ``make eco VARIANT=fl5`` (synthesis, the base layout and the ECO
+stage, 8 threads; its logs span four minutes) and ``make layout VARIANT=fl5`` (the base GDS), alone on the machine. Their
+figures equal run fl5-2's and run 21's layouts: the routed base has 48,553 cells and 777,071.2 µm² of cell area,
++0.303 ns at 8.0 ns and +0.155 ns hold at the fast corner in the flow's timing, and the ECO touched 87 of 48,566
+instances (777,519.4 µm²). Run 22's files were not compared byte for byte, since they are gone; the SHA-256 sums
+of this build's files are kept here for later comparisons:
+
+.. code-block:: text
+
+   bbd1a7d0ffe39ea5be5145e0bcdb86a21acededb818ae04e7cc46d56364e6b02  build/fl5/synth/shaper.v
+   59cedec8eef27d30570e2a882b0961a8b5e0a6ddb77324aceafec15d107df4d3  build/fl5/pnr/7_route.def
+   29851801b452931df0a768b5f513e2e984e26de96770587bd69d8934fed58024  build/fl5/pnr/8_eco.def
+   76d0dbef260315f31b1d2497fcd2bebc4838bd923e885c9be3b961445daf46f2  build/fl5/pnr/shaper.gds
+   7d14bb04e5d95664be7376e53b7c76e0f6f584320cd05fdbbecb1da3d59a093b  build/fl5/pnr/shaper_eco.gds
+
+``make drc-extra VARIANT=fl5`` then ran the kit's main deck and its extra rules on the base and the ECO layout,
+each in a sign-off run of its own (``--only drc``), side by side and alone on the machine, in 51 minutes:
+
+.. code-block:: text
+
+   signoff 1.6d: shaper-drc-extra-base (block, ihp-sg13g2)
+   PASS  drc          3 of 3 items passed, 3049 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x16_c2_bm_bist,
+                 RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   signoff 1.6d: shaper-drc-extra-eco (block, ihp-sg13g2)
+   PASS  drc          3 of 3 items passed, 3036 s
+
+Each run reports 0 shapes of the database missing from the GDS, 0 cells that differ between the GDS and the
+database, and 862 KLayout rules run; the nine marker databases of each run (``front``, ``back``, ``wells`` and
+``extra0`` to ``extra5``) hold no marker. So all four layouts of release 1.5 are clean under the kit's extra
+rules. As in every release, the inside of the kit's SRAM macros (black boxes to both decks), density and fill
+were not checked.

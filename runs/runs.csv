@@ -39,3 +39,4 @@ fl5-1c,2026-12-21,80e431d,route,0.000,0.000,0.144,0,0,774077.5,48224,"derivative
 fl5-2,2026-12-21,dead274,route,0.000,0.000,0.155,0,0,777071.2,48553,"derivative after its first sign-off runs: dep_valid's inverters passed, routing reserves, loop drivers with inverter pairs, reset bypasses kept; +0.303 ns at 8.0 ns in the flow's timing, ECO 87 of 48,566; see fl5-2.rst"
 signoff-21,2026-12-21,00a472f,signoff,0.000,0.000,0.146,0,0,777071.2,48553,"the derivative's record runs in the working build (signoff run --record, six cores each): shaper-fl5 SIGNOFF PASS (30), shaper-fl5-eco PASS (31); setup +0.866 / +0.883 ns at 8.695 ns, hold +0.146 / +0.098 ns, 12.55 mW; see release-6.rst"
 signoff-22,2026-12-21,5f8f99d,release,0.000,0.000,0.125,0,0,840869.2,50266,"release 1.5: make signoff on a clean checkout of 5f8f99d (105 minutes, exit 0; six sign-off runs SIGNOFF PASS with their record checks), then make release (84 minutes, exit 0): shaper 31, shaper-125 31, shaper-eco 32, shaper-125-eco 32, shaper-fl5 31, shaper-fl5-eco 32 checks, SIGNOFF PASS, nothing open; layouts equal to runs 19 and 21; see release-6.rst"
+drc-extra-2,2026-12-21,5f8f99d,drc,0.000,0.000,0.155,0,0,777071.2,48553,"the derivative's layouts rebuilt on a new machine from a clean clone of 5f8f99d (make eco layout VARIANT=fl5; figures equal run fl5-2's), then make drc-extra VARIANT=fl5: 862 KLayout rules, 0 markers on the base and the ECO layout; see release-6.rst, run 23"

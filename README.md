@@ -62,7 +62,7 @@ figures for the six-level block, the first is at 115 MHz and the second at 125 M
 | boundary: buffers within 30 µm, flops within 80 µm | 28.7 µm, 68.0 µm | the base's | 28.7 µm, 68.0 µm | the base's |
 | spares: every logic cell within 300 µm of a group, 200 µm in the units | 55 groups, 246 µm, 157 µm | the base's | 53 groups (1,060 cells, 371 ties), 256.5 µm, 167.8 µm | the base's |
 | scan: eight chains at 25 MHz over every flop | 7 x 1,009 or 1,010 + 135 | the base's | 7 x 893 + 137 (6,388 flops) | the base's |
-| DRC, LVS, extra DRC rules | 0, clean, 0 markers (release 1.4's layouts) | 0, clean, 0 markers | 0, clean; extra rules not run | 0, clean; extra rules not run |
+| DRC, LVS, extra DRC rules | 0, clean, 0 markers (release 1.4's layouts) | 0, clean, 0 markers | 0, clean, 0 markers (run 23) | 0, clean, 0 markers (run 23) |
 | hold cells under 8% of cell area | 2.45% | 2.46% | 2.43% | 2.44% |
 | coverage; mutants (26 of 30, 14 of 20 control) | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL |
 
@@ -88,14 +88,13 @@ Closed for release 1.5:
   is gone.
 * Six configurations in `make signoff` and `make release`, in waves of at most four; CI checks the derivative's
   function, synthesis and equivalence.
+* The kit's extra DRC rules on all four layouts: 0 markers (release 1.4's run 20 for the six-level block, whose
+  layouts release 1.5 rebuilds byte for byte; run 23 for the derivative, runs/release-6.rst).
 
 Open, with the reason:
 
 * With the kit's cell Liberty 0.1.4 the six-level block misses 125 MHz by 0.025 ns (base) and 0.026 ns (ECO),
   and the derivative would miss 8.0 ns by up to 0.095 ns; sign-off times with the platform's 0.1.3.
-* The derivative's `make drc-extra` was not run: its KLayout runs take about 11 GB and may not run beside the
-  sign-off runs, which filled the session. The six-level layouts are release 1.4's, whose extra rules gave 0
-  markers.
 * The derivative's layout differs from the six-level block's in four places for its own reasons: routing
   reserves of 0.25 on Metal3 and 0.05 on Metal4, inverter pairs on three loop nets, and reset bypasses kept as
   muxes of their own (the six-level block keeps its netlist).
@@ -105,6 +104,10 @@ Open, with the reason:
 * The equivalence job in CI still takes don't-cares, now for the memory test control's detail reads past the
   last SRAM (`tools/README.rst`).
 * make gate-activity names its groups by the six-level block.
+* A layout stage whose last checks stop the flow after its database is written (the routing stage's loop-net
+  check, for one) leaves that database in place, and a later `make` takes it as current, since the stage's
+  inputs did not change. The stage's log then holds a `LAYOUT-FAIL` line (none in run 23's layout logs); the make
+  rules do not delete such outputs.
 * Carried from 1.4: the sequencer class closed by the flow's sizing; mutants 7 and 90 survive (argued); the
   credit-hold case runs inside `test=framer_reset`; a logical checkerboard; the test power is an estimate;
   only the compare registers are fenced; no fill and no density check; the power figures are estimates.
