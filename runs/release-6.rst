@@ -63,7 +63,7 @@ project's own checks of the derivative's layouts passed (runs/fl5-2.rst).
 
 CI (``.ci/run`` on a clean clone with an empty HOME): 12 passed, 0 failed at ``8eebf05`` (17 minutes, beside
 the record runs), at ``67cb942`` (16 minutes) and at ``1940a0f``, whose make rules and sources equal the
-release's (9 minutes).
+release's (9 minutes), and at ``0ea766e``, after run 23's record (14 minutes).
 
 Run 22: the release run
 -----------------------

@@ -164,7 +164,7 @@ coverage), the bench in the four-state simulator with a bad case, the credit hol
 theirs, synthesis through placement with its own failure checks, equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, the checks of the flow on
 bad inputs, and for the derivative its function checks in both simulators with the bad cases of its loop pin
-and level count, its synthesis and equivalence (12 passed in 9 minutes on a clean clone of `1940a0f`).
+and level count, its synthesis and equivalence (12 passed in 9 minutes on a clean clone of `1940a0f`, and in 14 minutes of `0ea766e`).
 
 `make signoff` builds everything from a clean checkout, for the six-level block and then the derivative: the
 base layout to GDS with its boundary and spares, the ECO stage and the spare check after it, the project's own
