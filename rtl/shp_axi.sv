@@ -1,6 +1,9 @@
 // AXI4-Lite target on axi_aclk. Each access is passed to the core by a four-phase level
 // handshake: req rises only while ack is low and holds until ack rises. A reset of either
 // side returns its half to idle, so neither reset alone can create or swallow an access.
+// A request goes to the core only at an edge where its valids and readies are all high. A
+// master drops its valids as soon as an AXI reset begins, which the target hears of three edges
+// later, so an offer withdrawn before its handshake is dropped, not carried out.
 module shp_axi (
   input  logic        axi_aclk,
   input  logic        axi_rst_n,
@@ -121,13 +124,20 @@ module shp_axi (
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
 
+  // The transfers: in a take state the readies are high exactly while core_open is
+  logic write_transfer;
+  logic read_transfer;
+
+  assign write_transfer = (state == TAKE_WRITE) && core_open && write_offer;
+  assign read_transfer = (state == TAKE_READ) && core_open && read_offer;
+
   // Request fields count only while req is high
   always_ff @(posedge axi_aclk) begin
-    if ((state == TAKE_WRITE) && core_open) begin
+    if (write_transfer) begin
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
       req_wstrb <= s_axi_wstrb;
-    end else if ((state == TAKE_READ) && core_open) begin
+    end else if (read_transfer) begin
       req_addr <= s_axi_araddr;
     end
   end
@@ -152,15 +162,17 @@ module shp_axi (
           end
         end
         TAKE_WRITE: begin
-          if (core_open) begin
+          if (write_transfer) begin
             prefer_read <= 1'b1;
             req <= 1'b1;
             req_write <= 1'b1;
             state <= WAIT_CORE;
+          end else if (core_open) begin
+            state <= IDLE;
           end
         end
         TAKE_READ: begin
-          if (core_open) begin
+          if (read_transfer) begin
             prefer_read <= 1'b0;
             req_write <= 1'b0;
             if (high_word_read) begin
@@ -171,6 +183,8 @@ module shp_axi (
               req <= 1'b1;
               state <= WAIT_CORE;
             end
+          end else if (core_open) begin
+            state <= IDLE;
           end
         end
         WAIT_CORE: begin
