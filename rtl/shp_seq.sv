@@ -241,6 +241,7 @@ module shp_seq (
         end
         JOB_SCRUB: begin
           job_conn <= scrub_conn;
+          job_time <= now;
         end
         JOB_REG: begin
           job_conn <= req_addr[12:3];
@@ -461,7 +462,10 @@ module shp_seq (
     .eligible      (eligible)
   );
 
-  // Scrubbed times
+  // Scrubbed times. The scrub raises a TAT only up to now as it was when the job was picked: a
+  // departure of the connection that is decided by then is picked ahead of the scrub, and one decided
+  // later has its t at or after that value, so no scrub moves a TAT past the t of a departure that
+  // is waiting to be applied, even when the job ends in the next slot.
   logic        peak_behind;
   logic        sust_behind;
   logic [19:0] tat_peak_scrubbed;
@@ -469,18 +473,18 @@ module shp_seq (
 
   shp_time_compare u_peak_behind (
     .a       (tat_peak),
-    .b       (now),
+    .b       (job_time),
     .a_first (peak_behind)
   );
 
   shp_time_compare u_sust_behind (
     .a       (tat_sust),
-    .b       (now),
+    .b       (job_time),
     .a_first (sust_behind)
   );
 
-  assign tat_peak_scrubbed = peak_behind ? now : tat_peak;
-  assign tat_sust_scrubbed = sust_behind ? now : tat_sust;
+  assign tat_peak_scrubbed = peak_behind ? job_time : tat_peak;
+  assign tat_sust_scrubbed = sust_behind ? job_time : tat_sust;
 
   // New state word of the job
   logic        state_update;
