@@ -141,8 +141,10 @@ ports, with ``axi_aclk`` rising on every second rising edge of ``clk``. The bloc
 clocks and has no synchronizers between them, so they must never be driven from unrelated sources. Inside the
 block the ``axi_aclk`` tree is padded at its root to the insertion delay of the ``clk`` tree at both corners,
 which keeps the registers of both domains aligned when the ports are. The ``clk`` tree holds 113 clock gates
-(15 of them for the memory test), which ``scan_en`` opens in shift; no register that crosses between the clocks sits behind one, and the
-``axi_aclk`` tree has none. The block's Liberty view carries the insertion delay of its trees in its timing
+(15 of them for the memory test), which ``scan_en`` opens in shift, and the ``axi_aclk`` tree has none. Three
+gated registers take data that starts at the AXI target's request (``start_op_q``, ``start_time_q`` and
+``start_conn_q`` of ``shp_heap``, behind ``u_start_gate``), and sign-off times these crossing paths like the
+others. The block's Liberty view carries the insertion delay of its trees in its timing
 arcs. In scan shift both clocks run at 25 MHz.
 
 The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and

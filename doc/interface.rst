@@ -107,7 +107,8 @@ than ``b`` when ``(a - b) mod 2^20`` is at least 2^19. ``a`` is at or before ``b
 
 ``now`` stops advancing while the staged minimum's eligible time lies 2^18 or more slots behind it. This
 happens only after a credit stall of over 36 ms (33 ms at 125 MHz), and keeps every stored time within 2^19 slots of
-``now``. A testbench of ordinary length never sees it.
+``now``. After the staged minimum that stopped ``now`` departs, ``now`` may stay stopped for one more slot. A
+testbench of ordinary length never sees it.
 
 Traffic descriptors and GCRA
 ----------------------------
@@ -140,8 +141,8 @@ From the write until the connection's next departure, E therefore lies anywhere 
 max(E, TAT_p - L_p, TAT_s - L_s) under the new pair.
 
 The shaper moves a TAT that lies behind ``now`` up to ``now`` (the scrubber, one connection a slot). This
-changes no departure time and no GCRA outcome, since every use takes max(t, TAT) with t at or after ``now``,
-but it can show in a state read.
+changes no departure time and no GCRA outcome, since a TAT is never raised above the t of a departure that
+has been decided and not yet applied, but it can show in a state read.
 
 Enqueue link
 ------------
@@ -268,8 +269,9 @@ cycle from T to T + 6. In terms of events: a departure follows within 6 cycles o
 pulse, the end of the 16-cycle spacing, ``now`` reaching E, and the entry becoming visible.
 
 Descriptor writes to backlogged connections loosen the bound. Let r be the number of backlogged connections
-whose descriptor has been written (counted from the write's acceptance) since their last departure. The bound
-is then 6 + 16 r cycles. The shaper checks a connection's E again when it next comes up for a departure, and
+that count as written. A connection counts from the acceptance of a write to its descriptor until its first
+departure after that write's response (or, where an AXI reset drops the response, after the time in which the
+write takes effect). The bound is then 6 + 16 r cycles. The shaper checks a connection's E again when it next comes up for a departure, and
 each raise puts it back into the heap, which costs up to 16 cycles.
 
 Throughput
@@ -293,21 +295,29 @@ Requests that meet
   either wholly old or wholly new, for its conformance and its update alike. The two halves are
   independent. A departure after the write's response uses the new pair.
 * A state read while the connection changes: the 64-bit word comes from one instant, before or after the
-  change (see the state registers).
+  change (see the state registers). A state read whose ``rvalid`` rises 6 or more cycles after a ``dep_valid``
+  of its connection shows that departure, and one whose ``rvalid`` rises 54 or more cycles after an enqueue's
+  acceptance shows that cell. Before then either may show.
 
 AXI4-Lite target
 ----------------
 
 The target follows the AXI4-Lite protocol on ``axi_aclk``. It takes a write when both ``awvalid`` and
 ``wvalid`` are high, raising ``awready`` and ``wready`` together for one cycle. It takes a read on
-``arvalid`` and ``arready``. One read and one write may be in flight at once; the target serves them one
-after the other in either order. A read and a write to one address in flight together may be ordered
-either way. Every response is OKAY (``2'b00``). ``awprot`` and ``arprot`` are ignored.
+``arvalid`` and ``arready``. A request counts as accepted only at an edge where its valids and readies are
+all high, and one withdrawn before such an edge is not carried out. One read and one write may be in flight
+at once; the target serves them one after the other in either order. A read and a write to one address in
+flight together may be ordered either way. Every response is OKAY (``2'b00``). ``awprot`` and ``arprot`` are
+ignored.
+
+Outside a core reset, initialization and a memory test, every request is answered within 25 + 16 r cycles of
+``clk`` after its acceptance, with r as in `Latency`_.
 
 Register map
 ~~~~~~~~~~~~
 
-Byte addresses, 32-bit words. A write honours ``wstrb`` byte by byte.
+Byte addresses, 32-bit words. A write honours ``wstrb`` byte by byte. Bits that the map does not name read 0,
+and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +387,8 @@ initialization ends, ``enq_ready`` and ``dep_valid`` are low, and the AXI target
 (``awready``, ``wready`` and ``arready`` low at every ``axi_aclk`` edge after that one). ``dep_credit_ready``
 is low from that edge until the reset ends (see `Credits`_). Cells accepted up to that edge are dropped
 with the lists. A read or write that the target accepted before the core reset is carried out
-and answered after initialization ends. Initialization ends in the first cycle in which ``enq_ready`` is
+and answered after initialization ends. A request whose response rises by the edge at which the reset takes
+effect is answered with its values from before the reset and is not carried out again. Initialization ends in the first cycle in which ``enq_ready`` is
 high, which is at most 520 cycles after ``rst_n`` rises.
 
 AXI reset
@@ -386,7 +397,9 @@ AXI reset
 An AXI reset returns the target to idle: ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
 are low from the edge at which it takes effect until it ends, and the response of any access in flight is
 dropped. A write in flight may or may not have taken effect, but a descriptor half then holds either its
-old or its new value, never a mixture. The core goes on: cells are accepted and sent as before, and ``credit_hold`` keeps its value. The first
+old or its new value, never a mixture. A request that was offered but not accepted when the pin fell is not
+carried out. An AXI reset clears the captured state high word to 0, so 0x2004 reads 0 until the next state
+low-word read. The core goes on: cells are accepted and sent as before, and ``credit_hold`` keeps its value. The first
 request after the reset ends is accepted and answered as usual.
 
 Memory test
@@ -540,7 +553,8 @@ Let S be the ``clk`` edge at which ``busy`` rises, and F the one at which it fal
    after S. ``done`` rises and ``busy`` falls at F.
 #. From F the core initializes as after a core reset (512 cycles, the state SRAMs written to 0).
    ``awready``, ``wready`` and ``arready`` are low from the first ``axi_aclk`` edge after F until
-   initialization ends, and a request accepted at or before that edge is answered after initialization.
+   initialization ends. A request accepted at that edge waits for initialization and is then carried out as
+   usual.
    ``enq_ready`` rises at most 520 cycles after F, and ``dep_credit_ready`` rises at F + 1.
 #. Software reads 0x4014, and 0x4018 and 0x401C for each failing SRAM after selecting it.
 #. Before traffic, software writes the descriptor of every connection that it will use, since every
@@ -548,7 +562,8 @@ Let S be the ``clk`` edge at which ``busy`` rises, and F the one at which it fal
    `Credits`_ restores the framer's credits.
 
 A core reset during a test ends it at the edge at which the reset takes effect. ``busy``, ``done`` and every
-fail bit read 0 afterwards, and every SRAM's content, the descriptors included, is unknown. An AXI reset during
+fail bit read 0 afterwards, and every SRAM's content, the descriptors included, is unknown. A core reset also
+cancels a test whose start was answered but which has not yet begun. An AXI reset during
 a test leaves the test running and drops the responses in flight, as section `AXI reset`_ states; the first
 request after it is answered by the rules above.
 

@@ -32,14 +32,19 @@ use lie less than 2^19 slots apart. Three rules keep them inside that window.
 * ``now`` stops advancing while E(S), the eligible time of the staged minimum, lies 2^18 or more slots behind
   it. S holds the smallest E, so no E lies more than 2^18 slots behind ``now``. This takes a credit stall of
   2^18 x 139.1 ns = 36.5 ms (33.6 ms at 125 MHz).
-* The scrubber visits one connection a slot and moves a TAT that lies behind ``now`` up to ``now``. It may
-  yield for one slot to enqueues and register accesses, so it comes back to each connection within 2,048
-  slots, a TAT lags ``now`` by at most 2,048 slots, and TAT - L by at most 2,048 + 2^16.
+* The scrubber visits one connection a slot and moves a TAT that lies behind ``now`` up to ``now``, taken in
+  the cycle in which its job is picked. It may yield for one slot to enqueues and register accesses, so it
+  comes back to each connection within 2,048 slots, a TAT lags ``now`` by at most 2,048 slots, and TAT - L by
+  at most 2,048 + 2^16.
 
 The widest spread is therefore 2^17 + 2^18 = 393,216 slots, which is below 2^19 = 524,288 with 2^17 to spare.
-Raising a stale TAT to ``now`` changes no GCRA outcome, because the next departure takes max(t, TAT) with t at
-or after ``now``. A frozen ``now`` keeps conformance as well, since S is then long eligible and t, the frozen
-value, is still at or after E.
+Raising a stale TAT changes no GCRA outcome, because the next departure takes max(t, TAT) with t at or after the
+scrub's ``now``. A departure decided in the cycle in which the scrub job is picked, or later, takes its t from
+then on, and one decided earlier is already waiting and goes ahead of the scrub. The scrub must not take
+``now`` in its last cycle instead: a job picked late in a slot ends in the next one, and would then raise the
+TATs above the t of a departure decided in the old slot, whose update would come out one slot late. A frozen
+``now`` keeps conformance as well, since S is then long eligible and t, the frozen value, is still at or after
+E.
 
 The GCRA update and the eligible times are written out in the interface specification. A cell sent at any t
 at or after its connection's E conforms to both GCRAs, by the virtual scheduling algorithm (*Research and
@@ -303,7 +308,8 @@ next one reads, nothing needs to be forwarded between jobs, even when two jobs i
        checks E(S) against the descriptor in force
    * - scrub
      - 3
-     - sets a TAT that lies behind ``now`` to ``now``, one connection a slot
+     - sets a TAT that lies behind ``now`` to ``now``, one connection a slot, with ``now`` taken when the job is
+       picked
    * - enqueue
      - 3
      - reads the connection's state and descriptor, captures them, and writes link[tail] and the state, handing
@@ -435,7 +441,10 @@ look-ahead, a late scrub and, once the slot's first register access has been tak
 it. A register access taken earlier in the same slot was picked at least 11 cycles before the acceptance, so
 that slot ends within 5 cycles of it. The job is therefore picked at most 19 cycles after the acceptance (3
 for the job under way, then 3 + 4 + 3 + 3 + 3), and H follows 2 cycles later. Each raise after a descriptor
-write can add a look-ahead, which 16 r covers, so the interface gives 21 + 16 r cycles.
+write can add a look-ahead, which 16 r covers, so the interface gives 21 + 16 r cycles. Every register access
+runs the same 3-cycle job and answers in its last cycle, and the target sees the acknowledge at the next
+``axi_aclk`` edge, 3 or 4 cycles after H. So every request is answered within 25 + 16 r cycles of its
+acceptance, outside a core reset, initialization and a memory test.
 
 Latency bound
 ~~~~~~~~~~~~~
@@ -458,8 +467,11 @@ the core by a four-phase level handshake. The target raises its request only whi
 low and holds it until the acknowledge rises. The core answers with a 64-bit word, from which the target picks
 the 32-bit half and keeps the captured state high word, so a 64-bit state read is never torn.
 
-A reset of either side returns its half of the handshake to idle, and a core job whose request has fallen ends
-without a response. Neither reset alone can therefore create or swallow a request. While the core is in reset or
+The target passes a request on only at an edge where its valids and readies are all high. At any other edge in
+its take state it goes back to idle, because a master drops its valids as soon as its AXI reset begins, while the
+target hears of that reset only through its synchronizer, three edges later. A reset of either side returns its
+half of the handshake to idle, and a core job whose request has fallen ends without a response. Neither reset
+alone can therefore create or swallow a request. While the core is in reset or
 initialization, ``awready``, ``wready`` and ``arready`` stay low.
 
 Memory test
