@@ -1472,17 +1472,11 @@ module shaper_tb;
 
   // The pin stays low for more than RESET_DELAY AXI cycles. With early set, the next request is
   // presented from the first edge after the pin rises, the earliest that AXI allows, while the
-  // synchronizer still holds the target in reset.
+  // synchronizer still holds the target in reset. A request is in flight only once its handshake
+  // has taken place; one still offered when the pin falls is withdrawn and must leave no trace.
   task automatic axi_reset_pulse(input bit early = 0);
     axi_aresetn = 0;
     axi_epoch++;
-    // The target takes a request when it sees it, before the handshake, and hears of the reset
-    // only when it takes effect. A request still presented is therefore in flight.
-    if (s_axi_awvalid && s_axi_wvalid && w_out == 0) begin
-      w_out++;
-      model.write_accept(s_axi_awaddr, s_axi_wdata, s_axi_wstrb);
-    end
-    if (s_axi_arvalid && r_out == 0) r_out++;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
@@ -1548,9 +1542,9 @@ module shaper_tb;
     for (int c = 0; c < 32; c += 3) read_state(c, data, data);
 
     // axi_aresetn falls 1 to 10 cycles after a descriptor write to a connection with traffic is
-    // presented. The write may or may not take effect, but the half then reads old or new, never
-    // a mixture, and the cells go on conforming. Every byte that can differ without slowing the
-    // connection to a crawl does.
+    // presented. A write that was taken may or may not take effect, but the half then reads old or
+    // new, never a mixture; one that was not taken leaves the old value. The cells go on conforming.
+    // Every byte that can differ without slowing the connection to a crawl does.
     for (int phase = 0; phase < 10; phase++) begin
       int c, h;
       bit [31:0] old_pair, new_pair;
