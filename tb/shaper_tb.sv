@@ -1480,11 +1480,67 @@ module shaper_tb;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
+    axi_reset_release(early);
+  endtask
+
+  task automatic axi_reset_release(input bit early);
     wait_cycles(2 * RESET_DELAY + 2);
     axi_aresetn = 1;
     // to the drive point before the first edge after the synchronizer lets go
     while (axi_high_edges < (early ? 1 : RESET_DELAY)) @(negedge clk);
     axi_align();
+  endtask
+
+  // A write offered in the one AXI cycle in which awready and wready are high, with axi_aresetn
+  // falling in that cycle and the valids withdrawn before the next edge, so that no handshake takes
+  // place. At lag 0 the pin and the valids fall at the first drive point after the readies rose, at
+  // lag 1 the valids follow the pin a clk cycle later, and at lag 2 both fall at the second drive
+  // point.
+  task automatic withdrawn_write(input bit [15:0] addr, input bit [31:0] data, input int lag);
+    longint t0;
+    axi_align();
+    t0 = model.cycle;
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    do begin
+      axi_step();
+      if (model.cycle - t0 > AXI_TIMEOUT) fail($sformatf("AXI write to %04h never saw its readies", addr));
+    end while (!s_axi_awready);
+    if (lag == 2) @(negedge clk);
+    axi_aresetn = 0;
+    axi_epoch++;
+    if (lag == 1) @(negedge clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    axi_reset_release(0);
+    if (aw_hs_at > t0) fail("bench: a withdrawn write was taken");
+  endtask
+
+  // credit_hold, a descriptor word of connection w and the memory test's start bit, each written and
+  // withdrawn as above at every lag. None may take effect: credit_hold stays 0 and a cell of w still
+  // leaves, the descriptor keeps its value and no memory test starts. The core has no cells queued,
+  // so that a request passed to it is carried out before the AXI reset takes effect.
+  task automatic withdrawn_writes(input int w);
+    bit [31:0] old_pair;
+    credit_mode = CR_PLENTY;
+    for (int lag = 0; lag < 3; lag++) begin
+      withdrawn_write(16'h400c, 32'h1, lag);
+      axi_expect(16'h400c, 32'h0);
+
+      old_pair = model.desc_cur[0][w];
+      withdrawn_write(16'(8 * w), ~old_pair, lag);
+      axi_expect(16'(8 * w), old_pair);
+
+      withdrawn_write(MB_CONTROL, 32'h1, lag);
+      axi_expect(MB_STATUS, 32'h0);
+
+      enq_new(w);
+      wait_conn_empty(w, 8 * SLOT);
+    end
+    $display("reset_axi: 9 writes withdrawn in their ready cycle, none took effect");
   endtask
 
   task automatic test_reset_axi();
@@ -1497,6 +1553,8 @@ module shaper_tb;
     w = 40;
     for (int c = 0; c < 32; c++) set_desc(c, urange(1, 16), urange(0, 4), urange(1, 30), urange(0, 40));
     set_desc(w, 5, 0, 5, 0);
+    withdrawn_writes(w);
+
     credit_mode = CR_RANDOM;
     credit_permille = 70;
     traffic_on = 1;
