@@ -1414,7 +1414,78 @@ module shaper_tb;
     end
     drain(8000);
 
+    scrub_departures();
     full_heap_reset();
+  endtask
+
+  // A departure decided in the slot of its connection's scrub, with the scrub ending in the next slot.
+  // After a core reset the sequencer scrubs connection c in slot c + 1, so each try sends the lone
+  // cell of such a connection in that slot, 16 cycles after a lead connection's departure, while
+  // cells for SCRUB_LOAD, backlogged with its E far ahead, keep the sequencer busy and push the scrub
+  // late. The tries vary the lead's credit phase (12, 13), the load's start (phase 12 or 8 of the slot
+  // before) and size (3 or 5 cells), and their own credit phase (9 to 13). Each departure at t must
+  // leave TAT_p = t + I_p exactly: that lies ahead of now, where no scrub may move it.
+  localparam int SCRUB_LOAD = 200;
+  localparam int SCRUB_LEAD = 201;
+  localparam int SCRUB_IP = 300;
+  localparam int SCRUB_TRIES = 8;
+  localparam int SCRUB_SPACING = 5;   // slots from one try to the next
+
+  task automatic scrub_departures();
+    longint rise, start, base, sent[SCRUB_TRIES];
+    int c, slot, lead_phase, load_phase, load_cells;
+    bit [31:0] low, high;
+    credit_mode = CR_OFF;
+    set_desc(SCRUB_LOAD, 2000, 0, 0, 0);
+    set_desc(SCRUB_LEAD, 0, 0, 0, 0);
+    for (int j = 0; j < SCRUB_TRIES; j++) set_desc(11 + SCRUB_SPACING * j, SCRUB_IP, 0, 0, 0);
+    core_reset_pulse(RESET_DELAY, rise);
+    wait_init();
+    base = model.init_cycle;
+
+    // load connection: one departure puts its E 2,000 slots ahead
+    enq_new(SCRUB_LOAD);
+    enq_new(SCRUB_LOAD);
+    plan_pulse(model.cycle + 1);
+    wait_cycles(2 * SLOT);
+    if (model.count[SCRUB_LOAD] != 1) fail("bench: the load connection did not send its first cell");
+
+    for (int j = 0; j < SCRUB_TRIES; j++) begin
+      c = 11 + SCRUB_SPACING * j;
+      slot = c + 1;
+      lead_phase = 12 + j % 2;
+      load_phase = (j % 4 < 2) ? 12 : 8;
+      load_cells = (j < 4) ? 3 : 5;
+
+      // lead and c queued without credit, the lead ahead
+      wait_before(base + SLOT * (slot - 4) + 8);
+      enq_new(SCRUB_LEAD);
+      wait_before(base + SLOT * (slot - 3));
+      enq_new(c);
+
+      plan_pulse(base + SLOT * (slot - 1) + lead_phase);
+      plan_pulse(base + SLOT * slot + 9 + j % 5);
+      wait_before(base + SLOT * (slot - 1) + load_phase);
+      repeat (load_cells) enq_new(SCRUB_LOAD);
+      start = model.cycle;
+      while (model.count[c] > 0) begin
+        @(negedge clk);
+        if (model.cycle - start > 4 * SLOT) fail($sformatf("connection %0d did not send its cell", c));
+      end
+      if (model.last_dep_of[SCRUB_LEAD] < base + SLOT * (slot - 1))
+        fail("bench: the lead connection did not leave ahead of the try");
+      sent[j] = model.slot_at(model.last_dep_of[c]);
+    end
+
+    for (int j = 0; j < SCRUB_TRIES; j++) begin
+      c = 11 + SCRUB_SPACING * j;
+      read_state(c, low, high);
+      if (low[19:0] != 20'(sent[j] + SCRUB_IP))
+        fail($sformatf("connection %0d sent at slot %0d with I_p %0d shows TAT_p %0d, not %0d", c, sent[j],
+                       SCRUB_IP, low[19:0], sent[j] + SCRUB_IP));
+    end
+    $display("reset_core: %0d departures beside a late scrub, sent at slots %0d to %0d, TAT_p as the GCRA gives",
+             SCRUB_TRIES, sent[0], sent[SCRUB_TRIES - 1]);
   endtask
 
   // A core reset with all 1,024 connections backlogged, so that S and every node of the heap
