@@ -108,6 +108,26 @@ proc set_layer_parasitics {} {
     source [file join [env_value FLOW_HOME] platforms ihp-sg13g2 setRC.tcl]
 }
 
+# Extracted wires at both corners, from one extraction written to spef. Sign-off times the slow corner with
+# 12% more capacitance than the extraction gives (its SPEF's C_UNIT), which long wires into the SRAMs felt as up to
+# 0.3 ns, so the slow corner reads a copy at that scale.
+proc extracted_timing {spef} {
+    extract_parasitics -ext_model_file [file join [env_value FLOW_HOME] $::platform_dir $::extraction_rules]
+    write_spef $spef
+    set slow [file rootname $spef]_slow.spef
+    set in [open $spef r]
+    set text [read $in]
+    close $in
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::slow_capacitance_scale PF" text] != 1} {
+        stop_flow "$spef has no C_UNIT line of 1 PF to scale"
+    }
+    set out [open $slow w]
+    puts -nonewline $out $text
+    close $out
+    read_spef -corner slow $slow
+    read_spef -corner fast $spef
+}
+
 proc set_signal_layers {} {
     set_routing_layers -signal $::signal_layers
 }

@@ -18,14 +18,6 @@ foreach {inst net} [loop_nets] {
     $net setDoNotTouch 1
 }
 
-proc extracted_timing {} {
-    extract_parasitics -ext_model_file [file join [env_value FLOW_HOME] $::platform_dir $::extraction_rules]
-    write_spef $::layout_dir/8_eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::layout_dir/8_eco.spef
-    }
-}
-
 # The worst slew of any pin or port at either corner
 proc worst_transition {} {
     set worst 0.0
@@ -97,7 +89,7 @@ proc touched_cells {changes} {
 }
 
 # timing before the change
-extracted_timing
+extracted_timing $layout_dir/8_eco.spef
 set before [eco_figures]
 dict for {key value} $before {
     puts "ECO before $key $value"
@@ -188,7 +180,7 @@ while {$round < $route_repair_rounds && ($round == 0 || [repair_needed])} {
 
     detailed_route -output_drc $reports/8_eco_detail_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
         -droute_time_limit $detail_route_seconds -verbose 1
-    extracted_timing
+    extracted_timing $layout_dir/8_eco.spef
 }
 puts [format "ECO rounds %d: setup slack %.3f ns, hold slack %.3f ns, %d slew violations" $round [worst_slack -max] \
     [worst_slack -min] [sta::max_slew_violation_count]]
@@ -245,7 +237,7 @@ write_def $layout_dir/$name.def
 write_verilog -remove_cells $fill_masters $layout_dir/$name.v
 
 # timing after the change, on extracted wires at both corners
-extracted_timing
+extracted_timing $layout_dir/8_eco.spef
 set after [eco_figures]
 set path_fields {slew cap input_pins fanout}
 report_checks -path_delay max -group_path_count $worst_path_count -sort_by_slack -format full_clock_expanded \

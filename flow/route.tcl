@@ -77,14 +77,6 @@ proc route_detail {} {
 }
 route_detail
 
-proc extracted_timing {} {
-    extract_parasitics -ext_model_file [file join [env_value FLOW_HOME] platforms ihp-sg13g2 $::extraction_rules]
-    write_spef $::layout_dir/7_route.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::layout_dir/7_route.spef
-    }
-}
-
 proc limit_violations {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
@@ -92,9 +84,8 @@ proc limit_violations {} {
 # Extraction found SRAM enable paths up to 0.36 ns slower than the global routes had them, and hold cells on
 # long wires into SRAM data pins over their slew limit. So the routed design is repaired on extracted wires,
 # placed and routed again: once in any case, and again while slack or a limit is missed, for a few rounds at
-# most. The repairs keep a margin for sign-off, which extracts the slow corner with about a tenth more
-# resistance and capacitance than this.
-extracted_timing
+# most. The slow corner is read at sign-off's scale, and the repairs keep a margin on top of it.
+extracted_timing $layout_dir/7_route.spef
 set round 0
 while {$round < $route_repair_rounds
         && ($round == 0 || [worst_slack -max] < 0 || [worst_slack -min] < 0 || [limit_violations] > 0)} {
@@ -110,7 +101,7 @@ while {$round < $route_repair_rounds
     detailed_placement
     global_route -end_incremental
     route_detail
-    extracted_timing
+    extracted_timing $layout_dir/7_route.spef
 }
 lappend summary "repair_rounds $round" "limit_violations [limit_violations]"
 
@@ -136,7 +127,7 @@ write_def $layout_dir/$name.def
 write_verilog -remove_cells $fill_masters $layout_dir/$name.v
 
 # timing on extracted wires at both corners
-extracted_timing
+extracted_timing $layout_dir/7_route.spef
 set path_fields {slew cap input_pins fanout}
 report_checks -path_delay max -group_path_count $worst_path_count -sort_by_slack -format full_clock_expanded \
     -fields $path_fields -digits 3 > $reports/7_route_setup.rpt

@@ -165,8 +165,8 @@ set setup_margin 0.0
 # data on long wires), and the ECO revision asks 0.02 ns more, so hold is repaired to 0.13 ns
 set hold_margin 0.13
 set hold_buffer_percent 20
-# The ECO's hold cells leave this much setup on the paths they lengthen, which the flow's extraction reads
-# about 0.1 ns more kindly than sign-off's slow corner; at 8.0 ns a heap SRAM's address pin keeps about 0.6 ns
+# The ECO's hold cells leave this much setup on the paths they lengthen; at 8.0 ns a heap SRAM's address pin
+# keeps about 0.6 ns
 set eco_hold_setup_margin 0.2
 set hold_share_most 0.08
 set loop_hold_margin 0.0
@@ -191,6 +191,8 @@ set route_setup_margin 0.1
 set route_limit_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules rcx_patterns.rules
+# sign-off's slow corner, in its SPEF's C_UNIT
+set slow_capacitance_scale 1.12
 
 # GDS merge, kit paths below $PDK_ROOT/ihp-sg13g2
 set layer_map libs.tech/klayout/tech/sg13g2.map
