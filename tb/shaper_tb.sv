@@ -1424,10 +1424,15 @@ module shaper_tb;
   // cells for SCRUB_LOAD, backlogged with its E far ahead, keep the sequencer busy and push the scrub
   // late. The tries vary the lead's credit phase (12, 13), the load's start (phase 12 or 8 of the slot
   // before) and size (3 or 5 cells), and their own credit phase (9 to 13). Each departure at t must
-  // leave TAT_p = t + I_p exactly: that lies ahead of now, where no scrub may move it.
+  // leave TAT_p = t + I_p and TAT_s = t + I_s exactly: both lie ahead of now, where no scrub may move
+  // them. With L_s = 0 and one cell a connection, I_s changes no departure time.
+  //
+  // The case relies on this timing alone to meet the scrub. The bench does not look inside the design,
+  // which it also runs as a netlist, so it fails a try whose cell leaves outside its scrub slot.
   localparam int SCRUB_LOAD = 200;
   localparam int SCRUB_LEAD = 201;
   localparam int SCRUB_IP = 300;
+  localparam int SCRUB_IS = 200;
   localparam int SCRUB_TRIES = 8;
   localparam int SCRUB_SPACING = 5;   // slots from one try to the next
 
@@ -1435,10 +1440,11 @@ module shaper_tb;
     longint rise, start, base, sent[SCRUB_TRIES];
     int c, slot, lead_phase, load_phase, load_cells;
     bit [31:0] low, high;
+    bit [19:0] tat_s;
     credit_mode = CR_OFF;
     set_desc(SCRUB_LOAD, 2000, 0, 0, 0);
     set_desc(SCRUB_LEAD, 0, 0, 0, 0);
-    for (int j = 0; j < SCRUB_TRIES; j++) set_desc(11 + SCRUB_SPACING * j, SCRUB_IP, 0, 0, 0);
+    for (int j = 0; j < SCRUB_TRIES; j++) set_desc(11 + SCRUB_SPACING * j, SCRUB_IP, 0, SCRUB_IS, 0);
     core_reset_pulse(RESET_DELAY, rise);
     wait_init();
     base = model.init_cycle;
@@ -1475,16 +1481,22 @@ module shaper_tb;
       if (model.last_dep_of[SCRUB_LEAD] < base + SLOT * (slot - 1))
         fail("bench: the lead connection did not leave ahead of the try");
       sent[j] = model.slot_at(model.last_dep_of[c]);
+      if (sent[j] != slot)
+        fail($sformatf("bench: connection %0d left at slot %0d, not in its scrub slot %0d", c, sent[j], slot));
     end
 
     for (int j = 0; j < SCRUB_TRIES; j++) begin
       c = 11 + SCRUB_SPACING * j;
       read_state(c, low, high);
+      tat_s = {high[7:0], low[31:20]};
       if (low[19:0] != 20'(sent[j] + SCRUB_IP))
         fail($sformatf("connection %0d sent at slot %0d with I_p %0d shows TAT_p %0d, not %0d", c, sent[j],
                        SCRUB_IP, low[19:0], sent[j] + SCRUB_IP));
+      if (tat_s != 20'(sent[j] + SCRUB_IS))
+        fail($sformatf("connection %0d sent at slot %0d with I_s %0d shows TAT_s %0d, not %0d", c, sent[j],
+                       SCRUB_IS, tat_s, sent[j] + SCRUB_IS));
     end
-    $display("reset_core: %0d departures beside a late scrub, sent at slots %0d to %0d, TAT_p as the GCRA gives",
+    $display("reset_core: %0d departures in their scrub slots %0d to %0d beside a late scrub, TAT_p and TAT_s as the GCRA gives",
              SCRUB_TRIES, sent[0], sent[SCRUB_TRIES - 1]);
   endtask
 
@@ -1562,11 +1574,22 @@ module shaper_tb;
     axi_align();
   endtask
 
-  // A write offered in the one AXI cycle in which awready and wready are high, with axi_aresetn
-  // falling in that cycle and the valids withdrawn before the next edge, so that no handshake takes
-  // place. At lag 0 the pin and the valids fall at the first drive point after the readies rose, at
-  // lag 1 the valids follow the pin a clk cycle later, and at lag 2 both fall at the second drive
-  // point.
+  // A request offered in the one AXI cycle in which its readies are high, with axi_aresetn falling in
+  // that cycle and the valids withdrawn before the next edge, so that no handshake takes place. At lag
+  // 0 the pin and the valids fall at the first drive point after the readies rose, at lag 1 the valids
+  // follow the pin a clk cycle later, and at lag 2 both fall at the second drive point. No axi_aclk
+  // edge comes in the clk cycle that lag 1 adds, so at RTL the target sees the three lags alike.
+  task automatic withdraw_offer(input int lag);
+    if (lag == 2) @(negedge clk);
+    axi_aresetn = 0;
+    axi_epoch++;
+    if (lag == 1) @(negedge clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    axi_reset_release(0);
+  endtask
+
   task automatic withdrawn_write(input bit [15:0] addr, input bit [31:0] data, input int lag);
     longint t0;
     axi_align();
@@ -1580,22 +1603,36 @@ module shaper_tb;
       axi_step();
       if (model.cycle - t0 > AXI_TIMEOUT) fail($sformatf("AXI write to %04h never saw its readies", addr));
     end while (!s_axi_awready);
-    if (lag == 2) @(negedge clk);
-    axi_aresetn = 0;
-    axi_epoch++;
-    if (lag == 1) @(negedge clk);
-    s_axi_awvalid = 0;
-    s_axi_wvalid = 0;
-    axi_reset_release(0);
+    withdraw_offer(lag);
     if (aw_hs_at > t0) fail("bench: a withdrawn write was taken");
   endtask
 
+  task automatic withdrawn_read(input bit [15:0] addr, input int lag);
+    longint t0;
+    axi_align();
+    t0 = model.cycle;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1;
+    do begin
+      axi_step();
+      if (model.cycle - t0 > AXI_TIMEOUT) fail($sformatf("AXI read of %04h never saw arready", addr));
+    end while (!s_axi_arready);
+    withdraw_offer(lag);
+    if (ar_hs_at > t0) fail("bench: a withdrawn read was taken");
+  endtask
+
   // credit_hold, a descriptor word of connection w and the memory test's start bit, each written and
-  // withdrawn as above at every lag. None may take effect: credit_hold stays 0 and a cell of w still
-  // leaves, the descriptor keeps its value and no memory test starts. The core has no cells queued,
-  // so that a request passed to it is carried out before the AXI reset takes effect.
-  task automatic withdrawn_writes(input int w);
-    bit [31:0] old_pair;
+  // withdrawn as above at every lag, then reads of w's state high word and of now. None may take
+  // effect: credit_hold stays 0 and a cell of w still leaves, the descriptor keeps its value, no memory
+  // test starts and no read is answered. The core has no cells queued, so that a request passed to it
+  // is carried out before the AXI reset takes effect.
+  //
+  // The target answers a state high-word read itself, at the edge after the handshake, so one that it
+  // took all the same shows as an rvalid before the reset takes effect. A read of now passed to the
+  // core leaves nothing at the ports. A low-word read first captures w's high word, which must read 0
+  // after the resets.
+  task automatic withdrawn_requests(input int w);
+    bit [31:0] old_pair, low, high;
     credit_mode = CR_PLENTY;
     for (int lag = 0; lag < 3; lag++) begin
       withdrawn_write(16'h400c, 32'h1, lag);
@@ -1610,8 +1647,14 @@ module shaper_tb;
 
       enq_new(w);
       wait_conn_empty(w, 8 * SLOT);
+
+      read_state(w, low, high);
+      if (high == 0) fail("bench: the state high word captured before the withdrawn reads is already 0");
+      withdrawn_read(16'(16'h2004 + 8 * w), lag);
+      withdrawn_read(16'h4004, lag);
+      axi_expect(16'(16'h2004 + 8 * w), 32'h0);
     end
-    $display("reset_axi: 9 writes withdrawn in their ready cycle, none took effect");
+    $display("reset_axi: 9 writes and 6 reads withdrawn in their ready cycle, none took effect");
   endtask
 
   task automatic test_reset_axi();
@@ -1624,7 +1667,7 @@ module shaper_tb;
     w = 40;
     for (int c = 0; c < 32; c++) set_desc(c, urange(1, 16), urange(0, 4), urange(1, 30), urange(0, 40));
     set_desc(w, 5, 0, 5, 0);
-    withdrawn_writes(w);
+    withdrawn_requests(w);
 
     credit_mode = CR_RANDOM;
     credit_permille = 70;
