@@ -1384,3 +1384,85 @@ reviewer did not run the new bench in the four-state simulator or on a netlist, 
 coverage or mutant stages, so whether the gate-level runs hand the bench its define was read in the sign-off
 tool's bench setup, not seen in a run. The other benches (reset-X, scan, credit hold and the trace bench), the
 reference model and the RTL beyond the mutants above were not reviewed.
+
+Release 1.6: two defects of the released RTL
+--------------------------------------------
+
+Two defects of release 1.5's RTL came to light after the release, each with a failing input. They are kept here
+as cases, since each broke an argument of the plan: the AXI target's "neither reset alone can create a request"
+and the time base's "every use takes max(t, TAT) with t at or after ``now``". The bench's new cases then went to
+a reviewer with no part in them, who read the diff of ``tb/`` and ran ``test=resets`` on copies of the RTL with
+one half of a mend undone at a time. Cases 111 to 115 are the reviewer's findings; case 116 came from sign-off's
+timing of the first layout of the mended RTL (runs/mend-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 109
+     - With the target idle, a write of 1 to 0x400C is offered; ``awready`` and ``wready`` rise, the host pulls
+       ``axi_aresetn`` low in that AXI cycle and the master drops its valids before the next edge. There is no
+       handshake, but the target raises ``req`` at that edge with the bus's address and data, and
+       ``credit_hold`` is set, which an AXI reset keeps. A descriptor word or the memory test's start bit is
+       carried out the same way. The bench hid it: its AXI reset task counted an offered write as in flight.
+     - high
+     - The take states pass a request on only at an edge where its valids and readies are high and go back to
+       idle otherwise, for reads and writes alike. The bench's allowance is removed.
+     - ``test=resets``: nine withdrawn writes and six withdrawn reads, each of which must leave no trace.
+   * - 110
+     - Connection 11 (I_p = 40, one cell) is alone at the top of the heap; enqueues to another connection keep
+       the sequencer busy, so the scrub of connection 11 is picked at phase 13 of slot 0xC and ends at phase 0
+       of slot 0xD, while a departure of connection 11 is decided with t = 0xC. The scrub writes TAT_p = 0xD,
+       and the departure job right after it writes 0x35 instead of 0x34.
+     - medium
+     - The scrub takes ``now`` at its pick. A departure decided by then is picked ahead of the scrub, and one
+       decided later has its t at or after that value.
+     - ``test=resets``: eight departures beside a late scrub, each leaving TAT_p = t + I_p and
+       TAT_s = t + I_s exactly.
+   * - 111
+     - The scrub case's connections had I_s = 0, and a TAT_s behind ``now`` passes the model's check, so the
+       scrub mend undone for TAT_s alone passed the bench.
+     - medium
+     - I_s = 200 on the tried connections, and TAT_s = t + I_s checked from both state words.
+     - ``test=resets`` fails with the TAT_s half undone.
+   * - 112
+     - Nothing checked that a try still met its condition, so a change of the sequencer's timing could turn the
+       scrub case into one that tests nothing.
+     - medium
+     - Each try must leave in its connection's scrub slot, or the bench fails. The bench probes no internal
+       signal, since it also runs on netlists, so whether the scrub ends past the boundary is shown by probes
+       in scratch copies only (5 and 6 of the 8 tries).
+     - ``test=resets``; the check fails with each try's credit moved one slot later.
+   * - 113
+     - A read withdrawn at an AXI reset was not tested; the AXI mend undone for reads alone passed the bench.
+     - medium
+     - Withdrawn reads of a state high word, which the target answers itself, and of 0x4004, after a state
+       low-word read that captures a non-zero high word; no ``rvalid`` may follow and the high word then reads 0.
+     - ``test=resets`` fails with the read half undone (``rvalid with no read in flight``). The read of 0x4004
+       alone does not catch it, since the core's answer is dropped with the reset.
+   * - 114
+     - The E one slot late that the scrub defect caused under load is not a case of its own.
+     - low
+     - Not added: the TAT checks of case 110 catch its cause, and a lone cell has no E after its departure.
+     - Open.
+   * - 115
+     - At lag 1 the withdrawn request's valids stay high one ``clk`` cycle after the pin falls, which AXI does
+       not allow.
+     - low
+     - No ``axi_aclk`` edge falls in that cycle, so the target sees the three lags alike at RTL; the bench's
+       comment says so.
+     - Comment only.
+   * - 116
+     - The first layout of the mended RTL met 8.0 ns at sign-off by 0.025 ns (ECO 0.020 ns) where the flow read
+       +0.312 ns. The worst path, from the memory test's select register to ``u_dsc1``'s data pins, is mostly
+       wire, and sign-off's slow corner has 12% more capacitance than the flow's extraction, for which the flow
+       kept 0.1 ns of margin.
+     - medium
+     - The routing and ECO stages time the slow corner at sign-off's scale. Sign-off then read +0.198 ns
+       (ECO +0.268 ns).
+     - Sign-off timing of ``shaper-125`` and ``shaper-125-eco``.
