@@ -10,11 +10,11 @@ floorplan and budgets in *Huashan-SHP specification*.
 The outline is fixed at RTL freeze: the core is 3477.12 x 869.40 um and the die 3497.28 x 892.08 um
 (3.120 mm2), with the core 10.08 um in from the west edge and 11.34 um from the south edge.
 
-Release 1.5 (commit ``5f8f99d``) holds two configurations of the block for the same slot of the chip, each in two
-revisions, the base and its hold and transition ECO:
+Release 1.6 (commit ``8df962c``) holds two configurations of the block for the same slot of the chip, each in two
+revisions, the base and its hold and transition ECO. Both were laid out anew for 1.6 from RTL that mends two
+defects of release 1.5, so their netlists, layouts and views are new:
 
-* the six-level block, as released in 1.4 (commit ``f86714e``): its netlist, layouts and views are release
-  1.4's byte for byte, signed off at both speed grades;
+* the six-level block, signed off at both speed grades;
 * the five-level derivative (section `Five-level derivative`_), with a thirteenth SRAM, the same outline, pins,
   power grid and cell name, signed off at the 115 MHz grade only.
 
@@ -40,21 +40,24 @@ revisions, the base and its hold and transition ECO:
        ``shaper_eco_func_125.sdc``
 
 A chip picks its grade by the clock it gives the block; nothing inside the block is set for it. The six-level
-block of release 1.5 is release 1.4's, and release 1.4 can replace releases 1.3, 1.2, 1.1 and 1.0: outline,
-pins, layers, supply straps and the behaviour at the ports are theirs, and the abstract equals release 1.3's
-except for the antenna figures of the pins. What changed for the chip in 1.4 is timing and power: the port arcs
-moved (section `Release 1.4 against release 1.3`_), and at 125 MHz the workload and the memory test draw about
-9% more.
+block of release 1.6 can replace releases 1.5 to 1.0: outline, pins, layers and supply straps are theirs, and
+the abstract equals release 1.5's, which is release 1.4's, except for the antenna figures of the pins. The
+behaviour at the ports is theirs but for the two mends (*Huashan-SHP interface*). The AXI target carries out a
+request only once it has been accepted at an edge where its valids and readies are high, so a write still
+offered when ``axi_aresetn`` falls no longer takes effect. The scrubber takes ``now`` when its job is picked, so
+it never raises a TAT above the t of a departure that waits to be applied. For the chip, timing and power
+changed as well: every port arc but two moved (section `Release 1.6 against release 1.5`_), so the chip must time
+the block with release 1.6's views, and the workload draws 0.24 mW less at 115 MHz.
 
 Five-level derivative
 ---------------------
 
 The derivative is the same RTL with five heap levels in flops instead of six: level 5 moves into a thirteenth
-SRAM, ``u_hp5`` (64 x 64), placed in the middle row above ``u_hp6``. It has 807 fewer flops and 417 fewer cells
-(30,573 at synthesis), the same throughput and the same behaviour at every port, and it drops into the
+SRAM, ``u_hp5`` (64 x 64), placed in the middle row above ``u_hp6``. It has 807 fewer flops and 384 fewer cells
+(30,607 at synthesis), the same throughput and the same behaviour at every port, and it drops into the
 six-level block's place in the chip: the outline, pins, layers, supply straps and cell name (``shaper``) are the
-same, and its LEF equals release 1.4's but for the antenna figures of the pins. Its own views and timing must be
-used, since every port arc differs (section `Release 1.5 against release 1.4`_).
+same, and its LEF equals the six-level block's but for the antenna figures of the pins. Its own views and timing
+must be used, since its port arcs are its own (section `Release 1.6 against release 1.5`_).
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,7 @@ used, since every port arc differs (section `Release 1.5 against release 1.4`_).
      - five-level derivative
    * - speed grades
      - 115 MHz and 125 MHz
-     - 115 MHz; at 8.0 ns its setup slack is +0.170 ns (base) and +0.187 ns (ECO) with sign-off's parasitics,
+     - 115 MHz; at 8.0 ns its setup slack is +0.217 ns (base) and +0.220 ns (ECO) with sign-off's parasitics,
        but it is not signed off at 125 MHz
    * - sign-off configurations
      - ``signoff/shaper.toml``, ``shaper_eco.toml``, ``shaper_125.toml``, ``shaper_125_eco.toml``
@@ -86,24 +89,24 @@ used, since every port arc differs (section `Release 1.5 against release 1.4`_).
      - 14,340 cycles, 124.7 µs at 115 MHz
      - the same
    * - setup at 8.695 ns, hold at the fast corner (base / ECO)
-     - +0.995 / +0.994 ns, +0.125 / +0.104 ns
-     - +0.866 / +0.883 ns, +0.146 / +0.098 ns
+     - +0.893 / +0.963 ns, +0.130 / +0.079 ns
+     - +0.921 / +0.923 ns, +0.143 / +0.109 ns
    * - workload power, static drop at 115 MHz
-     - 12.34 mW, 0.08%
-     - 12.55 mW, 0.08%
+     - 12.10 mW, 0.08%
+     - 12.93 mW, 0.09%
    * - memory test power, static drop at 115 MHz
-     - 90.3 mW, 0.23%
-     - 83.6 mW, 0.29%
+     - 90.4 mW, 0.24%
+     - 83.8 mW, 0.21%
    * - flops, cells at synthesis, cell area at synthesis, macro area
-     - 7,089, 30,990, 565,367 µm², 1.069 mm²
-     - 6,282, 30,573, 527,131 µm², 1.119 mm²
+     - 7,089, 30,991, 566,394 µm², 1.069 mm²
+     - 6,282, 30,607, 527,618 µm², 1.119 mm²
 
-The derivative's figures come from its record runs and the memory test's from its make mbist-power run beside
-them (run 21). The workload draws 0.21 mW more than the six-level block: ``u_hp5`` is read and written
-in every heap operation, which the 807 flops fewer do not pay back. Power figures are estimates from simulations
-without cell delays and the SRAMs' typical Liberty power. The register map and the memory test are the six-level
-block's but for bit 28 of 0x4014 and select 12; software that reads the fail bits as a field of the SRAM count
-serves both.
+Both columns come from the record runs of release run 24, and the memory test's figures from the ``make
+mbist-power`` runs of the same build. The derivative's workload draws 0.83 mW more than the six-level block's,
+0.63 mW of it in the clock network and 0.16 mW in the SRAMs, where ``u_hp5`` is read and written in every heap
+operation. Power figures are estimates from simulations without cell delays and the SRAMs' typical Liberty
+power. The register map and the memory test are the six-level block's but for bit 28 of 0x4014 and select 12;
+software that reads the fail bits as a field of the SRAM count serves both.
 
 
 Pins
@@ -141,21 +144,23 @@ ports, with ``axi_aclk`` rising on every second rising edge of ``clk``. The bloc
 clocks and has no synchronizers between them, so they must never be driven from unrelated sources. Inside the
 block the ``axi_aclk`` tree is padded at its root to the insertion delay of the ``clk`` tree at both corners,
 which keeps the registers of both domains aligned when the ports are. The ``clk`` tree holds 113 clock gates
-(15 of them for the memory test), which ``scan_en`` opens in shift, and the ``axi_aclk`` tree has none. Three
-gated registers take data that starts at the AXI target's request (``start_op_q``, ``start_time_q`` and
-``start_conn_q`` of ``shp_heap``, behind ``u_start_gate``), and sign-off times these crossing paths like the
-others. The block's Liberty view carries the insertion delay of its trees in its timing
-arcs. In scan shift both clocks run at 25 MHz.
+(15 of them for the memory test), or 86 in the derivative (16 for the memory test), which ``scan_en`` opens in
+shift, and the ``axi_aclk`` tree has none. Three gated registers take data that starts at the AXI target's
+request (``start_op_q``, ``start_time_q`` and ``start_conn_q`` of ``shp_heap``, behind ``u_start_gate``), and
+sign-off times these crossing paths like the others. The block's Liberty view carries the insertion delay of
+its trees in its timing arcs. In scan shift both clocks run at 25 MHz.
 
 The block's timing assumes no skew between the two clock pins: both clocks start at 0 ns at their ports, and
 the clock uncertainty (0.26 ns for setup, 0.04 ns for hold, 0.06 ns in the ECO revision) is the only
 allowance. A skew at the pins moves the slack of every crossing path one for one. The register-to-register
-crossings of release 1.4 leave the slack below (``make port-slack``, sign-off's parasitics of run 19), so
-``axi_aclk`` may arrive up to 214 ps early or late against ``clk`` before a crossing fails hold in the ECO
-revision, and 234 ps in the base. Hold does not depend on the grade. The chip must keep the skew between the
-two pins within ±100 ps at both corners, as for the earlier releases, which leaves the rest for the chip's own
-variation. The tightest setup crossing, from the AXI target's request into the heap's staged minimum, keeps
-1.45 ns at 125 MHz.
+crossings of release 1.6 leave the slack below (``make port-slack`` on sign-off's parasitics of run 24). In the
+six-level block ``axi_aclk`` may therefore arrive up to 310 ps early or late against ``clk`` before a crossing
+fails hold in the ECO revision, and 330 ps in the base. The derivative allows less, 192 ps in the ECO revision
+and 213 ps in the base, both at the AXI target's write data into the sequencer's job register. Hold does not
+depend on the grade. The chip must keep the skew between the two pins within ±100 ps at both corners, as for
+the earlier releases, which leaves the rest for the chip's own variation. The tightest setup crossing, from
+the AXI target's request into a fail bit of the memory test's checker at ``u_lnk3``, keeps 0.966 ns at 125 MHz
+in the six-level base. The derivative's rows are at 115 MHz, its only grade.
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +171,26 @@ variation. The tightest setup crossing, from the AXI target's request into the h
      - hold, ECO
      - setup, base, 115 / 125 MHz
      - setup, ECO, 115 / 125 MHz
-   * - ``clk`` to ``axi_aclk``
-     - 0.276 ns
-     - 0.256 ns
-     - 3.626 / 2.931 ns
-     - 3.628 / 2.933 ns
-   * - ``axi_aclk`` to ``clk``
-     - 0.234 ns
-     - 0.214 ns
-     - 2.145 / 1.450 ns
-     - 2.493 / 1.798 ns
+   * - ``clk`` to ``axi_aclk``, six-level
+     - 0.331 ns
+     - 0.311 ns
+     - 3.393 / 2.698 ns
+     - 3.392 / 2.697 ns
+   * - ``axi_aclk`` to ``clk``, six-level
+     - 0.330 ns
+     - 0.310 ns
+     - 1.661 / 0.966 ns
+     - 2.068 / 1.373 ns
+   * - ``clk`` to ``axi_aclk``, derivative
+     - 0.343 ns
+     - 0.323 ns
+     - 3.560 ns
+     - 3.603 ns
+   * - ``axi_aclk`` to ``clk``, derivative
+     - 0.213 ns
+     - 0.192 ns
+     - 2.097 ns
+     - 2.097 ns
 
 Resets
 ------
@@ -195,7 +210,7 @@ The domains may be reset in any order, together or alone:
   AXI requests are held off until then, and a request accepted before the reset is answered after it.
 * AXI alone. The target returns to idle and drops the response of any access in flight, while cells are
   accepted and sent as before. A descriptor half written at that moment holds either its old or its new
-  value.
+  value, and a request that was offered but not yet accepted when the pin fell is not carried out.
 * Both. The two ends follow their own clocks, so either may end first. Software waits for ``init_done``
   (status bit 0) before it writes descriptors.
 
@@ -244,15 +259,17 @@ are those that the framer drops.
 Spare cells
 -----------
 
-The base revision carries 55 groups of 20 spare cells (*Huashan-SHP specification*, section Spare cells):
-1,100 gates and flops with 385 tie cells, placed and fixed with every input on a tie and every gate output
-open, and none of them used. The spare flops are on the clock trees (106 on ``clk``, 4 on ``axi_aclk``) and in
-the scan chains. Each group holds two each of ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
-``sg13g2_and2_1`` and ``sg13g2_sdfrbpq_1``, and one each of ``sg13g2_buf_2``, ``sg13g2_or2_1``,
-``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_a21oi_1``,
-``sg13g2_a22oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``. ``build/pnr/reports/spares.rpt`` lists the groups
-with their places. A later fix in metal starts from the routed database of the revision whose masks it changes,
-with a stage of its own, as release 1.2's metal-only revision did (``flow/metal_eco.tcl`` at ``12857e1``).
+The six-level base revision carries 50 groups of 20 spare cells (*Huashan-SHP specification*, section Spare
+cells): 1,000 gates and flops with 350 tie cells, placed and fixed with every input on a tie and every gate
+output open, and none of them used. The spare flops are on the clock trees (96 on ``clk``, 4 on ``axi_aclk``) and
+in the scan chains. The derivative's base carries 53 groups, 1,060 spare cells and 371 tie cells, with 98 spare
+flops on ``clk`` and 8 on ``axi_aclk``. The ECO revisions keep their base's spares. Each group holds two each of
+``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1`` and ``sg13g2_sdfrbpq_1``, and one each
+of ``sg13g2_buf_2``, ``sg13g2_or2_1``, ``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_nand4_1``,
+``sg13g2_nor4_1``, ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``.
+``build/pnr/reports/spares.rpt`` (and ``build/fl5/pnr/reports/spares.rpt``) lists the groups with their places. A
+later fix in metal starts from the routed database of the revision whose masks it changes, with a stage of its
+own, as release 1.2's metal-only revision did (``flow/metal_eco.tcl`` at ``12857e1``, kept in ``eco/``).
 
 Supply
 ------
@@ -278,26 +295,28 @@ must keep its own drop within 3% less that figure.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - release 1.4 (run 19), 115 / 125 MHz
+   * - six-level block, release 1.6 (run 24), 115 / 125 MHz
      - base revision
      - ECO revision
      - memory test (base)
    * - power, typical corner
-     - 12.3 / 13.4 mW
-     - 12.3 / 13.4 mW
-     - 90.3 / 98.2 mW
+     - 12.10 / 13.15 mW
+     - 12.09 / 13.14 mW
+     - 90.4 / 98.3 mW
    * - block's share of the drop, worst rail
-     - 0.08% / 0.08% (0.90 / 0.98 mV)
-     - 0.08% / 0.08% (0.90 / 0.98 mV)
-     - 0.23% / 0.25% (2.77 / 3.01 mV)
+     - 0.08% / 0.09% (1.01 / 1.10 mV)
+     - 0.08% / 0.09% (1.01 / 1.10 mV)
+     - 0.24% / 0.26% (2.85 / 3.10 mV)
    * - left for the chip
-     - 2.92%
-     - 2.92%
-     - 2.75% at 125 MHz
+     - 2.91%
+     - 2.91%
+     - 2.74% at 125 MHz
 
-The power comes from the workload run of the testbench (1,024 backlogged connections), and during the memory
-test from the test's own run between its start and end, at the typical corner, with the SRAMs' power from
-their Liberty views, so it is an estimate.
+The derivative draws 12.93 mW in the workload (ECO alike) and 83.8 mW in the memory test at 115 MHz, with a
+share of the drop of 0.09% (1.12 mV) and 0.21% (2.47 mV), which leaves the chip 2.91% and 2.79%. The power
+comes from the workload run of the testbench (1,024 backlogged connections), and during the memory test from
+the test's own run between its start and end, at the typical corner, with the SRAMs' power from their Liberty
+views, so it is an estimate.
 
 Routing layers
 --------------
@@ -356,11 +375,11 @@ The outside delays keep their nanoseconds at both grades, so the neighbours' log
 125 MHz; the block keeps the rest of the shorter cycle. The AXI ports are timed against ``axi_aclk`` itself.
 Each input is assumed to be driven by an ``sg13g2_buf_4`` and each output to see 20 fF.
 
-Release 1.4 leaves this much slack inside the block at each interface, at the slow corner for setup and the
-fast corner for hold, which does not depend on the grade. The figures come from ``make port-slack``, which
-times each revision's database with sign-off's parasitics under each grade's ``func`` constraints, one corner a
-run (``reports/7_route_port_slack.rpt``, ``7_route_port_slack_125.rpt`` and the ``8_eco`` ones, on run 19's
-parasitics).
+The six-level block of release 1.6 leaves this much slack inside the block at each interface, at the slow
+corner for setup and the fast corner for hold, which does not depend on the grade. The figures come from ``make
+port-slack``, which times each revision's database with sign-off's parasitics under each grade's ``func``
+constraints, one corner a run (``reports/7_route_port_slack.rpt``, ``7_route_port_slack_125.rpt`` and the
+``8_eco`` ones, on run 24's parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -374,63 +393,66 @@ parasitics).
      - hold, ECO
    * - queue manager
      - in
-     - 2.680 / 1.985 ns
-     - 0.173 ns
-     - 2.679 / 1.984 ns
-     - 0.153 ns
+     - 2.140 / 1.445 ns
+     - 0.211 ns
+     - 2.139 / 1.444 ns
+     - 0.191 ns
    * - queue manager
      - out
-     - 3.881 / 3.186 ns
-     - 0.238 ns
-     - 3.897 / 3.202 ns
-     - 0.238 ns
+     - 3.834 / 3.139 ns
+     - 0.219 ns
+     - 3.835 / 3.140 ns
+     - 0.209 ns
    * - framer
      - in
-     - 2.709 / 2.014 ns
-     - 0.243 ns
-     - 2.709 / 2.014 ns
-     - 0.223 ns
+     - 2.708 / 2.013 ns
+     - 0.231 ns
+     - 2.717 / 2.022 ns
+     - 0.208 ns
    * - framer
      - out
-     - 3.392 / 2.697 ns
-     - 0.222 ns
-     - 3.393 / 2.698 ns
-     - 0.180 ns
+     - 3.291 / 2.596 ns
+     - 0.187 ns
+     - 3.281 / 2.586 ns
+     - 0.178 ns
    * - AXI
      - in
-     - 4.471 / 3.081 ns
-     - 0.139 ns
-     - 4.470 / 3.080 ns
-     - 0.135 ns
+     - 4.063 / 2.673 ns
+     - 0.131 ns
+     - 4.062 / 2.672 ns
+     - 0.130 ns
    * - AXI
      - out
-     - 6.427 / 5.037 ns
-     - 0.272 ns
-     - 6.427 / 5.037 ns
-     - 0.252 ns
+     - 6.449 / 5.059 ns
+     - 0.277 ns
+     - 6.449 / 5.059 ns
+     - 0.257 ns
    * - scan and test ports
      - in
-     - 4.806 / 4.284 ns
-     - 0.162 ns
-     - 4.805 / 4.284 ns
-     - 0.142 ns
+     - 4.783 / 4.262 ns
+     - 0.214 ns
+     - 4.782 / 4.261 ns
+     - 0.194 ns
    * - scan and test ports
      - out
-     - 5.038 / 4.517 ns
-     - 0.182 ns
-     - 5.039 / 4.518 ns
-     - 0.172 ns
+     - 4.734 / 4.212 ns
+     - 0.132 ns
+     - 4.734 / 4.213 ns
+     - 0.122 ns
    * - resets
      - in
-     - 4.808 / 4.287 ns
-     - 0.179 ns
-     - 4.808 / 4.287 ns
-     - 0.159 ns
+     - 5.059 / 4.538 ns
+     - 0.143 ns
+     - 5.059 / 4.537 ns
+     - 0.212 ns
 
-Against release 1.3 at 115 MHz, most interfaces gained up to 0.39 ns of setup slack, with the paths sized for
-8.0 ns; the AXI outputs lost 0.06 ns and the resets 0.29 ns, with 6.4 ns and 4.8 ns still to spare. At 125 MHz
-each interface keeps at least 1.98 ns. The ECO's hold slack is lower
-mostly because of its larger hold uncertainty (0.02 ns).
+Against release 1.5 at 115 MHz, the queue manager's inputs lost 0.54 ns of setup slack, the AXI inputs
+0.41 ns and the test outputs 0.30 ns, and the resets gained 0.25 ns. The other interfaces moved by 0.10 ns or
+less. At 125 MHz each interface keeps at least 1.44 ns, the least at the queue manager's inputs. The ECO's hold
+slack is lower mostly because of its larger hold uncertainty (0.02 ns). At the resets it is higher, since the
+ECO moved the arcs of ``axi_aresetn`` (section `Hand-off views`_). In the derivative (the same reports under
+``build/fl5/pnr/reports/``) every interface keeps at least 1.937 ns of setup at 115 MHz, and at least 0.142 ns
+of hold in the base and 0.122 ns in the ECO revision.
 
 Scan
 ----
@@ -440,18 +462,22 @@ the ``clk`` domain and one in the ``axi_aclk`` domain. In shift mode ``scan_en``
 in capture ``scan_en`` is 0 and ``test_mode`` 1, and in functional use both are 0. The SRAMs are not in the
 chains, and their own BIST inputs are tied off inside the block; the memory test below reaches them instead.
 
-The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed block
-chains 0 to 6 hold 1,009 or 1,010 flops each on ``clk``, and chain 7 holds the 135 flops of ``axi_aclk``, the
-spare flops and the memory test's registers included (``build/pnr/reports/5_scan_chains.rpt`` lists them in
-order). A load takes about 1,010 cycles, 40 µs at 25 MHz. Each ``scan_in`` has its own buffer at its pin. Each chain ends on a register that keeps its reset, so
-``scan_out`` is known from the fourth clock edge of a reset in functional use, although many data registers
-have no reset.
+The chains are stitched by location in the layout, so the RTL drives ``scan_out`` with 0. In the routed
+six-level block chains 0 to 6 hold 1,007 or 1,008 flops each on ``clk``, and chain 7 holds the 135 flops of
+``axi_aclk``, the spare flops and the memory test's registers included (``build/pnr/reports/5_scan_chains.rpt``
+lists them in order). A load takes about 1,008 cycles, 40 µs at 25 MHz. In the derivative chains 0 to 6 hold
+892 or 893 flops and chain 7 holds 139, so a load takes about 893 cycles, 36 µs
+(``build/fl5/pnr/reports/5_scan_chains.rpt``). Each ``scan_in`` has its own buffer at its pin. Each chain ends
+on a register that keeps its reset, so ``scan_out`` is known from the fourth clock edge of a reset in functional
+use, although many data registers have no reset.
 
 Both test modes are signed off: shift at 25 MHz, and from release 1.3 capture, with both clocks at 40 ns with
 the same edges and every port given 10 ns by the tester. In ``test_mode`` the reset synchronizers are
 bypassed, so ``rst_n`` and ``axi_aresetn`` act as data of the registers and are timed as synchronous inputs
-with that budget: the tester must drive them so, and hold them as the test needs during shift. Capture met
-setup by 25.48 ns and hold by 0.125 ns in the base (0.104 ns in the ECO revision) in release 1.4 (run 19).
+with that budget: the tester must drive them so, and hold them as the test needs during shift. In release
+1.6's record runs (run 24) capture met setup by 25.56 ns and hold by 0.130 ns in the six-level base (25.58 ns
+and 0.079 ns in the ECO revision), and by 25.55 ns and 0.143 ns in the derivative's base (25.56 ns and
+0.109 ns in its ECO revision).
 
 Memory test
 -----------
@@ -479,11 +505,11 @@ While a test runs the block accepts no cell and sends none, and ``dep_credit_rea
 reset, so the queue manager and the framer need nothing special. A core reset ends a test and clears its
 result. The SRAM indices, the algorithm and the register bits are in the interface.
 
-The test draws 90.3 mW at 115 MHz and 98.2 mW at 125 MHz at the typical corner, about 75 mA and 82 mA at
-1.2 V, eight times the workload (``make mbist-power`` in run 19). The block's static drop during it is 0.23% of
-VDD (2.77 mV) at 115 MHz and 0.25% (3.01 mV) at 125 MHz, so the chip keeps 2.75% of the 3% for its own drop at
-the higher current. The figures are estimates from a simulation without cell delays and the SRAMs' typical
-Liberty power.
+The test draws 90.4 mW at 115 MHz and 98.3 mW at 125 MHz at the typical corner, about 75 mA and 82 mA at 1.2 V,
+seven and a half times the workload (``make mbist-power`` in run 24). The block's static drop during it is 0.24%
+of VDD (2.85 mV) at 115 MHz and 0.26% (3.10 mV) at 125 MHz, so the chip keeps 2.74% of the 3% for its own drop at
+the higher current. The derivative draws 83.8 mW at 115 MHz, with a drop of 0.21% (2.47 mV). The figures are
+estimates from a simulation without cell delays and the SRAMs' typical Liberty power.
 
 What the test covers: stuck-at, transition and address faults, and coupling faults between words and between
 bits of opposite parity in one word. The kit does not give the macros' physical bit order, so the checkerboard
@@ -497,9 +523,11 @@ Fill and density
 ----------------
 
 The block draws no metal fill and no Activ or GatPoly fill, and its density was not checked. The chip's fill
-and its density check must cover the block's area on every layer. The block's own DRC, with the kit's main
-rules and its extra rules, is clean without fill on both revisions' layouts of both configurations
-(runs/release-5.rst for the six-level block, runs/release-6.rst for the derivative).
+and its density check must cover the block's area on every layer. The block's own DRC with the kit's main
+rules (590 rules) is clean without fill on both revisions' layouts of both configurations in run 24's sign-off
+runs. The kit's extra rules were not run on release 1.6's layouts. Release 1.5's four layouts were clean under
+them (runs/release-5.rst for the six-level block, runs/release-6.rst for the derivative), but those layouts are
+not release 1.6's. The inside of the kit's SRAM macros is not checked by either deck.
 
 Hand-off views
 --------------
@@ -507,12 +535,12 @@ Hand-off views
 ``make views`` builds the views of the base and ECO revisions, each from its own routed database and from
 sign-off's parasitics of that database, into ``build/pnr/views/``, and ``make signoff`` builds them all from a
 clean checkout after the sign-off runs. ``make views VARIANT=fl5`` does the same for the derivative, into
-``build/fl5/pnr/views/``, with the same file names but no 125 MHz constraints. The files of the ECO revision carry
-the prefix ``shaper_eco``; the Liberty cell is named ``shaper`` in both. The release run of 1.5 (run 22) built
-every file below for both configurations. Both speed grades use the same layout, netlist, LEF, parasitics and
-timing models, since a model's arcs do not depend on the period; only the ``func`` constraints differ by grade.
-The timing models are characterized with the flow platform's cell Liberty, revision 0.1.3, the one that
-sign-off times with (section `Cell Liberty revision`_).
+``build/fl5/pnr/views/``, with the same file names but no 125 MHz constraints. The files of the ECO revision
+carry the prefix ``shaper_eco``; the Liberty cell is named ``shaper`` in both. Release 1.6's release build
+(run 24) built every file below for both configurations. Both speed grades use the same layout, netlist, LEF,
+parasitics and timing models, since a model's arcs do not depend on the period; only the ``func`` constraints
+differ by grade. The timing models are characterized with the flow platform's cell Liberty, revision 0.1.3, the
+one that sign-off times with (section `Cell Liberty revision`_).
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +593,8 @@ sign-off times with (section `Cell Liberty revision`_).
    * - ``compare_release.txt``
      - base
      - slow
-     - port arcs and abstract of the base against release 1.4's (``make views-compare-release``)
+     - port arcs and abstract of the base against release 1.4's, which are also release 1.5's six-level views
+       (``make views-compare-release``)
 
 Each timing model is written in a run of its own with that corner's cells, SRAMs and sign-off's parasitics of
 that corner, and without a port driver or load, because with several corners loaded the fast model takes the
@@ -578,25 +607,46 @@ equals the base's.
 
 The ECO revision changes timing only. Its pins, outline, SRAM placement, clock tree and power grid are those of
 the base revision, and the two LEF files are identical, so the chip can place either revision on the same
-footprint. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. Of the 350 port arcs at
-the slow corner, 100 differ by 1 ps or more and one by more than 0.2 ns: the ECO revision's ``axi_aclk`` minimum
-period is 0.742 ns shorter, after the ECO resized cells on the AXI target's internal paths. The other large
-changes are at AXI write-data inputs whose input paths the ECO repaired: their setup constraint rose by up to
-0.133 ns.
+footprint. ``compare.txt`` holds the two revisions' abstracts and port arcs side by side. In the six-level
+block, 147 of the 350 port arcs at the slow corner differ by 1 ps or more and two by more than 0.2 ns, both at
+``axi_aresetn``: in the ECO revision its setup constraint is 0.311 ns larger and its hold constraint 0.285 ns
+smaller. The next largest changes are at the inputs ``s_axi_wdata[19]``, ``s_axi_awaddr[9]`` and
+``s_axi_araddr[9]``, whose setup constraints rose by up to 0.155 ns and hold constraints fell by up to
+0.134 ns, and the ``clk`` minimum period is 0.067 ns shorter. In the derivative the two LEF files are identical
+as well, and no port arc differs by more than 6 ps (69 by 1 ps or more, ``build/fl5/pnr/views/compare.txt``).
 
-Release 1.5 against release 1.4
+Release 1.6 against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4's base views, as its release build wrote them, are stored in ``views/release-1.4/``, and ``make
-views-compare-release`` compares them with the current base of either configuration. The six-level block's
-views equal release 1.4's: all 350 port arcs are the same to 1 ps, and the LEF files are identical.
+Release 1.4's base views, as its release build wrote them, are stored in ``views/release-1.4/``. They are also
+release 1.5's six-level views, since release 1.5 rebuilt release 1.4's six-level block byte for byte. ``make
+views-compare-release`` compares them with the current base of either configuration.
 
-The derivative's LEF equals release 1.4's without the antenna lines (1,646 lines each), so outline, pins,
-layers, obstructions and supply straps are the same. Its port arcs are its own: 349 of the 350 differ by 1 ps
-or more and 48 by more than 0.2 ns (``build/fl5/pnr/views/compare_release.txt``). At the slow corner the
-largest are the ``axi_aclk`` minimum period (1.033 ns shorter), the setup of ``s_axi_arvalid``,
-``s_axi_awvalid`` and ``s_axi_wvalid`` (0.77 to 0.84 ns smaller) and the clock-to-output of ``scan_out[5]``
-(0.58 ns longer). A chip that takes the derivative must time it with the derivative's models.
+The six-level block's LEF equals release 1.5's without the antenna lines (1,646 lines each), so outline, pins,
+layers, obstructions and supply straps are the same. ``compare_release.txt`` reports the two files as
+different because the antenna figures of the pins changed with the new layout. The port arcs moved: 348 of
+the 350 differ by 1 ps or more and 22 by more than 0.2 ns (``build/pnr/views/compare_release.txt``). At the slow
+corner:
+
+* the ``axi_aclk`` minimum period is 1.283 ns shorter (4.502 ns), and the ``clk`` minimum period rose by
+  0.102 ns to 7.803 ns;
+* the setup of ``enq_valid`` rose by 0.506 ns and that of ``s_axi_arvalid`` by 0.322 ns, and the setup of
+  ``s_axi_bready`` fell by 0.384 ns;
+* the hold of ``s_axi_rready`` rose by 0.355 ns, and ``rst_n`` asks 0.293 ns less setup and 0.276 ns more hold;
+* the clock-to-output of ``scan_out[7]`` is 0.33 ns longer, and that of ``dep_ptr[1]`` and of several
+  ``s_axi_rdata`` bits 0.20 to 0.25 ns longer;
+* the ``axi_aclk`` tree's insertion rose by 0.12 ns.
+
+A chip that takes release 1.6 must time the six-level block again with release 1.6's views, since release
+1.5's no longer describe it.
+
+The derivative's ``compare_release.txt`` also compares it with release 1.4's six-level views, as no views of
+release 1.5's derivative are stored. Its LEF equals them without the antenna lines (1,646 lines each). 347 of
+the 350 port arcs differ by 1 ps or more and 18 by more than 0.2 ns (``build/fl5/pnr/views/compare_release.txt``).
+At the slow corner the largest are the ``axi_aclk`` minimum period (1.126 ns shorter), the clock-to-output of
+``scan_out[0]`` (0.94 ns longer), the setup of ``enq_valid`` (0.68 ns larger) and the setup and hold of
+``rst_n`` (0.39 ns smaller and 0.38 ns larger). A chip that takes the derivative must time it with the
+derivative's models.
 
 Release 1.4 against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,9 +672,11 @@ Cell Liberty revision
 
 The block's flow, its sign-off and its timing models use the flow platform's cell Liberty, revision 0.1.3. The
 kit's own folder holds revision 0.1.4 (4 November 2025), about 4% slower on long paths. A chip that times with
-0.1.4 sees these figures, from ``make liberty-revision``, which times each routed database with sign-off's
-parasitics and either revision (runs/liberty-1.rst). Setup is at the slow corner, hold at the fast corner, in
-``func``; the platform's revision reads sign-off's figures to within 0.4 ps.
+0.1.4 sees these figures, from ``make liberty-revision`` in run 24, which times each routed database with
+sign-off's parasitics and either revision (runs/liberty-1.rst gives the method). Setup is at the slow corner,
+hold at the fast corner, in ``func``. The platform's revision reads sign-off's hold figures and the six-level
+base's setup to within 1 ps, but it reads setup 4 ps below sign-off's in the six-level ECO revision and 8 to
+9 ps below in the derivative, so its setup figures are on the safe side.
 
 .. list-table::
    :header-rows: 1
@@ -638,54 +690,56 @@ parasitics and either revision (runs/liberty-1.rst). Setup is at the slow corner
      - hold, 0.1.4
    * - six-level, base
      - 115 MHz
-     - +0.994 ns
-     - +0.670 ns
-     - +0.125 ns
-     - +0.099 ns
+     - +0.892 ns
+     - +0.769 ns
+     - +0.130 ns
+     - +0.102 ns
    * - six-level, ECO
      - 115 MHz
-     - +0.994 ns
-     - +0.669 ns
-     - +0.104 ns
-     - +0.076 ns
+     - +0.959 ns
+     - +0.776 ns
+     - +0.079 ns
+     - +0.048 ns
    * - six-level, base
      - 125 MHz
-     - +0.299 ns
-     - **-0.025 ns** (3 endpoints)
-     - +0.125 ns
-     - +0.099 ns
+     - +0.197 ns
+     - +0.074 ns
+     - +0.130 ns
+     - +0.102 ns
    * - six-level, ECO
      - 125 MHz
-     - +0.299 ns
-     - **-0.026 ns** (1 endpoint)
-     - +0.104 ns
-     - +0.076 ns
+     - +0.264 ns
+     - +0.081 ns
+     - +0.079 ns
+     - +0.048 ns
    * - derivative, base
      - 115 MHz
-     - +0.865 ns
-     - +0.677 ns
-     - +0.146 ns
-     - +0.118 ns
+     - +0.912 ns
+     - +0.829 ns
+     - +0.142 ns
+     - +0.110 ns
    * - derivative, ECO
      - 115 MHz
-     - +0.882 ns
-     - +0.600 ns
-     - +0.098 ns
-     - +0.061 ns
+     - +0.915 ns
+     - +0.732 ns
+     - +0.109 ns
+     - +0.081 ns
    * - derivative, base, not signed off
      - 8.0 ns
-     - +0.170 ns
-     - **-0.018 ns** (4 endpoints)
+     - +0.217 ns
+     - +0.134 ns
      - 
      - 
    * - derivative, ECO, not signed off
      - 8.0 ns
-     - +0.187 ns
-     - **-0.095 ns** (6 endpoints)
+     - +0.220 ns
+     - +0.037 ns
      - 
      - 
 
-With revision 0.1.4 the six-level block misses the 125 MHz grade by 0.025 ns (base) and 0.026 ns (ECO), at
-``u_seq.u_gcra.tat_sust_next[19]`` and, by 1 ps, two ``u_seq.upd_time`` bits. A chip that signs off with 0.1.4
-must run the six-level block at 115 MHz, or take the 125 MHz grade on the strength of sign-off's revision 0.1.3.
-The 115 MHz grade and hold meet with either revision in both configurations.
+With revision 0.1.4 every row of the table meets and no endpoint fails. The least setup slack of a signed-off
+grade is the six-level block's at 125 MHz, +0.074 ns in the base and +0.081 ns in the ECO revision, at
+``u_seq.u_gcra.tat_peak_next[19]``. The least hold slack is +0.048 ns, in the six-level ECO revision at
+``u_sta1.u_mem/A_DIN[19]``. The derivative at 8.0 ns keeps +0.037 ns in its ECO revision, at
+``u_seq.upd_conn[4]``, but that is not a grade it is signed off for. A chip that signs off with 0.1.4 can
+therefore take the six-level block at either grade.
