@@ -784,9 +784,9 @@ Heap.
    `The loop`_).
 
 Sequencer.
-   Sizing and placement by the layout flow at 8.0 ns, with its timing on sign-off's Liberty. On the routed
-   base the class's worst endpoint has +0.30 ns at sign-off's slow corner, and it is the block's worst path
-   (run speed-3). The RTL alternatives were four kept copies of the bank select (design review case 85),
+   Sizing and placement by the layout flow at 8.0 ns, with its timing on sign-off's Liberty. On release 1.4's
+   routed base the class's worst endpoint had +0.30 ns at sign-off's slow corner, and it was the block's worst
+   path (run speed-3). The RTL alternatives were four kept copies of the bank select (design review case 85),
    which the figure made unnecessary, and moving the look-ahead check into cycle 3, which would move the
    put-back's update by a cycle against the schedule that the bench checks.
 
@@ -814,7 +814,10 @@ macros 0.2 to 0.3 ns earlier would have been the next step, since macros are not
 
 On the routed base at 8.0 ns (run speed-3) no setup endpoint of either revision lies under +0.30 ns at
 sign-off's slow corner: +0.300 ns in the base and +0.299 ns in the ECO revision. Hold at the fast corner is
-+0.125 ns and +0.104 ns. At 115 MHz the same layouts have 0.695 ns more on every ``clk`` path.
++0.125 ns and +0.104 ns. At 115 MHz the same layouts have 0.695 ns more on every ``clk`` path. Release 1.6's
+layouts of the mended RTL, with the slow corner timed at sign-off's scale in the flow, keep +0.198 ns in the base
+(the memory test's compare in ``u_sta0``) and +0.268 ns in the ECO revision, and +0.130 ns and +0.079 ns of hold
+(run 24).
 
 The ECO revision is made by the same stage from the 125 MHz base: 0.06 ns hold uncertainty and 0.9 ns
 transition, at most 5% of instances touched, with setup at 8.0 ns kept, since its constraints read the flow's.
@@ -1435,7 +1438,9 @@ legalization moves cells and groups afterwards: in release 1.3 it left a cell 30
 first 1.4 layout a cell of ``u_axi`` 224 µm from the unit's only group. The set grows to 55 groups, 1,100 cells
 and 385 ties (2.4% of the placed instances, 19,060 µm² with the ties), and after legalization every logic cell
 lies within 246 µm of a group, and within 157, 91, 149 and 66 µm in ``u_seq``, ``u_dep``, ``u_axi`` and
-``u_enq`` (run 19).
+``u_enq`` (run 19). On release 1.6's layouts the same passes give 50 groups (1,000 cells and 350 ties) in the
+six-level block and 53 (1,060 and 371) in the derivative, with every logic cell within 268.9 and 267.2 µm of a
+group and within 169.1 and 168.1 µm in ``u_seq`` (run 24).
 
 The 84 spare flops (80 on ``clk``, 4 on ``axi_aclk``) are clock sinks in the base. We keep them on the tree,
 so that a new register costs no change to the clock tree, its balance or its sign-off. The tree builder
@@ -1611,6 +1616,11 @@ less than the six-level block, whose held reset keeps level 5's node gates open;
 just east of ``u_hp5``, which interrupts the rails there (``signoff/shaper_fl5_mbist_power.toml``, make
 mbist-power). All are estimates as above.
 
+Release 1.6's layouts draw 12.10 mW at 115 MHz and 13.15 mW at 125 MHz in the six-level base (the ECO revision
+0.01 mW less) and 12.93 mW in the derivative, with static drops of 0.08%, 0.09% and 0.09%. The memory test draws
+90.44, 98.30 and 83.80 mW, with drops of 0.24%, 0.26% and 0.21% (run 24, ``make mbist-power``). All are
+estimates as above.
+
 Size
 ----
 
@@ -1649,6 +1659,10 @@ Release 1.5 keeps release 1.4's six-level netlist byte for byte. The five-level 
 30,573 cells (28,879 without buffers and ties), 527,131 µm², with 6,282 flops behind 86 clock gates: 417 cells,
 807 flops and 38,236 µm² fewer than the six-level block, and far below its ceiling of 56,000 cells. The macros
 grow by one 64 x 64 SRAM to 1.119 mm². Its routed base holds 48,553 cells in 777,071 µm² (run 21).
+
+Release 1.6's mends add one cell to the six-level netlist (30,991 cells, 29,187 without buffers and ties,
+566,394 µm²) and 34 to the derivative's (30,607 and 28,936, 527,618 µm²), with the same flops. The routed bases
+hold 49,402 cells in 832,452 µm² and 48,586 cells in 777,499 µm² (run 24).
 
 Acceptance
 ----------
