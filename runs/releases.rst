@@ -55,3 +55,11 @@ there (see the README, section Building an earlier release).
        same outline, pins and power grid, in the memory test as SRAM 12; 30,573 cells and 6,282 flops, 12.55 mW
        on the workload, 83.6 mW during a memory test, signed off at 115 MHz in base and ECO revisions. The
        six-level block is release 1.4's byte for byte and signed off again at both grades.
+   * - 1.6
+     - ``8df962c``
+     - runs 24 and 25, runs/release-7.rst
+     - Two RTL mends in both configurations: the AXI target passes a request on only at its handshake, so one
+       withdrawn at an AXI reset is not carried out, and the scrub takes ``now`` at its pick, so a departure
+       beside a late scrub updates its TATs exactly; the flow times its slow corner at sign-off's scale. Both
+       configurations laid out anew; 30,991 and 30,607 cells, 12.10 / 13.15 mW and 12.93 mW on the workload.
+       Six configurations signed off (see the record).
