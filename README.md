@@ -8,107 +8,120 @@ queue manager on a valid/ready link, and traffic descriptors and connection stat
 The block holds a ten-level pipelined heap (six levels in flops, four in SRAM) and twelve SRAMs, which it
 can test itself; a five-level derivative moves one heap level into a thirteenth SRAM.
 
-![routed layout](runs/shaper-routed.png)
+![routed layout](runs/release-7-routed.png)
 
-*Routed layout of the six-level base revision, release 1.4's run 19 (runs/release-5.rst), which release 1.5
-rebuilds byte for byte: state and descriptor SRAMs along the north edge, heap SRAMs along the south edge, link
-SRAMs in the middle row at the east end.*
+*Routed layout of the six-level base revision of release 1.6 (release run 24, runs/release-7.rst): state and
+descriptor SRAMs along the north edge, heap SRAMs along the south edge, link SRAMs in the middle row at the east
+end.*
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is built from commit `5f8f99d`; its figures come from that commit, and later commits change only
+Release 1.6 is built from commit `8df962c`; its figures come from that commit, and later commits change only
 documents and run records. Releases are named by commit, since a checkout of main carries no tags
-(runs/releases.rst lists them). It holds two configurations of the block for the same slot of the chip, each in
-two revisions (the base and its hold and transition ECO: 0.06 ns hold uncertainty, 0.9 ns maximum transition):
+(runs/releases.rst lists them). It mends two defects of release 1.5's RTL, which both configurations share:
 
-* the six-level block, as released in 1.4, at both speed grades: `clk` at 8.695 ns or 8.0 ns, `axi_aclk` at
-  17.39 ns or 16.0 ns, 7.19 M or 7.81 M departures a second. Release 1.5's RTL and flow rebuild its netlist,
-  routed DEFs and views byte for byte;
-* the five-level derivative (`FLOP_LEVELS = 5`, `design_fl5.json`, `make ... VARIANT=fl5`): heap level 5 moves
-  into a thirteenth SRAM, `u_hp5`, in the same outline, pins, power grid and interface, with 807 fewer flops,
-  signed off at 115 MHz.
+* the AXI target passes a request to the core only at an edge where its valids and readies are high, so a
+  request that the master withdraws at an AXI reset is no longer carried out (before, a write offered when
+  `axi_aresetn` fell could set `credit_hold`, change a descriptor word or start a memory test);
+* the scrubber raises a TAT only up to the `now` of the cycle in which its job is picked, so a departure decided
+  in the slot of its connection's scrub gets TAT' = max(t, TAT) + I exactly (before, a scrub that ended in the
+  next slot made the update, and the connection's next E, one slot late).
+
+Both configurations were laid out again from the mended RTL, each in two revisions (the base and its hold and
+transition ECO: 0.06 ns hold uncertainty, 0.9 ns maximum transition):
+
+* the six-level block at both speed grades: `clk` at 8.695 ns or 8.0 ns, `axi_aclk` at 17.39 ns or 16.0 ns,
+  7.19 M or 7.81 M departures a second;
+* the five-level derivative (`FLOP_LEVELS = 5`, `design_fl5.json`, `make ... VARIANT=fl5`): heap level 5 in a
+  thirteenth SRAM, `u_hp5`, in the same outline, pins, power grid and interface, signed off at 115 MHz.
 
 The six sign-off configurations are `signoff/shaper.toml`, `shaper_eco.toml`, `shaper_125.toml`,
-`shaper_125_eco.toml`, `shaper_fl5.toml` and `shaper_fl5_eco.toml`. Release run 22 ran `make signoff` on a clean
-checkout of the release commit, which already held the derivative's record rows (105 minutes, exit 0, every
-sign-off run passing its record checks), and then `make release`: the six `--release` runs ended in **SIGNOFF
-PASS** with nothing open (31, 31, 32, 32, 31 and 32 checks), so the six-level block is signed off at both grades
-and the derivative at 115 MHz, in both revisions (runs/release-6.rst). The chip team's document is *Huashan-SHP integration notes* (doc/integration.rst), which says which views and
-constraints go with each configuration and grade.
+`shaper_125_eco.toml`, `shaper_fl5.toml` and `shaper_fl5_eco.toml`. Release run 24 ran `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of `c87abd7`, whose RTL, flow and constraints are the release's: it
+rebuilt both configurations and their own checks and made the six record runs (SIGNOFF PASS each). Release run
+25 then ran `make release` on that build at the release commit, which adds the record rows and the final bench:
+the six `--release` runs ended in **SIGNOFF PASS** with nothing open and their record checks passing (31, 31, 32, 32, 31 and 32 checks; 80 minutes, exit 0), so the six-level block is signed off at both grades and the derivative at 115 MHz, in both revisions (runs/release-7.rst). The chip team's document is *Huashan-SHP integration notes*
+(doc/integration.rst), which says which views and constraints go with each configuration and grade.
 
-![routed layout of the derivative](runs/shaper-fl5-placed.png)
+![routed layout of the derivative](runs/release-7-fl5-routed.png)
 
-*Placed layout of the derivative (run fl5-1c, runs/fl5-1.rst): state and descriptor SRAMs along the north
-edge, heap SRAMs along the south edge, link SRAMs in the middle row at the east end and `u_hp5` in the middle row
-above `u_hp6`.*
+*Routed layout of the derivative's base revision (release run 24): as the six-level block, with `u_hp5` in the
+middle row above `u_hp6`.*
 
 ## Targets and measured figures
 
-The six-level block's figures are release 1.4's record runs (run 19), whose layouts release 1.5 rebuilds byte
-for byte; the derivative's come from its record runs (run 21, runs/release-6.rst). Where a cell gives two
-figures for the six-level block, the first is at 115 MHz and the second at 125 MHz.
+The figures come from the record runs of release run 24 (runs/release-7.rst). Where a cell gives two figures for
+the six-level block, the first is at 115 MHz and the second at 125 MHz.
 
 | target | six-level block, base | six-level block, ECO | derivative, base | derivative, ECO |
 |---|---|---|---|---|
-| setup, slow corner, `func` (derivative: 8.695 ns, AXI 17.39 ns; its 8.0 ns figure stated) | +0.995 / +0.300 ns | +0.994 / +0.299 ns | +0.866 ns (+0.170 ns at 8.0 ns) | +0.883 ns (+0.187 ns at 8.0 ns) |
-| setup, `shift` and `capture` at 40 ns | +25.48 ns | +25.48 ns | +25.33 ns | +25.33 ns |
-| hold, fast corner (0.04 ns base, 0.06 ns ECO uncertainty) | +0.125 ns | +0.104 ns | +0.146 ns | +0.098 ns |
-| transition: 1.5 ns base; 0.9 ns ECO, at most 5% of instances touched, setup kept | 0.351 ns worst | 0.892 ns; 74 of 50,278 (0.15%) | 1.298 ns worst | 0.871 ns; 87 of 48,566 (0.18%) |
+| setup, slow corner, `func` (derivative: 8.695 ns, AXI 17.39 ns; its 8.0 ns figure stated) | +0.893 / +0.198 ns | +0.963 / +0.268 ns | +0.921 ns (+0.217 ns at 8.0 ns) | +0.923 ns (+0.220 ns at 8.0 ns) |
+| setup, `shift` and `capture` at 40 ns | +25.56 ns | +25.58 ns | +25.55 ns | +25.56 ns |
+| hold, fast corner (0.04 ns base, 0.06 ns ECO uncertainty) | +0.130 ns | +0.079 ns | +0.143 ns | +0.109 ns |
+| transition: 1.5 ns base; 0.9 ns ECO, at most 5% of instances touched, setup kept | 0 pins over; 1.230 ns worst in the flow | 0 pins over; 0.764 ns worst in the flow; 193 of 49,414 touched (0.39%) | 0 pins over; 1.066 ns worst in the flow | 0 pins over; 0.787 ns worst; 189 of 48,599 touched (0.39%) |
 | function: twelve runs pass; 16-cycle intervals, 1,024 backlogged, 0 GCRA violations | 16.0, 16.0, 1,024, 0; on the RTL, four-state and gate level | same RTL | 16.0, 16.0, 1,024, 0 (7.19 Mcells/s); on the RTL, four-state and gate level | same RTL |
 | memory test | twelve SRAMs, faults found and attributed; 14,340 cycles, 124.7 / 114.7 µs | same RTL | thirteen SRAMs, `u_hp5`'s faults found and attributed (select 12); 14,340 cycles, 124.7 µs | same RTL |
-| power, IR: workload at most 17.5 mW, IR at most 3%; memory test drop at most 3% | 12.34 / 13.41 mW, 0.08%; test 90.3 / 98.2 mW, 0.23% / 0.25% | 12.34 / 13.41 mW | 12.55 mW, 0.08%; test 83.6 mW, 0.29% | 12.55 mW, 0.08% |
-| size at synthesis | 30,990 cells (29,367 without buffers and ties), as release 1.4 | same netlist | 30,573 (28,879) against the ceiling of 56,000; 6,282 flops against 7,089; 527,131 µm² of cells against 565,367; 1.119 mm² of macros against 1.069 | same netlist |
-| outline, pins, grid | release 1.4's; views equal | LEF equal to the base's | release 1.4's; LEF equal but antenna figures (`make views-compare-release`) | LEF equal to the base's |
+| power, IR: workload at most 17.5 mW, IR at most 3%; memory test drop at most 3% | 12.10 / 13.15 mW, 0.08% / 0.09%; test 90.4 / 98.3 mW, 0.24% / 0.26% | 12.09 / 13.14 mW | 12.93 mW, 0.09%; test 83.8 mW, 0.21% | 12.93 mW, 0.09% |
+| size at synthesis | 30,991 cells (29,187 without buffers and ties) | same netlist | 30,607 (28,936) against the ceiling of 56,000; 6,282 flops against 7,089 | same netlist |
+| outline, pins, grid | release 1.5's; LEF equal to release 1.5's but the antenna lines; 348 of 350 port arcs moved, 22 by more than 0.2 ns | LEF equal to the base's | release 1.5's; LEF equal to release 1.5's but the antenna lines; its own port arcs (integration notes) | LEF equal to the base's |
 | boundary: buffers within 30 µm, flops within 80 µm | 28.7 µm, 68.0 µm | the base's | 28.7 µm, 68.0 µm | the base's |
-| spares: every logic cell within 300 µm of a group, 200 µm in the units | 55 groups, 246 µm, 157 µm | the base's | 53 groups (1,060 cells, 371 ties), 256.5 µm, 167.8 µm | the base's |
-| scan: eight chains at 25 MHz over every flop | 7 x 1,009 or 1,010 + 135 | the base's | 7 x 893 + 137 (6,388 flops) | the base's |
-| DRC, LVS, extra DRC rules | 0, clean, 0 markers (release 1.4's layouts) | 0, clean, 0 markers | 0, clean, 0 markers (run 23) | 0, clean, 0 markers (run 23) |
-| hold cells under 8% of cell area | 2.45% | 2.46% | 2.43% | 2.44% |
-| coverage; mutants (26 of 30, 14 of 20 control) | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL |
+| spares: every logic cell within 300 µm of a group, 200 µm in the units | 50 groups (1,000 cells, 350 ties), 268.9 µm, 169.1 µm | the base's | 53 groups (1,060 cells, 371 ties), 267.2 µm, 168.1 µm | the base's |
+| scan: eight chains at 25 MHz over every flop | 7 x 1,007 or 1,008 + 135 | the base's | 7 x 892 or 893 + 139 (6,388 flops) | the base's |
+| DRC, LVS | 0, clean | 0, clean | 0, clean | 0, clean |
+| hold cells under 8% of cell area | 2.20% | 2.21% | 2.46% | 2.47% |
+| coverage; mutants (26 of 30, 14 of 20 control) | 99.3%, 99.0% (release runs, final bench); 29 of 30, 19 of 20 | same RTL | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL |
 
 The power figures are estimates from simulations without cell delays at the typical corner, with the SRAMs'
-power from their Liberty views.
+power from their Liberty views. The kit's extra DRC rules (`make drc-extra`) were not run on release 1.6's
+layouts.
 
 ## Closed and open
 
-Closed for release 1.5:
+Closed for release 1.6:
 
-* The five-level derivative: its specification section, reviewed before any RTL changed (design review cases
-  97 to 106); the thirteenth SRAM in the memory test with the register map of both configurations; `u_hp6`'s
-  loop pin; `u_hp5` placed in the middle row above `u_hp6` after a first placement on `u_hp6`'s pin edge failed
-  (runs/fl5-1.rst); four fixes from its first sign-off runs (runs/fl5-2.rst); both revisions signed off at
-  115 MHz.
-* The six-level block unchanged: release 1.5's RTL and flow give release 1.4's netlist, routed DEFs and views
-  byte for byte, which was checked after every change.
-* The bench runs both configurations from their design descriptions; its diff against release 1.4 was reviewed
-  for weakened checks (none; two gaps in the new checks closed, design review cases 107 and 108).
-* The cell Liberty revision: both configurations timed with the kit's 0.1.4 (runs/liberty-1.rst,
-  integration notes).
-* The X inputs of sign-off's rtl check traced to their source (runs/xtrace-1.rst); the one X the RTL made itself
-  is gone.
-* Six configurations in `make signoff` and `make release`, in waves of at most four; CI checks the derivative's
-  function, synthesis and equivalence.
-* The kit's extra DRC rules on all four layouts: 0 markers (release 1.4's run 20 for the six-level block, whose
-  layouts release 1.5 rebuilds byte for byte; run 23 for the derivative, runs/release-6.rst).
+* A write or read offered to the AXI target and withdrawn at an AXI reset is not carried out. The bench no longer
+  counts an offered request as in flight, and `test=resets` withdraws nine writes (0x400C, a descriptor word, the
+  memory test's start bit) and six reads in their ready cycle, each of which must leave no trace.
+* A departure decided in the slot of its connection's scrub, with the scrub job running into the next slot,
+  leaves TAT_p = t + I_p and TAT_s = t + I_s (`test=resets`, eight tries). The other jobs that read `now` after
+  their first cycle were read for the same fault and are not affected (runs/mend-1.rst).
+* Both cases fail on the unmended RTL and pass on the mended one in both configurations; a reviewer with no part
+  in them found three gaps, all closed (design review cases 109 to 116).
+* The layout flow times its slow corner at sign-off's capacitance scale after routing and in the ECO stage. The
+  first layout of the mended RTL met 8.0 ns by only 0.025 ns at sign-off, where the flow read +0.312 ns
+  (runs/mend-1.rst).
+* Both configurations laid out again, the ECO on each, and the six configurations signed off again.
+* The interface states what the block does where it left the outcome open or said it wrongly: a request answered
+  by the edge of a core reset, `now` after the stopping minimum departs, a request accepted right after a memory
+  test, the captured state high word after an AXI reset, unnamed register bits, the count r of written
+  connections, the response time of every request (25 + 16 r cycles), when a state read shows a departure or a
+  cell, and a core reset before a test begins. The integration notes no longer say that no crossing register
+  sits behind a clock gate.
+* With the kit's cell Liberty 0.1.4 every configuration now meets its grades on sign-off's parasitics (make
+  liberty-revision): the six-level block at 125 MHz by +0.074 ns (base) and +0.081 ns (ECO), where release 1.5
+  missed by 0.025 and 0.026 ns, and the derivative at 8.0 ns by +0.134 and +0.037 ns. Sign-off times with the
+  platform's 0.1.3, and its choice is not changed.
+* The metal-only revision's patches and scripts of release 1.2 are kept in `eco/`, outside the build and CI; they
+  run at `12857e1`, from their places there.
 
 Open, with the reason:
 
-* With the kit's cell Liberty 0.1.4 the six-level block misses 125 MHz by 0.025 ns (base) and 0.026 ns (ECO),
-  and the derivative would miss 8.0 ns by up to 0.095 ns; sign-off times with the platform's 0.1.3.
 * The derivative's layout differs from the six-level block's in four places for its own reasons: routing
   reserves of 0.25 on Metal3 and 0.05 on Metal4, inverter pairs on three loop nets, and reset bypasses kept as
-  muxes of their own (the six-level block keeps its netlist).
-* Sign-off's rtl check still leaves 43 compare points to random cycles and 268 heap SRAM inputs out of its random
-  comparison; both are explained (specification, section Reset), and the mask that would remove the 43 points
-  was not taken, since it changes the six-level netlist.
-* The equivalence job in CI still takes don't-cares, now for the memory test control's detail reads past the
-  last SRAM (`tools/README.rst`).
+  muxes of their own.
+* The kit's extra DRC rules were not run on release 1.6's layouts (about an hour and 11 GB, apart from the
+  sign-off runs); release 1.5's four layouts were clean under them.
+* Sign-off's rtl check still leaves compare points to random cycles and heap SRAM inputs out of its random
+  comparison; both are explained (specification, section Reset).
+* The equivalence job in CI still takes don't-cares, for the memory test control's detail reads past the last
+  SRAM (`tools/README.rst`).
 * make gate-activity names its groups by the six-level block.
+* The late E under load that the scrub defect caused is not a case of its own; the TAT checks catch its cause
+  (design review case 114).
 * A layout stage whose last checks stop the flow after its database is written (the routing stage's loop-net
-  check, for one) leaves that database in place, and a later `make` takes it as current, since the stage's
-  inputs did not change. The stage's log then holds a `LAYOUT-FAIL` line (none in run 23's layout logs); the make
-  rules do not delete such outputs.
-* Carried from 1.4: the sequencer class closed by the flow's sizing; mutants 7 and 90 survive (argued); the
+  check, for one) leaves that database in place, and a later `make` takes it as current. The stage's log then
+  holds a `LAYOUT-FAIL` line (none in run 24's layout logs).
+* Carried from 1.5: the sequencer class closed by the flow's sizing; mutants 7 and 90 survive (argued); the
   credit-hold case runs inside `test=framer_reset`; a logical checkerboard; the test power is an estimate;
   only the compare registers are fenced; no fill and no density check; the power figures are estimates.
 
@@ -116,25 +129,20 @@ Open, with the reason:
 
 ## Release notes
 
-Release 1.5 (`5f8f99d`), against release 1.4 (`f86714e`):
+Release 1.6 (`8df962c`), against release 1.5 (`5f8f99d`):
 
-* RTL: the level count from the define `SHP_FLOP_LEVELS` with an assertion that it is 5 or 6; the memory test's
-  SRAM count a parameter, `u_hp5` as SRAM 12 in the derivative; `u_hp6`'s loop pin at five levels; the reset
-  bypasses kept as muxes in the derivative; the heap's pair-flag read within its array. At six levels the
-  netlist is release 1.4's.
-* Bench: both configurations, `u_hp5`'s faults planted and attributed, the SRAMs present checked against the
-  level count.
-* Flow: `VARIANT=fl5` builds the derivative under `build/fl5`; `u_hp5` in the middle row; its loop pin, test
-  band and routing reserves; single-size loop drivers get an inverter pair; an output's inverter pairs are
-  passed at the boundary; `make liberty-revision`; the comparison against release 1.4's views
-  (`views/release-1.4/`).
-* Sign-off: `signoff/shaper_fl5.toml`, `shaper_fl5_eco.toml`, `shaper_fl5_mbist_power.toml`, the derivative's
-  locked limits `signoff/shaper-fl5.limits.toml`.
+* RTL: the AXI target's take states commit on the handshake only; the scrub takes `now` at its pick.
+* Bench: an offered request is in flight only after its handshake; withdrawn writes and reads at an AXI reset and
+  departures beside a late scrub in `test=resets`.
+* Flow: the routing and ECO stages time the slow corner at sign-off's capacitance scale.
+* Both configurations laid out anew; every port arc may have moved, so the chip must time with release 1.6's
+  views.
 
-Release 1.4 (`f86714e`): the 125 MHz grade (runs/release-5.rst). Release 1.3 (`522aa9f`): memory test, credit
-hold in the RTL, capture mode, port boundary (runs/release-4.rst). Release 1.2 (`12857e1`): spare cells and the
-metal-only revision with the credit hold (runs/release-3.rst). Release 1.1 (`ccb6297`): reset only on control
-state, 98 clock gates (runs/release-2.rst). Release 1.0 (`d4c6768`): the ECO revision and the hand-off views
+Release 1.5 (`5f8f99d`): the five-level derivative beside the six-level block (runs/release-6.rst). Release 1.4
+(`f86714e`): the 125 MHz grade (runs/release-5.rst). Release 1.3 (`522aa9f`): memory test, credit hold in the
+RTL, capture mode, port boundary (runs/release-4.rst). Release 1.2 (`12857e1`): spare cells and the metal-only
+revision with the credit hold (runs/release-3.rst). Release 1.1 (`ccb6297`): reset only on control state, 98
+clock gates (runs/release-2.rst). Release 1.0 (`d4c6768`): the ECO revision and the hand-off views
 (runs/release-1.rst).
 
 ## Layout of the repository
@@ -147,7 +155,8 @@ state, 98 clock gates (runs/release-2.rst). Release 1.0 (`d4c6768`): the ECO rev
 | `constraints/` | SDC: shared part, flow file, the `func` mode of each speed grade, `shift` and `capture`, the ECO's and the views' |
 | `flow/` | layout stages from floorplan to GDS with the port boundary and the spare cells, the ECO stage, the views and the timing reports, the pin locations, and their make rules |
 | `scripts/` | the project's own checks, the view comparison, flop classes, spare report, the marked pictures and the pin-location generator |
-| `views/` | release 1.4's boundary views, as its release build wrote them, stored for the comparison |
+| `views/` | release 1.4's boundary views (also release 1.5's six-level views), as its release build wrote them, stored for the comparison |
+| `eco/` | the metal-only revision's patches and scripts of release 1.2, which run at `12857e1`; outside the build |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both configurations' revisions at their grades and their shared part, the locked limits of each grade and of the derivative, and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
@@ -164,7 +173,7 @@ coverage), the bench in the four-state simulator with a bad case, the credit hol
 theirs, synthesis through placement with its own failure checks, equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, the checks of the flow on
 bad inputs, and for the derivative its function checks in both simulators with the bad cases of its loop pin
-and level count, its synthesis and equivalence (12 passed in 9 minutes on a clean clone of `1940a0f`, and in 14 minutes of `0ea766e`).
+and level count, its synthesis and equivalence (12 passed in 15 minutes on a clean clone of `57f08a8`, whose make rules and sources are the release's).
 
 `make signoff` builds everything from a clean checkout, for the six-level block and then the derivative: the
 base layout to GDS with its boundary and spares, the ECO stage and the spare check after it, the project's own
@@ -191,14 +200,15 @@ which builds under `build/fl5`. The views are written into `build/pnr/views/` an
 Each release is built from its own commit, in a worktree and build folder of its own, so that it can't mix
 with the current build:
 
-    git worktree add ../huashan-1.4 f86714e
-    cd ../huashan-1.4 && mkdir -p /var/cache/huashan-1.4 && ln -s /var/cache/huashan-1.4 build
-    make signoff        # both revisions of 1.4 at both grades, four sign-off runs
+    git worktree add ../huashan-1.5 5f8f99d
+    cd ../huashan-1.5 && mkdir -p /var/cache/huashan-1.5 && ln -s /var/cache/huashan-1.5 build
+    make signoff        # both configurations of 1.5, six sign-off runs
     make release        # their --release runs
 
-Release 1.4 (`f86714e`) builds the six-level block only. Release 1.5's six-level block is the same layout byte
-for byte, so release 1.4's views are also stored in `views/release-1.4/`, which `make views-compare-release`
-reads by default. Release 1.3 (`522aa9f`) closes at 8.695 ns only and times with the kit folder's cell Liberty;
+Release 1.5 (`5f8f99d`) builds both configurations, with the RTL before this release's two mends. Release 1.4
+(`f86714e`) builds the six-level block only, which release 1.5 rebuilt byte for byte, so its views, stored in
+`views/release-1.4/`, are also release 1.5's six-level views; `make views-compare-release` reads them by
+default. Release 1.3 (`522aa9f`) closes at 8.695 ns only and times with the kit folder's cell Liberty;
 releases 1.2 (`12857e1`, with its metal-only revision), 1.1 (`ccb6297`) and 1.0 (`d4c6768`) are built the same
 way.
 
