@@ -137,12 +137,13 @@ ci-derivative:
 	$(MAKE) equiv VARIANT=fl5 EQUIV_NETLIST=build/fl5/synth/shaper.v
 
 # Everything that CI runs: the function checks in both simulators with the credit hold's directed cases, the
-# flow, the project's checks on bad inputs, and the derivative's function, synthesis and equivalence
+# register access's longest wait, the flow, the project's checks on bad inputs, and the derivative's function,
+# synthesis and equivalence
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in bench bench-four-state bench-four-state-bad hold-cases hold-cases-bad grade-design grade-design-bad \
-	        ci-flow faults check-layout-bad layout-faults ci-derivative; do \
+	for step in bench bench-four-state bench-four-state-bad hold-cases hold-cases-bad access-bound access-bound-bad \
+	        grade-design grade-design-bad ci-flow faults check-layout-bad layout-faults ci-derivative; do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \

@@ -367,3 +367,21 @@ grade-design:
 grade-design-bad:
 	python3 scripts/grade_design.py design.json 8.0 16.5 constraints/func_125.sdc design_125.json --check \
 	    && { echo "grade-design-bad: a wrong period passed"; exit 1; } || echo "grade-design-bad: the wrong period failed, as it should"
+
+# Longest wait of a register access for its job, against the count that the interface's figures rest on. The bad
+# case lets a spent register turn hold two cycles longer, which gives a longer order and must fail.
+ACCESS_BOUND_LIMIT := 34
+
+.PHONY: access-bound access-bound-bad
+access-bound:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; python3 scripts/access_bound.py --limit $(ACCESS_BOUND_LIMIT) > $(CHECKS_DIR)/access_bound.txt || status=$$?; \
+	    cat $(CHECKS_DIR)/access_bound.txt; exit $$status
+
+access-bound-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@! python3 scripts/access_bound.py --limit $(ACCESS_BOUND_LIMIT) --slot-end-last 6 > $(CHECKS_DIR)/access_bound_bad.txt \
+	    || { echo "access-bound-bad: the longer order passed"; exit 1; }
+	@grep -q '^access_bound: FAIL, 35 is over the limit of 34' $(CHECKS_DIR)/access_bound_bad.txt \
+	    || { tail -n 2 $(CHECKS_DIR)/access_bound_bad.txt; echo "access-bound-bad: stopped without the longer order"; exit 1; }
+	@echo "access-bound-bad: the longer order failed, as it should"
