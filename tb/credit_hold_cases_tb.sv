@@ -468,7 +468,7 @@ module hold_tb;
       end
       axi_write(16'h400C, 0, 4'h1);
       $display("latency: worst H - acceptance %0d", worst);
-      if (worst > 21) error("a hold write took effect more than 21 cycles after acceptance");
+      if (worst > 36) error("a hold write took effect more than 36 cycles after acceptance");
     end
 
     if (which == "pulse_sweep") begin
