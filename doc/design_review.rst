@@ -618,8 +618,9 @@ spares within reach can build the patch. Thirty-two findings came back, four of 
        second look-ahead (3). So the pick is by A + 19 and H by A + 21. The worst value seen was 17, under
        full enqueue load and back-to-back accesses.
      - low
-     - Held, except across a core reset (row 47). The derivation is now in the specification, section
-       Credit hold, and the interface gives 21 + 16 r cycles in place of 36 + 16 r.
+     - Held, except across a core reset (row 47), until case 117: the count left out look-aheads repeated after
+       a swap into S. The derivation is in the specification, section Credit hold, and the interface gives
+       36 + 16 r cycles.
      - ``make hold-cases`` case ``latency``; test=credit_hold should record the largest H - A
    * - 56
      - "``bvalid`` rises three or four ``clk`` cycles after H". ``ack`` is set at H + 2 (answer in job cycle
@@ -1466,3 +1467,32 @@ timing of the first layout of the mended RTL (runs/mend-1.rst).
      - The routing and ECO stages time the slow corner at sign-off's scale. Sign-off then read +0.198 ns
        (ECO +0.268 ns).
      - Sign-off timing of ``shaper-125`` and ``shaper-125-eco``.
+
+After release 1.6: the register access bound
+--------------------------------------------
+
+A load of enqueues to empty connections with early eligible times, a departure every 16 cycles and credit had a
+state read answered 26 cycles after its acceptance, where the interface gave 25 + 16 r with r = 0. That trace
+was read, not run again for this change. The count behind the figure (case 55) took it that only the
+departure's own change of S needs a look-ahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 117
+     - A look-ahead that is running when an insert swaps a new connection into S writes its own connection and
+       head over the swapped head in its last cycle, so S is looked up again. A register access then waits
+       behind more look-aheads than the count allowed (four in the failing case, three of them repeats).
+       No cell, time or read value is wrong.
+     - low
+     - Documents only. The specification counts the repeated look-aheads (sections Connection sequencer and
+       Credit hold), and the interface gives 36 + 16 r cycles to H and 40 + 16 r to every response, from a
+       search of every pick order that the job rules allow (longest: register job picked at A + 34).
+     - ``make access-bound``, which fails if the search finds a longer order than 34 cycles, and
+       ``make access-bound-bad``. The enqueue's 48 + 16 r cycles were not counted again.

@@ -199,7 +199,7 @@ while the shaper keeps its lists, its GCRA state and ``now``. The control word a
 ``credit_hold`` in bit 0. A core reset clears it and an AXI reset leaves it. A write with ``wstrb[0]`` low
 leaves it unchanged. A write to 0x400C that the target accepted before a core reset takes effect after
 initialization ends, as section `Core reset`_ states for every access. Let H be the ``clk`` edge at which a
-write to 0x400C takes effect in the core. Without a core reset in between, H comes at most 21 + 16 r cycles
+write to 0x400C takes effect in the core. Without a core reset in between, H comes at most 36 + 16 r cycles
 after the target accepts the write, with r as in `Latency`_, and ``bvalid`` rises three or four ``clk``
 cycles after H.
 
@@ -310,7 +310,7 @@ at once; the target serves them one after the other in either order. A read and 
 flight together may be ordered either way. Every response is OKAY (``2'b00``). ``awprot`` and ``arprot`` are
 ignored.
 
-Outside a core reset, initialization and a memory test, every request is answered within 25 + 16 r cycles of
+Outside a core reset, initialization and a memory test, every request is answered within 40 + 16 r cycles of
 ``clk`` after its acceptance, with r as in `Latency`_.
 
 Register map

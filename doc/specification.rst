@@ -362,9 +362,12 @@ cell was accepted within 48 + 16 r cycles. The mean rate under tightening writes
 load, not a bound, since a put-back can follow each write (*Huashan-SHP interface*, section Enqueue link).
 
 An insert that swaps into S brings along the head that its enqueue wrote (the enqueued pointer), so S's head
-is known at once and only the departure's own change of S needs a look-ahead. Without this, a load of enqueues
-to empty connections with early eligible times took two look-aheads a slot and slowed the block to one cell
-every 19 cycles under register traffic.
+is known at once and the swap itself needs no look-ahead. Without this, a load of enqueues to empty connections
+with early eligible times took two look-aheads a slot and slowed the block to one cell every 19 cycles under
+register traffic. A look-ahead that is running when an insert swaps a new connection into S still writes its own
+connection and head into the prefetch register in its last cycle, over the swapped head, so S is looked up
+again. A departure decided with the swapped head before that cycle keeps it. Such repeated look-aheads count
+in the wait of a register access (section Credit hold).
 
 The look-ahead is tagged with its connection. Its head is used, either from the prefetch register or straight
 from the capture register in the look-ahead's last cycle, only while that connection is S's connection in the
@@ -436,15 +439,66 @@ which is a long path from the heap's compare and the look-ahead, so the last dep
 cell was decided against a credit that the framer granted before the hold, so it has a place in the framer's
 buffer. The hold register runs on the free ``clk`` tree and keeps its reset like the other readable registers.
 
-A write to 0x400C raises the request to the core at the edge that accepts it. Only a departure, a
-look-ahead, a late scrub and, once the slot's first register access has been taken, one enqueue go ahead of
-it. A register access taken earlier in the same slot was picked at least 11 cycles before the acceptance, so
-that slot ends within 5 cycles of it. The job is therefore picked at most 19 cycles after the acceptance (3
-for the job under way, then 3 + 4 + 3 + 3 + 3), and H follows 2 cycles later. Each raise after a descriptor
-write can add a look-ahead, which 16 r covers, so the interface gives 21 + 16 r cycles. Every register access
+A write to 0x400C raises the request to the core at the edge A that accepts it. The register job then waits
+for the job under way, which picks its successor by A + 3, and for the jobs that outrank it: departures,
+look-aheads and late scrubs, and also an enqueue while the slot's first register access has been taken. That
+access was picked at least 11 cycles before A (3 cycles of job, then the acknowledge, the response and the
+next handshake on ``axi_aclk``), so its slot ends by A + 4, and since an enqueue is never picked in the last
+cycle of another, at most one enqueue goes ahead. Three kinds of look-ahead can go ahead: the one owed at A,
+one after each departure whose update moves S, and one for each insert that swaps into S while a look-ahead
+runs, because that look-ahead writes its own connection over the swapped head (section Connection sequencer).
+At most three inserts reach the heap before the register job, two queued or being made at A and the one
+enqueue's.
+
+How many of these fit is set by their timing. Departures are decided at least 16 cycles apart, and the next
+one not before the heap has taken the previous one's update, 5 cycles after that departure's pick. The heap
+takes no insert from a decision until that update, nor for the three cycles of the heap step that follows it
+when S moves. A repeated look-ahead is never picked straight after the look-ahead that lost the swapped head,
+since the prefetch register still holds that head in its last cycle. A departure, a late scrub or the enqueue
+comes between, or else the register job is picked there. After a late scrub, the next scrub waits for the
+following slot end and turns late only at the one after.
+``scripts/access_bound.py`` works through every order of picks that these rules allow (``make access-bound``).
+The longest puts the register job 34 cycles after A:
+
+.. list-table:: Longest wait of a register access
+   :header-rows: 1
+   :widths: 18 82
+
+   * - pick after A
+     - job
+   * - 0 to 2
+     - the job under way, a look-ahead during which an insert swapped into S before A
+   * - 2
+     - enqueue, the slot's register access having been taken
+   * - 5
+     - look-ahead repeated for that swap, during which a queued insert swaps into S
+   * - 8
+     - departure of that connection, decided with its swapped head
+   * - 12
+     - look-ahead repeated for that swap, of the departing connection
+   * - 15
+     - look-ahead after the departure's update, during which the second queued insert swaps into S
+   * - 18
+     - late scrub
+   * - 21
+     - look-ahead repeated for that swap, during which the enqueue's insert swaps into S
+   * - 24
+     - departure
+   * - 28
+     - look-ahead repeated for that swap
+   * - 31
+     - look-ahead after the departure's update
+   * - 34
+     - register access
+
+H follows its pick by 2 cycles, so H comes at most 36 cycles after the acceptance. Each raise after a descriptor
+write can add a look-ahead, which 16 r covers, so the interface gives 36 + 16 r cycles. Every register access
 runs the same 3-cycle job and answers in its last cycle, and the target sees the acknowledge at the next
-``axi_aclk`` edge, 3 or 4 cycles after H. So every request is answered within 25 + 16 r cycles of its
-acceptance, outside a core reset, initialization and a memory test.
+``axi_aclk`` edge, 3 or 4 cycles after H. So every request is answered within 40 + 16 r cycles of its
+acceptance, outside a core reset, initialization and a memory test. The search works on the job rules as read
+from the RTL, not on the RTL itself. It leaves some rules out (a decision also needs S's head, and the heap
+takes no insert in a look-ahead's last cycle), which can only lengthen the orders it finds. The credit hold's
+latency case (``make hold-cases``) measured at most 9 cycles from acceptance to H under its own load.
 
 Latency bound
 ~~~~~~~~~~~~~

@@ -16,8 +16,9 @@ end.*
 
 ## Release 1.6
 
-Release 1.6 is built from commit `8df962c`; its figures come from that commit, and later commits change only
-documents and run records. Releases are named by commit, since a checkout of main carries no tags
+Release 1.6 is built from commit `8df962c`; its figures come from that commit. Later commits change documents,
+run records and the check of the register access's wait (a script, its make targets and the credit-hold latency
+case's limit), none of which goes into a layout or a sign-off run. Releases are named by commit, since a checkout of main carries no tags
 (runs/releases.rst lists them). It mends two defects of release 1.5's RTL, which both configurations share:
 
 * the AXI target passes a request to the core only at an edge where its valids and readies are high, so a
@@ -77,6 +78,16 @@ layouts.
 
 ## Closed and open
 
+Closed after release 1.6, in documents and checks only:
+
+* A register access can wait behind look-aheads that are repeated because an insert swapped into S while a
+  look-ahead ran, and the look-ahead then wrote its own connection over the swapped head. The count of the jobs
+  ahead of a register access now includes them (specification, sections Connection sequencer and Credit hold).
+  A search of every pick order that the job rules allow puts the register job at most 34 cycles after the
+  acceptance (`make access-bound`, with a bad case, in CI), so the interface now gives 36 + 16 r cycles from the
+  acceptance of a write to 0x400C to H, and 40 + 16 r cycles to the response of every request, where it gave
+  21 + 16 r and 25 + 16 r. No cell, time or read value changes, and the RTL is release 1.6's.
+
 Closed for release 1.6:
 
 * A write or read offered to the AXI target and withdrawn at an AXI reset is not carried out. The bench no longer
@@ -94,7 +105,7 @@ Closed for release 1.6:
 * The interface states what the block does where it left the outcome open or said it wrongly: a request answered
   by the edge of a core reset, `now` after the stopping minimum departs, a request accepted right after a memory
   test, the captured state high word after an AXI reset, unnamed register bits, the count r of written
-  connections, the response time of every request (25 + 16 r cycles), when a state read shows a departure or a
+  connections, the response time of every request, when a state read shows a departure or a
   cell, and a core reset before a test begins. The integration notes no longer say that no crossing register
   sits behind a clock gate.
 * With the kit's cell Liberty 0.1.4 every configuration now meets its grades on sign-off's parasitics (make
@@ -116,6 +127,9 @@ Open, with the reason:
 * The equivalence job in CI still takes don't-cares, for the memory test control's detail reads past the last
   SRAM (`tools/README.rst`).
 * make gate-activity names its groups by the six-level block.
+* The enqueue's bound, 48 + 16 r cycles from offer to acceptance, and its mean rate of one cell every 16 cycles
+  were not counted again with the repeated look-aheads, which can also go ahead of an enqueue. The bench's
+  enqueue load cases pass.
 * The late E under load that the scrub defect caused is not a case of its own; the TAT checks catch its cause
   (design review case 114).
 * A layout stage whose last checks stop the flow after its database is written (the routing stage's loop-net
@@ -154,7 +168,7 @@ clock gates (runs/release-2.rst). Release 1.0 (`d4c6768`): the ECO revision and 
 | `tests/` | test inputs written here: bad inputs of the project's own checks, the sign-off fault patch, the clock-gate probe, and the random bench and heap monitor of the X trace |
 | `constraints/` | SDC: shared part, flow file, the `func` mode of each speed grade, `shift` and `capture`, the ECO's and the views' |
 | `flow/` | layout stages from floorplan to GDS with the port boundary and the spare cells, the ECO stage, the views and the timing reports, the pin locations, and their make rules |
-| `scripts/` | the project's own checks, the view comparison, flop classes, spare report, the marked pictures and the pin-location generator |
+| `scripts/` | the project's own checks, the view comparison, flop classes, spare report, the marked pictures, the pin-location generator and the search for a register access's longest wait |
 | `views/` | release 1.4's boundary views (also release 1.5's six-level views), as its release build wrote them, stored for the comparison |
 | `eco/` | the metal-only revision's patches and scripts of release 1.2, which run at `12857e1`; outside the build |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -170,7 +184,7 @@ SIGNOFF PASS counts as signed off.
 
 The test command is `make ci`. It runs the sign-off command's function checks (design, bench, mutants,
 coverage), the bench in the four-state simulator with a bad case, the credit hold's directed cases with
-theirs, synthesis through placement with its own failure checks, equivalence of the placed netlist with the
+theirs, the search for a register access's longest wait with its bad case (`make access-bound`), synthesis through placement with its own failure checks, equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, the checks of the flow on
 bad inputs, and for the derivative its function checks in both simulators with the bad cases of its loop pin
 and level count, its synthesis and equivalence (12 passed in 15 minutes on a clean clone of `57f08a8`, whose make rules and sources are the release's).
@@ -192,7 +206,7 @@ and about 11 GB, so it runs apart from the sign-off runs.
 Other targets: `make synth`, `make place`, `make layout`, `make eco`, `make views`, `make views-compare-release`,
 `make views-compare-bad`, `make views-parasitics-bad`, `make hold-margin`, `make port-slack`, `make clock-gates`,
 `make equiv`, `make early`, `make checks`, `make spares-check`, `make bench-four-state`, `make hold-cases`,
-`make gate-activity`, `make flop-classes`, `make liberty-revision`. Each takes `VARIANT=fl5` for the derivative,
+`make gate-activity`, `make flop-classes`, `make liberty-revision`, `make access-bound`. Each takes `VARIANT=fl5` for the derivative,
 which builds under `build/fl5`. The views are written into `build/pnr/views/` and `build/fl5/pnr/views/`.
 
 ### Building an earlier release
