@@ -187,7 +187,7 @@ coverage), the bench in the four-state simulator with a bad case, the credit hol
 theirs, the search for a register access's longest wait with its bad case (`make access-bound`), synthesis through placement with its own failure checks, equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, the checks of the flow on
 bad inputs, and for the derivative its function checks in both simulators with the bad cases of its loop pin
-and level count, its synthesis and equivalence (12 passed in 15 minutes on a clean clone of `57f08a8`, whose make rules and sources are the release's).
+and level count, its synthesis and equivalence (14 passed in 20 minutes on a clean clone of `6124103`, whose RTL, flow and constraints are the release's).
 
 `make signoff` builds everything from a clean checkout, for the six-level block and then the derivative: the
 base layout to GDS with its boundary and spares, the ECO stage and the spare check after it, the project's own
