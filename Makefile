@@ -242,6 +242,7 @@ DRC_EXTRA_CONFIG := signoff/shaper_drc_extra.toml
 drc-extra:
 	@for file in shaper.gds 7_route.def shaper_eco.gds 8_eco.def; do test -s $(LAYOUT_DIR)/$$file \
 	    || { echo "drc-extra: $(LAYOUT_DIR)/$$file is missing; build both layouts first (make layout eco)"; exit 1; }; done
+	@mkdir -p build/signoff
 	@signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=base -D layout=$(LAYOUT_DIR) \
 	    --out build/signoff/$(SIGNOFF_NAME)-drc-extra-base > build/signoff/$(SIGNOFF_NAME)-drc-extra-base.log 2>&1 & base=$$!; \
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D revision=eco -D layout=$(LAYOUT_DIR) -D def=8_eco.def \
