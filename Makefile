@@ -137,8 +137,8 @@ ci-derivative:
 	$(MAKE) equiv VARIANT=fl5 EQUIV_NETLIST=build/fl5/synth/shaper.v
 
 # Everything that CI runs: the function checks in both simulators with the credit hold's directed cases, the
-# register access's longest wait, the flow, the project's checks on bad inputs, and the derivative's function,
-# synthesis and equivalence
+# longest waits of a register access and an enqueue, the flow, the project's checks on bad inputs, and the
+# derivative's function, synthesis and equivalence
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \

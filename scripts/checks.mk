@@ -368,20 +368,29 @@ grade-design-bad:
 	python3 scripts/grade_design.py design.json 8.0 16.5 constraints/func_125.sdc design_125.json --check \
 	    && { echo "grade-design-bad: a wrong period passed"; exit 1; } || echo "grade-design-bad: the wrong period failed, as it should"
 
-# Longest wait of a register access for its job, against the count that the interface's figures rest on. The bad
-# case lets a spent register turn hold two cycles longer, which gives a longer order and must fail.
+# Longest waits of a register access and of an enqueue for their jobs, against the counts that the interface's
+# figures rest on. The bad cases let a spent register turn hold two cycles longer, and let a register request
+# come two cycles sooner after the last one's pick than the target can make it; both give longer orders.
 ACCESS_BOUND_LIMIT := 34
+ENQUEUE_BOUND_LIMIT := 42
+ACCESS_BOUND = python3 scripts/access_bound.py
 
 .PHONY: access-bound access-bound-bad
 access-bound:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; python3 scripts/access_bound.py --limit $(ACCESS_BOUND_LIMIT) > $(CHECKS_DIR)/access_bound.txt || status=$$?; \
-	    cat $(CHECKS_DIR)/access_bound.txt; exit $$status
+	@status=0; \
+	$(ACCESS_BOUND) --limit $(ACCESS_BOUND_LIMIT) > $(CHECKS_DIR)/access_bound.txt & register=$$!; \
+	$(ACCESS_BOUND) --job enqueue --limit $(ENQUEUE_BOUND_LIMIT) > $(CHECKS_DIR)/enqueue_bound.txt & enqueue=$$!; \
+	wait $$register || status=1; wait $$enqueue || status=1; \
+	cat $(CHECKS_DIR)/access_bound.txt $(CHECKS_DIR)/enqueue_bound.txt; exit $$status
 
 access-bound-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@! python3 scripts/access_bound.py --limit $(ACCESS_BOUND_LIMIT) --slot-end-last 6 > $(CHECKS_DIR)/access_bound_bad.txt \
-	    || { echo "access-bound-bad: the longer order passed"; exit 1; }
-	@grep -q '^access_bound: FAIL, 35 is over the limit of 34' $(CHECKS_DIR)/access_bound_bad.txt \
-	    || { tail -n 2 $(CHECKS_DIR)/access_bound_bad.txt; echo "access-bound-bad: stopped without the longer order"; exit 1; }
-	@echo "access-bound-bad: the longer order failed, as it should"
+	@$(ACCESS_BOUND) --limit $(ACCESS_BOUND_LIMIT) --slot-end-last 6 > $(CHECKS_DIR)/access_bound_bad.txt & register=$$!; \
+	$(ACCESS_BOUND) --job enqueue --limit $(ENQUEUE_BOUND_LIMIT) --request-spacing 9 > $(CHECKS_DIR)/enqueue_bound_bad.txt & enqueue=$$!; \
+	status=0; wait $$register && status=1; wait $$enqueue && status=1; \
+	grep -q '^access_bound: FAIL, 35 is over the limit of 34' $(CHECKS_DIR)/access_bound_bad.txt \
+	    || { tail -n 2 $(CHECKS_DIR)/access_bound_bad.txt; echo "access-bound-bad: the register access's longer order was not found"; status=1; }; \
+	grep -q '^access_bound: FAIL, 45 is over the limit of 42' $(CHECKS_DIR)/enqueue_bound_bad.txt \
+	    || { tail -n 2 $(CHECKS_DIR)/enqueue_bound_bad.txt; echo "access-bound-bad: the enqueue's longer order was not found"; status=1; }; \
+	test $$status -eq 0 && echo "access-bound-bad: both longer orders failed, as they should"
