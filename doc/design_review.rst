@@ -1495,4 +1495,5 @@ departure's own change of S needs a look-ahead.
        Credit hold), and the interface gives 36 + 16 r cycles to H and 40 + 16 r to every response, from a
        search of every pick order that the job rules allow (longest: register job picked at A + 34).
      - ``make access-bound``, which fails if the search finds a longer order than 34 cycles, and
-       ``make access-bound-bad``. The enqueue's 48 + 16 r cycles were not counted again.
+       ``make access-bound-bad``. The same search for an enqueue finds its job picked at most 42 cycles after
+       the cell is buffered (accepted within 44, against 48); the enqueue's mean rate was not counted again.

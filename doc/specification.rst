@@ -367,7 +367,17 @@ with early eligible times took two look-aheads a slot and slowed the block to on
 register traffic. A look-ahead that is running when an insert swaps a new connection into S still writes its own
 connection and head into the prefetch register in its last cycle, over the swapped head, so S is looked up
 again. A departure decided with the swapped head before that cycle keeps it. Such repeated look-aheads count
-in the wait of a register access (section Credit hold).
+in the wait of a register access (section Credit hold) and of an enqueue.
+
+The enqueue's bound comes from the same search as the register access's (``make access-bound``, section Credit
+hold), run for a cell held in the enqueue buffer. Ahead of its job go departures, look-aheads (repeated ones
+too), late scrubs and one register access a slot. While the insert queue is full the enqueue also waits for the
+heap to take an insert, which it does in the first cycle that no departure, update or look-ahead's last cycle
+holds it off, and any register access or scrub goes meanwhile. The longest order picks the job 42 cycles after
+the cell entered the buffer, with three departures, two late scrubs, three register accesses and five
+look-aheads. The buffer then takes the next cell 2 cycles later, so an offered cell is accepted within 44
+cycles, inside the 48 that the interface gives. The mean rate of one cell every 16 cycles was not worked through
+with the repeated look-aheads.
 
 The look-ahead is tagged with its connection. Its head is used, either from the prefetch register or straight
 from the capture register in the look-ahead's last cycle, only while that connection is S's connection in the

@@ -86,7 +86,8 @@ Closed after release 1.6, in documents and checks only:
   A search of every pick order that the job rules allow puts the register job at most 34 cycles after the
   acceptance (`make access-bound`, with a bad case, in CI), so the interface now gives 36 + 16 r cycles from the
   acceptance of a write to 0x400C to H, and 40 + 16 r cycles to the response of every request, where it gave
-  21 + 16 r and 25 + 16 r. No cell, time or read value changes, and the RTL is release 1.6's.
+  21 + 16 r and 25 + 16 r. The same search, run for a cell in the enqueue buffer, accepts an offered cell
+  within 44 cycles, inside the interface's 48. No cell, time or read value changes, and the RTL is release 1.6's.
 
 Closed for release 1.6:
 
@@ -127,9 +128,8 @@ Open, with the reason:
 * The equivalence job in CI still takes don't-cares, for the memory test control's detail reads past the last
   SRAM (`tools/README.rst`).
 * make gate-activity names its groups by the six-level block.
-* The enqueue's bound, 48 + 16 r cycles from offer to acceptance, and its mean rate of one cell every 16 cycles
-  were not counted again with the repeated look-aheads, which can also go ahead of an enqueue. The bench's
-  enqueue load cases pass.
+* The enqueue's mean rate of one cell every 16 cycles was not worked through with the repeated look-aheads,
+  which can also go ahead of an enqueue. The bench's enqueue load cases pass.
 * The late E under load that the scrub defect caused is not a case of its own; the TAT checks catch its cause
   (design review case 114).
 * A layout stage whose last checks stop the flow after its database is written (the routing stage's loop-net
@@ -168,7 +168,7 @@ clock gates (runs/release-2.rst). Release 1.0 (`d4c6768`): the ECO revision and 
 | `tests/` | test inputs written here: bad inputs of the project's own checks, the sign-off fault patch, the clock-gate probe, and the random bench and heap monitor of the X trace |
 | `constraints/` | SDC: shared part, flow file, the `func` mode of each speed grade, `shift` and `capture`, the ECO's and the views' |
 | `flow/` | layout stages from floorplan to GDS with the port boundary and the spare cells, the ECO stage, the views and the timing reports, the pin locations, and their make rules |
-| `scripts/` | the project's own checks, the view comparison, flop classes, spare report, the marked pictures, the pin-location generator and the search for a register access's longest wait |
+| `scripts/` | the project's own checks, the view comparison, flop classes, spare report, the marked pictures, the pin-location generator and the search for the longest waits of a register access and an enqueue |
 | `views/` | release 1.4's boundary views (also release 1.5's six-level views), as its release build wrote them, stored for the comparison |
 | `eco/` | the metal-only revision's patches and scripts of release 1.2, which run at `12857e1`; outside the build |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -184,7 +184,8 @@ SIGNOFF PASS counts as signed off.
 
 The test command is `make ci`. It runs the sign-off command's function checks (design, bench, mutants,
 coverage), the bench in the four-state simulator with a bad case, the credit hold's directed cases with
-theirs, the search for a register access's longest wait with its bad case (`make access-bound`), synthesis through placement with its own failure checks, equivalence of the placed netlist with the
+theirs, the search for the longest waits of a register access and of an enqueue with their bad cases
+(`make access-bound`), synthesis through placement with its own failure checks, equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, the checks of the flow on
 bad inputs, and for the derivative its function checks in both simulators with the bad cases of its loop pin
 and level count, its synthesis and equivalence (14 passed in 20 minutes on a clean clone of `6124103`, whose RTL, flow and constraints are the release's).
