@@ -372,9 +372,9 @@ in the wait of a register access (section Credit hold) and of an enqueue.
 The enqueue's bound comes from the same search as the register access's (``make access-bound``, section Credit
 hold), run for a cell held in the enqueue buffer. Ahead of its job go departures, look-aheads (repeated ones
 too), late scrubs and one register access a slot. While the insert queue is full the enqueue also waits for the
-heap to take an insert, which it does in the first cycle that no departure, update or look-ahead's last cycle
-holds it off, and any register access or scrub goes meanwhile. The longest order picks the job 42 cycles after
-the cell entered the buffer, with three departures, two late scrubs, three register accesses and five
+heap to take an insert, which it does in the first cycle that no departure, heap step or look-ahead's last
+cycle holds it off, and any register access or scrub goes meanwhile. The longest order picks the job 42 cycles
+after the cell entered the buffer, with three departures, two late scrubs, three register accesses and five
 look-aheads. The buffer then takes the next cell 2 cycles later, so an offered cell is accepted within 44
 cycles, inside the 48 that the interface gives. The mean rate of one cell every 16 cycles was not worked through
 with the repeated look-aheads.
