@@ -525,9 +525,9 @@ Fill and density
 The block draws no metal fill and no Activ or GatPoly fill, and its density was not checked. The chip's fill
 and its density check must cover the block's area on every layer. The block's own DRC with the kit's main
 rules (590 rules) is clean without fill on both revisions' layouts of both configurations in run 24's sign-off
-runs. The kit's extra rules were not run on release 1.6's layouts. Release 1.5's four layouts were clean under
-them (runs/release-5.rst for the six-level block, runs/release-6.rst for the derivative), but those layouts are
-not release 1.6's. The inside of the kit's SRAM macros is not checked by either deck.
+runs. The kit's extra rules (862 rules with the main ones) found no marker on release 1.6's four layouts, built
+again from the release's sources after the release (runs/drc-extra-2.rst). The inside of the kit's SRAM macros
+is not checked by either deck.
 
 Hand-off views
 --------------

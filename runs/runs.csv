@@ -44,3 +44,4 @@ mend-1a,2026-12-22,0f88de2,route,0.000,0.000,0.136,0,0,832417.7,49399,"the mende
 mend-1b,2026-12-22,c87abd7,route,0.000,0.000,0.136,0,0,832452.2,49402,"slow corner timed at sign-off's capacitance scale in the routing and ECO stages: flow +0.113 ns at 8.0 ns, sign-off +0.198 ns (ECO +0.268 ns); derivative +0.173 ns at 8.0 ns in the flow; see mend-1.rst"
 signoff-24,2026-12-22,c87abd7,signoff,0.000,0.000,0.130,0,0,832452.2,49402,"release 1.6's build: make signoff SIGNOFF_FLAGS=--record on a clean clone of c87abd7 (100 minutes, exit 0), six record runs SIGNOFF PASS; six-level setup +0.893 / +0.198 ns (ECO +0.963 / +0.268), hold +0.130 (ECO +0.079); derivative +0.921 / +0.923, hold +0.143 / +0.109; see release-7.rst"
 signoff-25,2026-12-22,8df962c,release,0.000,0.000,0.130,0,0,832452.2,49402,"release 1.6: make release on run 24's build at 8df962c (80 minutes, exit 0): shaper 31, shaper-125 31, shaper-eco 32, shaper-125-eco 32, shaper-fl5 31, shaper-fl5-eco 32 checks, SIGNOFF PASS, nothing open; see release-7.rst"
+drc-extra-2,2026-12-22,d557be6,drc,,,,,0,,,"the kit's extra DRC rules (862 KLayout rules) on release 1.6's four layouts, rebuilt at 8 threads: 0 markers on the six-level and derivative base and ECO revisions; see drc-extra-2.rst"

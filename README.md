@@ -17,9 +17,10 @@ end.*
 ## Release 1.6
 
 Release 1.6 is built from commit `8df962c`; its figures come from that commit. Later commits change documents,
-run records and the check of the register access's wait (a script, its make targets and the credit-hold latency
-case's limit), none of which goes into a layout or a sign-off run. Releases are named by commit, since a checkout of main carries no tags
-(runs/releases.rst lists them). It mends two defects of release 1.5's RTL, which both configurations share:
+run records, the checks of the register access's and the enqueue's waits (a script, its make targets and the
+credit-hold latency case's limit) and the folder that `make drc-extra` writes to, none of which goes into a
+layout or a sign-off run. Releases are named by commit, since a checkout of main carries no tags (runs/releases.rst
+lists them). It mends two defects of release 1.5's RTL, which both configurations share:
 
 * the AXI target passes a request to the core only at an edge where its valids and readies are high, so a
   request that the master withdraws at an AXI reset is no longer carried out (before, a write offered when
@@ -73,8 +74,8 @@ the six-level block, the first is at 115 MHz and the second at 125 MHz.
 | coverage; mutants (26 of 30, 14 of 20 control) | 99.3%, 99.0% (release runs, final bench); 29 of 30, 19 of 20 | same RTL | 99.3%, 99.0%; 29 of 30, 19 of 20 | same RTL |
 
 The power figures are estimates from simulations without cell delays at the typical corner, with the SRAMs'
-power from their Liberty views. The kit's extra DRC rules (`make drc-extra`) were not run on release 1.6's
-layouts.
+power from their Liberty views. The kit's extra DRC rules (`make drc-extra`, 862 rules) found no marker on
+release 1.6's four layouts, rebuilt from its sources after the release (runs/drc-extra-2.rst).
 
 ## Closed and open
 
@@ -88,6 +89,9 @@ Closed after release 1.6, in documents and checks only:
   acceptance of a write to 0x400C to H, and 40 + 16 r cycles to the response of every request, where it gave
   21 + 16 r and 25 + 16 r. The same search, run for a cell in the enqueue buffer, accepts an offered cell
   within 44 cycles, inside the interface's 48. No cell, time or read value changes, and the RTL is release 1.6's.
+* The kit's extra DRC rules ran on release 1.6's four layouts, built again from the release's sources at 8 threads:
+  no marker on the six-level block's or the derivative's base and ECO revisions (runs/drc-extra-2.rst). `make
+  drc-extra` now makes its sign-off folder itself, so it also runs on a fresh build.
 
 Closed for release 1.6:
 
@@ -121,8 +125,6 @@ Open, with the reason:
 * The derivative's layout differs from the six-level block's in four places for its own reasons: routing
   reserves of 0.25 on Metal3 and 0.05 on Metal4, inverter pairs on three loop nets, and reset bypasses kept as
   muxes of their own.
-* The kit's extra DRC rules were not run on release 1.6's layouts (about an hour and 11 GB, apart from the
-  sign-off runs); release 1.5's four layouts were clean under them.
 * Sign-off's rtl check still leaves compare points to random cycles and heap SRAM inputs out of its random
   comparison; both are explained (specification, section Reset).
 * The equivalence job in CI still takes don't-cares, for the memory test control's detail reads past the last
@@ -188,7 +190,7 @@ theirs, the search for the longest waits of a register access and of an enqueue 
 (`make access-bound`), synthesis through placement with its own failure checks, equivalence of the placed netlist with the
 RTL, the early sign-off run on the placed DEF, the layout and reset-pin checks, the checks of the flow on
 bad inputs, and for the derivative its function checks in both simulators with the bad cases of its loop pin
-and level count, its synthesis and equivalence (14 passed in 20 minutes on a clean clone of `6124103`, whose RTL, flow and constraints are the release's).
+and level count, its synthesis and equivalence (14 passed in 29 minutes on a clean clone of `e6a6bf8`, whose RTL, flow and constraints are the release's).
 
 `make signoff` builds everything from a clean checkout, for the six-level block and then the derivative: the
 base layout to GDS with its boundary and spares, the ECO stage and the spare check after it, the project's own
