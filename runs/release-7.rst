@@ -124,5 +124,5 @@ build, in the same waves, in 80 minutes, exit 0, with nothing open and every rec
 With the final bench, lines and branches reach 99.3% and 99.0% in both configurations, and the mutants stay at 29
 of 30 and 19 of 20. ``make drc-extra`` was started beside the derivative's release runs, stopped after 20 minutes
 because its KLayout runs took about 19 GB, and not run again, so the kit's extra DRC rules were not checked on
-release 1.6's layouts in this run. They ran after the release on the same layouts built again (runs/drc-extra-2.rst).
+release 1.6's layouts in this run. They ran after the release on layouts built again from the same sources (runs/drc-extra-2.rst).
 Density and fill were not checked, as in every release.
